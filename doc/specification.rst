@@ -1,0 +1,456 @@
+LID cluster specification
+=========================
+
+The LID cluster rebuilds binary layout for four stripes of a multibeam
+writer's blanker array. Compressed rows arrive from the receiver macro at up
+to 2 Gb/s, wait in per-stripe queues in the receive buffer, and are decoded by
+four identical slices. Each slice emits 8 pixels of its 1,024-pixel stripe in
+every ``clk_core`` cycle of a row. A 128-bit dose bus passes through the
+cluster in exactly two cycles.
+
+The design has two levels. The slice (``lid_slice``) is hardened once and
+placed four times as ``u_slice0`` to ``u_slice3``, which serve stripes 0 to 3.
+The cluster (``lid_cluster``) holds the slices, the receiver macro
+``u_rx_phy``, the receive buffer and the shared logic. Ports, registers and
+what is seen at them are given in the interface description. This document
+gives the stream, the behaviour and the physical plan.
+
+Stream format
+-------------
+
+The receiver delivers 32-bit words with ``rx_valid``. ``rx_frame`` is high
+with the first word of each packet, its header. A packet is the header and a
+payload of a length in words that the header gives.
+
+Bit order
+~~~~~~~~~
+
+A payload is a bit stream. Bit 0 of the first payload word is the first bit
+of the stream, bit 31 of that word the 32nd, and so on. A field of n bits
+takes the next n bits of the stream, and the first of them is its least
+significant bit. Each row packet starts the stream afresh, so a damaged packet
+never shifts the next one. Bits after the last row of a packet, up to the end
+of its last word, are padding and are ignored.
+
+Header
+~~~~~~
+
+Every header carries the packet type in bits 31:30. The other fields by
+type are below. A field marked zero must be 0.
+
+.. list-table:: Row packet, type 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 29:28
+     - stripe
+   * - 27:21
+     - payload length in words, 1 to 127
+   * - 20
+     - restart
+   * - 19:14
+     - row count minus one (1 to 64 rows)
+   * - 13:12
+     - zero
+   * - 11:0
+     - row number of the first row
+
+.. list-table:: Stripe configuration packet, type 1, no payload
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 29:28
+     - stripe
+   * - 27:21
+     - zero (length)
+   * - 20
+     - slice enable
+   * - 19:16
+     - row width in runs minus one (1 to 16 runs)
+   * - 15:10
+     - history depth minus one (1 to 64 rows)
+   * - 9:0
+     - zero
+
+.. list-table:: Cluster configuration packet, type 2, no payload
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 29:21
+     - zero
+   * - 20
+     - zero
+   * - 19:16
+     - lane enables, bit j for lane j
+   * - 15:0
+     - zero
+
+Type 3 is not used. A row packet's payload holds exactly the rows that its
+row count gives, one after another with no padding between them, the first
+numbered as the header says and each next one higher by one, modulo 4,096.
+
+The payload limit of 127 words lets two row packets of the greatest size,
+with their headers, fill a 256-word queue exactly.
+
+Runs
+~~~~
+
+A row of width W holds W runs of 64 pixels, ``W * 64`` pixels in all. Pixel
+x of a row lies in run ``x / 64`` at position ``x % 64``. Each run begins
+with a 2-bit mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - Fields that follow
+     - Pixel x of the run
+   * - 0
+     - copy left
+     - 7 bits, distance d minus one (d 1 to 128)
+     - pixel x - d of the same row, 0 where x - d < 0
+   * - 1
+     - copy up
+     - 6 bits, row distance d (1 to 63)
+     - pixel x of row r - d
+   * - 2
+     - predict
+     - 3-bit count k, then a 20-bit rank for k 1 to 4, or 64 mask bits
+       for k = 5 (raw)
+     - predicted pixel, inverted where the error mask is set
+   * - 3
+     - not used
+     - none
+     - decode error
+
+Copy left at d < 64 reads pixels of the same run, which are rebuilt in order
+from left to right. A copy at d = 1 therefore repeats the pixel left of the
+run 64 times.
+
+Prediction
+~~~~~~~~~~
+
+Pixel x of row r is predicted from its left neighbour ``a = p(x - 1, r)``,
+its upper neighbour ``b = p(x, r - 1)`` and its upper-left neighbour
+``c = p(x - 1, r - 1)``. The left neighbour is the corrected pixel, so the 64
+pixels of a run form one chain. The predictor is the median edge detector of
+LOCO-I, ``median(a, b, a + b - c)``, which for binary pixels is
+``b != c ? b : a``.
+
+== == == ==========
+a  b  c  prediction
+== == == ==========
+0  0  0  0
+0  0  1  0
+0  1  0  1
+0  1  1  0
+1  0  0  1
+1  0  1  0
+1  1  0  1
+1  1  1  1
+== == == ==========
+
+The error mask has bit i set where pixel i of the run is inverted after
+prediction. A raw mask (k = 5) is given directly, bit i of the field being
+mask bit i. For k of 1 to 4 the mask has exactly k bits set, at positions
+``p1 < p2 < ... < pk``, and the rank is their index in the combinatorial
+number system, ``C(p1, 1) + C(p2, 2) + ... + C(pk, k)``. A rank must be below
+``C(64, k)``: 64, 2,016, 41,664 and 635,376 for k = 1 to 4. A count of 0
+gives a mask of zeros and no rank field.
+
+Neighbours outside the stripe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel left of x = 0 reads 0. A row that the history does not hold reads 0:
+a row before the last restart, a row more than 64 rows back, and any pixel at
+or beyond the width of the row that was written into that history slot.
+
+Decode errors
+~~~~~~~~~~~~~
+
+Each of these is a decode error in a row packet:
+
+* mode 3;
+* a copy-left distance greater than ``LEFT_REACH`` (64 pixels);
+* a copy-up distance of 0, or at or beyond the stripe's history depth;
+* a count of 6 or 7;
+* a rank at or above ``C(64, k)``;
+* a payload that ends before its last row does (ends early);
+* a payload with one or more whole words after its last row (ends late).
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+The receive path checks every header and the framing. It drops what it cannot
+use, so a slice only ever sees whole packets with valid headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Flag
+   * - ``rx_frame`` while a packet is still short of its length
+     - the short packet is dropped, the new one starts
+     - frame error
+   * - A valid word without ``rx_frame`` and no packet open
+     - ignored, as is every word up to the next ``rx_frame``
+     - frame error
+   * - Type 3, a nonzero field marked zero, a row packet of length 0,
+       or a configuration packet with a nonzero length
+     - the packet is dropped, and words up to the next ``rx_frame`` are
+       ignored
+     - header error
+   * - A row or stripe configuration packet that needs more words (its length
+       plus one) than the stripe's queue has free when the header arrives
+     - the packet is dropped whole
+     - overflow
+   * - ``rx_rst_n`` while a packet is being written
+     - the packet is dropped whole
+     - none
+
+A frame error or header error for one packet sets its flag once.
+
+Slice
+-----
+
+Line timing
+~~~~~~~~~~~
+
+``line_sync`` is a single-cycle pulse. Each slice counts lines with a 12-bit
+line number that wraps at 4,096. The first ``line_sync`` after reset starts
+line 0, and each further one starts the next line.
+
+Every line of an enabled slice has a fixed timing. If the cluster samples
+``line_sync`` high at the clock edge that ends cycle n, then
+``pix_row_start[k]`` is high in cycle n + 36, and ``pix_data[8k+7:8k]``
+carries pixels 0 to 7 of the line in that cycle, pixels 8 to 15 in the next,
+and so on for ``8 * W`` cycles, where W is the row width in force for that
+line. Bit j of a slice's 8 pixels in cycle m of the line is pixel
+``8 * m + j``. Outside these cycles, and throughout a blanked line, the
+pixels are 0. A disabled slice keeps both its pixels and
+``pix_row_start`` at 0. At the slice's own ports the same timing holds with
+a latency of 32 cycles from its ``line_sync`` input to its
+``pix_row_start`` output; the cluster adds three register stages on
+``line_sync`` and one on the pixels.
+
+Lines must be at least ``8 * W`` cycles apart. A ``line_sync`` that comes
+sooner (an early line) still advances the line number, but gives no
+``pix_row_start`` and no pixels; the row in progress is output to its end,
+and the slice goes out of step.
+
+In step and out of step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An enabled slice is either in step, when it outputs row n on line n, or out
+of step, when it blanks every line. It is out of step after reset.
+
+A row packet with the restart flag brings the slice into step. When its
+first row number R is the number of the next line or lies up to 2,047 lines
+beyond it, the slice waits for line R, marks every history slot empty, and
+outputs the packet's rows on lines R, R + 1 and so on. Lines before R are
+blanked. When R lies behind (the line has passed), the packet is discarded
+and the slice stays or goes out of step.
+
+A slice in step goes out of step, and raises the event named, when:
+
+* a run's descriptor or error mask is not ready when its pixels are due
+  (underrun); the rest of that line is blanked;
+* a row holds a decode error (decode error); that line is blanked from the
+  first run that cannot be decoded;
+* a row packet without the restart flag has a first row number other than
+  the next row expected (sequence error); its rows are not output;
+* an early line comes (sequence error).
+
+Out of step, the slice discards the rest of the packet it was reading and
+every row packet without the restart flag, by its length, without decoding
+it. It outputs blank lines with ``pix_row_start`` until a restart packet
+brings it into step again. A restart packet's rows are never decoded from a
+history that was written before it.
+
+Configuration
+~~~~~~~~~~~~~
+
+A stripe configuration packet sets the row width, the history depth and the
+slice enable. Its reset values are 16 runs, 64 rows and enabled. An enabled
+slice in step applies it at the start of the next row that it decodes, so the
+rows of later packets use it and the rows of earlier packets do not. A slice
+that is out of step or disabled applies it as soon as it reads it.
+
+A disabled slice keeps reading its link. It applies stripe configuration
+packets and discards row packets by their length. Enabling a slice leaves it
+out of step until a restart packet.
+
+History
+~~~~~~~
+
+Each slice keeps the last 64 rows in two 512x64 single-port SRAMs. Row r
+uses slot ``r % 64`` (by its row number), and word i of a row holds pixels
+``64 * i`` to ``64 * i + 63``, pixel ``64 * i + j`` at bit j. Even words are
+held in one SRAM and odd words in the other, at address ``slot * 8 + i / 2``.
+Each slot keeps a valid bit and the width of the row that was written into
+it. A read of an empty slot, or of a word at or beyond that slot's width,
+returns 0.
+
+A run window is the 8 cycles in which the engine rebuilds one run. In each
+window a slice needs at most one context read (row r - 1, the run's own
+word), one copy-up read (row r - d) and the write of the word that the engine
+finished last. The write is held in a one-word buffer that every read sees
+first, so a read of the word being written returns the new word. The buffer
+is written to the SRAM in the next free write slot, which may fall in the
+next row's windows. At a width of one run the engine also forwards the word
+it has just finished to the context and to copy-up at d = 1, because neither
+an SRAM read nor the write buffer can deliver it in time.
+
+Status events
+~~~~~~~~~~~~~
+
+A slice reports single-cycle events on ``status[3:0]``: bit 0 underrun, bit 1
+decode error, bit 2 sequence error, bit 3 restart accepted. Several may be
+high in one cycle.
+
+Cluster
+-------
+
+Receive path
+~~~~~~~~~~~~
+
+``rx_frontend`` registers every receiver output on ``rx_clk``. ``rx_parser``
+checks each header and steers row and stripe configuration packets, header
+included, into the stripe's queue. A packet becomes visible to the read side
+only when its last word is written (commit). Cluster configuration packets
+are applied in the cluster and never reach a slice.
+
+Each of the four queues holds 256 words. SRAM 0 holds stripes 0 and 1 and
+SRAM 1 stripes 2 and 3, at address ``(stripe % 2) * 256 + word``. Port A is
+written on ``rx_clk`` and port B read on ``clk_core``. The read pointer
+crosses to ``rx_clk`` in Gray code through a two-stage synchronizer. The
+committed write pointer crosses to ``clk_core`` as a Gray pointer that steps
+one word per ``rx_clk`` cycle up to the committed value, so only one bit
+changes at a time.
+
+``link_tx`` reads port B of each SRAM for its two queues in turn. A queue
+that is empty, or whose slice link is not ready, gives its turn to its
+partner. Each slice link has a prefetch buffer, and a transfer takes place in
+every cycle in which ``link_valid`` and ``link_ready`` are both high. The
+slice holds ``link_ready`` high only while its link queue can take every word
+that the registered round trip may still bring.
+
+Cluster configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+A cluster configuration packet sets the four lane enables and clears the
+sticky status flags. Both cross to ``clk_core`` by a request and
+acknowledge handshake. A second cluster configuration packet that arrives
+before the first has crossed replaces it. The lane enables reset to all on.
+
+Status flags
+~~~~~~~~~~~~
+
+``status[7:0]`` holds sticky flags, cleared by reset and by a cluster
+configuration packet.
+
+==== ==========================================================
+Bit  Set by
+==== ==========================================================
+0-3  slice k: underrun, decode error or sequence error
+4    any queue overflow
+5    frame error
+6    header error
+7    underrun in any slice
+==== ==========================================================
+
+An event and a clear in the same cycle leave the flag set. A receive path
+error appears in ``status`` within 12 ``clk_core`` cycles.
+
+Dose bus and outputs
+~~~~~~~~~~~~~~~~~~~~
+
+``dose_out`` is ``dose_in`` delayed by exactly two ``clk_core`` cycles.
+``dose_pipe`` holds the first stage by the north pins and the second by the
+south pins. ``pix_out`` registers all 36 pixel outputs by the south pins.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============== =========== ========================
+Clock       Source         Period      Uncertainty, hold/setup
+=========== ============== =========== ========================
+clk_core    port, north    8.5106 ns   50 ps / 250 ps
+rx_clk      ``u_rx_phy``   16 ns       50 ps / 500 ps
+clk_core    shift mode     50 ns       50 ps / 250 ps
+=========== ============== =========== ========================
+
+``rx_clk`` is asynchronous to ``clk_core`` and runs whenever the receiver is
+powered, also while ``rx_reset`` is high.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous. Each must be held low for at
+least 80 ns, which is five ``rx_clk`` periods and nine ``clk_core`` periods,
+enough for every synchronizer stage and the receiver's reset input to see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - everything: both clock domains, all four slices, the queues' pointers,
+       status, lane enables (to all on); holds ``rx_reset`` high
+     - nothing but SRAM contents, which are unused until written
+   * - ``rx_rst_n``
+     - the receiver (``rx_reset``), ``rx_frontend``, ``rx_parser``, the
+       packet being written, both sides of the lane enable and clear
+       handshakes, and the lane enables (to all on)
+     - committed packets, both pointers of each queue, the slices, status
+
+Each domain, and each slice, releases a reset through its own two-stage
+synchronizer, so the release reaches the logic two or three edges of its
+clock after the pin rises. ``rx_rst_n`` is taken into the ``rx_clk`` domain
+at an ``rx_clk`` edge, so it never meets a commit on the same edge.
+``rx_reset`` stays high for 16 ``clk_core`` cycles after the release of
+either reset has reached ``clk_core``.
+
+No port takes a transfer while the logic behind it is in reset: a slice
+holds ``link_ready`` low, ``line_sync`` is ignored until the slices have left
+reset, and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset.
+
+Modes
+~~~~~
+
+In the functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift
+mode both are 1, a clock mux moves the ``rx_clk`` domain onto ``clk_core``,
+every reset synchronizer is bypassed so that each domain's reset comes
+straight from ``rst_n``, and every SRAM's memory enable is held low.
+
+Scan
+~~~~
+
+Every flop is a scan flop, the boundary flops on the receiver's pins
+included. Each slice has two chains on its ``scan_in[1:0]`` and
+``scan_out[1:0]``, which are cluster chains 0 to 7 (slice k carries chains
+2k and 2k + 1). The cluster's own flops form chains 8 to 11. No chain holds
+more than 1,000 flops, and none ends on a synchronizer's first stage. Clock
+gates take ``scan_en`` on their test enable.
+
+Memories
+--------
+
+========================================= ========== ===================
+Macro                                     Instances  Use
+========================================= ========== ===================
+``RM_IHPSG13_1P_512x64_c2_bm_bist``        2 a slice  row history
+``RM_IHPSG13_2P_512x32_c2_bm_bist``        2          receive queues
+========================================= ========== ===================
+
+Every SRAM, clock gate, clock mux and synchronizer stands behind a wrapper.
+The wrappers tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, tie
+the bit masks to all ones, and hold the memory enable low while
+``test_mode`` is 1.
