@@ -238,6 +238,10 @@ a latency of 32 cycles from its ``line_sync`` input to its
 ``pix_row_start`` output; the cluster adds three register stages on
 ``line_sync`` and one on the pixels.
 
+A row is on time when the receiver has delivered the last word of its
+packet at least 256 ``clk_core`` cycles before the ``line_sync`` of its
+line. A row that is on time never underruns for lack of data.
+
 Lines must be at least ``8 * W`` cycles apart. A ``line_sync`` that comes
 sooner (an early line) still advances the line number, but gives no
 ``pix_row_start`` and no pixels; the row in progress is output to its end,
@@ -249,19 +253,26 @@ In step and out of step
 An enabled slice is either in step, when it outputs row n on line n, or out
 of step, when it blanks every line. It is out of step after reset.
 
-A row packet with the restart flag brings the slice into step. When its
-first row number R is the number of the next line or lies up to 2,047 lines
-beyond it, the slice waits for line R, marks every history slot empty, and
-outputs the packet's rows on lines R, R + 1 and so on. Lines before R are
-blanked. When R lies behind (the line has passed), the packet is discarded
-and the slice stays or goes out of step.
+A row packet with the restart flag brings the slice into step. Its first
+row number R is judged when the slice reads its header. In step, R is
+accepted when it is the next row expected or lies up to 2,047 rows beyond
+it. Out of step, R is accepted when it is the number of the next line or
+lies up to 2,047 lines beyond it; before the first ``line_sync`` after reset
+the current line counts as 4,095, so rows 0 to 2,047 are accepted. An
+accepted restart makes the slice wait for line R, mark every history slot
+empty, and output the packet's rows on lines R, R + 1 and so on. Lines before
+R are blanked. A restart whose R lies behind is discarded with a sequence
+error, and the slice stays or goes out of step.
 
 A slice in step goes out of step, and raises the event named, when:
 
 * a run's descriptor or error mask is not ready when its pixels are due
   (underrun); the rest of that line is blanked;
 * a row holds a decode error (decode error); that line is blanked from the
-  first run that cannot be decoded;
+  first run that cannot be decoded. A payload that ends early gives the
+  error on the first run that needs bits past its end. A payload that ends
+  late has all its rows output in full, and the error is raised on the line
+  of its last row, with the slice out of step from the next line;
 * a row packet without the restart flag has a first row number other than
   the next row expected (sequence error); its rows are not output;
 * an early line comes (sequence error).
@@ -280,6 +291,9 @@ slice enable. Its reset values are 16 runs, 64 rows and enabled. An enabled
 slice in step applies it at the start of the next row that it decodes, so the
 rows of later packets use it and the rows of earlier packets do not. A slice
 that is out of step or disabled applies it as soon as it reads it.
+
+The history depth bounds copy up alone. Prediction always reads the row
+above, also at a depth of one row.
 
 A disabled slice keeps reading its link. It applies stripe configuration
 packets and discards row packets by their length. Enabling a slice leaves it
@@ -335,10 +349,13 @@ changes at a time.
 
 ``link_tx`` reads port B of each SRAM for its two queues in turn. A queue
 that is empty, or whose slice link is not ready, gives its turn to its
-partner. Each slice link has a prefetch buffer, and a transfer takes place in
-every cycle in which ``link_valid`` and ``link_ready`` are both high. The
-slice holds ``link_ready`` high only while its link queue can take every word
-that the registered round trip may still bring.
+partner. Each slice link has a prefetch buffer. Both ends of a link are registered,
+so ``link_ready`` works as a stop signal with a known delay, not as a
+handshake on each word: the slice takes every word offered with
+``link_valid``, and the cluster offers a word only in a cycle after it has
+sampled ``link_ready`` high. The slice holds ``link_ready`` high only while
+its link queue can take every word that the registered round trip may still
+bring, so no word is lost or taken twice.
 
 Cluster configuration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +387,8 @@ error appears in ``status`` within 12 ``clk_core`` cycles.
 Dose bus and outputs
 ~~~~~~~~~~~~~~~~~~~~
 
-``dose_out`` is ``dose_in`` delayed by exactly two ``clk_core`` cycles.
+``dose_out`` is ``dose_in`` delayed by exactly two ``clk_core`` cycles. The
+dose pipe has no reset, so it keeps this delay through either reset.
 ``dose_pipe`` holds the first stage by the north pins and the second by the
 south pins. ``pix_out`` registers all 36 pixel outputs by the south pins.
 

@@ -1,0 +1,213 @@
+Design review
+=============
+
+The plan of the cluster was reviewed before any design work by working
+concrete cases through it. The table below holds every fault that was shown
+with a failing case. Findings 1 to 11 are those of the design review of the
+plan (Design review of the LID cluster plan), restated in the project's terms.
+Findings 12 to 17 were found later by reading the plan against its own rules.
+Each fix is given as the specification or the physical plan now states it, and
+the last two columns name the testbench run or the flow run that covers the
+finding and whether that run has been made. When a later change alters the
+architecture, it gets the same review before it lands, and its findings are
+added here.
+
+Severity is serious where the fault breaks the function or a sign-off figure
+in normal operation, moderate where it does so after an error, a
+configuration change or at a corner of the plan's figures, and minor where it
+only removes margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 14 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - 1
+     - A two-word packet moves the committed write pointer from 0 to 2, Gray
+       000 to 011, so two bits change on one ``rx_clk`` edge. A ``clk_core``
+       edge between them captures 010 (word 3), ``link_tx`` reads an
+       unwritten word as a header, and the queue then looks 511 words full.
+     - Serious
+     - The pointer that crosses to ``clk_core`` steps one word per ``rx_clk``
+       cycle up to the committed pointer, so only one bit changes at a time
+       (specification, Receive path).
+     - small_packets, with an assertion that the synchronized pointer moves
+       by at most one word and never passes the committed one
+     - planned
+   * - 2
+     - A full-width row at 1.9:1 is 539 bits, 17 words and a header. With one
+       packet per row the four stripes need 72 words per 128-cycle row time,
+       against 68.1 words that the link delivers, 5.7% short.
+     - Serious
+     - A row packet carries up to 64 whole rows packed without padding, in at
+       most 127 payload words. The 1.9:1 figure counts every bit on the link,
+       framing included (specification, Stream format).
+     - workload, which holds the link at 99% and gives the pixels per cycle
+       figure
+     - planned
+   * - 3
+     - At a width of one run, row r - 1 is finished only at the end of the
+       previous run window. An SRAM read takes 6.7 ns, so neither a read slot
+       nor the word being written can give row r its context or a copy up at
+       d = 1 in the first cycle of its window.
+     - Serious
+     - The engine forwards the word it has just finished to the context and
+       to copy up at d = 1. The write buffer covers d = 2 and a width of two
+       runs (specification, History).
+     - narrow, at widths 1 and 2 with predict runs and copy up at d = 1 and 2
+     - planned
+   * - 4
+     - ``rx_rst_n`` falling 0.2 ns before a commit edge can capture a
+       half-changed pointer, which then survives the reset. The lane-enable
+       handshake was reset on the ``rx_clk`` side only, so ``rx_ctrl`` saw a
+       false request, and lanes disabled by a packet stayed off after the
+       receiver restarted.
+     - Serious
+     - The reset request is applied at an ``rx_clk`` edge and never meets a
+       commit. ``rx_rst_n`` resets both sides of the lane-enable and clear
+       handshakes and returns the lane enables to all on (specification,
+       Resets).
+     - resets, with ``rx_rst_n`` in every cycle of a commit and of a
+       handshake, and a lane lockout case
+     - planned
+   * - 5
+     - Every flop is in a scan chain, so a 0 shifted into the last stage of a
+       reset synchronizer clears its whole domain, chains included, in the
+       middle of a shift.
+     - Serious
+     - While ``test_mode`` is 1, every reset synchronizer is bypassed and each
+       domain takes its reset straight from ``rst_n`` (specification, Modes).
+     - scan shift simulation through every chain with alternating patterns
+     - planned
+   * - 6
+     - Rows 0 to 99 are two runs wide and row 100 is 16 runs wide. Run 5 of
+       row 100 predicts from words 4 and 5 of row 99, which hold power-up
+       contents.
+     - Moderate
+     - Each history slot keeps the width of the row written into it, and a
+       word at or beyond that width reads as 0, in the RTL and in the model
+       (specification, History).
+     - odd_spacing and config, which widen and narrow the row in mid-stripe
+     - planned
+   * - 7
+     - The plan called the predictor the majority of left, up and upper left,
+       while its formula was ``up != upleft ? up : left``. The two differ in
+       four of the eight neighbourhoods (left 0, up 1, upper left 0 gives 0
+       against 1).
+     - Moderate
+     - The predictor is the median edge detector of LOCO-I, given with its
+       truth table (specification, Prediction).
+     - modes, and the model over all eight neighbourhoods
+     - planned
+   * - 8
+     - The slice flags were sticky inside the slice, which has no clear
+       input, and the first ``line_sync`` after ``rst_n`` set an underrun in
+       every slice.
+     - Moderate
+     - Slices send single-cycle events, and ``status_regs`` keeps the sticky
+       flags, which a cluster configuration packet clears. A slice is out of
+       step after reset and raises no event for its blank lines
+       (specification, Status events and Status flags).
+     - status, which sets, clears and sets again each flag
+     - planned
+   * - 9
+     - The sheet gives the receiver's launch as 0.8 to 2.5 ns without
+       corners. With a 2.5 ns view at slow alone, hold at slow looks 1.4 ns
+       safe, while a 0.8 ns launch against a 1.14 ns ``rx_clk`` tree at slow
+       misses by 0.29 ns.
+     - Moderate
+     - The capture flops of ``rx_frontend`` sit on a shallow ``rx_clk``
+       branch whose latency stays under about 0.6 ns at every corner, and
+       flat timing also checks hold at slow for a 0.8 ns launch (physical
+       plan, Clocks).
+     - flat timing, at every layout
+     - planned
+   * - 10
+     - At 1,010 um with the platform's 17.5 um core margin, 52% utilization
+       leaves 8.3 um² per logic cell after the planned scan flops, below the
+       kit's usual cell mix.
+     - Moderate
+     - The core margin is a few microns, the first synthesis sets the
+       outline, and growth goes into the width (physical plan, Slice).
+     - floorplan check of utilization at the first placement
+     - planned
+   * - 11
+     - Strict alternation on a receive SRAM's read port gives each queue 4
+       words per 8 cycles, exactly what width-one raw rows need, so any stall
+       starves the slice.
+     - Minor
+     - A queue that is empty, or whose slice is not ready, gives its turn to
+       its partner. Each slice's link queue covers the registered round trip
+       of ``link_ready`` (specification, Receive path).
+     - narrow, with a stretch of width-one raw rows on one stripe
+     - planned
+   * - 12
+     - A row packet lost to an overflow or a frame error leaves the slice
+       decoding the next packet's rows in place of the lost ones. Its stripe
+       then runs rows behind the other three until a full reset.
+     - Serious
+     - Each row packet carries the row number of its first row and a restart
+       flag. A slice that gets a row number other than the next one expected
+       goes out of step, blanks its lines and raises a sequence error, and a
+       restart packet brings it back in step at the line it names
+       (specification, Header and In step and out of step).
+     - sequence and overflow
+     - planned
+   * - 13
+     - After an underrun the rest of the row is blanked and never written
+       whole to the history. The next row predicts from it, so it can only be
+       decoded late, after the missing runs, or on time from a wrong row
+       above.
+     - Moderate
+     - An underrun takes the slice out of step. It blanks every line until a
+       restart packet, whose rows are never decoded from a history written
+       before it (specification, In step and out of step).
+     - sequence
+     - planned
+   * - 14
+     - Run windows start at ``line_sync``. When lines are not a multiple of 8
+       cycles apart, the last history write of a row falls in a cycle that the
+       next row's fixed slots give to a read, and one of the two accesses is
+       lost.
+     - Serious
+     - The write waits in a one-word buffer that every read sees first, and
+       goes to the SRAM in the next free write slot, which may lie in the next
+       row's windows (specification, History).
+     - odd_spacing
+     - planned
+   * - 15
+     - Stripe configuration was applied at the next row start. A disabled
+       slice starts no row, so the packet that enables it again is never
+       applied, and the stripe stays off until ``rst_n``.
+     - Moderate
+     - A disabled slice keeps reading its link, discards row packets by their
+       length and applies configuration at once. The enable resets to 1, and
+       an enabled slice stays out of step until a restart packet
+       (specification, Configuration).
+     - config
+     - planned
+   * - 16
+     - A packet of 128 payload words takes 129 queue words with its header,
+       so two such packets need 258 of a stripe's 256 words. The second
+       overflows and is dropped, although the plan sized the queue for two.
+     - Serious
+     - The payload limit is 127 words, so two packets of the greatest size
+       with their headers fill the 256-word queue exactly (specification,
+       Header).
+     - overflow
+     - planned
+   * - 17
+     - The IR-drop check fed the TopMetal2 straps at both ends. At the east
+       edge only the next cluster's loaded grid continues, not a supply, and
+       a strap fed at one end drops four times as much as one fed at both.
+     - Serious
+     - VDD and VSS are fed only at the west ends of the TopMetal2 straps,
+       which are sized for the cluster's 2.0% from there (physical plan,
+       Power grid).
+     - IR drop, with the west ends as the only sources
+     - planned
