@@ -349,13 +349,13 @@ changes at a time.
 
 ``link_tx`` reads port B of each SRAM for its two queues in turn. A queue
 that is empty, or whose slice link is not ready, gives its turn to its
-partner. Each slice link has a prefetch buffer. Both ends of a link are registered,
-so ``link_ready`` works as a stop signal with a known delay, not as a
-handshake on each word: the slice takes every word offered with
-``link_valid``, and the cluster offers a word only in a cycle after it has
-sampled ``link_ready`` high. The slice holds ``link_ready`` high only while
-its link queue can take every word that the registered round trip may still
-bring, so no word is lost or taken twice.
+partner. Each slice link has a prefetch buffer. A word moves in every cycle in
+which ``link_valid`` and ``link_ready`` are both high at the rising edge,
+and a word offered while ``link_ready`` is low stays offered. Both signals
+leave a register at their sending end; the cluster uses ``link_ready``
+directly as the hold select of its link registers, so the link has no
+round-trip delay to cover. The slice lowers ``link_ready`` while its link
+queue has fewer than two free entries.
 
 Cluster configuration
 ~~~~~~~~~~~~~~~~~~~~~

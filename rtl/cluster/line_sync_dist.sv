@@ -1,0 +1,37 @@
+// Line sync distribution
+
+module line_sync_dist (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       line_sync,
+  output logic [3:0] slice_line_sync
+);
+
+  logic enable;
+  logic capture;
+  logic middle;
+
+  // Wait one cycle after reset, so that the slices, whose own reset
+  // synchronizers may release an edge later, are running first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= 1'b1;
+    end
+  end
+
+  // three stages, the last one per slice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+      middle <= 1'b0;
+      slice_line_sync <= 4'd0;
+    end else begin
+      capture <= line_sync & enable;
+      middle <= capture;
+      slice_line_sync <= {4{middle}};
+    end
+  end
+
+endmodule
