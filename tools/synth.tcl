@@ -1,0 +1,55 @@
+# Synthesis of one level by gatesyn
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+# libraries
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+set_thread_count $::env(SYNTH_THREADS)
+
+# registers
+# Every register of the RTL keeps its own flip-flop and polarity, so that
+# sign-off can pair the netlist with the RTL register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs $::env(SYNTH_RESETS)
+
+# sources and constraints
+read_rtl -top $top {*}$::env(SYNTH_FILES)
+link_design
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# keep instantiated clock gates
+# A clock gate whose enable is constant would otherwise be removed.
+set clock_gates {}
+foreach cell [delete_from_list [get_cells -hierarchical *] [all_registers -cells]] {
+  if {[get_property $cell ref_name] in $::env(SYNTH_CLOCK_GATES)} {
+    lappend clock_gates $cell
+  }
+}
+puts "keeping [llength $clock_gates] clock gates"
+if {[llength $clock_gates] > 0} {
+  set_dont_touch $clock_gates
+}
+
+# build
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+# reports
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_checks -path_count 20 > $out/paths.txt
+report_estimate > $out/estimate.txt
+
+# netlist
+write_netlist $out/$top.v
+puts "netlist $out/$top.v"
