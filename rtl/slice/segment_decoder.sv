@@ -1,0 +1,253 @@
+// Segment decoder
+
+module segment_decoder
+  import lid_slice_pkg::*;
+#(
+  parameter int LEFT_REACH = 64
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  header_valid,
+  input  logic [1:0]            header_action,
+  input  logic [11:0]           header_row,
+  input  logic [5:0]            header_rows,
+  input  logic                  header_flag,
+  input  logic [3:0]            header_width,
+  output logic                  header_accept,
+  input  logic [FIELD_BITS-1:0] field,
+  input  logic [7:0]            bits_available,
+  input  logic                  payload_loaded,
+  output logic [6:0]            consume,
+  output logic                  packet_done,
+  output logic                  packet_error,
+  input  logic [3:0]            config_width,
+  input  logic [5:0]            config_depth,
+  output logic [2:0]            check_count,
+  output logic [19:0]           check_rank,
+  input  logic                  check_ok,
+  output logic                  head_valid,
+  output logic [1:0]            head_kind,
+  output logic                  head_row_start,
+  output logic                  head_restart,
+  output logic                  head_config,
+  output logic [FIELD_BITS-1:0] head_field,
+  input  logic                  head_pop,
+  output logic [11:0]           restart_row,
+  output logic                  config_pending,
+  output logic                  config_pending_enable,
+  output logic [3:0]            config_pending_width,
+  input  logic                  config_taken,
+  input  logic                  flush
+);
+
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_RUNS = 2'd1;
+  localparam logic [1:0] STATE_END = 2'd2;
+  localparam logic [7:0] REACH = 8'(LEFT_REACH);
+
+  logic [1:0]  state;
+  logic [5:0]  rows_left;
+  logic [3:0]  runs_left;
+  logic        row_first;
+  logic [1:0]  mode;
+  logic [2:0]  count;
+  logic [6:0]  length;
+  logic        enough;
+  logic        window_full;
+  logic        invalid;
+  logic        head_free;
+  logic        decide;
+  logic        run_good;
+  logic        advance;
+  logic        run_error;
+  logic        late;
+  logic        end_step;
+  logic        marker_needed;
+  logic        header_ready;
+  logic        restart_attach;
+  logic        config_attach;
+  logic        write_entry;
+  logic [1:0]  entry_kind;
+  logic [FIELD_BITS-1:0] entry_field;
+
+  assign mode = field[1:0];
+  assign count = field[4:2];
+  assign check_count = count;
+  assign check_rank = field[24:5];
+  assign head_free = !head_valid;
+
+  // run length in bits
+  always_comb begin
+    case (mode)
+      MODE_COPY_LEFT: length = 7'd9;
+      MODE_COPY_UP: length = 7'd8;
+      MODE_PREDICT: begin
+        if (count == 3'd5) begin
+          length = 7'd69;
+        end else if (count != 3'd0 && count <= 3'd4) begin
+          length = 7'd25;
+        end else begin
+          length = 7'd5;
+        end
+      end
+      default: length = 7'd2;
+    endcase
+  end
+
+  // check the run
+  always_comb begin
+    case (mode)
+      MODE_COPY_LEFT: invalid = ({1'b0, field[8:2]} >= REACH);
+      MODE_COPY_UP: invalid = (field[7:2] == 6'd0) || (field[7:2] > config_depth);
+      MODE_PREDICT: invalid = (count >= 3'd6) || !check_ok;
+      default: invalid = 1'b1;
+    endcase
+  end
+
+  // A run is decoded once the window holds the longest run or the whole
+  // rest of the payload, so the bits consumed never wait for the length
+  // check. A run cut short by the payload end is an error, which ends the
+  // packet and drops the window anyway.
+  assign window_full = (bits_available >= 8'd69);
+  assign enough = window_full || (bits_available >= {1'b0, length});
+  assign decide = (state == STATE_RUNS) && head_free && !flush && (window_full || payload_loaded);
+  assign advance = decide && enough;
+  assign run_good = advance && !invalid;
+  assign run_error = decide && !(enough && !invalid);
+
+  // padding after the last row must be shorter than a word
+  assign late = (bits_available >= 8'd32) || !payload_loaded;
+  assign end_step = (state == STATE_END) && !flush && (head_free || !late);
+
+  // headers
+  // Only a sequence error takes a queue entry of its own. A restart and a
+  // configuration are flagged on the next entry, so they never hold up the
+  // first run of the next row.
+  assign marker_needed = (header_action == ACTION_SEQUENCE_ERROR);
+  assign header_ready = (header_action == ACTION_CONFIG) ? !config_pending : (head_free || !marker_needed);
+  assign header_accept = (state == STATE_IDLE) && header_valid && !flush && header_ready;
+
+  assign consume = decide ? length : 7'd0;
+  assign packet_done = run_error || end_step;
+  assign packet_error = run_error || (end_step && late);
+
+  // entry to write
+  always_comb begin
+    write_entry = 1'b0;
+    entry_kind = ENTRY_RUN;
+    entry_field = field;
+    if (header_accept && marker_needed) begin
+      write_entry = 1'b1;
+      entry_kind = ENTRY_SEQUENCE_ERROR;
+    end else if (run_good) begin
+      write_entry = 1'b1;
+    end else if (run_error || (end_step && late)) begin
+      write_entry = 1'b1;
+      entry_kind = ENTRY_DECODE_ERROR;
+    end
+  end
+
+  // queue head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_kind <= ENTRY_RUN;
+      head_row_start <= 1'b0;
+      head_restart <= 1'b0;
+      head_config <= 1'b0;
+      head_field <= '0;
+    end else if (flush) begin
+      head_valid <= 1'b0;
+    end else if (write_entry) begin
+      head_valid <= 1'b1;
+      head_kind <= entry_kind;
+      head_row_start <= row_first;
+      head_restart <= restart_attach;
+      head_config <= config_attach;
+      head_field <= entry_field;
+    end else if (head_pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  // restart and configuration waiting for the next entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_row <= '0;
+      restart_attach <= 1'b0;
+      config_attach <= 1'b0;
+      config_pending <= 1'b0;
+      config_pending_enable <= 1'b1;
+      config_pending_width <= 4'd15;
+    end else if (flush) begin
+      restart_attach <= 1'b0;
+      config_attach <= 1'b0;
+      config_pending <= 1'b0;
+    end else begin
+      if (write_entry) begin
+        restart_attach <= 1'b0;
+        config_attach <= 1'b0;
+      end
+      if (header_accept && header_action == ACTION_ROWS && header_flag) begin
+        restart_row <= header_row;
+        restart_attach <= 1'b1;
+      end
+      if (config_taken) begin
+        config_pending <= 1'b0;
+      end
+      if (header_accept && header_action == ACTION_CONFIG) begin
+        config_pending <= 1'b1;
+        config_pending_enable <= header_flag;
+        config_pending_width <= header_width;
+        config_attach <= 1'b1;
+      end
+    end
+  end
+
+  // row and run counting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      rows_left <= '0;
+      runs_left <= '0;
+      row_first <= 1'b0;
+    end else if (flush) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (header_accept && header_action == ACTION_ROWS) begin
+            state <= STATE_RUNS;
+            rows_left <= header_rows;
+            runs_left <= config_width;
+            row_first <= 1'b1;
+          end
+        end
+        STATE_RUNS: begin
+          // counts are don't care after an error, which ends the packet
+          if (advance) begin
+            row_first <= 1'b0;
+            runs_left <= runs_left - 4'd1;
+            if (runs_left == 4'd0) begin
+              runs_left <= config_width;
+              row_first <= 1'b1;
+              rows_left <= rows_left - 6'd1;
+              if (rows_left == 6'd0) begin
+                state <= STATE_END;
+              end
+            end
+          end
+          if (run_error) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          if (end_step) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
