@@ -1,0 +1,241 @@
+# LID cluster build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# Tool command lines live in tools/flow.mk.
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Decoder slice
+
+SLICE := build/slice
+SLICE_TOP := lid_slice
+SLICE_DESIGN := designs/slice.json
+SLICE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(SLICE_DESIGN))
+SLICE_SDC := constraints/slice.sdc constraints/slice_func.sdc constraints/slice_shift.sdc
+SLICE_FLOW := flow/slice
+SLICE_CONFIG := $(SLICE_FLOW)/config.mk
+SLICE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLICE_SRAM_LIBS := $(SLICE)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib $(SLICE)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
+SLICE_LIBS := $(STDCELL_SLOW_LIB) $(SLICE)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
+SLICE_FAST_LIBS := $(STDCELL_FAST_LIB) $(SLICE)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
+SLICE_TYP_LIBS := $(STDCELL_TYP_LIB) $(SLICE)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
+SLICE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+SLICE_NETLIST := $(SLICE)/synth/$(SLICE_TOP).v
+SLICE_WORK := $(SLICE)/flow
+SLICE_RESULTS := $(call layout_results,$(SLICE_WORK),$(SLICE_TOP))
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-views \
+	slice-picture ci-slice equiv-slice check-floorplan early-slice signoff-slice
+
+slice-synth: $(SLICE)/stamps/synth.done
+slice-floorplan: $(SLICE)/stamps/floorplan.done
+slice-place: $(SLICE)/stamps/place.done
+slice-cts: $(SLICE)/stamps/cts.done
+slice-grt: $(SLICE)/stamps/grt.done
+slice-route: $(SLICE)/stamps/route.done
+slice-final: $(SLICE)/stamps/final.done
+slice-gds: $(SLICE)/stamps/final.done
+slice-views: $(SLICE)/stamps/views.done
+slice-picture: $(SLICE)/$(SLICE_TOP).png
+
+# SRAM views
+# The flow reads the SRAM's Liberty without the limit on its outputs, which
+# reads 6.4e-14 pF; the constraints hold those pins to 64 fF instead.
+$(SLICE)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	mkdir -p $(@D)
+	sed '/max_capacitance *: *"6.4e-14"/d' $< > $@
+
+# synthesis
+$(SLICE)/stamps/synth.in: $(SLICE_SRAM_LIBS) FORCE
+	$(call content_stamp,$(SLICE_RTL) constraints/slice.sdc $(SLICE_SRAM_LIBS) tools/synth.tcl,$(SYNTH_WORDS))
+
+$(SLICE)/stamps/synth.done: $(SLICE)/stamps/synth.in
+	$(call synthesize,$(SLICE_TOP),$(SLICE)/synth,$(SLICE_RTL),constraints/slice.sdc,$(SLICE_LIBS),$(SLICE_LEFS))
+	@grep -E '^(cells|registers|area|worst|total)' $(SLICE)/synth/results.txt
+	touch $@
+
+# floorplan: outline, SRAMs, pins, scan flops and power grid
+SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SRAM_LIBS) $(SLICE_CONFIG) $(SLICE_FLOW)/floorplan.mk \
+	$(SLICE_FLOW)/floorplan.py $(SLICE_FLOW)/post_floorplan.tcl $(SLICE_FLOW)/pins.tcl \
+	$(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl \
+	$(SLICE_FLOW)/fastroute.tcl constraints/slice.sdc
+
+$(SLICE)/stamps/floorplan.in: $(SLICE)/stamps/synth.done FORCE
+	$(call content_stamp,$(SLICE_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
+
+$(SLICE)/stamps/floorplan.done: $(SLICE)/stamps/floorplan.in
+	rm -rf $(SLICE)/plan $(SLICE)/floorplan
+	python3 $(SLICE_FLOW)/floorplan.py --netlist $(SLICE_NETLIST) --out $(SLICE)/plan \
+	  --lef $(STDCELL_LEF) --lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+	$(call layout,floorplan,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),\
+	  do-yosys-canonicalize do-yosys do-1_synth do-floorplan,$(SLICE)/floorplan/flow.log)
+	$(call write_defs,$(SLICE_RESULTS),2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn,$(SLICE)/floorplan)
+	cp $(SLICE)/floorplan/2_4_floorplan_pdn.def $(SLICE)/floorplan/$(SLICE_TOP).def
+	touch $@
+
+# placement: global placement, scan stitch, repair and detailed placement
+SLICE_PLACE_INPUTS := $(SLICE)/floorplan/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/place.mk \
+	$(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/checks.tcl $(SLICE_FLOW)/timing.tcl $(SLICE_SDC)
+
+$(SLICE)/stamps/place.in: $(SLICE)/stamps/floorplan.done FORCE
+	$(call content_stamp,$(SLICE_PLACE_INPUTS),$(LAYOUT_WORDS))
+
+$(SLICE)/stamps/place.done: $(SLICE)/stamps/place.in
+	rm -rf $(SLICE)/place
+	$(call layout,place,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),do-place,$(SLICE)/place/flow.log)
+	$(call write_defs,$(SLICE_RESULTS),3_3_place_gp 3_4_place_resized 3_5_place_dp,$(SLICE)/place)
+	cp $(SLICE)/place/3_5_place_dp.def $(SLICE)/place/$(SLICE_TOP).def
+	$(call write_netlist,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/place/$(SLICE_TOP).v)
+	$(call layout_script,layout checks,$(SLICE_FLOW)/checks.tcl,$(SLICE)/place/checks.log,\
+	  CHECK_DB=$(SLICE_RESULTS)/3_place.odb CHECK_SDC=constraints/slice.sdc CHECK_LIBS='$(SLICE_LIBS)')
+	$(call constraint_check,$(SLICE)/place/checks.log)
+	$(call layout_script,timing,$(SLICE_FLOW)/timing.tcl,$(SLICE)/place/timing_func.rpt,\
+	  TIMING_DB=$(SLICE_RESULTS)/3_place.odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=0 TIMING_LIBS='$(SLICE_LIBS)' \
+	  PLATFORM_DIR=$(PLATFORM_DIR))
+	@grep -E '^(worst slack|tns)' $(SLICE)/place/timing_func.rpt
+	touch $@
+
+# clock tree, with timing repaired against the tree's budgets
+SLICE_CTS_INPUTS := $(SLICE)/place/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/cts.mk \
+	$(SLICE_FLOW)/post_cts.tcl $(SLICE_FLOW)/timing.tcl $(SLICE_SDC)
+
+$(SLICE)/stamps/cts.in: $(SLICE)/stamps/place.done FORCE
+	$(call content_stamp,$(SLICE_CTS_INPUTS),$(LAYOUT_WORDS))
+
+$(SLICE)/stamps/cts.done: $(SLICE)/stamps/cts.in
+	rm -rf $(SLICE)/cts
+	$(call layout,cts,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),do-cts,$(SLICE)/cts/flow.log)
+	$(call write_defs,$(SLICE_RESULTS),4_1_cts,$(SLICE)/cts)
+	cp $(SLICE)/cts/4_1_cts.def $(SLICE)/cts/$(SLICE_TOP).def
+	$(call slice_timing,$(SLICE)/cts,4_1_cts,placement)
+	touch $@
+
+# $(call slice_timing,FOLDER,STAGE,PARASITICS) reports functional timing of a
+# stage at the slow and the fast corner
+define slice_timing
+	$(call layout_script,timing at slow,$(SLICE_FLOW)/timing.tcl,$(1)/timing_slow.rpt,\
+	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
+	  TIMING_LIBS='$(SLICE_LIBS)' TIMING_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR))
+	$(call layout_script,timing at fast,$(SLICE_FLOW)/timing.tcl,$(1)/timing_fast.rpt,\
+	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
+	  TIMING_LIBS='$(SLICE_FAST_LIBS)' TIMING_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR))
+	@for corner in slow fast; do echo "$$corner:"; grep -E '^(worst slack|tns|Design area)' $(1)/timing_$$corner.rpt; done
+endef
+
+# global routing, with timing repaired on the routes and antennas mended
+SLICE_GRT_INPUTS := $(SLICE)/cts/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/route.mk \
+	$(SLICE_FLOW)/pre_global_route.tcl $(SLICE_FLOW)/fastroute.tcl $(SLICE_FLOW)/timing.tcl $(SLICE_SDC)
+
+$(SLICE)/stamps/grt.in: $(SLICE)/stamps/cts.done FORCE
+	$(call content_stamp,$(SLICE_GRT_INPUTS),$(LAYOUT_WORDS))
+
+$(SLICE)/stamps/grt.done: $(SLICE)/stamps/grt.in
+	rm -rf $(SLICE)/grt
+	$(call layout,global route,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),do-5_1_grt,$(SLICE)/grt/flow.log)
+	$(call write_defs,$(SLICE_RESULTS),5_1_grt,$(SLICE)/grt)
+	cp $(SLICE)/grt/5_1_grt.def $(SLICE)/grt/$(SLICE_TOP).def
+	$(call slice_timing,$(SLICE)/grt,5_1_grt,global_routing)
+	$(call route_gate,$(SLICE)/grt/flow.log,$(SLICE)/grt/timing_slow.rpt $(SLICE)/grt/timing_fast.rpt,$(SLICE_ROUTE_SLACK))
+	touch $@
+
+# Detailed routing starts only on global routes without overflow whose
+# setup and hold slack is no worse than this, in ns.
+SLICE_ROUTE_SLACK := -0.05
+
+# detailed routing and filler
+SLICE_ROUTE_INPUTS := $(SLICE)/grt/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/timing.tcl
+
+$(SLICE)/stamps/route.in: $(SLICE)/stamps/grt.done FORCE
+	$(call content_stamp,$(SLICE_ROUTE_INPUTS),$(LAYOUT_WORDS))
+
+$(SLICE)/stamps/route.done: $(SLICE)/stamps/route.in
+	rm -rf $(SLICE)/route
+	$(call layout,detailed route,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SLICE)/route/flow.log)
+	$(call write_defs,$(SLICE_RESULTS),5_2_route 5_3_fillcell,$(SLICE)/route)
+	cp $(SLICE)/route/5_3_fillcell.def $(SLICE)/route/$(SLICE_TOP).def
+	$(call slice_timing,$(SLICE)/route,5_3_fillcell,extracted)
+	touch $@
+
+# final database, extraction, netlist and GDS
+$(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done
+	rm -rf $(SLICE)/final
+	$(call layout,final,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),\
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(SLICE)/final/flow.log)
+	$(call layout,gds,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),do-gds,$(SLICE)/final/gds.log)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE)/final/$(SLICE_TOP).def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final/$(SLICE_TOP).gds
+	$(call write_netlist,$(SLICE_RESULTS)/6_final.odb,$(SLICE)/final/$(SLICE_TOP).v)
+	$(call slice_timing,$(SLICE)/final,6_final,extracted)
+	touch $@
+
+# abstract and timing views for the cluster, one corner a session
+$(SLICE)/stamps/views.done: $(SLICE)/stamps/final.done $(SLICE_FLOW)/views.tcl constraints/slice_views.sdc \
+	constraints/slice.sdc $(SLICE)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib scripts/check_views.py
+	rm -rf $(SLICE)/views
+	$(call slice_view,slow,$(SLICE_LIBS),1)
+	$(call slice_view,typ,$(SLICE_TYP_LIBS),0)
+	$(call slice_view,fast,$(SLICE_FAST_LIBS),0)
+	cp $(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/views/$(SLICE_TOP).gds
+	python3 scripts/check_views.py --slow $(SLICE)/views/$(SLICE_TOP)_slow.lib --typ $(SLICE)/views/$(SLICE_TOP)_typ.lib \
+	  --fast $(SLICE)/views/$(SLICE_TOP)_fast.lib --lef $(SLICE)/views/$(SLICE_TOP).lef
+	touch $@
+
+# $(call slice_view,CORNER,LIBS,LEF) writes one corner's timing view, and the
+# abstract where LEF is 1
+define slice_view
+	$(call layout_script,view $(1),$(SLICE_FLOW)/views.tcl,$(SLICE)/views/$(1).log,\
+	  VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_LEF=$(3) VIEW_DB=$(SLICE_RESULTS)/6_final.odb \
+	  VIEW_SDC=constraints/slice_views.sdc VIEW_OUT=$(SLICE)/views PLATFORM_DIR=$(PLATFORM_DIR))
+endef
+
+# layout picture
+$(SLICE)/$(SLICE_TOP).png: $(SLICE)/stamps/final.done $(SLICE_FLOW)/picture.tcl
+	$(call picture,$(SLICE_FLOW)/picture.tcl,$(SLICE)/picture.log,\
+	  PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE)/final/$(SLICE_TOP).def PICTURE_OUT=$@)
+
+# checks on the placed slice
+# check-floorplan judges the placement that is there, without building it first.
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(SLICE)/place/$(SLICE_TOP).def --config $(SLICE_CONFIG) \
+	  --lef $(STDCELL_LEF) --lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+
+early-slice: $(SLICE)/stamps/place.done
+	signoff run signoff/slice.toml --early $(SLICE)/place/$(SLICE_TOP).def --out build/signoff_slice_early
+
+equiv-slice: $(SLICE)/stamps/place.done
+	$(call equivalence,$(SLICE_TOP),$(SLICE)/equivalence,$(SLICE_RTL),$(SLICE)/place/$(SLICE_TOP).v,\
+	  $(SLICE)/synth/stages,$(SLICE_LIBS))
+
+# continuous integration of the slice: the flow through placement
+ci-slice: slice-place
+
+# whole sign-off of the routed slice, with its views for the cluster
+signoff-slice: $(SLICE)/stamps/final.done $(SLICE)/stamps/views.done
+	signoff run signoff/slice.toml --out build/signoff_slice_full
+
+.PHONY: clean-slice
+clean-slice:
+	rm -rf $(SLICE)
+
+# ----------------------------------------------------------------------------
+# Cluster
+# The cluster's tool command lines and targets come from their own include
+# files; its targets may add prerequisites to ci below.
+
+-include tools/cluster.mk
+-include flow/cluster/cluster.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+
+# The slice's flow, the checks on its placement and the proof of its netlist,
+# then the design checks and the testbench.
+.PHONY: ci signoff-design
+signoff-design:
+	signoff run signoff/slice.toml --only lock,design,bench --out build/signoff_slice_design
+
+ci: ci-slice check-floorplan early-slice equiv-slice signoff-design

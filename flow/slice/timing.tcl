@@ -1,0 +1,38 @@
+# Slice timing at one corner
+
+foreach lib $::env(TIMING_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TIMING_DB)
+if {$::env(TIMING_TREE)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TIMING_SDC)
+if {$::env(TIMING_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics of the stage: placement, global routes or extraction
+source $::env(PLATFORM_DIR)/setRC.tcl
+set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
+if {$parasitics eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -$parasitics
+}
+
+# summary
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# area and use of the core
+report_design_area
+
+# worst ends and paths
+report_checks -path_delay max -path_group clk_core -format end -group_path_count 30 -endpoint_path_count 1 -digits 3
+report_checks -path_delay max -path_group clk_core -group_path_count 3 -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -format end -group_path_count 30 -endpoint_path_count 1 -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
