@@ -1,0 +1,123 @@
+# Decompression cluster, top level
+include = "signoff/cluster.limits.toml"
+design = "design.json"
+patience = 4
+
+# The slice's views come from its placed database; an early run before
+# that exists can take the stand-in views by -D slice_views=build/cluster/standin.
+[vars]
+slice_views = "build/slice/views"
+
+[files]
+synth = "build/cluster/synth/lid_cluster.v"
+def = "build/cluster/final/lid_cluster.def"
+gds = "build/cluster/final/lid_cluster.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]
+
+# hardened slice, from its own run
+[[macro]]
+name = "lid_slice"
+lef = "$slice_views/lid_slice.lef"
+gds = "$slice_views/lid_slice.gds"
+lib = { slow = "$slice_views/lid_slice_slow.lib", typical = "$slice_views/lid_slice_typ.lib", fast = "$slice_views/lid_slice_fast.lib" }
+
+# kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# receiver, a black box
+[[macro]]
+name = "lid_rx_phy"
+lef = "views/lid_rx_phy.lef"
+lib = { slow = "views/lid_rx_phy_slow.lib", typical = "views/lid_rx_phy_typ.lib", fast = "views/lid_rx_phy_fast.lib" }
+model = ["tb/lid_rx_phy_model.sv"]
+
+# The receiver runs rx_clk in shift mode too, where it only launches the
+# receiver's outputs into flops that shift on clk_core.
+[[timing.clock]]
+name = "rx_clk"
+modes = ["shift"]
+period_ns = 16.0
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.analog_port]]
+name = ["lane_p*", "lane_n*"]
+reason = "serial lanes run straight from the west pins to the receiver's analog inputs and carry no clocked data"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rxbuf_queues.g_queue*.cross_gray*"]
+reason = "committed write pointers into clk_core, in Gray code, stepping one word per rx_clk cycle so that one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rxbuf_queues.g_queue*.read_gray*"]
+reason = "read pointers into rx_clk, in Gray code, stepping one word per read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_parser.config_request"]
+reason = "request toggle of the cluster configuration handshake into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_ctrl.config_ack"]
+reason = "acknowledge toggle of the cluster configuration handshake back into rx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_parser.error_toggle*"]
+reason = "receive error events cross as toggles into the sticky status flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_parser.config_lanes*", "u_rx_parser.config_clear*"]
+reason = "lane enables and status clears are held while the request is open and taken on clk_core only when the synchronized request changes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "each slice takes rst_n at its port and releases it through its own two-stage synchronizer, which the slice's own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a two-stage synchronizer in each domain and in each slice"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses every reset synchronizer, so each domain's reset comes straight from rst_n while it shifts"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after the floorplan, so the chains and scan outputs exist only in the layout"
+
+# Feed points
+# VDD and VSS enter only at the west ends of the TopMetal2 straps: the east
+# edge meets the next cluster's grid, which is a load and not a supply. The
+# straps level with the lanes stop east of the receiver's pins and take no
+# feed. The floorplan generator writes these points with each plan.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 1.000, 49.920], ["TopMetal2", 1.000, 173.920], ["TopMetal2", 1.000, 297.920], ["TopMetal2", 1.000, 421.920], ["TopMetal2", 1.000, 545.920], ["TopMetal2", 1.000, 669.920], ["TopMetal2", 1.000, 793.920], ["TopMetal2", 1.000, 917.920], ["TopMetal2", 1.000, 1165.920], ["TopMetal2", 1.000, 1289.920], ["TopMetal2", 1.000, 1413.920], ["TopMetal2", 1.000, 1537.920], ["TopMetal2", 1.000, 1661.920], ["TopMetal2", 1.000, 1785.920], ["TopMetal2", 1.000, 1909.920], ["TopMetal2", 1.000, 2033.920]]
+sources.VSS = [["TopMetal2", 1.000, 69.920], ["TopMetal2", 1.000, 193.920], ["TopMetal2", 1.000, 317.920], ["TopMetal2", 1.000, 441.920], ["TopMetal2", 1.000, 565.920], ["TopMetal2", 1.000, 689.920], ["TopMetal2", 1.000, 813.920], ["TopMetal2", 1.000, 937.920], ["TopMetal2", 1.000, 1185.920], ["TopMetal2", 1.000, 1309.920], ["TopMetal2", 1.000, 1433.920], ["TopMetal2", 1.000, 1557.920], ["TopMetal2", 1.000, 1681.920], ["TopMetal2", 1.000, 1805.920], ["TopMetal2", 1.000, 1929.920], ["TopMetal2", 1.000, 2053.920]]
+sources.VDDA = [["TopMetal2", 1.000, 978.000]]
