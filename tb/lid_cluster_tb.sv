@@ -1,0 +1,1719 @@
+// Cluster testbench
+
+module lid_cluster_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lid_tb_pkg::*;
+
+  localparam int STRIPES = 4;
+  localparam int MAX_LINES = 4096;
+  localparam int STREAM_MAX = 1 << 19;
+  localparam int EXPECT_MAX = STRIPES * MAX_LINES * 17;
+  localparam int PACKET_MAX = 1 << 15;
+  localparam int ROW_START_LATENCY = 36;
+  localparam int CASE_START_CYCLES = 40;
+  localparam real RESET_MIN_NS = 80.0;
+  localparam int PRINT_LIMIT = 80;
+
+  // Packets whose last word left the receiver fewer rx_clk cycles than this
+  // before rx_rst_n fell may or may not have been committed.
+  localparam int COMMIT_WINDOW = 10;
+
+  // Words that leave the receiver this many rx_clk edges after rx_rst_n
+  // fell may still meet a domain that is not yet in reset.
+  localparam int LATE_WINDOW = 3;
+
+  typedef enum logic [2:0] {
+    LINE_UNSET,
+    LINE_DATA,
+    LINE_BLANK,
+    LINE_FREE,
+    LINE_FREE_SWITCH,
+    LINE_SKIP
+  } line_kind_t;
+
+  typedef enum logic [1:0] {
+    FREE_UNDECIDED,
+    FREE_COMMITTED,
+    FREE_DROPPED
+  } free_state_t;
+
+  typedef enum logic [1:0] {
+    PACKET_KEPT,
+    PACKET_EITHER,
+    PACKET_DROPPED
+  } packet_outcome_t;
+
+  // ports
+  logic         clk_core = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         rx_rst_n = 1'b1;
+  logic         line_sync = 1'b0;
+  logic [127:0] dose_in = '0;
+  logic [7:0]   status;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [11:0]  scan_in = '0;
+  logic [11:0]  scan_out;
+  logic [31:0]  pix_data;
+  logic [3:0]   pix_row_start;
+  logic [127:0] dose_out;
+  logic [3:0]   lane_p = 4'b0101;
+  logic [3:0]   lane_n = 4'b1010;
+
+  lid_cluster dut (
+    .clk_core     (clk_core),
+    .rst_n        (rst_n),
+    .rx_rst_n     (rx_rst_n),
+    .line_sync    (line_sync),
+    .dose_in      (dose_in),
+    .status       (status),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .pix_data     (pix_data),
+    .pix_row_start(pix_row_start),
+    .dose_out     (dose_out),
+    .lane_p       (lane_p),
+    .lane_n       (lane_n)
+  );
+
+  // run options
+  string       test_name = "workload";
+  bit          verbose = 1'b0;
+  int unsigned seed = 1;
+  real         period_ns = 8.5106;
+
+  // error count
+  int errors = 0;
+  int printed = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (printed < PRINT_LIMIT) begin
+      $display("%t ERROR %s", $realtime, message);
+    end
+    printed++;
+  endfunction
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // expected lines
+  line_kind_t  line_kind[STRIPES][MAX_LINES];
+  logic [4:0]  line_width[STRIPES][MAX_LINES];
+  logic [63:0] line_word[STRIPES][MAX_LINES][16];
+  bit          line_bad[STRIPES][MAX_LINES];
+  longint      line_cycle[MAX_LINES];
+  int          lines_issued = 0;
+  int          out_line = 0;
+
+  // output windows
+  int          window_line[STRIPES];
+  longint      window_start[STRIPES];
+  int          window_width[STRIPES];
+  bit          window_skip[STRIPES];
+  logic [63:0] capture[STRIPES][16];
+  free_state_t free_state[STRIPES];
+
+  // results
+  int     lines_checked = 0;
+  int     lines_failed = 0;
+  int     lines_free_kept = 0;
+  int     lines_free_dropped = 0;
+  longint pixels_matched = 0;
+  int     figure_first_line = -1;
+  int     figure_last_line = -1;
+  bit     in_core_reset = 1'b0;
+
+  // width and enable in force for lines the bench fills itself
+  int fill_width[STRIPES];
+  bit fill_enable[STRIPES];
+  bit fill_lazy = 1'b0;
+
+  // Start a new line numbering, as rst_n does.
+  task automatic clear_lines();
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int n = 0; n < MAX_LINES; n++) begin
+        line_kind[s][n] = LINE_UNSET;
+        line_width[s][n] = '0;
+        line_bad[s][n] = 1'b0;
+      end
+      window_line[s] = -1;
+      window_skip[s] = 1'b0;
+      free_state[s] = FREE_UNDECIDED;
+    end
+    lines_issued = 0;
+    out_line = 0;
+  endtask
+
+  // Set a line the bench decoded itself.
+  function automatic void set_line_data(int s, int n, int width, logic [63:0] words[16]);
+    line_kind[s][n] = LINE_DATA;
+    line_width[s][n] = 5'(width);
+    for (int i = 0; i < 16; i++) begin
+      line_word[s][n][i] = (i < width) ? words[i] : 64'd0;
+    end
+  endfunction
+
+  function automatic void set_line_blank(int s, int n, int width);
+    line_kind[s][n] = LINE_BLANK;
+    line_width[s][n] = 5'(width);
+    for (int i = 0; i < 16; i++) begin
+      line_word[s][n][i] = '0;
+    end
+  endfunction
+
+  // line scheduler
+  bit     line_run = 1'b0;
+  longint line_next_cycle = 0;
+  int     line_period = 128;
+  int     line_limit = 0;
+  bit     line_probe = 1'b0;
+  bit     line_early = 1'b0;
+
+  always @(negedge clk_core) begin
+    line_sync = 1'b0;
+    if (line_probe) begin
+      line_sync = 1'b1;
+      line_probe = 1'b0;
+    end else if (line_early || (line_run && cycle >= line_next_cycle && lines_issued < line_limit)) begin
+      if (fill_lazy) begin
+        for (int s = 0; s < STRIPES; s++) begin
+          if (line_kind[s][lines_issued] == LINE_UNSET) begin
+            set_line_blank(s, lines_issued, fill_enable[s] ? fill_width[s] : 0);
+          end
+        end
+      end
+      line_cycle[lines_issued] = cycle;
+      lines_issued++;
+      line_sync = 1'b1;
+      if (line_early) begin
+        line_early = 1'b0;
+      end else begin
+        line_next_cycle = line_next_cycle + line_period;
+      end
+    end
+  end
+
+  // Compare one finished line with its expectation.
+  function automatic void evaluate_line(int s);
+    int          n;
+    int          width;
+    bit          same_expected;
+    bit          same_blank;
+    bit          ok;
+    line_kind_t  kind;
+    n = window_line[s];
+    width = window_width[s];
+    kind = line_kind[s][n];
+    same_expected = 1'b1;
+    same_blank = 1'b1;
+    for (int i = 0; i < width; i++) begin
+      if (capture[s][i] !== line_word[s][n][i]) begin
+        same_expected = 1'b0;
+      end
+      if (capture[s][i] !== 64'd0) begin
+        same_blank = 1'b0;
+      end
+    end
+    ok = 1'b1;
+    case (kind)
+      LINE_DATA: begin
+        ok = same_expected;
+      end
+      LINE_BLANK: begin
+        ok = same_blank;
+      end
+      LINE_FREE, LINE_FREE_SWITCH: begin
+        if (free_state[s] == FREE_DROPPED && kind == LINE_FREE) begin
+          ok = same_blank;
+        end else if (free_state[s] == FREE_COMMITTED && kind == LINE_FREE) begin
+          ok = same_expected;
+        end else begin
+          ok = same_expected || same_blank;
+          if (same_expected && !same_blank) begin
+            free_state[s] = FREE_COMMITTED;
+          end else if (same_blank && !same_expected) begin
+            free_state[s] = FREE_DROPPED;
+          end else if (kind == LINE_FREE_SWITCH) begin
+            free_state[s] = FREE_UNDECIDED;
+          end
+        end
+        if (ok && free_state[s] == FREE_DROPPED) begin
+          lines_free_dropped++;
+        end else if (ok) begin
+          lines_free_kept++;
+        end
+      end
+      default: begin
+      end
+    endcase
+    lines_checked++;
+    if (!ok) begin
+      line_bad[s][n] = 1'b1;
+      for (int i = 0; i < width; i++) begin
+        logic [63:0] wanted;
+        wanted = (kind == LINE_BLANK || free_state[s] == FREE_DROPPED) ? 64'd0 : line_word[s][n][i];
+        if (capture[s][i] !== wanted) begin
+          fail($sformatf("MISMATCH stripe %0d line %0d word %0d got %016h expected %016h%s", s, n, i,
+                         capture[s][i], wanted,
+                         (kind == LINE_BLANK) ? " (blank line)" :
+                         (kind == LINE_DATA) ? "" : " (kept or blank)"));
+        end
+      end
+    end
+    if (line_bad[s][n]) begin
+      lines_failed++;
+    end else if (kind == LINE_DATA && n >= figure_first_line && n <= figure_last_line) begin
+      pixels_matched += 64 * width;
+    end
+    window_line[s] = -1;
+  endfunction
+
+  // output checker
+  always @(negedge clk_core) begin
+    logic [7:0] pixels;
+    logic       start;
+    bit         starting;
+    int         n;
+    int         offset;
+    if (in_core_reset) begin
+      if (pix_data !== '0 || pix_row_start !== '0) begin
+        fail($sformatf("pixel outputs %h %h not 0 in reset", pix_data, pix_row_start));
+      end
+      if (status !== '0) begin
+        fail($sformatf("status %h not 0 in reset", status));
+      end
+    end else begin
+      starting = 1'b0;
+      n = out_line;
+      if (out_line < lines_issued && line_cycle[out_line] + ROW_START_LATENCY == cycle) begin
+        starting = 1'b1;
+      end
+      for (int s = 0; s < STRIPES; s++) begin
+        pixels = pix_data[8*s+:8];
+        start = pix_row_start[s];
+        if ($isunknown(pixels) || $isunknown(start)) begin
+          fail($sformatf("stripe %0d outputs unknown: %b %b", s, start, pixels));
+        end
+        if (starting) begin
+          if (line_kind[s][n] == LINE_SKIP || line_kind[s][n] == LINE_UNSET) begin
+            window_line[s] = -1;
+            window_skip[s] = 1'b1;
+          end else begin
+            window_skip[s] = 1'b0;
+            if (start !== (line_width[s][n] != 0)) begin
+              fail($sformatf("ROW START stripe %0d line %0d got %b expected %b", s, n, start,
+                             line_width[s][n] != 0));
+              line_bad[s][n] = 1'b1;
+            end
+            if (line_width[s][n] != 0) begin
+              if (window_line[s] >= 0) begin
+                fail($sformatf("stripe %0d line %0d starts before line %0d ends", s, n,
+                               window_line[s]));
+                line_bad[s][window_line[s]] = 1'b1;
+                evaluate_line(s);
+              end
+              window_line[s] = n;
+              window_start[s] = cycle;
+              window_width[s] = line_width[s][n];
+              for (int i = 0; i < 16; i++) begin
+                capture[s][i] = '0;
+              end
+            end
+          end
+        end else if (!window_skip[s] && start !== 1'b0) begin
+          fail($sformatf("ROW START stripe %0d high outside a line start, cycle %0d", s, cycle));
+        end
+        if (window_line[s] >= 0) begin
+          offset = int'(cycle - window_start[s]);
+          capture[s][offset/8][8*(offset%8)+:8] = pixels;
+          if (offset == 8 * window_width[s] - 1) begin
+            evaluate_line(s);
+          end
+        end else if (!window_skip[s] && pixels !== 8'd0) begin
+          fail($sformatf("PIXELS stripe %0d %h outside a line, cycle %0d", s, pixels, cycle));
+        end
+      end
+      if (starting) begin
+        out_line++;
+      end
+    end
+  end
+
+  // dose bus
+  logic [127:0] dose_history[4];
+  longint       dose_checked_from = 3;
+  longint       dose_checks = 0;
+
+  always @(negedge clk_core) begin
+    logic [127:0] value;
+    if (cycle >= dose_checked_from) begin
+      dose_checks++;
+      if (dose_out !== dose_history[(cycle - 2) % 4]) begin
+        fail($sformatf("DOSE cycle %0d got %h expected %h", cycle, dose_out,
+                       dose_history[(cycle - 2) % 4]));
+      end
+    end
+    value = {$urandom, $urandom, $urandom, $urandom};
+    dose_history[cycle % 4] = value;
+    dose_in = value;
+  end
+
+  // status never unknown once out of reset
+  logic [7:0] status_seen = '0;
+  logic [3:0] lanes_seen = 4'hf;
+
+  always @(negedge clk_core) begin
+    if (rst_n && $isunknown(status)) begin
+      fail($sformatf("status unknown: %b", status));
+    end
+    if (verbose && lane_enable_seen !== lanes_seen) begin
+      $display("%t lane enables %b", $realtime, lane_enable_seen);
+    end
+    lanes_seen = lane_enable_seen;
+    if (verbose && status !== status_seen) begin
+      $display("%t status %b, line %0d", $realtime, status, lines_issued - 1);
+    end
+    status_seen = status;
+  end
+
+  // wait helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_rx_edges(int count);
+    longint target;
+    target = rx_edges + count;
+    wait (rx_edges >= target);
+  endtask
+
+  // Wait until every issued line has left the pixel outputs.
+  task automatic drain_lines();
+    longint limit;
+    limit = cycle + 200000;
+    line_run = 1'b0;
+    while ((out_line < lines_issued || window_line[0] >= 0 || window_line[1] >= 0 ||
+            window_line[2] >= 0 || window_line[3] >= 0) && cycle < limit) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(8);
+  endtask
+
+  // packet list
+  int              packet_count = 0;
+  longint          packet_first[PACKET_MAX];
+  longint          packet_last[PACKET_MAX];
+  logic [3:0]      packet_type[PACKET_MAX];
+  int              packet_stripe[PACKET_MAX];
+  bit              packet_restart[PACKET_MAX];
+  int              packet_first_row[PACKET_MAX];
+  int              packet_rows[PACKET_MAX];
+  packet_outcome_t packet_outcome[PACKET_MAX];
+  bit              packet_lost[PACKET_MAX];
+
+  function automatic void add_packet(longint first, longint last, logic [3:0] kind, int stripe,
+                                     bit restart, int first_row, int rows);
+    packet_first[packet_count] = first;
+    packet_last[packet_count] = last;
+    packet_type[packet_count] = kind;
+    packet_stripe[packet_count] = stripe;
+    packet_restart[packet_count] = restart;
+    packet_first_row[packet_count] = first_row;
+    packet_rows[packet_count] = rows;
+    packet_outcome[packet_count] = PACKET_KEPT;
+    packet_lost[packet_count] = 1'b0;
+    packet_count++;
+  endfunction
+
+  // Mark what an rx_rst_n did to the lines of each stripe. Kept packets come
+  // before the affected group and after it in stream order, never inside.
+  int lines_excluded = 0;
+  int packet_scan_from = 0;
+
+  // Packets still queued at the receiver never leave it.
+  function automatic void flush_receiver();
+    for (int p = packet_scan_from; p < packet_count; p++) begin
+      if (packet_last[p] >= rx_taken) begin
+        packet_lost[p] = 1'b1;
+      end
+    end
+    rx_entries.delete();
+  endfunction
+
+  int late_restart[STRIPES][$];
+
+  // Whether a packet not yet sent leaves the receiver 256 cycles before the
+  // line of its first row; the receiver takes one entry an edge from now on.
+  function automatic bit packet_on_time(int p);
+    realtime delivered;
+    realtime line_time;
+    longint  line_at;
+    delivered = rx_edge_time + 16.0 * real'(packet_last[p] - rx_taken + 1);
+    if (packet_last[p] < rx_taken) begin
+      delivered = real'(rx_phase_ps) / 1000.0 + 16.0 * real'(rx_take_edge[packet_last[p]] - 1);
+    end
+    if (packet_first_row[p] < lines_issued) begin
+      return 1'b0;
+    end
+    line_at = line_next_cycle + longint'(packet_first_row[p] - lines_issued) * longint'(line_period);
+    line_time = $realtime + real'(line_at - cycle) * period_ns;
+    return line_time - delivered >= 264.0 * period_ns;
+  endfunction
+
+  task automatic apply_rx_reset(longint fall_edge, longint resume_taken);
+    int first_affected[STRIPES];
+    int first_dropped[STRIPES];
+    int skip_from[STRIPES];
+    int restart_row[STRIPES];
+    int last_affected;
+    last_affected = -1;
+    for (int s = 0; s < STRIPES; s++) begin
+      first_affected[s] = MAX_LINES;
+      first_dropped[s] = MAX_LINES;
+      skip_from[s] = MAX_LINES;
+      restart_row[s] = MAX_LINES;
+    end
+    for (int p = packet_scan_from; p < packet_count; p++) begin
+      bit     lost;
+      longint last_edge;
+      lost = packet_lost[p] || packet_last[p] >= resume_taken;
+      for (longint e = packet_first[p]; e <= packet_last[p] && e < rx_taken && !lost; e++) begin
+        if (!rx_take_delivered[e]) begin
+          lost = 1'b1;
+        end
+      end
+      last_edge = lost ? 0 : rx_take_edge[packet_last[p]];
+      if (packet_first[p] >= resume_taken && !packet_lost[p]) begin
+        packet_outcome[p] = PACKET_KEPT;
+      end else if (lost) begin
+        packet_outcome[p] = PACKET_DROPPED;
+      end else if (last_edge < fall_edge - COMMIT_WINDOW) begin
+        packet_outcome[p] = PACKET_KEPT;
+      end else if (last_edge <= fall_edge + LATE_WINDOW) begin
+        packet_outcome[p] = PACKET_EITHER;
+      end else begin
+        packet_outcome[p] = PACKET_DROPPED;
+      end
+    end
+    if (verbose) begin
+      for (int p = packet_scan_from; p < packet_count; p++) begin
+        if (packet_last[p] >= rx_taken - 200 && packet_first[p] < resume_taken + 100) begin
+          $display("  packet %0d entries %0d..%0d type %0d stripe %0d restart %0d rows %0d+%0d: %s, last word at %0.1f ns",
+                   p, packet_first[p], packet_last[p], packet_type[p], packet_stripe[p],
+                   packet_restart[p], packet_first_row[p], packet_rows[p], packet_outcome[p].name(),
+                   packet_last[p] < rx_taken ? real'(rx_phase_ps) / 1000.0 + 16.0 * real'(rx_take_edge[packet_last[p]] - 1) : -1.0);
+        end
+      end
+      $display("  fall at edge %0d, resume at entry %0d", fall_edge, resume_taken);
+    end
+    for (int p = packet_scan_from; p < packet_count; p++) begin
+      int s;
+      s = packet_stripe[p];
+      if (packet_outcome[p] != PACKET_KEPT && packet_type[p] != 4'd15) begin
+        last_affected = p;
+        if (packet_type[p] == 4'(TYPE_ROW)) begin
+          if (packet_first_row[p] < first_affected[s]) begin
+            first_affected[s] = packet_first_row[p];
+          end
+          if (packet_outcome[p] == PACKET_DROPPED && packet_first_row[p] < first_dropped[s]) begin
+            first_dropped[s] = packet_first_row[p];
+          end
+        end else if (packet_type[p] == 4'(TYPE_STRIPE_CONFIG)) begin
+          skip_from[s] = lines_issued;
+        end
+      end
+    end
+    // The slice comes back at the first restart after the group whose rows
+    // are on time; a later one may come through or not.
+    for (int p = last_affected + 1; p < packet_count; p++) begin
+      int s;
+      s = packet_stripe[p];
+      if (packet_type[p] == 4'(TYPE_ROW) && packet_restart[p] && restart_row[s] == MAX_LINES &&
+          packet_first_row[p] > first_affected[s]) begin
+        if (packet_on_time(p)) begin
+          restart_row[s] = packet_first_row[p];
+        end else begin
+          late_restart[s].push_back(packet_first_row[p]);
+        end
+      end
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      if (first_affected[s] < out_line) begin
+        fail($sformatf("stripe %0d: a packet that rx_rst_n hit starts on line %0d, already output",
+                       s, first_affected[s]));
+        first_affected[s] = out_line;
+      end
+
+      // A line that had rows turns free, or blank once a dropped packet is
+      // sure; lines without rows stay blank.
+      for (int n = first_affected[s]; n < restart_row[s] && n < MAX_LINES; n++) begin
+        if (line_kind[s][n] == LINE_DATA || line_kind[s][n] == LINE_FREE ||
+            line_kind[s][n] == LINE_FREE_SWITCH) begin
+          line_kind[s][n] = (n >= first_dropped[s]) ? LINE_BLANK : LINE_FREE;
+        end
+      end
+      for (int i = 0; i < late_restart[s].size(); i++) begin
+        int row;
+        row = late_restart[s][i];
+        if (row < restart_row[s]) begin
+          for (int n = row; n < restart_row[s] && n < MAX_LINES; n++) begin
+            if (line_kind[s][n] == LINE_BLANK) begin
+              line_kind[s][n] = LINE_FREE;
+            end
+          end
+          line_kind[s][row] = LINE_FREE_SWITCH;
+          $display("%t rx_rst_n: stripe %0d restart at line %0d is not on time", $realtime, s, row);
+        end
+      end
+      late_restart[s].delete();
+      for (int p = packet_scan_from; p < packet_count; p++) begin
+        if (packet_stripe[p] == s && packet_type[p] == 4'(TYPE_ROW) &&
+            packet_outcome[p] == PACKET_EITHER && packet_first_row[p] < first_dropped[s] &&
+            packet_first_row[p] >= first_affected[s] && line_kind[s][packet_first_row[p]] == LINE_FREE) begin
+          line_kind[s][packet_first_row[p]] = LINE_FREE_SWITCH;
+        end
+      end
+      free_state[s] = FREE_UNDECIDED;
+      for (int n = skip_from[s]; n < MAX_LINES; n++) begin
+        line_kind[s][n] = LINE_SKIP;
+        lines_excluded++;
+      end
+      if (first_affected[s] < MAX_LINES) begin
+        $display("%t rx_rst_n: stripe %0d lines %0d to %0d kept or blank, blank from %0d up to %0d",
+                 $realtime, s, first_affected[s], first_dropped[s] - 1, first_dropped[s],
+                 restart_row[s] - 1);
+      end
+    end
+    packet_scan_from = packet_count;
+  endtask
+
+  // ------------------------------------------------------------------
+  // The bench's own streams
+
+  row_coder    coder = new();
+  int          next_row[STRIPES];
+  bit          needs_restart[STRIPES];
+  int          run_mix = 0;
+
+  task automatic reset_reference();
+    coder.reset();
+    for (int s = 0; s < STRIPES; s++) begin
+      needs_restart[s] = 1'b1;
+      fill_width[s] = 16;
+      fill_enable[s] = 1'b1;
+    end
+  endtask
+
+  // Words of a packet under construction
+  logic [31:0] packet_words[$];
+
+  // Queue a packet's words at the receiver and list it.
+  task automatic send_words(logic [3:0] kind, int stripe, bit restart, int first_row, int rows);
+    longint first;
+    first = rx_taken + rx_entries.size();
+    for (int i = 0; i < packet_words.size(); i++) begin
+      rx_entries.push_back({1'b1, i == 0, packet_words[i]});
+    end
+    add_packet(first, first + packet_words.size() - 1, kind, stripe, restart, first_row, rows);
+  endtask
+
+  // Build a row packet of random rows for stripe s; rows go on lines of the
+  // same number. Row bad_row, if any, holds a mode 3 run.
+  task automatic send_row_packet(int s, int first_row, int rows, bit restart, int bad_row = -1);
+    logic [63:0] words[16];
+    int          good;
+    int          width;
+    bit          broken;
+    coder.run_mix = run_mix;
+    coder.start_packet(s, restart);
+    width = coder.width[s];
+    broken = 1'b0;
+    for (int r = 0; r < rows; r++) begin
+      int row;
+      row = first_row + r;
+      good = coder.random_row(s, row, r == bad_row, words);
+      if (row < MAX_LINES) begin
+        if (broken) begin
+          set_line_blank(s, row, width);
+        end else begin
+          set_line_data(s, row, width, words);
+        end
+      end
+      if (good < width) begin
+        broken = 1'b1;
+      end
+    end
+    coder.packet_words(packet_words);
+    packet_words[0] = row_header(s, packet_words.size() - 1, restart, rows, first_row);
+    send_words(4'(TYPE_ROW), s, restart, first_row, rows);
+    next_row[s] = first_row + rows;
+    needs_restart[s] = broken;
+  endtask
+
+  // A slice in step applies a configuration from its next packet's rows on;
+  // out of step it applies it at once.
+  task automatic send_stripe_config(int s, bit enable, int width, int depth, bit in_step = 1'b0);
+    packet_words.delete();
+    packet_words.push_back(stripe_config_header(s, enable, width, depth));
+    send_words(4'(TYPE_STRIPE_CONFIG), s, 1'b0, 0, 0);
+    coder.width[s] = width;
+    coder.depth[s] = depth;
+    coder.enable[s] = enable;
+    fill_width[s] = width;
+    fill_enable[s] = enable;
+    if (!in_step) begin
+      needs_restart[s] = 1'b1;
+    end
+  endtask
+
+  task automatic send_cluster_config(logic [3:0] lanes);
+    packet_words.delete();
+    packet_words.push_back(cluster_config_header(lanes));
+    send_words(4'(TYPE_CLUSTER_CONFIG), 0, 1'b0, 0, 0);
+  endtask
+
+  // First line whose row is on time if its packet is queued now. A row is on
+  // time when its last word leaves the receiver 256 cycles before its line.
+  function automatic int on_time_line();
+    return lines_issued + (300 + line_period - 1) / line_period + 1;
+  endfunction
+
+  // traffic of the bench's own rows
+  bit traffic_on = 1'b0;
+  int traffic_lead = 3;
+  int traffic_max_rows = 4;
+  int traffic_queue_limit = 12;
+  int traffic_restart_percent = 15;
+
+  always @(negedge clk_core) begin
+    if (traffic_on && rx_entries.size() < traffic_queue_limit) begin
+      int best;
+      best = -1;
+      for (int s = 0; s < STRIPES; s++) begin
+        if (coder.enable[s] && next_row[s] < on_time_line() + traffic_lead &&
+            (best < 0 || next_row[s] < next_row[best])) begin
+          best = s;
+        end
+      end
+      if (best >= 0) begin
+        int first;
+        bit restart;
+        first = next_row[best];
+        restart = needs_restart[best] || ($urandom_range(99) < traffic_restart_percent);
+        if (first < on_time_line()) begin
+          first = on_time_line();
+          restart = 1'b1;
+        end
+        send_row_packet(best, first, $urandom_range(1, traffic_max_rows), restart);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  realtime reset_fall_time;
+  int      rx_reset_release_cycles = -1;
+  int      probe_delay_edges = 0;
+
+  // times of the last falling clk_core edge and of a whole cycle
+  realtime clk_fall_time = 0.0;
+  realtime clk_cycle_time = 0.0;
+
+  always @(negedge clk_core) begin
+    clk_cycle_time = $realtime - clk_fall_time;
+    clk_fall_time = $realtime;
+  end
+
+  // Plan a reset that ends low_ns after it starts, at a random point within
+  // the rx_clk cycle that the probe word fills and, with on_clk_core, in the
+  // second half of a clk_core cycle, whose falling edge drives the probe
+  // line_sync. The first rising edges of both clocks after the release
+  // then sample the probes.
+  realtime plan_release;
+  realtime plan_line_probe;
+  longint  plan_probe_edge;
+
+  task automatic plan_reset(real low_ns, bit on_clk_core);
+    realtime earliest;
+    bit      found;
+    realtime last_edge;
+    realtime cycle_time;
+    earliest = $realtime + low_ns + 1.0;
+    found = 1'b0;
+
+    // Before the first edges, take them from the phase and the period.
+    last_edge = (rx_edges == 0) ? real'(rx_phase_ps) / 1000.0 - 16.0 : rx_edge_time;
+    cycle_time = (clk_cycle_time > 0.0) ? clk_cycle_time : 2.0 * real'(int'(period_ns * 500.0)) / 1000.0;
+    for (int j = 1; j < 64 && !found; j++) begin
+      realtime launch_edge;
+      realtime low;
+      realtime high;
+      launch_edge = last_edge + 16.0 * j;
+      low = (launch_edge + 0.5 > earliest) ? launch_edge + 0.5 : earliest;
+      high = launch_edge + 15.5;
+      if (high <= low) begin
+        continue;
+      end
+      if (!on_clk_core) begin
+        plan_release = low + (high - low) * real'($urandom_range(1000)) / 1000.0;
+        plan_line_probe = -1.0;
+        found = 1'b1;
+      end else begin
+        for (int k = 1; k < 80 && !found; k++) begin
+          realtime fall;
+          realtime window_low;
+          realtime window_high;
+          fall = clk_fall_time + k * cycle_time;
+          window_low = (fall + 0.2 > low) ? fall + 0.2 : low;
+          window_high = (fall + cycle_time / 2.0 - 0.2 < high) ? fall + cycle_time / 2.0 - 0.2 : high;
+          if (window_high > window_low) begin
+            plan_release = window_low + (window_high - window_low) * real'($urandom_range(1000)) / 1000.0;
+            plan_line_probe = fall - 1.0 + probe_delay_edges * cycle_time;
+            found = 1'b1;
+          end
+        end
+      end
+      plan_probe_edge = rx_edges + j + probe_delay_edges;
+    end
+    if (!found) begin
+      fail("no time found for a reset release");
+    end
+  endtask
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime) begin
+      #((moment - $realtime) * 1ns);
+    end
+  endtask
+
+  // Check that rx_reset stays high long enough after a release.
+  task automatic check_rx_reset_release(longint release_cycle, string name);
+    while (rx_reset_seen === 1'b1 && cycle < release_cycle + 60) begin
+      @(negedge clk_core);
+    end
+    rx_reset_release_cycles = int'(cycle - release_cycle);
+    $display("%t rx_reset low %0d cycles after %s rose", $realtime, rx_reset_release_cycles, name);
+    if (rx_reset_release_cycles < 18 || rx_reset_release_cycles > 23) begin
+      fail($sformatf("rx_reset fell %0d cycles after %s rose", rx_reset_release_cycles, name));
+    end
+  endtask
+
+  // Hold rst_n (and rx_rst_n with both) low for low_ns from a random point,
+  // with a line_sync and a receiver word in the first cycle after it. The
+  // probe word would switch every lane off if the cluster took it.
+  task automatic core_reset(real low_ns, bit both, bit probes);
+    longint release_cycle;
+    #($urandom_range(0, 16000) * 1ps);
+    plan_reset(low_ns, probes);
+    wait_until(plan_release - low_ns);
+    rst_n = 1'b0;
+    if (both) begin
+      rx_rst_n = 1'b0;
+    end
+    in_core_reset = 1'b1;
+    reset_fall_time = $realtime;
+    traffic_on = 1'b0;
+    line_run = 1'b0;
+    flush_receiver();
+    if (probes) begin
+      rx_probe_word = cluster_config_header(4'h0);
+      rx_probe_edge = plan_probe_edge;
+      fork
+        begin
+          wait_until(plan_line_probe);
+          line_probe = 1'b1;
+        end
+      join_none
+    end
+    wait_until(plan_release);
+    if (rx_reset_seen !== 1'b1) begin
+      fail("rx_reset low while rst_n is low");
+    end
+    rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    $display("%t %s low for %0.3f ns", $realtime, both ? "rst_n and rx_rst_n" : "rst_n",
+             $realtime - reset_fall_time);
+    release_cycle = cycle;
+    clear_lines();
+    reset_reference();
+    packet_scan_from = packet_count;
+    @(negedge clk_core);
+    if (status !== 8'd0) begin
+      fail($sformatf("status %h after rst_n", status));
+    end
+    check_rx_reset_release(release_cycle, "rst_n");
+    if (lane_enable_seen !== 4'hf) begin
+      fail($sformatf("lane enables %b after rst_n", lane_enable_seen));
+    end
+    fork
+      check_lanes_on(300);
+    join_none
+  endtask
+
+  // Hold rx_rst_n low alone for low_ns, with a receiver word in the first
+  // rx_clk cycle after it.
+  longint rx_fall_edge;
+  longint rx_resume_taken;
+
+  task automatic rx_reset(real low_ns, bit flush);
+    longint release_cycle;
+    bit     was_running;
+    plan_reset(low_ns, 1'b0);
+    wait_until(plan_release - low_ns);
+    was_running = traffic_on;
+    rx_rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    rx_fall_edge = rx_edges;
+    traffic_on = 1'b0;
+    if (flush) begin
+      flush_receiver();
+    end
+    rx_probe_word = cluster_config_header(4'h0);
+    rx_probe_edge = plan_probe_edge;
+    wait_until(plan_release);
+    if (rx_reset_seen !== 1'b1) begin
+      fail("rx_reset low while rx_rst_n is low");
+    end
+    rx_rst_n = 1'b1;
+    $display("%t rx_rst_n low for %0.3f ns", $realtime, $realtime - reset_fall_time);
+    release_cycle = cycle;
+    check_rx_reset_release(release_cycle, "rx_rst_n");
+    rx_resume_taken = rx_taken + 1;
+    if (flush) begin
+      flush_receiver();
+    end
+    apply_rx_reset(rx_fall_edge, rx_resume_taken);
+    for (int s = 0; s < STRIPES; s++) begin
+      needs_restart[s] = 1'b1;
+    end
+    traffic_on = was_running;
+    fork
+      check_lanes_on(300);
+    join_none
+  endtask
+
+  // lane enables stay all on
+  task automatic check_lanes_on(int count);
+    repeat (count) begin
+      @(negedge clk_core);
+      if (lane_enable_seen !== 4'hf) begin
+        fail($sformatf("lane enables %b after a reset", lane_enable_seen));
+        break;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Cases from the reference model
+
+  logic [63:0] meta_memory[16];
+  logic [33:0] stream_memory[STREAM_MAX];
+  logic [63:0] expect_memory[EXPECT_MAX];
+  logic [63:0] packet_memory[PACKET_MAX];
+  int          case_lines;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Load a case into the line table and the packet list.
+  function automatic bit load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "stream.hex"}) ||
+        !file_exists({folder, "expect.hex"}) || !file_exists({folder, "packets.hex"})) begin
+      fail($sformatf("case %s is missing", name));
+      return 1'b0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      meta_memory[i] = '0;
+    end
+    $readmemh({folder, "meta.hex"}, meta_memory);
+    case_lines = int'(meta_memory[0]);
+    if (case_lines <= 0 || case_lines > MAX_LINES || meta_memory[2] > STREAM_MAX ||
+        meta_memory[5] > PACKET_MAX) begin
+      fail($sformatf("case %s: meta out of range", name));
+      return 1'b0;
+    end
+    $readmemh({folder, "stream.hex"}, stream_memory, 0, int'(meta_memory[2]) - 1);
+    $readmemh({folder, "expect.hex"}, expect_memory, 0, STRIPES * case_lines * 17 - 1);
+    if (meta_memory[5] > 0) begin
+      $readmemh({folder, "packets.hex"}, packet_memory, 0, int'(meta_memory[5]) - 1);
+    end
+    coder.left_reach = int'(meta_memory[4]);
+    return 1'b1;
+  endfunction
+
+  // Fill the line table from expect.hex.
+  function automatic void case_lines_to_table();
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int n = 0; n < case_lines; n++) begin
+        int base;
+        base = (s * case_lines + n) * 17;
+        line_kind[s][n] = LINE_DATA;
+        line_width[s][n] = expect_memory[base][4:0];
+        for (int i = 0; i < 16; i++) begin
+          line_word[s][n][i] = expect_memory[base+1+i];
+        end
+      end
+    end
+  endfunction
+
+  // List the case's packets with their positions in the receiver's count.
+  function automatic void case_packets_to_list(longint taken_base);
+    packet_count = 0;
+    for (int p = 0; p < int'(meta_memory[5]); p++) begin
+      logic [63:0] entry;
+      longint      index;
+      longint      last;
+      int          length;
+      int          seen;
+      entry = packet_memory[p];
+      index = longint'(entry[19:0]);
+      length = int'(entry[53:47]);
+      last = index;
+      seen = 0;
+      while (last < longint'(meta_memory[2])) begin
+        if (stream_memory[last][33]) begin
+          seen++;
+          if (seen == length + 1) begin
+            break;
+          end
+        end
+        last++;
+      end
+      add_packet(taken_base + index, taken_base + last, entry[23:20], int'(entry[25:24]), entry[26],
+                 int'(entry[38:27]), int'(entry[45:39]));
+    end
+  endfunction
+
+  // Start the case's stream and lines, counted from the release of reset.
+  longint case_base_cycle;
+
+  task automatic start_case(longint release_cycle);
+    longint taken_base;
+    while (cycle < release_cycle + CASE_START_CYCLES) begin
+      @(negedge clk_core);
+    end
+    case_base_cycle = cycle;
+    taken_base = rx_taken + rx_entries.size();
+    for (int i = 0; i < int'(meta_memory[2]); i++) begin
+      rx_entries.push_back(stream_memory[i]);
+    end
+    case_packets_to_list(taken_base);
+    line_period = int'(meta_memory[1]);
+    line_next_cycle = case_base_cycle + longint'(meta_memory[3]);
+    line_limit = case_lines;
+    line_run = 1'b1;
+  endtask
+
+  task automatic finish_case(string name, bit check_status);
+    longint limit;
+    limit = cycle + longint'(meta_memory[3]) + longint'(case_lines) * longint'(meta_memory[1]) + 1000;
+    while (lines_issued < case_lines && cycle < limit) begin
+      @(negedge clk_core);
+    end
+    drain_lines();
+    wait_cycles(40);
+    if (check_status && status !== meta_memory[6][7:0]) begin
+      fail($sformatf("case %s: status %b at the end, expected %b", name, status,
+                     meta_memory[6][7:0]));
+    end
+    if (rx_entries.size() != 0) begin
+      fail($sformatf("case %s: %0d stream entries never left the receiver", name,
+                     rx_entries.size()));
+    end
+    $display("%t case %s done: %0d lines, %0d errors so far", $realtime, name, lines_issued, errors);
+  endtask
+
+  // Reset both domains and play one case.
+  task automatic play_case(string name);
+    $display("%t case %s", $realtime, name);
+    if (!load_case(name)) begin
+      return;
+    end
+    core_reset(RESET_MIN_NS + $urandom_range(40), 1'b1, 1'b0);
+    case_lines_to_table();
+    fill_lazy = 1'b0;
+    start_case(cycle);
+    finish_case(name, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    int last;
+    int first;
+    real figure;
+    if (!load_case("workload")) begin
+      return;
+    end
+    first = int'(meta_memory[8]);
+    last = int'(meta_memory[7]);
+    figure_first_line = first;
+    figure_last_line = last;
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    case_lines_to_table();
+    fill_lazy = 1'b0;
+    start_case(cycle);
+    finish_case("workload", 1'b1);
+    figure = real'(pixels_matched) / (real'(last - first + 1) * real'(meta_memory[1]));
+    $display("FIGURE pixels_per_cycle %0.4f", figure);
+  endtask
+
+  // Configure all four stripes and start the lines; traffic is optional.
+  task automatic start_lines(int period, int widths[STRIPES], int depths[STRIPES],
+                             bit enables[STRIPES], bit traffic);
+    int settle;
+    traffic_on = 1'b0;
+
+    // Lines issued while the configuration travels keep no promise.
+    settle = lines_issued + 80 / period + 3;
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int n = out_line; n < settle; n++) begin
+        line_kind[s][n] = LINE_SKIP;
+      end
+      send_stripe_config(s, enables[s], widths[s], depths[s]);
+    end
+    fill_lazy = 1'b1;
+    line_period = period;
+    line_limit = MAX_LINES;
+    if (!line_run) begin
+      line_next_cycle = cycle + 4;
+      line_run = 1'b1;
+    end
+    wait_cycles(64);
+    for (int s = 0; s < STRIPES; s++) begin
+      next_row[s] = on_time_line();
+    end
+    traffic_on = traffic;
+  endtask
+
+  task automatic start_traffic(int period, int widths[STRIPES]);
+    int depths[STRIPES];
+    bit enables[STRIPES];
+    for (int s = 0; s < STRIPES; s++) begin
+      depths[s] = $urandom_range(2, 64);
+      enables[s] = 1'b1;
+    end
+    start_lines(period, widths, depths, enables, 1'b1);
+  endtask
+
+  task automatic run_lines(int count);
+    int target;
+    target = lines_issued + count;
+    while (lines_issued < target) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Wait until line n has left the outputs.
+  task automatic wait_line_out(int n);
+    while (out_line <= n) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(8 * 16 + 4);
+  endtask
+
+  // Stop the traffic and let every queued row come out.
+  task automatic settle_traffic();
+    int last;
+    traffic_on = 1'b0;
+    last = 0;
+    for (int s = 0; s < STRIPES; s++) begin
+      if (next_row[s] > last) begin
+        last = next_row[s];
+      end
+    end
+    wait_line_out(last + 1);
+  endtask
+
+  // Directed run of the bench's own traffic with every kind of reset.
+  task automatic run_resets();
+    int widths[STRIPES];
+    widths = '{1, 2, 2, 1};
+    core_reset(RESET_MIN_NS, 1'b1, 1'b1);
+    start_traffic(32, widths);
+    run_lines(50);
+
+    // rx_rst_n alone, from random points
+    for (int i = 0; i < 4; i++) begin
+      #($urandom_range(0, 400000) * 1ps);
+      $display("%t rx_rst_n alone in traffic", $realtime);
+      rx_reset(RESET_MIN_NS, 1'b1);
+      run_lines(25);
+    end
+
+    // rst_n alone
+    #($urandom_range(0, 400000) * 1ps);
+    $display("%t rst_n alone in traffic", $realtime);
+    core_reset(RESET_MIN_NS, 1'b0, 1'b1);
+    start_traffic(32, widths);
+    run_lines(40);
+
+    // both together
+    #($urandom_range(0, 400000) * 1ps);
+    $display("%t rst_n and rx_rst_n together in traffic", $realtime);
+    core_reset(RESET_MIN_NS, 1'b1, 1'b1);
+    widths = '{2, 1, 1, 2};
+    start_traffic(32, widths);
+    run_lines(40);
+    settle_traffic();
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Status flags
+
+  // Wait for status to reach a value.
+  task automatic expect_status(logic [7:0] value, int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (status !== value && waited < limit_cycles) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (status !== value) begin
+      fail($sformatf("STATUS %s: got %b expected %b", what, status, value));
+    end else begin
+      $display("%t status %b after %0d cycles: %s", $realtime, status, waited, what);
+    end
+  endtask
+
+  // Cycles from the edge that launched the last queued word to a status value.
+  int status_latency_worst = 0;
+
+  task automatic expect_rx_flag(logic [7:0] value, string what, logic [7:0] mask = 8'hff);
+    longint last;
+    int     waited;
+    last = rx_taken + rx_entries.size();
+    wait (rx_taken >= last);
+    waited = 0;
+    while ((status & mask) !== value && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited > status_latency_worst) begin
+      status_latency_worst = waited;
+    end
+    if ((status & mask) !== value) begin
+      fail($sformatf("STATUS %s: got %b expected %b under mask %b", what, status, value, mask));
+    end else if (waited > 14) begin
+      fail($sformatf("STATUS %s: took %0d cycles", what, waited));
+    end else begin
+      $display("%t status %b after %0d cycles: %s", $realtime, status, waited, what);
+    end
+  endtask
+
+  task automatic clear_status(string what);
+    send_cluster_config(4'hf);
+    expect_status(8'd0, 100, {"cleared after ", what});
+    wait_cycles(20);
+    if (status !== 8'd0) begin
+      fail($sformatf("STATUS %b came back after the clear, %s", status, what));
+    end
+  endtask
+
+  task automatic send_raw(logic [31:0] word, bit frame);
+    rx_entries.push_back({1'b1, frame, word});
+  endtask
+
+  // Row packet header of a given length, cut after some payload words.
+  task automatic send_short_packet(int s, int length, int sent);
+    send_raw(row_header(s, length, 1'b1, 1, 100), 1'b1);
+    for (int i = 0; i < sent; i++) begin
+      send_raw($urandom, 1'b0);
+    end
+  endtask
+
+  task automatic overflow_case(int s);
+    int first;
+    int saved_mix;
+    longint header_index;
+    first = on_time_line() + 20;
+    saved_mix = run_mix;
+    run_mix = 1;
+    send_row_packet(s, first, 29, 1'b1);
+    send_row_packet(s, first + 29, 29, 1'b0);
+    wait (rx_entries.size() == 0);
+    wait_cycles(40);
+    if (status !== 8'd0) begin
+      fail($sformatf("STATUS %b before the overflow", status));
+    end
+    send_row_packet(s, first + 400, 29, 1'b1);
+    run_mix = saved_mix;
+    for (int r = 0; r < 29; r++) begin
+      set_line_blank(s, first + 400 + r, coder.width[s]);
+    end
+    next_row[s] = first + 58;
+    expect_rx_flag(8'h10, $sformatf("overflow on stripe %0d", s));
+    clear_status("overflow");
+    wait_line_out(first + 59);
+    expect_status(8'h80 | (8'd1 << s), 40, $sformatf("underrun on stripe %0d after its rows", s));
+    clear_status("underrun");
+  endtask
+
+  task automatic run_status();
+    int widths[STRIPES];
+    int depths[STRIPES];
+    bit enables[STRIPES];
+    widths = '{2, 2, 2, 2};
+    depths = '{64, 64, 64, 64};
+    enables = '{1, 1, 1, 1};
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    start_lines(48, widths, depths, enables, 1'b0);
+    expect_status(8'd0, 1, "after reset");
+
+    // header errors of each kind, each set and cleared
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] word;
+      case (round)
+        0: word = 32'hc000_0000;
+        1: word = row_header(1, 1, 1'b1, 1, 10) | 32'h0000_1000;
+        2: word = row_header(2, 0, 1'b1, 1, 10);
+        default: word = stripe_config_header(3, 1'b1, 2, 64) | (32'd1 << 21);
+      endcase
+      send_raw(word, 1'b1);
+      send_raw($urandom, 1'b0);
+      expect_rx_flag(8'h40, $sformatf("header error, kind %0d", round));
+      clear_status("header error");
+    end
+
+    // frame errors: a short packet, then a stray word
+    send_short_packet(3, 5, 2);
+    send_raw(stripe_config_header(3, 1'b1, 2, 64), 1'b1);
+    expect_rx_flag(8'h20, "frame error, short packet");
+    clear_status("frame error");
+    send_raw($urandom, 1'b0);
+    expect_rx_flag(8'h20, "frame error, stray word");
+    clear_status("frame error");
+
+    // The cluster configuration that cuts a short packet both raises the
+    // frame error and clears, in the same rx_clk cycle.
+    send_short_packet(1, 5, 2);
+    send_raw(cluster_config_header(4'hf), 1'b1);
+    wait_cycles(120);
+    if (status !== 8'h20) begin
+      fail($sformatf("STATUS %b after a frame error and a clear in one word, expected 00100000",
+                     status));
+    end
+    clear_status("frame error with clear");
+
+    // underruns, one stripe at a time, then all together
+    for (int round = 0; round < 5; round++) begin
+      int first;
+      logic [7:0] flags;
+      first = on_time_line();
+      flags = 8'h80;
+      for (int s = 0; s < STRIPES; s++) begin
+        if (round == 4 || round == s) begin
+          send_row_packet(s, first, 2, 1'b1);
+          flags[s] = 1'b1;
+        end
+      end
+      wait_line_out(first + 2);
+      expect_status(flags, 40, "underrun");
+      clear_status("underrun");
+    end
+
+    // decode errors
+    for (int round = 0; round < 5; round++) begin
+      int first;
+      logic [7:0] flags;
+      first = on_time_line();
+      flags = 8'h00;
+      for (int s = 0; s < STRIPES; s++) begin
+        if (round == 4 || round == s) begin
+          send_row_packet(s, first, 3, 1'b1, 1);
+          flags[s] = 1'b1;
+        end
+      end
+      wait_line_out(first + 3);
+      expect_status(flags, 40, "decode error");
+      clear_status("decode error");
+    end
+
+    // sequence errors by row number
+    for (int s = 0; s < STRIPES; s++) begin
+      int first;
+      first = on_time_line();
+      send_row_packet(s, first, 2, 1'b1);
+      while (lines_issued <= first + 1) begin
+        @(negedge clk_core);
+      end
+      send_row_packet(s, first + 6, 2, 1'b0);
+      for (int r = 0; r < 2; r++) begin
+        set_line_blank(s, first + 6 + r, coder.width[s]);
+      end
+      wait_line_out(first + 8);
+      expect_status(8'd1 << s, 40, $sformatf("sequence error on stripe %0d", s));
+      clear_status("sequence error");
+    end
+
+    // sequence errors by an early line on every stripe
+    begin
+      int first;
+      int early;
+      first = on_time_line();
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, first, 3, 1'b1);
+      end
+      while (lines_issued <= first + 2) begin
+        @(negedge clk_core);
+      end
+      wait_cycles(4);
+      early = lines_issued;
+      for (int s = 0; s < STRIPES; s++) begin
+        set_line_blank(s, early, 0);
+      end
+      line_early = 1'b1;
+      wait_line_out(early + 1);
+      expect_status(8'h0f, 40, "sequence error by an early line");
+      clear_status("early line");
+    end
+
+    // overflow on a queue of each receive SRAM
+    overflow_case(0);
+    overflow_case(2);
+    $display("worst receive error latency %0d cycles", status_latency_worst);
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
+  // rx_rst_n across commits and handshakes
+
+  // Queue idle cycles, then a packet, right after an rx_clk edge so that its
+  // first word leaves exactly four edges later.
+  task automatic align_to_rx_edge();
+    longint edge_count;
+    wait (rx_entries.size() == 0);
+    edge_count = rx_edges;
+    wait (rx_edges != edge_count);
+    for (int i = 0; i < 3; i++) begin
+      rx_entries.push_back('0);
+    end
+  endtask
+
+  task automatic run_sweep();
+    int      widths[STRIPES];
+    int      depths[STRIPES];
+    bit      enables[STRIPES];
+    widths = '{1, 1, 1, 1};
+    depths = '{4, 4, 4, 4};
+    enables = '{1, 1, 1, 1};
+    run_mix = 3;
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    start_lines(32, widths, depths, enables, 1'b0);
+
+    // rx_rst_n in every cycle around a commit of a short packet
+    for (int i = 0; i < 36; i++) begin
+      int      s;
+      int      first;
+      int      rows;
+      int      swept;
+      realtime due;
+      real     offset_ns;
+      s = i % STRIPES;
+      rows = 1 + (i % 3);
+      first = on_time_line();
+      if (first < next_row[s]) begin
+        first = next_row[s];
+      end
+      offset_ns = -40.0 + 3.9 * i + real'($urandom_range(500)) / 1000.0;
+      align_to_rx_edge();
+      send_row_packet(s, first, rows, 1'b1);
+      swept = packet_count - 1;
+      due = $realtime + 64.0 + 16.0 * real'(packet_last[swept] - packet_first[swept]);
+      #((due - $realtime + offset_ns) * 1ns);
+      rx_reset(RESET_MIN_NS, i % 2 == 0);
+      wait_line_out(first + rows);
+      $display("%t sweep: rx_rst_n %0.1f ns from the last word of a %0d-word packet on stripe %0d: %s",
+               $realtime, offset_ns, packet_last[swept] - packet_first[swept] + 1, s,
+               (packet_outcome[swept] == PACKET_KEPT) ? "kept" :
+               (packet_outcome[swept] == PACKET_DROPPED) ? "dropped" :
+               (free_state[s] == FREE_COMMITTED) ? "either, seen kept" :
+               (free_state[s] == FREE_DROPPED) ? "either, seen dropped" : "either, not told");
+
+      // a fresh restart after the reset must come through whole
+      first = on_time_line();
+      if (first < next_row[s]) begin
+        first = next_row[s];
+      end
+      send_row_packet(s, first, 2, 1'b1);
+      wait_line_out(first + 2);
+    end
+
+    // rx_rst_n across the lane enable and clear handshake; the slices'
+    // underrun flags come and go, so only the receive flags are compared
+    rx_lane_gating = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      realtime due;
+      real     offset_ns;
+      int      s;
+      int      first;
+      send_raw(32'hc000_0000, 1'b1);
+      expect_rx_flag(8'h40, "header error before the handshake", 8'h70);
+      offset_ns = -20.0 + 11.0 * i + real'($urandom_range(500)) / 1000.0;
+      align_to_rx_edge();
+      send_cluster_config((i % 2 == 0) ? 4'b0111 : 4'b1110);
+      due = $realtime + 64.0;
+      #((due - $realtime + offset_ns) * 1ns);
+      rx_reset(RESET_MIN_NS, 1'b1);
+      $display("%t sweep: rx_rst_n %0.1f ns from a cluster configuration: flags %s", $realtime,
+               offset_ns, status[6] ? "kept" : "cleared");
+
+      // the handshake works after the reset
+      send_raw(32'hc000_0000, 1'b1);
+      expect_rx_flag(8'h40, "header error after the reset", 8'h70);
+      clear_status("handshake after rx_rst_n");
+      s = i % STRIPES;
+      first = on_time_line();
+      if (first < next_row[s]) begin
+        first = next_row[s];
+      end
+      send_row_packet(s, first, 2, 1'b1);
+      wait_line_out(first + 2);
+    end
+    // Lanes switched off stop the link until rx_rst_n turns them on again.
+    begin
+      int first;
+      int s;
+      send_cluster_config(4'h0);
+      wait (lane_enable_seen == 4'h0);
+      $display("%t sweep: every lane off, the link stops", $realtime);
+      s = 1;
+      first = on_time_line();
+      if (first < next_row[s]) begin
+        first = next_row[s];
+      end
+      send_row_packet(s, first, 2, 1'b1);
+      wait_cycles(200);
+      if (rx_entries.size() != 0 || rx_words_lost == 0) begin
+        fail("the link did not stop with every lane off");
+      end
+      rx_reset(RESET_MIN_NS, 1'b1);
+      first = on_time_line();
+      if (first < next_row[s]) begin
+        first = next_row[s];
+      end
+      send_row_packet(s, first, 2, 1'b1);
+      wait_line_out(first + 2);
+    end
+    rx_lane_gating = 1'b0;
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Narrow rows and width changes
+
+  task automatic run_corners();
+    int widths[STRIPES];
+    int depths[STRIPES];
+    bit enables[STRIPES];
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+
+    // width one at full rate on one stripe, rows near each other
+    widths = '{16, 1, 16, 16};
+    depths = '{64, 3, 64, 64};
+    enables = '{0, 1, 0, 0};
+    run_mix = 2;
+    traffic_max_rows = 16;
+    traffic_lead = 4;
+    traffic_queue_limit = 40;
+    start_lines(8, widths, depths, enables, 1'b1);
+    run_lines(200);
+
+    // raw rows of width one
+    run_mix = 1;
+    run_lines(200);
+    settle_traffic();
+
+    // width two on every stripe
+    widths = '{2, 2, 2, 2};
+    depths = '{3, 3, 3, 3};
+    enables = '{1, 1, 1, 1};
+    run_mix = 2;
+    traffic_max_rows = 6;
+    traffic_lead = 3;
+    start_lines(16, widths, depths, enables, 1'b1);
+    run_lines(150);
+    settle_traffic();
+
+    // a restart ahead of the next row while in step blanks the gap
+    traffic_on = 1'b0;
+    begin
+      int first;
+      for (int gap = 1; gap <= 3; gap++) begin
+        first = on_time_line();
+        for (int s = 0; s < STRIPES; s++) begin
+          if (first < next_row[s]) begin
+            first = next_row[s];
+          end
+        end
+        for (int s = 0; s < STRIPES; s++) begin
+          send_row_packet(s, first, 3, 1'b1);
+          send_row_packet(s, first + 3 + gap, 2, 1'b1);
+        end
+        $display("%t restart %0d rows ahead while in step, lines %0d to %0d", $realtime, gap, first,
+                 first + 4 + gap);
+        wait_line_out(first + 6 + gap);
+      end
+    end
+
+    // widen and narrow in step
+    widths = '{2, 3, 1, 4};
+    depths = '{64, 64, 64, 64};
+    run_mix = 0;
+    traffic_max_rows = 3;
+    traffic_lead = 1;
+    start_lines(128, widths, depths, enables, 1'b1);
+    run_lines(8);
+    for (int s = 0; s < STRIPES; s++) begin
+      send_stripe_config(s, 1'b1, 16, 64, 1'b1);
+    end
+    run_lines(10);
+    for (int s = 0; s < STRIPES; s++) begin
+      send_stripe_config(s, 1'b1, 1 + s, 64, 1'b1);
+    end
+    run_lines(8);
+    settle_traffic();
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Cases with resets in their traffic
+
+  task automatic run_case_resets(string name);
+    int third;
+    if (!load_case(name)) begin
+      return;
+    end
+    core_reset(RESET_MIN_NS, 1'b1, 1'b1);
+    case_lines_to_table();
+    fill_lazy = 1'b0;
+    start_case(cycle);
+    third = case_lines / 3;
+    while (lines_issued < third) begin
+      @(negedge clk_core);
+    end
+    #($urandom_range(0, 1000000) * 1ps);
+    $display("%t rx_rst_n alone in case %s", $realtime, name);
+    rx_reset(RESET_MIN_NS, 1'b0);
+    while (lines_issued < 2 * third) begin
+      @(negedge clk_core);
+    end
+    #($urandom_range(0, 1000000) * 1ps);
+    $display("%t rst_n alone in case %s, which then starts again", $realtime, name);
+    core_reset(RESET_MIN_NS, 1'b0, 1'b1);
+    case_lines_to_table();
+    start_case(cycle - 1);
+    finish_case(name, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    int   timeout_us;
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("probe_delay=%d", probe_delay_edges));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    rx_phase_ps = $urandom_range(15999);
+    rx_clock_run = 1'b1;
+
+    // make a falling edge on both resets
+    #1ns;
+    rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    clear_lines();
+    reset_reference();
+    $display("test %s seed %0d period %0.4f ns rx phase %0d ps", test_name, seed, period_ns,
+             rx_phase_ps);
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "status": run_status();
+      "sweep": run_sweep();
+      "corners": run_corners();
+      "case_resets": begin
+        string name;
+        name = "reset_traffic";
+        void'($value$plusargs("case=%s", name));
+        run_case_resets(name);
+      end
+      "cases": begin
+        string list;
+        string name;
+        list = "modes,narrow_1,narrow_2,odd_spacing,decode_errors,malformed,sequence,config,overflow,small_packets";
+        void'($value$plusargs("cases=%s", list));
+        name = "";
+        for (int i = 0; i <= list.len(); i++) begin
+          if (i == list.len() || list[i] == ",") begin
+            play_case(name);
+            name = "";
+          end else begin
+            name = {name, string'(list[i])};
+          end
+        end
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("lines checked %0d, failed %0d, kept or blank %0d/%0d, excluded %0d, dose checks %0d",
+             lines_checked, lines_failed, lines_free_kept, lines_free_dropped, lines_excluded,
+             dose_checks);
+    if (lines_checked == 0) begin
+      fail("no line was checked");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #(5ms);
+    fail("watchdog");
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+endmodule
