@@ -42,22 +42,25 @@
   "bench": {
     "top": "lid_cluster_tb",
     "files": [
-      "tb/cells/sg13g2_mux2_1.sv",
-      "tb/cells/sg13g2_slgcp_1.sv",
       "tb/lid_tb_pkg.sv",
       "tb/lid_cluster_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing",
+      "+test=cases +cases=decode_errors,malformed,sequence",
+      "+test=cases +cases=config,overflow,small_packets",
       "+test=status",
-      "+test=cases",
-      "+test=case_resets",
-      "+test=sweep",
-      "+test=corners"
+      "+test=sweep +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=corners +seed=1",
+      "+test=case_resets +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

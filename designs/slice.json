@@ -15,8 +15,18 @@
     "rtl/slice/lid_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 8.5106, "target_ns": 8.5106}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "lid_cluster_tb",
     "files": [
@@ -25,23 +35,46 @@
       "rtl/common/lid_sram_2p_512x32.sv",
       "rtl/common/lid_sync.sv",
       "rtl/cluster/*.sv",
-      "tb/cells/sg13g2_mux2_1.sv",
-      "tb/cells/sg13g2_slgcp_1.sv",
       "tb/lid_tb_pkg.sv",
       "tb/lid_cluster_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=status", "+test=cases",
-                 "+test=case_resets", "+test=sweep", "+test=corners"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing",
+      "+test=cases +cases=decode_errors,malformed,sequence",
+      "+test=cases +cases=config,overflow,small_packets",
+      "+test=status",
+      "+test=sweep +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=corners +seed=1",
+      "+test=case_resets +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lid_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/slice.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

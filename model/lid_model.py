@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-LEFT_REACH = 64
+LEFT_REACH = 128
 RUN_PIXELS = 64
 MAX_WIDTH = 16
 STRIPES = 4

@@ -195,9 +195,10 @@ def bad_row(run, width=4):
     return row_bits(runs).words()
 
 
+# The field reaches 128, so a shorter reach is checked at 64.
 @pytest.mark.parametrize("run, kind, depth", [
     (Run(MODE_UNUSED), "mode 3", 64),
-    (copy_left(LEFT_REACH + 1), "copy left distance", 64),
+    (copy_left(65), "copy left distance", 64),
     (copy_left(128), "copy left distance", 64),
     (copy_up(0), "copy up distance", 64),
     (copy_up(16), "copy up distance", 16),
@@ -209,7 +210,7 @@ def bad_row(run, width=4):
     (Run(MODE_PREDICT, 635376, 4), "rank", 64),
 ])
 def test_run_errors(run, kind, depth):
-    pixels, error, found = decode_row(BitReader(bad_row(run)), 5, 4, depth, History())
+    pixels, error, found = decode_row(BitReader(bad_row(run)), 5, 4, depth, History(), left_reach=64)
     assert (error, found) == (2, kind)
 
 

@@ -22,7 +22,13 @@ module lid_reset_sync (
   end
 
   // Scan shifts zeros through these flops, so test mode takes the pin
-  // directly to keep a domain out of reset while it shifts.
-  assign rst_n_out = test_mode ? rst_n_in : sync_q;
+  // directly to keep a domain out of reset while it shifts. A kit mux keeps
+  // synthesis from building the select out of gates that could glitch.
+  sg13g2_mux2_1 u_bypass (
+    .A0(sync_q),
+    .A1(rst_n_in),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule

@@ -3,7 +3,7 @@
 module lid_slice
   import lid_slice_pkg::*;
 #(
-  parameter int LEFT_REACH = 64
+  parameter int LEFT_REACH = 128
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
