@@ -155,6 +155,14 @@ module rxbuf_queues (
       end
     end
 
+    // check the crossing pointer
+    /* verilator lint_off SYNCASYNCNET */
+    cross_step : assert property (@(posedge clk_core) disable iff (!core_rst_n)
+      9'(from_gray(commit_gray_sync) - commit_seen) <= 9'd1);
+    cross_behind : assert property (@(posedge clk_core) disable iff (!core_rst_n)
+      9'(commit_pointer - commit_seen) <= 9'd256);
+    /* verilator lint_on SYNCASYNCNET */
+
     assign queue_nonempty[s] = commit_seen != read_pointer;
     assign read_index[s] = read_pointer[7:0];
 
