@@ -100,11 +100,12 @@ class Case:
         self.images = {}
         self.window = (0, 0)
         self.overflow_allowed = False
+        self.least_margin = 0
 
     def margin(self, words):
         latency = ((words + STEP_MARGIN_WORDS) * RX_NS / CORE_NS + LINK_CYCLES_MAX
                    + GUARD_BEFORE + 4)
-        return max(2 * self.period, math.ceil(latency))
+        return max(2 * self.period, self.least_margin, math.ceil(latency))
 
     def add(self, stripe, entries, deadline=None, not_before=None, label=""):
         item = Item(stripe, entries, deadline, not_before, label, len(self.items))
@@ -136,6 +137,11 @@ def resolve(at, first_line, period):
     if line is None:
         return cycles * CORE_NS
     return (first_line + line * period + cycles) * CORE_NS
+
+
+# The specification's on-time rule: a row's packet has been delivered this
+# many clk_core cycles before the line_sync of its line.
+ON_TIME_CYCLES = 256
 
 
 def schedule(case, first_line):
@@ -679,6 +685,7 @@ def small_packets_case(left_reach):
 
 def reset_traffic_case(left_reach):
     case = Case("reset_traffic", 64, 80)
+    case.least_margin = ON_TIME_CYCLES
     stripes = layout_stripes(case.lines, 0.1, seed=14)
     for stripe in range(4):
         case.config(stripe, 8)
