@@ -9,6 +9,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # content stamps
 # $(call content_stamp,FILES,WORDS) rewrites the target only when the contents
@@ -128,4 +130,29 @@ comma := ,
 define write_netlist
 	ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) \
 	  $(LAYPNR) -exit -no_init -no_splash $(FLOW_HOME)/scripts/write_verilog.tcl > $(2).log 2>&1
+endef
+
+# layout picture
+# laypnr draws no picture, and its database is not OpenROAD's, so openroad
+# draws the DEF off screen.
+OPENROAD := openroad
+define picture
+	$(call timed,picture,$(2),QT_QPA_PLATFORM=offscreen $(3) $(OPENROAD) -exit -no_init -no_splash $(1))
+endef
+
+# routing gate
+# $(call route_gate,LOG,REPORTS,SLACK) passes a global route whose final
+# congestion report has no overflow, and whose timing reports show setup and
+# hold slack no worse than SLACK ns. A report without the figures fails.
+define route_gate
+	@overflow=$$(awk '/Final congestion report/ {found = 1} found && /^Total/ {total = $$NF} END {print (found && total != "" ? total : "missing")}' $(1)); \
+	echo "global route overflow: $$overflow"; \
+	if [ "$$overflow" != 0 ]; then echo "global route overflow is $$overflow, so detailed routing does not start"; exit 1; fi
+	@for report in $(2); do \
+	  for side in max min; do \
+	    slack=$$(awk -v side=$$side '$$1 == "worst" && $$2 == "slack" && $$3 == side {print $$4}' $$report); \
+	    if [ -z "$$slack" ] || awk -v slack=$$slack -v least=$(3) 'BEGIN {exit !(slack < least)}'; then \
+	      echo "$$report: worst $$side slack '$$slack' is below $(3) ns, so detailed routing does not start"; exit 1; fi; \
+	  done; \
+	done; echo "global route timing: every worst slack at least $(3) ns"
 endef
