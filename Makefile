@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 # Tool command lines live in tools/flow.mk.
 include tools/flow.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Decoder slice
@@ -118,10 +119,10 @@ $(SLICE)/stamps/cts.done: $(SLICE)/stamps/cts.in
 define slice_timing
 	$(call layout_script,timing at slow,$(SLICE_FLOW)/timing.tcl,$(1)/timing_slow.rpt,\
 	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
-	  TIMING_LIBS='$(SLICE_LIBS)' TIMING_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR))
+	  TIMING_LIBS='$(SLICE_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/slow.spef PLATFORM_DIR=$(PLATFORM_DIR))
 	$(call layout_script,timing at fast,$(SLICE_FLOW)/timing.tcl,$(1)/timing_fast.rpt,\
 	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
-	  TIMING_LIBS='$(SLICE_FAST_LIBS)' TIMING_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR))
+	  TIMING_LIBS='$(SLICE_FAST_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/fast.spef PLATFORM_DIR=$(PLATFORM_DIR))
 	@for corner in slow fast; do echo "$$corner:"; grep -E '^(worst slack|tns|Design area)' $(1)/timing_$$corner.rpt; done
 endef
 
@@ -208,6 +209,12 @@ early-slice: $(SLICE)/stamps/place.done
 
 equiv-slice: $(SLICE)/stamps/place.done
 	$(call equivalence,$(SLICE_TOP),$(SLICE)/equivalence,$(SLICE_RTL),$(SLICE)/place/$(SLICE_TOP).v,\
+	  $(SLICE)/synth/stages,$(SLICE_LIBS))
+
+# the same proof on the routed netlist
+.PHONY: equiv-slice-final
+equiv-slice-final: $(SLICE)/stamps/final.done
+	$(call equivalence,$(SLICE_TOP),$(SLICE)/equivalence_final,$(SLICE_RTL),$(SLICE)/final/$(SLICE_TOP).v,\
 	  $(SLICE)/synth/stages,$(SLICE_LIBS))
 
 # continuous integration of the slice: the flow through placement

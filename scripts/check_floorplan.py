@@ -58,14 +58,21 @@ class Layout:
                 section(text, "COMPONENTS")):
             self.cells[name] = (master, float(x) / self.unit, float(y) / self.unit, orient)
         self.pins = {}
+        self.pin_centres = {}
         for entry in section(text, "PINS").split(";"):
             name = re.search(r"- (\S+) \+ NET", entry)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry)
-            layer = re.search(r"\+ LAYER (\S+)", entry)
+            layer = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", entry)
             use = re.search(r"\+ USE (\w+)", entry)
             if name:
                 x, y = (float(v) / self.unit for v in place.groups()) if place else (None, None)
                 self.pins[name.group(1)] = (layer.group(1) if layer else None, x, y, use.group(1) if use else "SIGNAL")
+                if place and layer:
+                    x1, y1, x2, y2 = (float(v) / self.unit for v in layer.groups()[1:])
+                    self.pin_centres[name.group(1)] = (x + (x1 + x2) / 2, y + (y1 + y2) / 2)
+        self.tracks = {(axis, layer): (float(start) / self.unit, float(step) / self.unit)
+                       for axis, start, step, layer in re.findall(
+                           r"^TRACKS ([XY]) (\S+) DO \d+ STEP (\S+) LAYER (\S+) ;", text, re.M)}
         self.blockages = [[float(v) / self.unit for v in rect] for rect in re.findall(
             r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section(text, "BLOCKAGES"))]
         self.grid_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", section(text, "SPECIALNETS")))
@@ -136,6 +143,14 @@ def check_pins(layout, checks):
                  + (f", not {' '.join(wrong_side[:5])}" if wrong_side else ""))
     checks.judge("pins in northern part", not south, f"lowest at {lowest:.1f} um of {die[3]:.1f} um"
                  + (f", south: {' '.join(south[:5])}" if south else ""))
+    off_track = []
+    for name, (layer, _, _, _) in signals.items():
+        start, step = layout.tracks.get(("Y", layer), (None, None))
+        centre = layout.pin_centres.get(name)
+        if step is None or centre is None or abs((centre[1] - start) / step - round((centre[1] - start) / step)) > 1e-3:
+            off_track.append(name)
+    checks.judge("pins on tracks", not off_track, f"{len(signals) - len(off_track)} of {len(signals)} on a horizontal track"
+                 + (f", not {' '.join(off_track[:5])}" if off_track else ""))
 
 
 def check_layers(layout, flow, checks):
@@ -218,6 +233,32 @@ def check_scan(layout, checks):
                  + (f", left out: {' '.join(sorted(missing)[:5])}" if missing else ""))
 
 
+def check_scan_enable(layout, checks, fanout_limit=8):
+    """The scan enable reaches every scan flop through a tree of buffers and inverter pairs."""
+    loads_of = {}
+    for net, pins in layout.nets.items():
+        for pin in pins:
+            loads_of.setdefault(pin, []).append(net)
+    flops = {name for name, cell in layout.cells.items() if cell[0].startswith("sg13g2_sdf")}
+    reached, inverted, cells, widest = set(), set(), 0, 0
+    queue = [(net, False) for net in loads_of.get(("PIN", "scan_en"), [])]
+    while queue:
+        net, flipped = queue.pop()
+        loads = [(inst, pin) for inst, pin in layout.nets.get(net, []) if inst != "PIN" and pin not in ("X", "Y")]
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            master = layout.cells.get(inst, ("",))[0]
+            if pin == "SCE":
+                (inverted if flipped else reached).add(inst)
+            elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
+                cells += 1
+                output = "Y" if "_inv_" in master else "X"
+                queue += [(next_net, flipped != (output == "Y")) for next_net in loads_of.get((inst, output), [])]
+    passed = reached == flops and not inverted and widest <= fanout_limit
+    checks.judge("scan enable tree", passed, f"{len(reached)} of {len(flops)} scan flops through {cells} buffers and "
+                 f"inverters, fanout at most {widest}" + (f", {len(inverted)} inverted" if inverted else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
@@ -244,6 +285,7 @@ def main():
     check_layers(layout, flow, checks)
     check_keepouts(layout, sizes, srams, flow, checks)
     check_scan(layout, checks)
+    check_scan_enable(layout, checks)
     print(f"{checks.failed} of the checks failed" if checks.failed else "floorplan and scan checks passed")
     return 1 if checks.failed else 0
 

@@ -5,6 +5,7 @@ design = "designs/slice.json"
 [files]
 synth = "build/slice/synth/lid_slice.v"
 def = "build/slice/final/lid_slice.def"
+gds = "build/slice/final/lid_slice.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +25,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "lid_rx_phy"
+lef = "views/lid_rx_phy.lef"
+lib = { slow = "views/lid_rx_phy_slow.lib", typical = "views/lid_rx_phy_typ.lib", fast = "views/lid_rx_phy_fast.lib" }
 model = ["tb/lid_rx_phy_model.sv"]
 
 # Every input and output is registered at the slice edge, and the cluster
@@ -68,3 +71,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# The register-by-register comparison finds next states that differ only in
+# states that the slice never reaches from reset, where synthesis simplified
+# the logic. The project's equivalence run proves the routed netlist equal to
+# the RTL from reset (make equiv-slice-final).
+[[retimed]]
+registers = ["u_errloc_decoder.*", "u_hist_ctrl.*"]
+reason = "synthesis uses states unreachable from reset in the error mask and history slot logic; sequential equivalence from reset is proved by the project's own equivalence run"

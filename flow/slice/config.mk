@@ -34,3 +34,4 @@ export MAX_ROUTING_LAYER = Metal5
 include $(SLICE_FLOW)/floorplan.mk
 include $(SLICE_FLOW)/place.mk
 include $(SLICE_FLOW)/cts.mk
+include $(SLICE_FLOW)/route.mk

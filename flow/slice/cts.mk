@@ -12,8 +12,10 @@ export CTS_MAX_SKEW = 0.3
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -max_skew $(CTS_MAX_SKEW)
 
-# Hold into the SRAMs needs margin at the fast corner.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs' data inputs needs margin at the fast corner. The
+# estimates before routing read these paths about 0.07 ns better than the
+# extracted layout does, so the margin is 0.15 ns rather than 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.15
 
 # timing repair against budgets that follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

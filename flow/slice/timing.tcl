@@ -17,6 +17,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
 if {$parasitics eq "extracted"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(TIMING_SPEF)
+  read_spef $::env(TIMING_SPEF)
 } else {
   estimate_parasitics -$parasitics
 }

@@ -17,6 +17,8 @@ set_propagated_clock [all_clocks]
 # parasitics of the routed slice
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(VIEW_OUT)/lid_slice_$corner.spef
+read_spef $::env(VIEW_OUT)/lid_slice_$corner.spef
 
 # The model takes the clock's source latency in, and the slice has none.
 set_clock_latency -source 0 [all_clocks]
