@@ -239,10 +239,12 @@ clean-slice:
 # ----------------------------------------------------------------------------
 # Continuous integration
 
-# The slice's flow, the checks on its placement and the proof of its netlist,
-# then the design checks and the testbench.
+# The model, the bench with coverage and mutants at both levels, the slice's
+# flow through placement with its checks and proof, and the constraints of
+# both levels. scripts/ci.sh runs every step and counts the failures.
 .PHONY: ci signoff-design
 signoff-design:
 	signoff run signoff/slice.toml --only lock,design,bench --out build/signoff_slice_design
 
-ci: ci-slice check-floorplan early-slice equiv-slice signoff-design
+ci:
+	bash scripts/ci.sh
