@@ -79,3 +79,11 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 [[retimed]]
 registers = ["u_errloc_decoder.*", "u_hist_ctrl.*"]
 reason = "synthesis uses states unreachable from reset in the error mask and history slot logic; sequential equivalence from reset is proved by the project's own equivalence run"
+
+# The floorplan check must see a history SRAM turned the wrong way.
+[[fault]]
+name = "south_sram_orientation"
+build = "sed -i 's/\\(u_history_odd.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\\) FS/\\1 N/' build/slice/place/lid_slice.def"
+command = "make check-floorplan"
+says = "FAIL south sram"
+needs = ["build/slice/place/lid_slice.def"]
