@@ -7,6 +7,7 @@ SHELL := /bin/bash
 # Tool command lines live in tools/flow.mk.
 include tools/flow.mk
 include tools/checks.mk
+include tools/signoff_checks.mk
 
 # ----------------------------------------------------------------------------
 # Decoder slice
