@@ -213,7 +213,9 @@ use, so a slice only ever sees whole packets with valid headers.
      - the packet is dropped whole
      - none
 
-A frame error or header error for one packet sets its flag once.
+A frame error or header error for one packet sets its flag once. A row
+packet dropped for overflow is still counted to its length, so a frame
+error inside it is still found.
 
 Slice
 -----
@@ -362,8 +364,10 @@ Cluster configuration
 
 A cluster configuration packet sets the four lane enables and clears the
 sticky status flags. Both cross to ``clk_core`` by a request and
-acknowledge handshake. A second cluster configuration packet that arrives
-before the first has crossed replaces it. The lane enables reset to all on.
+acknowledge handshake. While one packet is crossing, the next waits, and a
+later one replaces the waiting one; the packet already crossing still takes
+effect. A clear acts only on errors found before its packet, never on one
+found on or after its header word. The lane enables reset to all on.
 
 Status flags
 ~~~~~~~~~~~~
@@ -439,6 +443,11 @@ either reset has reached ``clk_core``.
 No port takes a transfer while the logic behind it is in reset: a slice
 holds ``link_ready`` low, ``line_sync`` is ignored until the slices have left
 reset, and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset.
+A ``line_sync`` is taken from the fourth rising edge of ``clk_core`` after
+``rst_n`` rises, and a receiver word from the fourth rising edge of
+``rx_clk`` after the reset of its domain ends; earlier ones are ignored.
+Words before the first ``rx_frame`` after a reset are dropped without a
+frame error.
 
 Modes
 ~~~~~
