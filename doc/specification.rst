@@ -264,7 +264,9 @@ the current line counts as 4,095, so rows 0 to 2,047 are accepted. An
 accepted restart makes the slice wait for line R, mark every history slot
 empty, and output the packet's rows on lines R, R + 1 and so on. Lines before
 R are blanked. A restart whose R lies behind is discarded with a sequence
-error, and the slice stays or goes out of step.
+error, and the slice stays or goes out of step. An early line that comes
+while a restart waits is a sequence error, and the waiting restart packet
+is discarded with the rest of its packet.
 
 A slice in step goes out of step, and raises the event named, when:
 
