@@ -60,7 +60,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=corners +seed=1",
-      "+test=case_resets +seed=1"
+      "+test=case_resets +seed=1",
+      "+test=edges +seed=1",
+      "+test=test_mode +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

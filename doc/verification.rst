@@ -43,6 +43,10 @@ lane gating on, only while every lane is enabled, because each word is striped
 over the four lanes. The model publishes the edge at which it took each entry,
 and whether it delivered it, so that the bench can tell which packets a reset
 can have hit.
+Because the lanes run straight from the cluster's pins to the receiver, the
+model also compares its ``lane_p`` and ``lane_n`` inputs in every
+``clk_core`` cycle with the values that the bench drives at the pins, which
+change in every cycle.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -61,6 +65,8 @@ Checks in every run
 * After each reset, ``rx_reset`` stays high for 18 to 23 ``clk_core`` cycles
   after the pin rises, counting the model's sampling edge, and ``lane_en`` is
   all on and stays so (specification, Resets).
+* The receiver's ``lane_p`` and ``lane_n`` equal the cluster's pins in every
+  cycle (interface description, Ports).
 * A watchdog ends the run at 5 ms of simulated time.
 
 Inputs are driven on the falling edge of ``clk_core`` and outputs are sampled
@@ -82,8 +88,8 @@ Runs
 ----
 
 The sign-off command runs the bench once for each line below, with
-``+period_ns=8.5106`` added. All ten take about 1.3 s together in Verilator,
-and each prints ``FIGURE cycles``.
+``+period_ns=8.5106`` added. All twelve take about 1.5 s together in
+Verilator, and each prints ``FIGURE cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +161,32 @@ and each prints ``FIGURE cycles``.
        is checked whole, final status included
      - Resets
      - 4
+   * - ``+test=edges +seed=1``
+     - Queue space at its limit on each queue, with its pointers even and
+       odd: behind a slice that waits for a distant line, one-word packets
+       are counted until the overflow flag rises. The count must not depend
+       on the pointers, a row packet one word longer than the space must be
+       dropped, one that leaves no word free must be taken, and a word after
+       it dropped. Then the slice enable returning with ``rst_n``; disabled
+       slices fed restart packets (with a decode error, ahead and behind)
+       and a packet without restart, with no event and no row start; a
+       sequence error followed by a restart for the very next line, whose
+       rows must come out; payloads that end late by one, two and five words
+     - Malformed packets, Configuration, In step and out of step, Resets
+     - 8, 15, 16
+   * - ``+test=test_mode +seed=1``
+     - ``test_mode`` at 1 and ``scan_en`` at 0. ``rst_n``, and ``rx_rst_n``
+       alone, released just after a ``clk_core`` edge, with a receiver word
+       present at the first edge after the release and at no other. The word
+       must be taken once: it opens a packet without a flag, and an unusable
+       header after it raises both the frame and the header error.
+       ``rx_reset`` must fall 17 cycles after the release, and a
+       ``line_sync`` at the second edge after ``rst_n`` must start a line.
+       Then, in the functional mode with ``test_mode`` raised for three
+       lines, the rows of those lines must not reach the history: rows that
+       copy them up read the rows 64 lines older
+     - Modes, Resets, Memories
+     - 5
 
 Each case is played after ``rst_n`` and ``rx_rst_n`` together. The stream
 starts 40 cycles after the release, and the first ``line_sync`` comes
@@ -221,6 +253,10 @@ Figures
    * - Receive path error to ``status``
      - ``status``
      - 9 cycles at most after the launching edge
+   * - Free words of a queue whose slice waits for its line, after two
+       127-word packets
+     - ``edges``
+     - 20 of 256, on every queue, with even and odd pointers
 
 Running the bench
 -----------------
@@ -258,4 +294,18 @@ Known misses
   ``resets`` has on-time restarts and is compared exactly.
 * Lines that are issued while the bench's own stripe configuration packets
   travel, the first few after each configuration, are not compared.
-* Scan shift is not run here. ``test_mode`` and ``scan_en`` stay 0.
+* Scan shift is not run here, since the RTL has no chains. Run
+  ``test_mode`` holds ``scan_en`` at 0, so that the flops capture as in a
+  scan test's capture cycles, also on a netlist with scan flops.
+* In test mode the bench expects a ``line_sync`` at the second ``clk_core``
+  edge after ``rst_n`` rises to start a line. The first edge is left open,
+  as it is in the functional mode.
+* The history check of run ``test_mode`` changes ``test_mode`` between
+  lines, although the interface gives it as static, and relies on an SRAM
+  keeping its contents while its memory enable is low.
+* A slice raises decode errors, sequence errors and accepted restarts as
+  separate events, but the cluster merges the first two into one flag per
+  slice and drops the third. Where outcomes differ only in which of these
+  events a slice raised, the bench cannot tell them apart. This is the case
+  for a restart packet whose first run cannot be decoded when it reaches the
+  slice in the cycle in which its line begins.

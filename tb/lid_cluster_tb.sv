@@ -81,6 +81,18 @@ module lid_cluster_tb;
     .lane_n       (lane_n)
   );
 
+  // Lanes take a new value every cycle from their own generator, which
+  // leaves the bench's other random streams as they were.
+  logic [31:0] lane_state = 32'h1357_9bdf;
+
+  always @(negedge clk_core) begin
+    lane_state = {lane_state[30:0], lane_state[31] ^ lane_state[21] ^ lane_state[1] ^ lane_state[0]};
+    lane_p = lane_state[3:0];
+    lane_n = lane_state[11:8];
+    lane_p_driven = lane_p;
+    lane_n_driven = lane_n;
+  end
+
   // run options
   string       test_name = "workload";
   bit          verbose = 1'b0;
@@ -636,8 +648,10 @@ module lid_cluster_tb;
   endtask
 
   // Build a row packet of random rows for stripe s; rows go on lines of the
-  // same number. Row bad_row, if any, holds a mode 3 run.
-  task automatic send_row_packet(int s, int first_row, int rows, bit restart, int bad_row = -1);
+  // same number. Row bad_row, if any, holds a mode 3 run, and late_words
+  // zero words follow the last row.
+  task automatic send_row_packet(int s, int first_row, int rows, bit restart, int bad_row = -1,
+                                 int late_words = 0);
     logic [63:0] words[16];
     int          good;
     int          width;
@@ -662,6 +676,9 @@ module lid_cluster_tb;
       end
     end
     coder.packet_words(packet_words);
+    for (int i = 0; i < late_words; i++) begin
+      packet_words.push_back('0);
+    end
     packet_words[0] = row_header(s, packet_words.size() - 1, restart, rows, first_row);
     send_words(4'(TYPE_ROW), s, restart, first_row, rows);
     next_row[s] = first_row + rows;
@@ -1638,6 +1655,370 @@ module lid_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Queue space at its limit
+
+  // Fill queue s behind a restart packet for a distant line, so that its
+  // slice stops reading with the queue nearly full. With odd set, a stripe
+  // configuration packet that the slice takes at once first moves both
+  // pointers of the queue by one word.
+  task automatic fill_queue(int s, bit odd);
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    wait_cycles(CASE_START_CYCLES);
+    if (odd) begin
+      send_raw(stripe_config_header(s, 1'b1, 16, 64), 1'b1);
+    end
+
+    // two packets of 28 rows of copy left at d = 1, 126 words each
+    for (int p = 0; p < 2; p++) begin
+      send_raw(row_header(s, 126, p == 0, 28, 1000 + 28 * p), 1'b1);
+      for (int w = 0; w < 126; w++) begin
+        send_raw('0, 1'b0);
+      end
+    end
+    wait (rx_entries.size() == 0);
+    wait_cycles(200);
+    if (status !== 8'd0) begin
+      fail($sformatf("STATUS %b after filling queue %0d", status, s));
+    end
+  endtask
+
+  // Send a packet of a header and length words, and tell whether it raised
+  // the overflow flag within the 12 cycles that the specification allows.
+  task automatic probe_overflow(logic [31:0] header, int length, output bit overflow);
+    longint last;
+    send_raw(header, 1'b1);
+    for (int w = 0; w < length; w++) begin
+      send_raw('0, 1'b0);
+    end
+    last = rx_taken + rx_entries.size();
+    wait (rx_taken >= last);
+    overflow = 1'b0;
+    repeat (16) begin
+      @(negedge clk_core);
+      overflow |= status[4];
+    end
+    if ((status & 8'hef) !== 8'd0) begin
+      fail($sformatf("STATUS %b while probing the queue space", status));
+    end
+    if (overflow) begin
+      clear_status("overflow");
+    end
+  endtask
+
+  // Free space counts whole words whatever the pointers are, so it must not
+  // depend on whether the read pointer is odd or even.
+  task automatic run_queue_limits();
+    int free_words[STRIPES][2];
+    bit overflow;
+    for (int s = STRIPES - 1; s >= 0; s--) begin
+      for (int odd = 0; odd < 2; odd++) begin
+        int count;
+
+        // one-word packets until the queue is full
+        fill_queue(s, odd);
+        count = 0;
+        overflow = 1'b0;
+        while (!overflow && count <= 256) begin
+          probe_overflow(stripe_config_header(s, 1'b1, 16, 64), 0, overflow);
+          if (!overflow) begin
+            count++;
+          end
+        end
+        free_words[s][odd] = count;
+        $display("%t queue %0d with %s pointers: %0d words free behind a waiting slice", $realtime,
+                 s, odd ? "odd" : "even", count);
+        if (count < 2 || count > 128) begin
+          fail($sformatf("queue %0d: %0d words free, outside 2 to 128", s, count));
+          continue;
+        end
+
+        // the same space, met by row packets
+        fill_queue(s, odd);
+        probe_overflow(row_header(s, count, 1'b0, 1, 2000), count, overflow);
+        if (!overflow) begin
+          fail($sformatf("queue %0d took a packet of %0d words with %0d free", s, count + 1, count));
+        end
+        probe_overflow(row_header(s, count - 1, 1'b0, 1, 2000), count - 1, overflow);
+        if (overflow) begin
+          fail($sformatf("queue %0d dropped a packet of %0d words with %0d free", s, count, count));
+        end
+        probe_overflow(stripe_config_header(s, 1'b1, 16, 64), 0, overflow);
+        if (!overflow) begin
+          fail($sformatf("queue %0d took a word when full", s));
+        end
+      end
+      if (free_words[s][0] != free_words[s][1]) begin
+        fail($sformatf("queue %0d: %0d words free with even pointers, %0d with odd ones", s,
+                       free_words[s][0], free_words[s][1]));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Slice rules at their edges
+
+  int late_counts[3] = '{1, 2, 5};
+
+  task automatic run_edges();
+    int widths[STRIPES];
+    int depths[STRIPES];
+    bit enables[STRIPES];
+    int first;
+
+    // queue space at its limit, on every queue
+    run_queue_limits();
+
+    // rst_n enables every slice again, at width 16
+    widths = '{2, 2, 2, 2};
+    depths = '{64, 64, 64, 64};
+    enables = '{0, 0, 0, 0};
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    start_lines(64, widths, depths, enables, 1'b0);
+    run_lines(6);
+    core_reset(RESET_MIN_NS, 1'b0, 1'b0);
+    $display("%t lines after rst_n with no stripe configuration", $realtime);
+    fill_lazy = 1'b1;
+    line_period = 160;
+    line_limit = MAX_LINES;
+    line_next_cycle = cycle + 4;
+    line_run = 1'b1;
+    run_lines(4);
+
+    // disabled slices discard row packets of every kind without an event
+    start_lines(64, widths, depths, enables, 1'b0);
+    run_lines(12);
+    first = on_time_line();
+    for (int s = 0; s < STRIPES; s++) begin
+      send_row_packet(s, first, 2, 1'b1, 0);
+      send_row_packet(s, first + 2, 2, 1'b1);
+      send_row_packet(s, first - 10, 2, 1'b1);
+      send_row_packet(s, first + 4, 2, 1'b0);
+      for (int row = first - 10; row < first + 6; row++) begin
+        set_line_blank(s, row, 0);
+      end
+    end
+    $display("%t disabled slices fed row packets for lines %0d to %0d", $realtime, first, first + 5);
+    wait_line_out(first + 6);
+    expect_status(8'd0, 1, "disabled slices fed row packets");
+
+    // a sequence error, then a restart for the very next line
+    enables = '{1, 1, 1, 1};
+    start_lines(64, widths, depths, enables, 1'b0);
+    first = on_time_line();
+    for (int s = 0; s < STRIPES; s++) begin
+      send_row_packet(s, first, 3, 1'b1);
+      send_row_packet(s, first + 40, 1, 1'b0);
+      set_line_blank(s, first + 40, widths[s]);
+      send_row_packet(s, first + 3, 3, 1'b1);
+    end
+    $display("%t sequence error after line %0d, restart at line %0d", $realtime, first + 2,
+             first + 3);
+    while (out_line <= first + 3) begin
+      @(negedge clk_core);
+    end
+    expect_status(8'h0f, 1, "sequence error between two packets");
+    wait_line_out(first + 6);
+    expect_status(8'h8f, 40, "underrun after the restart's rows");
+    clear_status("sequence error and underrun");
+
+    // payloads that end late by one, two and five words
+    foreach (late_counts[i]) begin
+      first = on_time_line();
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, first, 3, 1'b1, -1, late_counts[i]);
+        send_row_packet(s, first + 3, 2, 1'b0);
+        for (int row = first + 3; row < first + 5; row++) begin
+          set_line_blank(s, row, widths[s]);
+        end
+      end
+      $display("%t payloads %0d words late, lines %0d to %0d", $realtime, late_counts[i], first,
+               first + 4);
+      wait_line_out(first + 4);
+      expect_status(8'h0f, 1, "payloads that end late");
+      clear_status("late payloads");
+    end
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test mode
+
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk_core) begin
+    clk_rise_time = $realtime;
+  end
+
+  // In test mode, hold rst_n, or rx_rst_n alone, low for 80 ns. The release
+  // comes 2 ns after a rising clk_core edge, and a receiver word that opens
+  // a row packet is held from 0.4 ns after that edge for 16 ns, so the only
+  // edge that can take it is the first after the release.
+  task automatic test_mode_reset(bit core, int s);
+    realtime earliest;
+    realtime edge_time;
+    realtime rise;
+    realtime period;
+    realtime release_time;
+    longint  probe_edge;
+    int      delay_ps;
+    bit      found;
+    longint  release_cycle;
+    wait (rx_entries.size() == 0);
+    @(negedge clk_core);
+    period = clk_cycle_time;
+    earliest = $realtime + RESET_MIN_NS + 20.0;
+    found = 1'b0;
+    for (int j = 1; j < 400 && !found; j++) begin
+      edge_time = rx_edge_time + 16.0 * j;
+      rise = clk_rise_time + period * $ceil((edge_time - clk_rise_time) / period);
+      if (rise + 2.0 >= earliest && rise - edge_time >= 0.5 && rise - edge_time <= 1.9) begin
+        found = 1'b1;
+        probe_edge = rx_edges + j;
+        delay_ps = int'((rise - edge_time + 0.4) * 1000.0);
+        release_time = rise + 2.0;
+      end
+    end
+    if (!found) begin
+      fail("test mode: no time found for a reset release");
+      return;
+    end
+    rx_launch_min_ps = delay_ps;
+    rx_launch_max_ps = delay_ps;
+    rx_probe_word = row_header(s, 127, 1'b1, 1, 0);
+    rx_probe_edge = probe_edge;
+
+    wait_until(release_time - RESET_MIN_NS);
+    if (core) begin
+      rst_n = 1'b0;
+      in_core_reset = 1'b1;
+      line_run = 1'b0;
+    end else begin
+      rx_rst_n = 1'b0;
+    end
+    wait_until(release_time);
+    rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    release_cycle = cycle;
+    $display("%t test mode: %s released, receiver word at %0.3f ns", $realtime,
+             core ? "rst_n" : "rx_rst_n", edge_time + real'(delay_ps) / 1000.0);
+
+    // With no synchronizer, a line_sync at the second edge starts a line.
+    if (core) begin
+      clear_lines();
+      reset_reference();
+      fill_lazy = 1'b1;
+      wait_until(rise + period + 0.1);
+      line_early = 1'b1;
+    end
+
+    // taken once, the word opens a packet and raises nothing yet
+    wait_cycles(16);
+    if (status !== 8'd0) begin
+      fail($sformatf("test mode: STATUS %b after a word at one clk_core edge, expected 00000000",
+                     status));
+    end
+
+    // rx_reset follows the pin by 16 cycles and the receiver's sampling edge
+    while (rx_reset_seen === 1'b1 && cycle < release_cycle + 60) begin
+      @(negedge clk_core);
+    end
+    if (cycle - release_cycle != 17) begin
+      fail($sformatf("test mode: rx_reset fell %0d cycles after the release", cycle - release_cycle));
+    end
+
+    // a header that cannot be used then also cuts the open packet short
+    send_raw(32'hc000_0000, 1'b1);
+    expect_rx_flag(8'h60, "test mode: header error and the packet that the first edge opened");
+    clear_status("test mode");
+    rx_probe_edge = -1;
+    drain_lines();
+  endtask
+
+  // Rows decoded while test_mode is 1 never reach the history, because
+  // every SRAM's memory enable is held low. Two rows are copied left while
+  // test_mode is 1, and the rows that copy them up three lines later read
+  // what their slots held before: the rows 64 lines earlier.
+  task automatic test_mode_history();
+    int          widths[STRIPES];
+    int          depths[STRIPES];
+    bit          enables[STRIPES];
+    int          base;
+    logic [63:0] older[STRIPES][2][2];
+    run_t        copy_left_run;
+    run_t        copy_up_run;
+    test_mode = 1'b0;
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    widths = '{2, 2, 2, 2};
+    depths = '{64, 64, 64, 64};
+    enables = '{1, 1, 1, 1};
+    run_mix = 3;
+    start_lines(64, widths, depths, enables, 1'b0);
+    base = on_time_line() + 2;
+    for (int k = 0; k < 7; k++) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, base + 10 * k, 10, k == 0);
+      end
+    end
+
+    // rows 70 to 72 copy left, 73 and 74 copy up 70 and 71
+    copy_left_run = '0;
+    copy_left_run.mode = MODE_COPY_LEFT;
+    copy_left_run.distance = 8'd1;
+    copy_up_run = '0;
+    copy_up_run.mode = MODE_COPY_UP;
+    copy_up_run.distance = 8'd3;
+    for (int s = 0; s < STRIPES; s++) begin
+      logic [63:0] words[16];
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < 2; i++) begin
+          older[s][r][i] = coder.history_word[s][(base + 6 + r) % 64][i];
+        end
+      end
+      coder.start_packet(s, 1'b0);
+      for (int r = 70; r < 75; r++) begin
+        for (int j = 0; j < 2; j++) begin
+          coder.runs[j] = (r < 73) ? copy_left_run : copy_up_run;
+        end
+        void'(coder.encode_row(s, base + r, words));
+        if (r >= 73) begin
+          words[0] = older[s][r-73][0];
+          words[1] = older[s][r-73][1];
+        end
+        set_line_data(s, base + r, 2, words);
+      end
+      coder.packet_words(packet_words);
+      packet_words[0] = row_header(s, packet_words.size() - 1, 1'b0, 5, base + 70);
+      send_words(4'(TYPE_ROW), s, 1'b0, base + 70, 5);
+    end
+
+    // test_mode from just after row 69 is written until row 72 is written
+    while (out_line <= base + 69) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(20);
+    test_mode = 1'b1;
+    $display("%t test_mode 1 for the rows of lines %0d to %0d", $realtime, base + 70, base + 72);
+    while (out_line <= base + 72) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(20);
+    test_mode = 1'b0;
+    wait_line_out(base + 74);
+    drain_lines();
+  endtask
+
+  task automatic run_test_mode();
+    wait_cycles(20);
+    for (int i = 0; i < 8; i++) begin
+      test_mode_reset(i % 2 == 0, i % STRIPES);
+    end
+    rx_launch_min_ps = 800;
+    rx_launch_max_ps = 2500;
+    test_mode_history();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin
@@ -1647,6 +2028,13 @@ module lid_cluster_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("probe_delay=%d", probe_delay_edges));
     verbose = $test$plusargs("verbose");
+
+    // Test mode is static. The flops capture with scan_en at 0, as in the
+    // capture cycles of a scan test, so the run also holds on netlists
+    // that carry scan flops.
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+    end
     void'($urandom(seed));
     rx_phase_ps = $urandom_range(15999);
     rx_clock_run = 1'b1;
@@ -1666,6 +2054,8 @@ module lid_cluster_tb;
       "status": run_status();
       "sweep": run_sweep();
       "corners": run_corners();
+      "edges": run_edges();
+      "test_mode": run_test_mode();
       "case_resets": begin
         string name;
         name = "reset_traffic";
@@ -1699,6 +2089,9 @@ module lid_cluster_tb;
              dose_checks);
     if (lines_checked == 0) begin
       fail("no line was checked");
+    end
+    if (lane_mismatches != 0) begin
+      fail($sformatf("the receiver saw lanes other than those driven in %0d cycles", lane_mismatches));
     end
     if (errors == 0) begin
       $display("BENCH PASS");

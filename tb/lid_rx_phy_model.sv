@@ -28,6 +28,18 @@ module lid_rx_phy (
     lane_enable_seen = lane_en;
   end
 
+  // The lanes reach the receiver without any logic, so they must equal
+  // what the bench drives at the cluster's pins.
+  always @(posedge clk_core) begin
+    if (lane_p !== lane_p_driven || lane_n !== lane_n_driven) begin
+      lane_mismatches++;
+      if (lane_mismatches <= 4) begin
+        $display("%t ERROR receiver lanes p %b n %b, driven p %b n %b", $realtime, lane_p, lane_n,
+                 lane_p_driven, lane_n_driven);
+      end
+    end
+  end
+
   // run rx_clk at 62.5 MHz from a phase the bench sets
   initial begin
     rx_clk = 1'b0;

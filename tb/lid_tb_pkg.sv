@@ -25,6 +25,11 @@ package lid_tb_pkg;
   longint      rx_probe_edge = -1;
   logic [31:0] rx_probe_word = '0;
 
+  // lanes as the bench drives them at the cluster's pins
+  logic [3:0]  lane_p_driven = 4'b0101;
+  logic [3:0]  lane_n_driven = 4'b1010;
+  longint      lane_mismatches = 0;
+
   // what the receiver saw
   longint      rx_edges = 0;
   realtime     rx_edge_time = 0.0;
