@@ -300,7 +300,8 @@ The history depth bounds copy up alone. Prediction always reads the row
 above, also at a depth of one row.
 
 A disabled slice keeps reading its link. It applies stripe configuration
-packets and discards row packets by their length. Enabling a slice leaves it
+packets and discards row packets by their length, raising no event for
+what they hold. Enabling a slice leaves it
 out of step until a restart packet.
 
 History
@@ -457,7 +458,11 @@ Modes
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift
 mode both are 1, a clock mux moves the ``rx_clk`` domain onto ``clk_core``,
 every reset synchronizer is bypassed so that each domain's reset comes
-straight from ``rst_n``, and every SRAM's memory enable is held low.
+straight from ``rst_n``, and every SRAM's memory enable is held low. In
+test mode ``rx_reset`` therefore falls 16 ``clk_core`` cycles after the
+reset pin rises, the receive domain samples the receiver on every
+``clk_core`` edge, and no row written while ``test_mode`` is 1 reaches the
+history.
 
 Scan
 ~~~~
