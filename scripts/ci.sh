@@ -58,8 +58,9 @@ step slice_early make early-slice
 step slice_scan_shift make scan-shift-slice
 step slice_reset_xcheck make xcheck-slice
 
-# cluster constraints on its synthesized netlist
-step cluster_early make early-cluster-synth
+# cluster constraints, on its placement where slice views exist, else on
+# its synthesized netlist
+step cluster_early make ci-cluster
 
 echo
 if [ "$failed" -gt 0 ]; then

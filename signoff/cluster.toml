@@ -3,10 +3,10 @@ include = "signoff/cluster.limits.toml"
 design = "design.json"
 patience = 4
 
-# The slice's views come from its placed database; an early run before
-# that exists can take the stand-in views by -D slice_views=build/cluster/standin.
+# The slice's views are the copy that the cluster's layout was built with,
+# taken from the views of the slice's routed database.
 [vars]
-slice_views = "build/slice/views"
+slice_views = "build/cluster/slice_views"
 
 [files]
 synth = "build/cluster/synth/lid_cluster.v"
@@ -118,6 +118,10 @@ reason = "scan flops and chains are stitched after the floorplan, so the chains 
 # feed. The floorplan generator writes these points with each plan.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 1.000, 49.920], ["TopMetal2", 1.000, 173.920], ["TopMetal2", 1.000, 297.920], ["TopMetal2", 1.000, 421.920], ["TopMetal2", 1.000, 545.920], ["TopMetal2", 1.000, 669.920], ["TopMetal2", 1.000, 793.920], ["TopMetal2", 1.000, 917.920], ["TopMetal2", 1.000, 1165.920], ["TopMetal2", 1.000, 1289.920], ["TopMetal2", 1.000, 1413.920], ["TopMetal2", 1.000, 1537.920], ["TopMetal2", 1.000, 1661.920], ["TopMetal2", 1.000, 1785.920], ["TopMetal2", 1.000, 1909.920], ["TopMetal2", 1.000, 2033.920]]
-sources.VSS = [["TopMetal2", 1.000, 69.920], ["TopMetal2", 1.000, 193.920], ["TopMetal2", 1.000, 317.920], ["TopMetal2", 1.000, 441.920], ["TopMetal2", 1.000, 565.920], ["TopMetal2", 1.000, 689.920], ["TopMetal2", 1.000, 813.920], ["TopMetal2", 1.000, 937.920], ["TopMetal2", 1.000, 1185.920], ["TopMetal2", 1.000, 1309.920], ["TopMetal2", 1.000, 1433.920], ["TopMetal2", 1.000, 1557.920], ["TopMetal2", 1.000, 1681.920], ["TopMetal2", 1.000, 1805.920], ["TopMetal2", 1.000, 1929.920], ["TopMetal2", 1.000, 2053.920]]
+# The receiver's sheet gives VDDA 30 mA at 1.2 V and no VDD current. Its
+# power is counted on each net that the drop is solved for, so VDD carries
+# the same 30 mA as a stand-in for the current that the sheet leaves out.
+macro_mw.lid_rx_phy = 36.0
+sources.VDD = [["TopMetal2", 1.000, 49.890], ["TopMetal2", 1.000, 173.890], ["TopMetal2", 1.000, 297.890], ["TopMetal2", 1.000, 421.890], ["TopMetal2", 1.000, 545.890], ["TopMetal2", 1.000, 669.890], ["TopMetal2", 1.000, 793.890], ["TopMetal2", 1.000, 917.890], ["TopMetal2", 1.000, 1165.890], ["TopMetal2", 1.000, 1289.890], ["TopMetal2", 1.000, 1413.890], ["TopMetal2", 1.000, 1537.890], ["TopMetal2", 1.000, 1661.890], ["TopMetal2", 1.000, 1785.890], ["TopMetal2", 1.000, 1909.890], ["TopMetal2", 1.000, 2033.890]]
+sources.VSS = [["TopMetal2", 1.000, 69.890], ["TopMetal2", 1.000, 193.890], ["TopMetal2", 1.000, 317.890], ["TopMetal2", 1.000, 441.890], ["TopMetal2", 1.000, 565.890], ["TopMetal2", 1.000, 689.890], ["TopMetal2", 1.000, 813.890], ["TopMetal2", 1.000, 937.890], ["TopMetal2", 1.000, 1185.890], ["TopMetal2", 1.000, 1309.890], ["TopMetal2", 1.000, 1433.890], ["TopMetal2", 1.000, 1557.890], ["TopMetal2", 1.000, 1681.890], ["TopMetal2", 1.000, 1805.890], ["TopMetal2", 1.000, 1929.890], ["TopMetal2", 1.000, 2053.890]]
 sources.VDDA = [["TopMetal2", 1.000, 978.000]]

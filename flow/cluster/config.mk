@@ -10,29 +10,33 @@ PROJECT_ROOT := $(abspath $(CLUSTER_FLOW)/../..)
 export CLUSTER_FLOW
 export CLUSTER_BUILD ?= $(PROJECT_ROOT)/build/cluster
 export CLUSTER_PLAN = $(CLUSTER_BUILD)/plan
-export SDC_FILE = $(PROJECT_ROOT)/constraints/cluster.sdc
+export CLUSTER_SDC = $(PROJECT_ROOT)/constraints/cluster.sdc
+export SDC_FILE = $(CLUSTER_SDC)
 export CLUSTER_SCAN_SWAP = $(PROJECT_ROOT)/flow/slice/scan_swap.tcl
 
-# Slice, receiver and receive SRAM views. The slice's come from its placed
-# database, or from the stand-in until that exists; cluster.mk chooses.
+# Slice, receiver and receive SRAM views. The slice's are the build's copy
+# of the views of its routed database.
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RECEIVER_VIEWS = $(PROJECT_ROOT)/views
-export SLICE_VIEW_LEF ?= $(CLUSTER_BUILD)/standin/lid_slice.lef
-export SLICE_VIEW_SLOW_LIB ?= $(CLUSTER_BUILD)/standin/lid_slice_slow.lib
-export SLICE_VIEW_FAST_LIB ?= $(CLUSTER_BUILD)/standin/lid_slice_fast.lib
-export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(SLICE_VIEW_LEF) $(RECEIVER_VIEWS)/lid_rx_phy.lef
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+SLICE_VIEWS = $(CLUSTER_BUILD)/slice_views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(SLICE_VIEWS)/lid_slice.lef $(RECEIVER_VIEWS)/lid_rx_phy.lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(SLICE_VIEWS)/lid_slice.gds
+
+# The receiver is a black box with no GDS. The platform sets this list after
+# the design's settings, so the receiver is added by override, beside the
+# SRAM cells that the platform names.
+override export GDS_ALLOW_EMPTY = lid_rx_phy|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib \
-                        $(SLICE_VIEW_SLOW_LIB) \
+                        $(SLICE_VIEWS)/lid_slice_slow.lib \
                         $(RECEIVER_VIEWS)/lid_rx_phy_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib \
-                        $(SLICE_VIEW_FAST_LIB) \
+                        $(SLICE_VIEWS)/lid_slice_fast.lib \
                         $(RECEIVER_VIEWS)/lid_rx_phy_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -41,6 +45,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # grid, the lanes and VDDA, which the floorplan draws.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(CLUSTER_FLOW)/tracks.tcl
 
 include $(CLUSTER_FLOW)/floorplan.mk
 include $(CLUSTER_FLOW)/place.mk
+include $(CLUSTER_FLOW)/cts.mk
+include $(CLUSTER_FLOW)/route.mk

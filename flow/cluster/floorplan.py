@@ -4,6 +4,7 @@
 import argparse
 import math
 import re
+import tomllib
 from pathlib import Path
 
 # plan figures, in um
@@ -18,7 +19,7 @@ LANE_PIN_DEPTH = 2.0
 CORE_MARGIN = 10.08
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-PIN_TRACK = 0.48
+PIN_TRACK = 0.42
 RECEIVER_PIN_PITCH = 3.36
 TOP_METAL2_PITCH = 4.0
 
@@ -53,6 +54,13 @@ PIN_REGIONS = [
     ("dose_south", "south", "east", 80.0, "u_dose_pipe*dose_out*"),
     ("pixels", "south", "west", 80.0, "u_pix_out*"),
 ]
+
+# The flops that capture the receiver's outputs, and the rx_clk mux, sit in
+# a strip by the receiver's east pins, so their clock branch stays short.
+CAPTURE_PINS = r"rx_data\[\d+\]|rx_valid|rx_frame"
+CAPTURE_DEPTH = 50.0
+CAPTURE_MARGIN = 5.0
+CAPTURE_CELLS = "u_rx_frontend*word_data* u_rx_frontend*valid_q* u_rx_frontend*frame_q* u_rx_clock_mux*"
 
 # Power estimate at 117.5 MHz, in W. A slice holds about 8,000 scan flops
 # (0.04 pJ of clock and data energy each a cycle), 22,000 gates and two
@@ -119,7 +127,7 @@ def outline(slice_size):
     """
     slice_width, slice_height = slice_size
     west = snap_up(TOP_REGION_WIDTH, SITE_WIDTH)
-    east = round(west + slice_width + CHANNEL, 3)
+    east = snap(west + slice_width + CHANNEL, SITE_WIDTH)
     south = snap_up(ROW_MARGIN, math.lcm(378, 48) / 100)
     # The mirrored row keeps its pins on the Metal3 tracks only if its top
     # edge lies on a track, so the channel gives up what that takes.
@@ -168,6 +176,18 @@ def west_pins(receiver, receiver_pins):
     if len(pins) != 9:
         raise SystemExit(f"expected 8 lane pins and VDDA on the receiver, found {sorted(pins)}")
     return pins
+
+
+def capture_region(receiver, receiver_width, receiver_pins):
+    """Strip east of the receiver's ring, as tall as its output pins."""
+    x, y, _ = receiver
+    spans = [(y + shape[2], y + shape[4]) for name, shapes in receiver_pins.items()
+             if re.fullmatch(CAPTURE_PINS, name) for shape in shapes]
+    if len(spans) != 34:
+        raise SystemExit(f"expected 34 receiver output pins, found {len(spans)}")
+    west = x + receiver_width + MACRO_RING
+    return (snap_up(west, SITE_WIDTH), snap(min(low for low, _ in spans) - CAPTURE_MARGIN, ROW_HEIGHT / 9),
+            snap_up(west + CAPTURE_DEPTH, SITE_WIDTH), snap_up(max(high for _, high in spans) + CAPTURE_MARGIN, ROW_HEIGHT / 9))
 
 
 def power_plan(die, core, channel_centre):
@@ -223,11 +243,21 @@ def write_sources(path, points):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def check_sources(path, points):
+    """Fail where the sign-off configuration names other feed points than the plan."""
+    named = tomllib.loads(Path(path).read_text()).get("power", {}).get("sources", {})
+    planned = {net: [[layer, x, y] for layer, x, y in found] for net, found in points.items()}
+    for net in sorted(set(named) | set(planned)):
+        if named.get(net) != planned.get(net):
+            raise SystemExit(f"{path} names other {net} feed points than the plan: copy them from power_sources.toml")
+    print(f"{path} names the plan's feed points")
+
+
 def tcl_box(box):
     return "{" + " ".join(f"{value:.3f}" for value in box) + "}"
 
 
-def write_plan(folder, die, core, seats, receiver, srams, halo, lanes, power):
+def write_plan(folder, die, core, seats, receiver, srams, halo, lanes, power, capture):
     folder.mkdir(parents=True, exist_ok=True)
     area = lambda box: " ".join(f"{value:.3f}" for value in box)
     (folder / "outline.mk").write_text(
@@ -268,6 +298,7 @@ def write_plan(folder, die, core, seats, receiver, srams, halo, lanes, power):
         x1, x2 = (core[0], top / 2) if half == "west" else (top / 2, top - CORE_MARGIN)
         y1, y2 = (core[1], core[1] + depth) if edge == "south" else (core[3] - depth, core[3])
         lines.append(f"  {{{name} {tcl_box((x1, y1, x2, y2))} {{{pattern}}}}}")
+    lines.append(f"  {{rx_capture {tcl_box(capture)} {{{CAPTURE_CELLS}}}}}")
     lines.append("}")
     lines.append("# west pins on TopMetal2: name, then {y1 y2 receiver edge x}")
     lines.append("set west_pins {")
@@ -288,6 +319,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", action="append", required=True, help="LEF of the slice, receiver and SRAM")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--sources", help="sign-off configuration whose feed points must be the plan's")
     args = parser.parse_args()
 
     macros = lef_macros(args.lef)
@@ -304,15 +336,19 @@ def main():
         raise SystemExit("the receive SRAMs do not fit above and below the receiver")
     lanes = west_pins(receiver, receiver_pins)
     power = power_plan(die, core, (seats[0][1] + slice_height + seats[2][1]) / 2)
-    write_plan(Path(args.out), die, core, seats, receiver, srams, halo, lanes, power)
+    capture = capture_region(receiver, receiver_width, receiver_pins)
+    write_plan(Path(args.out), die, core, seats, receiver, srams, halo, lanes, power, capture)
     points = feed_points(core, power, lanes)
     write_sources(Path(args.out) / "power_sources.toml", points)
+    if args.sources:
+        check_sources(args.sources, points)
 
     print(f"die {die[2]:.2f} x {die[3]:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
           f"channels {seats[1][0] - seats[0][0] - slice_width:.2f} and {seats[2][1] - seats[0][1] - slice_height:.2f} um, slices {slice_width:.2f} x {slice_height:.2f} um")
     for index, (x, y, orientation) in seats.items():
         print(f"slice {index} at ({x:.2f}, {y:.2f}) {orientation}")
     print(f"receiver at ({receiver[0]:.2f}, {receiver[1]:.2f}), SRAMs at y = {srams[0][1]:.2f} and {srams[1][1]:.2f}")
+    print(f"receiver capture flops in ({capture[0]:.2f}, {capture[1]:.2f}) to ({capture[2]:.2f}, {capture[3]:.2f})")
     print(f"power {power['power_w'] * 1000:.0f} mW, {power['current_a'] * 1000:.0f} mA over {power['strap_length_um']:.0f} um: "
           f"{power['total_width_um']:.0f} um of TopMetal2 a net, {power['straps']} straps of {STRAP_WIDTH:.0f} um "
           f"at a {power['pitch_um']:.0f} um pitch, {power['strap_drop_pct']:.2f}% in the straps")

@@ -42,6 +42,23 @@ foreach name [concat $srams $receiver] {
     [expr {min([$box xMax] + $ring, [$core xMax])}] [expr {min([$box yMax] + $ring, [$core yMax])}]
 }
 
+# Keep logic out of the channels between the slices, which the links to the
+# eastern slices need for their wires. The blockages are soft, so the
+# repeaters and diodes of those links may still stand there.
+set slice_boxes [lmap name $slices {[$block findInst $name] getBBox}]
+set west_x2 [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMax}]]
+set east_x1 [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMin}]]
+set south_y2 [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMax}]]
+set north_y1 [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMin}]]
+set array_x1 [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set array_x2 [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
+set array_y1 [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set array_y2 [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
+foreach channel [list [list $array_x1 $south_y2 $array_x2 $north_y1] [list $west_x2 $array_y1 $east_x1 $array_y2]] {
+  set blockage [odb::dbBlockage_create $block {*}$channel]
+  $blockage setSoft
+}
+
 # receiver halo
 # No wire below TopMetal2 may cross the strip between the die edge and the
 # receiver, so every lower layer is obstructed there.

@@ -141,6 +141,15 @@ foreach chain $chains {
   set end [lindex $ordered $last]
   set ordered [linsert [lreplace $ordered $last $last] end $end]
 
+  # Likewise start on a flop that runs on clk_core, since a scan input is
+  # timed on clk_core and would cross into the receive domain at once.
+  set first 0
+  while {[clock_source [lindex $ordered $first]] ne "clk_core"} {
+    incr first
+  }
+  set start_flop [lindex $ordered $first]
+  set ordered [linsert [lreplace $ordered $first $first] 0 $start_flop]
+
   # stitch from the scan input through the flops to the scan output
   set input_port [$block findBTerm "scan_in\[$chain\]"]
   set source [[[port_buffer $input_port] findITerm X] getNet]

@@ -1,24 +1,78 @@
-# Cluster timing at the slow corner
+# Cluster timing at one corner
 
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
 read_db $::env(TIMING_DB)
+if {$::env(TIMING_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TIMING_SDC)
+if {$::env(TIMING_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics of the stage: placement, global routes or extraction
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(TIMING_PARASITICS) eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(TIMING_SPEF)
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -$::env(TIMING_PARASITICS)
+}
 
 # summary
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
 
-# worst ends, by group
-report_checks -path_delay max -format end -group_path_count 40 -endpoint_path_count 1 -digits 3
+# standard cells, fill aside, and the use of the core with the macros
+set block [ord::get_db_block]
+set cell_area 0
+set cells 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+puts [format "cell area %.0f um2 in %d cells, utilization %.1f%% with the macros" \
+  [expr {$cell_area / $dbu / $dbu}] $cells [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-# worst paths of each clock and of the ports
+# receiver capture flops
+# Their rx_clk latency must stay below the receiver's earliest launch. Before
+# the tree the clock nets are unbuffered, and in shift mode the flops run on
+# clk_core, so only a built tree in the functional mode is judged.
+set capture_ends [get_fanout -from [get_pins {u_rx_phy/rx_data* u_rx_phy/rx_valid u_rx_phy/rx_frame}] -endpoints_only -flat]
+set latest 0.0
+foreach cell [get_cells -of_objects $capture_ends] {
+  set arrival [get_property [get_pins -of_objects $cell -filter "is_clock"] arrival_max_rise]
+  set latest [expr {max($latest, $arrival)}]
+}
+if {$::env(TIMING_TREE) && $::env(TIMING_MODE) eq "func"} {
+  puts [format "rx capture latency %.3f ns at the latest of %d flops" $latest [llength $capture_ends]]
+}
+
+# clock arrival at the slices and at the cluster's registers
+report_clock_skew -setup -digits 3
+report_clock_latency -digits 3 -include_internal_latency
+
+# worst ends and paths
+report_checks -path_delay max -format end -group_path_count 30 -endpoint_path_count 1 -digits 3
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 report_checks -path_delay max -from [all_inputs] -group_path_count 2 -fields {fanout cap slew} -digits 3
 report_checks -path_delay max -to [all_outputs] -group_path_count 2 -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -format end -group_path_count 30 -endpoint_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3

@@ -1,0 +1,15 @@
+# Cluster routing settings
+
+# global routing: layer room, diodes at the slices
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/pre_global_route.tcl
+
+# antennas: diodes after global routing, then the detailed router's own repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break the kit's Metal1 spacing rule (M1.b) beside other cells,
+# so the rows are filled with plain fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# lanes as routed wires once the router is done
+export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/lanes.tcl

@@ -1,0 +1,31 @@
+name,figure,value
+cluster,bench_cycles,26296
+cluster,bench_pixels_per_cycle,32
+cluster,cell_area_um2,171053
+cluster,core_area_um2,5.06501e+06
+cluster,die_area_um2,5.2997e+06
+cluster,excepted_endpoints,1878
+cluster,exceptions,11
+cluster,hold_slack_ns,0.106977
+cluster,max_delays_ns,8
+cluster,period_ns,8.5106
+cluster,power_mw,115.349
+cluster,setup_slack_ns,0.920185
+cluster,synth_cells,5021
+cluster,timed_endpoints,8790
+cluster,wire_length_um,940119
+slice,bench_cycles,26296
+slice,bench_pixels_per_cycle,32
+slice,cell_area_um2,213119
+slice,core_area_um2,935287
+slice,die_area_um2,950092
+slice,excepted_endpoints,3410
+slice,exceptions,6
+slice,hold_slack_ns,0.049008
+slice,max_delays_ns,4
+slice,period_ns,8.5106
+slice,power_mw,14.9237
+slice,setup_slack_ns,0.843134
+slice,synth_cells,10465
+slice,timed_endpoints,10385
+slice,wire_length_um,625744
