@@ -249,3 +249,162 @@ signoff-design:
 
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off to chip integration
+
+.PHONY: all handoff signoff
+.DEFAULT_GOAL := all
+
+# The cluster takes the slice's views as they stand, so the slice is built
+# first and the two levels never run side by side.
+.NOTPARALLEL: all handoff
+
+all: slice-views cluster-gds handoff
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+corner_name = $(filter $(1)_%,$(HANDOFF_CORNERS))
+
+CLUSTER_TYP_LIBS := $(STDCELL_TYP_LIB) $(CLUSTER_SRAM_VIEWS)/lib/$(CLUSTER_SRAM)_typ_1p20V_25C.lib \
+	$(CLUSTER_SLICE_VIEWS)/lid_slice_typ.lib views/lid_rx_phy_typ.lib
+CLUSTER_VIEW_SDC := constraints/cluster_views.sdc
+VIEW_CHECK := scripts/check_views.py
+
+# $(call handoff_view,NAME,LIBS,DB,SDC,WRITE,FOLDER) writes the constraints
+# as NAME.sdc, and with lib in WRITE the SPEF and timing view, with lef the
+# abstract too
+define handoff_view
+	$(call layout_script,$(1),flow/cluster/views.tcl,$(6)/$(1).log,\
+	  VIEW_NAME=$(1) VIEW_LIBS='$(2)' VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_WRITE='$(5)' VIEW_OUT=$(6) \
+	  PLATFORM_DIR=$(PLATFORM_DIR))
+endef
+
+# cluster views, one corner a session, and the constraints of each mode
+$(HANDOFF_WORK)/cluster/views.done: $(CLUSTER)/stamps/gds.done flow/cluster/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call handoff_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),lib lef,$(@D))
+	$(call handoff_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),lib,$(@D))
+	$(call handoff_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),lib,$(@D))
+	$(call handoff_view,$(CLUSTER_TOP)_func,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_func.sdc,sdc,$(@D))
+	$(call handoff_view,$(CLUSTER_TOP)_shift,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_shift.sdc,sdc,$(@D))
+	touch $@
+
+# slice constraints of each mode, from which the budget table is read
+$(HANDOFF_WORK)/slice/constraints.done: $(SLICE)/stamps/final.done flow/cluster/views.tcl $(SLICE_SDC)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call handoff_view,$(SLICE_TOP)_func,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_func.sdc,sdc,$(@D))
+	$(call handoff_view,$(SLICE_TOP)_shift,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_shift.sdc,sdc,$(@D))
+	touch $@
+
+# slice port budgets
+# Each row is one port or bus of one mode. The cluster keeps the external
+# delay, counted from the mean clock arrival, and the slice the rest of the
+# cycle after the setup uncertainty. An asynchronous input gets its bound
+# from the pin instead.
+$(HANDOFF_WORK)/slice/$(SLICE_TOP)_budgets.csv: $(HANDOFF_WORK)/slice/constraints.done
+	@echo "== slice port budgets, in $@"
+	@set -o pipefail; \
+	{ echo "mode,port,bits,direction,clock,period_ns,uncertainty_ns,cluster_max_ns,cluster_min_ns,slice_ns"; \
+	awk ' \
+	  FNR == 1 { mode = FILENAME; sub(/.*_/, "", mode); sub(/[.]sdc$$/, "", mode); delays[mode] = 0 } \
+	  /\\$$/ { held = held substr($$0, 1, length($$0) - 1); next } \
+	  { $$0 = held $$0; held = "" } \
+	  $$1 == "create_clock" { for (i = 2; i < NF; i++) if ($$i == "-period") period[mode] = $$(i + 1) } \
+	  $$1 == "set_clock_uncertainty" && $$2 == "-setup" { margin[mode] = $$3 } \
+	  $$1 ~ /^set_(input|output)_delay$$/ && match($$0, /get_ports [{][^}]*[}]/) { \
+	    port = substr($$0, RSTART + 11, RLENGTH - 12); \
+	    clock = match($$0, /get_clocks [{][^}]*[}]/) ? substr($$0, RSTART + 12, RLENGTH - 13) : ""; \
+	    key = mode SUBSEP port SUBSEP ($$1 == "set_input_delay" ? "input" : "output") SUBSEP clock; \
+	    ports[key] = 1; delay[key, / -max / ? "max" : "min"] = $$2; delays[mode]++ } \
+	  $$1 == "set_max_delay" && match($$0, /-from [[]get_ports [{][^}]*[}]/) { \
+	    bound[mode "," substr($$0, RSTART + 18, RLENGTH - 19)] = $$NF } \
+	  END { \
+	    for (key in ports) { \
+	      split(key, part, SUBSEP); base = part[2]; bit = -1; \
+	      if (match(base, /[[][0-9]+[]]$$/)) { bit = substr(base, RSTART + 1, RLENGTH - 2) + 0; base = substr(base, 1, RSTART - 1) } \
+	      row = part[1] SUBSEP base SUBSEP part[3] SUBSEP part[4] SUBSEP delay[key, "max"] SUBSEP delay[key, "min"]; \
+	      bits[row]++; \
+	      if (bit >= 0 && (!(row in low) || bit < low[row])) low[row] = bit; \
+	      if (bit >= 0 && (!(row in high) || bit > high[row])) high[row] = bit } \
+	    for (row in bits) { \
+	      split(row, part, SUBSEP); name = part[2] ((row in low) ? "[" high[row] ":" low[row] "]" : ""); \
+	      inside = part[5] == "" ? "" : sprintf("%.4f", period[part[1]] - margin[part[1]] - part[5]); \
+	      print part[1] "," name "," bits[row] "," part[3] "," part[4] "," period[part[1]] "," margin[part[1]] "," part[5] "," part[6] "," inside } \
+	    for (pin in bound) { split(pin, part, ","); print part[1] "," part[2] ",1,input,none,,,,," bound[pin] } \
+	    for (mode in delays) if (!delays[mode] || !(mode in period) || !(mode in margin)) { \
+	      print "FAIL " mode ": no port delay, clock period or setup uncertainty" > "/dev/stderr"; failed = 1 } \
+	    exit failed }' \
+	  $(foreach mode,func shift,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc) | sort -t, -k1,1 -k4,4 -k2,2; } > $@
+	@column -s, -t $@
+
+# $(call hand_over,SOURCE,NAME) copies a file into the hand-off folder and
+# notes where it came from. The blank line ends each call's last command, so
+# that calls in one foreach stay separate commands.
+define hand_over
+	@mkdir -p $(dir $(HANDOFF)/$(2))
+	@cp $(1) $(HANDOFF)/$(2)
+	@echo "$(2) $(1)" >> $(HANDOFF)/sources.txt
+
+endef
+
+# The slice's GDS, abstract and timing views are the copies that the cluster
+# was built with, and must equal the slice's own, whose netlist and
+# extraction go with them.
+handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/cluster/views.done \
+	$(HANDOFF_WORK)/slice/$(SLICE_TOP)_budgets.csv
+	@for name in $(notdir $(CLUSTER_SLICE_SOURCES)); do \
+	  if ! cmp -s $(SLICE)/views/$$name $(CLUSTER_SLICE_VIEWS)/$$name; then \
+	    echo "FAIL $$name: the cluster was built with other slice views than the slice's own; rebuild the cluster"; exit 1; fi; \
+	done; echo "the cluster holds the slice's own views"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  constraints=$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$$corner.sdc; \
+	  if [ ! -s $$constraints ] || grep -q set_driving_cell $$constraints; then \
+	    echo "FAIL $$constraints: missing, or it names an input driver"; exit 1; fi; \
+	done; echo "the cluster's timing views were written without input drivers"
+	python3 $(VIEW_CHECK) --cell $(CLUSTER_TOP) \
+	  $(foreach corner,slow typ fast,--$(corner) $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(call corner_name,$(corner)).lib) \
+	  --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(call hand_over,$(CLUSTER)/final/$(CLUSTER_TOP).gds,cluster/$(CLUSTER_TOP).gds)
+	$(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef,cluster/$(CLUSTER_TOP).lef)
+	$(call hand_over,$(CLUSTER)/final/$(CLUSTER_TOP).v,cluster/$(CLUSTER_TOP).v)
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(corner).lib,cluster/$(CLUSTER_TOP)_$(corner).lib)\
+	  $(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(corner).spef,cluster/$(CLUSTER_TOP)_$(corner).spef))
+	$(foreach mode,func shift,$(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(mode).sdc,cluster/$(CLUSTER_TOP)_$(mode).sdc))
+	$(foreach name,$(CLUSTER_SDC),$(call hand_over,$(name),cluster/sdc/$(notdir $(name))))
+	$(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice.gds,slice/$(SLICE_TOP).gds)
+	$(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice.lef,slice/$(SLICE_TOP).lef)
+	$(call hand_over,$(SLICE)/final/$(SLICE_TOP).v,slice/$(SLICE_TOP).v)
+	$(foreach corner,slow typ fast,\
+	  $(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice_$(corner).lib,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).lib)\
+	  $(call hand_over,$(SLICE)/views/lid_slice_$(corner).spef,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).spef))
+	$(foreach mode,func shift,$(call hand_over,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc,slice/$(SLICE_TOP)_$(mode).sdc))
+	$(call hand_over,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_budgets.csv,slice/$(SLICE_TOP)_budgets.csv)
+	$(call hand_over,views/lid_rx_phy.lef,receiver/lid_rx_phy.lef)
+	$(foreach corner,slow typ fast,$(call hand_over,views/lid_rx_phy_$(corner).lib,receiver/lid_rx_phy_$(call corner_name,$(corner)).lib))
+	$(call hand_over,rtl/cluster/lid_rx_phy.sv,receiver/lid_rx_phy.sv)
+	@cd $(HANDOFF) && find . -type f ! -name sources.txt ! -name SHA256SUMS | sort | sed 's|^\./||' | xargs sha256sum > SHA256SUMS
+	@echo "$$(wc -l < $(HANDOFF)/SHA256SUMS) files handed over in $(HANDOFF)"
+
+# whole sign-off
+# Both levels are built from the start, each is judged by the sign-off
+# command, and the project's own checks follow. Every step runs, whatever
+# failed before it, and the target fails if any step failed.
+SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster \
+	check-floorplan
+
+signoff:
+	@mkdir -p "$$(readlink -f build)"
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "== make $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi; \
+	echo "every step passed"

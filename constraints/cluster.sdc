@@ -32,7 +32,9 @@ set_timing_derate -late -net_delay 1.05
 
 # drivers and loads
 set digital_inputs [get_ports {clk_core rst_n rx_rst_n line_sync dose_in* scan_en test_mode scan_in*}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
+}
 set_load 0.020 [all_outputs]
 
 # resets

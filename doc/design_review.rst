@@ -6,11 +6,14 @@ concrete cases through it. The table below holds every fault that was shown
 with a failing case. Findings 1 to 11 are those of the design review of the
 plan (Design review of the LID cluster plan), restated in the project's terms.
 Findings 12 to 17 were found later by reading the plan against its own rules.
-Each fix is given as the specification or the physical plan now states it, and
-the last two columns name the testbench run or the flow run that covers the
-finding and whether that run has been made. When a later change alters the
-architecture, it gets the same review before it lands, and its findings are
-added here.
+Each fix is given as the specification or the physical plan now states it.
+The last two columns name the testbench run (by its plusargs, as in
+Verification, Runs), the check or the sign-off run that covers the finding,
+and what it gave. The cluster sign-off run is the whole sign-off run of the
+routed cluster, which runs every line of the testbench on the RTL and on the
+synthesized and routed netlists. The physical plan names the other runs.
+When a later change alters the architecture, it gets the same review before
+it lands, and its findings are added here.
 
 Severity is serious where the fault breaks the function or a sign-off figure
 in normal operation, moderate where it does so after an error, a
@@ -19,14 +22,14 @@ only removes margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 9 33 14 8
+   :widths: 4 24 9 25 19 19
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
-     - Run
+     - Result
    * - 1
      - A two-word packet moves the committed write pointer from 0 to 2, Gray
        000 to 011, so two bits change on one ``rx_clk`` edge. A ``clk_core``
@@ -36,9 +39,13 @@ only removes margin.
      - The pointer that crosses to ``clk_core`` steps one word per ``rx_clk``
        cycle up to the committed pointer, so only one bit changes at a time
        (specification, Receive path).
-     - small_packets, with an assertion that the synchronized pointer moves
-       by at most one word and never passes the committed one
-     - planned
+     - ``+test=cases +cases=config,overflow,small_packets`` (runs of
+       minimum-length packets), with assertions in the receive queues that
+       the pointer crossing to ``clk_core`` steps by at most one word and
+       never passes the committed one
+     - Passed in the cluster sign-off run. The assertions act in every RTL
+       run of the bench, not on the netlists. The crossing check finds all 72
+       pointer bits on listed synchronizers, but it checks structure only.
    * - 2
      - A full-width row at 1.9:1 is 539 bits, 17 words and a header. With one
        packet per row the four stripes need 72 words per 128-cycle row time,
@@ -47,9 +54,10 @@ only removes margin.
      - A row packet carries up to 64 whole rows packed without padding, in at
        most 127 payload words. The 1.9:1 figure counts every bit on the link,
        framing included (specification, Stream format).
-     - workload, which holds the link at 99% and gives the pixels per cycle
-       figure
-     - planned
+     - ``+test=workload``, 200 lines of full-width rows coded at 1.918:1 with
+       framing, which hold the link at 99%
+     - 32.0 pixels per cycle against the goal of 31.9, on the RTL and on the
+       synthesized and routed netlists (cluster sign-off run).
    * - 3
      - At a width of one run, row r - 1 is finished only at the end of the
        previous run window. An SRAM read takes 6.7 ns, so neither a read slot
@@ -59,8 +67,10 @@ only removes margin.
      - The engine forwards the word it has just finished to the context and
        to copy up at d = 1. The write buffer covers d = 2 and a width of two
        runs (specification, History).
-     - narrow, at widths 1 and 2 with predict runs and copy up at d = 1 and 2
-     - planned
+     - ``+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing`` and
+       ``+test=corners +seed=1``, at widths 1 and 2 with predict runs and
+       copy up at d = 1 and 2
+     - Passed in the cluster sign-off run, on the RTL and both netlists.
    * - 4
      - ``rx_rst_n`` falling 0.2 ns before a commit edge can capture a
        half-changed pointer, which then survives the reset. The lane-enable
@@ -72,18 +82,29 @@ only removes margin.
        commit. ``rx_rst_n`` resets both sides of the lane-enable and clear
        handshakes and returns the lane enables to all on (specification,
        Resets).
-     - resets, with ``rx_rst_n`` in every cycle of a commit and of a
-       handshake, and a lane lockout case
-     - planned
+     - ``+test=sweep +seed=1`` (``rx_rst_n`` at 36 points across a commit and
+       24 across a lane-off configuration, then a lane lockout),
+       ``+test=resets +seed=1`` and ``+seed=2``, ``+test=case_resets
+       +seed=1``
+     - Passed in the cluster sign-off run. Covered only partly, because the
+       bench accepts a packet near the fall as kept or dropped, where the
+       specification leaves the window open (interface description, Open
+       points).
    * - 5
      - Every flop is in a scan chain, so a 0 shifted into the last stage of a
        reset synchronizer clears its whole domain, chains included, in the
        middle of a shift.
      - Serious
-     - While ``test_mode`` is 1, every reset synchronizer is bypassed and each
-       domain takes its reset straight from ``rst_n`` (specification, Modes).
-     - scan shift simulation through every chain with alternating patterns
-     - planned
+     - While ``test_mode`` is 1, every reset synchronizer is bypassed and
+       each domain takes its reset straight from ``rst_n`` (specification,
+       Modes).
+     - The scan shift check through every chain with alternating and random
+       patterns, and ``+test=test_mode +seed=1`` with ``test_mode`` at 1
+     - Covered only partly. The scan shift check passed on the placed
+       netlists, all 12 chains without a mismatch (818 flops in each slice
+       chain then), and has not been repeated on the routed netlists (850
+       flops in each slice chain). ``+test=test_mode`` passed in the cluster
+       sign-off run.
    * - 6
      - Rows 0 to 99 are two runs wide and row 100 is 16 runs wide. Run 5 of
        row 100 predicts from words 4 and 5 of row 99, which hold power-up
@@ -92,8 +113,10 @@ only removes margin.
      - Each history slot keeps the width of the row written into it, and a
        word at or beyond that width reads as 0, in the RTL and in the model
        (specification, History).
-     - odd_spacing and config, which widen and narrow the row in mid-stripe
-     - planned
+     - ``+test=cases +cases=config,overflow,small_packets`` and
+       ``+test=corners +seed=1``, which widen and narrow the row in
+       mid-stripe
+     - Passed in the cluster sign-off run.
    * - 7
      - The plan called the predictor the majority of left, up and upper left,
        while its formula was ``up != upleft ? up : left``. The two differ in
@@ -102,8 +125,9 @@ only removes margin.
      - Moderate
      - The predictor is the median edge detector of LOCO-I, given with its
        truth table (specification, Prediction).
-     - modes, and the model over all eight neighbourhoods
-     - planned
+     - ``+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing``, every run
+       mode and all eight neighbourhoods
+     - Passed in the cluster sign-off run.
    * - 8
      - The slice flags were sticky inside the slice, which has no clear
        input, and the first ``line_sync`` after ``rst_n`` set an underrun in
@@ -113,8 +137,11 @@ only removes margin.
        flags, which a cluster configuration packet clears. A slice is out of
        step after reset and raises no event for its blank lines
        (specification, Status events and Status flags).
-     - status, which sets, clears and sets again each flag
-     - planned
+     - ``+test=status``, which sets, clears and sets again each flag
+     - Passed in the cluster sign-off run, with receive path errors in
+       ``status`` within 9 cycles. Covered only partly, because a slice event
+       and a clear cannot be placed in one cycle from the ports, so the
+       same-cycle rule is checked for the frame error alone.
    * - 9
      - The sheet gives the receiver's launch as 0.8 to 2.5 ns without
        corners. With a 2.5 ns view at slow alone, hold at slow looks 1.4 ns
@@ -125,8 +152,13 @@ only removes margin.
        branch whose latency stays under about 0.6 ns at every corner, and
        flat timing also checks hold at slow for a 0.8 ns launch (physical
        plan, Clocks).
-     - flat timing, at every layout
-     - planned
+     - Flat timing of both levels, which also checks hold at slow for a 0.8
+       ns launch, and the capture branch latency
+     - Covered only partly. The capture branch gives 0.527 ns at slow and
+       0.227 ns at fast (cluster flow, final timing report), and the receiver
+       outputs hold by +0.591 ns at fast with a 0.8 ns launch (cluster
+       sign-off run). The flat timing case at slow with a 0.8 ns launch has not
+       been run on the routed cluster.
    * - 10
      - At 1,010 um with the platform's 17.5 um core margin, 52% utilization
        leaves 8.3 um² per logic cell after the planned scan flops, below the
@@ -134,18 +166,22 @@ only removes margin.
      - Moderate
      - The core margin is a few microns, the first synthesis sets the
        outline, and growth goes into the width (physical plan, Slice).
-     - floorplan check of utilization at the first placement
-     - planned
+     - The slice floorplan check of utilization, margins, SRAM orientation
+       and pins at placement
+     - Passed, at 54.0% utilization of a 940.8 x 994.1 um core (slice
+       floorplan check), and 54.9% after routing (slice sign-off run).
    * - 11
      - Strict alternation on a receive SRAM's read port gives each queue 4
        words per 8 cycles, exactly what width-one raw rows need, so any stall
        starves the slice.
      - Minor
      - A queue that is empty, or whose slice is not ready, gives its turn to
-       its partner. Each slice's link queue covers the registered round trip
-       of ``link_ready`` (specification, Receive path).
-     - narrow, with a stretch of width-one raw rows on one stripe
-     - planned
+       its partner. The cluster uses ``link_ready`` directly as the hold
+       select of its link registers, so the link has no round trip to cover
+       (specification, Receive path).
+     - ``+test=corners +seed=1``, with a stretch of width-one raw rows on one
+       stripe, and ``narrow_1`` in ``+test=cases``
+     - Passed in the cluster sign-off run.
    * - 12
      - A row packet lost to an overflow or a frame error leaves the slice
        decoding the next packet's rows in place of the lost ones. Its stripe
@@ -156,8 +192,10 @@ only removes margin.
        goes out of step, blanks its lines and raises a sequence error, and a
        restart packet brings it back in step at the line it names
        (specification, Header and In step and out of step).
-     - sequence and overflow
-     - planned
+     - ``+test=cases +cases=decode_errors,malformed,sequence``, ``overflow``
+       in ``+test=cases``, and ``+test=edges +seed=1`` with a restart for the
+       very next line after a sequence error
+     - Passed in the cluster sign-off run.
    * - 13
      - After an underrun the rest of the row is blanked and never written
        whole to the history. The next row predicts from it, so it can only be
@@ -167,19 +205,21 @@ only removes margin.
      - An underrun takes the slice out of step. It blanks every line until a
        restart packet, whose rows are never decoded from a history written
        before it (specification, In step and out of step).
-     - sequence
-     - planned
+     - ``sequence`` in ``+test=cases``, and ``+test=resets``, whose restarts
+       after each reset are compared exactly
+     - Passed in the cluster sign-off run.
    * - 14
      - Run windows start at ``line_sync``. When lines are not a multiple of 8
-       cycles apart, the last history write of a row falls in a cycle that the
-       next row's fixed slots give to a read, and one of the two accesses is
-       lost.
+       cycles apart, the last history write of a row falls in a cycle that
+       the next row's fixed slots give to a read, and one of the two accesses
+       is lost.
      - Serious
      - The write waits in a one-word buffer that every read sees first, and
-       goes to the SRAM in the next free write slot, which may lie in the next
-       row's windows (specification, History).
-     - odd_spacing
-     - planned
+       goes to the SRAM in the next free write slot, which may lie in the
+       next row's windows (specification, History).
+     - ``odd_spacing`` in ``+test=cases``, with lines that are not a multiple
+       of 8 cycles apart
+     - Passed in the cluster sign-off run.
    * - 15
      - Stripe configuration was applied at the next row start. A disabled
        slice starts no row, so the packet that enables it again is never
@@ -189,8 +229,10 @@ only removes margin.
        length and applies configuration at once. The enable resets to 1, and
        an enabled slice stays out of step until a restart packet
        (specification, Configuration).
-     - config
-     - planned
+     - ``config`` in ``+test=cases``, and ``+test=edges +seed=1`` with the
+       enable returning through ``rst_n`` and disabled slices fed restart
+       packets
+     - Passed in the cluster sign-off run.
    * - 16
      - A packet of 128 payload words takes 129 queue words with its header,
        so two such packets need 258 of a stripe's 256 words. The second
@@ -199,15 +241,20 @@ only removes margin.
      - The payload limit is 127 words, so two packets of the greatest size
        with their headers fill the 256-word queue exactly (specification,
        Header).
-     - overflow
-     - planned
+     - ``overflow`` in ``+test=cases``, and ``+test=edges +seed=1`` with each
+       queue filled to its last word, with even and odd pointers
+     - Passed in the cluster sign-off run. A packet that leaves no word free
+       is taken, and one a word longer is dropped.
    * - 17
      - The IR-drop check fed the TopMetal2 straps at both ends. At the east
        edge only the next cluster's loaded grid continues, not a supply, and
        a strap fed at one end drops four times as much as one fed at both.
      - Serious
-     - VDD and VSS are fed only at the west ends of the TopMetal2 straps,
-       which are sized for the cluster's 2.0% from there (physical plan,
-       Power grid).
-     - IR drop, with the west ends as the only sources
-     - planned
+     - The IR check feeds VDD and VSS only at the west ends of the TopMetal2
+       straps, which are sized for the cluster's 2.0% from there (physical
+       plan, Power grid).
+     - Static IR drop of the cluster sign-off run, with the west ends as the
+       only sources
+     - VDD 0.358%, VSS 0.341% and ``VDDA`` 0.075% against 2.0% (cluster
+       sign-off run). With the slice's 0.043%, VDD reaches 0.401% of the
+       3.0% (summed IR check).

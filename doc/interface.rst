@@ -6,20 +6,19 @@ dose bus at its north edge, and drives 32 pixels, four row-start flags and the
 delayed dose bus at its south edge. Inside it, the receiver macro
 ``u_rx_phy`` delivers 32-bit words on its own clock ``rx_clk``, and four
 identical slices each rebuild one stripe. This document gives every port of
-the cluster, the slice and the receiver, and what you see at those ports and
-in the registers. The stream format (header fields, bit order, runs and the
-rule for each malformed packet) is given in the specification, section Stream
-format, and is not repeated here.
+the cluster, the slice and the receiver, the registers, and the outcome
+wherever two requests can meet. The behaviour behind the ports is given once,
+in the specification, and each rule below names its section there.
 
 Ports
 -----
 
-Budgets are in ns after the mean clock arrival at the registers. Every
-cluster input is driven by ``sg13g2_buf_4`` and every cluster output is loaded
-with 20 fF. The least input and output delay is 0 ns, which sets the hold
-checks. In the functional mode a port without its own figure below has an
-input delay of up to 3.4 ns or an output delay of up to 3.8 ns. In shift mode
-(``clk_core`` at 20 MHz) every port has 10 ns each way.
+Budgets are in ns after the mean arrival of ``clk_core`` at the port
+registers of the level. Every input is driven by ``sg13g2_buf_4`` and every
+output is loaded with 20 fF. The least input and output delay is 0 ns, which
+sets the hold checks. In shift mode (``clk_core`` at 20 MHz, ``test_mode``
+and ``scan_en`` at 1) every cluster port has 10 ns each way and every slice
+port 20 ns.
 
 Cluster
 ~~~~~~~
@@ -33,7 +32,7 @@ Cluster
      - Width
      - Clock
      - Edge
-     - Timing budget
+     - Functional budget
    * - ``clk_core``
      - in
      - 1
@@ -81,30 +80,30 @@ Cluster
      - 1
      - ``clk_core``
      - north
-     - 0 in the functional mode, input delay 0 to 10 in shift mode
+     - 0 in the functional mode, timed at input delay 0 to 3.4
    * - ``scan_in[11:0]``
      - in
      - 12
      - ``clk_core``
      - north
-     - input delay 0 to 10 in shift mode
+     - input delay 0 to 3.4
    * - ``scan_out[11:0]``
      - out
      - 12
      - ``clk_core``
      - north
-     - output delay 0 to 10 in shift mode
+     - output delay 0 to 3.8
    * - ``pix_data[31:0]``
      - out
      - 32
      - ``clk_core``
-     - south, top region, beside ``dose_out``
+     - south, western half of the top region
      - output delay 0 to 4.25
    * - ``pix_row_start[3:0]``
      - out
      - 4
      - ``clk_core``
-     - south, top region, beside ``dose_out``
+     - south, western half of the top region
      - output delay 0 to 4.25
    * - ``dose_out[127:0]``
      - out
@@ -128,21 +127,21 @@ Cluster
      - supply
      - 1 each
      - none
-     - west ends of the TopMetal2 straps
+     - TopMetal2 straps across the die, west and east ends
      - none
 
 The east edge, where the next cluster sits, has no pins. Slice k drives
 ``pix_data[8k+7:8k]`` and ``pix_row_start[k]``, and scan chains 2k and 2k + 1
-are those of slice k.
+are those of slice k. The integration notes give the place of every pin.
 
 Slice
 ~~~~~
 
 The slice (``lid_slice``) is placed four times, as ``u_slice0`` to
-``u_slice3``. Every input and output is registered at its edge, and all its
-pins lie on its west edge, in the northern part when the slice is placed R0.
-Its budgets leave the cluster 5.0 ns of each cycle for the route between the
-levels (physical plan, Slice port budgets).
+``u_slice3``. Every input and output is registered at its edge. All 56 signal
+pins lie on its west edge, from 20 um to 90 um below its north edge when the
+slice is placed R0. Its budgets leave the cluster 5.0 ns of each cycle for the
+route between the levels (physical plan, Slice port budgets).
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +152,7 @@ levels (physical plan, Slice port budgets).
      - Width
      - Clock
      - Edge
-     - Timing budget
+     - Functional budget
    * - ``clk_core``
      - in
      - 1
@@ -177,19 +176,19 @@ levels (physical plan, Slice port budgets).
      - 1
      - ``clk_core``
      - west
-     - input delay 0 to 20 in shift mode
+     - 0 in the functional mode, timed at input delay 0 to 5.0
    * - ``scan_in[1:0]``
      - in
      - 2
      - ``clk_core``
      - west
-     - input delay 0 to 20 in shift mode
+     - input delay 0 to 5.0
    * - ``scan_out[1:0]``
      - out
      - 2
      - ``clk_core``
      - west
-     - output delay 0 to 20 in shift mode
+     - output delay 0 to 5.0
    * - ``line_sync``
      - in
      - 1
@@ -239,13 +238,20 @@ levels (physical plan, Slice port budgets).
      - TopMetal1 straps
      - none
 
+Each slice link carries the packets of one queue in queue order, header word
+first. When a word moves, how long it stays offered and when the slice lowers
+``link_ready`` are given in the specification, Receive path. The link has no
+round trip to cover, because the cluster uses ``link_ready`` directly as the
+hold select of its link registers.
+
 Receiver macro
 ~~~~~~~~~~~~~~
 
-The receiver ``u_rx_phy`` is a hard macro of about 300 x 400 um. Its signal
-pins are on its east side, and the lanes and ``VDDA`` reach its west edge on
-TopMetal2. The project writes its LEF, Liberty and Verilog stub from the
-receiver's sheet, so every figure below rests on that abstract view.
+The receiver ``u_rx_phy`` is a hard macro of 300 x 396 um in the project's
+abstract. Its signal pins are on its east side, and the lanes and ``VDDA``
+reach its west edge on TopMetal2. The project writes its LEF, Liberty and
+Verilog stub from the receiver's sheet, so every figure below rests on that
+abstract view.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +262,7 @@ receiver's sheet, so every figure below rests on that abstract view.
      - Width
      - Clock
      - Edge
-     - Timing budget
+     - Timing
    * - ``rx_clk``
      - out
      - 1
@@ -325,109 +331,38 @@ corner with a 0.8 ns launch. The 20 um west of the macro is a halo with no
 cells and no routing below TopMetal2. ``rx_clk`` runs whenever the receiver is
 powered, also while ``rx_reset`` is high.
 
-Receive path
-------------
+What the ports show
+-------------------
 
-The receiver gives at most one word per ``rx_clk`` cycle, marked by
-``rx_valid``, and ``rx_frame`` is high with the header word of each packet.
-``rx_frontend`` registers every receiver output, and ``rx_parser`` checks each
-header and the framing. Row packets and stripe configuration packets go,
-header included, into the 256-word queue of their stripe. Cluster
-configuration packets are applied in the cluster and never reach a slice. A
-packet that the receive path cannot use is dropped with the flag that the
-specification's table of malformed packets names, so a slice only ever
-receives whole packets with valid headers.
-
-A packet is written into its queue word by word on ``rx_clk`` and becomes
-visible to the read side only when its last word is written (commit). The
-committed write pointer crosses to ``clk_core`` as a Gray pointer that steps
-one word per ``rx_clk`` cycle up to the committed value, through a two-stage
-synchronizer. The read pointer crosses back to ``rx_clk`` in Gray code
-through a two-stage synchronizer. A row or stripe configuration packet is
-dropped whole (overflow) when its length plus one is more than the words of
-its queue that are free when its header arrives.
-
-Slice link
-----------
-
-Each slice link carries the packets of one queue in queue order, header word
-first, one word per transfer on ``link_data``. A transfer takes place in
-every cycle in which ``link_valid`` and ``link_ready`` are both high. The
-slice holds ``link_ready`` high only while its link queue can take every word
-that the registered round trip may still bring, and holds it low while it is
-in reset. ``link_tx`` reads the two queues of one receive SRAM in turn, and a
-queue that is empty, or whose slice is not ready, gives its turn to its
-partner.
-
-Line timing
------------
-
-``line_sync`` is a single-cycle pulse, one for each line. Each slice counts
-lines with a 12-bit number that wraps at 4,096, and the first ``line_sync``
-after reset starts line 0.
-
-When the cluster samples ``line_sync`` high at the clock edge that ends cycle
-n, an enabled slice k raises ``pix_row_start[k]`` in cycle n + 36. In that
-cycle ``pix_data[8k+7:8k]`` carries pixels 0 to 7 of the line, in the next
-cycle pixels 8 to 15, and so on for 8W cycles, where W is the row width in
-runs in force for that line. Bit j in cycle m of the line is pixel 8m + j.
-At the slice's own ports the latency from ``line_sync`` in to
-``pix_row_start`` out is 32 cycles. The cluster adds three register stages on
-``line_sync`` and one on the pixels.
-
-A row is on time when the receiver has delivered the last word of its packet
-at least 256 ``clk_core`` cycles before the ``line_sync`` of its line. A row
-that is on time never underruns for lack of data.
-
-Lines must be at least 8W cycles apart. What a line shows depends on the
-slice's state.
+The stream format, the receive path and the rule for every malformed packet
+are given in the specification, sections Stream format and Receive path. The
+line timing, the state of each slice and what makes it go in and out of step
+are given in sections Line timing and In step and out of step. The table
+below summarizes what one line shows at the pixel ports for each state of its
+slice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 22 44
 
-   * - Slice state
-     - ``pix_row_start``
-     - Pixels
+   * - Slice state for the line
+     - ``pix_row_start[k]``
+     - ``pix_data[8k+7:8k]``
    * - Enabled, in step
-     - high in cycle n + 36
-     - row n of the stripe for 8W cycles, 0 outside them
-   * - Enabled, out of step, or a blanked line
-     - high in cycle n + 36
+     - high once, 36 cycles after ``line_sync`` is sampled
+     - the stripe's row for 8W cycles from the row start, 0 outside them
+   * - Enabled, out of step, or waiting for the line of a restart
+     - as in step
      - 0
    * - Underrun or decode error in the line
-     - high in cycle n + 36
-     - the row up to the failing run (an underrun) or up to the first run
-       that cannot be decoded, then 0
-   * - Early line (``line_sync`` sooner than 8W cycles after the last)
+     - as in step
+     - the row up to the run that failed, then 0
+   * - Early line
      - none for this line
-     - none for this line, while the row in progress is output to its end
+     - the row in progress runs to its end
    * - Disabled
      - 0
      - 0
-
-An enabled slice is out of step after reset. A row packet with the restart
-flag brings it into step, and its first row number R is judged when the
-slice reads the header. In step, R is accepted when it is the next row
-expected or lies up to 2,047 rows beyond it. Out of step, R is accepted when
-it is the number of the next line or lies up to 2,047 lines beyond it.
-Before the first ``line_sync`` after reset the current line counts as 4,095,
-so rows 0 to 2,047 are accepted. After an accepted restart the slice waits
-for line R, marks every history slot empty and outputs the packet's rows on
-lines R, R + 1 and so on. Lines before R are blanked. A restart whose R lies
-behind is discarded with a sequence error, and the slice stays or goes out of
-step.
-
-A slice in step goes out of step on an underrun, a decode error, a row
-packet without the restart flag whose first row is not the next one
-expected, or an early line. A payload that ends early gives the decode error
-on the first run that needs bits past its end. A payload that ends late has
-all its rows output in full, and the error is raised on the line of its last
-row, with the slice out of step from the next line.
-
-Out of step, the slice discards the rest of the packet it was reading and
-every row packet without the restart flag, by its length, and blanks every
-line until a restart packet brings it into step.
 
 Registers
 ---------
@@ -435,49 +370,45 @@ Registers
 Configuration
 ~~~~~~~~~~~~~
 
+Every register below is written by a packet on the link, never through a
+port of its own. The specification gives when each packet takes effect
+(Configuration and Cluster configuration).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 10 54
+   :widths: 24 18 12 46
 
    * - Register
      - Range
      - Reset
-     - Set and applied
+     - Written by
    * - Row width (per stripe)
      - 1 to 16 runs
      - 16
-     - Set by a stripe configuration packet. An enabled slice in step
-       applies it at the start of the next row it decodes, and a slice that
-       is out of step or disabled applies it as soon as it reads it.
+     - stripe configuration packet
    * - History depth (per stripe)
      - 1 to 64 rows
      - 64
-     - As the row width. The depth bounds copy up alone, and prediction
-       always reads the row above, also at a depth of one row.
+     - stripe configuration packet
    * - Slice enable (per stripe)
      - 0 or 1
      - 1
-     - As the row width. Enabling a slice leaves it out of step until a
-       restart packet.
-   * - Lane enables
+     - stripe configuration packet
+   * - Lane enables, driven on ``lane_en``
      - 4 bits, bit j for lane j
      - all on
-     - Set by a cluster configuration packet, which crosses to ``clk_core``
-       by a request and acknowledge handshake, and driven on ``lane_en``.
+     - cluster configuration packet, and ``rst_n`` or ``rx_rst_n``, which
+       return them to all on
    * - Status clear
      - none
      - none
-     - Every cluster configuration packet clears the sticky status flags
-       through the same handshake.
-
-A disabled slice keeps reading its link. It applies stripe configuration
-packets and discards row packets by their length.
+     - every cluster configuration packet
 
 Status
 ~~~~~~
 
-``status[7:0]`` holds sticky flags. Reset and every cluster configuration
-packet clear them.
+``status[7:0]`` holds sticky flags, cleared by ``rst_n`` and by every cluster
+configuration packet, as the specification gives in Status flags.
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +427,10 @@ packet clear them.
    * - 7
      - an underrun in any slice
 
-A frame error or header error sets its flag once for each packet. A receive
-path error appears in ``status`` within 12 ``clk_core`` cycles.
-
 Each slice reports single-cycle events on its own ``status[3:0]``, and
-several may be high in one cycle.
+several may be high in one cycle (specification, Status events). The cluster
+folds them into the flags above and does not pass on the restart accepted
+event.
 
 .. list-table::
    :header-rows: 1
@@ -517,140 +447,173 @@ several may be high in one cycle.
    * - 3
      - restart accepted
 
-Resets
-------
+Resets and modes
+----------------
 
-Both resets are active low and asynchronous, and each must be held low for
-at least 80 ns (five ``rx_clk`` and nine ``clk_core`` periods). Each clock
-domain, and each slice, releases a reset through its own two-stage
-synchronizer, so the release reaches the logic two or three edges of its
-clock after the pin rises. ``rx_reset`` stays high for 16 ``clk_core``
-cycles after the release of either reset has reached ``clk_core``. While
-``test_mode`` is 1, every synchronizer is bypassed and each domain's reset
-comes straight from ``rst_n``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 44 42
-
-   * - Reset
-     - Clears
-     - Keeps
-   * - ``rst_n``
-     - everything: both clock domains, all four slices, the queue pointers,
-       the status flags and the lane enables (to all on). It holds
-       ``rx_reset`` high.
-     - only the SRAM contents, which are unused until written
-   * - ``rx_rst_n``
-     - the receiver (through ``rx_reset``), ``rx_frontend``, ``rx_parser``,
-       the packet being written, both sides of the lane-enable and clear
-       handshakes, and the lane enables (to all on)
-     - the committed packets, both pointers of each queue, the slices and the
-       status flags
-
-No port takes a transfer while the logic behind it is in reset. A slice holds
-``link_ready`` low, ``line_sync`` is ignored until the slices have left
-reset, and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset.
-After ``rst_n`` every slice is out of step and blanks its lines until a
-restart packet. After ``rx_rst_n`` alone the slices go on decoding the
-committed packets.
+What each reset clears and keeps, its minimum length of 80 ns, and the first
+edges at which the cluster takes a ``line_sync`` or a receiver word after it
+are given in the specification, section Resets. What changes while
+``test_mode`` is 1 is given in section Modes. No port takes a transfer while
+the logic behind it is in reset.
 
 Where requests meet
 -------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 34 50 16
 
    * - Requests that meet
      - Outcome
+     - Specification
    * - A history read of the word that waits in the write buffer
-     - The read returns the buffered word, because every read sees the buffer
-       first. The buffer goes to the SRAM in the next free write slot, which
-       may lie in the next row's windows.
+     - The read returns the buffered word. The buffer goes to the SRAM in
+       the next free write slot, which may lie in the next row's windows.
+     - History
    * - A history read of an empty slot, of a word at or beyond the width of
        the row in that slot, or of a row more than 64 rows back
-     - The read returns 0. Rows before the last restart read 0 in the same
-       way.
+     - The read returns 0, as do rows before the last restart.
+     - History, Neighbours outside the stripe
    * - Width one: the context of row r and a copy up at d = 1
-     - The engine forwards the word of row r - 1 that it has just finished,
-       because neither an SRAM read nor the write buffer delivers it in time.
+     - The engine forwards the word of row r - 1 that it has just finished.
+     - History
    * - Width one with a copy up at d = 2, and width two
      - The word comes from the write buffer, or from the SRAM once the
        buffer has been written.
+     - History
    * - A commit and a read of the same queue in one cycle
-     - The read side sees a commit only through the synchronized pointer, so
-       the read works on the words visible before it. The new packet's words
-       become visible one per ``rx_clk`` cycle after they pass the
-       synchronizer.
+     - The read side sees a commit only through the synchronized pointer,
+       so the read works on the words visible before it.
+     - Receive path
    * - The stepped Gray pointer against the committed pointer
      - The pointer seen on ``clk_core`` moves by at most one word per
        ``rx_clk`` cycle and never passes the committed pointer, so no
        unwritten word is ever read.
+     - Receive path
    * - Both queues of one receive SRAM want port B in one cycle
      - They take turns. A queue that is empty, or whose slice is not ready,
        gives its turn to its partner.
+     - Receive path
+   * - A word offered on a link while ``link_ready`` is low
+     - The word stays offered and moves at the first edge at which
+       ``link_valid`` and ``link_ready`` are both high.
+     - Receive path
+   * - A row or stripe configuration packet and a queue with fewer free
+       words than the packet's length plus one
+     - The packet is dropped whole with the overflow flag, and still counted
+       to its length, so a frame error inside it is still found.
+     - Malformed packets
    * - A stripe configuration packet against rows in flight
      - An enabled slice in step applies it at the start of the next row it
-       decodes, so rows of earlier packets keep the old configuration and
-       rows of later packets use the new one. Out of step or disabled, the
-       slice applies it at once.
-   * - A second cluster configuration packet before the first has crossed to
+       decodes. Out of step or disabled, the slice applies it at once.
+     - Configuration
+   * - Row packets and restarts reaching a disabled slice
+     - They are discarded by their length, with no event and no row start.
+     - Configuration
+   * - A cluster configuration packet while another is crossing to
        ``clk_core``
-     - The second replaces the first.
+     - It waits. A later packet replaces the waiting one, and the one
+       already crossing still takes effect.
+     - Cluster configuration
+   * - A status clear against an error
+     - The clear acts only on errors found before its packet, never on one
+       found on or after its header word.
+     - Cluster configuration
+   * - A status event and a clear in one cycle
+     - The flag stays set.
+     - Status flags
    * - ``line_sync`` against a row in progress (early line)
      - The line number advances, but the line gets no ``pix_row_start`` and
        no pixels. The row in progress is output to its end, and the slice
        goes out of step with a sequence error.
-   * - A status event and a clear in one cycle
-     - The flag stays set.
+     - Line timing, In step and out of step
+   * - An early line while a restart packet waits for its line
+     - Sequence error. The waiting restart packet is discarded with the rest
+       of its packet.
+     - In step and out of step
    * - ``rx_rst_n`` against a commit
      - The reset request reaches the ``rx_clk`` flops only at an ``rx_clk``
-       edge, so it never meets a commit on the same edge. A packet is either
-       committed and kept or dropped whole, never cut.
+       edge, so a packet is either committed and kept or dropped whole,
+       never cut.
+     - Resets, Malformed packets
    * - ``rx_rst_n`` against a lane-enable or clear handshake
      - Both sides of each handshake are reset, and the lane enables return
        to all on.
+     - Resets
    * - ``rst_n`` against a line
      - The line is cut, and every slice is out of step when the reset ends.
-       ``line_sync`` is ignored until the slices have left reset, and the
-       first one after that starts line 0.
+     - Resets, In step and out of step
+   * - A ``line_sync`` or a receiver word in the first edges after a reset
+     - A ``line_sync`` is taken from the fourth rising edge of ``clk_core``
+       after ``rst_n`` rises, and a receiver word from the fourth rising
+       edge of ``rx_clk`` after the reset of its domain ends. Earlier ones
+       are ignored. Words before the first ``rx_frame`` are dropped without
+       a frame error.
+     - Resets
+   * - The dose bus against either reset
+     - ``dose_out`` keeps following ``dose_in`` by exactly two cycles.
+     - Dose bus and outputs
+   * - A row decoded while ``test_mode`` is 1
+     - The row never reaches the history, because every SRAM's memory
+       enable is held low.
+     - Modes
 
 Open points
 -----------
 
-The specification does not yet settle these meetings and figures. Each needs
-a rule before the testbench can check it exactly.
+The specification leaves these meetings and figures open. The testbench
+accepts either outcome where one is open (Verification, Known misses).
 
-#. The link transfer rule and the round trip. A transfer happens when
-   ``link_valid`` and ``link_ready`` are both high, yet the slice sizes its
-   queue for words that the round trip "may still bring" after
-   ``link_ready`` falls. The specification should say whether a word
-   offered while ``link_ready`` is low at the slice's port is taken, and at
-   which port the rule holds.
-#. The edge of ``rx_rst_n`` against a commit. The outcome is whole, but the
-   number of ``rx_clk`` cycles between a packet's last word and the fall of
-   ``rx_rst_n`` that still keeps the packet is not given.
-#. A lane-enable or clear request that is still crossing when ``rx_rst_n``
-   falls. Whether the clear is applied is not stated.
+#. ``rx_rst_n`` near a commit. A packet is kept or dropped whole, but the
+   number of ``rx_clk`` edges between a packet's last word and the fall of
+   ``rx_rst_n`` that still keeps it is not given.
+#. A status clear that is crossing to ``clk_core`` when ``rx_rst_n`` falls.
+   Whether the flags are cleared is not given. The lane enables return to
+   all on in any case.
 #. The latency from a slice event to its status flag, and from a cluster
    configuration packet to the clear. Only receive path errors have a bound
    (12 ``clk_core`` cycles).
-#. The first cycle after reset. The number of ``clk_core`` edges after
-   ``rst_n`` rises from which ``line_sync`` is honoured, and after which a
-   slice may raise ``link_ready``, is not given as a figure.
-#. The cycle in which the restart accepted event is raised, when the header
-   is read or at line R.
-#. An early line while a restart packet waits for its line R.
+#. The cycle in which a slice raises the restart accepted event, when it
+   reads the header or at line R. The event is seen only at the slice's own
+   ports.
 #. ``line_sync`` high for more than one cycle.
-#. The dose bus in reset. ``rst_n`` clears everything, which makes
-   ``dose_out`` 0 during the reset and for two cycles after it. If the dose
-   bus must pass through a cluster reset, the reset table needs an exception.
-#. The free space for the overflow check. It is measured when the header
-   arrives, through a read pointer that reaches ``rx_clk`` some cycles late.
-   The specification should give that lag, so that a test can fill a queue
-   exactly.
-#. Same word on both ports of a receive SRAM. The macro has no conflict
-   handling between its ports. The specification should state that the read
-   pointer that crosses to ``rx_clk`` passes a word only after that word's
-   read has completed, so the write side never writes a word being read.
+#. The free space for the overflow check while the read pointer moves. It
+   is measured when the header arrives, through a read pointer that reaches
+   ``rx_clk`` some cycles late, and that lag is not given.
+#. The same word on both ports of a receive SRAM. The macro has no conflict
+   handling between its ports. The read pointer moves one ``clk_core``
+   cycle before the read of its word, and the write side sees it only
+   through two synchronizer stages and a register on ``rx_clk``, more than
+   30 ns later, so a write never meets the read of its word. The
+   specification does not state this rule.
+#. The first ``line_sync`` in test mode. Every reset synchronizer is
+   bypassed there, and the design takes a ``line_sync`` from the second
+   rising edge of ``clk_core`` after ``rst_n`` rises. The specification's
+   rule of the fourth edge is not qualified for test mode.
+#. What a history read returns for a slot whose row was decoded while
+   ``test_mode`` was 1. The specification says only that the row does not
+   reach the history. The testbench expects the row that the slot held
+   before, 64 lines older, and changes ``test_mode`` between lines, where
+   the ports table gives it as static.
+
+These points of earlier versions of this document are now settled by the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Point
+     - Settled in the specification
+   * - Whether a word offered while ``link_ready`` is low is taken, and the
+       round trip of the link
+     - Receive path
+   * - The first edge after ``rst_n`` at which ``line_sync`` is taken, and
+       that a slice holds ``link_ready`` low in reset
+     - Resets
+   * - An early line while a restart packet waits for its line
+     - In step and out of step
+   * - The dose bus through a cluster reset
+     - Dose bus and outputs
+   * - A second cluster configuration packet before the first has crossed
+     - Cluster configuration

@@ -2,16 +2,32 @@ LID cluster physical plan
 =========================
 
 The cluster is built in two levels. The slice is hardened once and placed
-four times, as a 2x2 array, east of a top region about 560 um wide that holds
-the receiver, the two receive SRAMs and the cluster's own logic. Data flows
-from the receiver at the west edge through the receive queues and east along
-the channel between the slice rows into the slices. Pixels return to the south
+four times, as a 2x2 array, east of a top region 560 um wide that holds the
+receiver, the two receive SRAMs and the cluster's own logic. Data flows from
+the receiver at the west edge through the receive queues and east along the
+channel between the slice rows into the slices. Pixels return to the south
 pins of the top region, and the dose bus passes north to south beside the
-receiver without touching a slice. This plan derives the outlines, the
-placement of macros and pins, the clocks and the budgets from the kit's
-Liberty files, datasheets and technology LEF. No figure here rests on a run
-yet. Estimates are marked, and the floorplan check, the IR drop run and flat
-timing replace them as those runs land.
+receiver without touching a slice.
+
+This plan derives the outlines, the placement of macros and pins, the clocks
+and the budgets from the kit's Liberty files, datasheets and technology LEF.
+Where a layout exists, the built figure stands next to the derivation and
+names the run that gave it:
+
+* the slice sign-off run, the whole sign-off run of the routed slice, which
+  gives SIGNOFF PASS;
+* the cluster sign-off run, the whole sign-off run of the routed cluster with
+  the slice's views, which also gives SIGNOFF PASS;
+* the slice flow and the cluster flow, the layout flow's own reports
+  (floorplan generator and final timing report);
+* the slice floorplan check, which holds the placed slice to this plan in
+  continuous integration;
+* the summed IR check, which adds the drops of the two sign-off runs.
+
+Figures that neither come from the kit nor name a run are estimates, and the
+text says so. Every figure that
+rests on the receiver's views rests on the project's own abstract, written
+from the receiver's sheet, and is an estimate for that reason as well.
 
 Slice
 -----
@@ -19,10 +35,12 @@ Slice
 Outline
 ~~~~~~~
 
-The slice is about 1,040 x 1,000 um at 52% utilization, counting cells and
-macros over the core. The core margin is a few microns for the pins, with no
-ring. The first synthesis sets the outline, and any growth goes into the width
-because the cluster has room across but only 40 um between the slice rows.
+The slice is 948.48 x 1001.70 um, with a core of 940.80 x 994.14 um (slice
+flow). The core margin is 3.84 um (eight 0.48 um sites) on the west and east
+sides and 3.78 um (one row) on the south and north sides, enough for the pins
+and no ring. The height is held at about 1,000 um, because the cluster has
+room across but only 40 um between the slice rows, and the width follows from
+the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -32,54 +50,70 @@ because the cluster has room across but only 40 um between the slice rows.
      - Figure
      - Source
    * - History SRAM (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
-     - 784.48 x 191.34 um, 150,102 um² each
+     - 784.48 x 191.34 um, 150,102 um² each, 300,205 um² for two
      - SRAM datasheet, Area
-   * - Core at a 5 um margin
-     - 1,030 x 990 um, 1,019,700 um²
-     - outline
-   * - 52% of the core
-     - 530,244 um²
-     - utilization target
-   * - Two SRAMs
-     - 300,205 um², 29.4% of the core
-     - datasheet
-   * - Left for standard cells
-     - 230,039 um², 15.3 um² per cell at 15,000 cells
-     - estimate
    * - Scan flop, common logic gate
      - 63.5 um² (``sg13g2_sdfrbpq_1``), about 10 um² (nand2, nor2, a21oi,
        o21ai, mux2, xor2 at drive 1)
      - standard cell Liberty, cell area
+   * - Core height
+     - 263 rows of 3.78 um, 994.14 um
+     - the most rows that fit in 1,000 um with a one-row margin
+   * - Synthesized cells
+     - 10,465, of which 1,700 flops, 186,032 um² with every flop counted as
+       its scan flop (17.8 um² a cell)
+     - slice flow, floorplan generator
+   * - Core width at 52%
+     - (186,032 + 300,205) / (0.52 x 994.14) = 940.6 um, rounded up to
+       940.80 um of whole sites
+     - slice flow, floorplan generator
+   * - Placed and routed cell area
+     - 213,119 um², utilization 54.9% with the SRAMs
+     - slice sign-off run
+   * - Utilization at placement
+     - 54.0%, inside the check's 50 to 56%
+     - slice floorplan check
 
-At 15.3 um² per cell the outline holds 15,000 cells when about one cell in
-ten is a scan flop (63.5 f + 10 (1 - f) = 15.3 gives f = 0.10). If the first
-synthesis gives more flops or more cell area A, the width becomes
-(A + 300,205 um²) / (0.52 x 990 um) plus the two margins, at the same height.
-This figure is an estimate until that synthesis.
+The plan before synthesis expected 15,000 cells in a core of 1,030 x 990 um.
+Synthesis gave 10,465 cells, so the slice came out 90 um narrower at the same
+height. One cell in six is a flop rather than one in ten, and the logic cells
+average 8.9 um², close to the planned 10 um². Placement adds buffers, hold
+delay cells and the clock tree, which raise the utilization from 52% to
+54.9%. If a later synthesis gives a cell area A, the width becomes
+(A + 300,205 um²) / (0.52 x 994.14 um) plus the two margins, at the same
+height.
 
 Macros, pins and layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One history SRAM sits on the north edge in R0 and the other on the south edge
-in MX, so both face their pins into the datapath band between them. With a
-10 um keep-out around each SRAM the band is 990 - 2 x 191.34 - 2 x 10 =
-587 um tall, and it holds ``hist_ctrl``, ``pc_engine`` and the flops that take
-``A_DOUT`` at the SRAM pins. Both SRAMs stand against the east side of the
-core, which leaves a strip of about 225 um on the west side for
-``link_in``, ``out_packer`` and the port flops, and growth in width widens
-that strip.
+One history SRAM sits on the north edge in R0 at (159.84, 806.58) and the
+other on the south edge in MX at (159.84, 3.78), so both face their pins into
+the datapath band between them (slice flow). Both stand against the east side
+of the core, 0.32 um from its edge. With a 10 um keep-out around each SRAM the
+band is 806.58 - 195.12 - 2 x 10 = 591.5 um tall, and it holds
+``hist_ctrl``, ``pc_engine`` and the flops that take ``A_DOUT`` at the SRAM
+pins. West of the SRAMs a strip of 156 um (146 um outside the keep-out) holds
+``link_in``, ``out_packer`` and the port flops. Growth in width widens this
+strip.
 
-The 57 signal pins of the slice lie on its west edge, in its northern part,
-on the horizontal layers Metal3 and Metal5. When the north row of the
-cluster is placed MX, the same pins come to lie in the southern part of its
-west edge, so all four slices meet the channel between the rows with their
-pins. Every port flop is placed by its pin.
+The 56 signal pins of the slice lie on its west edge from y = 981.54 um down
+to 912.24 um, 20 um below its north edge, at a pitch of 1.26 um (three
+horizontal tracks of 0.42 um) on Metal3 and Metal5 in turn (slice flow). They
+run from north to south in this order: ``link_data``, ``link_valid``,
+``link_ready``, ``line_sync``, ``clk_core``, ``rst_n``, ``test_mode``,
+``scan_en``, ``scan_in``, ``scan_out``, ``status``, ``pix_row_start`` and
+``pix_data``. When the north row of the cluster is placed MX, the same pins
+come to lie in the southern part of its west edge, so all four slices meet
+the channel between the rows with their pins. Every port flop is placed by
+its pin.
 
-Signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so only
-Metal5 crosses them. The supply grid is Metal1 rails under the rows and
-vertical TopMetal1 straps, which are the slice's supply pins. Metal5 straps
-over each SRAM reach its Metal4 supply pins and join the TopMetal1 straps
-above.
+The router uses Metal2 to Metal5 for signals, inside the Metal1 to Metal5
+that the requirement allows, and leaves Metal1 to the rails and the cells'
+own pins. The SRAMs block Metal1 to Metal4, so only Metal5 crosses them. The
+supply grid is Metal1 rails (0.44 um) under the rows and vertical TopMetal1
+straps 2.2 um wide at a pitch of 75.6 um, which are the slice's supply pins.
+Metal5 straps 4.0 um wide at a pitch of 20 um over each SRAM reach its
+Metal4 supply pins and join the TopMetal1 straps above.
 
 Cluster
 -------
@@ -87,10 +121,14 @@ Cluster
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The cluster is about 2,700 x 2,100 um. Its width is the top region, two slice
-widths and one channel (560 + 2 x 1,040 + 40 = 2,680 um) with a small east
-margin. Its height is two slice heights and one channel (2 x 1,000 + 40 =
-2,040 um) with about 30 um at the north and south edges.
+The cluster is 2517.12 x 2105.46 um, with a core of 2476.80 x 2044.98 um
+(cluster flow). Its width is the top region, two slice widths and one channel
+(560.16 + 2 x 948.48 + 39.84 = 2496.96 um at the core's east edge) with an
+east margin of 20.16 um. Its height is two slice heights and one channel
+(2 x 1001.70 + 39.90 = 2043.30 um) with about 30 um at the north and south
+edges. The channels come out just under 40 um because the east column sits on
+the 0.48 um site grid and the mirrored north row must end on a 0.42 um track
+to keep its pins on Metal3 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -100,105 +138,146 @@ margin. Its height is two slice heights and one channel (2 x 1,000 + 40 =
      - Lower left corner (um)
      - Orientation
      - Note
-   * - Receiver ``u_rx_phy``, 300 x 400 um
-     - (20, 850)
+   * - Receiver ``u_rx_phy``, 300 x 396 um
+     - (20.16, 840.00)
      - R0
-     - at mid-height, with its 20 um halo between it and the west edge
+     - at mid-height, with its 20.16 um halo between it and the west edge
    * - Receive SRAM 1 (stripes 2 and 3)
-     - (20, 1,270)
+     - (20.16, 1255.80)
      - R90
      - 219.77 x 685.49 um after rotation, pins facing east
    * - Receive SRAM 0 (stripes 0 and 1)
-     - (20, 144)
+     - (20.16, 134.40)
      - R90
      - as SRAM 1
    * - ``u_slice0`` and ``u_slice1``
-     - (560, 30) and (1,640, 30)
+     - (560.16, 30.24) and (1548.48, 30.24)
      - R0
      - south row, pins at the northern part of the west edge
    * - ``u_slice2`` and ``u_slice3``
-     - (560, 1,070) and (1,640, 1,070)
+     - (560.16, 1071.84) and (1548.48, 1071.84)
      - MX
      - north row, pins at the southern part of the west edge
 
-The channel between the slice rows (y = 1,030 to 1,070 um) and the one
-between the slice columns (x = 1,600 to 1,640 um) are 40 um wide and hold no
-cells. The receive SRAM of stripes 0 and 1 sits on the south side with the
-south row, and that of stripes 2 and 3 on the north side with the north row.
+The channel between the slice rows (y = 1031.94 to 1071.84 um, 39.90 um) and
+the one between the slice columns (x = 1508.64 to 1548.48 um, 39.84 um) hold
+no cells. The receive SRAMs stand about 20 um above and below the receiver.
+The SRAM of stripes 0 and 1 sits on the south side with the south row, and
+that of stripes 2 and 3 on the north side with the north row. The placed
+cluster uses 86.7% of its core, macros included (cluster sign-off run).
 
 The cluster's own logic fills the top region east of the receiver and the
-receive SRAMs. ``rx_frontend`` sits by the receiver's east pins, and
-``link_tx`` by the top region's east edge at mid-height, where the links
-leave along the channel. The links to ``u_slice1`` and ``u_slice3`` run
-east in the channel and into the vertical channel, up to 1.6 mm from
-``link_tx``. The two eastern slices need 114 signals there, and the channel
-offers 190 horizontal tracks (95 on Metal3 and 95 on Metal5 at 0.42 um
-pitch), so it is 60% full.
+receive SRAMs. The 34 flops that capture the receiver's outputs, with the
+``rx_clk`` mux, are held in a strip 50 um wide by the receiver's east pins
+(x = 330.24 to 380.16 um, y = 979.02 to 1104.18 um). The dose stages and
+``pix_out`` are held in regions 80 um deep by their pins. The links to
+``u_slice1`` and ``u_slice3`` run east in the horizontal channel and into the
+vertical channel, up to 1.6 mm from ``link_tx``. The two eastern slices have
+112 pins between them, against 190 horizontal tracks in the channel (95 on
+Metal3 and 95 on Metal5 at 0.42 um pitch), so the channel is about 59% full.
+The cluster routed with no violation (cluster sign-off run).
 
-All cluster pins are on the top region's edges. Clock, resets, ``line_sync``,
-``status`` and the scan ports are on the north edge. ``dose_in`` enters in the
-eastern half of the north edge and ``dose_out`` leaves in the eastern half of
-the south edge. The pixel outputs are on the south edge of the top region
-beside ``dose_out``, with ``pix_out`` by them. The lanes and ``VDDA`` are on
-the west edge at the receiver. The east edge, where the next cluster sits,
-has no pins.
+All cluster pins are on the top region's edges. Clock, resets,
+``line_sync``, ``status``, ``test_mode`` and the scan ports are on the north
+edge from
+x = 20 to 270 um on Metal2. ``dose_in`` takes x = 290 to 540 um of the north
+edge and ``dose_out`` the same span of the south edge, both on Metal4. The
+pixel outputs are on the south edge from x = 20 to 270 um on Metal2, with
+``pix_out`` by them. The lanes and ``VDDA`` are on the west edge at the
+receiver, on TopMetal2. The east edge, where the next cluster sits, has no
+pins. The integration notes give every pin.
 
 Dose bus
 ~~~~~~~~
 
-The 128-bit dose bus runs north to south on Metal2 and Metal4 (both vertical)
-in a corridor of about 40 um in the eastern half of the top region, east of
-the receiver, so it never crosses a slice or an SRAM. The first register stage
-stands by the north pins and the second by the south pins. At 0.48 um pitch
-the 128 wires take 64 tracks on each layer, about 31 um. The horizontal
-layers Metal3 and Metal5 cross the corridor freely, so the links and the
-logic of the top region pass over it.
+The 128-bit dose bus runs north to south through the top region between the
+receiver and the slices. The slices' abstracts block Metal1 to TopMetal1, so
+the bus can never cross a slice or its SRAMs. The first register stage stands
+in a region 80 um deep by the north pins and the second in one by the south
+pins (x = 280 to 550 um in both). At 0.48 um pitch the 128 wires take 64
+tracks on each of Metal2 and Metal4, about 31 um, an estimate of the corridor.
 
 Power grid
 ~~~~~~~~~~
 
-The cluster adds horizontal TopMetal2 straps across the whole outline. They
-join the slices' vertical TopMetal1 straps wherever they cross, and the same
-straps serve both slice orientations because MX does not move a vertical
-strap. VDD and VSS are fed only at the west ends of the TopMetal2 straps. At
-the east edge only the next cluster's loaded grid continues, so the IR check
-names the west ends as its only sources. Straps at the height of the receiver
-start east of its lane and ``VDDA`` pins and take their supply through the
-TopMetal1 straps of the top region.
+The cluster adds horizontal TopMetal2 straps 16 um wide, a VDD and a VSS
+strap 4 um apart in every 124 um of height, 17 pairs in all (cluster flow).
+Every strap runs to the east edge of the die. They join the slices'
+vertical TopMetal1 straps wherever they cross, and the same straps serve both
+slice orientations because MX does not move a vertical strap. In the top
+region TopMetal1 straps 4 um wide at a 40 um pitch take the supply down to the
+rails and onto the rotated SRAMs' Metal4 supply pins.
+
+VDD and VSS are sized to be fed at the west ends alone. At the east edge only
+the next cluster's loaded grid continues, so the IR check names the west ends
+as its only sources. The pair of straps level with the lanes and ``VDDA``
+stops east of the receiver's pins and takes its supply through TopMetal1 from
+its neighbours, so 16 VDD and 16 VSS straps reach the west edge.
 
 ``VDDA`` enters at its own pin on the west edge and reaches the receiver's
-``VDDA`` pin on TopMetal2 across the 20 um halo. Only the lanes and ``VDDA``
-use TopMetal1 or TopMetal2 for anything but the grid.
+``VDDA`` pin on TopMetal2 across the halo. Only the lanes and ``VDDA`` use
+TopMetal1 or TopMetal2 for anything but the grid.
 
 Clocks
 ------
 
-``clk_core`` enters at the north edge of the top region. Its tree runs south
-to the channel at mid-height and feeds the cluster's flops, the receiver's
-``clk_core`` pin, port B of both receive SRAMs and the clock pins of the four
-slices. Each slice builds its own tree from its pin, and the cluster's tree
-reaches each slice pin earlier by that slice's insertion delay, so that port
-flops on both sides of a link see nearly the same clock. Flat timing with the
-slices' real trees checks this.
+``clk_core`` enters at the north edge of the top region. Its tree feeds the
+cluster's flops, the receiver's ``clk_core`` pin, port B of both receive SRAMs
+and the clock pins of the four slices. Each slice builds its own tree from its
+pin, and the cluster's tree reaches each slice pin earlier by about that
+slice's insertion delay, so that port flops on both sides of a link see
+nearly the same clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Slow
+     - Fast
+     - Run
+   * - ``clk_core`` mean arrival at the cluster's 307 port registers
+     - 2.891 ns
+     - 1.182 ns
+     - cluster sign-off run
+   * - Port register skew from that mean, cluster (limit 0.5 ns)
+     - 0.043 ns
+     - 0.026 ns
+     - cluster sign-off run
+   * - ``clk_core`` mean arrival at the slice's 51 port registers, from its
+       own pin
+     - 1.639 ns
+     - 0.691 ns
+     - slice sign-off run
+   * - Port register skew from that mean, slice (limit 0.5 ns)
+     - 0.161 ns
+     - 0.059 ns
+     - slice sign-off run
+   * - Latest ``rx_clk`` arrival at the 34 capture flops (goal under about
+       0.6 ns)
+     - 0.527 ns
+     - 0.227 ns
+     - cluster flow, final timing report
 
 ``rx_clk`` rises at the receiver's pin on its east side and first passes the
 clock mux that moves the domain onto ``clk_core`` in shift mode. A shallow
-branch of the mux and one buffer drives the 34 capture flops of
-``rx_frontend``, which stand at the receiver's output pins. The rest of the
-domain (``rx_parser``, port A of the receive SRAMs, the pointer logic and the
-synchronizers) hangs on a deeper branch. The shallow branch keeps the capture
-flops' latency under about 0.6 ns at every corner, because the receiver's
-data can change 0.8 ns after ``rx_clk``. With the slow Liberty the mux
-(``sg13g2_mux2_1``, about 0.23 ns) and a ``sg13g2_buf_8`` driving 0.15 pF
-(0.22 ns) give about 0.5 ns, an estimate. The path from the capture flops to
-``rx_parser`` then runs from an early clock to a late one, so it may need hold
-delay, while its setup has most of the 16 ns period.
+branch drives the 34 capture flops of ``rx_frontend``: one ``sg13g2_buf_16``
+beside the mux and ``sg13g2_buf_8`` leaves, each with at most seven flops,
+beside the receiver's output pins. The rest of the domain (``rx_parser``,
+port A of the receive SRAMs, the pointer logic and the synchronizers) hangs
+on the deeper tree, at about 0.85 ns at slow (cluster flow). The plan
+estimated the shallow branch at about 0.5 ns from the mux (about 0.23 ns) and
+a ``sg13g2_buf_8`` driving 0.15 pF (0.22 ns), and the layout gives 0.527 ns.
+The path from the capture flops to ``rx_parser`` runs from an early clock to a
+late one, and its hold is met by +0.461 ns at slow and +0.149 ns at fast
+(cluster sign-off run).
 
 Crossings between the two clocks use two-stage synchronizers, Gray pointers
-and request and acknowledge handshakes. Each crossing is bounded by a
-maximum delay of at most 8.0 ns, the specification's limit, which is below
-one ``clk_core`` period, and has no hold check. In shift mode both domains
-run on ``clk_core`` at 20 MHz.
+and request and acknowledge handshakes. Each crossing is bounded by a maximum
+delay of 8.0 ns, the specification's limit, which is below one ``clk_core``
+period, and has no hold check. The cluster sign-off run finds 100 crossings,
+each of a listed scheme. In shift mode both domains run on ``clk_core`` at
+20 MHz.
 
 Budgets
 -------
@@ -220,7 +299,7 @@ with the 5% late derate. The datasheets give the same order (6.48 ns and
      - Source
    * - ``clk_core`` cycle after setup uncertainty
      - 8.5106 - 0.25 = 8.26 ns
-     - specification, Clocks
+     - specification, Clocks, resets and modes
    * - 1P clock to output at slow, derated
      - 6.46 x 1.05 = 6.79 ns (6.74 ns at the table's smallest entry, 7.06 ns
        at its largest)
@@ -246,15 +325,41 @@ with the 5% late derate. The datasheets give the same order (6.48 ns and
 About 1 ns is left after ``DOUT``, so ``DOUT`` goes straight into a flop
 placed at the SRAM pins, with no logic between. The hold figures are met by
 delay cells on the launch side. A flop gives 0.31 to 0.37 ns at slow, so a
-data pin needs about 0.75 ns more. One ``sg13g2_dlygate4sd3_1`` gives 0.64 ns
-at slow and 0.27 ns at fast, so each data pin takes two. That is about 300
-delay cells in a slice, an estimate until the first placement.
+data pin needs about 0.75 ns more, and one ``sg13g2_dlygate4sd3_1`` gives
+0.64 ns at slow and 0.27 ns at fast. The plan estimated about 300 delay cells
+in a slice. The routed slice holds 111.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Result
+     - Slow
+     - Fast
+     - Run
+   * - Slice, worst setup slack (an error-location decoder path)
+     - +0.843 ns
+     - +2.667 ns
+     - slice sign-off run
+   * - Slice, worst hold slack (history write buffer into ``A_DIN``)
+     - +0.266 ns
+     - +0.049 ns
+     - slice sign-off run
+   * - Cluster, worst setup slack (receive SRAM ``B_DOUT`` into
+       ``link_tx``)
+     - +0.920 ns
+     - +3.375 ns
+     - cluster sign-off run
+   * - Cluster, worst hold slack
+     - +0.367 ns
+     - +0.107 ns
+     - cluster sign-off run
+
+The cluster's worst setup path is the 2P clock to output into the flop at
+the pins, with 0.92 ns left of the 0.96 ns estimated above.
 
 Receiver
 ~~~~~~~~
-
-The receiver's figures rest on the project's own abstract view, written from
-the sheet, so they are estimates in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +385,36 @@ the sheet, so they are estimates in the same way.
    * - Flop clock to output at fast
      - 0.15 ns, so hold needs about 0.2 ns more, one ``sg13g2_dlygate4sd3_1``
      - fast Liberty
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Result, against the receiver's abstract
+     - Slow
+     - Fast
+     - Run
+   * - Receiver outputs into the capture flops, setup
+     - +12.94 ns
+     - +14.71 ns
+     - cluster sign-off run
+   * - Receiver outputs into the capture flops, hold (2.5 ns launch at
+       slow, 0.8 ns at fast)
+     - +2.083 ns
+     - +0.591 ns
+     - cluster sign-off run
+   * - ``lane_en`` and ``rx_reset`` into the receiver, setup
+     - +4.92 ns
+     - +6.21 ns
+     - cluster sign-off run
+   * - ``lane_en`` and ``rx_reset`` into the receiver, hold
+     - +0.95 ns
+     - +0.139 ns
+     - cluster sign-off run
+
+Hold at slow with a 0.8 ns launch is the flat timing case that review
+finding 9 calls for. It has not been run on the routed cluster. With the
+capture latency of 0.527 ns, the estimate above leaves about 0.15 ns.
 
 Link load
 ~~~~~~~~~
@@ -314,31 +449,36 @@ of 1,024 pixels takes 128 cycles at 8 pixels a cycle.
 
 Read without framing, four rows a packet would need 68.9 words per row time,
 101% of the link. Framing of about 1.2% is reached only by packets near the
-payload limit (1.3% at seven rows). At four rows a packet it is 2.2%.
+payload limit (1.3% at seven rows). At four rows a packet it is 2.2%. The
+workload run of the testbench (``+test=workload``), coded at 1.918:1 with
+framing, gives 32.0 pixels per cycle over the four stripes against a goal of
+31.9 (cluster sign-off run).
 
 Dose bus stages
 ~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 16 40 20
 
    * - Stage
      - Budget
      - Path (estimate)
+     - Setup slack at slow, cluster sign-off run
    * - North pins to stage 1
      - 8.26 - 3.8 = 4.46 ns
      - a pin wire of some tens of microns and a setup of 0.37 ns
+     - +2.957 ns
    * - Stage 1 to stage 2
      - 8.26 ns
      - 2.0 mm of Metal4 (0.63 ohm and 0.17 fF a micron, so 1.26 kohm and
        0.33 pF) driven by ``sg13g2_buf_8``. Clock to output 0.37, buffer
        0.30, wire 0.16 and setup 0.37 give about 1.3 ns with the derate.
-       Metal2 (2.5 ohm a micron) adds about 0.5 ns, and a repeater at
-       mid-length keeps the transition low.
+     - +3.626 ns
    * - Stage 2 to south pins
      - 8.26 - 3.8 = 4.46 ns
      - clock to output into 20 fF, 0.44 ns, and a short pin wire
+     - +3.222 ns
 
 The wire figures are the layer resistance and capacitance per micron that
 the flow uses for its estimates, and the cell figures come from the slow
@@ -349,7 +489,8 @@ Slice port budgets
 
 Every slice input and output is registered at the slice edge. The cluster
 gets 5.0 ns of each cycle for the route between levels, which sets the
-slice's input and output delays.
+slice's input and output delays. Budgets count from the mean arrival of
+``clk_core`` at the slice's port registers.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +517,11 @@ slice's input and output delays.
 The route figure uses 2.07 ohm and 0.173 fF a micron for an average signal
 wire, 3.3 kohm and 0.28 pF over 1.6 mm. Its distributed delay is about
 0.35 ns, and ``sg13g2_buf_4`` into 0.3 pF takes 0.50 ns at slow, so a link
-path uses about a quarter of the cluster's 5.0 ns, an estimate.
+path uses about a quarter of the cluster's 5.0 ns. In the cluster sign-off
+run, with the slices timed by their own Liberty views, the worst path into a
+slice (``link_data`` of ``u_slice3``) has +4.338 ns at slow, and the worst
+path out of a slice (``link_ready`` of ``u_slice1``, which holds the link
+registers directly) has +2.645 ns.
 
 IR drop
 ~~~~~~~
@@ -386,86 +531,111 @@ divided as below. Each share holds on every supply net of its level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 18 18 40 24
 
    * - Level
      - Share of the supply
      - Where it falls
+     - Result
    * - Slice
      - 1.0%, 12 mV at 1.2 V
      - from the slice's TopMetal1 straps down to the cells and SRAM pins
+     - VDD 0.043%, VSS 0.050% (slice sign-off run)
    * - Cluster
      - 2.0%, 24 mV at 1.2 V
      - from the west ends of the TopMetal2 straps to the slices' TopMetal1
        straps and to the cluster's own cells, and on ``VDDA``
-   * - Together on VDD
+     - VDD 0.358%, VSS 0.341%, ``VDDA`` 0.075% (cluster sign-off run)
+   * - Together
      - 3.0%
      - the requirement's limit
+     - VDD 0.401%, VSS 0.391% (summed IR check)
 
-The straps are sized from an estimate of the cluster's current at 1.2 V,
-which the IR drop run with the workload's activity replaces.
+The straps were sized before the cluster had been run, from an estimate of
+295 mW with a 20% margin (four slices at 50 mW, the cluster's own logic and
+receive SRAMs at 36 mW, and 10 mW of VDD for the receiver, whose sheet gives
+none), so 246 mA at 1.2 V. A strap fed at one end under an even load drops
+I R / 2, four times the I R / 8 of a strap fed at both ends. For a drop ΔV in
+the straps the width of TopMetal2 that a net needs is
+W = I x Rs x L / (2 x ΔV), with Rs = 0.0145 ohm per square for TopMetal2
+(technology LEF) and L = 2,517 um along the straps. With 1.5% of the supply
+in the straps, which leaves 0.5% for the vias, TopMetal1 and the rails,
+W is 249 um a net, so 16 straps of 16 um at a 124 um pitch, which drop 1.46%
+at that current (cluster flow).
+
+``VDDA`` carries 30 mA over 30 um of a TopMetal2 feed 10 um wide, the height
+of the receiver's pin. That is 0.044 ohm, so the estimate is 1.3 mV, 0.11%
+of 1.2 V. The cluster sign-off run gives 0.9 mV (0.075%).
+
+Power
+~~~~~
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
    * - Load
-     - Estimate
-     - Basis
+     - Estimate before layout
+     - Result (workload, typical corner)
    * - Flops and their clock
      - 49 mW
-     - 14,000 scan flops (one cell in five, a high count on purpose)
-       clocked every cycle, about 30 fJ a cycle each from the clock pin's
-       internal power and 2.9 fF in the typical Liberty, plus as much clock
-       wire
+     - see the total
    * - Logic
      - 6 mW
-     - 56,000 cells switching one cycle in ten, about 9 fJ a switch
+     - see the total
    * - History SRAMs
      - 16 mW
-     - three accesses per 8-cycle window per slice at 91.4 pJ an access
-       (1P datasheet, typical power)
+     - see the total
    * - Receive SRAMs
      - 6 mW
-     - 62.5 million writes and as many reads a second at 47.6 pJ (2P
-       datasheet, typical power)
+     - see the total
+   * - One slice
+     - none
+     - 14.92 mW (slice sign-off run)
+   * - Receiver
+     - none
+     - 36 mW, a stand-in that the sign-off configuration adds on every net,
+       because the sheet gives only the 30 mA of ``VDDA``
    * - Total
-     - 77 mW, 64 mA
-     - sized for 100 mA, because the sheet gives no VDD current for the
-       receiver
+     - 77 mW without the receiver
+     - 115.3 mW with the receiver, 79.3 mW without it (cluster sign-off
+       run)
 
-A strap fed at one end under an even load drops I R / 2, four times the
-I R / 8 of a strap fed at both ends. Over the cluster this gives
-ΔV = I x Rs x L / (2 x H x f), with Rs = 0.0145 ohm per square for TopMetal2
-(technology LEF), L = 2,700 um along the straps, H = 2,100 um across them,
-and f the share of the height that the straps of one net cover. At 100 mA and
-f = 6% the drop is 15.5 mV (1.3%), which leaves 8.5 mV for TopVia2, the top
-region's TopMetal1 and the lower grid. One VDD strap and one VSS strap, each
-12 um wide, every 200 um give f = 6%. The same straps fed at both ends would
-have shown 3.9 mV.
-
-``VDDA`` carries 30 mA over the 20 um of the halo. A TopMetal2 feed 20 um
-wide has 0.0145 ohm, so it drops 0.44 mV, 0.04% of 1.2 V.
+The estimate counted 14,000 scan flops clocked every cycle at about 30 fJ a
+cycle each, 56,000 cells switching one cycle in ten at about 9 fJ a switch,
+three history accesses per 8-cycle window at 91.4 pJ (1P datasheet, typical
+power) and 62.5 million receive writes and as many reads a second at 47.6 pJ
+(2P datasheet). The activity of the run comes from a simulation without cell
+delays, so glitch power is left out, and the receiver's share rests on the
+stand-in alone, so the total and the IR drop are estimates on that account.
 
 Cells
 ~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 20 50
 
    * - Level
-     - Cells
-     - Status
+     - Planned
+     - Built
    * - Slice
      - 15,000
-     - planned, set by ``LEFT_REACH`` at the first synthesis
+     - 10,465 synthesized, 9,937 of them logic, 1,700 registers, with
+       ``LEFT_REACH`` at 128 (slice sign-off run)
    * - Cluster's own logic
      - 10,000
-     - planned
+     - 5,021 synthesized, 4,703 of them logic, 1,690 registers (cluster
+       sign-off run)
    * - Cluster with four slices
      - 70,000
-     - planned
+     - 44,451 logic cells over both levels (cluster sign-off run)
    * - SRAMs
      - 8 history (1P) and 2 receive (2P)
-     - fixed
+     - as planned
+
+``LEFT_REACH`` was to bring the slice nearest 15,000 cells. The three accepted
+settings gave 9,646 cells at 32, 9,850 at 64 and 9,930 at 128 (run record,
+Slice first synthesis and the left-copy reach), so the reach moves the slice
+by only about 300 cells and 128 was taken. No logic was added or removed to
+approach the planned counts.

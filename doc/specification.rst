@@ -175,7 +175,9 @@ Decode errors
 Each of these is a decode error in a row packet:
 
 * mode 3;
-* a copy-left distance greater than ``LEFT_REACH`` (64 pixels);
+* a copy-left distance greater than ``LEFT_REACH``; the slice is built
+  with ``LEFT_REACH`` at 128, the field's whole range, so this case arises
+  only in a build with a shorter reach (32 to 128 are accepted);
 * a copy-up distance of 0, or at or beyond the stripe's history depth;
 * a count of 6 or 7;
 * a rank at or above ``C(64, k)``;
@@ -458,9 +460,11 @@ Modes
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift
 mode both are 1, a clock mux moves the ``rx_clk`` domain onto ``clk_core``,
 every reset synchronizer is bypassed so that each domain's reset comes
-straight from ``rst_n``, and every SRAM's memory enable is held low. In
-test mode ``rx_reset`` therefore falls 16 ``clk_core`` cycles after the
-reset pin rises, the receive domain samples the receiver on every
+straight from its pins (``rst_n`` everywhere, and ``rx_rst_n`` as well on
+the receive side), and every SRAM's memory enable is held low. In test
+mode ``rx_reset`` therefore falls 16 ``clk_core`` cycles after the reset
+pin rises, a ``line_sync`` is taken from the second rising edge of
+``clk_core`` after ``rst_n`` rises, the receive domain samples the receiver on every
 ``clk_core`` edge, and no row written while ``test_mode`` is 1 reaches the
 history.
 

@@ -274,10 +274,12 @@ status flags, the lane enables and the packets near each reset.
 Known misses
 ------------
 
-* The Gray pointer that crosses to ``clk_core`` is internal. The bench sees
-  only its outcome, whole packets in order, and cannot show that the pointer
-  never moves by more than one word or passes the committed one (review
-  finding 1). That property needs an assertion in the RTL.
+* The Gray pointer that crosses to ``clk_core`` is internal, so the bench
+  sees only its outcome, whole packets in order. Two assertions in the
+  receive queues' RTL hold the property of review finding 1 in every bench
+  run: the pointer seen on ``clk_core`` moves by at most one word a cycle and
+  never passes the committed one. A copy of the RTL whose crossing pointer
+  jumps to the commit fails them in every run.
 * A slice event and a clear cannot be placed in one ``clk_core`` cycle from
   the ports. The same-cycle rule is checked only for the frame error and the
   clear that one receiver word raises together.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slice timing views and abstract for the cluster."""
+"""Timing views and abstract of a hardened level."""
 
 import argparse
 import re
@@ -53,12 +53,15 @@ def lef_pins(path):
 
 
 def main():
+    global CELL
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slow", required=True)
     parser.add_argument("--typ", required=True)
     parser.add_argument("--fast", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--cell", default=CELL)
     args = parser.parse_args()
+    CELL = args.cell
 
     failed = 0
     views = {}
