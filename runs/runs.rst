@@ -28,7 +28,7 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - 455,551 with SRAMs
-     - :doc:`slice_synthesis_reach`
+     - Slice first synthesis
    * - 2
      - slice, reach 128
      - routed, GDS, views
@@ -38,7 +38,7 @@ run did not reach the stage that gives the figure.
      - 0
      - 0 (router)
      - 513,324 with SRAMs
-     - :doc:`slice_signoff_first`
+     - Slice sign-off, first runs
    * - 3
      - slice
      - sign-off, first
@@ -48,7 +48,7 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - -
-     - :doc:`slice_signoff_first`
+     - Slice sign-off, first runs
    * - 4
      - slice
      - sign-off, second
@@ -58,7 +58,7 @@ run did not reach the stage that gives the figure.
      - 0
      - 0
      - -
-     - :doc:`slice_signoff_first`
+     - Slice sign-off, first runs
    * - 5
      - slice
      - sign-off, third
@@ -68,7 +68,7 @@ run did not reach the stage that gives the figure.
      - 0
      - 0
      - 213,119
-     - :doc:`slice_signoff_first`
+     - Slice sign-off, first runs
    * - 6
      - both
      - mutants and coverage
@@ -78,7 +78,7 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - -
-     - :doc:`mutants`
+     - Mutant runs
    * - 7
      - cluster
      - placement, generated slice outline
@@ -88,7 +88,7 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - 154,015
-     - :doc:`cluster_layout`
+     - Cluster layout
    * - 8
      - cluster
      - routed, GDS
@@ -98,7 +98,7 @@ run did not reach the stage that gives the figure.
      - 0
      - 0 (router)
      - 171,053
-     - :doc:`cluster_layout`
+     - Cluster layout
    * - 9
      - cluster
      - sign-off, first to third
@@ -108,7 +108,7 @@ run did not reach the stage that gives the figure.
      - 0
      - 0
      - 171,053
-     - :doc:`cluster_layout`
+     - Cluster layout
    * - 10
      - slice
      - sign-off, fourth: SIGNOFF PASS
@@ -118,7 +118,7 @@ run did not reach the stage that gives the figure.
      - 0
      - 0
      - 213,119
-     - :doc:`signoff_pass`
+     - Both levels signed off
    * - 11
      - cluster
      - sign-off, fourth: SIGNOFF PASS
@@ -128,7 +128,7 @@ run did not reach the stage that gives the figure.
      - 0
      - 0
      - 171,053
-     - :doc:`signoff_pass`
+     - Both levels signed off
    * - 12
      - both, flat
      - flat timing and summed IR drop
@@ -138,7 +138,8 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - -
-     - :doc:`signoff_pass`
+     - Both levels signed off
 
+The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
 each level, against which every later run is compared.
