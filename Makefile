@@ -9,6 +9,9 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/signoff_checks.mk
 
+# Layout scripts that both levels run
+FLOW_COMMON := flow/common
+
 # ----------------------------------------------------------------------------
 # Decoder slice
 
@@ -19,6 +22,7 @@ SLICE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.arg
 SLICE_SDC := constraints/slice.sdc constraints/slice_func.sdc constraints/slice_shift.sdc
 SLICE_FLOW := flow/slice
 SLICE_CONFIG := $(SLICE_FLOW)/config.mk
+SLICE_TIMING := $(FLOW_COMMON)/timing.tcl $(SLICE_FLOW)/timing_reports.tcl
 SLICE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLICE_SRAM_LIBS := $(SLICE)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib $(SLICE)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
 SLICE_LIBS := $(STDCELL_SLOW_LIB) $(SLICE)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
@@ -62,7 +66,7 @@ $(SLICE)/stamps/synth.done: $(SLICE)/stamps/synth.in
 # floorplan: outline, SRAMs, pins, scan flops and power grid
 SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SRAM_LIBS) $(SLICE_CONFIG) $(SLICE_FLOW)/floorplan.mk \
 	$(SLICE_FLOW)/floorplan.py $(SLICE_FLOW)/post_floorplan.tcl $(SLICE_FLOW)/pins.tcl \
-	$(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl \
+	$(FLOW_COMMON)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl \
 	$(SLICE_FLOW)/fastroute.tcl constraints/slice.sdc
 
 $(SLICE)/stamps/floorplan.in: $(SLICE)/stamps/synth.done FORCE
@@ -80,7 +84,7 @@ $(SLICE)/stamps/floorplan.done: $(SLICE)/stamps/floorplan.in
 
 # placement: global placement, scan stitch, repair and detailed placement
 SLICE_PLACE_INPUTS := $(SLICE)/floorplan/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/place.mk \
-	$(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/checks.tcl $(SLICE_FLOW)/timing.tcl $(SLICE_SDC)
+	$(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/checks.tcl $(SLICE_TIMING) $(SLICE_SDC)
 
 $(SLICE)/stamps/place.in: $(SLICE)/stamps/floorplan.done FORCE
 	$(call content_stamp,$(SLICE_PLACE_INPUTS),$(LAYOUT_WORDS))
@@ -91,18 +95,18 @@ $(SLICE)/stamps/place.done: $(SLICE)/stamps/place.in
 	$(call write_defs,$(SLICE_RESULTS),3_3_place_gp 3_4_place_resized 3_5_place_dp,$(SLICE)/place)
 	cp $(SLICE)/place/3_5_place_dp.def $(SLICE)/place/$(SLICE_TOP).def
 	$(call write_netlist,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/place/$(SLICE_TOP).v)
-	$(call layout_script,layout checks,$(SLICE_FLOW)/checks.tcl,$(SLICE)/place/checks.log,\
+	$(call layout_script,layout checks,$(FLOW_COMMON)/checks.tcl,$(SLICE)/place/checks.log,\
 	  CHECK_DB=$(SLICE_RESULTS)/3_place.odb CHECK_SDC=constraints/slice.sdc CHECK_LIBS='$(SLICE_LIBS)')
 	$(call constraint_check,$(SLICE)/place/checks.log)
-	$(call layout_script,timing,$(SLICE_FLOW)/timing.tcl,$(SLICE)/place/timing_func.rpt,\
+	$(call layout_script,timing,$(FLOW_COMMON)/timing.tcl,$(SLICE)/place/timing_func.rpt,\
 	  TIMING_DB=$(SLICE_RESULTS)/3_place.odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=0 TIMING_LIBS='$(SLICE_LIBS)' \
-	  PLATFORM_DIR=$(PLATFORM_DIR))
+	  TIMING_REPORTS=$(SLICE_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
 	@grep -E '^(worst slack|tns)' $(SLICE)/place/timing_func.rpt
 	touch $@
 
 # clock tree, with timing repaired against the tree's budgets
-SLICE_CTS_INPUTS := $(SLICE)/place/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/cts.mk \
-	$(SLICE_FLOW)/post_cts.tcl $(SLICE_FLOW)/timing.tcl $(SLICE_SDC)
+SLICE_CTS_INPUTS := $(SLICE)/place/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/cts.mk $(FLOW_COMMON)/cts.mk \
+	$(SLICE_FLOW)/post_cts.tcl $(SLICE_TIMING) $(SLICE_SDC)
 
 $(SLICE)/stamps/cts.in: $(SLICE)/stamps/place.done FORCE
 	$(call content_stamp,$(SLICE_CTS_INPUTS),$(LAYOUT_WORDS))
@@ -118,18 +122,20 @@ $(SLICE)/stamps/cts.done: $(SLICE)/stamps/cts.in
 # $(call slice_timing,FOLDER,STAGE,PARASITICS) reports functional timing of a
 # stage at the slow and the fast corner
 define slice_timing
-	$(call layout_script,timing at slow,$(SLICE_FLOW)/timing.tcl,$(1)/timing_slow.rpt,\
+	$(call layout_script,timing at slow,$(FLOW_COMMON)/timing.tcl,$(1)/timing_slow.rpt,\
 	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
-	  TIMING_LIBS='$(SLICE_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/slow.spef PLATFORM_DIR=$(PLATFORM_DIR))
-	$(call layout_script,timing at fast,$(SLICE_FLOW)/timing.tcl,$(1)/timing_fast.rpt,\
+	  TIMING_LIBS='$(SLICE_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/slow.spef \
+	  TIMING_REPORTS=$(SLICE_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
+	$(call layout_script,timing at fast,$(FLOW_COMMON)/timing.tcl,$(1)/timing_fast.rpt,\
 	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
-	  TIMING_LIBS='$(SLICE_FAST_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/fast.spef PLATFORM_DIR=$(PLATFORM_DIR))
+	  TIMING_LIBS='$(SLICE_FAST_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/fast.spef \
+	  TIMING_REPORTS=$(SLICE_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
 	@for corner in slow fast; do echo "$$corner:"; grep -E '^(worst slack|tns|Design area)' $(1)/timing_$$corner.rpt; done
 endef
 
 # global routing, with timing repaired on the routes and antennas mended
 SLICE_GRT_INPUTS := $(SLICE)/cts/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/route.mk \
-	$(SLICE_FLOW)/pre_global_route.tcl $(SLICE_FLOW)/fastroute.tcl $(SLICE_FLOW)/timing.tcl $(SLICE_SDC)
+	$(SLICE_FLOW)/pre_global_route.tcl $(SLICE_FLOW)/fastroute.tcl $(SLICE_TIMING) $(SLICE_SDC)
 
 $(SLICE)/stamps/grt.in: $(SLICE)/stamps/cts.done FORCE
 	$(call content_stamp,$(SLICE_GRT_INPUTS),$(LAYOUT_WORDS))
@@ -148,7 +154,7 @@ $(SLICE)/stamps/grt.done: $(SLICE)/stamps/grt.in
 SLICE_ROUTE_SLACK := -0.05
 
 # detailed routing and filler
-SLICE_ROUTE_INPUTS := $(SLICE)/grt/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/route.mk $(SLICE_FLOW)/timing.tcl
+SLICE_ROUTE_INPUTS := $(SLICE)/grt/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/route.mk $(SLICE_TIMING)
 
 $(SLICE)/stamps/route.in: $(SLICE)/stamps/grt.done FORCE
 	$(call content_stamp,$(SLICE_ROUTE_INPUTS),$(LAYOUT_WORDS))
@@ -175,23 +181,24 @@ $(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done
 	touch $@
 
 # abstract and timing views for the cluster, one corner a session
-$(SLICE)/stamps/views.done: $(SLICE)/stamps/final.done $(SLICE_FLOW)/views.tcl constraints/slice_views.sdc \
+$(SLICE)/stamps/views.done: $(SLICE)/stamps/final.done $(FLOW_COMMON)/views.tcl constraints/slice_views.sdc \
 	constraints/slice.sdc $(SLICE)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib scripts/check_views.py
 	rm -rf $(SLICE)/views
-	$(call slice_view,slow,$(SLICE_LIBS),1)
-	$(call slice_view,typ,$(SLICE_TYP_LIBS),0)
-	$(call slice_view,fast,$(SLICE_FAST_LIBS),0)
+	$(call layout_view,$(SLICE_TOP)_slow,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib lef,$(SLICE)/views)
+	$(call layout_view,$(SLICE_TOP)_typ,$(SLICE_TYP_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(SLICE)/views)
+	$(call layout_view,$(SLICE_TOP)_fast,$(SLICE_FAST_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(SLICE)/views)
 	cp $(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/views/$(SLICE_TOP).gds
 	python3 scripts/check_views.py --slow $(SLICE)/views/$(SLICE_TOP)_slow.lib --typ $(SLICE)/views/$(SLICE_TOP)_typ.lib \
 	  --fast $(SLICE)/views/$(SLICE_TOP)_fast.lib --lef $(SLICE)/views/$(SLICE_TOP).lef
 	touch $@
 
-# $(call slice_view,CORNER,LIBS,LEF) writes one corner's timing view, and the
-# abstract where LEF is 1
-define slice_view
-	$(call layout_script,view $(1),$(SLICE_FLOW)/views.tcl,$(SLICE)/views/$(1).log,\
-	  VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_LEF=$(3) VIEW_DB=$(SLICE_RESULTS)/6_final.odb \
-	  VIEW_SDC=constraints/slice_views.sdc VIEW_OUT=$(SLICE)/views PLATFORM_DIR=$(PLATFORM_DIR))
+# $(call layout_view,NAME,LIBS,DB,SDC,WRITE,FOLDER) writes one corner's
+# files as NAME: with sdc in WRITE the constraints, with lib the SPEF and
+# timing view, with lef the abstract too
+define layout_view
+	$(call layout_script,view $(1),$(FLOW_COMMON)/views.tcl,$(6)/$(1).log,\
+	  VIEW_NAME=$(1) VIEW_LIBS='$(2)' VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_WRITE='$(5)' VIEW_OUT=$(6) \
+	  PLATFORM_DIR=$(PLATFORM_DIR))
 endef
 
 # layout picture
@@ -272,30 +279,21 @@ CLUSTER_TYP_LIBS := $(STDCELL_TYP_LIB) $(CLUSTER_SRAM_VIEWS)/lib/$(CLUSTER_SRAM)
 CLUSTER_VIEW_SDC := constraints/cluster_views.sdc
 VIEW_CHECK := scripts/check_views.py
 
-# $(call handoff_view,NAME,LIBS,DB,SDC,WRITE,FOLDER) writes the constraints
-# as NAME.sdc, and with lib in WRITE the SPEF and timing view, with lef the
-# abstract too
-define handoff_view
-	$(call layout_script,$(1),flow/cluster/views.tcl,$(6)/$(1).log,\
-	  VIEW_NAME=$(1) VIEW_LIBS='$(2)' VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_WRITE='$(5)' VIEW_OUT=$(6) \
-	  PLATFORM_DIR=$(PLATFORM_DIR))
-endef
-
 # cluster views, one corner a session, and the constraints of each mode
-$(HANDOFF_WORK)/cluster/views.done: $(CLUSTER)/stamps/gds.done flow/cluster/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC)
+$(HANDOFF_WORK)/cluster/views.done: $(CLUSTER)/stamps/gds.done $(FLOW_COMMON)/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call handoff_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),lib lef,$(@D))
-	$(call handoff_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),lib,$(@D))
-	$(call handoff_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),lib,$(@D))
-	$(call handoff_view,$(CLUSTER_TOP)_func,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_func.sdc,sdc,$(@D))
-	$(call handoff_view,$(CLUSTER_TOP)_shift,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_shift.sdc,sdc,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib lef,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_func,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_func.sdc,sdc,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_shift,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_shift.sdc,sdc,$(@D))
 	touch $@
 
 # slice constraints of each mode, from which the budget table is read
-$(HANDOFF_WORK)/slice/constraints.done: $(SLICE)/stamps/final.done flow/cluster/views.tcl $(SLICE_SDC)
+$(HANDOFF_WORK)/slice/constraints.done: $(SLICE)/stamps/final.done $(FLOW_COMMON)/views.tcl $(SLICE_SDC)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call handoff_view,$(SLICE_TOP)_func,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_func.sdc,sdc,$(@D))
-	$(call handoff_view,$(SLICE_TOP)_shift,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_shift.sdc,sdc,$(@D))
+	$(call layout_view,$(SLICE_TOP)_func,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_func.sdc,sdc,$(@D))
+	$(call layout_view,$(SLICE_TOP)_shift,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_shift.sdc,sdc,$(@D))
 	touch $@
 
 # slice port budgets

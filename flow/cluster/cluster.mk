@@ -4,6 +4,7 @@ CLUSTER := build/cluster
 CLUSTER_TOP := lid_cluster
 CLUSTER_FLOW := flow/cluster
 CLUSTER_CONFIG := $(CLUSTER_FLOW)/config.mk
+CLUSTER_TIMING := $(FLOW_COMMON)/timing.tcl $(CLUSTER_FLOW)/timing_reports.tcl
 CLUSTER_SDC := constraints/cluster.sdc constraints/cluster_func.sdc constraints/cluster_shift.sdc
 CLUSTER_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 CLUSTER_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -83,7 +84,7 @@ $(CLUSTER)/stamps/synth.done: $(CLUSTER)/stamps/synth.in
 CLUSTER_FLOORPLAN_INPUTS := $(CLUSTER_NETLIST) $(CLUSTER_MACRO_LEFS) $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/floorplan.mk \
 	$(CLUSTER_FLOW)/floorplan.py $(CLUSTER_FLOW)/post_floorplan.tcl $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/regions.tcl \
 	$(CLUSTER_FLOW)/macros.tcl $(CLUSTER_FLOW)/rows.tcl $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_FLOW)/tracks.tcl \
-	flow/slice/scan_swap.tcl constraints/cluster.sdc
+	$(FLOW_COMMON)/scan_swap.tcl constraints/cluster.sdc
 
 $(CLUSTER)/stamps/floorplan.in: $(CLUSTER)/stamps/synth.done $(CLUSTER)/stamps/slice_views.done FORCE
 	$(call content_stamp,$(CLUSTER_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
@@ -122,14 +123,15 @@ define cluster_timing
 endef
 
 define cluster_corner
-	$(call layout_script,$(5) timing at $(6),$(CLUSTER_FLOW)/timing.tcl,$(1)/timing_$(5)_$(6).rpt,\
+	$(call layout_script,$(5) timing at $(6),$(FLOW_COMMON)/timing.tcl,$(1)/timing_$(5)_$(6).rpt,\
 	  TIMING_DB=$(CLUSTER_RESULTS)/$(2).odb TIMING_SDC=constraints/cluster_$(5).sdc TIMING_MODE=$(5) TIMING_TREE=$(3) \
-	  TIMING_LIBS='$(7)' TIMING_PARASITICS=$(4) TIMING_SPEF=$(1)/$(5)_$(6).spef PLATFORM_DIR=$(PLATFORM_DIR))
+	  TIMING_LIBS='$(7)' TIMING_PARASITICS=$(4) TIMING_SPEF=$(1)/$(5)_$(6).spef \
+	  TIMING_REPORTS=$(CLUSTER_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
 endef
 
 # placement: global placement, scan stitch, repair and detailed placement
 CLUSTER_PLACE_INPUTS := $(CLUSTER)/floorplan/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/place.mk \
-	$(CLUSTER_FLOW)/scan_stitch.tcl $(CLUSTER_FLOW)/timing.tcl $(CLUSTER_FLOW)/checks.tcl $(CLUSTER_SDC) \
+	$(FLOW_COMMON)/scan_stitch.tcl $(CLUSTER_TIMING) $(FLOW_COMMON)/checks.tcl $(CLUSTER_FLOW)/receiver_halo.tcl $(CLUSTER_SDC) \
 	$(CLUSTER_LIBS) $(CLUSTER_FAST_LIBS)
 
 $(CLUSTER)/stamps/place.in: $(CLUSTER)/stamps/floorplan.done FORCE
@@ -140,15 +142,16 @@ $(CLUSTER)/stamps/place.done: $(CLUSTER)/stamps/place.in
 	$(call layout,place,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_TOP),$(CLUSTER_NETLIST),do-place,$(CLUSTER)/place/flow.log)
 	$(call cluster_save,3_place,place)
 	$(call write_netlist,$(CLUSTER_RESULTS)/3_place.odb,$(CLUSTER)/place/$(CLUSTER_TOP).v)
-	$(call layout_script,layout checks,$(CLUSTER_FLOW)/checks.tcl,$(CLUSTER)/place/checks.log,\
-	  CHECK_DB=$(CLUSTER_RESULTS)/3_place.odb CHECK_SDC=constraints/cluster.sdc CHECK_LIBS='$(CLUSTER_LIBS)')
+	$(call layout_script,layout checks,$(FLOW_COMMON)/checks.tcl,$(CLUSTER)/place/checks.log,\
+	  CHECK_DB=$(CLUSTER_RESULTS)/3_place.odb CHECK_SDC=constraints/cluster.sdc CHECK_LIBS='$(CLUSTER_LIBS)' \
+	  CHECK_EXTRA=$(CLUSTER_FLOW)/receiver_halo.tcl)
 	$(call constraint_check,$(CLUSTER)/place/checks.log)
 	$(call cluster_timing,$(CLUSTER)/place,3_place,0,placement)
 	touch $@
 
 # clock tree, with timing repaired against the tree's budgets
-CLUSTER_CTS_INPUTS := $(CLUSTER)/place/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/cts.mk \
-	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_FLOW)/timing.tcl $(CLUSTER_SDC)
+CLUSTER_CTS_INPUTS := $(CLUSTER)/place/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/cts.mk $(FLOW_COMMON)/cts.mk \
+	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
 
 $(CLUSTER)/stamps/cts.in: $(CLUSTER)/stamps/place.done FORCE
 	$(call content_stamp,$(CLUSTER_CTS_INPUTS),$(LAYOUT_WORDS))
@@ -163,7 +166,7 @@ $(CLUSTER)/stamps/cts.done: $(CLUSTER)/stamps/cts.in
 
 # global routing, with timing repaired on the routes and antennas mended
 CLUSTER_GRT_INPUTS := $(CLUSTER)/cts/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/route.mk \
-	$(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_FLOW)/fastroute.tcl $(CLUSTER_FLOW)/timing.tcl $(CLUSTER_SDC)
+	$(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_FLOW)/fastroute.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
 
 $(CLUSTER)/stamps/grt.in: $(CLUSTER)/stamps/cts.done FORCE
 	$(call content_stamp,$(CLUSTER_GRT_INPUTS),$(LAYOUT_WORDS))
@@ -181,7 +184,7 @@ $(CLUSTER)/stamps/grt.done: $(CLUSTER)/stamps/grt.in
 CLUSTER_ROUTE_SLACK := -0.05
 
 # detailed routing and filler
-CLUSTER_ROUTE_INPUTS := $(CLUSTER)/grt/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/route.mk $(CLUSTER_FLOW)/timing.tcl \
+CLUSTER_ROUTE_INPUTS := $(CLUSTER)/grt/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/route.mk $(CLUSTER_TIMING) \
 	$(CLUSTER_FLOW)/route_check.py $(CLUSTER_FLOW)/lanes.tcl
 
 $(CLUSTER)/stamps/route.in: $(CLUSTER)/stamps/grt.done FORCE

@@ -8,11 +8,11 @@ export PLATFORM = ihp-sg13g2
 CLUSTER_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT := $(abspath $(CLUSTER_FLOW)/../..)
 export CLUSTER_FLOW
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export CLUSTER_BUILD ?= $(PROJECT_ROOT)/build/cluster
 export CLUSTER_PLAN = $(CLUSTER_BUILD)/plan
 export CLUSTER_SDC = $(PROJECT_ROOT)/constraints/cluster.sdc
 export SDC_FILE = $(CLUSTER_SDC)
-export CLUSTER_SCAN_SWAP = $(PROJECT_ROOT)/flow/slice/scan_swap.tcl
 
 # Slice, receiver and receive SRAM views. The slice's are the build's copy
 # of the views of its routed database.

@@ -5,4 +5,10 @@
 export PLACE_DENSITY = 0.50
 
 # scan chains
-export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
+# Chains 0 to 7 run through the slices. The cluster's own chains start and
+# end on clk_core flops, and their port buffers start in the core's top row
+# below the ports on the north edge.
+export SCAN_CHAINS = 8 9 10 11
+export SCAN_CLOCK = clk_core
+export SCAN_BUFFER_IN_CORE = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl

@@ -1,5 +1,5 @@
 # Cluster floorplan hook
 
 source $::env(CLUSTER_FLOW)/pins.tcl
-source $::env(CLUSTER_SCAN_SWAP)
+source $::env(FLOW_COMMON)/scan_swap.tcl
 source $::env(CLUSTER_FLOW)/regions.tcl

@@ -8,6 +8,7 @@ export PLATFORM = ihp-sg13g2
 SLICE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
 export SLICE_FLOW
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export SLICE_BUILD ?= $(PROJECT_ROOT)/build/slice
 export SLICE_SDC = $(PROJECT_ROOT)/constraints/slice.sdc
 export SDC_FILE = $(SLICE_SDC)

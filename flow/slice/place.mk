@@ -3,4 +3,8 @@
 export PLACE_DENSITY = 0.55
 
 # scan chains
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+# The scan ports stand on the west edge. Each chain snakes through an even
+# number of strips, so it starts and ends on that side.
+export SCAN_CHAINS = 0 1
+export SCAN_EVEN_STRIPS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl

@@ -1,4 +1,4 @@
 # Slice floorplan hook
 
 source $::env(SLICE_FLOW)/pins.tcl
-source $::env(SLICE_FLOW)/scan_swap.tcl
+source $::env(FLOW_COMMON)/scan_swap.tcl

@@ -1,34 +1,4 @@
-# Cluster timing at one corner
-
-foreach lib $::env(TIMING_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(TIMING_DB)
-if {$::env(TIMING_TREE)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(TIMING_SDC)
-if {$::env(TIMING_TREE)} {
-  set_propagated_clock [all_clocks]
-}
-
-# parasitics of the stage: placement, global routes or extraction
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(TIMING_PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(TIMING_SPEF)
-  read_spef $::env(TIMING_SPEF)
-} else {
-  estimate_parasitics -$::env(TIMING_PARASITICS)
-}
-
-# summary
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+# Cluster timing reports
 
 # standard cells, fill aside, and the use of the core with the macros
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Slice timing at one corner
+# Timing at one corner
 
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
@@ -29,12 +29,7 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# area and use of the core
 report_design_area
 
-# worst ends and paths
-report_checks -path_delay max -path_group clk_core -format end -group_path_count 30 -endpoint_path_count 1 -digits 3
-report_checks -path_delay max -path_group clk_core -group_path_count 3 -fields {fanout cap slew} -digits 3
-report_checks -path_delay min -format end -group_path_count 30 -endpoint_path_count 1 -digits 3
-report_checks -path_delay min -group_path_count 3 -digits 3
+# the level's own reports
+source $::env(TIMING_REPORTS)

@@ -1,4 +1,4 @@
-# Placed cluster checks
+# Placed layout checks
 
 # design and constraints
 foreach lib $::env(CHECK_LIBS) {
@@ -10,10 +10,11 @@ set block [ord::get_db_block]
 set failures {}
 
 # constraints
-# The slices' rst_n pins carry a setup check from the slice's own bound on
-# its asynchronous reset. Only a set_max_delay reaches them, which the
-# constraint check calls unconstrained, so an endpoint that a bounded path
-# reaches passes.
+# An unconstrained endpoint or an unclocked register fails the layout. The
+# slices' rst_n pins in the cluster carry a setup check from the slice's own
+# bound on its asynchronous reset. Only a set_max_delay reaches them, which
+# the constraint check calls unconstrained, so an endpoint that a bounded
+# path reaches passes.
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
 set unconstrained {}
 set bounded {}
@@ -34,7 +35,9 @@ foreach line [split [string trim $setup_report] \n] {
     lappend other $line
   }
 }
-puts "endpoints bounded by set_max_delay alone: [join $bounded {, }]"
+if {[llength $bounded]} {
+  puts "endpoints bounded by set_max_delay alone: [join $bounded {, }]"
+}
 foreach name $unconstrained {
   lappend failures "constraints: unconstrained endpoint $name"
 }
@@ -68,13 +71,9 @@ foreach macro $macros {
 }
 puts "checked [llength $macros] macros"
 
-# receiver halo: no cell between the die edge and the receiver
-set receiver [lindex [lmap inst $macros { expr {[[$inst getMaster] getName] eq "lid_rx_phy" ? $inst : [continue]} }] 0]
-set halo_east [[$receiver getBBox] xMin]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [[$inst getBBox] xMin] < $halo_east} {
-    lappend failures "cell [$inst getName] stands in the receiver's halo"
-  }
+# the level's own checks
+if {[info exists ::env(CHECK_EXTRA)]} {
+  source $::env(CHECK_EXTRA)
 }
 
 # supply pins

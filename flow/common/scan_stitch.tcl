@@ -1,9 +1,14 @@
-# Cluster scan chains by place
+# Scan chains by place
 
 set block [ord::get_db_block]
-set chains {8 9 10 11}
 set chain_limit 1000
 set strip_height 40.0
+
+# chain numbers and rules of the level
+set chains $::env(SCAN_CHAINS)
+set strip_step [expr {[info exists ::env(SCAN_EVEN_STRIPS)] && $::env(SCAN_EVEN_STRIPS) ? 2 : 1}]
+set chain_clock [expr {[info exists ::env(SCAN_CLOCK)] ? $::env(SCAN_CLOCK) : ""}]
+set buffer_in_core [expr {[info exists ::env(SCAN_BUFFER_IN_CORE)] && $::env(SCAN_BUFFER_IN_CORE)}]
 
 # Synchronizer wrappers name their first stage sync_meta, and no chain may
 # end on one, since it would feed a first stage straight to a port.
@@ -29,6 +34,11 @@ proc clock_source {flop} {
   return ""
 }
 
+# Without a chain clock every flop may start or end a chain.
+proc on_clock {flop clock} {
+  expr {$clock eq "" || [clock_source $flop] eq $clock}
+}
+
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -43,15 +53,26 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The buffer between a scan port and its chain: the output's own buffer
-# where synthesis left one, else a new one, and a tie cell that held the
-# output low goes.
-proc port_buffer {port} {
+proc is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# The buffer between a scan port and its chain: the port's own buffer where
+# synthesis left one, else a new one, and a tie cell that held an output low
+# goes. A new buffer starts at the port's inner end, or at the nearest point
+# of the core where the level asks for that.
+proc port_buffer {port in_core} {
   set block [ord::get_db_block]
   set port_net [$port getNet]
-  if {[$port getIoType] eq "OUTPUT"} {
+  if {[$port getIoType] eq "INPUT"} {
+    foreach load [$port_net getITerms] {
+      if {[is_buffer [$load getInst]]} {
+        return [$load getInst]
+      }
+    }
+  } else {
     set driver [$port_net getFirstOutput]
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
       return [$driver getInst]
     }
     if {$driver ne "NULL"} {
@@ -65,8 +86,12 @@ proc port_buffer {port} {
   set name [regsub -all {[][]} [$port getName] _]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}buffer"]
   set box [$port getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 4000)}]
+  if {$in_core} {
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 4000)}]
+  } else {
+    $buffer setLocation [$box xMax] [$box yMin]
+  }
   $buffer setPlacementStatus PLACED
   if {[$port getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net
@@ -93,7 +118,7 @@ proc free_input {iterm} {
   }
 }
 
-# collect the cluster's scan flops; the slices carry their own chains
+# collect the scan flops; macros carry their own chains
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -109,14 +134,15 @@ if {$total > [llength $chains] * $chain_limit} {
 set flops [lsort -integer -decreasing -index 2 $flops]
 set per_chain [expr {($total + [llength $chains] - 1) / [llength $chains]}]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set start 0
 foreach chain $chains {
-  set start [expr {($chain - [lindex $chains 0]) * $per_chain}]
   set members [lrange $flops $start [expr {$start + $per_chain - 1}]]
+  incr start $per_chain
 
-  # snake through strips from north to south
+  # snake through strips from north to south, an even number where the level asks
   set top [lindex $members 0 2]
   set bottom [lindex $members end 2]
-  set strips [expr {max(1, int(ceil(($top - $bottom) / [ord::microns_to_dbu $strip_height])))}]
+  set strips [expr {$strip_step * max(1, int(ceil(($top - $bottom) / [ord::microns_to_dbu $strip_height] / double($strip_step))))}]
   set span [expr {$top - $bottom + 1}]
   set ordered {}
   for {set strip 0} {$strip < $strips} {incr strip} {
@@ -130,21 +156,21 @@ foreach chain $chains {
     lappend ordered {*}[lmap member [lsort -integer $direction -index 1 $row] { lindex $member 0 }]
   }
 
-  # Move the last flop that is no first stage and runs on clk_core itself to
-  # the end. A chain that ended in the receive domain would cross to clk_core
-  # at the scan output in functional mode.
+  # Move the last flop that is no first stage and runs on the chain clock
+  # itself to the end. A chain that ended in another domain would cross to
+  # the chain clock at the scan output in functional mode.
   set last [expr {[llength $ordered] - 1}]
   while {[string match $first_stage_pattern [[lindex $ordered $last] getName]]
-         || [clock_source [lindex $ordered $last]] ne "clk_core"} {
+         || ![on_clock [lindex $ordered $last] $chain_clock]} {
     incr last -1
   }
   set end [lindex $ordered $last]
   set ordered [linsert [lreplace $ordered $last $last] end $end]
 
-  # Likewise start on a flop that runs on clk_core, since a scan input is
-  # timed on clk_core and would cross into the receive domain at once.
+  # Likewise start on a flop of the chain clock, since a scan input is timed
+  # on that clock and would cross into another domain at once.
   set first 0
-  while {[clock_source [lindex $ordered $first]] ne "clk_core"} {
+  while {![on_clock [lindex $ordered $first] $chain_clock]} {
     incr first
   }
   set start_flop [lindex $ordered $first]
@@ -152,7 +178,7 @@ foreach chain $chains {
 
   # stitch from the scan input through the flops to the scan output
   set input_port [$block findBTerm "scan_in\[$chain\]"]
-  set source [[[port_buffer $input_port] findITerm X] getNet]
+  set source [[[port_buffer $input_port $buffer_in_core] findITerm X] getNet]
   foreach flop $ordered {
     set scan_data [$flop findITerm SCD]
     $scan_data disconnect
@@ -160,7 +186,7 @@ foreach chain $chains {
     set source [net_of [$flop findITerm Q]]
   }
   set output_port [$block findBTerm "scan_out\[$chain\]"]
-  set buffer_input [[port_buffer $output_port] findITerm A]
+  set buffer_input [[port_buffer $output_port $buffer_in_core] findITerm A]
   free_input $buffer_input
   $buffer_input connect $source
 
