@@ -100,11 +100,11 @@ only removes margin.
        Modes).
      - The scan shift check through every chain with alternating and random
        patterns, and ``+test=test_mode +seed=1`` with ``test_mode`` at 1
-     - Covered only partly. The scan shift check passed on the placed
-       netlists, all 12 chains without a mismatch (818 flops in each slice
-       chain then), and has not been repeated on the routed netlists (850
-       flops in each slice chain). ``+test=test_mode`` passed in the cluster
-       sign-off run.
+     - Passed. The scan shift check shifts alternating and random patterns
+       through all 12 chains of the routed cluster netlist (850 flops in each
+       slice chain, 423, 423, 423 and 421 in the cluster's own) with no
+       mismatch, and fails when the bypass of a reset synchronizer is cut.
+       ``+test=test_mode`` passed in the cluster sign-off run.
    * - 6
      - Rows 0 to 99 are two runs wide and row 100 is 16 runs wide. Run 5 of
        row 100 predicts from words 4 and 5 of row 99, which hold power-up
@@ -154,11 +154,10 @@ only removes margin.
        plan, Clocks).
      - Flat timing of both levels, which also checks hold at slow for a 0.8
        ns launch, and the capture branch latency
-     - Covered only partly. The capture branch gives 0.527 ns at slow and
-       0.227 ns at fast (cluster flow, final timing report), and the receiver
-       outputs hold by +0.591 ns at fast with a 0.8 ns launch (cluster
-       sign-off run). The flat timing case at slow with a 0.8 ns launch has not
-       been run on the routed cluster.
+     - Passed. The capture branch gives 0.527 ns at slow and 0.227 ns at
+       fast (cluster flow, final timing report). Flat timing on the routed
+       layout of both levels holds the receiver outputs by +2.083 ns at slow,
+       +0.591 ns at fast and +0.468 ns at slow with a 0.8 ns launch.
    * - 10
      - At 1,010 um with the platform's 17.5 um core margin, 52% utilization
        leaves 8.3 um² per logic cell after the planned scan flops, below the

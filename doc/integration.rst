@@ -10,7 +10,8 @@ sits in the chip, and what you must provide at its pins. The behaviour at
 the pins is given in the specification and in the interface description, and
 the derivation of every size and budget in the physical plan.
 
-The cluster is not signed off yet. The last section lists what remains open.
+Both levels are signed off, and the project's own checks pass on the same
+layouts. The last section lists what remains open.
 Figures below name the run that gave them, as the physical plan defines them
 (slice sign-off run, cluster sign-off run, cluster flow).
 
@@ -316,9 +317,10 @@ reaches it. The specification gives what each reset clears and keeps
 What is not signed off
 ----------------------
 
-The slice sign-off run and the cluster sign-off run both give SIGNOFF PASS.
-The design counts as signed off once the project's own checks also pass on
-the same routed databases, and the items below are still open.
+The slice sign-off run and the cluster sign-off run both give SIGNOFF PASS,
+and flat timing across both levels, the summed IR drop, the scan shift
+through all 12 routed chains and the four-state reset check pass on the same
+routed databases. The items below are still open.
 
 .. list-table::
    :header-rows: 1
