@@ -333,13 +333,6 @@ routed databases. The items below are still open.
        status clear cannot be placed in one ``clk_core`` cycle from the
        ports, so the testbench checks the rule only for the frame error and
        the clear that one receiver word raises.
-   * - Flat timing across both levels
-     - Not run on the routed cluster, including hold at slow with a 0.8 ns
-       receiver launch. The sign-off runs time each level with the views of
-       the other.
-   * - Scan shift and four-state reset checks
-     - Passed on the placed netlists of both levels, not yet repeated on the
-       routed netlists.
    * - Receiver
      - A black box in DRC and LVS. Its LEF, Liberty and stub are the
        project's own, written from its sheet, its inputs carry no antenna
