@@ -66,7 +66,7 @@ Open, and listed in `signoff/pending` or in the documents:
 | Command | What it does |
 |---|---|
 | `make` | builds both levels from RTL to GDS, their views and the hand-off folder `build/handoff/` |
-| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, and the early sign-off of both levels (`scripts/ci.sh`, about 15 minutes) |
+| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, and the early sign-off of both levels (`scripts/ci.sh`, about 4 minutes on 15 cores) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on the slice and then the cluster, then the project's own checks (flat timing, summed IR drop, scan shift, reset check, floorplan check) |
 | `make slice-place`, `make cluster-gds`, ... | single stages; each stage reruns only when the content of its inputs changed |
 
