@@ -3,7 +3,11 @@ Both levels signed off, flat timing and summed IR drop
 
 Runs: ``make signoff-slice`` (whole run of ``signoff/slice.toml``), then
 ``make signoff-cluster``, then ``make flat-timing`` and ``make ir-sum`` on
-their output folders. The layouts are the ones that the committed flow
+their output folders. ``make signoff`` then repeated all of it on a clean
+checkout of commit 6a51906 with an empty build folder: slice build 68 s and
+sign-off 398 s, cluster build 53 s and sign-off 643 s, then flat timing,
+IR sum, scan shift, reset and floorplan checks, every step passing with the
+figures below unchanged. The layouts are the ones that the committed flow
 rebuilds; a rebuild after a constraint file was only restructured gave the
 same components and nets.
 

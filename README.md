@@ -13,9 +13,11 @@ region, four slices in a 2x2 array](runs/cluster_layout_small.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of commit d163dc3 (the slice
-run and the cluster run of the layout that this commit rebuilds), unless a
-row names another run. The run records in `runs/` give the details.
+Figures come from `make signoff` on a clean checkout of commit 6a51906,
+which rebuilt both levels from RTL to GDS, gave SIGNOFF PASS at each level
+and passed every one of the project's own checks (later commits change only
+documents and records). A row that names another run took its figure there.
+The run records in `runs/` give the details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
