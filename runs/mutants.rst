@@ -30,7 +30,8 @@ After (whole runs 10 and 11)::
   cluster  PASS mutants  all 100 %, control 100 %
   slice    PASS mutants  all 90 %, control 95 %
 
-Three slice survivors stay, each with its reason. ``line_sync_q`` without a
+Four slice survivors stay, three of the 30 drawn and one of the 20 in
+control logic, each with its reason. ``line_sync_q`` without a
 reset cannot be seen: the input register clocks zeros through every reset,
 which lasts at least nine cycles. A held entry kind and the line-event
 guard of an error entry change only which of two merged status events a
