@@ -24,22 +24,11 @@ set_design_rules -same_polarity
 set_reset_inputs $::env(SYNTH_RESETS)
 
 # sources and constraints
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# Bits of unpacked arrays are named by their place in the whole array, as
+# sign-off's reading of the RTL names them, so that registers pair by name.
+read_rtl -arrays registers -top $top {*}$::env(SYNTH_FILES)
 link_design
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
-
-# keep instantiated clock gates
-# A clock gate whose enable is constant would otherwise be removed.
-set clock_gates {}
-foreach cell [delete_from_list [get_cells -hierarchical *] [all_registers -cells]] {
-  if {[get_property $cell ref_name] in $::env(SYNTH_CLOCK_GATES)} {
-    lappend clock_gates $cell
-  }
-}
-puts "keeping [llength $clock_gates] clock gates"
-if {[llength $clock_gates] > 0} {
-  set_dont_touch $clock_gates
-}
 
 # build
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
