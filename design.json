@@ -1,7 +1,6 @@
 {
   "top": "lid_cluster",
   "files": [
-    "rtl/common/lid_clock_gate.sv",
     "rtl/common/lid_clock_mux.sv",
     "rtl/common/lid_reset_sync.sv",
     "rtl/common/lid_sram_1p_512x64.sv",

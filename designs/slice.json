@@ -30,7 +30,6 @@
   "bench": {
     "top": "lid_cluster_tb",
     "files": [
-      "rtl/common/lid_clock_gate.sv",
       "rtl/common/lid_clock_mux.sv",
       "rtl/common/lid_sram_2p_512x32.sv",
       "rtl/common/lid_sync.sv",

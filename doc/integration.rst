@@ -272,8 +272,8 @@ Scan chains
 -----------
 
 Every flop is a scan flop, the boundary flops on the receiver's pins
-included. No chain ends on a synchronizer's first stage, and clock gates take
-``scan_en`` on their test enable.
+included. No chain ends on a synchronizer's first stage. The design has no
+clock gate.
 
 .. list-table::
    :header-rows: 1

@@ -488,7 +488,8 @@ Macro                                     Instances  Use
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``        2          receive queues
 ========================================= ========== ===================
 
-Every SRAM, clock gate, clock mux and synchronizer stands behind a wrapper.
+Every SRAM, clock mux and synchronizer stands behind a wrapper. The design
+has no clock gate.
 The wrappers tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, tie
 the bit masks to all ones, and hold the memory enable low while
 ``test_mode`` is 1.

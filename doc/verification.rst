@@ -28,8 +28,8 @@ Testbench
    * - ``tb/lid_rx_phy_model.sv``
      - Module ``lid_rx_phy``, the receiver model
    * - ``tb/cells/``
-     - Models of the clock gate and clock mux cells, for runs outside the
-       sign-off command
+     - The model of the clock mux cell, for runs outside the sign-off
+       command
    * - ``tb/lid_cluster_tb.f``
      - The file list of the RTL, the SRAM models, the cells and the bench
 

@@ -3,9 +3,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-tb/cells/sg13g2_slgcp_1.sv
 tb/cells/sg13g2_mux2_1.sv
-rtl/common/lid_clock_gate.sv
 rtl/common/lid_clock_mux.sv
 rtl/common/lid_reset_sync.sv
 rtl/common/lid_sram_1p_512x64.sv
