@@ -60,3 +60,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 31.9
+
+# Outline frozen at RTL freeze: 2517.12 x 2105.46 um, slices 2x2 with the top region and 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 5299700

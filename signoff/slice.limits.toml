@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline frozen at RTL freeze: 948.48 x 1001.70 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 950100
