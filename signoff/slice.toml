@@ -72,14 +72,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
 
-# The register-by-register comparison finds next states that differ only in
-# states that the slice never reaches from reset, where synthesis simplified
-# the logic. The project's equivalence run proves the routed netlist equal to
-# the RTL from reset (make equiv-slice-final).
-[[retimed]]
-registers = ["u_errloc_decoder.*", "u_hist_ctrl.*"]
-reason = "synthesis uses states unreachable from reset in the error mask and history slot logic; sequential equivalence from reset is proved by the project's own equivalence run"
-
 # The floorplan check must see a history SRAM turned the wrong way.
 [[fault]]
 name = "south_sram_orientation"

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Slice floorplan from the synthesized netlist."""
+"""Slice floorplan on the frozen outline."""
 
 import argparse
 import math
 import re
 from pathlib import Path
 
-UTILIZATION = 0.52
-DIE_HEIGHT = 1000.0
+# The outline was set at RTL freeze from 52% utilization of the first
+# synthesis. A later netlist moves the utilization, never the outline.
+CORE_SITES = 1960
+CORE_ROWS = 263
+UTILIZATION_LIMIT = 0.60
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 8 * SITE_WIDTH
@@ -52,21 +55,20 @@ def scan_twin(master):
 
 
 def outline(masters, sizes):
-    """Die and core boxes for the target utilization, growing in width."""
+    """Die and core boxes of the frozen outline, and the netlist's utilization."""
     cells = sum(math.prod(sizes[scan_twin(m)]) for m in masters if m != SRAM)
     srams = [sizes[m] for m in masters if m == SRAM]
     macro_area = sum(w * h for w, h in srams)
-    rows = round((DIE_HEIGHT - 2 * MARGIN_Y) / ROW_HEIGHT)
-    core_height = rows * ROW_HEIGHT
-    sites = math.ceil((cells + macro_area) / UTILIZATION / core_height / SITE_WIDTH)
-    core_width = sites * SITE_WIDTH
-    if core_width < max(w for w, _ in srams) + 100:
-        raise SystemExit(f"core width {core_width:.2f} leaves too little room beside the SRAMs")
+    core_width = round(CORE_SITES * SITE_WIDTH, 3)
+    core_height = round(CORE_ROWS * ROW_HEIGHT, 3)
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
-    die = (0.0, 0.0, core[2] + MARGIN_X, core[3] + MARGIN_Y)
+    die = (0.0, 0.0, round(core[2] + MARGIN_X, 3), round(core[3] + MARGIN_Y, 3))
+    utilization = (cells + macro_area) / (core_width * core_height)
     print(f"cells {len(masters) - len(srams)}, {cells:.0f} um2 with scan flops; SRAMs {macro_area:.0f} um2")
     print(f"core {core_width:.2f} x {core_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
-          f"utilization {(cells + macro_area) / (core_width * core_height):.3f}")
+          f"utilization {utilization:.3f}")
+    if utilization > UTILIZATION_LIMIT:
+        raise SystemExit(f"utilization {utilization:.3f} on the frozen outline is over {UTILIZATION_LIMIT}")
     return die, core
 
 
