@@ -74,7 +74,8 @@ Cluster
      - 1
      - static
      - north
-     - 0 in the functional mode, 1 in shift mode
+     - 0 in the functional mode, 1 in shift mode, changed only while
+       ``rst_n`` is low
    * - ``scan_en``
      - in
      - 1
@@ -170,7 +171,8 @@ route between the levels (physical plan, Slice port budgets).
      - 1
      - static
      - west
-     - 0 in the functional mode, 1 in shift mode
+     - 0 in the functional mode, 1 in shift mode, changed only while
+       ``rst_n`` is low
    * - ``scan_en``
      - in
      - 1
@@ -430,7 +432,8 @@ configuration packet, as the specification gives in Status flags.
 Each slice reports single-cycle events on its own ``status[3:0]``, and
 several may be high in one cycle (specification, Status events). The cluster
 folds them into the flags above and does not pass on the restart accepted
-event.
+event. The specification gives, in Status events and Status flags, the
+cycle of each event and the latency from an event or a clear to the flags.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +484,18 @@ Where requests meet
      - The word comes from the write buffer, or from the SRAM once the
        buffer has been written.
      - History
+   * - A write on port A and a read on port B of the same receive SRAM word
+     - They never meet. A word is read only after its commit has crossed to
+       ``clk_core``, and its space is written again only after the read has
+       crossed back to ``rx_clk``, each with the margin that the
+       specification gives.
+     - Receive path
+   * - The overflow check against reads in flight
+     - A word whose read was issued before the ``rx_clk`` edge two edges
+       before the header's capture edge counts as free. One issued later
+       does not, so the packet may be dropped for overflow although the
+       queue has room by the time its words arrive.
+     - Receive path
    * - A commit and a read of the same queue in one cycle
      - The read side sees a commit only through the synchronized pointer,
        so the read works on the words visible before it.
@@ -522,6 +537,10 @@ Where requests meet
    * - A status event and a clear in one cycle
      - The flag stays set.
      - Status flags
+   * - ``line_sync`` high for more than one cycle
+     - Each rising edge of ``clk_core`` at which ``line_sync`` is high starts a
+       line. The second and later lines of a long pulse are early lines.
+     - Line timing
    * - ``line_sync`` against a row in progress (early line)
      - The line number advances, but the line gets no ``pix_row_start`` and
        no pixels. The row in progress is output to its end, and the slice
@@ -532,88 +551,46 @@ Where requests meet
        of its packet.
      - In step and out of step
    * - ``rx_rst_n`` against a commit
-     - The reset request reaches the ``rx_clk`` flops only at an ``rx_clk``
-       edge, so a packet is either committed and kept or dropped whole,
-       never cut.
+     - With E1 the first rising edge of ``rx_clk`` after the fall, a packet
+       whose last word ``rx_frontend`` captures at E1 or earlier is kept, and
+       one whose last word it captures at the third edge or later is dropped
+       whole. Only a packet whose last word is captured at the second edge
+       may go either way, and it is kept where the fall meets the
+       synchronizer's setup time before E1. A packet is never cut.
      - Resets, Malformed packets
    * - ``rx_rst_n`` against a lane-enable or clear handshake
      - Both sides of each handshake are reset, and the lane enables return
-       to all on.
-     - Resets
+       to all on at the fall. A clear that has acted on the flags before the
+       fall stays in effect. One that has not is lost, and the flags keep
+       what they held.
+     - Resets, Status flags
    * - ``rst_n`` against a line
      - The line is cut, and every slice is out of step when the reset ends.
      - Resets, In step and out of step
    * - A ``line_sync`` or a receiver word in the first edges after a reset
-     - A ``line_sync`` is taken from the fourth rising edge of ``clk_core``
-       after ``rst_n`` rises, and a receiver word from the fourth rising
-       edge of ``rx_clk`` after the reset of its domain ends. Earlier ones
-       are ignored. Words before the first ``rx_frame`` are dropped without
-       a frame error.
-     - Resets
+     - In the functional mode a ``line_sync`` is taken from the fourth
+       rising edge of ``clk_core`` after ``rst_n`` rises, and a receiver word
+       from the fourth rising edge of ``rx_clk`` after the reset of its
+       domain ends. In test mode a ``line_sync`` is taken from the second
+       edge. Earlier ones are ignored. Words before the first ``rx_frame``
+       are dropped without a frame error.
+     - Resets, Modes
    * - The dose bus against either reset
      - ``dose_out`` keeps following ``dose_in`` by exactly two cycles.
      - Dose bus and outputs
-   * - A row decoded while ``test_mode`` is 1
-     - The row never reaches the history, because every SRAM's memory
-       enable is held low.
+   * - A restart packet and its line R
+     - The restart accepted event is raised in the cycle after the slice
+       judges R, which is not tied to line R. For a packet that is on time
+       it comes no later than the slice's handling of line R.
+     - Status events
+   * - A history read while ``test_mode`` is 1
+     - The SRAMs are neither written nor read. A read that the write buffer
+       or the forwarding path serves returns its word, and one that an SRAM
+       would serve returns an undefined word. Leaving test mode takes a
+       reset, which marks every slot empty, so no row decoded in test mode
+       is read in the functional mode.
      - Modes
-
-Open points
------------
-
-The specification leaves these meetings and figures open. The testbench
-accepts either outcome where one is open (Verification, Known misses).
-
-#. ``rx_rst_n`` near a commit. A packet is kept or dropped whole, but the
-   number of ``rx_clk`` edges between a packet's last word and the fall of
-   ``rx_rst_n`` that still keeps it is not given.
-#. A status clear that is crossing to ``clk_core`` when ``rx_rst_n`` falls.
-   Whether the flags are cleared is not given. The lane enables return to
-   all on in any case.
-#. The latency from a slice event to its status flag, and from a cluster
-   configuration packet to the clear. Only receive path errors have a bound
-   (12 ``clk_core`` cycles).
-#. The cycle in which a slice raises the restart accepted event, when it
-   reads the header or at line R. The event is seen only at the slice's own
-   ports.
-#. ``line_sync`` high for more than one cycle.
-#. The free space for the overflow check while the read pointer moves. It
-   is measured when the header arrives, through a read pointer that reaches
-   ``rx_clk`` some cycles late, and that lag is not given.
-#. The same word on both ports of a receive SRAM. The macro has no conflict
-   handling between its ports. The read pointer moves one ``clk_core``
-   cycle before the read of its word, and the write side sees it only
-   through two synchronizer stages and a register on ``rx_clk``, more than
-   30 ns later, so a write never meets the read of its word. The
-   specification does not state this rule.
-#. The first ``line_sync`` in test mode. Every reset synchronizer is
-   bypassed there, and the design takes a ``line_sync`` from the second
-   rising edge of ``clk_core`` after ``rst_n`` rises. The specification's
-   rule of the fourth edge is not qualified for test mode.
-#. What a history read returns for a slot whose row was decoded while
-   ``test_mode`` was 1. The specification says only that the row does not
-   reach the history. The testbench expects the row that the slot held
-   before, 64 lines older, and changes ``test_mode`` between lines, where
-   the ports table gives it as static.
-
-These points of earlier versions of this document are now settled by the
-specification.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Point
-     - Settled in the specification
-   * - Whether a word offered while ``link_ready`` is low is taken, and the
-       round trip of the link
-     - Receive path
-   * - The first edge after ``rst_n`` at which ``line_sync`` is taken, and
-       that a slice holds ``link_ready`` low in reset
-     - Resets
-   * - An early line while a restart packet waits for its line
-     - In step and out of step
-   * - The dose bus through a cluster reset
-     - Dose bus and outputs
-   * - A second cluster configuration packet before the first has crossed
-     - Cluster configuration
+   * - ``test_mode`` changing
+     - Allowed only while ``rst_n`` is low, because the receive domain's
+       clock multiplexer can glitch while both clocks run.
+     - Modes

@@ -225,8 +225,10 @@ Slice
 Line timing
 ~~~~~~~~~~~
 
-``line_sync`` is a single-cycle pulse. Each slice counts lines with a 12-bit
-line number that wraps at 4,096. The first ``line_sync`` after reset starts
+``line_sync`` is sampled at every rising edge of ``clk_core``, and each edge
+at which it is high starts a line. It is meant as a one-cycle pulse. A pulse
+of k cycles starts k lines, and every one after the first is an early line.
+Each slice counts lines with a 12-bit line number that wraps at 4,096. The first ``line_sync`` after reset starts
 line 0, and each further one starts the next line.
 
 Every line of an enabled slice has a fixed timing. If the cluster samples
@@ -332,7 +334,20 @@ Status events
 
 A slice reports single-cycle events on ``status[3:0]``: bit 0 underrun, bit 1
 decode error, bit 2 sequence error, bit 3 restart accepted. Several may be
-high in one cycle.
+high in one cycle. Each event is high in the cycle after the slice decides
+it.
+
+A slice handles a line 24 cycles after the cluster samples its
+``line_sync`` at the edge that ends cycle n, in cycle n + 24, which is 21
+cycles after the slice samples its own ``line_sync``. An event that a line
+raises, such as an underrun for a row that is missing, is therefore high at
+the slice's ``status`` pins in cycle n + 25.
+
+The restart accepted event is raised in the cycle after the slice judges R.
+It judges R once the packet's first run reaches the head of its run queue
+while no row is being issued and no accepted restart waits, so the event is
+not tied to line R. For a packet that is on time it is raised no later than
+the cycle after the slice handles line R.
 
 Cluster
 -------
@@ -353,6 +368,24 @@ crosses to ``rx_clk`` in Gray code through a two-stage synchronizer. The
 committed write pointer crosses to ``clk_core`` as a Gray pointer that steps
 one word per ``rx_clk`` cycle up to the committed value, so only one bit
 changes at a time.
+
+The overflow check is made in the cycle after ``rx_frontend`` captures a
+header. It counts a queue word as free once its read has crossed to
+``rx_clk``: the read pointer moves at the ``clk_core`` edge that issues the
+read, and the check sees the move at the third rising edge of ``rx_clk``
+after that, or the fourth where the synchronizer's first stage takes it one
+edge late. A read issued before the ``rx_clk`` edge two edges before the
+header's capture edge therefore counts, and one issued later does not.
+
+A write on port A never meets a read of the same word on port B. A word is
+read at the ``clk_core`` edge after its read is issued. The first write into
+the space that the read frees comes at the sixth rising edge of ``rx_clk``
+after the read pointer moved at the earliest, three edges for the crossing
+and three for the parser, the write port registers and the write itself.
+That is more than 71 ns after the read. A word is read only once its commit
+has crossed to ``clk_core``, at the fifth ``clk_core`` edge after the
+``rx_clk`` edge that writes it at the earliest, which is more than 34 ns
+later.
 
 ``link_tx`` reads port B of each SRAM for its two queues in turn. A queue
 that is empty, or whose slice link is not ready, gives its turn to its
@@ -390,8 +423,19 @@ Bit  Set by
 7    underrun in any slice
 ==== ==========================================================
 
-An event and a clear in the same cycle leave the flag set. A receive path
-error appears in ``status`` within 12 ``clk_core`` cycles.
+An event and a clear in the same cycle leave the flag set.
+
+A slice event that is high at the slice's ``status`` pins in cycle m sets its
+flags from cycle m + 2. A receive path error is raised at the ``rx_clk``
+edge after ``rx_frontend`` captures the word, and crosses through a
+two-stage synchronizer and one more register, so its flag is set 41.5 to
+58.6 ns after that capture edge, within 7 ``clk_core`` cycles. The lane
+enables of a cluster configuration packet change 49.0 to 66.0 ns, and its
+clear acts on the flags 57.5 to 74.6 ns, after the ``rx_clk`` edge at which
+``rx_frontend`` captures its header, when no other cluster configuration
+packet is crossing. That is within 9 ``clk_core`` cycles. Each range spans
+one ``clk_core`` period for the phase of the two clocks and one more for a
+synchronizer's first stage that takes the change one edge late.
 
 Dose bus and outputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -442,31 +486,57 @@ Each domain, and each slice, releases a reset through its own two-stage
 synchronizer, so the release reaches the logic two or three edges of its
 clock after the pin rises. ``rx_rst_n`` is taken into the ``rx_clk`` domain
 at an ``rx_clk`` edge, so it never meets a commit on the same edge.
+
+Let E1 be the first rising edge of ``rx_clk`` after ``rx_rst_n`` falls, and
+E2 and E3 the two after it. A packet whose last word ``rx_frontend``
+captures at E1 or earlier is committed and kept. A packet whose last word
+it captures at E3 or later is dropped whole. A packet whose last word it
+captures at E2 is kept where the fall meets the synchronizer's setup time
+before E1, and may be kept or dropped where the fall comes closer to E1
+than that. Committed packets are never lost.
+
+At the fall of ``rx_rst_n`` the receive side of the lane enable and clear
+handshake is reset at once, so the lane enables return to all on at once.
+A cluster configuration packet whose clear has acted on the flags before
+the fall keeps its effect on them. One whose clear has not acted yet is
+lost, and the flags keep what they held. A clear acts at one ``clk_core``
+edge, the range of which Status flags gives.
 ``rx_reset`` stays high for 16 ``clk_core`` cycles after the release of
 either reset has reached ``clk_core``.
 
 No port takes a transfer while the logic behind it is in reset: a slice
 holds ``link_ready`` low, ``line_sync`` is ignored until the slices have left
 reset, and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset.
-A ``line_sync`` is taken from the fourth rising edge of ``clk_core`` after
-``rst_n`` rises, and a receiver word from the fourth rising edge of
-``rx_clk`` after the reset of its domain ends; earlier ones are ignored.
+In the functional mode a ``line_sync`` is taken from the fourth rising edge
+of ``clk_core`` after ``rst_n`` rises, and a receiver word from the fourth
+rising edge of ``rx_clk`` after the reset of its domain ends. Earlier ones
+are ignored. Modes gives the edges in test mode.
 Words before the first ``rx_frame`` after a reset are dropped without a
 frame error.
 
 Modes
 ~~~~~
 
-In the functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift
+``test_mode`` is static. It may change only while ``rst_n`` is low, because it
+switches the clock of the receive domain through a plain multiplexer,
+whose output can glitch while both clocks run. In the functional mode
+``test_mode`` and ``scan_en`` are 0. In scan shift
 mode both are 1, a clock mux moves the ``rx_clk`` domain onto ``clk_core``,
 every reset synchronizer is bypassed so that each domain's reset comes
 straight from its pins (``rst_n`` everywhere, and ``rx_rst_n`` as well on
 the receive side), and every SRAM's memory enable is held low. In test
 mode ``rx_reset`` therefore falls 16 ``clk_core`` cycles after the reset
 pin rises, a ``line_sync`` is taken from the second rising edge of
-``clk_core`` after ``rst_n`` rises, the receive domain samples the receiver on every
-``clk_core`` edge, and no row written while ``test_mode`` is 1 reaches the
-history.
+``clk_core`` after ``rst_n`` rises, and the receive domain samples the
+receiver on every ``clk_core`` edge.
+
+While ``test_mode`` is 1 the SRAMs are neither written nor read. The slices
+still keep each slot's valid bit and width, the write buffer and the
+forwarding of the word just finished, so a history read that those serve
+returns its word, as in the functional mode. A read that an SRAM would serve
+returns an undefined word. No such word is ever read in the functional
+mode, because leaving test mode takes a reset, which marks every history
+slot empty.
 
 Scan
 ~~~~
@@ -475,8 +545,7 @@ Every flop is a scan flop, the boundary flops on the receiver's pins
 included. Each slice has two chains on its ``scan_in[1:0]`` and
 ``scan_out[1:0]``, which are cluster chains 0 to 7 (slice k carries chains
 2k and 2k + 1). The cluster's own flops form chains 8 to 11. No chain holds
-more than 1,000 flops, and none ends on a synchronizer's first stage. Clock
-gates take ``scan_en`` on their test enable.
+more than 1,000 flops, and none ends on a synchronizer's first stage.
 
 Memories
 --------
