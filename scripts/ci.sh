@@ -58,9 +58,11 @@ step slice_early make early-slice
 step slice_scan_shift make scan-shift-slice
 step slice_reset_xcheck make xcheck-slice
 
-# cluster constraints, on its placement where slice views exist, else on
-# its synthesized netlist
-step cluster_early make ci-cluster
+# cluster flow through placement on the slice stand-in, with its floorplan
+# check and its constraints on the placed design
+step cluster_place make standin-place
+step cluster_floorplan_check make standin-floorplan-check
+step cluster_early make standin-early
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -111,6 +111,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after the floorplan, so the chains and scan outputs exist only in the layout"
 
+# The cluster's floorplan check must see a north slice turned the wrong way.
+[[fault]]
+name = "north_slice_orientation"
+build = "sed -i 's/\\(u_slice2 lid_slice + FIXED ( [0-9]* [0-9]* )\\) FS/\\1 N/' build/cluster/place/lid_cluster.def"
+command = "make check-cluster-floorplan"
+says = "FAIL slice u_slice2"
+needs = ["build/cluster/place/lid_cluster.def", "build/cluster/slice_views/lid_slice.lef"]
+
 # Feed points
 # VDD and VSS enter only at the west ends of the TopMetal2 straps: the east
 # edge meets the next cluster's grid, which is a load and not a supply. The

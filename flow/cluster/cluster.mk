@@ -42,7 +42,7 @@ CLUSTER_FAST_LIBS := $(STDCELL_FAST_LIB) $(CLUSTER_SRAM_FAST_LIB) $(CLUSTER_SLIC
 CLUSTER_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(CLUSTER_MACRO_LEFS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds \
-	cluster-picture early-cluster early-cluster-synth ci-cluster signoff-cluster clean-cluster
+	cluster-picture early-cluster early-cluster-synth signoff-cluster clean-cluster
 
 cluster-synth: $(CLUSTER)/stamps/synth.done
 cluster-floorplan: $(CLUSTER)/stamps/floorplan.done
@@ -238,10 +238,6 @@ early-cluster: $(CLUSTER)/stamps/place.done
 early-cluster-synth: $(CLUSTER)/stamps/synth.done
 	signoff run signoff/cluster.toml $(if $(CLUSTER_HAS_SLICE_VIEWS),,$(CLUSTER_NO_VIEWS)) --early $(CLUSTER_NETLIST) \
 	  --out build/signoff_cluster_early_synth
-
-# Continuous integration starts from an empty build folder and routes no
-# slice, so without slice views it judges the synthesized netlist.
-ci-cluster: $(if $(CLUSTER_HAS_SLICE_VIEWS),cluster-place early-cluster,early-cluster-synth)
 
 # whole sign-off of the routed cluster
 # CLUSTER_SIGNOFF_ARGS=--record renews the recorded figures after a change.

@@ -67,6 +67,9 @@ def shapes(statement, units, special):
                 last = points[-1] if points else (0, 0)
                 points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
                 index = close + 1
+            elif words[index] == "+" and words[index + 1:index + 2] in (["SHAPE"], ["STYLE"], ["MASK"]):
+                # special wiring names its shape, style or mask between points
+                index += 3
             elif words[index] in ("+", ";"):
                 break
             else:
