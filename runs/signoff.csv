@@ -16,16 +16,16 @@ cluster,timed_endpoints,8790
 cluster,wire_length_um,940119
 slice,bench_cycles,26296
 slice,bench_pixels_per_cycle,32
-slice,cell_area_um2,213119
+slice,cell_area_um2,211955
 slice,core_area_um2,935287
 slice,die_area_um2,950092
 slice,excepted_endpoints,3410
 slice,exceptions,6
-slice,hold_slack_ns,0.049008
+slice,hold_slack_ns,0.090759
 slice,max_delays_ns,4
 slice,period_ns,8.5106
-slice,power_mw,14.9237
-slice,setup_slack_ns,0.843134
+slice,power_mw,14.404
+slice,setup_slack_ns,0.292801
 slice,synth_cells,10465
 slice,timed_endpoints,10385
-slice,wire_length_um,625744
+slice,wire_length_um,626309
