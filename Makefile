@@ -244,6 +244,7 @@ clean-slice:
 -include tools/cluster.mk
 -include flow/cluster/cluster.mk
 include flow/cluster/standin.mk
+include scripts/measure.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -394,7 +395,7 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 # command, and the project's own checks follow. Every step runs, whatever
 # failed before it, and the target fails if any step failed.
 SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster \
-	check-floorplan check-cluster-floorplan
+	check-floorplan check-cluster-floorplan antenna-strict density
 
 signoff:
 	@mkdir -p "$$(readlink -f build)"
