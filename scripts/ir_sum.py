@@ -2,8 +2,10 @@
 # Static IR drop of the slice and the cluster added together
 
 import argparse
+import csv
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -95,10 +97,61 @@ def read_log(path, net, problems):
     return fields
 
 
+# A feed point is a box on its layer at the west edge, as wide in x as the
+# strap is tall. The current that it carries is the sum over the solver's
+# branches that leave the box eastwards on the strap.
+FEED_HALF_SPAN_UM = 8.0
+
+
+def feed_currents(config, run, problems):
+    try:
+        sources = tomllib.loads(config.read_text())["power"]["sources"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        problems.append(f"{config}: no feed points ({error})")
+        return {}
+    currents = {}
+    for net, points in sources.items():
+        path = run / "ir" / f"{net}.current.csv"
+        if not path.is_file():
+            problems.append(f"{path} is missing")
+            continue
+        rows = []
+        with path.open() as handle:
+            reader = csv.reader(handle)
+            head = next(reader, None)
+            if not head or len(head) != 7 or head[-1].strip() != "Current":
+                problems.append(f"{path}: unexpected head {head}")
+                continue
+            for number, row in enumerate(reader, 2):
+                try:
+                    rows.append((row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]),
+                                 abs(float(row[6]))))
+                except (ValueError, IndexError):
+                    problems.append(f"{path}:{number}: unparsed branch: {row}")
+        for layer, x, y in points:
+            edge = x - 1.0 + 2 * FEED_HALF_SPAN_UM
+            total = 0.0
+            found = 0
+            for layer1, x1, y1, layer2, x2, y2, amperes in rows:
+                if layer1 != layer or layer2 != layer:
+                    continue
+                if abs(y1 - y) > FEED_HALF_SPAN_UM or abs(y2 - y) > FEED_HALF_SPAN_UM:
+                    continue
+                if min(x1, x2) <= edge < max(x1, x2):
+                    total += amperes
+                    found += 1
+            if not found:
+                problems.append(f"{path}: no branch leaves the feed point at y = {y} um")
+            currents[(net, y)] = total
+    return currents
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the slice and the cluster added together")
     parser.add_argument("--slice-run", required=True, help="the slice's sign-off run folder")
     parser.add_argument("--cluster-run", required=True, help="the cluster's sign-off run folder")
+    parser.add_argument("--cluster-config", default="signoff/cluster.toml",
+                        help="the cluster's sign-off configuration, whose feed points are read")
     options = parser.parse_args()
 
     def absolute(path):
@@ -142,6 +195,20 @@ def main():
         if percent > LIMIT_PCT:
             problems.append(f"{net} drops {total:.3f} mV over both levels, {percent:.3f} % of {SUPPLY_V} V "
                             f"(at most {LIMIT_PCT} %)")
+
+    # current of each feed point of the cluster
+    currents = feed_currents(absolute(options.cluster_config), runs["cluster"], problems)
+    if currents:
+        say()
+        say("cluster feed points, current in mA (west end of each strap)")
+        for net in ("VDD", "VSS", "VDDA"):
+            points = sorted(y for feed_net, y in currents if feed_net == net)
+            if not points:
+                continue
+            values = [currents[(net, y)] * 1e3 for y in points]
+            say(f"  {net:<5} {len(points)} points, {sum(values):.2f} mA in all, "
+                f"{min(values):.2f} to {max(values):.2f} mA a point")
+            say("        " + ", ".join(f"y {y:.2f}: {value:.2f}" for y, value in zip(points, values)))
 
     say()
     for problem in problems:
