@@ -262,7 +262,7 @@ ci:
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration
 
-.PHONY: all handoff signoff
+.PHONY: all handoff signoff receiver-views
 .DEFAULT_GOAL := all
 
 # The cluster takes the slice's views as they stand, so the slice is built
@@ -275,11 +275,26 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 corner_name = $(filter $(1)_%,$(HANDOFF_CORNERS))
+HANDOFF_JOBS ?= 4
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 CLUSTER_TYP_LIBS := $(STDCELL_TYP_LIB) $(CLUSTER_SRAM_VIEWS)/lib/$(CLUSTER_SRAM)_typ_1p20V_25C.lib \
 	$(CLUSTER_SLICE_VIEWS)/lid_slice_typ.lib views/lid_rx_phy_typ.lib
 CLUSTER_VIEW_SDC := constraints/cluster_views.sdc
 VIEW_CHECK := scripts/check_views.py
+PORT_TIMING := scripts/flat_timing.py scripts/flat_timing.tcl scripts/level_timing.py scripts/level_timing.tcl \
+	scripts/port_slack.tcl
+
+# receiver views
+# The sign-off configurations compare the committed views with these, so
+# the generator runs anew before every sign-off run.
+RECEIVER_VIEWS := build/receiver_views
+
+receiver-views:
+	rm -rf $(RECEIVER_VIEWS) && mkdir -p $(RECEIVER_VIEWS)
+	python3 views/make_views.py $(RECEIVER_VIEWS)
+
+signoff-slice signoff-cluster: receiver-views
 
 # cluster views, one corner a session, and the constraints of each mode
 $(HANDOFF_WORK)/cluster/views.done: $(CLUSTER)/stamps/gds.done $(FLOW_COMMON)/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC)
@@ -298,46 +313,72 @@ $(HANDOFF_WORK)/slice/constraints.done: $(SLICE)/stamps/final.done $(FLOW_COMMON
 	$(call layout_view,$(SLICE_TOP)_shift,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_shift.sdc,sdc,$(@D))
 	touch $@
 
-# slice port budgets
-# Each row is one port or bus of one mode. The cluster keeps the external
-# delay, counted from the mean clock arrival, and the slice the rest of the
-# cycle after the setup uncertainty. An asynchronous input gets its bound
-# from the pin instead.
-$(HANDOFF_WORK)/slice/$(SLICE_TOP)_budgets.csv: $(HANDOFF_WORK)/slice/constraints.done
-	@echo "== slice port budgets, in $@"
-	@set -o pipefail; \
-	{ echo "mode,port,bits,direction,clock,period_ns,uncertainty_ns,cluster_max_ns,cluster_min_ns,slice_ns"; \
-	awk ' \
-	  FNR == 1 { mode = FILENAME; sub(/.*_/, "", mode); sub(/[.]sdc$$/, "", mode); delays[mode] = 0 } \
-	  /\\$$/ { held = held substr($$0, 1, length($$0) - 1); next } \
-	  { $$0 = held $$0; held = "" } \
-	  $$1 == "create_clock" { for (i = 2; i < NF; i++) if ($$i == "-period") period[mode] = $$(i + 1) } \
-	  $$1 == "set_clock_uncertainty" && $$2 == "-setup" { margin[mode] = $$3 } \
-	  $$1 ~ /^set_(input|output)_delay$$/ && match($$0, /get_ports [{][^}]*[}]/) { \
-	    port = substr($$0, RSTART + 11, RLENGTH - 12); \
-	    clock = match($$0, /get_clocks [{][^}]*[}]/) ? substr($$0, RSTART + 12, RLENGTH - 13) : ""; \
-	    key = mode SUBSEP port SUBSEP ($$1 == "set_input_delay" ? "input" : "output") SUBSEP clock; \
-	    ports[key] = 1; delay[key, / -max / ? "max" : "min"] = $$2; delays[mode]++ } \
-	  $$1 == "set_max_delay" && match($$0, /-from [[]get_ports [{][^}]*[}]/) { \
-	    bound[mode "," substr($$0, RSTART + 18, RLENGTH - 19)] = $$NF } \
-	  END { \
-	    for (key in ports) { \
-	      split(key, part, SUBSEP); base = part[2]; bit = -1; \
-	      if (match(base, /[[][0-9]+[]]$$/)) { bit = substr(base, RSTART + 1, RLENGTH - 2) + 0; base = substr(base, 1, RSTART - 1) } \
-	      row = part[1] SUBSEP base SUBSEP part[3] SUBSEP part[4] SUBSEP delay[key, "max"] SUBSEP delay[key, "min"]; \
-	      bits[row]++; \
-	      if (bit >= 0 && (!(row in low) || bit < low[row])) low[row] = bit; \
-	      if (bit >= 0 && (!(row in high) || bit > high[row])) high[row] = bit } \
-	    for (row in bits) { \
-	      split(row, part, SUBSEP); name = part[2] ((row in low) ? "[" high[row] ":" low[row] "]" : ""); \
-	      inside = part[5] == "" ? "" : sprintf("%.4f", period[part[1]] - margin[part[1]] - part[5]); \
-	      print part[1] "," name "," bits[row] "," part[3] "," part[4] "," period[part[1]] "," margin[part[1]] "," part[5] "," part[6] "," inside } \
-	    for (pin in bound) { split(pin, part, ","); print part[1] "," part[2] ",1,input,none,,,,," bound[pin] } \
-	    for (mode in delays) if (!delays[mode] || !(mode in period) || !(mode in margin)) { \
-	      print "FAIL " mode ": no port delay, clock period or setup uncertainty" > "/dev/stderr"; failed = 1 } \
-	    exit failed }' \
-	  $(foreach mode,func shift,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc) | sort -t, -k1,1 -k4,4 -k2,2; } > $@
-	@column -s, -t $@
+# sign-off extraction of each level
+# Port timing reads the netlist and parasitics that sign-off exports from
+# the routed layout, so the hand-off needs no whole sign-off run.
+$(HANDOFF_WORK)/signoff_slice/report.json: $(SLICE)/stamps/final.done signoff/slice.toml
+	signoff run signoff/slice.toml --only parasitics --out $(@D)
+
+$(HANDOFF_WORK)/signoff_cluster/report.json: $(CLUSTER)/stamps/gds.done signoff/cluster.toml
+	signoff run signoff/cluster.toml --only parasitics --out $(@D)
+
+# $(call port_timing_misses,LOG) passes a port timing run whose only
+# problems are negative slacks, which the budget table shows.
+define port_timing_misses
+	@grep -E '^(ports:|[a-z]+ at (slow|fast):|PASS|FAIL)' $(1)
+	@if grep -E '^problem:' $(1) | grep -v -E ': (setup|hold) of [a-z_]+ is -'; then \
+	  echo "FAIL $(1): the ports could not be timed"; exit 1; fi
+endef
+
+# flat timing of both levels on the sign-off extraction, with the worst
+# path at every port
+$(HANDOFF_WORK)/flat/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(HANDOFF_WORK)/signoff_cluster/report.json \
+	$(PORT_TIMING) $(CLUSTER_SDC)
+	python3 scripts/flat_timing.py --slice-run $(HANDOFF_WORK)/signoff_slice --cluster-run $(HANDOFF_WORK)/signoff_cluster \
+	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
+	$(call port_timing_misses,$(@D).log)
+	touch $@
+
+# the slice alone against its own budgets, on the same extraction
+$(HANDOFF_WORK)/slice_timing/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(PORT_TIMING) $(SLICE_SDC)
+	python3 scripts/level_timing.py --run $(HANDOFF_WORK)/signoff_slice --top $(SLICE_TOP) \
+	  --sdc func=constraints/slice_func.sdc --sdc shift=constraints/slice_shift.sdc \
+	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
+	$(call port_timing_misses,$(@D).log)
+	touch $@
+
+# port timing on the handed-over netlists and extraction
+# The timing views were written from these, so they must agree closely.
+# Each level's files are linked into a folder laid out as a sign-off run.
+VIEW_TIMING := $(HANDOFF_WORK)/view_timing
+
+$(VIEW_TIMING)/ports.done: $(HANDOFF_WORK)/cluster/views.done $(SLICE)/stamps/views.done $(PORT_TIMING) \
+	$(CLUSTER_SDC) $(SLICE_SDC)
+	rm -rf $(@D) && mkdir -p $(foreach level,slice cluster,$(@D)/$(level)/layout $(@D)/$(level)/parasitics)
+	ln -s $(abspath $(SLICE)/final/$(SLICE_TOP).v) $(@D)/slice/layout/final.v
+	ln -s $(abspath $(CLUSTER)/final/$(CLUSTER_TOP).v) $(@D)/cluster/layout/final.v
+	$(foreach corner,slow typ fast,\
+	  ln -s $(abspath $(SLICE)/views/$(SLICE_TOP)_$(corner).spef) $(@D)/slice/parasitics/$(call corner_name,$(corner)).spef && \
+	  ln -s $(abspath $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(call corner_name,$(corner)).spef) \
+	    $(@D)/cluster/parasitics/$(call corner_name,$(corner)).spef;)
+	python3 scripts/flat_timing.py --slice-run $(@D)/slice --cluster-run $(@D)/cluster \
+	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D)/flat > $(@D)/flat.log || true
+	$(call port_timing_misses,$(@D)/flat.log)
+	python3 scripts/level_timing.py --run $(@D)/slice --top $(SLICE_TOP) \
+	  --sdc func=constraints/slice_func.sdc --sdc shift=constraints/slice_shift.sdc \
+	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D)/slice_alone > $(@D)/slice_alone.log || true
+	$(call port_timing_misses,$(@D)/slice_alone.log)
+	touch $@
+
+# budget table
+# Every port of each level and mode, with its budget from the resolved
+# constraints and its worst slack, flat and for the slice alone.
+$(HANDOFF_WORK)/budgets.csv: $(HANDOFF_WORK)/cluster/views.done $(HANDOFF_WORK)/slice/constraints.done \
+	$(HANDOFF_WORK)/flat/ports.done $(HANDOFF_WORK)/slice_timing/ports.done scripts/budget_table.py
+	python3 scripts/budget_table.py \
+	  $(foreach mode,func shift,--cluster-sdc $(mode)=$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(mode).sdc \
+	    --slice-sdc $(mode)=$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc) \
+	  --flat $(HANDOFF_WORK)/flat --slice-timing $(HANDOFF_WORK)/slice_timing --csv $@ --rst $(@D)/budgets.rst
 
 # $(call hand_over,SOURCE,NAME) copies a file into the hand-off folder and
 # notes where it came from. The blank line ends each call's last command, so
@@ -353,7 +394,7 @@ endef
 # was built with, and must equal the slice's own, whose netlist and
 # extraction go with them.
 handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/cluster/views.done \
-	$(HANDOFF_WORK)/slice/$(SLICE_TOP)_budgets.csv
+	$(HANDOFF_WORK)/budgets.csv $(VIEW_TIMING)/ports.done scripts/check_abstract.py scripts/check_handoff.py
 	@for name in $(notdir $(CLUSTER_SLICE_SOURCES)); do \
 	  if ! cmp -s $(SLICE)/views/$$name $(CLUSTER_SLICE_VIEWS)/$$name; then \
 	    echo "FAIL $$name: the cluster was built with other slice views than the slice's own; rebuild the cluster"; exit 1; fi; \
@@ -365,7 +406,16 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 	done; echo "the cluster's timing views were written without input drivers"
 	python3 $(VIEW_CHECK) --cell $(CLUSTER_TOP) \
 	  $(foreach corner,slow typ fast,--$(corner) $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(call corner_name,$(corner)).lib) \
-	  --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef
+	  --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef --netlist $(CLUSTER)/final/$(CLUSTER_TOP).v \
+	  --timing $(VIEW_TIMING)/flat --signoff-timing $(HANDOFF_WORK)/flat
+	python3 $(VIEW_CHECK) --cell $(SLICE_TOP) \
+	  $(foreach corner,slow typ fast,--$(corner) $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
+	  --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef --netlist $(SLICE)/final/$(SLICE_TOP).v \
+	  --timing $(VIEW_TIMING)/slice_alone --signoff-timing $(HANDOFF_WORK)/slice_timing
+	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(CLUSTER_TOP) --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef \
+	  --gds $(CLUSTER)/final/$(CLUSTER_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map --black-box views/lid_rx_phy.lef
+	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(SLICE_TOP) --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef \
+	  --gds $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(call hand_over,$(CLUSTER)/final/$(CLUSTER_TOP).gds,cluster/$(CLUSTER_TOP).gds)
@@ -375,7 +425,6 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 	  $(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(corner).lib,cluster/$(CLUSTER_TOP)_$(corner).lib)\
 	  $(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(corner).spef,cluster/$(CLUSTER_TOP)_$(corner).spef))
 	$(foreach mode,func shift,$(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(mode).sdc,cluster/$(CLUSTER_TOP)_$(mode).sdc))
-	$(foreach name,$(CLUSTER_SDC),$(call hand_over,$(name),cluster/sdc/$(notdir $(name))))
 	$(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice.gds,slice/$(SLICE_TOP).gds)
 	$(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice.lef,slice/$(SLICE_TOP).lef)
 	$(call hand_over,$(SLICE)/final/$(SLICE_TOP).v,slice/$(SLICE_TOP).v)
@@ -383,12 +432,14 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 	  $(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice_$(corner).lib,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).lib)\
 	  $(call hand_over,$(SLICE)/views/lid_slice_$(corner).spef,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).spef))
 	$(foreach mode,func shift,$(call hand_over,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc,slice/$(SLICE_TOP)_$(mode).sdc))
-	$(call hand_over,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_budgets.csv,slice/$(SLICE_TOP)_budgets.csv)
+	$(call hand_over,$(HANDOFF_WORK)/budgets.csv,budgets.csv)
+	$(call hand_over,$(HANDOFF_WORK)/budgets.rst,budgets.rst)
 	$(call hand_over,views/lid_rx_phy.lef,receiver/lid_rx_phy.lef)
 	$(foreach corner,slow typ fast,$(call hand_over,views/lid_rx_phy_$(corner).lib,receiver/lid_rx_phy_$(call corner_name,$(corner)).lib))
 	$(call hand_over,rtl/cluster/lid_rx_phy.sv,receiver/lid_rx_phy.sv)
 	@cd $(HANDOFF) && find . -type f ! -name sources.txt ! -name SHA256SUMS | sort | sed 's|^\./||' | xargs sha256sum > SHA256SUMS
 	@echo "$$(wc -l < $(HANDOFF)/SHA256SUMS) files handed over in $(HANDOFF)"
+	$(HANDOFF_PYTHON) scripts/check_handoff.py --folder $(HANDOFF) --work $(HANDOFF_WORK)/use
 
 # whole sign-off
 # Both levels are built from the start, each is judged by the sign-off

@@ -2,6 +2,7 @@
 # Flat timing of the cluster and its slices
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -151,6 +152,84 @@ def load_checks(path, problems):
         problems.append(f"{path.name} does not parse: {error}")
         return None
     return found["checks"]
+
+
+# Port paths
+# The session writes every port's worst path as JSON, which holds the whole
+# clock tree. Only the figures below are kept, in ports.csv, and the long
+# file is removed. At a cluster port, check_ns is the setup or hold time
+# and clock_to_output_ns the delay that a timing view would give, both
+# counted from the clock pin, and span_ns the clock and data delays that
+# make them up.
+PORT_FIELDS = ["level", "pin", "direction", "side", "slack_ns", "type", "path_group", "startpoint", "endpoint",
+               "clock_to_output_ns", "check_ns", "span_ns", "clock_slew_ns", "data_slew_ns", "load_pf"]
+
+
+def port_figures(check, pin):
+    def at(path, index, key):
+        return path[index][key] if path and key in path[index] else None
+
+    source = check.get("source_path", [])
+    launch = check.get("source_clock_path", [])
+    capture = check.get("target_clock_path", [])
+    figures = {"clock_slew_ns": at(launch, 0, "slew")}
+    top_clock = bool(launch) and launch[0].get("instance") == ""
+    if check["type"] == "output_delay" and top_clock and source:
+        figures["clock_to_output_ns"] = check["data_arrival_time"] - launch[0]["arrival"]
+        figures["span_ns"] = figures["clock_to_output_ns"]
+        figures["load_pf"] = at(source, -2, "capacitance") if len(source) > 1 else None
+    if check["type"] == "check" and source and source[0]["pin"] == pin and capture \
+            and capture[0].get("instance") == "":
+        through = check["data_arrival_time"] - source[0]["arrival"]
+        latency = capture[-1]["arrival"] - capture[0]["arrival"]
+        # The timer gives a hold check's margin with its sign turned.
+        if check["path_type"] == "max":
+            figures["check_ns"] = through + check["margin"] - latency
+        else:
+            figures["check_ns"] = latency - check["margin"] - through
+        figures["span_ns"] = through + latency
+        figures["clock_slew_ns"] = capture[0].get("slew")
+        figures["data_slew_ns"] = source[0].get("slew")
+    return figures
+
+
+def condense_ports(folder, problems):
+    raw = folder / "ports.tsv"
+    if not raw.is_file():
+        problems.append("ports.tsv is missing")
+        return None
+    rows = []
+    for number, line in enumerate(raw.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        start = fields[-1].find('{"checks"') if len(fields) == 5 else -1
+        if start < 0:
+            problems.append(f"ports.tsv line {number} does not parse")
+            continue
+        level, pin, direction, side, report = fields
+        try:
+            checks = json.JSONDecoder().raw_decode(report[start:])[0]["checks"]
+        except (json.JSONDecodeError, KeyError) as error:
+            problems.append(f"ports.tsv line {number} does not parse: {error}")
+            continue
+        row = {"level": level, "pin": pin, "direction": direction, "side": side}
+        if checks:
+            check = min(checks, key=lambda item: item["slack"])
+            row.update({key: check[key] for key in ("type", "path_group", "startpoint", "endpoint")})
+            row["slack_ns"] = check["slack"]
+            row.update(port_figures(check, pin))
+        for key, value in row.items():
+            if key.endswith(("_ns", "_pf")) and value is not None:
+                row[key] = f"{value * (1e12 if key.endswith('_pf') else 1e9):.4f}"
+        rows.append(row)
+    if not rows:
+        problems.append("ports.tsv holds no port")
+        return None
+    with open(folder / "ports.csv", "w", newline="") as table:
+        writer = csv.DictWriter(table, fieldnames=PORT_FIELDS, restval="")
+        writer.writeheader()
+        writer.writerows(rows)
+    raw.unlink()
+    return rows
 
 
 def read_annotation(folder, problems):
@@ -311,6 +390,13 @@ def judge_case(case, options):
         say(f"slice boundary {side}: {len(paths)} paths reported, worst {ns(paths[0]['slack']):.3f} ns")
         for check in paths[:SHOWN_PATHS]:
             say(f"  {path_line(check)}")
+
+    # ports
+    rows = condense_ports(folder, problems)
+    if rows:
+        timed = sum(1 for row in rows if row.get("slack_ns"))
+        say(f"ports: {len(rows)} rows for {len({(row['level'], row['pin']) for row in rows})} ports and slice pins, "
+            f"{timed} with a path, in {folder / 'ports.csv'}")
 
     # receiver interface
     for report, label in (("receiver", "receiver outputs"), ("receiver_inputs", "receiver inputs")):

@@ -94,4 +94,8 @@ report_checks -path_delay min -to $receiver_inputs -group_path_count 5 -format j
 report_checks -path_delay min -through $receiver_outputs -group_path_count 1 -fields {slew cap} -digits 3 \
   > receiver_hold.rpt
 
+# report the worst path at every port and slice pin
+set port_levels $env(FLAT_BLOCK_INSTANCES)
+source [file join $env(FLAT_ROOT) scripts port_slack.tcl]
+
 puts "flat timing finished"

@@ -42,6 +42,16 @@ lef = "views/lid_rx_phy.lef"
 lib = { slow = "views/lid_rx_phy_slow.lib", typical = "views/lid_rx_phy_typ.lib", fast = "views/lid_rx_phy_fast.lib" }
 model = ["tb/lid_rx_phy_model.sv"]
 
+# The receiver's views come from views/make_views.py, which make
+# receiver-views runs anew into build/receiver_views before sign-off.
+[[rebuilt]]
+committed = "views/lid_rx_phy.lef"
+built = "build/receiver_views/lid_rx_phy.lef"
+
+[[rebuilt]]
+committed = "views/lid_rx_phy_*.lib"
+built = "build/receiver_views/lid_rx_phy_*.lib"
+
 # The receiver runs rx_clk in shift mode too, where it only launches the
 # receiver's outputs into flops that shift on clk_core.
 [[timing.clock]]

@@ -29,6 +29,16 @@ lef = "views/lid_rx_phy.lef"
 lib = { slow = "views/lid_rx_phy_slow.lib", typical = "views/lid_rx_phy_typ.lib", fast = "views/lid_rx_phy_fast.lib" }
 model = ["tb/lid_rx_phy_model.sv"]
 
+# The receiver's views come from views/make_views.py, which make
+# receiver-views runs anew into build/receiver_views before sign-off.
+[[rebuilt]]
+committed = "views/lid_rx_phy.lef"
+built = "build/receiver_views/lid_rx_phy.lef"
+
+[[rebuilt]]
+committed = "views/lid_rx_phy_*.lib"
+built = "build/receiver_views/lid_rx_phy_*.lib"
+
 # Every input and output is registered at the slice edge, and the cluster
 # keeps 5.0 ns of each cycle for the route between the levels.
 [[timing.port]]
