@@ -51,9 +51,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing",
-      "+test=cases +cases=decode_errors,malformed,sequence",
-      "+test=cases +cases=config,overflow,small_packets",
+      "+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing,decode_errors,malformed,sequence,config,overflow,small_packets",
       "+test=status",
       "+test=sweep +seed=1",
       "+test=resets +seed=1",
@@ -61,7 +59,9 @@
       "+test=corners +seed=1",
       "+test=case_resets +seed=1",
       "+test=edges +seed=1",
-      "+test=test_mode +seed=1"
+      "+test=test_mode +seed=1",
+      "+test=same_cycle_clear +seed=1",
+      "+test=slice_pins +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,9 +4,11 @@ Verification
 The cluster is verified at its own ports by one self-checking testbench,
 ``lid_cluster_tb``, written from the specification and the interface
 description. The design stands in it once, as ``dut``, with a behavioural
-model of the receiver macro in place of its stub. The bench never looks
-inside ``dut``. It compares every line of every stripe, every cycle of the
-dose bus and the status flags with what the specification says they must be,
+model of the receiver macro in place of its stub. Beside it the bench places
+one more slice, ``u_single_slice``, which it drives and observes at the
+slice's own ports. The bench never looks inside ``dut``. It compares every
+line of every stripe, every cycle of the dose bus, the status flags and the
+single slice's status events with what the specification says they must be,
 and its last line is ``BENCH PASS`` or ``BENCH FAIL``.
 
 Testbench
@@ -20,7 +22,7 @@ Testbench
      - Contents
    * - ``tb/lid_cluster_tb.sv``
      - The bench: clocks, resets, the line scheduler, the output checker, the
-       dose check, the runs
+       dose check, the single slice and its checkers, the runs
    * - ``tb/lid_tb_pkg.sv``
      - The variables through which the bench feeds the receiver model, the
        header encoders, and the row encoder and reference decoder of the
@@ -36,17 +38,19 @@ Testbench
 The receiver model runs ``rx_clk`` at 16 ns from a phase drawn from the seed,
 and launches each output a random 0.8 to 2.5 ns after the rising edge. It
 samples ``rx_reset`` and ``lane_en`` on ``clk_core``, as the receiver's sheet
-says. It takes one stream entry from the package at every edge, also while it
-delivers nothing, so a stream keeps its timing through a reset. A word is
-delivered only while the sampled ``rx_reset`` is low, and, when a run turns
-lane gating on, only while every lane is enabled, because each word is striped
-over the four lanes. The model publishes the edge at which it took each entry,
-and whether it delivered it, so that the bench can tell which packets a reset
-can have hit.
-Because the lanes run straight from the cluster's pins to the receiver, the
-model also compares its ``lane_p`` and ``lane_n`` inputs in every
-``clk_core`` cycle with the values that the bench drives at the pins, which
-change in every cycle.
+says, and records the time of every change of ``lane_en``. It takes one
+stream entry from the package at every edge, also while it delivers nothing,
+so a stream keeps its timing through a reset. A word is delivered only while
+the sampled ``rx_reset`` is low, and, when a run turns lane gating on, only
+while every lane is enabled, because each word is striped over the four
+lanes. For the reset window the bench can make the model keep sending through
+``rx_reset``, so that words launched after the fall of ``rx_rst_n`` reach the
+cluster. The model publishes the edge at which it took each entry, and
+whether it delivered it. From that edge the bench knows the ``rx_clk`` edge
+at which ``rx_frontend`` captures each word, the next one. Because the lanes
+run straight from the cluster's pins to the receiver, the model also compares
+its ``lane_p`` and ``lane_n`` inputs in every ``clk_core`` cycle with the
+values that the bench drives at the pins, which change in every cycle.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -64,13 +68,20 @@ Checks in every run
   ``status`` are 0 while ``rst_n`` is low.
 * After each reset, ``rx_reset`` stays high for 18 to 23 ``clk_core`` cycles
   after the pin rises, counting the model's sampling edge, and ``lane_en`` is
-  all on and stays so (specification, Resets).
+  all on and stays so (specification, Resets). At every fall of
+  ``rx_rst_n``, ``lane_en`` is all on 10 ps later.
 * The receiver's ``lane_p`` and ``lane_n`` equal the cluster's pins in every
   cycle (interface description, Ports).
+* Every receive path error that a run waits for is timed from the edge that
+  captured the word raising it, and must set its flag 41.5 to 58.6 ns after
+  it. Every clear of set flags must act 57.5 to 74.6 ns after the edge that
+  captured its header (specification, Status flags).
+* The single slice's outputs and events are checked as given below.
 * A watchdog ends the run at 5 ms of simulated time.
 
 Inputs are driven on the falling edge of ``clk_core`` and outputs are sampled
-there, so the bench works unchanged on a netlist without delays.
+there, so the bench works unchanged on a netlist without delays. A flag's
+cycle is taken from the time at which it changes.
 
 Expected lines
 ~~~~~~~~~~~~~~
@@ -84,11 +95,48 @@ start while the slice is enabled. Rows are queued so that their packets leave
 the receiver at least 300 cycles before their lines, which makes them on time
 (specification, Line timing).
 
+The single slice
+~~~~~~~~~~~~~~~~
+
+``u_single_slice`` shares ``clk_core``, ``rst_n``, ``test_mode`` and
+``scan_en`` with ``dut``. The bench drives its ``line_sync``, ``link_data``
+and ``link_valid`` and reads its ``link_ready``, pixels, row start and
+``status``. A word moves at a rising edge at which ``link_valid`` and
+``link_ready`` are both high, and an offered word stays offered until then.
+The bench expects the row start 32 cycles after the slice samples its
+``line_sync``, the row's pixels in the 8W cycles from there, and each event
+that a line raises 22 cycles after it, one cycle after the slice handles the
+line (specification, Line timing and Status events).
+
+Every cycle of the slice's ``status[3:0]`` is compared with a list of
+expected events. An event high in a cycle that no open entry of its bit
+covers fails, and so does an entry that no event met by its last cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Cycles the bench accepts
+   * - Underrun of a missing row, sequence error of an early line
+     - Exactly the cycle after the slice handles the line
+   * - Restart accepted
+     - Once for each restart that the slice must accept, from the cycle in
+       which its packet is queued up to the cycle after the slice handles
+       line R
+   * - Decode error
+     - From the cycle in which the packet is queued up to 8W cycles after the
+       handling of the bad row's line
+   * - Sequence error of a row packet with the wrong first row, or of a
+       restart behind
+     - From the cycle in which the packet is queued up to the cycle after the
+       handling of the line that the rows were due on
+
 Runs
 ----
 
 The sign-off command runs the bench once for each line below, with
-``+period_ns=8.5106`` added. All twelve take about 1.5 s together in
+``+period_ns=8.5106`` added. All twelve take about 3.5 s together in
 Verilator, and each prints ``FIGURE cycles``.
 
 .. list-table::
@@ -101,44 +149,37 @@ Verilator, and each prints ``FIGURE cycles``.
      - Review findings
    * - ``+test=workload``
      - Case ``workload``, 200 lines of full-width rows of all four stripes at
-       128 cycles a line, coded at 1.918:1 with framing, the link at 99%.
-       Prints ``FIGURE pixels_per_cycle``. Its activity gives the power.
+       128 cycles a line, coded at 1.8985:1 with every header and padding
+       bit counted, the link at 99.0%. Prints ``FIGURE pixels_per_cycle``.
+       Its activity gives the power.
      - Stream format, Line timing
      - 2
-   * - ``+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing``
+   * - ``+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing,``
+       ``decode_errors,malformed,sequence,config,overflow,small_packets``
      - Every run mode and all eight predictor neighbourhoods, widths one and
        two at full line rate with copy up at distances 1 and 2 and raw rows,
-       and lines that are not a multiple of 8 cycles apart
-     - Runs, Prediction, History
-     - 3, 7, 11, 14
-   * - ``+test=cases +cases=decode_errors,malformed,sequence``
-     - Every decode error, every malformed packet of the specification's
-       table, sequence errors and early lines, with the final status flags
-     - Decode errors, Malformed packets, In step and out of step
-     - 12, 13
-   * - ``+test=cases +cases=config,overflow,small_packets``
-     - Width, depth and enable changes in mid-stripe, queue overflow, and
-       runs of minimum-length packets
-     - Configuration, Receive path
-     - 1, 6, 15, 16
+       lines that are not a multiple of 8 cycles apart, every decode error,
+       every malformed packet of the specification's table, sequence errors
+       and early lines, width, depth and enable changes in mid-stripe, queue
+       overflow and runs of minimum-length packets, each case with its final
+       status flags
+     - Runs, Prediction, History, Decode errors, Malformed packets,
+       Configuration, Receive path
+     - 1, 3, 6, 7, 11 to 16
    * - ``+test=status``
      - Each flag set, cleared by a cluster configuration packet and set
        again: four kinds of header error, a short packet and a stray word,
        underrun, decode and sequence errors on each stripe and on all four,
-       an early line, overflow on a queue of each receive SRAM. A frame error
-       and a clear carried by one word leave the frame error set. Receive path
-       errors are checked to appear within 14 cycles of the edge that
-       launched the word.
-     - Status flags
+       an early line, ``line_sync`` held high for three cycles, overflow on a
+       queue of each receive SRAM. Underruns and the sequence errors of early
+       lines must set their flags exactly 27 cycles after the line, receive
+       errors, clears and two lane changes are timed in ns. A frame error and
+       a clear carried by one word leave the frame error set.
+     - Status flags, Line timing
      - 8
    * - ``+test=sweep +seed=1``
-     - ``rx_rst_n`` at 80 ns, asserted at 36 points 3.9 ns apart from 40 ns
-       before to 97 ns after the last word of a short restart packet, half of
-       them with the stream going on through the reset; then at 24 points
-       11 ns apart across a cluster configuration that turns lanes off;
-       then a lane lockout. After each reset a new restart packet must come
-       through whole, the status handshake must work again, and the lane
-       enables must be all on.
+     - ``rx_rst_n`` across commits, stripe configuration packets and the
+       lane and clear handshake, as given under Resets
      - Resets, Cluster configuration
      - 1, 4
    * - ``+test=resets +seed=1``, ``+test=resets +seed=2``
@@ -175,18 +216,42 @@ Verilator, and each prints ``FIGURE cycles``.
      - Malformed packets, Configuration, In step and out of step, Resets
      - 8, 15, 16
    * - ``+test=test_mode +seed=1``
-     - ``test_mode`` at 1 and ``scan_en`` at 0. ``rst_n``, and ``rx_rst_n``
+     - ``test_mode`` at 1 from the first reset on, changed only while
+       ``rst_n`` is low, and ``scan_en`` at 0. ``rst_n``, and ``rx_rst_n``
        alone, released just after a ``clk_core`` edge, with a receiver word
        present at the first edge after the release and at no other. The word
        must be taken once: it opens a packet without a flag, and an unusable
        header after it raises both the frame and the header error.
        ``rx_reset`` must fall 17 cycles after the release, and a
        ``line_sync`` at the second edge after ``rst_n`` must start a line.
-       Then, in the functional mode with ``test_mode`` raised for three
-       lines, the rows of those lines must not reach the history: rows that
-       copy them up read the rows 64 lines older
-     - Modes, Resets, Memories
+       Then the single slice decodes width-one rows at 8 and at 12 cycles a
+       line whose runs read only the row above and their own row (predict,
+       copy left, copy up at 1), with restarts, and every line is compared
+     - Modes, Resets, History
      - 5
+   * - ``+test=same_cycle_clear +seed=1``
+     - Seventeen trials that each set the header error, let stripe 0 output
+       one row and underrun on the next line, and place that line so that the
+       underrun flags are due a chosen number of cycles from the cycle in
+       which a clear acts, from 8 before to 8 after. The header error shows
+       the clear's cycle. Flags due before it must be cleared, flags due in
+       it or after it set, and the run fails if no trial met the clear in
+       the same cycle. Each trial prints its offset.
+     - Status flags
+     - 8
+   * - ``+test=slice_pins +seed=1``
+     - The single slice from its reset on: ``line_sync`` high at its pin at
+       the first two rising edges after ``rst_n`` rises, where the slice is
+       still in reset, must be ignored and ``link_ready`` must be low there.
+       Then at width four, a line every 40 cycles: a restart and the
+       underrun after its rows, ``line_sync`` held for three cycles, a row
+       packet with the wrong first row, a decode error, line R coming early
+       while its restart waits, restarts ahead and behind while in step, a
+       disabled slice fed row packets, and an early line three lines before
+       a waiting restart's line
+     - Line timing, In step and out of step, Status events, Configuration,
+       Resets
+     - 12
 
 Each case is played after ``rst_n`` and ``rx_rst_n`` together. The stream
 starts 40 cycles after the release, and the first ``line_sync`` comes
@@ -208,7 +273,9 @@ the bench, so the check is live.
 
 After ``rst_n`` the line numbering, the expected lines and the reference
 decoder start again, and every slice must blank its lines until a restart.
-After ``rx_rst_n`` alone the bench sorts the packets near the reset:
+After ``rx_rst_n`` alone the bench sorts the packets by the edge at which
+``rx_frontend`` captured their last word, with E1 the first rising edge of
+``rx_clk`` after the fall (specification, Resets):
 
 .. list-table::
    :header-rows: 1
@@ -216,22 +283,62 @@ After ``rx_rst_n`` alone the bench sorts the packets near the reset:
 
    * - Packet
      - Outcome the bench accepts
-   * - Last word left the receiver more than 10 ``rx_clk`` edges before the
-       fall, or first word after ``rx_reset`` fell again
+   * - Last word captured at E1 or earlier, or first word after ``rx_reset``
+       fell again
      - Kept: its rows must come out exactly
-   * - Last word left from 10 edges before to 3 edges after the fall, all
-       its words delivered
-     - Either kept or dropped whole
-   * - A word lost in the reset or never sent
+   * - Last word captured at E2
+     - Either kept or dropped whole, but kept in the window trials that ask
+       for the specification's rule on a fall that meets the setup time
+   * - Last word captured at E3 or later, or a word lost in the reset or
+       never sent
      - Dropped: its stripe blanks from its first line
-   * - A stripe configuration packet hit by the reset
-     - The stripe's lines are no longer compared
+   * - A stripe configuration packet whose last word is not kept
+     - Sent again, and the stripe compared again from its next restart
 
-A stripe whose packet was dropped blanks its lines up to the first restart
-packet after the reset whose rows are on time. A line that may be either
-kept or blank must equal one of the two, and once a line tells which, the
-lines after it must agree, up to the first line of the next packet that may
-go either way.
+Run ``sweep`` has four parts:
+
+* Thirty-six resets from 40 ns before to 97 ns after the last word of a short
+  restart packet, half of them with the stream going on through the reset.
+* Window trials with the receiver sending through the reset. The fall is
+  placed so that the last word of a restart packet is captured exactly at E1
+  (kept), at E3 (dropped), at E2 50 ps after the fall (either), and, last in
+  the run, at E2 2 to 14 ns after the fall, which meets the setup time
+  (kept). Eight more trials hit a stripe configuration packet that changes
+  the width, at E2 and E3.
+* Twenty-four resets 40 to 86 ns after the edge that captured a cluster
+  configuration packet, which turns two lanes off and clears a header error.
+  The lanes must be all on at the fall. A clear that acted before the fall,
+  which the header error flag shows, must have acted 57.5 to 74.6 ns after
+  the capture edge, and the flag must stay cleared. A clear that had not
+  acted is lost, and the flag must stay set for the next 100 cycles. A fall
+  after 74.6 ns must find the clear acted, and one after 66.0 ns the lanes
+  changed, 49.0 to 66.0 ns after the capture edge. After each reset the
+  handshake must work again.
+* A lane lockout that only ``rx_rst_n`` ends.
+
+After each reset a new restart packet must come through whole.
+
+What is compared when
+~~~~~~~~~~~~~~~~~~~~~
+
+A stripe whose row packet was dropped blanks its lines up to the first
+restart packet after the reset whose rows are on time. A line that may be
+either kept or blank must equal one of the two, and once a line tells which,
+the lines after it must agree, up to the first line of the next packet that
+may go either way.
+
+A stripe whose stripe configuration packet was hit runs with a
+configuration that the bench does not know. The bench sends that packet
+again, ahead of every queued word but after the rest of a packet still being
+sent. Lines from the first line not yet output up to the first line of the
+next restart packet behind it are not compared. From that line on the
+stripe is compared exactly. Where no restart is queued yet, the bench's
+traffic sends one, and the comparison starts at its first row.
+
+Lines that are issued while the bench's own stripe configuration packets
+travel, the first few after each configuration, are not compared, and
+neither are the two lines of the single slice that a stripe configuration
+packet may meet on its way.
 
 Figures
 -------
@@ -246,13 +353,22 @@ Figures
    * - ``pixels_per_cycle``: pixels of matching lines of the four stripes
        per ``clk_core`` cycle, lines 8 to 199
      - ``workload``
-     - 32.0 (goal 31.9, at most 32)
+     - 32.0 at 1.8985:1 (goal 31.9, at most 32)
    * - ``cycles``
      - ``workload``
-     - 26,298
-   * - Receive path error to ``status``
-     - ``status``
-     - 9 cycles at most after the launching edge
+     - 26,316
+   * - Receive path error to its flag, after the capture edge
+     - ``status``, ``sweep``
+     - 43.5 to 48.9 ns, and 41.6 to 49.7 ns
+   * - Clear after the header's capture edge
+     - ``status``, ``sweep``
+     - 57.5 to 65.9 ns, and 57.5 to 65.4 ns
+   * - Lane enables after the header's capture edge
+     - ``status``, ``sweep``
+     - 53.1 to 53.7 ns, and 49.8 to 56.8 ns
+   * - Trials that met the clear in the same cycle
+     - ``same_cycle_clear``
+     - 4 of 17
    * - Free words of a queue whose slice waits for its line, after two
        127-word packets
      - ``edges``
@@ -274,40 +390,54 @@ status flags, the lane enables and the packets near each reset.
 Known misses
 ------------
 
-* The Gray pointer that crosses to ``clk_core`` is internal, so the bench
-  sees only its outcome, whole packets in order. Two assertions in the
-  receive queues' RTL hold the property of review finding 1 in every bench
-  run: the pointer seen on ``clk_core`` moves by at most one word a cycle and
-  never passes the committed one. A copy of the RTL whose crossing pointer
-  jumps to the commit fails them in every run.
-* A slice event and a clear cannot be placed in one ``clk_core`` cycle from
-  the ports. The same-cycle rule is checked only for the frame error and the
-  clear that one receiver word raises together.
-* The specification bounds only receive path errors in time. The bench waits
-  up to 40 cycles for a slice event to reach ``status`` and up to 100 for a
-  clear.
-* Whether a packet whose last word came within a few edges of the fall of
-  ``rx_rst_n`` is kept, and whether a clear or lane request that is crossing
-  at the fall is applied, are open in the interface description. The bench
-  accepts either outcome there.
+Two checks fail on the RTL. They stay in the bench, so runs ``sweep`` and
+``slice_pins`` fail until the RTL or the specification changes.
+
+* A packet whose last word is captured at E2 after a fall of ``rx_rst_n``
+  that meets the synchronizer's setup time is dropped, where the
+  specification keeps it (Resets). The last four window trials of ``sweep``
+  fail on this.
+* A restart that waits for its line R is kept when a line comes early
+  before line R. No event is raised and its rows come out, where the
+  specification raises a sequence error and discards the packet (In step
+  and out of step). When line R itself comes early, the slice raises the
+  sequence error and then a second one in the next cycle, as it judges the
+  restart again and finds it behind. The specification names one. Run
+  ``slice_pins`` fails on both.
+
+These rules are not checked, or only in part:
+
+* The slices inside ``dut`` are seen only through the flags. Their restart
+  accepted events, and events that follow one another before a clear, are
+  checked only on the single slice, which shares the RTL but not the
+  cluster's link and ``line_sync`` registers.
+* The receive SRAMs are inside ``dut``, so the rule that a write on port A
+  never meets a read of the same word on port B, and the read pointer's lag
+  in the overflow check, are not seen from the ports. The bench sees the
+  overflow check only with no read in flight, in run ``edges``. Two
+  assertions in the receive queues' RTL hold the property of review finding
+  1 in every run: the pointer seen on ``clk_core`` moves by at most one word
+  a cycle and never passes the committed one. A copy of the RTL whose
+  crossing pointer jumps to the commit fails them in every run.
+* The simulator has no metastability, so a synchronizer's first stage never
+  takes a change one edge late. The latency checks hold the whole ranges of
+  the specification, but only their lower halves occur.
+* A fall of ``rx_rst_n`` that misses the synchronizer's setup time cannot be
+  made without delays. The trials 50 ps before E1 accept either outcome.
+* The slice judges a decode error, a wrong first row and a restart behind
+  at a cycle that the specification does not give, so these events are
+  checked only within the windows of the table above.
 * In case ``reset_traffic`` no restart packet reaches the receiver 256
   cycles before its line, so after a dropped packet its stripe is compared as
   kept or blank up to the end of the case. The bench's own traffic in run
   ``resets`` has on-time restarts and is compared exactly.
-* Lines that are issued while the bench's own stripe configuration packets
-  travel, the first few after each configuration, are not compared.
+* History reads that an SRAM would serve in test mode return an undefined
+  word, so the test-mode rows read only the row above, at width one, and
+  their own row. Rows cannot pass the receive SRAMs in test mode, so the
+  cluster's own slices only blank their lines there.
 * Scan shift is not run here, since the RTL has no chains. Run
   ``test_mode`` holds ``scan_en`` at 0, so that the flops capture as in a
   scan test's capture cycles, also on a netlist with scan flops.
 * In test mode the bench expects a ``line_sync`` at the second ``clk_core``
   edge after ``rst_n`` rises to start a line. The first edge is left open,
   as it is in the functional mode.
-* The history check of run ``test_mode`` changes ``test_mode`` between
-  lines, although the interface gives it as static, and relies on an SRAM
-  keeping its contents while its memory enable is low.
-* A slice raises decode errors, sequence errors and accepted restarts as
-  separate events, but the cluster merges the first two into one flag per
-  slice and drops the third. Where outcomes differ only in which of these
-  events a slice raised, the bench cannot tell them apart. This is the case
-  for a restart packet whose first run cannot be decoded when it reaches the
-  slice in the cycle in which its line begins.

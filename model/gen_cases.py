@@ -2,7 +2,7 @@
 # Testbench case generator
 #
 # This script generates every file under tests/cases/, one folder a case:
-# workload: four 1,024-pixel stripes of synthetic layout coded to about 1.92:1 with framing, a line every 128 cycles, for the sustained throughput figure.
+# workload: four 1,024-pixel stripes of synthetic layout coded to 1.90:1 or just below, framing included, a line every 128 cycles, for the sustained throughput figure.
 # modes: every run mode at its field edges (copy left 1 to 64, copy up 1, 2 and 63, predict counts 0 to 4 at the extreme ranks, raw) at widths 1, 2 and 16.
 # narrow_1: width-one rows at a line every 8 cycles with predict runs and copy up at d = 1 and 2, and a stretch of raw rows on stripe 0.
 # narrow_2: width-two rows at a line every 16 cycles with predict runs, copy up at d = 1 and 2 and copy left across the two runs.
@@ -300,14 +300,15 @@ def workload_case(left_reach):
     lines = 200
     band = 4
     capacity = 128 * LINK_WORDS_PER_CYCLE
-    target_ratio = 1.925
+    # The leveling ends a little below its aim, so the aim sits above 1.90.
+    target_ratio = 1.903
     row_bits_wanted = (lines * 4096 / target_ratio / 32 - 2 * lines) * 32 / lines
     detail = np.full(lines, 0.3)
     stripes = layout_stripes(lines, detail, seed=11)
     bits, packets, words = encode_workload(stripes, left_reach)
 
     # Level the coded load band by band, so that no stretch of rows needs more
-    # than the link gives and the queues stay short at 98% load.
+    # than the link gives and the queues stay short at 99% load.
     for _ in range(9):
         ratio = lines * 4096 / (32 * words)
         row_bits_wanted *= ratio / target_ratio
@@ -317,8 +318,8 @@ def workload_case(left_reach):
         stripes = layout_stripes(lines, detail, seed=11)
         bits, packets, words = encode_workload(stripes, left_reach)
     ratio = lines * 4096 / (32 * words)
-    if not 1.90 <= ratio <= 1.95:
-        raise RuntimeError(f"workload ratio {ratio:.3f} outside 1.90 to 1.95")
+    if not 1.895 <= ratio <= 1.900:
+        raise RuntimeError(f"workload ratio {ratio:.4f} outside 1.895 to 1.900")
     spread = bits.reshape(-1, 8).mean(axis=1) / 32
     detail_range = f"{detail.min():.3f} to {detail.max():.3f}"
 
@@ -331,7 +332,7 @@ def workload_case(left_reach):
     case.summary = (f"detail {detail_range}, row words a line in 8-line blocks "
                     f"{spread.min():.1f} to {spread.max():.1f}, "
                     f"{words} words for {lines * 4096} pixels, "
-                    f"ratio {ratio:.3f}:1, link load {words / lines / capacity:.1%} "
+                    f"ratio {ratio:.4f}:1, link load {words / lines / capacity:.1%} "
                     f"({words / lines:.2f} of {capacity:.2f} words a line)")
     return case
 

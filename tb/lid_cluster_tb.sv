@@ -16,14 +16,22 @@ module lid_cluster_tb;
   localparam int CASE_START_CYCLES = 40;
   localparam real RESET_MIN_NS = 80.0;
   localparam int PRINT_LIMIT = 80;
+  localparam longint NEVER = longint'(1) << 62;
 
-  // Packets whose last word left the receiver fewer rx_clk cycles than this
-  // before rx_rst_n fell may or may not have been committed.
-  localparam int COMMIT_WINDOW = 10;
+  // latencies of the specification, in ns after the capture edge
+  localparam real RX_ERROR_MIN_NS = 41.5;
+  localparam real RX_ERROR_MAX_NS = 58.6;
+  localparam real LANE_MIN_NS = 49.0;
+  localparam real LANE_MAX_NS = 66.0;
+  localparam real CLEAR_MIN_NS = 57.5;
+  localparam real CLEAR_MAX_NS = 74.6;
 
-  // Words that leave the receiver this many rx_clk edges after rx_rst_n
-  // fell may still meet a domain that is not yet in reset.
-  localparam int LATE_WINDOW = 3;
+  // A line sampled at the end of cycle n raises its events at the slice
+  // pins in cycle n + 25, and they set the flags from cycle n + 27.
+  localparam int LINE_FLAG_LATENCY = 27;
+
+  // A fall of rx_rst_n this long before E1 meets the synchronizer's setup.
+  localparam real SETUP_MET_NS = 1.0;
 
   typedef enum logic [2:0] {
     LINE_UNSET,
@@ -111,11 +119,16 @@ module lid_cluster_tb;
     printed++;
   endfunction
 
-  // clock
+  // clock, with its half period in whole ps
+  realtime clk_period = 8.5106;
+
   initial begin
+    realtime half;
     void'($value$plusargs("period_ns=%f", period_ns));
+    half = real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0;
+    clk_period = 2.0 * half;
     forever begin
-      #(period_ns / 2.0);
+      #(half);
       clk_core = ~clk_core;
     end
   end
@@ -199,15 +212,32 @@ module lid_cluster_tb;
   bit     line_probe = 1'b0;
   bit     line_early = 1'b0;
 
+  // With line_hold set, the next scheduled line_sync stays high for that
+  // many more cycles.
+  int     line_hold = 0;
+  int     line_held = 0;
+
   always @(negedge clk_core) begin
     line_sync = 1'b0;
     if (line_probe) begin
       line_sync = 1'b1;
       line_probe = 1'b0;
+    end else if (line_held > 0) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        if (fill_lazy && line_kind[s][lines_issued] == LINE_UNSET) begin
+          set_line_blank(s, lines_issued, 0);
+        end
+      end
+      line_cycle[lines_issued] = cycle;
+      lines_issued++;
+      line_sync = 1'b1;
+      line_held--;
     end else if (line_early || (line_run && cycle >= line_next_cycle && lines_issued < line_limit)) begin
       if (fill_lazy) begin
         for (int s = 0; s < STRIPES; s++) begin
-          if (line_kind[s][lines_issued] == LINE_UNSET) begin
+          if (config_unknown[s]) begin
+            line_kind[s][lines_issued] = LINE_SKIP;
+          end else if (line_kind[s][lines_issued] == LINE_UNSET) begin
             set_line_blank(s, lines_issued, fill_enable[s] ? fill_width[s] : 0);
           end
         end
@@ -219,6 +249,8 @@ module lid_cluster_tb;
         line_early = 1'b0;
       end else begin
         line_next_cycle = line_next_cycle + line_period;
+        line_held = line_hold;
+        line_hold = 0;
       end
     end
   end
@@ -388,6 +420,34 @@ module lid_cluster_tb;
     dose_in = value;
   end
 
+  // The value of cycle at the falling edge after a rising edge at time t.
+  function automatic longint cycle_of(realtime t);
+    return longint'($floor(t / clk_period + 1.0));
+  endfunction
+
+  // times and cycles at which each flag last rose and fell
+  realtime    flag_rise_time[8];
+  realtime    flag_fall_time[8];
+  longint     flag_rise_cycle[8];
+  longint     flag_fall_cycle[8];
+  logic [7:0] status_timed = '0;
+
+  initial begin
+    forever begin
+      @(status);
+      for (int b = 0; b < 8; b++) begin
+        if (status[b] === 1'b1 && status_timed[b] !== 1'b1) begin
+          flag_rise_time[b] = $realtime;
+          flag_rise_cycle[b] = cycle_of($realtime);
+        end else if (status[b] === 1'b0 && status_timed[b] === 1'b1) begin
+          flag_fall_time[b] = $realtime;
+          flag_fall_cycle[b] = cycle_of($realtime);
+        end
+      end
+      status_timed = status;
+    end
+  end
+
   // status never unknown once out of reset
   logic [7:0] status_seen = '0;
   logic [3:0] lanes_seen = 4'hf;
@@ -440,9 +500,12 @@ module lid_cluster_tb;
   int              packet_rows[PACKET_MAX];
   packet_outcome_t packet_outcome[PACKET_MAX];
   bit              packet_lost[PACKET_MAX];
+  logic [31:0]     packet_header[PACKET_MAX];
 
   function automatic void add_packet(longint first, longint last, logic [3:0] kind, int stripe,
-                                     bit restart, int first_row, int rows);
+                                     bit restart, int first_row, int rows,
+                                     logic [31:0] header = '0);
+    packet_header[packet_count] = header;
     packet_first[packet_count] = first;
     packet_last[packet_count] = last;
     packet_type[packet_count] = kind;
@@ -490,37 +553,52 @@ module lid_cluster_tb;
     return line_time - delivered >= 264.0 * period_ns;
   endfunction
 
+  realtime reset_fall_time = 0.0;
+
+  // stripes whose configuration is unknown until their next restart
+  bit config_unknown[STRIPES] = '{0, 0, 0, 0};
+
+  // With this set, a packet whose last word is captured at E2 after a fall
+  // that meets the synchronizer's setup must be kept.
+  bit e2_setup_rule = 1'b0;
+
   task automatic apply_rx_reset(longint fall_edge, longint resume_taken);
-    int first_affected[STRIPES];
-    int first_dropped[STRIPES];
-    int skip_from[STRIPES];
-    int restart_row[STRIPES];
-    int last_affected;
+    bit setup_met;
+    int          first_affected[STRIPES];
+    int          first_dropped[STRIPES];
+    bit          config_hit[STRIPES];
+    logic [31:0] config_word[STRIPES];
+    int          restart_row[STRIPES];
+    int          last_affected;
     last_affected = -1;
     for (int s = 0; s < STRIPES; s++) begin
       first_affected[s] = MAX_LINES;
       first_dropped[s] = MAX_LINES;
-      skip_from[s] = MAX_LINES;
+      config_hit[s] = 1'b0;
       restart_row[s] = MAX_LINES;
     end
+    setup_met = rx_edge_at(fall_edge + 1) - reset_fall_time >= SETUP_MET_NS;
     for (int p = packet_scan_from; p < packet_count; p++) begin
       bit     lost;
-      longint last_edge;
+      longint capture_edge;
       lost = packet_lost[p] || packet_last[p] >= resume_taken;
       for (longint e = packet_first[p]; e <= packet_last[p] && e < rx_taken && !lost; e++) begin
         if (!rx_take_delivered[e]) begin
           lost = 1'b1;
         end
       end
-      last_edge = lost ? 0 : rx_take_edge[packet_last[p]];
+
+      // E1 is edge fall_edge + 1; only a last word captured at E2 may go
+      // either way
+      capture_edge = lost ? 0 : rx_take_edge[packet_last[p]] + 1;
       if (packet_first[p] >= resume_taken && !packet_lost[p]) begin
         packet_outcome[p] = PACKET_KEPT;
       end else if (lost) begin
         packet_outcome[p] = PACKET_DROPPED;
-      end else if (last_edge < fall_edge - COMMIT_WINDOW) begin
+      end else if (capture_edge <= fall_edge + 1) begin
         packet_outcome[p] = PACKET_KEPT;
-      end else if (last_edge <= fall_edge + LATE_WINDOW) begin
-        packet_outcome[p] = PACKET_EITHER;
+      end else if (capture_edge == fall_edge + 2) begin
+        packet_outcome[p] = (e2_setup_rule && setup_met) ? PACKET_KEPT : PACKET_EITHER;
       end else begin
         packet_outcome[p] = PACKET_DROPPED;
       end
@@ -534,7 +612,8 @@ module lid_cluster_tb;
                    packet_last[p] < rx_taken ? real'(rx_phase_ps) / 1000.0 + 16.0 * real'(rx_take_edge[packet_last[p]] - 1) : -1.0);
         end
       end
-      $display("  fall at edge %0d, resume at entry %0d", fall_edge, resume_taken);
+      $display("  fall %0.3f ns before E1 (edge %0d), resume at entry %0d",
+               rx_edge_at(fall_edge + 1) - reset_fall_time, fall_edge + 1, resume_taken);
     end
     for (int p = packet_scan_from; p < packet_count; p++) begin
       int s;
@@ -549,8 +628,38 @@ module lid_cluster_tb;
             first_dropped[s] = packet_first_row[p];
           end
         end else if (packet_type[p] == 4'(TYPE_STRIPE_CONFIG)) begin
-          skip_from[s] = lines_issued;
+          config_hit[s] = 1'b1;
+          config_word[s] = packet_header[p];
         end
+      end
+    end
+
+    // The configuration that a hit stripe runs with is not known, so the
+    // stripe gets the hit packet again, ahead of every queued word.
+    for (int s = 0; s < STRIPES; s++) begin
+      if (config_hit[s]) begin
+        longint at;
+
+        // after the rest of a packet that is still being sent
+        at = rx_taken;
+        for (int p = 0; p < packet_count; p++) begin
+          if (packet_first[p] < rx_taken && packet_last[p] >= at) begin
+            at = packet_last[p] + 1;
+          end
+        end
+        if (at > rx_taken + rx_entries.size()) begin
+          at = rx_taken + rx_entries.size();
+        end
+        for (int p = 0; p < packet_count; p++) begin
+          if (packet_first[p] >= at) begin
+            packet_first[p]++;
+            packet_last[p]++;
+          end
+        end
+        rx_entries.insert(int'(at - rx_taken), {1'b1, 1'b1, config_word[s]});
+        add_packet(at, at, 4'(TYPE_STRIPE_CONFIG), s, 1'b0, 0, 0, config_word[s]);
+        $display("%t rx_rst_n: stripe %0d configuration %h hit, sent again", $realtime, s,
+                 config_word[s]);
       end
     end
     // The slice comes back at the first restart after the group whose rows
@@ -604,9 +713,17 @@ module lid_cluster_tb;
         end
       end
       free_state[s] = FREE_UNDECIDED;
-      for (int n = skip_from[s]; n < MAX_LINES; n++) begin
-        line_kind[s][n] = LINE_SKIP;
-        lines_excluded++;
+
+      // A hit stripe is compared again from the first on-time restart
+      // behind the configuration sent again.
+      if (config_hit[s]) begin
+        for (int n = out_line; n < restart_row[s] && n < MAX_LINES; n++) begin
+          line_kind[s][n] = LINE_SKIP;
+          lines_excluded++;
+        end
+        config_unknown[s] = restart_row[s] == MAX_LINES;
+        $display("%t rx_rst_n: stripe %0d not compared from line %0d up to %s", $realtime, s,
+                 out_line, config_unknown[s] ? "its next restart" : $sformatf("line %0d", restart_row[s]));
       end
       if (first_affected[s] < MAX_LINES) begin
         $display("%t rx_rst_n: stripe %0d lines %0d to %0d kept or blank, blank from %0d up to %0d",
@@ -644,7 +761,8 @@ module lid_cluster_tb;
     for (int i = 0; i < packet_words.size(); i++) begin
       rx_entries.push_back({1'b1, i == 0, packet_words[i]});
     end
-    add_packet(first, first + packet_words.size() - 1, kind, stripe, restart, first_row, rows);
+    add_packet(first, first + packet_words.size() - 1, kind, stripe, restart, first_row, rows,
+               packet_words[0]);
   endtask
 
   // Build a row packet of random rows for stripe s; rows go on lines of the
@@ -683,6 +801,19 @@ module lid_cluster_tb;
     send_words(4'(TYPE_ROW), s, restart, first_row, rows);
     next_row[s] = first_row + rows;
     needs_restart[s] = broken;
+
+    // Lines before the first restart after an unknown configuration are
+    // not compared.
+    if (config_unknown[s]) begin
+      for (int n = lines_issued; n < (restart ? first_row : first_row + rows) && n < MAX_LINES; n++) begin
+        line_kind[s][n] = LINE_SKIP;
+      end
+      if (restart) begin
+        config_unknown[s] = 1'b0;
+        $display("%t stripe %0d compared again from its restart at line %0d", $realtime, s,
+                 first_row);
+      end
+    end
   endtask
 
   // A slice in step applies a configuration from its next packet's rows on;
@@ -747,7 +878,6 @@ module lid_cluster_tb;
   // ------------------------------------------------------------------
   // Resets
 
-  realtime reset_fall_time;
   int      rx_reset_release_cycles = -1;
   int      probe_delay_edges = 0;
 
@@ -892,16 +1022,27 @@ module lid_cluster_tb;
   longint rx_fall_edge;
   longint rx_resume_taken;
 
-  task automatic rx_reset(real low_ns, bit flush);
+  task automatic rx_reset(real low_ns, bit flush, realtime fall_at = -1.0);
     longint release_cycle;
     bit     was_running;
-    plan_reset(low_ns, 1'b0);
+    if (fall_at < 0.0) begin
+      plan_reset(low_ns, 1'b0);
+    end else begin
+      plan_release = fall_at + low_ns;
+      plan_probe_edge = longint'($floor((plan_release - rx_edge_at(1)) / 16.0)) + 1;
+    end
     wait_until(plan_release - low_ns);
     was_running = traffic_on;
     rx_rst_n = 1'b0;
     reset_fall_time = $realtime;
     rx_fall_edge = rx_edges;
     traffic_on = 1'b0;
+
+    // The lane enables return to all on at the fall.
+    #0.01ns;
+    if (lane_enable_now !== 4'hf) begin
+      fail($sformatf("lane enables %b just after rx_rst_n fell", lane_enable_now));
+    end
     if (flush) begin
       flush_receiver();
     end
@@ -1026,7 +1167,7 @@ module lid_cluster_tb;
         last++;
       end
       add_packet(taken_base + index, taken_base + last, entry[23:20], int'(entry[25:24]), entry[26],
-                 int'(entry[38:27]), int'(entry[45:39]));
+                 int'(entry[38:27]), int'(entry[45:39]), stream_memory[index][31:0]);
     end
   endfunction
 
@@ -1224,37 +1365,144 @@ module lid_cluster_tb;
     end
   endtask
 
-  // Cycles from the edge that launched the last queued word to a status value.
-  int status_latency_worst = 0;
+  // Index of the next entry queued at the receiver.
+  function automatic longint next_entry();
+    return rx_taken + rx_entries.size();
+  endfunction
 
-  task automatic expect_rx_flag(logic [7:0] value, string what, logic [7:0] mask = 8'hff);
-    longint last;
-    int     waited;
-    last = rx_taken + rx_entries.size();
+  // Wait for a receive path error that the word of stream entry error_entry
+  // raises, and time its flag from the edge that captured that word.
+  real rx_error_latency_least = 1000.0;
+  real rx_error_latency_most = 0.0;
+
+  task automatic expect_rx_flag(logic [7:0] value, string what, longint error_entry,
+                                logic [7:0] mask = 8'hff);
+    longint     last;
+    int         waited;
+    logic [7:0] prior;
+    realtime    captured;
+    prior = status;
+    last = next_entry();
     wait (rx_taken >= last);
     waited = 0;
     while ((status & mask) !== value && waited < 40) begin
       @(negedge clk_core);
       waited++;
     end
-    if (waited > status_latency_worst) begin
-      status_latency_worst = waited;
-    end
     if ((status & mask) !== value) begin
       fail($sformatf("STATUS %s: got %b expected %b under mask %b", what, status, value, mask));
-    end else if (waited > 14) begin
-      fail($sformatf("STATUS %s: took %0d cycles", what, waited));
-    end else begin
-      $display("%t status %b after %0d cycles: %s", $realtime, status, waited, what);
+      return;
+    end
+    $display("%t status %b after %0d cycles: %s", $realtime, status, waited, what);
+
+    // Test mode runs the receive domain on clk_core, so only its own rules apply.
+    if (error_entry < 0) begin
+      return;
+    end
+    captured = rx_capture_time(error_entry);
+    for (int b = 4; b < 7; b++) begin
+      if (value[b] && mask[b] && !prior[b]) begin
+        real latency;
+        latency = flag_rise_time[b] - captured;
+        if (latency < rx_error_latency_least) begin
+          rx_error_latency_least = latency;
+        end
+        if (latency > rx_error_latency_most) begin
+          rx_error_latency_most = latency;
+        end
+        if (latency < RX_ERROR_MIN_NS || latency > RX_ERROR_MAX_NS) begin
+          fail($sformatf("STATUS %s: flag %0d set %0.2f ns after the capture edge, outside %0.1f to %0.1f",
+                         what, b, latency, RX_ERROR_MIN_NS, RX_ERROR_MAX_NS));
+        end
+      end
     end
   endtask
 
+  // Clear the flags and time the clear from the edge that captured its
+  // header. No other cluster configuration packet is crossing here.
+  real clear_latency_least = 1000.0;
+  real clear_latency_most = 0.0;
+
   task automatic clear_status(string what);
+    longint     header;
+    logic [7:0] prior;
+    header = next_entry();
     send_cluster_config(4'hf);
+    wait (rx_taken > header);
+    prior = status;
     expect_status(8'd0, 100, {"cleared after ", what});
+    if (status === 8'd0 && prior !== 8'd0 && !test_mode) begin
+      for (int b = 0; b < 8; b++) begin
+        if (prior[b]) begin
+          check_clear_time(flag_fall_time[b], header, what);
+          break;
+        end
+      end
+    end
     wait_cycles(20);
     if (status !== 8'd0) begin
       fail($sformatf("STATUS %b came back after the clear, %s", status, what));
+    end
+  endtask
+
+  function automatic void check_clear_time(realtime acted, longint header, string what);
+    real latency;
+    latency = acted - rx_capture_time(header);
+    if (latency < clear_latency_least) begin
+      clear_latency_least = latency;
+    end
+    if (latency > clear_latency_most) begin
+      clear_latency_most = latency;
+    end
+    if (latency < CLEAR_MIN_NS || latency > CLEAR_MAX_NS) begin
+      fail($sformatf("CLEAR %s: acted %0.2f ns after the capture edge, outside %0.1f to %0.1f", what,
+                     latency, CLEAR_MIN_NS, CLEAR_MAX_NS));
+    end
+  endfunction
+
+  // Send lane enables that differ from those in force, and time them.
+  real lane_latency_least = 1000.0;
+  real lane_latency_most = 0.0;
+
+  task automatic change_lanes(logic [3:0] lanes, string what);
+    longint header;
+    real    latency;
+    int     waited;
+    header = next_entry();
+    send_cluster_config(lanes);
+    waited = 0;
+    while (lane_enable_now !== lanes && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (lane_enable_now !== lanes) begin
+      fail($sformatf("LANES %s: %b, expected %b", what, lane_enable_now, lanes));
+      return;
+    end
+    latency = lane_change_time - rx_capture_time(header);
+    if (latency < lane_latency_least) begin
+      lane_latency_least = latency;
+    end
+    if (latency > lane_latency_most) begin
+      lane_latency_most = latency;
+    end
+    if (latency < LANE_MIN_NS || latency > LANE_MAX_NS) begin
+      fail($sformatf("LANES %s: changed %0.2f ns after the capture edge, outside %0.1f to %0.1f", what,
+                     latency, LANE_MIN_NS, LANE_MAX_NS));
+    end
+    wait_cycles(20);
+  endtask
+
+  // Wait for flags that a line raises, and check that each rose exactly
+  // LINE_FLAG_LATENCY cycles after the line was sampled.
+  task automatic expect_line_flags(logic [7:0] value, int line, string what);
+    expect_status(value, LINE_FLAG_LATENCY + 40, what);
+    for (int b = 0; b < 8; b++) begin
+      if (value[b] && flag_rise_cycle[b] != line_cycle[line] + LINE_FLAG_LATENCY) begin
+        fail($sformatf("STATUS %s: flag %0d set in cycle %0d, %0d cycles after line %0d, expected %0d",
+                       what, b, flag_rise_cycle[b], flag_rise_cycle[b] - line_cycle[line], line,
+                       LINE_FLAG_LATENCY));
+      end
     end
   endtask
 
@@ -1271,9 +1519,9 @@ module lid_cluster_tb;
   endtask
 
   task automatic overflow_case(int s);
-    int first;
-    int saved_mix;
-    longint header_index;
+    int     first;
+    int     saved_mix;
+    longint header;
     first = on_time_line() + 20;
     saved_mix = run_mix;
     run_mix = 1;
@@ -1284,16 +1532,17 @@ module lid_cluster_tb;
     if (status !== 8'd0) begin
       fail($sformatf("STATUS %b before the overflow", status));
     end
+    header = next_entry();
     send_row_packet(s, first + 400, 29, 1'b1);
     run_mix = saved_mix;
     for (int r = 0; r < 29; r++) begin
       set_line_blank(s, first + 400 + r, coder.width[s]);
     end
     next_row[s] = first + 58;
-    expect_rx_flag(8'h10, $sformatf("overflow on stripe %0d", s));
+    expect_rx_flag(8'h10, $sformatf("overflow on stripe %0d", s), header);
     clear_status("overflow");
     wait_line_out(first + 59);
-    expect_status(8'h80 | (8'd1 << s), 40, $sformatf("underrun on stripe %0d after its rows", s));
+    expect_line_flags(8'h80 | (8'd1 << s), first + 58, $sformatf("underrun on stripe %0d after its rows", s));
     clear_status("underrun");
   endtask
 
@@ -1301,6 +1550,7 @@ module lid_cluster_tb;
     int widths[STRIPES];
     int depths[STRIPES];
     bit enables[STRIPES];
+    longint entry;
     widths = '{2, 2, 2, 2};
     depths = '{64, 64, 64, 64};
     enables = '{1, 1, 1, 1};
@@ -1317,19 +1567,22 @@ module lid_cluster_tb;
         2: word = row_header(2, 0, 1'b1, 1, 10);
         default: word = stripe_config_header(3, 1'b1, 2, 64) | (32'd1 << 21);
       endcase
+      entry = next_entry();
       send_raw(word, 1'b1);
       send_raw($urandom, 1'b0);
-      expect_rx_flag(8'h40, $sformatf("header error, kind %0d", round));
+      expect_rx_flag(8'h40, $sformatf("header error, kind %0d", round), entry);
       clear_status("header error");
     end
 
     // frame errors: a short packet, then a stray word
     send_short_packet(3, 5, 2);
+    entry = next_entry();
     send_raw(stripe_config_header(3, 1'b1, 2, 64), 1'b1);
-    expect_rx_flag(8'h20, "frame error, short packet");
+    expect_rx_flag(8'h20, "frame error, short packet", entry);
     clear_status("frame error");
+    entry = next_entry();
     send_raw($urandom, 1'b0);
-    expect_rx_flag(8'h20, "frame error, stray word");
+    expect_rx_flag(8'h20, "frame error, stray word", entry);
     clear_status("frame error");
 
     // The cluster configuration that cuts a short packet both raises the
@@ -1342,6 +1595,10 @@ module lid_cluster_tb;
                      status));
     end
     clear_status("frame error with clear");
+
+    // lane enables off and on again, timed
+    change_lanes(4'b0101, "two lanes off");
+    change_lanes(4'hf, "every lane on again");
 
     // underruns, one stripe at a time, then all together
     for (int round = 0; round < 5; round++) begin
@@ -1356,7 +1613,7 @@ module lid_cluster_tb;
         end
       end
       wait_line_out(first + 2);
-      expect_status(flags, 40, "underrun");
+      expect_line_flags(flags, first + 2, "underrun");
       clear_status("underrun");
     end
 
@@ -1412,14 +1669,48 @@ module lid_cluster_tb;
       end
       line_early = 1'b1;
       wait_line_out(early + 1);
-      expect_status(8'h0f, 40, "sequence error by an early line");
+      expect_line_flags(8'h0f, early, "sequence error by an early line");
       clear_status("early line");
+    end
+
+    // line_sync high for three cycles starts three lines, and the second
+    // and third are early
+    begin
+      int first;
+      first = on_time_line();
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, first, 3, 1'b1);
+      end
+      while (lines_issued <= first) begin
+        @(negedge clk_core);
+      end
+      line_hold = 2;
+      for (int s = 0; s < STRIPES; s++) begin
+        set_line_blank(s, first + 2, 0);
+        set_line_blank(s, first + 3, 0);
+      end
+      $display("%t line_sync of line %0d held for three cycles", $realtime, first + 1);
+      wait_line_out(first + 4);
+      expect_line_flags(8'h0f, first + 2, "sequence error by a three-cycle line_sync");
+      clear_status("three-cycle line_sync");
+
+      // the numbering went on by three: a restart for the next line but
+      // one must come out there
+      first = on_time_line();
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, first, 2, 1'b1);
+      end
+      wait_line_out(first + 2);
+      expect_line_flags(8'h8f, first + 2, "underrun after the rows that follow the long line_sync");
+      clear_status("underrun after the long line_sync");
     end
 
     // overflow on a queue of each receive SRAM
     overflow_case(0);
     overflow_case(2);
-    $display("worst receive error latency %0d cycles", status_latency_worst);
+    $display("receive error to flag %0.2f to %0.2f ns, clear %0.2f to %0.2f ns, lanes %0.2f to %0.2f ns",
+             rx_error_latency_least, rx_error_latency_most, clear_latency_least, clear_latency_most,
+             lane_latency_least, lane_latency_most);
     drain_lines();
   endtask
 
@@ -1436,6 +1727,65 @@ module lid_cluster_tb;
     for (int i = 0; i < 3; i++) begin
       rx_entries.push_back('0);
     end
+  endtask
+
+  // First line at or after the on-time line that stripe s can take.
+  function automatic int free_line(int s);
+    int first;
+    first = on_time_line();
+    return (first < next_row[s]) ? next_row[s] : first;
+  endfunction
+
+  // Place the fall of rx_rst_n so that rx_frontend captures the last word of
+  // the packet at edge E1, E2 or E3 (capture 1 to 3). The receiver keeps
+  // sending through the reset, so that words after the fall reach the
+  // cluster. With strict set, a word captured at E2 after a fall that
+  // meets the synchronizer's setup must be kept.
+  task automatic window_trial(int s, int capture, bit strict, bit close, bit configuration);
+    int      first;
+    int      rows;
+    int      packet;
+    longint  last_edge;
+    realtime fall;
+    string   outcome;
+    string   kind;
+    first = free_line(s);
+    rows = 1 + s % 2;
+    align_to_rx_edge();
+    if (configuration) begin
+      send_stripe_config(s, 1'b1, (coder.width[s] == 1) ? 2 : 1, 4);
+      packet = packet_count - 1;
+      send_row_packet(s, first, rows, 1'b1);
+    end else begin
+      send_row_packet(s, first, rows, 1'b1);
+      packet = packet_count - 1;
+    end
+
+    // the last word leaves at edge last_edge and is captured at the next
+    last_edge = rx_edges + 1 + (packet_last[packet] - rx_taken);
+    fall = rx_edge_at(last_edge + 2 - capture) - (close ? 0.05 : 2.0 + 12.0 * real'($urandom_range(1000)) / 1000.0);
+    rx_ignore_reset = 1'b1;
+    e2_setup_rule = strict;
+    rx_reset(RESET_MIN_NS, 1'b0, fall);
+    rx_ignore_reset = 1'b0;
+    e2_setup_rule = 1'b0;
+    if (rx_take_edge[packet_last[packet]] != last_edge) begin
+      fail($sformatf("window: last word left at edge %0d, planned %0d", rx_take_edge[packet_last[packet]],
+                     last_edge));
+    end
+    wait_line_out(first + rows);
+    outcome = (packet_outcome[packet] == PACKET_KEPT) ? "kept" :
+              (packet_outcome[packet] == PACKET_DROPPED) ? "dropped" :
+              (free_state[s] == FREE_COMMITTED) ? "either, seen kept" :
+              (free_state[s] == FREE_DROPPED) ? "either, seen dropped" : "either, not told";
+    kind = configuration ? "stripe configuration" : "row packet";
+    $display("%t window: %s on stripe %0d, last word captured at E%0d, fall %0.2f ns before E1: %s",
+             $realtime, kind, s, capture, rx_edge_at(rx_fall_edge + 1) - reset_fall_time, outcome);
+
+    // a fresh restart after the reset must come through whole
+    first = free_line(s);
+    send_row_packet(s, first, 2, 1'b1);
+    wait_line_out(first + 2);
   endtask
 
   task automatic run_sweep();
@@ -1459,10 +1809,7 @@ module lid_cluster_tb;
       real     offset_ns;
       s = i % STRIPES;
       rows = 1 + (i % 3);
-      first = on_time_line();
-      if (first < next_row[s]) begin
-        first = next_row[s];
-      end
+      first = free_line(s);
       offset_ns = -40.0 + 3.9 * i + real'($urandom_range(500)) / 1000.0;
       align_to_rx_edge();
       send_row_packet(s, first, rows, 1'b1);
@@ -1479,45 +1826,105 @@ module lid_cluster_tb;
                (free_state[s] == FREE_DROPPED) ? "either, seen dropped" : "either, not told");
 
       // a fresh restart after the reset must come through whole
-      first = on_time_line();
-      if (first < next_row[s]) begin
-        first = next_row[s];
-      end
+      first = free_line(s);
       send_row_packet(s, first, 2, 1'b1);
       wait_line_out(first + 2);
+    end
+
+    // the last word captured exactly at E1 is kept, at E3 dropped; at E2
+    // just before the edge either outcome holds
+    for (int i = 0; i < 12; i++) begin
+      window_trial(i % STRIPES, 1 + 2 * (i % 2), 1'b0, 1'b0, 1'b0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      window_trial(i, 2, 1'b0, 1'b1, 1'b0);
+    end
+
+    // stripe configuration packets hit by the reset
+    for (int i = 0; i < 8; i++) begin
+      window_trial(i % STRIPES, 2 + i % 2, 1'b0, i < 4, 1'b1);
     end
 
     // rx_rst_n across the lane enable and clear handshake; the slices'
     // underrun flags come and go, so only the receive flags are compared
     rx_lane_gating = 1'b1;
     for (int i = 0; i < 24; i++) begin
-      realtime due;
+      longint  header;
+      realtime captured;
+      realtime queued;
+      realtime fall;
       real     offset_ns;
+      bit      acted;
+      bit      lanes_off;
+      string   clear_outcome;
+      string   lane_outcome;
       int      s;
       int      first;
       send_raw(32'hc000_0000, 1'b1);
-      expect_rx_flag(8'h40, "header error before the handshake", 8'h70);
-      offset_ns = -20.0 + 11.0 * i + real'($urandom_range(500)) / 1000.0;
+      expect_rx_flag(8'h40, "header error before the handshake", next_entry() - 1, 8'h70);
       align_to_rx_edge();
+      header = next_entry();
+      queued = $realtime;
+      lane_off_time = -1.0;
       send_cluster_config((i % 2 == 0) ? 4'b0111 : 4'b1110);
-      due = $realtime + 64.0;
-      #((due - $realtime + offset_ns) * 1ns);
-      rx_reset(RESET_MIN_NS, 1'b1);
-      $display("%t sweep: rx_rst_n %0.1f ns from a cluster configuration: flags %s", $realtime,
-               offset_ns, status[6] ? "kept" : "cleared");
+
+      // the header leaves four edges after the alignment
+      captured = rx_edge_at(rx_edges + 5);
+      offset_ns = 40.0 + 2.0 * i + real'($urandom_range(500)) / 1000.0;
+      fall = captured + offset_ns;
+      rx_reset(RESET_MIN_NS, 1'b1, fall);
+      if (rx_capture_time(header) != captured) begin
+        fail($sformatf("handshake: header captured at %0.3f ns, planned %0.3f", rx_capture_time(header),
+                       captured));
+      end
+      acted = flag_fall_time[6] > queued && flag_fall_time[6] < reset_fall_time;
+      lanes_off = lane_off_time > queued && lane_off_time < reset_fall_time;
+      clear_outcome = acted ? "acted" : "lost";
+      lane_outcome = lanes_off ? "changed and back on" : "never changed";
+      $display("%t handshake: rx_rst_n %0.1f ns after the capture edge: clear %s, lanes %s", $realtime,
+               offset_ns, clear_outcome, lane_outcome);
+      if (acted) begin
+        check_clear_time(flag_fall_time[6], header, "before rx_rst_n");
+      end else if (offset_ns > CLEAR_MAX_NS) begin
+        fail($sformatf("handshake: no clear %0.1f ns after the capture edge", offset_ns));
+      end
+      if (lanes_off) begin
+        if (lane_off_time - captured < lane_latency_least) begin
+          lane_latency_least = lane_off_time - captured;
+        end
+        if (lane_off_time - captured > lane_latency_most) begin
+          lane_latency_most = lane_off_time - captured;
+        end
+        if (lane_off_time - captured < LANE_MIN_NS || lane_off_time - captured > LANE_MAX_NS) begin
+          fail($sformatf("handshake: lanes changed %0.2f ns after the capture edge",
+                         lane_off_time - captured));
+        end
+      end else if (offset_ns > LANE_MAX_NS) begin
+        fail($sformatf("handshake: lanes unchanged %0.1f ns after the capture edge", offset_ns));
+      end
+
+      // A clear that acted stays in effect, one that had not is lost.
+      repeat (100) begin
+        @(negedge clk_core);
+        if (status[6] !== !acted) begin
+          fail($sformatf("handshake: header error flag %b after rx_rst_n, clear %s", status[6],
+                         clear_outcome));
+          break;
+        end
+      end
 
       // the handshake works after the reset
-      send_raw(32'hc000_0000, 1'b1);
-      expect_rx_flag(8'h40, "header error after the reset", 8'h70);
+      if (acted) begin
+        send_raw(32'hc000_0000, 1'b1);
+        expect_rx_flag(8'h40, "header error after the reset", next_entry() - 1, 8'h70);
+      end
       clear_status("handshake after rx_rst_n");
       s = i % STRIPES;
-      first = on_time_line();
-      if (first < next_row[s]) begin
-        first = next_row[s];
-      end
+      first = free_line(s);
       send_row_packet(s, first, 2, 1'b1);
       wait_line_out(first + 2);
     end
+
     // Lanes switched off stop the link until rx_rst_n turns them on again.
     begin
       int first;
@@ -1526,24 +1933,28 @@ module lid_cluster_tb;
       wait (lane_enable_seen == 4'h0);
       $display("%t sweep: every lane off, the link stops", $realtime);
       s = 1;
-      first = on_time_line();
-      if (first < next_row[s]) begin
-        first = next_row[s];
-      end
+      first = free_line(s);
       send_row_packet(s, first, 2, 1'b1);
       wait_cycles(200);
       if (rx_entries.size() != 0 || rx_words_lost == 0) begin
         fail("the link did not stop with every lane off");
       end
       rx_reset(RESET_MIN_NS, 1'b1);
-      first = on_time_line();
-      if (first < next_row[s]) begin
-        first = next_row[s];
-      end
+      first = free_line(s);
       send_row_packet(s, first, 2, 1'b1);
       wait_line_out(first + 2);
     end
     rx_lane_gating = 1'b0;
+
+    $display("receive error to flag %0.2f to %0.2f ns, clear %0.2f to %0.2f ns, lanes %0.2f to %0.2f ns",
+             rx_error_latency_least, rx_error_latency_most, clear_latency_least, clear_latency_most,
+             lane_latency_least, lane_latency_most);
+
+    // A last word captured at E2 after a fall that meets the setup of the
+    // synchronizer must be kept.
+    for (int i = 0; i < 4; i++) begin
+      window_trial(i, 2, 1'b1, 1'b0, 1'b0);
+    end
     drain_lines();
   endtask
 
@@ -1929,82 +2340,9 @@ module lid_cluster_tb;
 
     // a header that cannot be used then also cuts the open packet short
     send_raw(32'hc000_0000, 1'b1);
-    expect_rx_flag(8'h60, "test mode: header error and the packet that the first edge opened");
+    expect_rx_flag(8'h60, "test mode: header error and the packet that the first edge opened", -1);
     clear_status("test mode");
     rx_probe_edge = -1;
-    drain_lines();
-  endtask
-
-  // Rows decoded while test_mode is 1 never reach the history, because
-  // every SRAM's memory enable is held low. Two rows are copied left while
-  // test_mode is 1, and the rows that copy them up three lines later read
-  // what their slots held before: the rows 64 lines earlier.
-  task automatic test_mode_history();
-    int          widths[STRIPES];
-    int          depths[STRIPES];
-    bit          enables[STRIPES];
-    int          base;
-    logic [63:0] older[STRIPES][2][2];
-    run_t        copy_left_run;
-    run_t        copy_up_run;
-    test_mode = 1'b0;
-    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
-    widths = '{2, 2, 2, 2};
-    depths = '{64, 64, 64, 64};
-    enables = '{1, 1, 1, 1};
-    run_mix = 3;
-    start_lines(64, widths, depths, enables, 1'b0);
-    base = on_time_line() + 2;
-    for (int k = 0; k < 7; k++) begin
-      for (int s = 0; s < STRIPES; s++) begin
-        send_row_packet(s, base + 10 * k, 10, k == 0);
-      end
-    end
-
-    // rows 70 to 72 copy left, 73 and 74 copy up 70 and 71
-    copy_left_run = '0;
-    copy_left_run.mode = MODE_COPY_LEFT;
-    copy_left_run.distance = 8'd1;
-    copy_up_run = '0;
-    copy_up_run.mode = MODE_COPY_UP;
-    copy_up_run.distance = 8'd3;
-    for (int s = 0; s < STRIPES; s++) begin
-      logic [63:0] words[16];
-      for (int r = 0; r < 2; r++) begin
-        for (int i = 0; i < 2; i++) begin
-          older[s][r][i] = coder.history_word[s][(base + 6 + r) % 64][i];
-        end
-      end
-      coder.start_packet(s, 1'b0);
-      for (int r = 70; r < 75; r++) begin
-        for (int j = 0; j < 2; j++) begin
-          coder.runs[j] = (r < 73) ? copy_left_run : copy_up_run;
-        end
-        void'(coder.encode_row(s, base + r, words));
-        if (r >= 73) begin
-          words[0] = older[s][r-73][0];
-          words[1] = older[s][r-73][1];
-        end
-        set_line_data(s, base + r, 2, words);
-      end
-      coder.packet_words(packet_words);
-      packet_words[0] = row_header(s, packet_words.size() - 1, 1'b0, 5, base + 70);
-      send_words(4'(TYPE_ROW), s, 1'b0, base + 70, 5);
-    end
-
-    // test_mode from just after row 69 is written until row 72 is written
-    while (out_line <= base + 69) begin
-      @(negedge clk_core);
-    end
-    wait_cycles(20);
-    test_mode = 1'b1;
-    $display("%t test_mode 1 for the rows of lines %0d to %0d", $realtime, base + 70, base + 72);
-    while (out_line <= base + 72) begin
-      @(negedge clk_core);
-    end
-    wait_cycles(20);
-    test_mode = 1'b0;
-    wait_line_out(base + 74);
     drain_lines();
   endtask
 
@@ -2015,7 +2353,682 @@ module lid_cluster_tb;
     end
     rx_launch_min_ps = 800;
     rx_launch_max_ps = 2500;
-    test_mode_history();
+
+    // the single slice's history in test mode, at full line rate and slower
+    single_reset(1'b1);
+    single_test_mode_rows(8, 150);
+    single_test_mode_rows(12, 60);
+    $display("%t single slice in test mode: %0d lines and %0d events checked", $realtime,
+             single_lines_checked, events_checked);
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
+  // A slice event and a status clear in one cycle
+
+  // Sweep the line whose missing row raises an underrun on stripe 0 across
+  // the cycle in which a status clear acts. A header error, raised before
+  // the clear, shows the cycle in which it acts. The clear is aimed from
+  // the middle of its range, corrected by where the earlier ones acted.
+  task automatic run_same_cycle_clear();
+    int  widths[STRIPES];
+    int  depths[STRIPES];
+    bit  enables[STRIPES];
+    int  met;
+    int  targets[$];
+    real late_sum;
+    widths = '{2, 2, 2, 2};
+    depths = '{64, 64, 64, 64};
+    enables = '{1, 0, 0, 0};
+    targets = '{-8, -6, -4, -3, -2, -1, 0, 1, 2, -1, 0, 1, 0, 3, 4, 6, 8};
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    start_lines(48, widths, depths, enables, 1'b0);
+    met = 0;
+    late_sum = 0.0;
+    foreach (targets[i]) begin
+      int      first;
+      int      offset;
+      int      idle;
+      longint  line_at;
+      longint  flagged;
+      longint  acted;
+      longint  aimed;
+      longint  entry;
+      first = free_line(0);
+      send_row_packet(0, first, 1, 1'b1);
+      entry = next_entry();
+      send_raw(32'hc000_0000, 1'b1);
+      expect_rx_flag(8'h40, "header error before the clear", entry);
+
+      // Queue the clear now and place the line after the row, which
+      // underruns, so that its flags are due target cycles after the
+      // cycle in which the clear is expected to act.
+      while (lines_issued <= first) begin
+        @(negedge clk_core);
+      end
+      idle = 0;
+      while (1) begin
+        aimed = cycle_of(rx_edge_at(rx_edges + idle + 2) + (CLEAR_MIN_NS + CLEAR_MAX_NS) / 2.0) +
+                longint'(i == 0 ? 0.0 : late_sum / real'(i) + 0.5);
+        line_at = aimed + targets[i] - LINE_FLAG_LATENCY;
+        if (line_at >= cycle + 2 && line_at >= line_cycle[first] + 16) begin
+          break;
+        end
+        idle++;
+      end
+      line_next_cycle = line_at;
+      for (int n = 0; n < idle; n++) begin
+        rx_entries.push_back('0);
+      end
+      send_cluster_config(4'hf);
+      flagged = line_at + LINE_FLAG_LATENCY;
+      while (status[6] !== 1'b0 && cycle < flagged + 80) begin
+        @(negedge clk_core);
+      end
+      acted = flag_fall_cycle[6];
+      late_sum += real'(acted - aimed);
+      while (cycle <= flagged + 2 || cycle <= acted + 2) begin
+        @(negedge clk_core);
+      end
+
+      // Before the clear the flags are cleared, in its cycle or after it
+      // they are set.
+      offset = int'(flagged - acted);
+      $display("%t same_cycle_clear: underrun flag due in cycle %0d, clear in cycle %0d, offset %0d: flags %b",
+               $realtime, flagged, acted, offset, status);
+      if (line_cycle[first + 1] != line_at) begin
+        fail($sformatf("same_cycle_clear: line in cycle %0d, planned %0d", line_cycle[first + 1], line_at));
+      end
+      if (flag_rise_cycle[0] != flagged) begin
+        fail($sformatf("same_cycle_clear: underrun flag rose in cycle %0d, expected %0d",
+                       flag_rise_cycle[0], flagged));
+      end
+      if (status[0] !== (offset >= 0) || status[7] !== (offset >= 0)) begin
+        fail($sformatf("same_cycle_clear: flags %b with the event %0d cycles after the clear", status,
+                       offset));
+      end
+      if (offset == 0) begin
+        met++;
+        $display("%t same_cycle_clear: offset 0 met the clear in the same cycle, cycle %0d: the underrun flags stay set",
+                 $realtime, acted);
+      end
+      if (status !== 8'd0) begin
+        clear_status("same_cycle_clear");
+      end
+    end
+    if (met == 0) begin
+      fail("same_cycle_clear: no offset met the clear in the same cycle");
+    end
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
+  // A slice of its own, driven and observed at its own ports
+
+  localparam int SLICE_ROW_START_LATENCY = 32;
+  localparam int SLICE_EVENT_LATENCY = 22;
+
+  logic        single_line_sync = 1'b0;
+  logic [31:0] single_link_data = '0;
+  logic        single_link_valid = 1'b0;
+  logic        single_link_ready;
+  logic [7:0]  single_pix_data;
+  logic        single_row_start;
+  logic [3:0]  single_status;
+  logic [1:0]  single_scan_out;
+
+  lid_slice u_single_slice (
+    .clk_core     (clk_core),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (2'b00),
+    .scan_out     (single_scan_out),
+    .line_sync    (single_line_sync),
+    .link_data    (single_link_data),
+    .link_valid   (single_link_valid),
+    .link_ready   (single_link_ready),
+    .pix_data     (single_pix_data),
+    .pix_row_start(single_row_start),
+    .status       (single_status)
+  );
+
+  // link words {valid, word}; an entry without valid leaves one cycle idle
+  logic [32:0] single_words[$];
+  bit          single_offered = 1'b0;
+  bit          single_moved = 1'b0;
+  longint      single_queued = 0;
+  longint      single_move_cycle[$];
+
+  // A word moves at a rising edge with link_valid and link_ready both high.
+  always @(posedge clk_core) begin
+    single_moved = single_link_valid && single_link_ready === 1'b1;
+    if (single_moved) begin
+      single_move_cycle.push_back(cycle);
+    end
+  end
+
+  always @(negedge clk_core) begin
+    logic [32:0] entry;
+    if (single_moved) begin
+      single_offered = 1'b0;
+      single_moved = 1'b0;
+    end
+    if (!single_offered) begin
+      single_link_data = $urandom;
+      if (single_words.size() > 0) begin
+        entry = single_words.pop_front();
+        if (entry[32]) begin
+          single_link_data = entry[31:0];
+          single_offered = 1'b1;
+        end
+      end
+    end
+    single_link_valid = single_offered;
+  end
+
+  // line_sync at the slice's own pin; a probe is driven but never counted
+  bit          single_probe = 1'b0;
+  bit          single_run = 1'b0;
+  longint      single_next_cycle = 0;
+  int          single_period = 40;
+  int          single_hold = 0;
+  int          single_held = 0;
+  bit          single_early = 1'b0;
+  int          single_lines = 0;
+  longint      single_line_cycle[MAX_LINES];
+  line_kind_t  single_kind[MAX_LINES];
+  logic [4:0]  single_width[MAX_LINES];
+  logic [63:0] single_word[MAX_LINES][16];
+  int          single_fill_width = 16;
+
+  always @(negedge clk_core) begin
+    single_line_sync = single_probe;
+    if (single_held > 0 || single_early || (single_run && cycle >= single_next_cycle)) begin
+      if (single_kind[single_lines] == LINE_UNSET) begin
+        single_kind[single_lines] = LINE_BLANK;
+        single_width[single_lines] = (single_held > 0 || single_early) ? 5'd0 : 5'(single_fill_width);
+        for (int i = 0; i < 16; i++) begin
+          single_word[single_lines][i] = '0;
+        end
+      end
+      single_line_cycle[single_lines] = cycle;
+      single_lines++;
+      single_line_sync = 1'b1;
+      if (single_held > 0) begin
+        single_held--;
+      end else if (single_early) begin
+        single_early = 1'b0;
+      end else begin
+        single_next_cycle += single_period;
+        single_held = single_hold;
+        single_hold = 0;
+      end
+    end
+  end
+
+  // Expected status events. Each is due by extra cycles after the cycle in
+  // which the slice's handling of line bound raises its events, or by
+  // cycle extra where bound is negative. An event that a line raises has
+  // no earlier cycle.
+  int     event_bit[$];
+  longint event_from[$];
+  int     event_bound[$];
+  longint event_extra[$];
+  bit     event_seen[$];
+  bit     event_missed[$];
+  string  event_what[$];
+  int     events_checked = 0;
+  string  event_names[4] = '{"underrun", "decode error", "sequence error", "restart accepted"};
+
+  function automatic void expect_event(int bit_index, longint from, int bound, longint extra,
+                                       string what);
+    event_bit.push_back(bit_index);
+    event_from.push_back(from);
+    event_bound.push_back(bound);
+    event_extra.push_back(extra);
+    event_seen.push_back(1'b0);
+    event_missed.push_back(1'b0);
+    event_what.push_back(what);
+  endfunction
+
+  function automatic void expect_line_event(int bit_index, int line, string what);
+    expect_event(bit_index, -1, line, 0, what);
+  endfunction
+
+  function automatic void clear_events();
+    event_bit.delete();
+    event_from.delete();
+    event_bound.delete();
+    event_extra.delete();
+    event_seen.delete();
+    event_missed.delete();
+    event_what.delete();
+  endfunction
+
+  function automatic longint event_last(int i);
+    if (event_bound[i] < 0) begin
+      return event_extra[i];
+    end
+    if (event_bound[i] >= single_lines) begin
+      return NEVER;
+    end
+    return single_line_cycle[event_bound[i]] + SLICE_EVENT_LATENCY + event_extra[i];
+  endfunction
+
+  function automatic longint event_first(int i);
+    if (event_from[i] >= 0) begin
+      return event_from[i];
+    end
+    return (event_bound[i] < single_lines) ? single_line_cycle[event_bound[i]] + SLICE_EVENT_LATENCY : NEVER;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (rst_n && !in_core_reset) begin
+      if ($isunknown(single_status)) begin
+        fail($sformatf("EVENT single slice: status unknown %b", single_status));
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          if (single_status[b]) begin
+            bit found;
+            found = 1'b0;
+            for (int i = 0; i < event_bit.size() && !found; i++) begin
+              if (!event_seen[i] && event_bit[i] == b && cycle >= event_first(i) && cycle <= event_last(i)) begin
+                event_seen[i] = 1'b1;
+                found = 1'b1;
+                events_checked++;
+              end
+            end
+            if (!found) begin
+              fail($sformatf("EVENT single slice: %s in cycle %0d, line %0d, not expected",
+                             event_names[b], cycle, single_lines - 1));
+            end
+          end
+        end
+      end
+    end
+    for (int i = 0; i < event_bit.size(); i++) begin
+      if (!event_seen[i] && !event_missed[i] && cycle > event_last(i)) begin
+        event_missed[i] = 1'b1;
+        fail($sformatf("EVENT single slice: %s missing (%s), due by cycle %0d", event_names[event_bit[i]],
+                       event_what[i], event_last(i)));
+      end
+    end
+  end
+
+  // pixel outputs of the single slice
+  int          single_out_line = 0;
+  int          single_window_line = -1;
+  longint      single_window_start = 0;
+  bit          single_window_skip = 1'b0;
+  logic [63:0] single_capture[16];
+  int          single_lines_checked = 0;
+
+  function automatic void single_evaluate();
+    int n;
+    n = single_window_line;
+    for (int i = 0; i < int'(single_width[n]); i++) begin
+      logic [63:0] wanted;
+      wanted = (single_kind[n] == LINE_DATA) ? single_word[n][i] : 64'd0;
+      if (single_capture[i] !== wanted) begin
+        fail($sformatf("MISMATCH single slice line %0d word %0d got %016h expected %016h", n, i,
+                       single_capture[i], wanted));
+      end
+    end
+    single_lines_checked++;
+    single_window_line = -1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (in_core_reset) begin
+      if (single_pix_data !== '0 || single_row_start !== 1'b0 || single_status !== '0) begin
+        fail($sformatf("single slice outputs %h %b %b in reset", single_pix_data, single_row_start,
+                       single_status));
+      end
+    end else begin
+      if ($isunknown(single_pix_data) || $isunknown(single_row_start)) begin
+        fail($sformatf("single slice outputs unknown: %b %b", single_row_start, single_pix_data));
+      end
+      if (single_out_line < single_lines &&
+          single_line_cycle[single_out_line] + SLICE_ROW_START_LATENCY == cycle) begin
+        int n;
+        n = single_out_line;
+        single_out_line++;
+        if (single_kind[n] == LINE_SKIP) begin
+          single_window_skip = 1'b1;
+          single_window_line = -1;
+        end else begin
+          single_window_skip = 1'b0;
+          if (single_row_start !== (single_width[n] != 0)) begin
+            fail($sformatf("ROW START single slice line %0d got %b expected %b", n, single_row_start,
+                           single_width[n] != 0));
+          end
+          if (single_width[n] != 0) begin
+            if (single_window_line >= 0) begin
+              fail($sformatf("single slice line %0d starts before line %0d ends", n, single_window_line));
+              single_evaluate();
+            end
+            single_window_line = n;
+            single_window_start = cycle;
+            for (int i = 0; i < 16; i++) begin
+              single_capture[i] = '0;
+            end
+          end
+        end
+      end else if (!single_window_skip && single_row_start !== 1'b0) begin
+        fail($sformatf("ROW START single slice high outside a line start, cycle %0d", cycle));
+      end
+      if (single_window_line >= 0) begin
+        int offset;
+        offset = int'(cycle - single_window_start);
+        single_capture[offset/8][8*(offset%8)+:8] = single_pix_data;
+        if (offset == 8 * int'(single_width[single_window_line]) - 1) begin
+          single_evaluate();
+        end
+      end else if (!single_window_skip && single_pix_data !== 8'd0) begin
+        fail($sformatf("PIXELS single slice %h outside a line, cycle %0d", single_pix_data, cycle));
+      end
+    end
+  end
+
+  // Start a new line numbering for the single slice.
+  function automatic void single_clear();
+    for (int n = 0; n < MAX_LINES; n++) begin
+      single_kind[n] = LINE_UNSET;
+      single_width[n] = '0;
+    end
+    single_lines = 0;
+    single_out_line = 0;
+    single_window_line = -1;
+    single_window_skip = 1'b0;
+    single_run = 1'b0;
+    single_words.delete();
+    single_offered = 1'b0;
+    single_fill_width = 16;
+  endfunction
+
+  // encoder and reference decoder of the single slice's rows, as stripe 0
+  row_coder single_coder = new();
+
+  function automatic void single_config(bit enable, int width, int depth);
+    single_words.push_back({1'b1, stripe_config_header(0, enable, width, depth)});
+    single_coder.width[0] = width;
+    single_coder.depth[0] = depth;
+    single_coder.enable[0] = enable;
+  endfunction
+
+  // Queue a row packet for the single slice and set its lines. With
+  // accepted set, the restart must raise its event no later than the cycle
+  // after the slice handles line first_row. A disabled slice raises none.
+  function automatic void single_rows(int first_row, int rows, bit restart, bit accepted = 1'b1,
+                                      int bad_row = -1, bit disabled = 1'b0);
+    logic [63:0] words[16];
+    logic [31:0] payload[$];
+    int          width;
+    bit          broken;
+    width = single_coder.width[0];
+    single_coder.start_packet(0, restart);
+    broken = 1'b0;
+    for (int r = 0; r < rows; r++) begin
+      int good;
+      good = single_coder.random_row(0, first_row + r, r == bad_row, words);
+
+      // lines already issued keep what they showed
+      if (first_row + r >= single_lines) begin
+        single_kind[first_row + r] = (broken || disabled) ? LINE_BLANK : LINE_DATA;
+        single_width[first_row + r] = disabled ? 5'd0 : 5'(width);
+        for (int i = 0; i < 16; i++) begin
+          single_word[first_row + r][i] = broken ? 64'd0 : words[i];
+        end
+      end
+      if (good < width && !broken) begin
+        broken = 1'b1;
+        if (!disabled) begin
+          expect_event(1, cycle, first_row + r, 8 * width, $sformatf("row %0d", first_row + r));
+        end
+      end
+    end
+    single_coder.packet_words(payload);
+    payload[0] = row_header(0, payload.size() - 1, restart, rows, first_row);
+    foreach (payload[i]) begin
+      single_words.push_back({1'b1, payload[i]});
+    end
+    if (restart && accepted && !disabled) begin
+      expect_event(3, cycle, first_row, 0, $sformatf("restart at row %0d", first_row));
+    end
+  endfunction
+
+  // Send a stripe configuration. The lines that it may meet on its way
+  // are not compared.
+  task automatic single_reconfigure(bit enable, int width, int depth);
+    for (int n = single_out_line; n < single_lines + 2; n++) begin
+      single_kind[n] = LINE_SKIP;
+    end
+    single_config(enable, width, depth);
+    single_fill_width = enable ? width : 0;
+    wait_cycles(2 * single_period);
+  endtask
+
+  // Wait until line n has left the single slice.
+  task automatic single_wait_line(int n);
+    while (single_out_line <= n) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(8 * 16 + 4);
+  endtask
+
+  // Hold rst_n low for 80 ns and release it just after a falling clk_core
+  // edge. line_sync is high at the single slice's pin at the first two
+  // rising edges after the release, where the slice's logic is still in
+  // reset, and must be ignored; link_ready must stay low until then.
+  task automatic single_reset(bit mode);
+    realtime release_time;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    line_run = 1'b0;
+    traffic_on = 1'b0;
+    flush_receiver();
+    test_mode = mode;
+    release_time = $realtime + RESET_MIN_NS;
+    while (clk_fall_time + 0.1 < release_time) begin
+      @(negedge clk_core);
+    end
+    #0.5ns;
+    rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    clear_lines();
+    reset_reference();
+    packet_scan_from = packet_count;
+    single_clear();
+    single_coder.reset();
+    clear_events();
+
+    // Test mode bypasses the reset synchronizer, so there is no edge to probe.
+    if (mode) begin
+      $display("%t single slice: rst_n released in test mode", $realtime);
+      return;
+    end
+    single_probe = 1'b1;
+    single_line_sync = 1'b1;
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      @(posedge clk_core);
+      if (single_link_ready !== 1'b0) begin
+        fail($sformatf("single slice: link_ready %b at rising edge %0d after rst_n rose",
+                       single_link_ready, edge_index));
+      end
+    end
+    single_probe = 1'b0;
+    $display("%t single slice: rst_n released, line_sync at the first two edges", $realtime);
+  endtask
+
+  // Start lines at the single slice, one every period cycles.
+  task automatic single_start(int period, int width, int depth);
+    single_config(1'b1, width, depth);
+    single_fill_width = width;
+    single_period = period;
+    wait_cycles(40);
+    single_next_cycle = cycle + 1;
+    single_run = 1'b1;
+  endtask
+
+  // first line whose row can come in time if queued now
+  function automatic int single_ahead(int lines);
+    return single_lines + lines;
+  endfunction
+
+  // Queue a restart packet for a line ahead, and let a line come early
+  // while it waits, lead lines before its line R. The early line raises a
+  // sequence error, and the restart's rows must not come out.
+  task automatic single_early_wait(int lead);
+    int first;
+    int early;
+    first = single_ahead(8);
+    early = first - lead;
+    single_rows(first, 2, 1'b1);
+    while (single_lines < early) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(3);
+    single_early = 1'b1;
+    single_kind[early] = LINE_BLANK;
+    single_width[early] = '0;
+    for (int n = first; n < first + 2; n++) begin
+      if (n != early) begin
+        single_kind[n] = LINE_BLANK;
+        for (int i = 0; i < 16; i++) begin
+          single_word[n][i] = '0;
+        end
+      end
+    end
+    expect_line_event(2, early, "early line while a restart waits");
+    $display("%t single slice: early line %0d while the restart for line %0d waits", $realtime, early,
+             first);
+    single_wait_line(first + 2);
+  endtask
+
+  // The slice's own events and lines, each rule once.
+  task automatic run_slice_pins();
+    int first;
+    single_reset(1'b0);
+    wait_cycles(4);
+    single_start(40, 4, 64);
+
+    // a restart, its rows, and an underrun on the line after them
+    first = single_ahead(4);
+    single_rows(first, 3, 1'b1);
+    expect_line_event(0, first + 3, "no row after a restart's rows");
+    $display("%t single slice: restart at line %0d, underrun at line %0d", $realtime, first, first + 3);
+    single_wait_line(first + 4);
+
+    // line_sync held for three cycles: the second line raises a sequence
+    // error, the third finds the slice out of step
+    first = single_ahead(4);
+    single_rows(first, 4, 1'b1);
+    while (single_lines <= first) begin
+      @(negedge clk_core);
+    end
+    single_hold = 2;
+    single_kind[first + 2] = LINE_BLANK;
+    single_width[first + 2] = '0;
+    single_kind[first + 3] = LINE_BLANK;
+    single_width[first + 3] = '0;
+    expect_line_event(2, first + 2, "second line of a three-cycle line_sync");
+    $display("%t single slice: line_sync of line %0d held for three cycles", $realtime, first + 1);
+    single_wait_line(first + 5);
+
+    // a row packet with the wrong first row ends the step
+    first = single_ahead(4);
+    single_rows(first, 2, 1'b1);
+    single_rows(first + 5, 2, 1'b0, 1'b0);
+    for (int n = first + 5; n < first + 7; n++) begin
+      single_kind[n] = LINE_BLANK;
+    end
+    expect_event(2, cycle, first + 2, 0, "row packet with the wrong first row");
+    $display("%t single slice: rows %0d and %0d, then a packet for row %0d", $realtime, first,
+             first + 1, first + 5);
+    single_wait_line(first + 7);
+
+    // a decode error in the second row of a restart
+    first = single_ahead(4);
+    single_rows(first, 3, 1'b1, 1'b1, 1);
+    $display("%t single slice: decode error on line %0d", $realtime, first + 1);
+    single_wait_line(first + 4);
+
+    // line R comes early while its restart waits
+    single_early_wait(0);
+
+    // a restart ahead while in step blanks the gap, one behind is dropped
+    first = single_ahead(4);
+    single_rows(first, 2, 1'b1);
+    single_rows(first + 4, 2, 1'b1);
+    single_rows(first - 40, 2, 1'b1, 1'b0);
+    expect_event(2, cycle, first + 6, 0, "restart behind the next line");
+    $display("%t single slice: restarts at lines %0d, %0d and behind at %0d", $realtime, first,
+             first + 4, first - 6);
+    single_wait_line(first + 8);
+
+    // a disabled slice takes row packets of every kind without an event
+    single_reconfigure(1'b0, 4, 64);
+    first = single_ahead(2);
+    single_rows(first, 2, 1'b1, 1'b0, 0, 1'b1);
+    single_rows(first + 2, 2, 1'b0, 1'b0, -1, 1'b1);
+    single_rows(first - 20, 2, 1'b1, 1'b0, -1, 1'b1);
+    $display("%t single slice: disabled, fed row packets for lines %0d to %0d", $realtime, first,
+             first + 3);
+    single_wait_line(first + 8);
+
+    // enabled again, a restart brings it back
+    single_reconfigure(1'b1, 2, 64);
+    first = single_ahead(4);
+    single_rows(first, 4, 1'b1);
+    expect_line_event(0, first + 4, "no row after the rows");
+    single_wait_line(first + 5);
+
+    // an early line three lines ahead of a waiting restart's line
+    single_early_wait(3);
+    single_run = 1'b0;
+    wait_cycles(100);
+    $display("%t single slice: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
+  // In test mode the history SRAMs are off. Width-one rows that read only
+  // the row above and their own row are served by the forwarding path and
+  // the write buffer, and the slots of rows before a restart are empty.
+  task automatic single_test_mode_rows(int period, int lines);
+    int first;
+    int count;
+    single_start(period, 1, 64);
+    single_coder.run_mix = 4;
+    first = single_ahead(40 / period + 4);
+    single_rows(first, 4, 1'b1);
+    first += 4;
+    count = 0;
+    while (count < lines) begin
+      int rows;
+      bit restart;
+      if (single_words.size() < 12) begin
+        rows = $urandom_range(1, 6);
+        restart = $urandom_range(9) == 0;
+        if (restart) begin
+          first += $urandom_range(0, 2);
+        end
+        if (first < single_lines + 3) begin
+          fail($sformatf("single slice: row %0d queued too late for line %0d", first, single_lines));
+        end
+        single_rows(first, rows, restart);
+        first += rows;
+        count += rows;
+      end
+      @(negedge clk_core);
+    end
+    expect_line_event(0, first, "no row after the test-mode rows");
+    single_wait_line(first + 1);
+    single_run = 1'b0;
+    single_coder.run_mix = 0;
+    wait_cycles(40);
   endtask
 
   // ------------------------------------------------------------------
@@ -2029,12 +3042,6 @@ module lid_cluster_tb;
     void'($value$plusargs("probe_delay=%d", probe_delay_edges));
     verbose = $test$plusargs("verbose");
 
-    // Test mode is static. The flops capture with scan_en at 0, as in the
-    // capture cycles of a scan test, so the run also holds on netlists
-    // that carry scan flops.
-    if (test_name == "test_mode") begin
-      test_mode = 1'b1;
-    end
     void'($urandom(seed));
     rx_phase_ps = $urandom_range(15999);
     rx_clock_run = 1'b1;
@@ -2046,6 +3053,14 @@ module lid_cluster_tb;
     in_core_reset = 1'b1;
     clear_lines();
     reset_reference();
+    single_clear();
+
+    // Test mode changes only while rst_n is low. The flops capture with
+    // scan_en at 0, as in the capture cycles of a scan test, so the run
+    // also holds on netlists that carry scan flops.
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+    end
     $display("test %s seed %0d period %0.4f ns rx phase %0d ps", test_name, seed, period_ns,
              rx_phase_ps);
     case (test_name)
@@ -2056,6 +3071,8 @@ module lid_cluster_tb;
       "corners": run_corners();
       "edges": run_edges();
       "test_mode": run_test_mode();
+      "same_cycle_clear": run_same_cycle_clear();
+      "slice_pins": run_slice_pins();
       "case_resets": begin
         string name;
         name = "reset_traffic";
@@ -2087,7 +3104,9 @@ module lid_cluster_tb;
     $display("lines checked %0d, failed %0d, kept or blank %0d/%0d, excluded %0d, dose checks %0d",
              lines_checked, lines_failed, lines_free_kept, lines_free_dropped, lines_excluded,
              dose_checks);
-    if (lines_checked == 0) begin
+    $display("single slice: lines checked %0d, events checked %0d", single_lines_checked,
+             events_checked);
+    if (lines_checked + single_lines_checked == 0) begin
       fail("no line was checked");
     end
     if (lane_mismatches != 0) begin

@@ -28,6 +28,18 @@ module lid_rx_phy (
     lane_enable_seen = lane_en;
   end
 
+  // time each change of the lane enables
+  initial begin
+    forever begin
+      @(lane_en);
+      lane_enable_now = lane_en;
+      lane_change_time = $realtime;
+      if (lane_en !== 4'hf) begin
+        lane_off_time = $realtime;
+      end
+    end
+  end
+
   // The lanes reach the receiver without any logic, so they must equal
   // what the bench drives at the cluster's pins.
   always @(posedge clk_core) begin
@@ -75,7 +87,7 @@ module lid_rx_phy (
 
       // Each word is striped over all four lanes, so with gating on a
       // disabled lane stops the link.
-      deliver = !reset_sampled && (!rx_lane_gating || lanes_sampled == 4'hf);
+      deliver = (!reset_sampled || rx_ignore_reset) && (!rx_lane_gating || lanes_sampled == 4'hf);
       if (rx_take_edge.size() < rx_taken) begin
         rx_take_edge.push_back(rx_edges);
         rx_take_delivered.push_back(deliver && !probe);

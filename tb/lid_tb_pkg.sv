@@ -21,6 +21,10 @@ package lid_tb_pkg;
   // With lane gating on, a word goes out only while every lane is enabled.
   bit          rx_lane_gating = 1'b0;
 
+  // A receiver that keeps sending through rx_reset, for words that the
+  // cluster captures after the fall of rx_rst_n.
+  bit          rx_ignore_reset = 1'b0;
+
   // probe word, sent at one edge whatever rx_reset says
   longint      rx_probe_edge = -1;
   logic [31:0] rx_probe_word = '0;
@@ -36,6 +40,21 @@ package lid_tb_pkg;
   logic        rx_reset_seen = 1'b1;
   logic [3:0]  lane_enable_seen = 4'hf;
   longint      rx_words_lost = 0;
+
+  // lane enables at the receiver's pins and the time they last changed
+  logic [3:0]  lane_enable_now = 4'hf;
+  realtime     lane_change_time = 0.0;
+  realtime     lane_off_time = -1.0;
+
+  // Time of rx_clk edge k, counted from 1.
+  function automatic realtime rx_edge_at(longint k);
+    return real'(rx_phase_ps) / 1000.0 + 16.0 * real'(k - 1);
+  endfunction
+
+  // The cluster captures a word at the edge after the one that launched it.
+  function automatic realtime rx_capture_time(longint entry);
+    return rx_edge_at(rx_take_edge[entry] + 1);
+  endfunction
 
   // packet types
   localparam logic [1:0] TYPE_ROW = 2'd0;
@@ -208,7 +227,8 @@ package lid_tb_pkg;
     endfunction
 
     // Run mix: 0 mixed, 1 raw only, 2 near rows (copy up 1 and 2, predict),
-    // 3 ranked errors only, which keeps short rows from being all zero
+    // 3 ranked errors only, which keeps short rows from being all zero, 4
+    // the row above and the same row only (copy up 1, copy left, predict)
     function run_t random_run(int s);
       run_t run;
       int   choice;
@@ -216,6 +236,16 @@ package lid_tb_pkg;
       choice = $urandom_range(99);
       if (run_mix == 1) begin
         run = predict_run(5);
+      end else if (run_mix == 4) begin
+        if (choice < 25) begin
+          run.mode = MODE_COPY_UP;
+          run.distance = 8'd1;
+        end else if (choice < 45) begin
+          run.mode = MODE_COPY_LEFT;
+          run.distance = 8'($urandom_range(1, 8));
+        end else begin
+          run = predict_run($urandom_range(5));
+        end
       end else if (run_mix == 3) begin
         run = predict_run($urandom_range(1, 4));
       end else if (run_mix == 2) begin
