@@ -547,15 +547,18 @@ Where requests meet
        goes out of step with a sequence error.
      - Line timing, In step and out of step
    * - An early line while a restart packet waits for its line
-     - Sequence error. The waiting restart packet is discarded with the rest
-       of its packet.
+     - In step, or where the early line is line R, a sequence error, and the
+       waiting restart packet is discarded with the rest of its packet. An
+       early line R raises a second sequence error when the restart is
+       judged again. Out of step, an early line before R raises nothing,
+       and the restart still waits.
      - In step and out of step
    * - ``rx_rst_n`` against a commit
      - With E1 the first rising edge of ``rx_clk`` after the fall, a packet
        whose last word ``rx_frontend`` captures at E1 or earlier is kept, and
        one whose last word it captures at the third edge or later is dropped
        whole. Only a packet whose last word is captured at the second edge
-       may go either way, and it is kept where the fall meets the
+       may go either way, and it is dropped where the fall meets the
        synchronizer's setup time before E1. A packet is never cut.
      - Resets, Malformed packets
    * - ``rx_rst_n`` against a lane-enable or clear handshake

@@ -268,9 +268,16 @@ the current line counts as 4,095, so rows 0 to 2,047 are accepted. An
 accepted restart makes the slice wait for line R, mark every history slot
 empty, and output the packet's rows on lines R, R + 1 and so on. Lines before
 R are blanked. A restart whose R lies behind is discarded with a sequence
-error, and the slice stays or goes out of step. An early line that comes
-while a restart waits is a sequence error, and the waiting restart packet
-is discarded with the rest of its packet.
+error, and the slice stays or goes out of step.
+
+An early line that comes while a restart waits is a sequence error where the
+slice is in step or the early line is line R itself, and the waiting restart
+packet is then discarded with the rest of its packet. Where line R itself is
+early, a second sequence error follows: the slice judges the waiting
+restart again in the first cycle after the early line in which no row is
+being issued, finds R behind and discards it. Out of step that is the next
+cycle. Out of step, an early line before line R raises no event and only
+advances the line number, and the restart still waits for line R.
 
 A slice in step goes out of step, and raises the event named, when:
 
@@ -491,8 +498,8 @@ Let E1 be the first rising edge of ``rx_clk`` after ``rx_rst_n`` falls, and
 E2 and E3 the two after it. A packet whose last word ``rx_frontend``
 captures at E1 or earlier is committed and kept. A packet whose last word
 it captures at E3 or later is dropped whole. A packet whose last word it
-captures at E2 is kept where the fall meets the synchronizer's setup time
-before E1, and may be kept or dropped where the fall comes closer to E1
+captures at E2 is dropped where the fall meets the synchronizer's setup
+time before E1, and may be kept or dropped where the fall comes closer to E1
 than that. Committed packets are never lost.
 
 At the fall of ``rx_rst_n`` the receive side of the lane enable and clear
