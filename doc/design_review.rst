@@ -39,7 +39,7 @@ only removes margin.
      - The pointer that crosses to ``clk_core`` steps one word per ``rx_clk``
        cycle up to the committed pointer, so only one bit changes at a time
        (specification, Receive path).
-     - ``+test=cases +cases=config,overflow,small_packets`` (runs of
+     - ``config``, ``overflow`` and ``small_packets`` in ``+test=cases`` (runs of
        minimum-length packets), with assertions in the receive queues that
        the pointer crossing to ``clk_core`` steps by at most one word and
        never passes the committed one
@@ -67,7 +67,7 @@ only removes margin.
      - The engine forwards the word it has just finished to the context and
        to copy up at d = 1. The write buffer covers d = 2 and a width of two
        runs (specification, History).
-     - ``+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing`` and
+     - ``modes``, ``narrow_1``, ``narrow_2`` and ``odd_spacing`` in ``+test=cases`` and
        ``+test=corners +seed=1``, at widths 1 and 2 with predict runs and
        copy up at d = 1 and 2
      - Passed in the cluster sign-off run, on the RTL and both netlists.
@@ -113,7 +113,7 @@ only removes margin.
      - Each history slot keeps the width of the row written into it, and a
        word at or beyond that width reads as 0, in the RTL and in the model
        (specification, History).
-     - ``+test=cases +cases=config,overflow,small_packets`` and
+     - ``config``, ``overflow`` and ``small_packets`` in ``+test=cases`` and
        ``+test=corners +seed=1``, which widen and narrow the row in
        mid-stripe
      - Passed in the cluster sign-off run.
@@ -125,7 +125,7 @@ only removes margin.
      - Moderate
      - The predictor is the median edge detector of LOCO-I, given with its
        truth table (specification, Prediction).
-     - ``+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing``, every run
+     - ``modes``, ``narrow_1``, ``narrow_2`` and ``odd_spacing`` in ``+test=cases``, every run
        mode and all eight neighbourhoods
      - Passed in the cluster sign-off run.
    * - 8
@@ -139,9 +139,10 @@ only removes margin.
        (specification, Status events and Status flags).
      - ``+test=status``, which sets, clears and sets again each flag
      - Passed in the cluster sign-off run, with receive path errors in
-       ``status`` within 9 cycles. Covered only partly, because a slice event
-       and a clear cannot be placed in one cycle from the ports, so the
-       same-cycle rule is checked for the frame error alone.
+       ``status`` 41.6 to 49.7 ns after their capture edge against 41.5 to
+       58.6 ns. ``+test=same_cycle_clear`` sweeps a slice underrun over 17
+       cycles around the clear's arrival, and the flag stays set where the
+       two meet in one cycle.
    * - 9
      - The sheet gives the receiver's launch as 0.8 to 2.5 ns without
        corners. With a 2.5 ns view at slow alone, hold at slow looks 1.4 ns
@@ -191,7 +192,7 @@ only removes margin.
        goes out of step, blanks its lines and raises a sequence error, and a
        restart packet brings it back in step at the line it names
        (specification, Header and In step and out of step).
-     - ``+test=cases +cases=decode_errors,malformed,sequence``, ``overflow``
+     - ``decode_errors``, ``malformed`` and ``sequence`` in ``+test=cases``, ``overflow``
        in ``+test=cases``, and ``+test=edges +seed=1`` with a restart for the
        very next line after a sequence error
      - Passed in the cluster sign-off run.
@@ -257,3 +258,86 @@ only removes margin.
      - VDD 0.358%, VSS 0.341% and ``VDDA`` 0.075% against 2.0% (cluster
        sign-off run). With the slice's 0.043%, VDD reaches 0.401% of the
        3.0% (summed IR check).
+
+Review of the signed-off layouts
+--------------------------------
+
+Once both levels had passed sign-off, the layouts, records and scripts were
+read again against the requirements. The findings below are numbered on
+from the table above. None changed the architecture, and the RTL stayed as
+it was frozen but for the removal of one unused wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 9 25 19 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 18
+     - The interface description left nine meetings open, such as a packet
+       that ends within a few ``rx_clk`` edges of ``rx_rst_n`` falling, and
+       the testbench accepted either outcome there.
+     - Moderate
+     - Each is settled in the specification with its figure: the E1, E2,
+       E3 rule of the reset window, clears at that fall, the latencies of
+       events and clears, the cycle of the restart event, long ``line_sync``
+       pulses, the overflow check's pointer lag, the receive SRAM's port
+       margins, and ``test_mode`` changing only in reset.
+     - ``+test=sweep``, ``+test=status``, ``+test=slice_pins`` and
+       ``+test=test_mode``
+     - Passed in the release run. Two statements were wrong against the RTL
+       (the E2 case and an early line while a restart waits) and were
+       corrected in the specification.
+   * - 19
+     - A slice event and a status clear were never placed in one cycle, so
+       the rule that the flag stays set was checked only for a receive error.
+     - Minor
+     - None in the design. Both latencies are fixed for a clock phase, so a
+       sweep of the event's cycle meets the clear.
+     - ``+test=same_cycle_clear``
+     - Passed in the release run, with the offset that met the clear named
+       in the run's log.
+   * - 20
+     - The slice's register comparison with the RTL exempted every register
+       of two units, on the reason that synthesis used unreachable states.
+     - Minor
+     - The cause was the naming of unpacked array bits, which paired the
+       history slot flags with the wrong RTL registers. Synthesis now names
+       them as sign-off reads the RTL, and no register is exempted.
+     - ``rtl`` of the slice sign-off run
+     - All 1,696 registers proved in the release run.
+   * - 21
+     - The throughput figure came from a workload coded at 1.918:1, better
+       than the requirement's 1.9:1.
+     - Moderate
+     - The workload is coded at 1.8985:1 with every bit of framing counted.
+     - ``+test=workload``
+     - 32.0 pixels a cycle against 31.9 in the release run.
+   * - 22
+     - A clock gate wrapper stood in both file lists and the synthesis
+       script, with no instance.
+     - Minor
+     - The wrapper and its handling are removed.
+     - Both netlists, unchanged
+     - Same cells at both levels.
+   * - 23
+     - CI installed pytest but not NumPy, which the model imports, and never
+       checked the cluster's floorplan rules.
+     - Moderate
+     - CI installs every package it uses, and places the cluster on a slice
+       stand-in written from the slice's frozen outline and budgets, where
+       the cluster's floorplan check runs.
+     - CI from a fresh clone with an empty home folder
+     - Passed, with the check seen to fail on a planted slice turned R0.
+   * - 24
+     - Antennas across a slice's edge and metal density were never measured.
+     - Moderate
+     - The kit's antenna deck runs in its stricter reading on the cluster
+       GDS, and density is measured in the kit's windows on both GDS.
+     - Strict antenna run and density measurement of the release run
+     - No antenna marker. Density lies below the kit's minimum on Metal1 to
+       TopMetal1, which the chip's fill must cover (integration notes).
