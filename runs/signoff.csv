@@ -4,7 +4,7 @@ cluster,bench_pixels_per_cycle,32
 cluster,cell_area_um2,171053
 cluster,core_area_um2,5.06501e+06
 cluster,die_area_um2,5.2997e+06
-cluster,excepted_endpoints,1878
+cluster,excepted_endpoints,1786
 cluster,exceptions,11
 cluster,hold_slack_ns,0.106977
 cluster,max_delays_ns,8
