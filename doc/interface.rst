@@ -547,11 +547,10 @@ Where requests meet
        goes out of step with a sequence error.
      - Line timing, In step and out of step
    * - An early line while a restart packet waits for its line
-     - In step, or where the early line is line R, a sequence error, and the
-       waiting restart packet is discarded with the rest of its packet. An
-       early line R raises a second sequence error when the restart is
-       judged again. Out of step, an early line before R raises nothing,
-       and the restart still waits.
+     - A slice that waits for R is out of step, so an early line before R
+       raises nothing and the restart still waits. An early line R is a
+       sequence error, a second one follows when the restart is judged
+       again, and the packet is discarded with the rest of its rows.
      - In step and out of step
    * - ``rx_rst_n`` against a commit
      - With E1 the first rising edge of ``rx_clk`` after the fall, a packet

@@ -270,14 +270,14 @@ empty, and output the packet's rows on lines R, R + 1 and so on. Lines before
 R are blanked. A restart whose R lies behind is discarded with a sequence
 error, and the slice stays or goes out of step.
 
-An early line that comes while a restart waits is a sequence error where the
-slice is in step or the early line is line R itself, and the waiting restart
-packet is then discarded with the rest of its packet. Where line R itself is
-early, a second sequence error follows: the slice judges the waiting
-restart again in the first cycle after the early line in which no row is
-being issued, finds R behind and discards it. Out of step that is the next
-cycle. Out of step, an early line before line R raises no event and only
-advances the line number, and the restart still waits for line R.
+A slice that has accepted a restart is out of step until line R, also where
+it was in step before. An early line before line R therefore raises no event
+and only advances the line number, and the restart still waits for line R.
+An early line R is a sequence error, and a second sequence error follows:
+the slice judges the waiting restart again in the first cycle after the
+early line in which no row is being issued, finds R behind, and discards the
+packet with the rest of its rows. Where no row is in progress that is the
+next cycle.
 
 A slice in step goes out of step, and raises the event named, when:
 
