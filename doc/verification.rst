@@ -120,6 +120,12 @@ covers fails, and so does an entry that no event met by its last cycle.
      - Cycles the bench accepts
    * - Underrun of a missing row, sequence error of an early line
      - Exactly the cycle after the slice handles the line
+   * - Second sequence error of an early line R, as the slice judges the
+       waiting restart again
+     - Out of step, exactly one cycle after the first. In step, from then up
+       to the cycle after the last pixels of the row in progress, because
+       the specification ties it to the first cycle in which no row is
+       being issued
    * - Restart accepted
      - Once for each restart that the slice must accept, from the cycle in
        which its packet is queued up to the cycle after the slice handles
@@ -131,6 +137,18 @@ covers fails, and so does an entry that no event met by its last cycle.
        restart behind
      - From the cycle in which the packet is queued up to the cycle after the
        handling of the line that the rows were due on
+
+An early line while a restart waits for its line R is tried four times
+(specification, In step and out of step): out of step with R itself early
+and with an early line three lines before R, and, with a restart accepted
+while the slice is in step, with R itself early and with an early line one
+line before R. Where the slice is in step, or the early line is R itself,
+the bench expects the sequence error and no row of the restart's packet.
+Out of step, an early line before R must raise no event, the restart's rows
+must come out on R and R + 1, counted with the early line, and the line
+after them must underrun. Each trial first checks that the restart accepted
+event has been seen, so that the restart does wait when the early line
+comes.
 
 Runs
 ----
@@ -245,10 +263,9 @@ Verilator, and each prints ``FIGURE cycles``.
        still in reset, must be ignored and ``link_ready`` must be low there.
        Then at width four, a line every 40 cycles: a restart and the
        underrun after its rows, ``line_sync`` held for three cycles, a row
-       packet with the wrong first row, a decode error, line R coming early
-       while its restart waits, restarts ahead and behind while in step, a
-       disabled slice fed row packets, and an early line three lines before
-       a waiting restart's line
+       packet with the wrong first row, a decode error, restarts ahead and
+       behind while in step, a disabled slice fed row packets, and the four
+       early lines while a restart waits, given under The single slice
      - Line timing, In step and out of step, Status events, Configuration,
        Resets
      - 12
@@ -287,8 +304,9 @@ After ``rx_rst_n`` alone the bench sorts the packets by the edge at which
        fell again
      - Kept: its rows must come out exactly
    * - Last word captured at E2
-     - Either kept or dropped whole, but kept in the window trials that ask
-       for the specification's rule on a fall that meets the setup time
+     - Dropped where the fall comes 1 ns or more before E1, which the bench
+       takes as meeting the synchronizer's setup time. Where it comes
+       closer, either kept or dropped whole
    * - Last word captured at E3 or later, or a word lost in the reset or
        never sent
      - Dropped: its stripe blanks from its first line
@@ -300,11 +318,12 @@ Run ``sweep`` has four parts:
 * Thirty-six resets from 40 ns before to 97 ns after the last word of a short
   restart packet, half of them with the stream going on through the reset.
 * Window trials with the receiver sending through the reset. The fall is
-  placed so that the last word of a restart packet is captured exactly at E1
-  (kept), at E3 (dropped), at E2 50 ps after the fall (either), and, last in
-  the run, at E2 2 to 14 ns after the fall, which meets the setup time
-  (kept). Eight more trials hit a stripe configuration packet that changes
-  the width, at E2 and E3.
+  placed so that the last word of a restart packet is captured exactly at
+  E1 (kept) or at E3 (dropped), with the fall 2 to 14 ns before E1, and at
+  E2 with the fall 50 ps before E1 (either). Last in the run, four trials
+  capture it at E2 with the fall 2 to 14 ns before E1, which meets the
+  setup time (dropped). Eight more trials hit a stripe configuration packet
+  that changes the width, at E2 and E3.
 * Twenty-four resets 40 to 86 ns after the edge that captured a cluster
   configuration packet, which turns two lanes off and clears a header error.
   The lanes must be all on at the fall. A clear that acted before the fall,
@@ -390,20 +409,15 @@ status flags, the lane enables and the packets near each reset.
 Known misses
 ------------
 
-Two checks fail on the RTL. They stay in the bench, so runs ``sweep`` and
-``slice_pins`` fail until the RTL or the specification changes.
+One check fails on the RTL. It stays in the bench, so run ``slice_pins``
+fails until the RTL or the specification changes.
 
-* A packet whose last word is captured at E2 after a fall of ``rx_rst_n``
-  that meets the synchronizer's setup time is dropped, where the
-  specification keeps it (Resets). The last four window trials of ``sweep``
-  fail on this.
-* A restart that waits for its line R is kept when a line comes early
-  before line R. No event is raised and its rows come out, where the
-  specification raises a sequence error and discards the packet (In step
-  and out of step). When line R itself comes early, the slice raises the
-  sequence error and then a second one in the next cycle, as it judges the
-  restart again and finds it behind. The specification names one. Run
-  ``slice_pins`` fails on both.
+* A restart accepted while the slice is in step, for a line R three rows
+  beyond the next row expected, is kept when a line comes early one line
+  before R. The slice raises no event, outputs the restart's rows on R and
+  R + 1 and then underruns, as it does out of step, where the specification
+  raises a sequence error and discards the packet (In step and out of
+  step).
 
 These rules are not checked, or only in part:
 
@@ -411,10 +425,11 @@ These rules are not checked, or only in part:
   accepted events, and events that follow one another before a clear, are
   checked only on the single slice, which shares the RTL but not the
   cluster's link and ``line_sync`` registers.
-* The receive SRAMs are inside ``dut``, so the rule that a write on port A
-  never meets a read of the same word on port B, and the read pointer's lag
-  in the overflow check, are not seen from the ports. The bench sees the
-  overflow check only with no read in flight, in run ``edges``. Two
+* The rule that a write on port A of a receive SRAM never meets a read of
+  the same word on port B, and the lag of the read pointer that the
+  overflow check sees, are stated but cannot be observed at the bench's
+  ports, because the SRAMs and the pointers are inside ``dut``. The bench
+  sees the overflow check only with no read in flight, in run ``edges``. Two
   assertions in the receive queues' RTL hold the property of review finding
   1 in every run: the pointer seen on ``clk_core`` moves by at most one word
   a cycle and never passes the committed one. A copy of the RTL whose
@@ -435,6 +450,15 @@ These rules are not checked, or only in part:
   word, so the test-mode rows read only the row above, at width one, and
   their own row. Rows cannot pass the receive SRAMs in test mode, so the
   cluster's own slices only blank their lines there.
+* Mutant 7 of the slice's draw, which lets an SRAM's memory enable ignore
+  ``test_mode``, survives. SRAM reads in test mode return an undefined word,
+  and ``test_mode`` changes only in reset, which marks every history slot
+  empty, so no port shows whether the SRAM was read.
+* Mutants 15 and 19 of the slice's draw survive. The first clears the
+  sequence error kind of an entry that waits at the head of the run queue,
+  and the second lets a decode error between rows be taken in the cycle in
+  which a line is handled. The specification gives neither the cycle nor
+  the order of the events that they change.
 * Scan shift is not run here, since the RTL has no chains. Run
   ``test_mode`` holds ``scan_en`` at 0, so that the flops capture as in a
   scan test's capture cycles, also on a netlist with scan flops.

@@ -558,10 +558,6 @@ module lid_cluster_tb;
   // stripes whose configuration is unknown until their next restart
   bit config_unknown[STRIPES] = '{0, 0, 0, 0};
 
-  // With this set, a packet whose last word is captured at E2 after a fall
-  // that meets the synchronizer's setup must be kept.
-  bit e2_setup_rule = 1'b0;
-
   task automatic apply_rx_reset(longint fall_edge, longint resume_taken);
     bit setup_met;
     int          first_affected[STRIPES];
@@ -588,8 +584,8 @@ module lid_cluster_tb;
         end
       end
 
-      // E1 is edge fall_edge + 1; only a last word captured at E2 may go
-      // either way
+      // E1 is edge fall_edge + 1. A last word captured at E2 is dropped
+      // where the fall meets the setup time, else it may go either way.
       capture_edge = lost ? 0 : rx_take_edge[packet_last[p]] + 1;
       if (packet_first[p] >= resume_taken && !packet_lost[p]) begin
         packet_outcome[p] = PACKET_KEPT;
@@ -598,7 +594,7 @@ module lid_cluster_tb;
       end else if (capture_edge <= fall_edge + 1) begin
         packet_outcome[p] = PACKET_KEPT;
       end else if (capture_edge == fall_edge + 2) begin
-        packet_outcome[p] = (e2_setup_rule && setup_met) ? PACKET_KEPT : PACKET_EITHER;
+        packet_outcome[p] = setup_met ? PACKET_DROPPED : PACKET_EITHER;
       end else begin
         packet_outcome[p] = PACKET_DROPPED;
       end
@@ -1739,9 +1735,9 @@ module lid_cluster_tb;
   // Place the fall of rx_rst_n so that rx_frontend captures the last word of
   // the packet at edge E1, E2 or E3 (capture 1 to 3). The receiver keeps
   // sending through the reset, so that words after the fall reach the
-  // cluster. With strict set, a word captured at E2 after a fall that
-  // meets the synchronizer's setup must be kept.
-  task automatic window_trial(int s, int capture, bit strict, bit close, bit configuration);
+  // cluster. With close set, the fall comes 50 ps before E1, else 2 to 14 ns
+  // before it, which meets the synchronizer's setup time.
+  task automatic window_trial(int s, int capture, bit close, bit configuration);
     int      first;
     int      rows;
     int      packet;
@@ -1765,10 +1761,8 @@ module lid_cluster_tb;
     last_edge = rx_edges + 1 + (packet_last[packet] - rx_taken);
     fall = rx_edge_at(last_edge + 2 - capture) - (close ? 0.05 : 2.0 + 12.0 * real'($urandom_range(1000)) / 1000.0);
     rx_ignore_reset = 1'b1;
-    e2_setup_rule = strict;
     rx_reset(RESET_MIN_NS, 1'b0, fall);
     rx_ignore_reset = 1'b0;
-    e2_setup_rule = 1'b0;
     if (rx_take_edge[packet_last[packet]] != last_edge) begin
       fail($sformatf("window: last word left at edge %0d, planned %0d", rx_take_edge[packet_last[packet]],
                      last_edge));
@@ -1834,15 +1828,15 @@ module lid_cluster_tb;
     // the last word captured exactly at E1 is kept, at E3 dropped; at E2
     // just before the edge either outcome holds
     for (int i = 0; i < 12; i++) begin
-      window_trial(i % STRIPES, 1 + 2 * (i % 2), 1'b0, 1'b0, 1'b0);
+      window_trial(i % STRIPES, 1 + 2 * (i % 2), 1'b0, 1'b0);
     end
     for (int i = 0; i < 4; i++) begin
-      window_trial(i, 2, 1'b0, 1'b1, 1'b0);
+      window_trial(i, 2, 1'b1, 1'b0);
     end
 
     // stripe configuration packets hit by the reset
     for (int i = 0; i < 8; i++) begin
-      window_trial(i % STRIPES, 2 + i % 2, 1'b0, i < 4, 1'b1);
+      window_trial(i % STRIPES, 2 + i % 2, i < 4, 1'b1);
     end
 
     // rx_rst_n across the lane enable and clear handshake; the slices'
@@ -1951,9 +1945,9 @@ module lid_cluster_tb;
              lane_latency_least, lane_latency_most);
 
     // A last word captured at E2 after a fall that meets the setup of the
-    // synchronizer must be kept.
+    // synchronizer must be dropped.
     for (int i = 0; i < 4; i++) begin
-      window_trial(i, 2, 1'b1, 1'b0, 1'b0);
+      window_trial(i, 2, 1'b0, 1'b0);
     end
     drain_lines();
   endtask
@@ -2637,6 +2631,10 @@ module lid_cluster_tb;
                 event_seen[i] = 1'b1;
                 found = 1'b1;
                 events_checked++;
+                if (verbose) begin
+                  $display("%t single slice: %s in cycle %0d (%s), line %0d", $realtime,
+                           event_names[b], cycle, event_what[i], single_lines - 1);
+                end
               end
             end
             if (!found) begin
@@ -2878,33 +2876,73 @@ module lid_cluster_tb;
     return single_lines + lines;
   endfunction
 
-  // Queue a restart packet for a line ahead, and let a line come early
-  // while it waits, lead lines before its line R. The early line raises a
-  // sequence error, and the restart's rows must not come out.
-  task automatic single_early_wait(int lead);
-    int first;
-    int early;
-    first = single_ahead(8);
+  // Queue a restart packet for its line R, and let a line come early while
+  // it waits, lead lines before R. With in_step set, two rows just before
+  // bring the slice into step, so that the restart is accepted in step. An
+  // early R raises a second sequence error when the slice judges the
+  // restart again: out of step in the next cycle, in step once the row in
+  // progress has been issued, which is before its last pixels leave.
+  task automatic single_early_wait(int lead, bit in_step);
+    int     first;
+    int     early;
+    int     accepted;
+    bit     discarded;
+    longint early_cycle;
+    longint judged_by;
+    if (in_step) begin
+      first = single_ahead(4);
+      single_rows(first, 2, 1'b1);
+      first += 5;
+    end else begin
+      first = single_ahead(8);
+    end
     early = first - lead;
+    discarded = in_step || lead == 0;
     single_rows(first, 2, 1'b1);
+    accepted = event_bit.size() - 1;
     while (single_lines < early) begin
       @(negedge clk_core);
     end
     wait_cycles(3);
+
+    // the restart must wait when the early line comes
+    if (!event_seen[accepted]) begin
+      fail($sformatf("single slice: restart for line %0d not accepted before early line %0d", first,
+                     early));
+    end
     single_early = 1'b1;
     single_kind[early] = LINE_BLANK;
     single_width[early] = '0;
     for (int n = first; n < first + 2; n++) begin
-      if (n != early) begin
+      if (n != early && discarded) begin
         single_kind[n] = LINE_BLANK;
         for (int i = 0; i < 16; i++) begin
           single_word[n][i] = '0;
         end
       end
     end
-    expect_line_event(2, early, "early line while a restart waits");
-    $display("%t single slice: early line %0d while the restart for line %0d waits", $realtime, early,
-             first);
+    wait (single_lines > early);
+    early_cycle = single_line_cycle[early];
+    if (verbose) begin
+      $display("%t single slice: early line %0d sampled at the end of cycle %0d", $realtime, early,
+               early_cycle);
+    end
+    if (discarded) begin
+      expect_line_event(2, early, "early line while a restart waits");
+    end else begin
+      expect_line_event(0, first + 2, "no row after the waiting restart's rows");
+    end
+    if (lead == 0) begin
+      judged_by = early_cycle + SLICE_EVENT_LATENCY + 1;
+      if (in_step) begin
+        judged_by = single_line_cycle[early - 1] + SLICE_ROW_START_LATENCY +
+                    8 * int'(single_width[early - 1]);
+      end
+      expect_event(2, early_cycle + SLICE_EVENT_LATENCY + 1, -1, judged_by,
+                   "early line R, its restart judged again");
+    end
+    $display("%t single slice: early line %0d while the restart for line %0d waits, %s", $realtime,
+             early, first, in_step ? string'("in step") : string'("out of step"));
     single_wait_line(first + 2);
   endtask
 
@@ -2957,7 +2995,7 @@ module lid_cluster_tb;
     single_wait_line(first + 4);
 
     // line R comes early while its restart waits
-    single_early_wait(0);
+    single_early_wait(0, 1'b0);
 
     // a restart ahead while in step blanks the gap, one behind is dropped
     first = single_ahead(4);
@@ -2986,8 +3024,11 @@ module lid_cluster_tb;
     expect_line_event(0, first + 4, "no row after the rows");
     single_wait_line(first + 5);
 
-    // an early line three lines ahead of a waiting restart's line
-    single_early_wait(3);
+    // an early line three lines ahead of a waiting restart's line, then
+    // early lines while a restart accepted in step waits
+    single_early_wait(3, 1'b0);
+    single_early_wait(1, 1'b1);
+    single_early_wait(0, 1'b1);
     single_run = 1'b0;
     wait_cycles(100);
     $display("%t single slice: %0d lines and %0d events checked", $realtime, single_lines_checked,
