@@ -54,7 +54,7 @@ only removes margin.
      - A row packet carries up to 64 whole rows packed without padding, in at
        most 127 payload words. The 1.9:1 figure counts every bit on the link,
        framing included (specification, Stream format).
-     - ``+test=workload``, 200 lines of full-width rows coded at 1.918:1 with
+     - ``+test=workload``, 200 lines of full-width rows coded at 1.8985:1 with
        framing, which hold the link at 99%
      - 32.0 pixels per cycle against the goal of 31.9, on the RTL and on the
        synthesized and routed netlists (cluster sign-off run).

@@ -450,7 +450,7 @@ of 1,024 pixels takes 128 cycles at 8 pixels a cycle.
 Read without framing, four rows a packet would need 68.9 words per row time,
 101% of the link. Framing of about 1.2% is reached only by packets near the
 payload limit (1.3% at seven rows). At four rows a packet it is 2.2%. The
-workload run of the testbench (``+test=workload``), coded at 1.918:1 with
+workload run of the testbench (``+test=workload``), coded at 1.8985:1 with
 framing, gives 32.0 pixels per cycle over the four stripes against a goal of
 31.9 (cluster sign-off run).
 

@@ -30,11 +30,38 @@ After (whole runs 10 and 11)::
   cluster  PASS mutants  all 100 %, control 100 %
   slice    PASS mutants  all 90 %, control 95 %
 
-Four slice survivors stay, three of the 30 drawn and one of the 20 in
-control logic, each with its reason. ``line_sync_q`` without a
-reset cannot be seen: the input register clocks zeros through every reset,
-which lasts at least nine cycles. A held entry kind and the line-event
-guard of an error entry change only which of two merged status events a
-restart raises, and the cluster shows the same flag either way. The history
-phase decode loads a mask register that is overwritten before use. The
-RTL was not changed for any mutant.
+Four slice survivors stayed then, three of the 30 drawn and one of the 20
+in control logic. The RTL was not changed for any mutant.
+
+Later bench
+-----------
+
+The bench later gained a slice of its own, checked at its own ports, and
+checks of every slice event against the specification. The runs of the
+release then gave (release run)::
+
+  cluster  PASS mutants  all 100 %, control 100 %
+  slice    PASS mutants  all 90 %, control 95 %
+
+``line_sync_q`` without a reset is now caught, by a ``line_sync`` in the
+first edges after reset at the bench's own slice. Four slice survivors stay:
+
+============================================= ==============================================
+Survivor                                      Why no test tells it apart
+============================================= ==============================================
+the SRAM enable ignores ``test_mode``         SRAM reads in test mode are undefined, and
+                                              ``test_mode`` changes only while ``rst_n`` is
+                                              low, which empties the history
+a held entry kind (``head_kind[1]`` at 0)     it drops only the sequence error of a wrong-row
+                                              packet whose marker meets an early line in one
+                                              cycle, where the specification does not say
+                                              whether the packet was read in step
+the line-event guard of an error entry        it moves the decode error and restart events of
+                                              a bad first run one cycle earlier when they
+                                              meet a line, a cycle that the specification
+                                              does not give
+the phase compare of the copy-up load         its extra loads of the error-mask register are
+                                              overwritten or repeat the same word before the
+                                              engine takes it (Closure of the signed-off
+                                              layouts, Logic without function)
+============================================= ==============================================

@@ -52,8 +52,11 @@ The ``rtl`` failure lies in synthesis, not in the layout: the routed netlist
 equals the synthesized one (``equiv`` passes), and the project's equivalence
 run proves the routed netlist equal to the RTL from reset. The registers
 that differ (the error mask, the history slot valid bits and the context
-selection) differ only in states that are never reached from reset. They
-are listed under ``[[retimed]]`` in the slice's configuration, and a rerun
-of ``--only rtl`` on the same layout passed (6 of 6 items).
+selection) were taken then to differ only in states that are never reached
+from reset, and were listed under ``[[retimed]]`` in the slice's
+configuration, after which a rerun of ``--only rtl`` on the same layout
+passed (6 of 6 items). The cause was found later to be the names of
+unpacked array bits, and no register is listed any more (Closure of the
+signed-off layouts).
 
 The mutant survivors are listed in the run record of the mutant runs.

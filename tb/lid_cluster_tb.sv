@@ -2878,7 +2878,9 @@ module lid_cluster_tb;
 
   // Queue a restart packet for its line R, and let a line come early while
   // it waits, lead lines before R. With in_step set, two rows just before
-  // bring the slice into step, so that the restart is accepted in step. An
+  // bring the slice into step, so that the restart is accepted in step. The
+  // accepted restart puts the slice out of step either way, so an early
+  // line before R raises nothing and the rows still come out from R. An
   // early R raises a second sequence error when the slice judges the
   // restart again: out of step in the next cycle, in step once the row in
   // progress has been issued, which is before its last pixels leave.
@@ -2897,7 +2899,7 @@ module lid_cluster_tb;
       first = single_ahead(8);
     end
     early = first - lead;
-    discarded = in_step || lead == 0;
+    discarded = lead == 0;
     single_rows(first, 2, 1'b1);
     accepted = event_bit.size() - 1;
     while (single_lines < early) begin
