@@ -11,18 +11,26 @@ the pins is given in the specification and in the interface description, and
 the derivation of every size and budget in the physical plan.
 
 Both levels are signed off, and the project's own checks pass on the same
-layouts. The last section lists what remains open.
-Figures below name the run that gave them, as the physical plan defines them
-(slice sign-off run, cluster sign-off run, cluster flow).
+layouts. The last section lists what rests on stand-ins and estimates.
+Every figure below comes from the release run of release 1.0 (``make
+signoff`` and ``make all`` on a clean checkout, run record Release 1.0 run), and
+names the check or stage that gave it: the slice sign-off run, the cluster
+sign-off run, the cluster flow, or one of the project's own checks.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views below from the routed databases of both
 levels into ``build/handoff/``, with a checksum of every file and a list of
-where each came from. It fails if the cluster was built with other slice
-views than the slice's own. ``make all`` builds the slice to its views and
-the cluster to GDS, and then makes the hand-off.
+where each came from. ``make all`` builds the slice to its views and the
+cluster to GDS, and then makes the hand-off. Before it copies anything, the
+hand-off fails if the cluster was built with other slice views than the
+slice's own, if a timing view lacks a pin or orders its corners wrongly, if
+a view's boundary figures stray from flat timing, or if an abstract's pins
+and obstructions disagree with its GDS. After it, the folder is read back
+as you would use it: the abstracts and Liberty views linked under a small
+top at each corner, the netlists timed with their SPEF and constraints, the
+receiver's stub against its LEF, and the GDS cells counted.
 
 .. list-table::
    :header-rows: 1
@@ -54,31 +62,45 @@ the cluster to GDS, and then makes the hand-off.
      - extracted parasitics for each corner
    * - SDC
      - functional and shift constraints, every budget resolved
-     - functional and shift constraints, every budget resolved, and the
-       constraint files they were read from
+     - functional and shift constraints, every budget resolved
    * - Receiver
      - none
      - the project's own LEF, Liberty (three corners) and Verilog stub of
        ``lid_rx_phy``, written from the receiver's sheet
    * - Budget table
-     - every slice port of each mode, with the part of the cycle that the
-       cluster keeps and the part that the slice keeps
-     - the port budgets below, and the cluster's SDC
+     - ``budgets.csv`` and ``budgets.rst`` at the top of the folder: every port of the cluster and
+       of the slice in each mode, with its budget and its worst slack
+       (setup at slow, hold at slow and fast), from flat timing of both levels
+       and from the slice timed alone, and the commit and run that gave it
+     - the same table
 
 The extraction rules of the kit are nominal only, so the sign-off runs take
 the slow and fast parasitics as the nominal capacitance times 1.12 and 0.88.
-You can time the chip against the
-cluster's Liberty views, or flat with the netlists and SPEF of both levels,
-which is how the cluster's own flat timing is built.
+The timing views and the handed-over SPEF are written from the nominal
+extraction, so their boundary figures lie up to 6% on the fast side of
+flat timing on the sign-off extraction at the slow corner (hand-off view
+check). Their clock-to-output carries no on-chip variation, so apply your
+own derate to it. For the final check, time the chip flat with the netlists
+and SPEF of both levels, which is how the cluster's own flat timing is
+built.
 
 Placement in the chip
 ---------------------
 
-The views are built for the cluster placed R0, with its west edge facing the
-serial lanes and its east edge, which carries no pins, facing the next
-cluster. It uses every routing layer up to TopMetal2, so no chip net may
-cross it. The 20.16 um along its west
-edge beside the receiver is the receiver's halo, inside the outline.
+The chip holds four clusters. Each cluster's west edge takes the serial
+lanes, ``VDDA`` and the supply feeds, and its east edge, which carries no
+pins, meets the next cluster. Place them in two mirrored pairs: the first
+cluster of a pair R0 and the second mirrored about the vertical axis (MY),
+so that the two east edges abut and both west edges face the chip's lanes
+and grid. The abstract carries no symmetry statement, so allow the mirrored
+orientation in your placer. The TopMetal2 straps of both clusters of a pair
+lie at the same heights and run to the east edge, so they join across it.
+No signal wire of the cluster comes within 960 um of the east edge, where
+only the slices' own wiring and the straps lie (routed cluster DEF).
+
+The cluster uses every routing layer up to TopMetal2, so no chip net may
+cross it. The 20.16 um along its west edge beside the receiver is the
+receiver's halo, inside the outline.
 
 .. list-table::
    :header-rows: 1
@@ -130,11 +152,34 @@ Supplies
 
 VDD and VSS are the horizontal TopMetal2 straps of the cluster, 16 um wide,
 a VDD and a VSS strap 4 um apart in every 124 um of height, with the first
-VDD strap centred at y = 49.89 um (cluster flow). Join them to the chip grid
-at their west and east ends. Every strap reaches the east edge. All but one
-pair reach the west edge. The pair level with the lanes (VDD at
-y = 1041.89 um, VSS at 1061.89 um) starts 34 um in from it, east of the
-receiver's pins.
+VDD strap centred at y = 49.89 um (cluster flow). Feed them from the chip
+grid at their west ends only. The east ends meet the mirrored neighbour's
+straps, which are a load and not a supply. Every strap reaches the east
+edge. All but one pair reach the west edge. The pair level with the lanes
+(VDD at y = 1041.89 um, VSS at 1061.89 um) starts 34 um in from it, east of
+the receiver's pins, and takes no feed.
+
+The 16 VDD and 16 VSS feed points carry the currents below at the
+workload's power (summed IR check, from the cluster sign-off run's solver).
+The two pairs nearest the receiver carry three times the others, because
+the receiver's 36 mW stand-in (Receiver, below) is drawn there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Net
+     - All feeds
+     - Each feed point
+   * - VDD
+     - 94.4 mA
+     - 3.7 to 5.5 mA, and 14.3 and 13.8 mA at y = 917.89 and 1165.89 um
+   * - VSS
+     - 94.4 mA
+     - 3.8 to 5.7 mA, and 14.6 and 12.4 mA at y = 937.89 and 1185.89 um
+   * - ``VDDA``
+     - 30.0 mA
+     - one pin, 10 um wide, at y = 973 to 983 um
 
 The static IR limit of the requirement, 3.0% on every net, is divided between
 the levels because their drops add. The straps are sized to be fed at the
@@ -192,14 +237,22 @@ must allow for at the ``clk_core`` pin.
      - Slow
      - Typical
      - Fast
-   * - Mean arrival of ``clk_core`` at the port registers
-     - 2.891 ns
-     - 1.785 ns
-     - 1.182 ns
+   * - Mean arrival of ``clk_core`` at the port registers, functional mode
+     - 2.713 ns
+     - 1.674 ns
+     - 1.109 ns
    * - Largest distance of a port register from that mean
-     - 0.043 ns
-     - 0.031 ns
-     - 0.026 ns
+     - 0.071 ns
+     - 0.044 ns
+     - 0.033 ns
+   * - Mean arrival in shift mode
+     - 2.731 ns
+     - 1.688 ns
+     - 1.120 ns
+   * - Largest distance from that mean in shift mode
+     - 0.089 ns
+     - 0.058 ns
+     - 0.044 ns
 
 Each input is timed as driven by ``sg13g2_buf_4`` and each output loaded
 with 20 fF. The least delay is 0 ns on every port.
@@ -209,33 +262,42 @@ with 20 fF. The least delay is 0 ns on every port.
    :widths: 34 26 20 20
 
    * - Ports
-     - Budget in the functional mode
+     - Budget
      - Setup slack at slow
      - Hold slack at fast
    * - ``line_sync``
      - input delay 3.4 ns
-     - +3.628 ns
-     - +0.107 ns
+     - +3.500 ns
+     - +0.157 ns
    * - ``dose_in[127:0]``
      - input delay 3.8 ns
-     - +2.957 ns
-     - +0.202 ns
+     - +2.907 ns
+     - +0.147 ns
    * - ``status[7:0]``
      - output delay 3.8 ns
-     - +1.994 ns
-     - +0.207 ns or more
+     - +1.674 ns
+     - +0.250 ns
    * - ``pix_data[31:0]``, ``pix_row_start[3:0]``
      - output delay 4.25 ns
-     - +3.027 ns
-     - +0.207 ns or more
+     - +2.872 ns
+     - +0.123 ns
    * - ``dose_out[127:0]``
      - output delay 3.8 ns
-     - +3.222 ns
-     - +0.207 ns
-   * - ``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_en`` in shift mode
-     - 10 ns each way
-     - +36.94 ns
-     - +0.139 ns
+     - +2.881 ns
+     - +0.130 ns
+   * - ``scan_in[11:0]`` in shift mode
+     - input delay 10 ns
+     - +35.910 ns
+     - +0.165 ns
+   * - ``scan_out[11:0]`` in shift mode
+     - output delay 10 ns
+     - +35.940 ns
+     - +0.226 ns
+
+The slack is the worst bit of each group, from flat timing of both levels
+on the sign-off extraction (budget table of the hand-off set, which gives
+every bit of every cluster and slice port in both modes, with hold at slow
+too).
 
 ``dose_out`` follows ``dose_in`` by exactly two cycles. ``rst_n`` and
 ``rx_rst_n`` are asynchronous and have no budget at the pins. Inside the
@@ -261,9 +323,11 @@ Modes
      - 1
      - 20 MHz. A clock mux moves the ``rx_clk`` domain onto ``clk_core``.
 
-While ``test_mode`` is 1, every reset synchronizer is bypassed and each
-domain takes its reset straight from ``rst_n``, so hold ``rst_n`` and
-``rx_rst_n`` high while you shift. Every SRAM's memory enable is held low in
+Change ``test_mode`` only while ``rst_n`` is low, because it switches the
+receive domain's clock through a plain multiplexer, and reset the cluster
+again before functional operation. While ``test_mode`` is 1, every reset
+synchronizer is bypassed and each domain takes its reset straight from
+``rst_n``, so hold ``rst_n`` and ``rx_rst_n`` high while you shift. Every SRAM's memory enable is held low in
 test mode. The chains are stitched after the floorplan, so the scan paths
 exist only in the layout netlists, and the equivalence checks compare the
 netlists with ``test_mode`` and ``scan_en`` at 0.
@@ -310,17 +374,74 @@ slice, releases a reset through its own two-stage synchronizer, and
 ``rx_reset`` stays high at the receiver for 16 ``clk_core`` cycles after the
 release has reached ``clk_core``. The cluster takes a ``line_sync`` from the
 fourth rising edge of ``clk_core`` after ``rst_n`` rises and ignores earlier
-ones. After ``rst_n`` every slice blanks its lines until a restart packet
-reaches it. The specification gives what each reset clears and keeps
-(Resets), and the dose bus passes through either reset unchanged.
+ones (the second edge in test mode). After ``rst_n`` every slice blanks its
+lines until a restart packet reaches it. A fall of ``rx_rst_n`` keeps every
+committed packet and drops the packet being written, and returns the lane
+enables to all on at once. The specification gives what each reset clears
+and keeps (Resets), and the dose bus passes through either reset unchanged.
+``line_sync`` is sampled as a level, so give it as a one-cycle pulse.
 
-What is not signed off
-----------------------
+Metal fill
+----------
+
+Neither GDS holds metal fill, and the chip's fill must supply it. Measured
+in the kit's density windows (800 x 800 um, stepped by 400 um) against its
+density rules, the cluster lies below the minimum on Metal1 to Metal5 and
+TopMetal1, and no window is above a maximum (density measurement).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 24 38
+
+   * - Layer
+     - Whole cluster
+     - Windows
+     - Kit minimum
+   * - Metal1
+     - 23.8%
+     - 20.4 to 28.2%, 15 of 31 below
+     - 35% overall (M1.j), 25% in any window (M1Fil.h)
+   * - Metal2 to Metal5
+     - 11.3 to 18.2%
+     - 3.6 to 25.0%, all 31 below
+     - 35% overall (Mn.j), 25% in any window (MnFil.h)
+   * - TopMetal1
+     - 8.4%
+     - 5.1 to 14.8%
+     - 25% overall (TM1.c)
+   * - TopMetal2
+     - 25.8%
+     - 24.0 to 28.0%
+     - 25% overall (TM2.c), met
+
+The SRAMs already reach 37 to 48% on Metal1 to Metal4. Your fill must cover
+the logic of the four slices (Metal1 21%, Metal2 to Metal5 3 to 7%) and the
+cluster's own logic and channels (Metal1 13%, Metal2 to Metal5 3 to 10%),
+Metal5 over the receive SRAMs (3.7%), and TopMetal1 over the whole outline.
+The lowest windows lie along the west edge. Leave the receiver's outline to
+its own layout, and keep fill below TopMetal2 out of its 20 um halo, where
+no routing may run. TopMetal2 meets its minimum by less than one point, so
+keep it at 25% or more where you fill around the cluster.
+
+Antennas across the slice edges
+-------------------------------
+
+The abstract of a hardened slice carries no antenna figures, so the
+router's antenna check cannot see a net that crosses a slice's edge. The
+kit's antenna deck, in a stricter reading in which a driver joined only by a
+higher metal does not count, found no gate at or over its limit in the
+merged cluster GDS (strict antenna run). The deck reports only nets at or
+over a rule's limit, so the worst ratio is known only to be under 200.
+
+What rests on stand-ins and estimates
+-------------------------------------
 
 The slice sign-off run and the cluster sign-off run both give SIGNOFF PASS,
-and flat timing across both levels, the summed IR drop, the scan shift
-through all 12 routed chains and the four-state reset check pass on the same
-routed databases. The items below are still open.
+also with the release bars, and flat timing across both levels, the summed
+IR drop, the scan shift through all 12 routed chains, the four-state reset
+check, both floorplan checks and the strict antenna run pass on the same
+routed databases. Nothing is listed as open in the sign-off configurations.
+The items below rest on stand-ins or estimates, or are left to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +449,6 @@ routed databases. The items below are still open.
 
    * - Item
      - State
-   * - Event and clear in one cycle
-     - Listed as pending in the sign-off configuration. A slice event and a
-       status clear cannot be placed in one ``clk_core`` cycle from the
-       ports, so the testbench checks the rule only for the frame error and
-       the clear that one receiver word raises.
    * - Receiver
      - A black box in DRC and LVS. Its LEF, Liberty and stub are the
        project's own, written from its sheet, its inputs carry no antenna
@@ -340,7 +456,12 @@ routed databases. The items below are still open.
        figures that involve it are estimates until the mixed-signal team's
        views replace them.
    * - Density
-     - Metal density was not checked in either run.
+     - Measured, and below the kit's minimum on Metal1 to TopMetal1 (Metal
+       fill, above). The chip's fill must cover it.
    * - Power activity
      - Taken from a simulation without cell delays, so glitch power is left
        out.
+   * - Timing views
+     - Written from the nominal extraction and without on-chip variation on
+       clock-to-output, so they are a few percent on the fast side of flat
+       timing at the slow corner (Hand-off views, above).

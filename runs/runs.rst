@@ -139,6 +139,66 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - Both levels signed off
+   * - 13
+     - slice, synthesis trials
+     - register comparison of nine synthesis settings
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure of the signed-off layouts
+   * - 14
+     - slice
+     - sign-off with array bits named by place: SIGNOFF PASS
+     - +0.293
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 211,955
+     - Closure of the signed-off layouts
+   * - 15
+     - cluster
+     - sign-off on the rebuilt slice: SIGNOFF PASS
+     - +0.885
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 169,180
+     - Closure of the signed-off layouts
+   * - 16
+     - cluster, slice stand-in
+     - placement in CI, floorplan check
+     - -0.501, scan outputs
+     - -
+     - -, no tree
+     - -
+     - -
+     - -
+     - Closure of the signed-off layouts
+   * - 17
+     - cluster
+     - strict antenna run and metal density
+     - -
+     - -
+     - -
+     - -
+     - 0 antenna markers
+     - -
+     - Closure of the signed-off layouts
+   * - 18
+     - both
+     - release run: SIGNOFF PASS at each level
+     - +0.293 slice, +0.885 cluster, +0.292 flat
+     - 0
+     - +0.091 slice, +0.079 cluster
+     - 0
+     - 0
+     - 211,955 slice, 169,180 cluster
+     - Release 1.0 run
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
