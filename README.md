@@ -59,7 +59,9 @@ four-state reset check, the floorplan checks of both levels, the strict
 antenna run and the metal density measurement. The register comparison
 with the RTL proves every register of both levels. The interface
 description states the outcome of every meeting, and the testbench checks
-each one as stated. The RTL is frozen; the outlines stand as limits.
+each one that its ports can show; the verification plan's known misses list
+the two it cannot see (the receive SRAM's port margins and the overflow
+check's pointer lag). The RTL is frozen; the outlines stand as limits.
 
 Open, with nothing listed in the sign-off configurations:
 
