@@ -255,9 +255,9 @@ only removes margin.
        plan, Power grid).
      - Static IR drop of the cluster sign-off run, with the west ends as the
        only sources
-     - VDD 0.358%, VSS 0.341% and ``VDDA`` 0.075% against 2.0% (cluster
-       sign-off run). With the slice's 0.043%, VDD reaches 0.401% of the
-       3.0% (summed IR check).
+     - VDD 0.347%, VSS 0.331% and ``VDDA`` 0.075% against 2.0% (cluster
+       sign-off run of the release). With the slice's 0.050%, VDD reaches
+       0.397% of the 3.0% (summed IR check).
 
 Review of the signed-off layouts
 --------------------------------
@@ -309,7 +309,7 @@ it was frozen but for the removal of one unused wrapper.
        history slot flags with the wrong RTL registers. Synthesis now names
        them as sign-off reads the RTL, and no register is exempted.
      - ``rtl`` of the slice sign-off run
-     - All 1,696 registers proved in the release run.
+     - All 1,700 registers proved in the release run.
    * - 21
      - The throughput figure came from a workload coded at 1.918:1, better
        than the requirement's 1.9:1.

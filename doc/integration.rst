@@ -198,21 +198,21 @@ budget.
      - Run
    * - Slice
      - 1.0%
-     - VDD 0.043%, VSS 0.050%
+     - VDD 0.050%, VSS 0.041%
      - slice sign-off run
    * - Cluster, fed from the west ends
      - 2.0%
-     - VDD 0.358%, VSS 0.341%, ``VDDA`` 0.075%
+     - VDD 0.347%, VSS 0.331%, ``VDDA`` 0.075%
      - cluster sign-off run
    * - Both levels
      - 3.0%
-     - VDD 0.401%, VSS 0.391%
+     - VDD 0.397%, VSS 0.371%
      - summed IR check
 
 ``VDDA`` supplies the receiver alone at 1.2 V and 30 mA, through its own pin
-on the west edge, and must not be joined to VDD. The cluster draws 115.3 mW
+on the west edge, and must not be joined to VDD. The cluster draws 113.4 mW
 on the workload at the typical corner (cluster sign-off run). That figure
-holds 14.92 mW for each slice and a stand-in of 36 mW for the receiver, whose
+holds 14.40 mW for each slice and a stand-in of 36 mW for the receiver, whose
 sheet gives no VDD current, so the power and the IR figures are estimates
 until the receiver's own figure is known.
 

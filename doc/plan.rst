@@ -68,8 +68,8 @@ the synthesized netlist.
        940.80 um of whole sites
      - slice flow, floorplan generator
    * - Placed and routed cell area
-     - 213,119 um², utilization 54.9% with the SRAMs
-     - slice sign-off run
+     - 211,955 um², utilization 54.8% with the SRAMs
+     - slice sign-off run of the release
    * - Utilization at placement
      - 54.0%, inside the check's 50 to 56%
      - slice floorplan check
@@ -79,9 +79,9 @@ Synthesis gave 10,465 cells, so the slice came out 90 um narrower at the same
 height. One cell in six is a flop rather than one in ten, and the logic cells
 average 8.9 um², close to the planned 10 um². Placement adds buffers, hold
 delay cells and the clock tree, which raise the utilization from 52% to
-54.9%. If a later synthesis gives a cell area A, the width becomes
-(A + 300,205 um²) / (0.52 x 994.14 um) plus the two margins, at the same
-height.
+54.8%. The outline is frozen at RTL freeze, so a later synthesis moves the
+utilization and never the outline, and the floorplan generator fails above
+60%.
 
 Macros, pins and layers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,26 +337,22 @@ in a slice. The routed slice holds 111.
      - Slow
      - Fast
      - Run
-   * - Slice, worst setup slack (an error-location decoder path)
-     - +0.843 ns
-     - +2.667 ns
-     - slice sign-off run
-   * - Slice, worst hold slack (history write buffer into ``A_DIN``)
-     - +0.266 ns
-     - +0.049 ns
-     - slice sign-off run
-   * - Cluster, worst setup slack (receive SRAM ``B_DOUT`` into
-       ``link_tx``)
-     - +0.920 ns
-     - +3.375 ns
-     - cluster sign-off run
+   * - Slice, worst setup slack
+     - +0.293 ns
+     - +2.732 ns
+     - slice sign-off run of the release
+   * - Slice, worst hold slack
+     - +0.322 ns
+     - +0.091 ns
+     - slice sign-off run of the release
+   * - Cluster, worst setup slack
+     - +0.885 ns
+     - +3.166 ns
+     - cluster sign-off run of the release
    * - Cluster, worst hold slack
-     - +0.367 ns
-     - +0.107 ns
-     - cluster sign-off run
-
-The cluster's worst setup path is the 2P clock to output into the flop at
-the pins, with 0.92 ns left of the 0.96 ns estimated above.
+     - +0.292 ns
+     - +0.079 ns
+     - cluster sign-off run of the release
 
 Receiver
 ~~~~~~~~
@@ -540,16 +536,16 @@ divided as below. Each share holds on every supply net of its level.
    * - Slice
      - 1.0%, 12 mV at 1.2 V
      - from the slice's TopMetal1 straps down to the cells and SRAM pins
-     - VDD 0.043%, VSS 0.050% (slice sign-off run)
+     - VDD 0.050%, VSS 0.041% (slice sign-off run)
    * - Cluster
      - 2.0%, 24 mV at 1.2 V
      - from the west ends of the TopMetal2 straps to the slices' TopMetal1
        straps and to the cluster's own cells, and on ``VDDA``
-     - VDD 0.358%, VSS 0.341%, ``VDDA`` 0.075% (cluster sign-off run)
+     - VDD 0.347%, VSS 0.331%, ``VDDA`` 0.075% (cluster sign-off run)
    * - Together
      - 3.0%
      - the requirement's limit
-     - VDD 0.401%, VSS 0.391% (summed IR check)
+     - VDD 0.397%, VSS 0.371% (summed IR check)
 
 The straps were sized before the cluster had been run, from an estimate of
 295 mW with a 20% margin (four slices at 50 mW, the cluster's own logic and

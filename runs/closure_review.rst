@@ -116,7 +116,7 @@ the copy-up load of the error mask) differed with it.
 
 Synthesis now names array bits by their place in the whole array. The
 netlist has the same cells, area and slack, only the names of array bits
-change, and the slice's ``rtl`` check proves all 1,696 registers with no
+change, and the slice's ``rtl`` check proves all 1,700 registers with no
 entry. The ``[[retimed]]`` entry is removed.
 
 Throughput at the stated ratio
