@@ -203,6 +203,10 @@ passed and none failed, in 688 s::
   --- cluster_early passed in 7 s
   ci: 13 passed, 0 failed
 
+A second run from a fresh clone of commit 8e2adb0, which adds only
+documents and records, had all 15 cores and took 298 s, with the same 13
+steps passing.
+
 Measurements that sign-off does not make
 ----------------------------------------
 

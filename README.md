@@ -83,7 +83,7 @@ Open, with nothing listed in the sign-off configurations:
 | Command | What it does |
 |---|---|
 | `make` | builds both levels from RTL to GDS, their views and the hand-off folder `build/handoff/`, with the budget table and the hand-off checks |
-| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`, about 11 minutes on 4 cores) |
+| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`, about 5 minutes on 15 cores) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on the slice and then the cluster, then the project's own checks (flat timing, summed IR drop with the feed currents, scan shift, reset check, both floorplan checks, the strict antenna run and the metal density) |
 | `make slice-place`, `make cluster-gds`, ... | single stages; each stage reruns only when the content of its inputs changed |
 
