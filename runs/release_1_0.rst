@@ -7,26 +7,26 @@ Runs: a clean clone of commit 4d0c0ea with an empty build folder, then
 build. The machine's 15 cores were shared with a CI run held to 4 of them.
 Later commits change only documents and records.
 
-=============================== ========== ========
-Step                            Time       Result
-=============================== ========== ========
-``make slice-views``            86 s       passed
-``make signoff-slice``          511 s      passed
-``make cluster-gds``            66 s       passed
-``make signoff-cluster``        563 s      passed
-``make flat-timing``            10 s       passed
-``make ir-sum``                 0 s        passed
-``make checks-slice``           3 s        passed
-``make checks-cluster``         4 s        passed
-``make check-floorplan``        1 s        passed
-``make check-cluster-floorplan`` 1 s       passed
-``make antenna-strict``         344 s      passed
-``make density``                58 s       passed
-``make signoff`` in all         1,648 s    every step passed
-``make all``                    190 s      passed
-slice ``--release``             277 s      passed
-cluster ``--release``           674 s      passed
-=============================== ========== ========
+================================== ========== =================
+Step                               Time       Result
+================================== ========== =================
+``make slice-views``               86 s       passed
+``make signoff-slice``             511 s      passed
+``make cluster-gds``               66 s       passed
+``make signoff-cluster``           563 s      passed
+``make flat-timing``               10 s       passed
+``make ir-sum``                    0 s        passed
+``make checks-slice``              3 s        passed
+``make checks-cluster``            4 s        passed
+``make check-floorplan``           1 s        passed
+``make check-cluster-floorplan``   1 s        passed
+``make antenna-strict``            344 s      passed
+``make density``                   58 s       passed
+``make signoff`` in all            1,648 s    every step passed
+``make all``                       190 s      passed
+slice ``--release``                277 s      passed
+cluster ``--release``              674 s      passed
+================================== ========== =================
 
 Verdicts of the whole runs::
 
