@@ -62,3 +62,34 @@ xcheck-cluster:
 
 checks-slice: scan-shift-slice xcheck-slice
 checks-cluster: scan-shift-cluster xcheck-cluster
+
+# idle power of the signed-off netlists
+# The simulator starts every register at a random value, as the chip does at
+# power-up, so no pin is unknown in the measured window.
+IDLE_SIMULATOR := poppy sim -nospecify --threads 4 +define+FUNCTIONAL --two-state=random:{seed} \
+	--two-state-module {module} -f {files} --top {top} --seed {seed}
+IDLE_TIMER := sta -no_init -no_splash -threads 1 -exit
+IDLE_CORNER ?= typ_1p20V_25C
+SLICE_SIGNOFF_RUN ?= build/signoff_slice_full
+CLUSTER_SIGNOFF_RUN ?= build/signoff_cluster_full
+IDLE_LIBERTY := --corner $(IDLE_CORNER) --liberty-dir $(PLATFORM_DIR)/lib \
+	--liberty-dir $(KIT_MODELS)/sg13g2_sram/lib --liberty-dir views
+IDLE_SLICE := --block $(SLICE_SIGNOFF_RUN)/layout/final.v \
+	--block-spef $(SLICE_SIGNOFF_RUN)/parasitics/$(IDLE_CORNER).spef
+
+.PHONY: idle-power-slice idle-power-cluster idle-power
+
+idle-power-slice:
+	python3 scripts/idle_power.py --netlist $(SLICE_SIGNOFF_RUN)/layout/final.v --top lid_slice \
+	  --spef $(SLICE_SIGNOFF_RUN)/parasitics/$(IDLE_CORNER).spef $(IDLE_LIBERTY) --sdc constraints/slice_func.sdc \
+	  $(CHECK_CELLS) $(CHECK_SLICE_MODELS) --reset rst_n --simulator '$(IDLE_SIMULATOR)' \
+	  --power-tool '$(IDLE_TIMER)' --seed $(CHECK_SEED) --work build/idle_power/slice
+
+idle-power-cluster:
+	python3 scripts/idle_power.py --netlist $(CLUSTER_SIGNOFF_RUN)/layout/final.v --top lid_cluster \
+	  --spef $(CLUSTER_SIGNOFF_RUN)/parasitics/$(IDLE_CORNER).spef $(IDLE_SLICE) $(IDLE_LIBERTY) \
+	  --sdc constraints/cluster_func.sdc $(CHECK_CELLS) $(CHECK_CLUSTER_MODELS) --reset rst_n --reset rx_rst_n \
+	  --fixed-power signoff/cluster.toml --simulator '$(IDLE_SIMULATOR)' --power-tool '$(IDLE_TIMER)' \
+	  --seed $(CHECK_SEED) --work build/idle_power/cluster
+
+idle-power: idle-power-slice idle-power-cluster

@@ -35,17 +35,19 @@ endef
 # synthesis
 # Synthesis bars the cells that the platform bars, every scan flop (layout
 # swaps them in) and latches, which have no scan twin. With no plain flop that
-# has a set pin, a register that resets to 1 stores its complement.
-SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
+# has a set pin, a register that resets to 1 stores its complement. The kit's
+# clock gates are free; the synthesis script names the one with a test enable.
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
 SYNTH_EFFORT := high
-SYNTH_WORDS = $(shell $(GATESYN) --version) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)
+SYNTH_GATE_MIN_BITS ?= 2
+SYNTH_WORDS = $(shell $(GATESYN) --version) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS) $(SYNTH_GATE_MIN_BITS)
 
 # $(call synthesize,TOP,OUT,FILES,SDC,LIBS,LEFS) writes OUT/TOP.v and OUT/stages
 define synthesize
 	$(call timed,synthesis,$(2)/synth.log,\
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_RESETS=rst_n SYNTH_THREADS=$(THREADS) \
+	SYNTH_RESETS=rst_n SYNTH_THREADS=$(THREADS) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl)
 endef
 

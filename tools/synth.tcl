@@ -30,6 +30,12 @@ read_rtl -arrays registers -top $top {*}$::env(SYNTH_FILES)
 link_design
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# clock gates
+# Each enable of at least SYNTH_GATE_MIN_BITS register bits gets the kit's
+# latch gate with a test enable, one gate for up to 8 bits, the kit's fanout
+# limit. Synthesis ties the test enable low, and layout joins it to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits 8
+
 # build
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
@@ -39,6 +45,7 @@ report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 report_estimate > $out/estimate.txt
 
-# netlist
+# netlist and the register of each bit, with the gate before it
 write_netlist $out/$top.v
+write_register_record $out/registers.tsv
 puts "netlist $out/$top.v"
