@@ -40,10 +40,16 @@ set_load 0.020 [all_outputs]
 # resets
 # Both resets are asynchronous at the pins. Each is bounded to its
 # synchronizers (and to every flop through the bypass in test mode) with
-# no hold check, because release is timed by the synchronizers.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
-# Hold is left out for the same reason: an asynchronous pin has no edge to hold against.
-set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
+# no hold check, because release is timed by the synchronizers. Synthesis
+# leaves every enable ungated whose registers' reset lies behind a delay
+# limit, so synthesis alone times both resets as inputs instead.
+if {[info exists reset_as_input] && $reset_as_input} {
+  set_input_delay -clock clk_core 0.0 [get_ports {rst_n rx_rst_n}]
+} else {
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
+  # Hold is left out for the same reason: an asynchronous pin has no edge to hold against.
+  set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
+}
 
 # crossings between rx_clk and clk_core
 # The receive queues' Gray pointers, the configuration handshake and the

@@ -53,6 +53,13 @@ set_output_delay {*}$outside -min 0.0 $test_outputs
 # rst_n
 # rst_n is asynchronous to clk_core. Its release is timed by the reset
 # synchronizer, so only the delay to the registers' reset pins is bounded.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
-# No hold check applies to an asynchronous input.
-set_false_path -hold -from [get_ports rst_n]
+# Synthesis leaves every enable ungated whose registers' reset lies behind a
+# delay limit, and the test bypass puts rst_n in front of all of them, so
+# synthesis alone times rst_n as an input at the mean arrival instead.
+if {[info exists reset_as_input] && $reset_as_input} {
+  set_input_delay {*}$outside 0.0 [get_ports rst_n]
+} else {
+  set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+  # No hold check applies to an asynchronous input.
+  set_false_path -hold -from [get_ports rst_n]
+}

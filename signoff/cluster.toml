@@ -134,6 +134,17 @@ needs = ["build/cluster/place/lid_cluster.def", "build/cluster/slice_views/lid_s
 # edge meets the next cluster's grid, which is a load and not a supply. The
 # straps level with the lanes stop east of the receiver's pins and take no
 # feed. The floorplan generator writes these points with each plan.
+# Power targets of release 1.1, on the workload's activity. The cluster's own
+# logic is all but its macros: the slices, the receiver and the receive SRAMs.
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
+[[goal]]
+figure = "own_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.1
+
 [power]
 mode = "func"
 # The receiver's sheet gives VDDA 30 mA at 1.2 V and no VDD current. Its

@@ -29,6 +29,11 @@ lef = "views/lid_rx_phy.lef"
 lib = { slow = "views/lid_rx_phy_slow.lib", typical = "views/lid_rx_phy_typ.lib", fast = "views/lid_rx_phy_fast.lib" }
 model = ["tb/lid_rx_phy_model.sv"]
 
+# Power targets of release 1.1, on the workload's activity
+[[goal]]
+figure = "power_mw"
+max = 11.5
+
 # The receiver's views come from views/make_views.py, which make
 # receiver-views runs anew into build/receiver_views before sign-off.
 [[rebuilt]]

@@ -11,4 +11,4 @@ export PLACE_DENSITY = 0.50
 export SCAN_CHAINS = 8 9 10 11
 export SCAN_CLOCK = clk_core
 export SCAN_BUFFER_IN_CORE = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl

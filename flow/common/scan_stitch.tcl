@@ -26,7 +26,12 @@ proc clock_source {flop} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]

@@ -35,6 +35,35 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops for scan flops"
 
+# open every clock gate while scan_en is high
+# Synthesis ties each gate's test enable low. The tie cells that served only
+# these pins go.
+set gated 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set tied [$test_enable getNet]
+  if {$tied ne "NULL" && $tied ne $enable} {
+    $test_enable disconnect
+    set driver [$tied getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      dict set ties [[$driver getInst] getName] $tied
+    }
+  }
+  $test_enable connect $enable
+  incr gated
+}
+dict for {name net} $ties {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+  }
+}
+puts "joined the test enables of $gated clock gates to scan_en"
+
 # check that no register is left out
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

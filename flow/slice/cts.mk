@@ -2,6 +2,11 @@
 
 include $(FLOW_COMMON)/cts.mk
 
+# The trunk from the clock pin at the north-west corner to the core's middle
+# is about 700 um. With drive 8 and 16 in the list, cells 300 um apart cut
+# two stages from it.
+export CTS_BUF_DISTANCE = 300
+
 # The tree builder spends skew on data paths unless it is bounded. Port
 # registers must stay within 0.5 ns of the mean arrival, so the whole tree
 # is held to 0.3 ns.

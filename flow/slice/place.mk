@@ -7,4 +7,4 @@ export PLACE_DENSITY = 0.55
 # number of strips, so it starts and ends on that side.
 export SCAN_CHAINS = 0 1
 export SCAN_EVEN_STRIPS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
