@@ -56,10 +56,10 @@ $(SLICE)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 
 # synthesis
 $(SLICE)/stamps/synth.in: $(SLICE_SRAM_LIBS) FORCE
-	$(call content_stamp,$(SLICE_RTL) constraints/slice.sdc $(SLICE_SRAM_LIBS) tools/synth.tcl,$(SYNTH_WORDS))
+	$(call content_stamp,$(SLICE_RTL) constraints/slice.sdc constraints/slice_synth.sdc $(SLICE_SRAM_LIBS) tools/synth.tcl,$(SYNTH_WORDS))
 
 $(SLICE)/stamps/synth.done: $(SLICE)/stamps/synth.in
-	$(call synthesize,$(SLICE_TOP),$(SLICE)/synth,$(SLICE_RTL),constraints/slice.sdc,$(SLICE_LIBS),$(SLICE_LEFS))
+	$(call synthesize,$(SLICE_TOP),$(SLICE)/synth,$(SLICE_RTL),constraints/slice_synth.sdc,$(SLICE_LIBS),$(SLICE_LEFS))
 	@grep -E '^(cells|registers|area|worst|total)' $(SLICE)/synth/results.txt
 	touch $@
 
@@ -84,7 +84,8 @@ $(SLICE)/stamps/floorplan.done: $(SLICE)/stamps/floorplan.in
 
 # placement: global placement, scan stitch, repair and detailed placement
 SLICE_PLACE_INPUTS := $(SLICE)/floorplan/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/place.mk \
-	$(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/checks.tcl $(SLICE_TIMING) $(SLICE_SDC)
+	$(FLOW_COMMON)/post_global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/gate_place.tcl \
+	$(FLOW_COMMON)/checks.tcl $(SLICE_TIMING) $(SLICE_SDC)
 
 $(SLICE)/stamps/place.in: $(SLICE)/stamps/floorplan.done FORCE
 	$(call content_stamp,$(SLICE_PLACE_INPUTS),$(LAYOUT_WORDS))
@@ -180,25 +181,28 @@ $(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done
 	$(call slice_timing,$(SLICE)/final,6_final,extracted)
 	touch $@
 
-# abstract and timing views for the cluster, one corner a session
+# abstract and timing views for the cluster, one corner a session, each on
+# the corner's sign-off extraction (its prerequisite is in the hand-off section)
 $(SLICE)/stamps/views.done: $(SLICE)/stamps/final.done $(FLOW_COMMON)/views.tcl constraints/slice_views.sdc \
 	constraints/slice.sdc $(SLICE)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib scripts/check_views.py
 	rm -rf $(SLICE)/views
-	$(call layout_view,$(SLICE_TOP)_slow,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib lef,$(SLICE)/views)
-	$(call layout_view,$(SLICE_TOP)_typ,$(SLICE_TYP_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(SLICE)/views)
-	$(call layout_view,$(SLICE_TOP)_fast,$(SLICE_FAST_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(SLICE)/views)
+	$(call layout_view,$(SLICE_TOP)_slow,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib lef,$(SLICE)/views,\
+	  $(call signoff_spef,slice,slow))
+	$(call layout_view,$(SLICE_TOP)_typ,$(SLICE_TYP_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(SLICE)/views,\
+	  $(call signoff_spef,slice,typ))
+	$(call layout_view,$(SLICE_TOP)_fast,$(SLICE_FAST_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(SLICE)/views,\
+	  $(call signoff_spef,slice,fast))
 	cp $(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/views/$(SLICE_TOP).gds
 	python3 scripts/check_views.py --slow $(SLICE)/views/$(SLICE_TOP)_slow.lib --typ $(SLICE)/views/$(SLICE_TOP)_typ.lib \
 	  --fast $(SLICE)/views/$(SLICE_TOP)_fast.lib --lef $(SLICE)/views/$(SLICE_TOP).lef
 	touch $@
 
-# $(call layout_view,NAME,LIBS,DB,SDC,WRITE,FOLDER) writes one corner's
-# files as NAME: with sdc in WRITE the constraints, with lib the SPEF and
-# timing view, with lef the abstract too
+# $(call layout_view,NAME,LIBS,DB,SDC,WRITE,FOLDER,SPEF) writes one corner's
+# files as NAME: with sdc in WRITE the constraints, with lib the timing view
+# and a copy of the SPEF it was timed on, with lef the abstract too
 define layout_view
 	$(call layout_script,view $(1),$(FLOW_COMMON)/views.tcl,$(6)/$(1).log,\
-	  VIEW_NAME=$(1) VIEW_LIBS='$(2)' VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_WRITE='$(5)' VIEW_OUT=$(6) \
-	  PLATFORM_DIR=$(PLATFORM_DIR))
+	  VIEW_NAME=$(1) VIEW_LIBS='$(2)' VIEW_DB=$(3) VIEW_SDC=$(4) VIEW_WRITE='$(5)' VIEW_OUT=$(6) VIEW_SPEF='$(strip $(7))')
 endef
 
 # layout picture
@@ -296,12 +300,17 @@ receiver-views:
 
 signoff-slice signoff-cluster: receiver-views
 
-# cluster views, one corner a session, and the constraints of each mode
-$(HANDOFF_WORK)/cluster/views.done: $(CLUSTER)/stamps/gds.done $(FLOW_COMMON)/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC)
+# cluster views, one corner a session on its sign-off extraction, and the
+# constraints of each mode
+$(HANDOFF_WORK)/cluster/views.done: $(CLUSTER)/stamps/gds.done $(FLOW_COMMON)/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC) \
+	$(HANDOFF_WORK)/signoff_cluster/report.json
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib lef,$(@D))
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D))
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib lef,$(@D),\
+	  $(call signoff_spef,cluster,slow))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
+	  $(call signoff_spef,cluster,typ))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
+	  $(call signoff_spef,cluster,fast))
 	$(call layout_view,$(CLUSTER_TOP)_func,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_func.sdc,sdc,$(@D))
 	$(call layout_view,$(CLUSTER_TOP)_shift,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_shift.sdc,sdc,$(@D))
 	touch $@
@@ -321,6 +330,13 @@ $(HANDOFF_WORK)/signoff_slice/report.json: $(SLICE)/stamps/final.done signoff/sl
 
 $(HANDOFF_WORK)/signoff_cluster/report.json: $(CLUSTER)/stamps/gds.done signoff/cluster.toml
 	signoff run signoff/cluster.toml --only parasitics --out $(@D)
+
+# $(call signoff_spef,LEVEL,CORNER) is a level's SPEF of one corner as
+# sign-off extracts it, from which its timing view is written
+signoff_spef = $(HANDOFF_WORK)/signoff_$(1)/parasitics/$(call corner_name,$(2)).spef
+
+# slice views on the slice's extraction
+$(SLICE)/stamps/views.done: $(HANDOFF_WORK)/signoff_slice/report.json
 
 # $(call port_timing_misses,LOG) passes a port timing run whose only
 # problems are negative slacks, which the budget table shows.
@@ -347,29 +363,6 @@ $(HANDOFF_WORK)/slice_timing/ports.done: $(HANDOFF_WORK)/signoff_slice/report.js
 	$(call port_timing_misses,$(@D).log)
 	touch $@
 
-# port timing on the handed-over netlists and extraction
-# The timing views were written from these, so they must agree closely.
-# Each level's files are linked into a folder laid out as a sign-off run.
-VIEW_TIMING := $(HANDOFF_WORK)/view_timing
-
-$(VIEW_TIMING)/ports.done: $(HANDOFF_WORK)/cluster/views.done $(SLICE)/stamps/views.done $(PORT_TIMING) \
-	$(CLUSTER_SDC) $(SLICE_SDC)
-	rm -rf $(@D) && mkdir -p $(foreach level,slice cluster,$(@D)/$(level)/layout $(@D)/$(level)/parasitics)
-	ln -s $(abspath $(SLICE)/final/$(SLICE_TOP).v) $(@D)/slice/layout/final.v
-	ln -s $(abspath $(CLUSTER)/final/$(CLUSTER_TOP).v) $(@D)/cluster/layout/final.v
-	$(foreach corner,slow typ fast,\
-	  ln -s $(abspath $(SLICE)/views/$(SLICE_TOP)_$(corner).spef) $(@D)/slice/parasitics/$(call corner_name,$(corner)).spef && \
-	  ln -s $(abspath $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(call corner_name,$(corner)).spef) \
-	    $(@D)/cluster/parasitics/$(call corner_name,$(corner)).spef;)
-	python3 scripts/flat_timing.py --slice-run $(@D)/slice --cluster-run $(@D)/cluster \
-	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D)/flat > $(@D)/flat.log || true
-	$(call port_timing_misses,$(@D)/flat.log)
-	python3 scripts/level_timing.py --run $(@D)/slice --top $(SLICE_TOP) \
-	  --sdc func=constraints/slice_func.sdc --sdc shift=constraints/slice_shift.sdc \
-	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D)/slice_alone > $(@D)/slice_alone.log || true
-	$(call port_timing_misses,$(@D)/slice_alone.log)
-	touch $@
-
 # budget table
 # Every port of each level and mode, with its budget from the resolved
 # constraints and its worst slack, flat and for the slice alone.
@@ -394,7 +387,8 @@ endef
 # was built with, and must equal the slice's own, whose netlist and
 # extraction go with them.
 handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/cluster/views.done \
-	$(HANDOFF_WORK)/budgets.csv $(VIEW_TIMING)/ports.done scripts/check_abstract.py scripts/check_handoff.py
+	$(HANDOFF_WORK)/budgets.csv $(HANDOFF_WORK)/flat/ports.done $(HANDOFF_WORK)/slice_timing/ports.done \
+	scripts/check_abstract.py scripts/check_handoff.py
 	@for name in $(notdir $(CLUSTER_SLICE_SOURCES)); do \
 	  if ! cmp -s $(SLICE)/views/$$name $(CLUSTER_SLICE_VIEWS)/$$name; then \
 	    echo "FAIL $$name: the cluster was built with other slice views than the slice's own; rebuild the cluster"; exit 1; fi; \
@@ -407,11 +401,11 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 	python3 $(VIEW_CHECK) --cell $(CLUSTER_TOP) \
 	  $(foreach corner,slow typ fast,--$(corner) $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(call corner_name,$(corner)).lib) \
 	  --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef --netlist $(CLUSTER)/final/$(CLUSTER_TOP).v \
-	  --timing $(VIEW_TIMING)/flat --signoff-timing $(HANDOFF_WORK)/flat
+	  --timing $(HANDOFF_WORK)/flat
 	python3 $(VIEW_CHECK) --cell $(SLICE_TOP) \
 	  $(foreach corner,slow typ fast,--$(corner) $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
 	  --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef --netlist $(SLICE)/final/$(SLICE_TOP).v \
-	  --timing $(VIEW_TIMING)/slice_alone --signoff-timing $(HANDOFF_WORK)/slice_timing
+	  --timing $(HANDOFF_WORK)/slice_timing
 	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(CLUSTER_TOP) --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef \
 	  --gds $(CLUSTER)/final/$(CLUSTER_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map --black-box views/lid_rx_phy.lef
 	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(SLICE_TOP) --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef \
@@ -445,7 +439,7 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 # Both levels are built from the start, each is judged by the sign-off
 # command, and the project's own checks follow. Every step runs, whatever
 # failed before it, and the target fails if any step failed.
-SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster \
+SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster idle-power \
 	check-floorplan check-cluster-floorplan antenna-strict density
 
 signoff:

@@ -76,13 +76,15 @@ receiver's stub against its LEF, and the GDS cells counted.
 
 The extraction rules of the kit are nominal only, so the sign-off runs take
 the slow and fast parasitics as the nominal capacitance times 1.12 and 0.88.
-The timing views and the handed-over SPEF are written from the nominal
-extraction, so their boundary figures lie up to 6% on the fast side of
-flat timing on the sign-off extraction at the slow corner (hand-off view
-check). Their clock-to-output carries no on-chip variation, so apply your
-own derate to it. For the final check, time the chip flat with the netlists
-and SPEF of both levels, which is how the cluster's own flat timing is
-built.
+Each corner's timing view is written on that corner's sign-off extraction,
+and its SPEF is that extraction as sign-off writes it, with the factor in
+the header (``*C_UNIT 1.12 PF`` at slow, ``0.88 PF`` at fast), so check
+that your reader applies it. The hand-off holds every boundary figure of a
+view to within 1% plus 20 ps of flat timing on the same extraction, at slow
+and fast. The views' clock-to-output carries no on-chip variation, so apply
+your own derate to it. For the final check, time the chip flat with the
+netlists and SPEF of both levels, which is how the cluster's own flat timing
+is built.
 
 Placement in the chip
 ---------------------
@@ -462,6 +464,5 @@ The items below rest on stand-ins or estimates, or are left to the chip.
      - Taken from a simulation without cell delays, so glitch power is left
        out.
    * - Timing views
-     - Written from the nominal extraction and without on-chip variation on
-       clock-to-output, so they are a few percent on the fast side of flat
-       timing at the slow corner (Hand-off views, above).
+     - Written without on-chip variation on clock-to-output, which the chip
+       applies (Hand-off views, above).

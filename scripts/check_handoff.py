@@ -9,6 +9,7 @@ import re
 import shlex
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -74,6 +75,41 @@ def lef_signals(path, cell):
     from check_abstract import SUPPLY_USES, read_lef
     macro = read_lef(path, cell)
     return {name for name, pin in macro["pins"].items() if pin["use"] not in SUPPLY_USES}, macro["size"]
+
+
+def structures(path):
+    """How often the stream defines each cell name."""
+    data = path.read_bytes()
+    defined = {}
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = data[position] << 8 | data[position + 1], data[position + 2]
+        if length < 4 or length % 2:
+            raise ValueError(f"record at byte {position} does not parse")
+        if kind == 0x06:
+            name = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace")
+            defined[name] = defined.get(name, 0) + 1
+        if kind == 0x04:
+            return defined
+        position += length
+    raise ValueError("the stream ends before its end-of-library record")
+
+
+def drawing(layout, cell, rename=None):
+    """Each shape and instance of one cell, counted. Texts count by string and
+    place, since the kit's memories set the alignment of some labels differently."""
+    found = Counter()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            if shape.is_text():
+                found[(info.layer, info.datatype, shape.text_string, str(shape.text_trans))] += 1
+            else:
+                found[(info.layer, info.datatype, str(shape))] += 1
+    for instance in cell.each_inst():
+        name = rename(instance.cell.name) if rename else instance.cell.name
+        found[(name, str(instance.cplx_trans), str(instance.a), str(instance.b), instance.na, instance.nb)] += 1
+    return found
 
 
 def main():
@@ -253,38 +289,79 @@ def main():
         box = layout.cell(top_cell).dbbox()
         say(f"  bounding box {box.width():.2f} x {box.height():.2f} um")
 
-    # every cell of the slice GDS drawn alike in the cluster GDS
+    # every cell defined once in each GDS
+    for name in expected:
+        try:
+            defined = structures(folder / name)
+        except ValueError as error:
+            failed.append(f"{name}: {error}")
+            continue
+        twice = sorted(cell for cell, count in defined.items() if count > 1)
+        say(f"{name}: {len(defined)} cells defined, {len(twice)} of them more than once")
+        if twice:
+            failed.append(f"{name} defines {len(twice)} cells more than once: {' '.join(twice[:5])}")
+
+    # kit cells drawn as in the kit's own GDS
+    kit_gds = [flow / "gds/sg13g2_stdcell.gds", sram / f"gds/{CLUSTER_SRAM}.gds", flow / f"gds/{SLICE_SRAM}.gds"]
+    kit = {}
+    for path in kit_gds:
+        if not path.is_file():
+            failed.append(f"the kit's {path} is missing")
+            continue
+        library = db.Layout()
+        library.read(str(path))
+        for cell in library.each_cell():
+            kit.setdefault(cell.name, []).append(drawing(library, cell))
+    say(f"the kit's GDS: {len(kit)} cells in {len(kit_gds)} files")
+    for name, layout in layouts.items():
+        doubled, differ = [], []
+        cells = [cell for cell in layout.each_cell() if cell.name in kit]
+        for cell in cells:
+            found = drawing(layout, cell)
+            if found in kit[cell.name]:
+                continue
+            if any(not own - found for own in kit[cell.name]):
+                doubled.append(cell.name)
+            else:
+                differ.append(cell.name)
+        say(f"{name}: {len(cells)} kit cells, {len(doubled)} hold shapes more often than the kit's, "
+            f"{len(differ)} drawn otherwise")
+        if doubled:
+            failed.append(f"{name}: {len(doubled)} kit cells hold some shapes more often than the kit's own, "
+                          f"among them {' '.join(sorted(doubled)[:5])}")
+        if differ:
+            failed.append(f"{name}: {len(differ)} kit cells are drawn otherwise than in the kit: "
+                          f"{' '.join(sorted(differ)[:5])}")
+
+    # the slice's own cells drawn alike in the cluster GDS
+    # The cluster's merge takes the slice's own cells other than its top under
+    # the slice's name as a prefix, so that they never join the cluster's vias.
     cluster, block = (layouts.get(name) for name in expected)
     if cluster and block:
-        differ, doubled = [], []
-        for own in block.each_cell():
-            placed = cluster.cell(own.name)
-            instances = [sorted((item.cell.name, str(item.cplx_trans), item.size()) for item in cell.each_inst())
-                         for cell in (placed, own) if cell is not None]
-            if placed is None or instances[0] != instances[1]:
+        def counterpart(name):
+            if name == SLICE or name in kit or cluster.cell(f"{SLICE}_{name}") is None:
+                return name
+            return f"{SLICE}_{name}"
+
+        owned = [cell for cell in block.each_cell() if cell.name not in kit]
+        doubled, differ = [], []
+        for own in owned:
+            placed = cluster.cell(counterpart(own.name))
+            if placed is None:
                 differ.append(own.name)
                 continue
-            extra = False
-            for index in block.layer_indexes():
-                other = cluster.find_layer(block.get_info(index))
-                theirs = placed.shapes(other) if other is not None else db.Shapes()
-                ours = own.shapes(index)
-                texts = [{(shape.text_string, str(shape.text_trans)) for shape in shapes.each(db.Shapes.STexts)}
-                         for shapes in (theirs, ours)]
-                if not (db.Region(theirs) ^ db.Region(ours)).is_empty() or texts[0] != texts[1]:
-                    differ.append(own.name)
-                    break
-                extra = extra or theirs.size() != ours.size()
-            else:
-                if extra:
-                    doubled.append(own.name)
-        say(f"the slice GDS's {block.cells()} cells: {len(differ)} drawn otherwise in the cluster GDS")
+            ours, theirs = drawing(block, own, counterpart), drawing(cluster, placed)
+            if ours == theirs:
+                continue
+            (differ if ours - theirs else doubled).append(own.name)
+        say(f"the slice GDS's {len(owned)} own cells: {len(doubled)} hold shapes more often in the cluster GDS, "
+            f"{len(differ)} drawn otherwise")
+        if doubled:
+            failed.append(f"the cluster GDS holds some shapes of {len(doubled)} slice cells more than once: "
+                          f"{' '.join(sorted(doubled)[:5])}")
         if differ:
             failed.append(f"the cluster GDS draws {len(differ)} cells otherwise than the slice GDS: "
-                          f"{' '.join(differ[:5])}")
-        if doubled:
-            say(f"note: {len(doubled)} of them hold some shapes twice in the cluster GDS, among them "
-                f"{' '.join(sorted(doubled)[:3])}")
+                          f"{' '.join(sorted(differ)[:5])}")
 
     for problem in failed:
         say(f"FAIL {problem}")

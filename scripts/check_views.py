@@ -21,16 +21,10 @@ MODES = ("func", "shift")
 VARIATION = 0.05
 
 # A bound is a share of the clock and data delays that a figure is made of,
-# plus a fixed part. Against timing on the hand-off's own netlists and
-# extraction, a view may differ only by interpolation in its tables and the
-# rounding of the reports: 1% plus 20 ps.
+# plus a fixed part. The views are written on sign-off's extraction of each
+# corner, so against timing on that extraction they may differ only by
+# interpolation in their tables and the rounding of the reports.
 TOLERANCE = (0.01, 0.020)
-
-# Sign-off extracts with the nominal capacitance times 1.12 at slow and 0.88
-# at fast, the views with the nominal one. The wires make up less than two
-# thirds of those delays, so the two may differ by up to 8% plus 50 ps,
-# still far below a lost clock tree (3 ns at slow) or another corner (35%).
-SIGNOFF_TOLERANCE = (0.08, 0.050)
 
 
 # Liberty
@@ -274,16 +268,17 @@ def read_timing(folder, level):
     return figures
 
 
-def compare_with_timing(views, timing, tolerance, label):
+def compare_with_timing(views, timing, label):
     """Each view's boundary figures against port timing's; returns the failures."""
     failed = []
-    share, fixed = tolerance
+    share, fixed = TOLERANCE
     variables = {"input_net_transition": "clock", "related_pin_transition": "clock",
                  "constrained_pin_transition": "data", "total_output_net_capacitance": "load"}
     for corner, found in timing.items():
         pins = views[corner]
         worst = {}
         compared = 0
+        largest = (0.0, 0.0, None)
         for (kind, name), (measured, inputs, mode) in sorted(found.items()):
             pin = pins.get(name)
             lookup = {variable: inputs[short] for variable, short in variables.items() if short in inputs}
@@ -308,13 +303,16 @@ def compare_with_timing(views, timing, tolerance, label):
                 value *= 1 - VARIATION
             difference = value - measured
             bound = fixed + share * inputs["span"]
+            if abs(difference) > abs(largest[0]):
+                largest = (difference, difference / inputs["span"] if inputs["span"] else 0.0, f"{kind} {name}")
             if kind not in worst or abs(difference) - bound > abs(worst[kind][0]) - worst[kind][1]:
                 worst[kind] = (difference, bound, name, value, measured)
             if abs(difference) > bound:
                 failed.append(f"{corner} {name}: {kind} {value:.3f} ns in the view, {measured:.3f} ns in timing "
                               f"on {label} ({mode}), {difference:+.3f} ns is beyond {bound:.3f} ns")
         print(f"{corner}: {compared} boundary figures compared with timing on {label}, "
-              f"allowed {share:.0%} plus {fixed * 1000:.0f} ps")
+              f"allowed {share:.0%} plus {fixed * 1000:.0f} ps, largest difference {largest[0]:+.3f} ns "
+              f"({largest[1]:+.1%} of its span, {largest[2]})")
         for kind, (difference, bound, name, value, measured) in sorted(worst.items()):
             print(f"  {kind:<6} closest to its bound: {name} view {value:.3f} ns, timing {measured:.3f} ns, "
                   f"{difference:+.3f} ns of {bound:.3f} ns allowed")
@@ -329,8 +327,7 @@ def main():
     parser.add_argument("--cell", default="lid_slice")
     parser.add_argument("--netlist", help="the level's netlist, whose ports every view must have")
     parser.add_argument("--timing", help="work folder of port timing (flat, or of the level alone) on the "
-                        "netlists and extraction that the views were written from")
-    parser.add_argument("--signoff-timing", help="work folder of port timing on the sign-off extraction")
+                        "sign-off extraction")
     args = parser.parse_args()
 
     failed = []
@@ -344,7 +341,6 @@ def main():
         macro = read_lef(args.lef, args.cell)
         ports = netlist_ports(args.netlist, args.cell) if args.netlist else None
         timing = read_timing(args.timing, args.cell) if args.timing else None
-        signoff_timing = read_timing(args.signoff_timing, args.cell) if args.signoff_timing else None
     except (Fault, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -390,9 +386,7 @@ def main():
 
     # boundary figures against port timing
     if timing:
-        failed += compare_with_timing(views, timing, TOLERANCE, "the same extraction")
-    if signoff_timing:
-        failed += compare_with_timing(views, signoff_timing, SIGNOFF_TOLERANCE, "the sign-off extraction")
+        failed += compare_with_timing(views, timing, "the sign-off extraction")
 
     for problem in failed:
         print(f"FAIL {problem}")

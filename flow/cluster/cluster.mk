@@ -72,10 +72,10 @@ $(CLUSTER_SLICE_BOX): rtl/slice/lid_slice.sv $(CLUSTER_FLOW)/slice_box.py
 	python3 $(CLUSTER_FLOW)/slice_box.py --rtl $< --out $@
 
 $(CLUSTER)/stamps/synth.in: $(CLUSTER_SLICE_BOX) FORCE
-	$(call content_stamp,$(CLUSTER_SLICE_BOX) $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_SYNTH_LIBS) tools/synth.tcl,$(SYNTH_WORDS))
+	$(call content_stamp,$(CLUSTER_SLICE_BOX) $(CLUSTER_RTL) $(CLUSTER_SDC) constraints/cluster_synth.sdc $(CLUSTER_SYNTH_LIBS) tools/synth.tcl,$(SYNTH_WORDS))
 
 $(CLUSTER)/stamps/synth.done: $(CLUSTER)/stamps/synth.in
-	$(call synthesize,$(CLUSTER_TOP),$(CLUSTER)/synth,$(CLUSTER_SLICE_BOX) $(CLUSTER_RTL),constraints/cluster.sdc,\
+	$(call synthesize,$(CLUSTER_TOP),$(CLUSTER)/synth,$(CLUSTER_SLICE_BOX) $(CLUSTER_RTL),constraints/cluster_synth.sdc,\
 	  $(CLUSTER_SYNTH_LIBS),$(CLUSTER_SYNTH_LEFS))
 	@grep -E '^(cells|registers|area|worst|total)' $(CLUSTER)/synth/results.txt
 	touch $@
@@ -131,7 +131,8 @@ endef
 
 # placement: global placement, scan stitch, repair and detailed placement
 CLUSTER_PLACE_INPUTS := $(CLUSTER)/floorplan/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/place.mk \
-	$(FLOW_COMMON)/scan_stitch.tcl $(CLUSTER_TIMING) $(FLOW_COMMON)/checks.tcl $(CLUSTER_FLOW)/receiver_halo.tcl $(CLUSTER_SDC) \
+	$(FLOW_COMMON)/post_global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/gate_place.tcl \
+	$(CLUSTER_TIMING) $(FLOW_COMMON)/checks.tcl $(CLUSTER_FLOW)/receiver_halo.tcl $(CLUSTER_SDC) \
 	$(CLUSTER_LIBS) $(CLUSTER_FAST_LIBS)
 
 $(CLUSTER)/stamps/place.in: $(CLUSTER)/stamps/floorplan.done FORCE
@@ -212,11 +213,23 @@ $(CLUSTER)/stamps/final.done: $(CLUSTER)/stamps/route.done
 	touch $@
 
 # GDS, with the receive SRAMs' and the slices' GDS merged in
+# The merge adds the shapes of a cell to those of any cell of the same name
+# that it read before. The slices therefore go in through a copy of their GDS
+# without the cells that the kit's standard-cell and SRAM GDS also hold, and
+# with the slice's via cells renamed apart from the cluster's.
+CLUSTER_SLICE_MERGE_GDS := $(CLUSTER)/gds/lid_slice.gds
+CLUSTER_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(CLUSTER_SRAM_VIEWS)/gds/$(CLUSTER_SRAM).gds
+CLUSTER_SLICE_KIT_GDS := $(PLATFORM_DIR)/gds/$(SLICE_SRAM).gds
+
 $(CLUSTER)/stamps/gds.in: $(CLUSTER)/stamps/final.done FORCE
-	$(call content_stamp,$(CLUSTER)/final/$(CLUSTER_TOP).def $(CLUSTER_SLICE_GDS) $(CLUSTER_CONFIG),$(LAYOUT_WORDS))
+	$(call content_stamp,$(CLUSTER)/final/$(CLUSTER_TOP).def $(CLUSTER_SLICE_GDS) $(CLUSTER_CONFIG) \
+	  $(CLUSTER_FLOW)/slice_gds.py $(CLUSTER_KIT_GDS) $(CLUSTER_SLICE_KIT_GDS),$(LAYOUT_WORDS))
 
 $(CLUSTER)/stamps/gds.done: $(CLUSTER)/stamps/gds.in
-	rm -f $(CLUSTER)/final/$(CLUSTER_TOP).gds
+	rm -rf $(CLUSTER)/gds $(CLUSTER)/final/$(CLUSTER_TOP).gds
+	$(call timed,slice GDS for the merge,$(CLUSTER)/gds/slice_gds.log,\
+	  $(or $(PYTHON_EXE),python3) $(CLUSTER_FLOW)/slice_gds.py --gds $(CLUSTER_SLICE_GDS) --top lid_slice \
+	  $(foreach gds,$(CLUSTER_KIT_GDS),--merged $(gds)) --kit $(CLUSTER_SLICE_KIT_GDS) --out $(CLUSTER_SLICE_MERGE_GDS))
 	$(call layout,gds,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_TOP),$(CLUSTER_NETLIST),do-gds,$(CLUSTER)/final/gds.log)
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER)/final/$(CLUSTER_TOP).gds
 	touch $@

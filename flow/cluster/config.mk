@@ -21,7 +21,9 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RECEIVER_VIEWS = $(PROJECT_ROOT)/views
 SLICE_VIEWS = $(CLUSTER_BUILD)/slice_views
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(SLICE_VIEWS)/lid_slice.lef $(RECEIVER_VIEWS)/lid_rx_phy.lef
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(SLICE_VIEWS)/lid_slice.gds
+# The slice's GDS comes in through the copy that the GDS rule makes, which
+# leaves the kit's cells to the kit's own GDS.
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(CLUSTER_BUILD)/gds/lid_slice.gds
 
 # The receiver is a black box with no GDS. The platform sets this list after
 # the design's settings, so the receiver is added by override, beside the

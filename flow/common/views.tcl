@@ -26,11 +26,13 @@ if {"lib" ni $written} {
   exit
 }
 
-# extract the routed layout
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$name.spef
+# read the corner's sign-off extraction
+# Sign-off scales the kit's nominal capacitance in the file's header
+# (*C_UNIT 1.12 PF at slow, 0.88 PF at fast). The router's own extraction
+# reads 2 to 4% more from the same rules, so the views take sign-off's.
+file copy -force $::env(VIEW_SPEF) $out/$name.spef
 read_spef $out/$name.spef
+report_parasitic_annotation
 
 # The model takes the clock's source latency in, and the level above adds
 # its own.
