@@ -84,7 +84,7 @@ $(SLICE)/stamps/floorplan.done: $(SLICE)/stamps/floorplan.in
 
 # placement: global placement, scan stitch, repair and detailed placement
 SLICE_PLACE_INPUTS := $(SLICE)/floorplan/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/place.mk \
-	$(FLOW_COMMON)/post_global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/gate_place.tcl \
+	$(FLOW_COMMON)/post_global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/gate_place.tcl $(FLOW_COMMON)/spares.tcl \
 	$(FLOW_COMMON)/checks.tcl $(SLICE_TIMING) $(SLICE_SDC)
 
 $(SLICE)/stamps/place.in: $(SLICE)/stamps/floorplan.done FORCE

@@ -193,12 +193,21 @@ def next_in_chain(layout, net, loads_of):
     return found
 
 
+def spare_flops(layout, loads_of):
+    """Flops named spare_ whose scan and data inputs and clock are on tie cells."""
+    tied = {net for net, pins in layout.nets.items() if any(pin in ("L_LO", "L_HI") for _, pin in pins)}
+    return {name for name, cell in layout.cells.items()
+            if name.startswith("spare_") and cell[0].startswith("sg13g2_sdf")
+            and all(set(loads_of.get((name, pin), [])) & tied for pin in ("SCD", "SCE", "D", "CLK"))}
+
+
 def check_scan(layout, checks):
     loads_of = {}
     for net, pins in layout.nets.items():
         for pin in pins:
             loads_of.setdefault(pin, []).append(net)
-    flops = {name for name, cell in layout.cells.items() if re.match(r"sg13g2_s?df", cell[0])}
+    spares = spare_flops(layout, loads_of)
+    flops = {name for name, cell in layout.cells.items() if re.match(r"sg13g2_s?df", cell[0])} - spares
     plain = [name for name in flops if not layout.cells[name][0].startswith("sg13g2_sdf")]
     checks.judge("scan flops", not plain, f"{len(flops) - len(plain)} of {len(flops)} flops"
                  + (f", plain: {' '.join(plain[:5])}" if plain else ""))
@@ -229,17 +238,17 @@ def check_scan(layout, checks):
                      f"{len(members)} flops from {port} to {ending or '?'}, last {last or '?'}"
                      + (f", {problem}" if problem else ""))
     missing = flops - stitched
-    checks.judge("flops on chains", not missing, f"{len(stitched)} of {len(flops)}"
+    checks.judge("flops on chains", not missing, f"{len(stitched)} of {len(flops)}, {len(spares)} tied spares outside"
                  + (f", left out: {' '.join(sorted(missing)[:5])}" if missing else ""))
 
 
 def check_scan_enable(layout, checks, fanout_limit=8):
-    """The scan enable reaches every scan flop through a tree of buffers and inverter pairs."""
+    """The scan enable reaches every scan flop and clock gate through a tree of buffers and inverter pairs."""
     loads_of = {}
     for net, pins in layout.nets.items():
         for pin in pins:
             loads_of.setdefault(pin, []).append(net)
-    flops = {name for name, cell in layout.cells.items() if cell[0].startswith("sg13g2_sdf")}
+    flops = {name for name, cell in layout.cells.items() if cell[0].startswith("sg13g2_sdf")} - spare_flops(layout, loads_of)
     reached, inverted, cells, widest = set(), set(), 0, 0
     queue = [(net, False) for net in loads_of.get(("PIN", "scan_en"), [])]
     while queue:
@@ -254,9 +263,14 @@ def check_scan_enable(layout, checks, fanout_limit=8):
                 cells += 1
                 output = "Y" if "_inv_" in master else "X"
                 queue += [(next_net, flipped != (output == "Y")) for next_net in loads_of.get((inst, output), [])]
-    passed = reached == flops and not inverted and widest <= fanout_limit
-    checks.judge("scan enable tree", passed, f"{len(reached)} of {len(flops)} scan flops through {cells} buffers and "
-                 f"inverters, fanout at most {widest}" + (f", {len(inverted)} inverted" if inverted else ""))
+    # every clock gate opens while scan_en is high, so that each chain shifts
+    gates = {name for name, cell in layout.cells.items() if cell[0] == "sg13g2_slgcp_1"}
+    missing = sorted((flops | gates) - reached)
+    passed = reached == flops | gates and not inverted and widest <= fanout_limit
+    checks.judge("scan enable tree", passed, f"{len(reached & flops)} of {len(flops)} scan flops and "
+                 f"{len(reached & gates)} of {len(gates)} clock gates through {cells} buffers and "
+                 f"inverters, fanout at most {widest}" + (f", {len(inverted)} inverted" if inverted else "")
+                 + (f", not reached: {' '.join(missing[:5])}" if missing else ""))
 
 
 def main():

@@ -131,8 +131,8 @@ endef
 
 # placement: global placement, scan stitch, repair and detailed placement
 CLUSTER_PLACE_INPUTS := $(CLUSTER)/floorplan/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/place.mk \
-	$(FLOW_COMMON)/post_global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/gate_place.tcl \
-	$(CLUSTER_TIMING) $(FLOW_COMMON)/checks.tcl $(CLUSTER_FLOW)/receiver_halo.tcl $(CLUSTER_SDC) \
+	$(FLOW_COMMON)/post_global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/gate_place.tcl $(FLOW_COMMON)/spares.tcl \
+	$(CLUSTER_TIMING) $(FLOW_COMMON)/checks.tcl $(CLUSTER_FLOW)/receiver_halo.tcl $(CLUSTER_FLOW)/channel_gates.tcl $(CLUSTER_SDC) \
 	$(CLUSTER_LIBS) $(CLUSTER_FAST_LIBS)
 
 $(CLUSTER)/stamps/place.in: $(CLUSTER)/stamps/floorplan.done FORCE
@@ -152,7 +152,7 @@ $(CLUSTER)/stamps/place.done: $(CLUSTER)/stamps/place.in
 
 # clock tree, with timing repaired against the tree's budgets
 CLUSTER_CTS_INPUTS := $(CLUSTER)/place/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/cts.mk $(FLOW_COMMON)/cts.mk \
-	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
+	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_FLOW)/channel_gates.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
 
 $(CLUSTER)/stamps/cts.in: $(CLUSTER)/stamps/place.done FORCE
 	$(call content_stamp,$(CLUSTER_CTS_INPUTS),$(LAYOUT_WORDS))

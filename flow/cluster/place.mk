@@ -12,3 +12,6 @@ export SCAN_CHAINS = 8 9 10 11
 export SCAN_CLOCK = clk_core
 export SCAN_BUFFER_IN_CORE = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+
+# Repair after global placement may leave a gate in a channel.
+export PRE_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/channel_gates.tcl

@@ -13,3 +13,11 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+
+# keep logic out of the channels, then legalize again
+source $::env(CLUSTER_FLOW)/channel_gates.tcl
+if {$moved} {
+  detailed_placement
+  check_placement -verbose
+}

@@ -23,6 +23,14 @@ foreach line [split [string trim $setup_report] \n] {
   set name [string trim $line]
   if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
     set section endpoints
+  } elseif {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+    set section clocks
+  } elseif {[info exists section] && $section eq "clocks" && [regexp {^\s+\S+$} $line]} {
+    # A spare flop's clock pin is on a tie cell, so it clocks nothing and
+    # passes, as in sign-off.
+    if {[sta::pin_sim_logic_value [get_pins $name]] ni {0 1}} {
+      lappend other "unclocked register pin $name"
+    }
   } elseif {[info exists section] && $section eq "endpoints" && [regexp {^\s+\S+$} $line]} {
     set paths [find_timing_paths -to [get_pins $name] -path_delay max]
     if {[llength $paths] && [get_property [lindex $paths 0] slack] ne "INF"} {

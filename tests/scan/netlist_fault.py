@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Netlist copy with one pin tied to a constant
+# Netlist copy with one pin changed
 
 import argparse
 import re
@@ -26,8 +26,30 @@ def driver_of(path, cell_paths, port):
         net = instance.pins[follower[0]][0]
 
 
+# statement of one instance, as (start, end)
+def statement_of(text, instance):
+    # A name with a dollar sign may stand plain or escaped.
+    plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", instance)
+    tokens = ([instance] if plain else []) + ["\\" + instance + " "]
+    matches = []
+    for token in tokens:
+        header = re.compile(r"^\s*\w+\s+" + re.escape(token) + r"\s*\(", re.MULTILINE)
+        matches += list(header.finditer(text))
+    if len(matches) != 1:
+        sys.exit(f"{len(matches)} instances named {instance}")
+    return matches[0].start(), text.index(";", matches[0].end())
+
+
+def pin_connection(statement, instance, pin):
+    found = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(([^()]*)\)", statement)
+    if found is None:
+        sys.exit(f"{instance} has no connection on {pin}")
+    return found
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Copy a netlist with one pin of one instance tied to 0 or 1.")
+    parser = argparse.ArgumentParser(description="Copy a netlist with one pin of one instance tied to 0 or 1, "
+                                                 "or moved to the net of another pin.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     target = parser.add_mutually_exclusive_group(required=True)
@@ -35,31 +57,33 @@ def main():
     target.add_argument("--driver-of", help="output port whose driving cell, behind buffers, is taken")
     parser.add_argument("--cells", action="append", default=[], help="cell models, for --driver-of")
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--value", choices=("0", "1"), required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--value", choices=("0", "1"))
+    source.add_argument("--net-of", nargs=2, metavar=("INSTANCE", "PIN"),
+                        help="connect the pin to the net of this instance's pin")
     arguments = parser.parse_args()
 
     if arguments.driver_of:
         arguments.instance = driver_of(arguments.netlist, arguments.cells, arguments.driver_of)
     text = open(arguments.netlist).read()
-    plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", arguments.instance)
-    token = arguments.instance if plain else "\\" + arguments.instance + " "
-    header = re.compile(r"^\s*\w+\s+" + re.escape(token) + r"\s*\(", re.MULTILINE)
-    matches = list(header.finditer(text))
-    if len(matches) != 1:
-        sys.exit(f"{len(matches)} instances named {arguments.instance}")
-    start = matches[0].start()
-    end = text.index(";", matches[0].end())
+    if arguments.net_of:
+        other, other_pin = arguments.net_of
+        other_start, other_end = statement_of(text, other)
+        connection = pin_connection(text[other_start:other_end], other, other_pin).group(1).strip()
+        # an escaped name ends at white space
+        if connection.startswith("\\"):
+            connection += " "
+    else:
+        connection = f"1'b{arguments.value}"
+    start, end = statement_of(text, arguments.instance)
     statement = text[start:end]
-    connection = re.compile(r"\.\s*" + re.escape(arguments.pin) + r"\s*\(([^()]*)\)")
-    found = connection.search(statement)
-    if found is None:
-        sys.exit(f"{arguments.instance} has no connection on {arguments.pin}")
-    tied = statement[:found.start()] + f".{arguments.pin}(1'b{arguments.value})" + statement[found.end():]
+    found = pin_connection(statement, arguments.instance, arguments.pin)
+    changed = statement[:found.start()] + f".{arguments.pin}({connection})" + statement[found.end():]
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.out, "w") as handle:
-        handle.write(text[:start] + tied + text[end:])
+        handle.write(text[:start] + changed + text[end:])
     print(f"{arguments.out}: {arguments.instance}.{arguments.pin} was {found.group(1).strip()}, "
-          f"now 1'b{arguments.value}")
+          f"now {connection}")
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 # Scan shift check of a layout netlist
 
 import argparse
+import dataclasses
 import os
 import re
 import shlex
@@ -16,6 +17,8 @@ import netlist
 
 HERE = Path(__file__).resolve().parent
 HARNESS_PORTS = ("test_mode", "scan_en", "rst_n", "scan_in", "scan_out")
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("SCD", "SCE", "D", "CLK")
 
 
 def say(text):
@@ -74,11 +77,60 @@ def compare_report(module_name, chains, report):
     return problems
 
 
+# tie cell or constant behind a net, through buffers, inverters and assigns
+def tie_source(tracer, cells, net):
+    sources = {target: value for target, value in tracer.module.assigns}
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if net in ("1'b0", "1'b1"):
+            return net
+        if net in sources:
+            net = sources[net]
+            continue
+        if net not in tracer.drivers:
+            return None
+        instance, _ = tracer.drivers[net]
+        cell = cells[instance.cell]
+        if not cell.inputs and len(cell.outputs) == 1:
+            return instance.name
+        if cell.follower is None:
+            return None
+        net = instance.pins.get(cell.follower[0], [None])[0]
+    return None
+
+
+# Spare flops for metal-only changes are named spare_ and have their scan
+# and data inputs and their clock on ties. They stay out of every chain until
+# a change wires them in, and then they must be in a chain like any flop.
+def find_spares(module, cells):
+    tracer = netlist.Tracer(module, cells, {})
+    spares = []
+    for instance in module.instances:
+        cell = cells.get(instance.cell)
+        if cell is None or not cell.scan_flop or not instance.name.startswith(SPARE_PREFIX):
+            continue
+        live = [pin for pin in SPARE_TIED_PINS
+                if tie_source(tracer, cells, instance.pins.get(pin, [None])[0]) is None]
+        if live:
+            say(f"  {instance.name}: named a spare, but {', '.join(live)} "
+                f"{'is' if len(live) == 1 else 'are'} not tied, so it must be in a chain")
+        else:
+            spares.append(instance.name)
+            say(f"  {instance.name}: spare for metal-only changes, clocked by a tie, outside every chain")
+    return spares
+
+
 def trace_module(module, cells, blocks, report_path):
-    tracer = netlist.Tracer(module, cells, blocks)
     flops = sum(1 for instance in module.instances
                 if instance.cell in cells and cells[instance.cell].scan_flop)
     say(f"{module.name}: {len(module.instances)} instances, {flops} scan flops")
+    spares = set(find_spares(module, cells))
+    if spares:
+        say(f"{module.name}: {len(spares)} spare flops left out of the chains")
+        module = dataclasses.replace(module, instances=[instance for instance in module.instances
+                                                        if instance.name not in spares])
+    tracer = netlist.Tracer(module, cells, blocks)
     others = netlist.sequential_cells(module, cells)
     if others:
         say(f"{module.name}: {len(others)} state elements without scan, such as {others[0]}")
