@@ -39,7 +39,7 @@ endef
 # clock gates are free; the synthesis script names the one with a test enable.
 SYNTH_DONT_USE := sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
 SYNTH_EFFORT := high
-SYNTH_GATE_MIN_BITS ?= 2
+SYNTH_GATE_MIN_BITS ?= 1
 SYNTH_WORDS = $(shell $(GATESYN) --version) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS) $(SYNTH_GATE_MIN_BITS)
 
 # $(call synthesize,TOP,OUT,FILES,SDC,LIBS,LEFS) writes OUT/TOP.v and OUT/stages
