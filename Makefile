@@ -210,6 +210,15 @@ $(SLICE)/$(SLICE_TOP).png: $(SLICE)/stamps/final.done $(SLICE_FLOW)/picture.tcl
 	$(call picture,$(SLICE_FLOW)/picture.tcl,$(SLICE)/picture.log,\
 	  PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE)/final/$(SLICE_TOP).def PICTURE_OUT=$@)
 
+# spare cells, drawn with the macros alone (the cluster's rule adds its own)
+.PHONY: spare-pictures
+spare-pictures: $(SLICE)/spares.png
+
+$(SLICE)/spares.png: $(SLICE)/stamps/final.done scripts/spare_def.py $(FLOW_COMMON)/spares_picture.tcl
+	python3 scripts/spare_def.py $(SLICE)/final/$(SLICE_TOP).def $(SLICE)/spares.def
+	$(call picture,$(FLOW_COMMON)/spares_picture.tcl,$(SLICE)/spares_picture.log,\
+	  PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE)/spares.def PICTURE_RESOLUTION=1.0 PICTURE_OUT=$@)
+
 # checks on the placed slice
 # check-floorplan judges the placement that is there, without building it first.
 check-floorplan:

@@ -253,6 +253,14 @@ early-cluster-synth: $(CLUSTER)/stamps/synth.done
 	  --out build/signoff_cluster_early_synth
 
 # whole sign-off of the routed cluster
+# spare cells, drawn with the macros alone
+spare-pictures: $(CLUSTER)/spares.png
+
+$(CLUSTER)/spares.png: $(CLUSTER)/stamps/final.done scripts/spare_def.py $(FLOW_COMMON)/spares_picture.tcl
+	python3 scripts/spare_def.py $(CLUSTER)/final/$(CLUSTER_TOP).def $(CLUSTER)/spares.def
+	$(call picture,$(FLOW_COMMON)/spares_picture.tcl,$(CLUSTER)/spares_picture.log,\
+	  PICTURE_LEFS='$(CLUSTER_LEFS)' PICTURE_DEF=$(CLUSTER)/spares.def PICTURE_RESOLUTION=2.0 PICTURE_OUT=$@)
+
 # CLUSTER_SIGNOFF_ARGS=--record renews the recorded figures after a change.
 CLUSTER_SIGNOFF_ARGS ?=
 
