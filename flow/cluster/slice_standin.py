@@ -72,7 +72,7 @@ def read_budgets(sdc, ports):
 
     # asynchronous inputs, bounded from the pin
     bounds = {name: float(value) for value, name in
-              re.findall(r"^set_max_delay ([\d.]+) -ignore_clock_latency -from \[get_ports (\w+)\]", text, re.M)}
+              re.findall(r"^\s*set_max_delay ([\d.]+) -ignore_clock_latency -from \[get_ports (\w+)\]", text, re.M)}
 
     budgets = {}
     for name, direction, _ in ports:
