@@ -7,10 +7,7 @@ import os
 import re
 import shlex
 import shutil
-import signal
-import subprocess
 import sys
-import time
 import tomllib
 from pathlib import Path
 
@@ -18,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "tests" / "scan"))
 
 import netlist  # noqa: E402
-from scan_shift import fail, say, simulate, snapshot  # noqa: E402
+from scan_shift import fail, run_command, say, simulate, snapshot  # noqa: E402
 
 SCRIPT = ROOT / "scripts" / "idle_power.tcl"
 BENCH = ROOT / "tests" / "power" / "idle_power_tb.sv"
@@ -97,23 +94,8 @@ def unknown_at_start(path):
 
 
 def run_tool(command, work, timeout, log):
-    started = time.time()
-    try:
-        process = subprocess.Popen(command, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                   text=True, start_new_session=True)
-    except OSError as error:
-        fail(f"the timer did not start: {error}")
-    try:
-        output, _ = process.communicate(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        # end the tool's whole process group, since it may have started others
-        os.killpg(process.pid, signal.SIGKILL)
-        output, _ = process.communicate()
-        log.write_text(output or "")
-        fail(f"the timer took longer than {timeout:g} s")
-    log.write_text(output)
-    say(f"timer: {time.time() - started:.1f} s, exit {process.returncode}")
-    return process.returncode, output
+    result = run_command(command, work, timeout, log, "timer")
+    return result.returncode, result.stdout
 
 
 def read_groups(path):

@@ -150,28 +150,33 @@ def trace_module(module, cells, blocks, report_path):
     return chains
 
 
+# run a tool in its own process group, log in LOG
+def run_command(arguments, work, timeout, log, what):
+    started = time.time()
+    try:
+        process = subprocess.Popen(arguments, cwd=work, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    except OSError as error:
+        fail(f"the {what} did not start: {error}")
+    try:
+        output, _ = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        # end the tool's whole process group, since it may have started others
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        log.write_text(output or "")
+        fail(f"the {what} took longer than {timeout:g} s")
+    log.write_text(output)
+    say(f"{what}: {time.time() - started:.1f} s, exit {process.returncode}")
+    return subprocess.CompletedProcess(process.args, process.returncode, output)
+
+
 # run files.f, log in simulation.log
 def simulate(template, work, top, seed, timeout):
     command = template.format(files=(work / "files.f").resolve(), top=top, seed=seed)
     log = work / "simulation.log"
     say(f"log in {log}")
-    started = time.time()
-    try:
-        process = subprocess.Popen(shlex.split(command), cwd=work, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
-    except OSError as error:
-        fail(f"the simulator did not start: {error}")
-    try:
-        output, _ = process.communicate(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        # end the simulator's whole process group, since it may have started others
-        os.killpg(process.pid, signal.SIGKILL)
-        output, _ = process.communicate()
-        log.write_text(output or "")
-        fail(f"the simulation took longer than {timeout:g} s")
-    log.write_text(output)
-    say(f"simulation: {time.time() - started:.1f} s, exit {process.returncode}")
-    return subprocess.CompletedProcess(process.args, process.returncode, output)
+    return run_command(shlex.split(command), work, timeout, log, "simulation")
 
 
 # tie the ports the bench leaves
