@@ -6,6 +6,7 @@ concrete cases through it. The table below holds every fault that was shown
 with a failing case. Findings 1 to 11 are those of the design review of the
 plan (Design review of the LID cluster plan), restated in the project's terms.
 Findings 12 to 17 were found later by reading the plan against its own rules.
+Findings 25 to 29 are those of the review of the release 1.1 plan.
 Each fix is given as the specification or the physical plan now states it.
 The last two columns name the testbench run (by its plusargs, as in
 Verification, Runs), the check or the sign-off run that covers the finding,
@@ -341,3 +342,54 @@ it was frozen but for the removal of one unused wrapper.
      - Strict antenna run and density measurement of the release run
      - No antenna marker. Density lies below the kit's minimum on Metal1 to
        TopMetal1, which the chip's fill must cover (integration notes).
+   * - 25
+     - Release 1.1. The cluster's sign-off derates the slice instance by 5%
+       and the chip adds its own derate, so a slice view whose
+       clock-to-output already held 5% would be timed at 1.05 x 1.05, and
+       hold at slow would lose about 0.1 ns of its pessimism.
+     - Moderate
+     - The views carry no on-chip variation and come from each corner's
+       sign-off extraction. The chip applies the variation, as the
+       integration notes say.
+     - View check of the hand-off against flat timing on the sign-off
+       extraction
+     - Within 1% plus 20 ps at slow and fast; the views of 1.0, written from
+       the nominal extraction, fail it (6.0% at slow).
+   * - 26
+     - Release 1.1. The project's scan-enable check passed only if every test
+       enable on the ``scan_en`` tree was a scan flop's, and the chain check
+       stopped on a scan flop in no chain, so a gate's test enable on
+       ``scan_en`` and a tied spare flop both failed.
+     - Moderate
+     - Both checks know the gates' test enables and the spare flops by name,
+       with the reason.
+     - Scan shift check, floorplan check
+     - Pass on the routed layouts. A gate whose test enable is tied low fails
+       both, and a flop cut out of its chain fails the trace.
+   * - 27
+     - Release 1.1. The locked limits hold no power goal, so a slice at
+       12.5 mW still gave SIGNOFF PASS and no open item could carry the miss.
+     - Moderate
+     - The project's own sign-off configurations carry the release's power
+       targets as goals: slice ``power_mw`` at most 11.5, cluster
+       ``power_mw`` at most 100 and its own logic at most 13.1.
+     - Slice and cluster sign-off runs
+     - Goals judged at both levels.
+   * - 28
+     - Release 1.1. Clock gates written into the RTL would move the mutant
+       draw away from the locked testbench, and new survivors could be
+       answered only by an extra bench, which does not count at a release.
+     - Moderate
+     - Synthesis infers the gates from the RTL's enables, and the RTL stays
+       as released. The kit's gate is off the synthesis list of cells not to
+       use.
+     - Mutant check with the draw of 1.0
+     - The same four slice survivors as 1.0, none from a gate.
+   * - 29
+     - Release 1.1. The two power targets did not add up: with each slice at
+       11.5 mW the cluster comes to 46.0 + 36.0 + 4.9 + 14.8 = 101.7 mW
+       against 100 mW, because only the slice was to be gated.
+     - Moderate
+     - The cluster's own logic is gated too, with a budget of 13.1 mW.
+     - Cluster sign-off run
+     - Power figures of both levels and of the cluster's own logic.

@@ -12,8 +12,8 @@ the derivation of every size and budget in the physical plan.
 
 Both levels are signed off, and the project's own checks pass on the same
 layouts. The last section lists what rests on stand-ins and estimates.
-Every figure below comes from the release run of release 1.0 (``make
-signoff`` and ``make all`` on a clean checkout, run record Release 1.0 run), and
+Every figure below comes from the release run of release 1.1 (``make
+signoff`` and ``make all`` on a clean checkout, run record Release 1.1 run), and
 names the check or stage that gave it: the slice sign-off run, the cluster
 sign-off run, the cluster flow, or one of the project's own checks.
 
@@ -174,11 +174,11 @@ the receiver's 36 mW stand-in (Receiver, below) is drawn there.
      - All feeds
      - Each feed point
    * - VDD
-     - 94.4 mA
-     - 3.7 to 5.5 mA, and 14.3 and 13.8 mA at y = 917.89 and 1165.89 um
+     - 79.8 mA
+     - 3.0 to 4.4 mA, and 13.4 and 12.9 mA at y = 917.89 and 1165.89 um
    * - VSS
-     - 94.4 mA
-     - 3.8 to 5.7 mA, and 14.6 and 12.4 mA at y = 937.89 and 1185.89 um
+     - 79.8 mA
+     - 3.1 to 4.7 mA, and 13.7 and 11.5 mA at y = 937.89 and 1185.89 um
    * - ``VDDA``
      - 30.0 mA
      - one pin, 10 um wide, at y = 973 to 983 um
@@ -200,21 +200,23 @@ budget.
      - Run
    * - Slice
      - 1.0%
-     - VDD 0.050%, VSS 0.041%
+     - VDD 0.049%, VSS 0.041%
      - slice sign-off run
    * - Cluster, fed from the west ends
      - 2.0%
-     - VDD 0.347%, VSS 0.331%, ``VDDA`` 0.075%
+     - VDD 0.265%, VSS 0.284%, ``VDDA`` 0.072%
      - cluster sign-off run
    * - Both levels
      - 3.0%
-     - VDD 0.397%, VSS 0.371%
+     - VDD 0.314%, VSS 0.325%
      - summed IR check
 
 ``VDDA`` supplies the receiver alone at 1.2 V and 30 mA, through its own pin
-on the west edge, and must not be joined to VDD. The cluster draws 113.4 mW
-on the workload at the typical corner (cluster sign-off run). That figure
-holds 14.40 mW for each slice and a stand-in of 36 mW for the receiver, whose
+on the west edge, and must not be joined to VDD. The cluster draws 95.8 mW
+on the workload at the typical corner (cluster sign-off run), and 65.6 mW with
+the clocks running and no rows arriving (idle power measurement). The
+workload figure holds 10.75 mW for each slice, 11.81 mW for the cluster's own
+logic and a stand-in of 36 mW for the receiver, whose
 sheet gives no VDD current, so the power and the IR figures are estimates
 until the receiver's own figure is known.
 
@@ -240,21 +242,21 @@ must allow for at the ``clk_core`` pin.
      - Typical
      - Fast
    * - Mean arrival of ``clk_core`` at the port registers, functional mode
-     - 2.713 ns
-     - 1.674 ns
-     - 1.109 ns
+     - 2.667 ns
+     - 1.661 ns
+     - 1.111 ns
    * - Largest distance of a port register from that mean
-     - 0.071 ns
-     - 0.044 ns
-     - 0.033 ns
+     - 0.069 ns
+     - 0.040 ns
+     - 0.025 ns
    * - Mean arrival in shift mode
-     - 2.731 ns
-     - 1.688 ns
+     - 2.683 ns
+     - 1.672 ns
      - 1.120 ns
    * - Largest distance from that mean in shift mode
-     - 0.089 ns
-     - 0.058 ns
-     - 0.044 ns
+     - 0.080 ns
+     - 0.050 ns
+     - 0.033 ns
 
 Each input is timed as driven by ``sg13g2_buf_4`` and each output loaded
 with 20 fF. The least delay is 0 ns on every port.
@@ -269,32 +271,32 @@ with 20 fF. The least delay is 0 ns on every port.
      - Hold slack at fast
    * - ``line_sync``
      - input delay 3.4 ns
-     - +3.500 ns
-     - +0.157 ns
+     - +3.538 ns
+     - +0.134 ns
    * - ``dose_in[127:0]``
      - input delay 3.8 ns
-     - +2.907 ns
-     - +0.147 ns
+     - +2.958 ns
+     - +0.138 ns
    * - ``status[7:0]``
      - output delay 3.8 ns
-     - +1.674 ns
-     - +0.250 ns
+     - +2.376 ns
+     - +0.294 ns
    * - ``pix_data[31:0]``, ``pix_row_start[3:0]``
      - output delay 4.25 ns
-     - +2.872 ns
-     - +0.123 ns
+     - +2.366 ns
+     - +0.148 ns
    * - ``dose_out[127:0]``
      - output delay 3.8 ns
-     - +2.881 ns
-     - +0.130 ns
+     - +3.196 ns
+     - +0.147 ns
    * - ``scan_in[11:0]`` in shift mode
      - input delay 10 ns
-     - +35.910 ns
-     - +0.165 ns
+     - +37.080 ns
+     - +0.168 ns
    * - ``scan_out[11:0]`` in shift mode
      - output delay 10 ns
-     - +35.940 ns
-     - +0.226 ns
+     - +36.670 ns
+     - +0.248 ns
 
 The slack is the worst bit of each group, from flat timing of both levels
 on the sign-off extraction (budget table of the hand-off set, which gives
@@ -338,8 +340,10 @@ Scan chains
 -----------
 
 Every flop is a scan flop, the boundary flops on the receiver's pins
-included. No chain ends on a synchronizer's first stage. The design has no
-clock gate.
+included. No chain ends on a synchronizer's first stage. Every clock gate
+takes ``scan_en`` on its test enable, so it is open while the chains shift.
+The spare flops (``spare_*_flop_1``) are scan flops that stand outside every
+chain, with their clock and inputs tied.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +369,43 @@ clock gate.
 
 The chains hold 8,490 flops, and the longest takes 850 shift cycles, 42.5 us
 at 20 MHz.
+
+Clock gates and spare cells
+---------------------------
+
+Both levels gate their clocks with the kit's ``sg13g2_slgcp_1``, which
+synthesis infers from the RTL's enables: 206 gates in each slice and 77 in
+the cluster's own logic. Each gate's test enable is on ``scan_en``, so hold
+``scan_en`` high through every shift. The gates sit inside the trees, and the
+insertion delays above already count them. Inside each slice ``clk_core``
+reaches its port registers 1.588 ns after the slice pin at slow (0.970 ns
+typical, 0.630 ns fast), 0.458 ns later than in release 1.0, and the
+cluster's tree allows for that (slice sign-off run).
+
+Spare cells for a metal-only change stand in both levels, named
+``spare_<group>_<kind>_<n>``. Each group holds two inverters, two NAND2,
+two NOR2, an ``a21oi``, an ``o21ai``, a ``mux2``, two buffers, a scan flop
+with reset (``sg13g2_sdfrbp_1``) and its tie cells. Their inputs are tied and
+their outputs open, and the flop's clock is tied low, so it is outside every
+chain and off the clock tree. The pictures in the project's run records
+(slice_spares.png and cluster_spares.png) show where they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Level
+     - Groups
+     - Where (lower-left corner of each group, um)
+   * - Slice
+     - 8
+     - (123.8, 226.8), (153.6, 491.4), (123.8, 759.8), (493.4, 306.2),
+       (483.8, 491.4), (483.8, 680.4), (803.5, 351.5), (803.5, 638.8)
+   * - Cluster
+     - 4
+     - (363.4, 226.8), (403.2, 718.2), (403.2, 1311.7), (393.1, 1810.6),
+       all in the top region, since the slices and the channels hold no
+       logic of the cluster
 
 Resets
 ------

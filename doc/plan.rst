@@ -237,27 +237,30 @@ nearly the same clock.
      - Fast
      - Run
    * - ``clk_core`` mean arrival at the cluster's 307 port registers
-     - 2.891 ns
-     - 1.182 ns
+     - 2.667 ns
+     - 1.111 ns
      - cluster sign-off run
    * - Port register skew from that mean, cluster (limit 0.5 ns)
-     - 0.043 ns
-     - 0.026 ns
+     - 0.069 ns
+     - 0.025 ns
      - cluster sign-off run
    * - ``clk_core`` mean arrival at the slice's 51 port registers, from its
        own pin
-     - 1.639 ns
-     - 0.691 ns
+     - 1.588 ns
+     - 0.630 ns
      - slice sign-off run
    * - Port register skew from that mean, slice (limit 0.5 ns)
-     - 0.161 ns
-     - 0.059 ns
+     - 0.058 ns
+     - 0.020 ns
      - slice sign-off run
    * - Latest ``rx_clk`` arrival at the 34 capture flops (goal under about
        0.6 ns)
-     - 0.527 ns
-     - 0.227 ns
+     - 0.525 ns
+     - 0.226 ns
      - cluster flow, final timing report
+
+The figures are those of release 1.1's release run, whose trees pass the
+clock gates (Clock gates, below).
 
 ``rx_clk`` rises at the receiver's pin on its east side and first passes the
 clock mux that moves the domain onto ``clk_core`` in shift mode. A shallow
@@ -267,10 +270,10 @@ beside the receiver's output pins. The rest of the domain (``rx_parser``,
 port A of the receive SRAMs, the pointer logic and the synchronizers) hangs
 on the deeper tree, at about 0.85 ns at slow (cluster flow). The plan
 estimated the shallow branch at about 0.5 ns from the mux (about 0.23 ns) and
-a ``sg13g2_buf_8`` driving 0.15 pF (0.22 ns), and the layout gives 0.527 ns.
+a ``sg13g2_buf_8`` driving 0.15 pF (0.22 ns), and the layout gives 0.525 ns.
 The path from the capture flops to ``rx_parser`` runs from an early clock to a
-late one, and its hold is met by +0.461 ns at slow and +0.149 ns at fast
-(cluster sign-off run).
+late one, and its hold was met by +0.461 ns at slow and +0.149 ns at fast in
+release 1.0 (cluster sign-off run); release 1.1 does not change that branch.
 
 Crossings between the two clocks use two-stage synchronizers, Gray pointers
 and request and acknowledge handshakes. Each crossing is bounded by a maximum
@@ -605,6 +608,76 @@ power) and 62.5 million receive writes and as many reads a second at 47.6 pJ
 delays, so glitch power is left out, and the receiver's share rests on the
 stand-in alone, so the total and the IR drop are estimates on that account.
 
+Release 1.1 gates the clocks of both levels, which the figures above do not
+hold. The budget of the release shares 100 mW out as four slices at 11.5 mW,
+the receiver's 36 mW, the receive SRAMs' 4.9 mW and 13.1 mW for the cluster's
+own logic. Flip-flops and their clock took 78% of the slice in 1.0, and most
+of them load through an enable, so the gates aim at those.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (workload, typical corner)
+     - Budget
+     - 1.0
+     - 1.1
+   * - One slice
+     - 11.5 mW
+     - 14.40 mW
+     - 10.75 mW
+   * - Cluster's own logic
+     - 13.1 mW
+     - 14.83 mW
+     - 11.81 mW
+   * - Cluster with the receiver
+     - 100 mW
+     - 113.36 mW
+     - 95.76 mW
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis infers ``sg13g2_slgcp_1`` gates from the RTL's enables, up to 8
+bits a gate, the cells' fanout limit. The minimum group size was chosen from
+the report of enable groups (``scripts/gate_groups.py``), which sets each
+gate's own power and that of the tree cells behind it against what its
+registers save compared with a free register, on the workload's activity.
+Groups of every size save on average, the two-bit groups by 18 uW in all, so
+every enable of the RTL gets a gate. Six groups of 32 to 44 bits in
+``pc_engine``, which load in most cycles (the engine's context, history and
+mask words), cost more than they save, 0.64 mW together on the slice
+sign-off run. They stay gated because the slice meets its target with
+0.75 mW to spare. In the cluster every group saves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Level
+     - Gates
+     - Gated registers
+     - Free registers
+   * - Slice
+     - 206
+     - 1,294 of 1,700
+     - the port, pixel and pipeline registers that load every cycle, and
+       1-bit enables that share no gate
+   * - Cluster's own logic
+     - 77
+     - 592 of 1,690
+     - the dose pipe, pixel outputs, receive front end and parser, status
+       flags and synchronizers
+
+Spare cells
+~~~~~~~~~~~
+
+About one percent of each level's cells are spares, in groups of twelve
+gates and a scan flop with reset, spread over the rows that are free of
+macros: 8 groups in the slice (96 spare cells and 40 tie cells) and 4 in the
+cluster's top region (48 and 20), placed after the scan stitch so that the
+flops stay outside every chain.
+
 Cells
 ~~~~~
 
@@ -617,12 +690,13 @@ Cells
      - Built
    * - Slice
      - 15,000
-     - 10,465 synthesized, 9,937 of them logic, 1,700 registers, with
-       ``LEFT_REACH`` at 128 (slice sign-off run)
+     - 10,465 synthesized in 1.0, 9,937 of them logic, 1,700 registers, with
+       ``LEFT_REACH`` at 128; 7,689 in 1.1, where the gates replace the
+       enables' multiplexers (slice sign-off run)
    * - Cluster's own logic
      - 10,000
-     - 5,021 synthesized, 4,703 of them logic, 1,690 registers (cluster
-       sign-off run)
+     - 5,021 synthesized in 1.0, 4,703 of them logic, 1,690 registers; 3,710
+       in 1.1 (cluster sign-off run)
    * - Cluster with four slices
      - 70,000
      - 44,451 logic cells over both levels (cluster sign-off run)

@@ -1,5 +1,110 @@
-LID cluster release 1.0
-=======================
+LID cluster release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power. It keeps the RTL, the function, the outlines,
+the pins and the testbench of 1.0, and changes only how the design is built.
+It is commit 8af36eb, tagged ``v1.1``, and its release run was made on
+commit 86e6619, which differs only in the tool notes and in the constraint
+reader of the CI's slice stand-in.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - Clock gates
+     - Synthesis turns register enables into the kit's latch clock gate with
+       a test enable (``sg13g2_slgcp_1``), up to 8 bits a gate: 206 gates
+       for 1,294 of the slice's 1,700 registers and 77 for 592 of the
+       cluster's 1,690. The layout joins each gate's test enable to
+       ``scan_en``, so every chain shifts with its gates open, and places
+       each gate at the middle of its registers before the tree is built.
+       The SRAM clocks and the shallow ``rx_clk`` capture branch are not
+       gated.
+   * - Clock tree
+     - The tree is built of inverters and buffers through the gates, with
+       gated and free registers balanced. The slice's insertion delay rises
+       from 1.130 to 1.588 ns at slow, because a gate and the buffer behind
+       it add about 0.3 ns to the branches that set the tree's depth.
+   * - Spare cells
+     - Groups of spare gates and a spare scan flop with reset, named
+       ``spare_*``, inputs tied, outputs open, outside the chains and off the
+       clock tree: 8 groups (136 cells with their tie cells) in the slice
+       and 4 (68) in the cluster's top region, for metal-only changes.
+   * - Hand-off views
+     - Each corner's timing view and SPEF come from that corner's sign-off
+       extraction (max RC at slow, min RC at fast), and agree with flat
+       timing on it within 1% plus 20 ps.
+   * - Merged GDS
+     - The cluster GDS defines each standard cell and SRAM cell once.
+
+Power
+~~~~~
+
+On the workload at 1.8985:1, at the typical corner (sign-off's power check),
+and with the clocks running and no rows arriving (idle power measurement),
+in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Slice 1.0
+     - Slice 1.1
+     - Cluster 1.0
+     - Cluster 1.1
+   * - Power on the workload (target: slice 11.5, cluster 100)
+     - 14.40
+     - 10.75
+     - 113.36
+     - 95.76
+   * - Cluster's own logic (target 13.1)
+     -
+     -
+     - 14.83
+     - 11.81
+   * - Clock network
+     - 3.33
+     - 3.83
+     - 2.96
+     - 2.53
+   * - Flip-flops and latches
+     - 7.87
+     - 3.84
+     - 8.50
+     - 6.22
+   * - Combinational
+     - 0.98
+     - 0.86
+     - 3.38
+     - 3.07
+   * - Idle, slices waiting for a line
+     - 12.01
+     - 5.32
+     - 11.48 own logic
+     - 8.02 own logic
+
+The cluster's power holds the four slices, the receiver's stand-in of 36 mW
+and the receive SRAMs.
+
+What is open
+~~~~~~~~~~~~
+
+Everything that 1.0 lists as open stays so, but for the timing views, which
+now come from the sign-off extraction. The slice's insertion delay is 0.46 ns
+above 1.0's, and the integration notes give the new figures that the chip's
+tree balances against.
+
+Release 1.0
+-----------
 
 Release 1.0 is the LID cluster as it goes to chip integration: the RTL of
 the slice and the cluster, their testbench and reference model, the
@@ -8,7 +113,7 @@ RTL to GDS, and the hand-off set that ``make all`` writes into
 ``build/handoff/``. It is built from commit 4d0c0ea, tagged ``v1.0``.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +137,7 @@ What 1.0 contains
        with the layout pictures and excerpts of the sign-off reports.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` on a clean checkout of commit 4d0c0ea, with an empty build
 folder, rebuilt both levels from RTL to GDS and gave SIGNOFF PASS at each
@@ -74,7 +179,7 @@ README's table and in the record of the release run.
      - 32.0 pixels a cycle
 
 What is open
-------------
+~~~~~~~~~~~~
 
 Nothing is listed as open in the sign-off configurations. What rests on
 stand-ins or is left to the chip:

@@ -564,8 +564,11 @@ Macro                                     Instances  Use
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``        2          receive queues
 ========================================= ========== ===================
 
-Every SRAM, clock mux and synchronizer stands behind a wrapper. The design
-has no clock gate.
+Every SRAM, clock mux and synchronizer stands behind a wrapper. The RTL holds
+no clock gate. Synthesis turns register enables into the kit's latch clock
+gate with a test enable (``sg13g2_slgcp_1``), whose test enable is
+``scan_en``, so a gated register loads exactly when the RTL's enable is true
+and every chain shifts with its gates open.
 The wrappers tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, tie
 the bit masks to all ones, and hold the memory enable low while
 ``test_mode`` is 1.

@@ -393,6 +393,11 @@ Figures
      - ``edges``
      - 20 of 256, on every queue, with even and odd pointers
 
+The ``workload`` run's activity gives sign-off's power figures. Power with
+the clocks running and no rows arriving comes from the idle power
+measurement in ``tests/power``, which drives the routed netlists of both
+levels with no packets and no ``line_sync`` (its README gives the method).
+
 Running the bench
 -----------------
 

@@ -200,6 +200,57 @@ run did not reach the stage that gives the figure.
      - 211,955 slice, 169,180 cluster
      - Release 1.0 run
 
+   * - 19
+     - slice
+     - synthesis with clock gating, first try
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Clock gating of both levels
+   * - 20
+     - slice
+     - routed with gates and a tree of inverters and buffers
+     - +0.738
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - -
+     - Clock gating of both levels
+   * - 21
+     - cluster
+     - routed with gates, floorplan check failed on a gate in a channel
+     - +1.079
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - -
+     - Clock gating of both levels
+   * - 22
+     - both
+     - whole sign-off with spares, figures recorded
+     - +0.764 slice, +0.435 cluster
+     - 0
+     - +0.067 slice, +0.093 cluster
+     - 0
+     - 0
+     - 203,220 slice, 162,740 cluster
+     - Clock gating of both levels
+   * - 23
+     - both
+     - release run of 1.1: SIGNOFF PASS at each level
+     - +0.764 slice, +0.435 cluster, +0.434 flat
+     - 0
+     - +0.067 slice, +0.093 cluster
+     - 0
+     - 0
+     - 203,220 slice, 162,740 cluster
+     - Release 1.1 run
+
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
 each level, against which every later run is compared.
