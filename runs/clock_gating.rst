@@ -10,10 +10,8 @@ Synthesis gated nothing at first
 --------------------------------
 
 With the kit's ``sg13g2_slgcp_1`` free and named as the gate, synthesis of
-the slice reported::
-
-  Note: [SEQ-011] module lid_slice: no clock gates: no enable can be taken
-
+the slice put in no gate and reported that no enable could be taken (the
+log lines are in the tool notes' log excerpts).
 Each unit alone (``link_in``, ``hist_ctrl`` and the rest, with a plain
 clock constraint) got gates, for example 56 gates for 256 bits in
 ``link_in``. A wrapper of ``lid_reset_sync`` and ``link_in`` got none, and
@@ -23,10 +21,9 @@ registers' reset is reached through a ``set_max_delay`` exception, which the
 constraints put on ``rst_n`` and the test-mode bypass puts in front of every
 register. Synthesis now reads ``constraints/slice_synth.sdc`` and
 ``constraints/cluster_synth.sdc``, which time the resets as inputs at the
-mean clock arrival; layout and sign-off keep the limit. Result::
-
-  Note: [SEQ-011] module lid_slice: 206 clock gates for 1294 bits, of which 0 keep a multiplexer
-  Note: [SEQ-011] module lid_cluster: 77 clock gates for 592 bits, of which 0 keep a multiplexer
+mean clock arrival; layout and sign-off keep the limit. Synthesis then gave
+the slice 206 gates for 1,294 bits and the cluster 77 for 592, none of them
+keeping a multiplexer.
 
 The cluster's receive side (``rx_parser``, ``rx_frontend``) gets no gate.
 Most of its registers load every cycle; why synthesis left the parser's few
@@ -60,7 +57,7 @@ Clock tree
 ----------
 
 Through the gates the tree builder kept to buffers of the ``sg13g2_buf_1``
-family (its message CTS-0934), and the slice's tree came out at 2.39 to
+family, and the slice's tree came out at 2.39 to
 2.69 ns, against 1.02 to 1.19 ns in 1.0, which was built of ``sg13g2_inv_8``.
 Trials on the placed slice, at global placement's estimate:
 
