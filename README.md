@@ -126,7 +126,7 @@ before the first build.
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/` the decoder slice, `cluster/` the top level and the receiver stub |
 | `views/` | the receiver's LEF and Liberty, with their generator |
 | `model/` | the Python reference model, encoder and case generator |
-| `tb/`, `tests/` | the cluster testbench, its cases, the scan shift and four-state reset checks |
+| `tb/`, `tests/` | the cluster testbench, its cases, the scan shift and four-state reset checks, the idle power measurement |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and scripts for each level, and the slice stand-in for CI |
 | `signoff/` | sign-off configurations and the locked limits |
