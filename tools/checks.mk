@@ -89,7 +89,7 @@ idle-power-cluster:
 	python3 scripts/idle_power.py --netlist $(CLUSTER_SIGNOFF_RUN)/layout/final.v --top lid_cluster \
 	  --spef $(CLUSTER_SIGNOFF_RUN)/parasitics/$(IDLE_CORNER).spef $(IDLE_SLICE) $(IDLE_LIBERTY) \
 	  --sdc constraints/cluster_func.sdc $(CHECK_CELLS) $(CHECK_CLUSTER_MODELS) --reset rst_n --reset rx_rst_n \
-	  --fixed-power signoff/cluster.toml --simulator '$(IDLE_SIMULATOR)' --power-tool '$(IDLE_TIMER)' \
+	  --fixed-power signoff/cluster_common.toml --simulator '$(IDLE_SIMULATOR)' --power-tool '$(IDLE_TIMER)' \
 	  --seed $(CHECK_SEED) --work build/idle_power/cluster
 
 idle-power: idle-power-slice idle-power-cluster
