@@ -150,7 +150,7 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the slice and the cluster added together")
     parser.add_argument("--slice-run", required=True, help="the slice's sign-off run folder")
     parser.add_argument("--cluster-run", required=True, help="the cluster's sign-off run folder")
-    parser.add_argument("--cluster-config", default="signoff/cluster.toml",
+    parser.add_argument("--cluster-config", default="signoff/cluster_common.toml",
                         help="the cluster's sign-off configuration, whose feed points are read")
     options = parser.parse_args()
 

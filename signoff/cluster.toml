@@ -1,125 +1,12 @@
 # Decompression cluster, top level
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_common.toml"]
 design = "design.json"
 patience = 4
-
-# The slice's views are the copy that the cluster's layout was built with,
-# taken from the views of the slice's routed database.
-[vars]
-slice_views = "build/cluster/slice_views"
 
 [files]
 synth = "build/cluster/synth/lid_cluster.v"
 def = "build/cluster/final/lid_cluster.def"
 gds = "build/cluster/final/lid_cluster.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cluster_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cluster_shift.sdc"]
-
-# hardened slice, from its own run
-[[macro]]
-name = "lid_slice"
-lef = "$slice_views/lid_slice.lef"
-gds = "$slice_views/lid_slice.gds"
-lib = { slow = "$slice_views/lid_slice_slow.lib", typical = "$slice_views/lid_slice_typ.lib", fast = "$slice_views/lid_slice_fast.lib" }
-
-# kit memories
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# receiver, a black box
-[[macro]]
-name = "lid_rx_phy"
-lef = "views/lid_rx_phy.lef"
-lib = { slow = "views/lid_rx_phy_slow.lib", typical = "views/lid_rx_phy_typ.lib", fast = "views/lid_rx_phy_fast.lib" }
-model = ["tb/lid_rx_phy_model.sv"]
-
-# The receiver's views come from views/make_views.py, which make
-# receiver-views runs anew into build/receiver_views before sign-off.
-[[rebuilt]]
-committed = "views/lid_rx_phy.lef"
-built = "build/receiver_views/lid_rx_phy.lef"
-
-[[rebuilt]]
-committed = "views/lid_rx_phy_*.lib"
-built = "build/receiver_views/lid_rx_phy_*.lib"
-
-# The receiver runs rx_clk in shift mode too, where it only launches the
-# receiver's outputs into flops that shift on clk_core.
-[[timing.clock]]
-name = "rx_clk"
-modes = ["shift"]
-period_ns = 16.0
-uncertainty_ns = [0.05, 0.5]
-
-[[timing.analog_port]]
-name = ["lane_p*", "lane_n*"]
-reason = "serial lanes run straight from the west pins to the receiver's analog inputs and carry no clocked data"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rxbuf_queues.g_queue*.cross_gray*"]
-reason = "committed write pointers into clk_core, in Gray code, stepping one word per rx_clk cycle so that one bit changes at a time"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rxbuf_queues.g_queue*.read_gray*"]
-reason = "read pointers into rx_clk, in Gray code, stepping one word per read"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_parser.config_request"]
-reason = "request toggle of the cluster configuration handshake into clk_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_ctrl.config_ack"]
-reason = "acknowledge toggle of the cluster configuration handshake back into rx_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_parser.error_toggle*"]
-reason = "receive error events cross as toggles into the sticky status flags"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_parser.config_lanes*", "u_rx_parser.config_clear*"]
-reason = "lane enables and status clears are held while the request is open and taken on clk_core only when the synchronized request changes"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_slice*.rst_n"]
-modes = ["func"]
-reason = "each slice takes rst_n at its port and releases it through its own two-stage synchronizer, which the slice's own sign-off checks"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rx_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, released through a two-stage synchronizer in each domain and in each slice"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rx_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses every reset synchronizer, so each domain's reset comes straight from rst_n while it shifts"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are stitched after the floorplan, so the chains and scan outputs exist only in the layout"
 
 # The cluster's floorplan check must see a north slice turned the wrong way.
 [[fault]]
@@ -128,29 +15,3 @@ build = "sed -i 's/\\(u_slice2 lid_slice + FIXED ( [0-9]* [0-9]* )\\) FS/\\1 N/'
 command = "make check-cluster-floorplan"
 says = "FAIL slice u_slice2"
 needs = ["build/cluster/place/lid_cluster.def", "build/cluster/slice_views/lid_slice.lef"]
-
-# Feed points
-# VDD and VSS enter only at the west ends of the TopMetal2 straps: the east
-# edge meets the next cluster's grid, which is a load and not a supply. The
-# straps level with the lanes stop east of the receiver's pins and take no
-# feed. The floorplan generator writes these points with each plan.
-# Power targets of release 1.1, on the workload's activity. The cluster's own
-# logic is all but its macros: the slices, the receiver and the receive SRAMs.
-[[goal]]
-figure = "power_mw"
-max = 100.0
-
-[[goal]]
-figure = "own_logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 13.1
-
-[power]
-mode = "func"
-# The receiver's sheet gives VDDA 30 mA at 1.2 V and no VDD current. Its
-# power is counted on each net that the drop is solved for, so VDD carries
-# the same 30 mA as a stand-in for the current that the sheet leaves out.
-macro_mw.lid_rx_phy = 36.0
-sources.VDD = [["TopMetal2", 1.000, 49.890], ["TopMetal2", 1.000, 173.890], ["TopMetal2", 1.000, 297.890], ["TopMetal2", 1.000, 421.890], ["TopMetal2", 1.000, 545.890], ["TopMetal2", 1.000, 669.890], ["TopMetal2", 1.000, 793.890], ["TopMetal2", 1.000, 917.890], ["TopMetal2", 1.000, 1165.890], ["TopMetal2", 1.000, 1289.890], ["TopMetal2", 1.000, 1413.890], ["TopMetal2", 1.000, 1537.890], ["TopMetal2", 1.000, 1661.890], ["TopMetal2", 1.000, 1785.890], ["TopMetal2", 1.000, 1909.890], ["TopMetal2", 1.000, 2033.890]]
-sources.VSS = [["TopMetal2", 1.000, 69.890], ["TopMetal2", 1.000, 193.890], ["TopMetal2", 1.000, 317.890], ["TopMetal2", 1.000, 441.890], ["TopMetal2", 1.000, 565.890], ["TopMetal2", 1.000, 689.890], ["TopMetal2", 1.000, 813.890], ["TopMetal2", 1.000, 937.890], ["TopMetal2", 1.000, 1185.890], ["TopMetal2", 1.000, 1309.890], ["TopMetal2", 1.000, 1433.890], ["TopMetal2", 1.000, 1557.890], ["TopMetal2", 1.000, 1681.890], ["TopMetal2", 1.000, 1805.890], ["TopMetal2", 1.000, 1929.890], ["TopMetal2", 1.000, 2053.890]]
-sources.VDDA = [["TopMetal2", 1.000, 978.000]]

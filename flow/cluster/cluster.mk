@@ -95,7 +95,7 @@ $(CLUSTER)/stamps/floorplan.done: $(CLUSTER)/stamps/floorplan.in
 	rm -rf $(CLUSTER)/plan $(CLUSTER)/floorplan $(CLUSTER_WORK)
 	rm -f $(foreach stage,place cts grt route gds,$(CLUSTER)/stamps/$(stage).in)
 	mkdir -p $(CLUSTER)/plan
-	python3 $(CLUSTER_FLOW)/floorplan.py --out $(CLUSTER)/plan --sources signoff/cluster.toml $(foreach lef,$(CLUSTER_MACRO_LEFS),--lef $(lef)) \
+	python3 $(CLUSTER_FLOW)/floorplan.py --out $(CLUSTER)/plan --sources signoff/cluster_common.toml $(foreach lef,$(CLUSTER_MACRO_LEFS),--lef $(lef)) \
 	  | tee $(CLUSTER)/plan/floorplan.txt
 	$(call layout,floorplan,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_TOP),$(CLUSTER_NETLIST),\
 	  do-yosys-canonicalize do-yosys do-1_synth do-floorplan,$(CLUSTER)/floorplan/flow.log)
