@@ -422,7 +422,14 @@ lines until a restart packet reaches it. A fall of ``rx_rst_n`` keeps every
 committed packet and drops the packet being written, and returns the lane
 enables to all on at once. The specification gives what each reset clears
 and keeps (Resets), and the dose bus passes through either reset unchanged.
-``line_sync`` is sampled as a level, so give it as a one-cycle pulse.
+From release 1.2 a line starts at an edge at which ``line_sync`` is high and
+was low at the edge before, so a trigger brought over from a slower clock may
+be as wide as you like, and one pulse starts one line. ``line_sync`` counts as
+low before the first edge at which it is taken, so a pulse that is high there,
+or is held high through the reset, starts one line at that edge. Lines must
+still start at least ``8 * W`` cycles apart, counted between their first
+edges. Release 1.1 started a line at every edge at which ``line_sync`` was
+high, so with 1.1 give it as a one-cycle pulse.
 
 Metal fill
 ----------

@@ -351,7 +351,7 @@ slice.
      - ``pix_row_start[k]``
      - ``pix_data[8k+7:8k]``
    * - Enabled, in step
-     - high once, 36 cycles after ``line_sync`` is sampled
+     - high once, 36 cycles after the edge that starts the line
      - the stripe's row for 8W cycles from the row start, 0 outside them
    * - Enabled, out of step, or waiting for the line of a restart
      - as in step
@@ -538,9 +538,14 @@ Where requests meet
      - The flag stays set.
      - Status flags
    * - ``line_sync`` high for more than one cycle
-     - Each rising edge of ``clk_core`` at which ``line_sync`` is high starts a
-       line. The second and later lines of a long pulse are early lines.
+     - One line starts, at the first edge of the pulse, and the later edges
+       of the pulse start nothing. Release 1.1 started a line at each edge,
+       and the second and later lines of a long pulse were early lines.
      - Line timing
+   * - ``line_sync`` high across the first edge at which it is taken
+     - It counts as low before that edge, so a pulse that is high there,
+       including one held high through the reset, starts one line at it.
+     - Line timing, Resets, Modes
    * - ``line_sync`` against a row in progress (early line)
      - The line number advances, but the line gets no ``pix_row_start`` and
        no pixels. The row in progress is output to its end, and the slice

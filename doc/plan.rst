@@ -709,3 +709,113 @@ settings gave 9,646 cells at 32, 9,850 at 64 and 9,930 at 128 (run record,
 Slice first synthesis and the left-copy reach), so the reach moves the slice
 by only about 300 cells and 128 was taken. No logic was added or removed to
 approach the planned counts.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the function: a line starts only at an edge
+at which ``line_sync`` is high and was low at the edge before (specification,
+Line timing). It is made as an ECO in the metal layers alone on release
+1.1's routed cluster. The slice, its GDS, its views and its sign-off stay
+those of 1.1.
+
+Logic change
+~~~~~~~~~~~~
+
+``line_sync_dist`` keeps its three stages (``capture``, ``middle`` and the
+four last stages, one for each slice) and gains the register ``previous``,
+which holds ``middle`` a cycle longer and resets to 0. Each last stage loads
+``middle & ~previous``. The change stands as a patch in ``eco/``, which
+``make`` applies to a copy of the RTL, and the released RTL stays as it is,
+so that ``make`` still builds the 1.1 databases from it.
+
+The base
+~~~~~~~~
+
+The ECO starts from the routed cluster that ``make`` rebuilds from the 1.1
+sources. Before anything is changed, ``make`` compares that base with
+digests of the 1.1 release run's layout, kept in ``eco/``: every layer of
+the cluster GDS and of the slice GDS and the cluster's placement, each cell
+by name, master, place and orientation, fillers included. It stops on any
+difference, so the masks that 1.2 keeps are exactly those of 1.1.
+
+Cells and taps
+~~~~~~~~~~~~~~
+
+The ECO uses three cells of the spare group nearest the ``middle`` stage,
+group 3 of the cluster's four, 262 um south of it in the top region: the
+scan flop ``spare_3_flop_1`` as ``previous``, the inverter ``spare_3_inv_1``
+and the NOR2 ``spare_3_nor2_1``, which together form ``middle & ~previous``.
+The NOR2 drives the repair buffer that already fed the four last stages, so
+their fanout and wiring beyond it stay as they were. No cell is added,
+removed or moved, and no filler step runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin of ``previous``
+     - Source and reason
+   * - ``CLK``
+     - an ungated leaf of the ``clk_core`` tree, in phase with the port, with
+       fewer than 8 sinks, chosen among the ten leaves within 400 um whose
+       arrival at the fast corner is nearest that of ``middle``, after a
+       hold check at the fast corner of each new path with the candidate
+       connected. A gated leaf would load ``previous`` only while its gate
+       is open.
+   * - ``RESET_B``
+     - the synchronized ``clk_core`` reset that clears the stages, from the
+       driver of that tree with fewer than 8 loads nearest the flop
+   * - ``SCE``
+     - ``scan_en``, from the driver of its tree in phase with the port with
+       fewer than 8 loads nearest the flop
+   * - ``D``, ``SCD``
+     - ``middle``. The flop joins the chain of ``middle`` right after it, so
+       its scan input is the same net as its data input.
+
+The group's two spare buffers stand ready as delay on ``D`` if hold at the
+fast corner needs them. The ECO script writes its own stitch report, since
+the chain that holds ``middle`` grows by one flop.
+
+Routing
+~~~~~~~
+
+Every touched net loses its wires and is routed again by incremental global
+and detailed routing on Metal2 to Metal5, with Metal1 for pin access: the
+three new nets, ``middle``, the clock leaf, the reset and scan enable nets,
+and the tie nets that the used cells leave. The serial lanes, which are
+ordinary wires on TopMetal2, are held as special wires while the router
+runs and become wires of the same shape again after it, so TopMetal1,
+TopMetal2 and their vias do not change.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/cluster_eco.toml``,
+with the cluster's locked limits and the parts that every cluster layout
+shares. It runs the patched bench on the patched RTL, proves the ECO's
+netlist equal to the synthesis of the patched RTL and to the patched RTL
+itself, and compares the layout with its base: ports, pins and their order,
+the outline, the placement and base layers of every cell, the clock tree with
+``previous`` named as its one new sink, and TopMetal1, TopVia1, TopMetal2 and
+TopVia2 by layer. Its goals hold the cells added, removed and moved at 0 and
+keep both power targets of release 1.1. ``make signoff`` then runs every one
+of the project's own checks on the ECO's netlist, chains, sign-off run and
+GDS.
+
+Next full-layer release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's worst setup path in 1.1 and 1.2 runs from the receive SRAM's
+``B_DOUT[20]``, 6.92 ns after the clock at the slow corner, through
+``rebuffer3514``, a ``sg13g2_buf_1`` that drives 91 fF at a 0.57 ns slew,
+into ``u_link_tx.g_port[1].data_word[20]``, with +0.435 ns. The SRAM stands
+at the west edge with its pins facing east, and the buffer sits by the pins
+at (270.7, 1742.6) um, but the register was placed at (54.2, 1954.3) um,
+north-west of the SRAM and about 430 um of wire away. The budget of the
+receive SRAMs assumes that ``B_DOUT`` goes straight into a register at the
+pins. The next release that may change every layer should hold the
+``data_word`` registers of each port in a placement region along that SRAM's
+pin edge, within about 30 um of the pins, so that no buffer is needed
+between them, and should keep ``sg13g2_buf_1`` out of repair on these
+nets if one still is.

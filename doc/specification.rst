@@ -225,14 +225,22 @@ Slice
 Line timing
 ~~~~~~~~~~~
 
-``line_sync`` is sampled at every rising edge of ``clk_core``, and each edge
-at which it is high starts a line. It is meant as a one-cycle pulse. A pulse
-of k cycles starts k lines, and every one after the first is an early line.
-Each slice counts lines with a 12-bit line number that wraps at 4,096. The first ``line_sync`` after reset starts
-line 0, and each further one starts the next line.
+``line_sync`` is sampled at every rising edge of ``clk_core``. A line starts
+at an edge at which ``line_sync`` is high and was low at the edge before, so
+a pulse of any length starts one line. A trigger that the chip brings over
+from a slower clock can therefore be two or more cycles wide. Before the
+first edge at which the cluster takes ``line_sync`` after a reset (Resets
+and Modes give that edge), ``line_sync`` counts as low, so a pulse that is
+already high at that edge, or is held high through the reset, starts one
+line there. This is the rule from release 1.2. In release 1.1 every edge at
+which ``line_sync`` was high started a line, so a pulse of k cycles started
+k lines and each one after the first was an early line.
 
-Every line of an enabled slice has a fixed timing. If the cluster samples
-``line_sync`` high at the clock edge that ends cycle n, then
+Each slice counts lines with a 12-bit line number that wraps at 4,096. The
+first line after reset is line 0, and each further one is the next line.
+
+Every line of an enabled slice has a fixed timing. If a line starts at the
+clock edge that ends cycle n, then
 ``pix_row_start[k]`` is high in cycle n + 36, and ``pix_data[8k+7:8k]``
 carries pixels 0 to 7 of the line in that cycle, pixels 8 to 15 in the next,
 and so on for ``8 * W`` cycles, where W is the row width in force for that
@@ -242,14 +250,16 @@ pixels are 0. A disabled slice keeps both its pixels and
 ``pix_row_start`` at 0. At the slice's own ports the same timing holds with
 a latency of 32 cycles from its ``line_sync`` input to its
 ``pix_row_start`` output; the cluster adds three register stages on
-``line_sync`` and one on the pixels.
+``line_sync`` and one on the pixels. At its own ports the slice starts a
+line at every edge at which its ``line_sync`` is high, and the cluster gives
+it a one-cycle pulse for each line.
 
 A row is on time when the receiver has delivered the last word of its
 packet at least 256 ``clk_core`` cycles before the ``line_sync`` of its
 line. A row that is on time never underruns for lack of data.
 
-Lines must be at least ``8 * W`` cycles apart. A ``line_sync`` that comes
-sooner (an early line) still advances the line number, but gives no
+Lines must start at least ``8 * W`` cycles apart, counted between the edges
+that start them. A line that starts sooner (an early line) still advances the line number, but gives no
 ``pix_row_start`` and no pixels; the row in progress is output to its end,
 and the slice goes out of step.
 
@@ -517,7 +527,8 @@ reset, and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset.
 In the functional mode a ``line_sync`` is taken from the fourth rising edge
 of ``clk_core`` after ``rst_n`` rises, and a receiver word from the fourth
 rising edge of ``rx_clk`` after the reset of its domain ends. Earlier ones
-are ignored. Modes gives the edges in test mode.
+are ignored. A ``line_sync`` that is high at that fourth edge starts a line
+there, whether it rose before the edge or was held high through the reset. Modes gives the edges in test mode.
 Words before the first ``rx_frame`` after a reset are dropped without a
 frame error.
 
@@ -534,7 +545,8 @@ straight from its pins (``rst_n`` everywhere, and ``rx_rst_n`` as well on
 the receive side), and every SRAM's memory enable is held low. In test
 mode ``rx_reset`` therefore falls 16 ``clk_core`` cycles after the reset
 pin rises, a ``line_sync`` is taken from the second rising edge of
-``clk_core`` after ``rst_n`` rises, and the receive domain samples the
+``clk_core`` after ``rst_n`` rises (one that is high at that edge starts a
+line there), and the receive domain samples the
 receiver on every ``clk_core`` edge.
 
 While ``test_mode`` is 1 the SRAMs are neither written nor read. The slices
