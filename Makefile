@@ -282,7 +282,7 @@ ci:
 # first and the two levels never run side by side.
 .NOTPARALLEL: all handoff
 
-all: slice-views cluster-gds handoff
+all: slice-views cluster-gds cluster-eco handoff
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -290,6 +290,19 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 corner_name = $(filter $(1)_%,$(HANDOFF_CORNERS))
 HANDOFF_JOBS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# $(call signoff_spef,LEVEL,CORNER) is a level's SPEF of one corner as
+# sign-off extracts it, from which its timing view is written
+signoff_spef = $(HANDOFF_WORK)/signoff_$(1)/parasitics/$(call corner_name,$(2)).spef
+
+# release 1.2's ECO of the routed cluster, which reads the base's extraction
+include eco/eco.mk
+
+# The cluster is handed over as release 1.2's ECO of the routed 1.1 layout.
+HANDOFF_CLUSTER := $(ECO)/final
+HANDOFF_CLUSTER_STAMP := $(ECO)/stamps/gds.done
+HANDOFF_CLUSTER_LEVEL := cluster_eco
+HANDOFF_CLUSTER_RUN := $(ECO_RUN)
 
 CLUSTER_TYP_LIBS := $(STDCELL_TYP_LIB) $(CLUSTER_SRAM_VIEWS)/lib/$(CLUSTER_SRAM)_typ_1p20V_25C.lib \
 	$(CLUSTER_SLICE_VIEWS)/lid_slice_typ.lib views/lid_rx_phy_typ.lib
@@ -311,17 +324,17 @@ signoff-slice signoff-cluster: receiver-views
 
 # cluster views, one corner a session on its sign-off extraction, and the
 # constraints of each mode
-$(HANDOFF_WORK)/cluster/views.done: $(CLUSTER)/stamps/gds.done $(FLOW_COMMON)/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC) \
-	$(HANDOFF_WORK)/signoff_cluster/report.json
+$(HANDOFF_WORK)/cluster/views.done: $(HANDOFF_CLUSTER_STAMP) $(FLOW_COMMON)/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC) \
+	$(HANDOFF_CLUSTER_RUN)/report.json
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib lef,$(@D),\
-	  $(call signoff_spef,cluster,slow))
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
-	  $(call signoff_spef,cluster,typ))
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
-	  $(call signoff_spef,cluster,fast))
-	$(call layout_view,$(CLUSTER_TOP)_func,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_func.sdc,sdc,$(@D))
-	$(call layout_view,$(CLUSTER_TOP)_shift,$(CLUSTER_LIBS),$(CLUSTER)/final/$(CLUSTER_TOP).odb,constraints/cluster_shift.sdc,sdc,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib lef,$(@D),\
+	  $(call signoff_spef,$(HANDOFF_CLUSTER_LEVEL),slow))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
+	  $(call signoff_spef,$(HANDOFF_CLUSTER_LEVEL),typ))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
+	  $(call signoff_spef,$(HANDOFF_CLUSTER_LEVEL),fast))
+	$(call layout_view,$(CLUSTER_TOP)_func,$(CLUSTER_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,constraints/cluster_func.sdc,sdc,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_shift,$(CLUSTER_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,constraints/cluster_shift.sdc,sdc,$(@D))
 	touch $@
 
 # slice constraints of each mode, from which the budget table is read
@@ -340,10 +353,6 @@ $(HANDOFF_WORK)/signoff_slice/report.json: $(SLICE)/stamps/final.done signoff/sl
 $(HANDOFF_WORK)/signoff_cluster/report.json: $(CLUSTER)/stamps/gds.done signoff/cluster.toml
 	signoff run signoff/cluster.toml --only parasitics --out $(@D)
 
-# $(call signoff_spef,LEVEL,CORNER) is a level's SPEF of one corner as
-# sign-off extracts it, from which its timing view is written
-signoff_spef = $(HANDOFF_WORK)/signoff_$(1)/parasitics/$(call corner_name,$(2)).spef
-
 # slice views on the slice's extraction
 $(SLICE)/stamps/views.done: $(HANDOFF_WORK)/signoff_slice/report.json
 
@@ -357,9 +366,9 @@ endef
 
 # flat timing of both levels on the sign-off extraction, with the worst
 # path at every port
-$(HANDOFF_WORK)/flat/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(HANDOFF_WORK)/signoff_cluster/report.json \
+$(HANDOFF_WORK)/flat/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(HANDOFF_CLUSTER_RUN)/report.json \
 	$(PORT_TIMING) $(CLUSTER_SDC)
-	python3 scripts/flat_timing.py --slice-run $(HANDOFF_WORK)/signoff_slice --cluster-run $(HANDOFF_WORK)/signoff_cluster \
+	python3 scripts/flat_timing.py --slice-run $(HANDOFF_WORK)/signoff_slice --cluster-run $(HANDOFF_CLUSTER_RUN) \
 	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
 	$(call port_timing_misses,$(@D).log)
 	touch $@
@@ -395,7 +404,7 @@ endef
 # The slice's GDS, abstract and timing views are the copies that the cluster
 # was built with, and must equal the slice's own, whose netlist and
 # extraction go with them.
-handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/cluster/views.done \
+handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/cluster/views.done \
 	$(HANDOFF_WORK)/budgets.csv $(HANDOFF_WORK)/flat/ports.done $(HANDOFF_WORK)/slice_timing/ports.done \
 	scripts/check_abstract.py scripts/check_handoff.py
 	@for name in $(notdir $(CLUSTER_SLICE_SOURCES)); do \
@@ -409,21 +418,21 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 	done; echo "the cluster's timing views were written without input drivers"
 	python3 $(VIEW_CHECK) --cell $(CLUSTER_TOP) \
 	  $(foreach corner,slow typ fast,--$(corner) $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(call corner_name,$(corner)).lib) \
-	  --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef --netlist $(CLUSTER)/final/$(CLUSTER_TOP).v \
+	  --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef --netlist $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).v \
 	  --timing $(HANDOFF_WORK)/flat
 	python3 $(VIEW_CHECK) --cell $(SLICE_TOP) \
 	  $(foreach corner,slow typ fast,--$(corner) $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
 	  --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef --netlist $(SLICE)/final/$(SLICE_TOP).v \
 	  --timing $(HANDOFF_WORK)/slice_timing
 	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(CLUSTER_TOP) --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef \
-	  --gds $(CLUSTER)/final/$(CLUSTER_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map --black-box views/lid_rx_phy.lef
+	  --gds $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map --black-box views/lid_rx_phy.lef
 	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(SLICE_TOP) --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef \
 	  --gds $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(call hand_over,$(CLUSTER)/final/$(CLUSTER_TOP).gds,cluster/$(CLUSTER_TOP).gds)
+	$(call hand_over,$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).gds,cluster/$(CLUSTER_TOP).gds)
 	$(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef,cluster/$(CLUSTER_TOP).lef)
-	$(call hand_over,$(CLUSTER)/final/$(CLUSTER_TOP).v,cluster/$(CLUSTER_TOP).v)
+	$(call hand_over,$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).v,cluster/$(CLUSTER_TOP).v)
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(corner).lib,cluster/$(CLUSTER_TOP)_$(corner).lib)\
 	  $(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(corner).spef,cluster/$(CLUSTER_TOP)_$(corner).spef))
@@ -445,11 +454,13 @@ handoff: $(SLICE)/stamps/views.done $(CLUSTER)/stamps/gds.done $(HANDOFF_WORK)/c
 	$(HANDOFF_PYTHON) scripts/check_handoff.py --folder $(HANDOFF) --work $(HANDOFF_WORK)/use
 
 # whole sign-off
-# Both levels are built from the start, each is judged by the sign-off
-# command, and the project's own checks follow. Every step runs, whatever
-# failed before it, and the target fails if any step failed.
-SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster idle-power \
-	check-floorplan check-cluster-floorplan antenna-strict density
+# Both levels of release 1.1 are built from the start and judged by the
+# sign-off command, then release 1.2's ECO is made on the routed cluster and
+# judged, and the project's own checks follow on the ECO. Every step runs,
+# whatever failed before it, and the target fails if any step failed.
+SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster cluster-eco signoff-cluster-eco \
+	flat-timing-eco ir-sum-eco checks-slice checks-cluster-eco idle-power-eco check-floorplan check-cluster-floorplan-eco \
+	antenna-strict-eco density-eco
 
 signoff:
 	@mkdir -p "$$(readlink -f build)"

@@ -398,6 +398,63 @@ the clocks running and no rows arriving comes from the idle power
 measurement in ``tests/power``, which drives the routed netlists of both
 levels with no packets and no ``line_sync`` (its README gives the method).
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 starts a line only where ``line_sync`` rose (specification, Line
+timing). The released testbench stays as it is, and a patch in ``eco/``
+changes a copy of it, which ``make eco-source`` puts beside the patched RTL
+in ``build/eco/source``. The patched bench runs in the ECO's own sign-off
+configuration and in CI, and adds no run. Its line scheduler can stretch
+every pulse, append levels after the next one, and hold ``line_sync`` high
+without starting a line, and it counts a line only where ``line_sync`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What the patch adds
+     - Specification
+   * - ``+test=status``
+     - Pulses of 1, 2, 3 and 40 cycles on four lines that carry a restart of
+       six rows: each starts one line, the rows come out with
+       ``pix_row_start`` 36 cycles after each pulse's first high edge, the
+       only flag is the underrun after the last row, and a further restart
+       proves that each pulse moved the line number by one. High, one low
+       cycle and high again starts a second line, which is early and sets
+       the sequence error on every stripe 27 cycles after it.
+     - Line timing, Status flags
+   * - ``+test=corners +seed=1``
+     - 40 lines of width one, 8 cycles apart, each with a pulse of seven
+       cycles, and 40 lines of width two, 16 cycles apart, each with a pulse
+       of three cycles, compared row by row with no flag after them.
+     - Line timing
+   * - ``+test=edges +seed=1``
+     - ``line_sync`` high from the third edge after ``rst_n`` rises, or high
+       through the whole reset, and held one to three edges past the fourth:
+       line 0 starts at the fourth edge with no flag, and a later restart
+       comes out on the line of its number, so no other line started.
+     - Line timing, Resets
+   * - ``+test=test_mode +seed=1``
+     - Two of the four core resets hold ``line_sync`` high from the first
+       edge or through the reset, for more than 8W cycles past the second
+       edge: line 0 starts at the second edge and no other row start
+       follows.
+     - Modes
+
+One check of the released bench changes its expectation. In run ``status``
+a ``line_sync`` held high for three cycles started three lines, the second
+and third early with their sequence errors, and moved the line number by
+three. From 1.2 it starts one line, its rows come out, and the number moves
+by one. The workload still sends one-cycle pulses, so throughput and power
+are measured as before. On the RTL of 1.1 the patched bench fails runs
+``status``, ``corners``, ``edges`` and ``test_mode``, each on the checks
+above, and the check of high, one low cycle and high again, whose outcome
+is the same in both releases, was seen to fail once with the low cycle
+taken out. The patched bench was written from the specification, without
+the RTL patch.
+
 Running the bench
 -----------------
 
@@ -465,3 +522,10 @@ These rules are not checked, or only in part:
 * In test mode the bench expects a ``line_sync`` at the second ``clk_core``
   edge after ``rst_n`` rises to start a line. The first edge is left open,
   as it is in the functional mode.
+* In test mode the patched bench would see a second line started by a long
+  pulse only because such a line comes 8W cycles after the line before it
+  and would then show a row start. The specification does not state that
+  timing, so the check rests on the behaviour that was seen.
+* One mutant of the patched RTL's draw fell in ``line_sync_dist``, the new
+  term ``middle & ~previous`` held at 0, and it was caught. A draw with
+  more mutants there was not run.

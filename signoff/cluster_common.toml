@@ -18,6 +18,7 @@ sdc = ["constraints/cluster_shift.sdc"]
 name = "lid_slice"
 lef = "$slice_views/lid_slice.lef"
 gds = "$slice_views/lid_slice.gds"
+report = "build/signoff_slice_full/report.json"
 lib = { slow = "$slice_views/lid_slice_slow.lib", typical = "$slice_views/lid_slice_typ.lib", fast = "$slice_views/lid_slice_fast.lib" }
 
 # kit memories
