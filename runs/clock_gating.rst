@@ -26,8 +26,28 @@ the slice 206 gates for 1,294 bits and the cluster 77 for 592, none of them
 keeping a multiplexer.
 
 The cluster's receive side (``rx_parser``, ``rx_frontend``) gets no gate.
-Most of its registers load every cycle; why synthesis left the parser's few
-enabled registers ungated was not looked into.
+Most of its registers load every cycle, but 25 of the parser's registers and
+the front end's ``aligned`` load through an enable, and the register record
+of the cluster's synthesis lists them as kept with their multiplexers. The
+synthesis timing report (``build/cluster/synth/paths.txt``) shows why. Its
+worst paths start at ``u_rx_parser.write_first`` on the rising edge of
+``clk_core`` and end at the parser's enabled registers, ``config_clear[0]``
+with +0.28 ns and ``packet_store`` with +0.70 ns at the 8.51 ns period, and
+no path of the report is timed on ``rx_clk``. Synthesis reads the receive
+side through the test input of its clock mux, which carries ``clk_core``,
+because the synthesis constraints leave ``test_mode`` free and ``rx_clk``,
+created on the receiver's output pin, reaches no register of the synthesis
+netlist. The parser's enables are therefore the latest paths of the design
+at half the receive period, and synthesis keeps the multiplexer of a late or
+untimed enable. Three trials of synthesis alone (their netlists were not
+used) support this. With the ``clk_core`` input of the mux disabled, the
+receive side left the timing report, so it was untimed, and still got no
+gate. Naming ``rx_rst_n`` a reset, or leaving out the limits on the
+crossings, changed nothing. Synthesis's own summary counts none of these
+registers among its late or untimed enables, so it does not state the cause
+itself. A later full-layer release can define ``rx_clk`` where synthesis
+sees it and hold ``test_mode`` at 0 in the synthesis constraints, then
+compare the gates that it gets. That was not tried here.
 
 Group size
 ----------
