@@ -7,6 +7,7 @@ with a failing case. Findings 1 to 11 are those of the design review of the
 plan (Design review of the LID cluster plan), restated in the project's terms.
 Findings 12 to 17 were found later by reading the plan against its own rules.
 Findings 25 to 29 are those of the review of the release 1.1 plan.
+Findings 30 to 34 are those of the review of the release 1.2 plan.
 Each fix is given as the specification or the physical plan now states it.
 The last two columns name the testbench run (by its plusargs, as in
 Verification, Runs), the check or the sign-off run that covers the finding,
@@ -393,3 +394,69 @@ it was frozen but for the removal of one unused wrapper.
      - The cluster's own logic is gated too, with a budget of 13.1 mW.
      - Cluster sign-off run
      - Power figures of both levels and of the cluster's own logic.
+   * - 30
+     - Release 1.2. Nothing tied the rebuilt base to the released masks. The
+       frozen check compares the ECO only with its own start, which ``make``
+       rebuilds, so a base one site off or routed by another router version
+       would pass it and give a wrong mask list.
+     - Serious
+     - ``eco/`` keeps digests of the 1.1 release run's layout (every layer
+       of both GDS and the cluster's placement). ``make`` compares the
+       rebuilt base with them before the ECO and stops on a difference, and
+       the mask list is taken against the digests of the released GDS.
+     - Base check of the ECO run, and the ECO sign-off's planted fault
+     - The rebuilt base equals the digests on every layer of both GDS and in
+       the placement of all 54,201 cells; the base with one cell moved by a
+       site stops with ``placement differs``.
+   * - 31
+     - Release 1.2. The frozen table as first written could not pass. Metal1
+       carries the rails and every new pin connection, and Metal4, Via4 and
+       Metal5 carry the stacks over the receive SRAMs, so freezing the grid's
+       layers fails on the first new wire, and a filler step removes and
+       adds cells.
+     - Moderate
+     - TopMetal1, TopVia1, TopMetal2 and TopVia2 are frozen by layer, the
+       lower grid is kept through the base layers and the grid check, and no
+       filler step runs.
+     - Frozen check and the goals on cells added, removed and moved
+     - Frozen items all unchanged, with ``spare_3_flop_1`` the one new
+       clock sink; 0 cells added, removed and moved.
+   * - 32
+     - Release 1.2. Taps chosen by distance alone break fanout, function or
+       hold. A leaf with 8 sinks fails the fanout limit with a ninth, a gated
+       leaf loads the new register only while its gate is open, and a leaf
+       0.15 ns later than that of ``middle`` fails hold at fast against the
+       base's +0.067 ns.
+     - Moderate
+     - An ungated leaf with fewer than 8 sinks whose arrival is near that of
+       ``middle``, chosen after a hold check at fast, with the spare buffers
+       as delay. Reset and scan enable come from drivers with fewer than 8
+       loads.
+     - Electrical and timing items of the ECO's sign-off run, and the new
+       path report at slow and fast
+     - Worst fanout 8 of 8 and no slew or capacitance miss. New paths hold
+       +0.156 ns at fast and +0.511 ns at slow, setup +5.29 ns at slow.
+   * - 33
+     - Release 1.2. The project's own checks would read the base or fail on
+       the ECO. The scan trace compares chain lengths with the base's stitch
+       report (423 flops against 424 traced), and flat timing, the IR sum,
+       idle power, the strict antenna run and density read the base's run
+       and GDS.
+     - Moderate
+     - The ECO writes its own stitch report, and ``make signoff`` runs every
+       own check on the ECO's netlist, chains, sign-off run and GDS.
+     - Own checks of the release run
+     - All pass on the ECO, among them the scan shift through chain 8 of
+       424 flops and flat timing at +0.434 ns setup and +0.067 ns hold.
+   * - 34
+     - Release 1.2. The rule at reset release was not the RTL's. A pulse
+       already high at the fourth edge after ``rst_n`` rises starts a line in
+       the RTL, since ``previous`` resets to 0, while "was low at the edge
+       before" starts none there, so a host that follows the written rule
+       counts lines one apart from the cluster.
+     - Moderate
+     - ``line_sync`` counts as low before the first edge at which it is
+       taken, so such a pulse, or one held through reset, starts one line
+       there, in both modes (specification, Line timing and Resets).
+     - Patched testbench, runs ``+test=edges`` and ``+test=test_mode``
+     - Both runs pass on the patched RTL, and fail on the RTL of 1.1.

@@ -10,12 +10,16 @@ sits in the chip, and what you must provide at its pins. The behaviour at
 the pins is given in the specification and in the interface description, and
 the derivation of every size and budget in the physical plan.
 
-Both levels are signed off, and the project's own checks pass on the same
-layouts. The last section lists what rests on stand-ins and estimates.
-Every figure below comes from the release run of release 1.1 (``make
-signoff`` and ``make all`` on a clean checkout, run record Release 1.1 run), and
-names the check or stage that gave it: the slice sign-off run, the cluster
-sign-off run, the cluster flow, or one of the project's own checks.
+The cluster is handed over as release 1.2, a metal-only change of release
+1.1's layout that starts a line only where ``line_sync`` rises (Resets gives
+the rule). Both levels and the change are signed off, and the project's own
+checks pass on the changed layout. The last section lists what rests on
+stand-ins and estimates. The figures below come from the release run of
+release 1.1 (run record Release 1.1 run) unless they name release 1.2, and
+each names the check or stage that gave it: the slice sign-off run, the
+cluster sign-off run, the cluster flow, or one of the project's own checks.
+The release run of 1.2 (run record Release 1.2 run) gave the same setup,
+hold, power and IR drop figures on the changed layout.
 
 Hand-off views
 --------------
@@ -343,7 +347,9 @@ Every flop is a scan flop, the boundary flops on the receiver's pins
 included. No chain ends on a synchronizer's first stage. Every clock gate
 takes ``scan_en`` on its test enable, so it is open while the chains shift.
 The spare flops (``spare_*_flop_1``) are scan flops that stand outside every
-chain, with their clock and inputs tied.
+chain, with their clock and inputs tied, except ``spare_3_flop_1`` of the
+cluster, which release 1.2's ECO uses as a line sync stage and stitches into
+chain 8 right after the stage that it follows.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +364,11 @@ chain, with their clock and inputs tied.
        ``scan_out[1:0]``
      - 850
      - slice flow, scan stitch report
-   * - 8 to 10
+   * - 8
+     - the cluster's own flops, with ``spare_3_flop_1`` from release 1.2
+     - 424
+     - the ECO's stitch report
+   * - 9 and 10
      - the cluster's own flops
      - 423
      - cluster flow, scan stitch report
@@ -367,8 +377,8 @@ chain, with their clock and inputs tied.
      - 421
      - cluster flow, scan stitch report
 
-The chains hold 8,490 flops, and the longest takes 850 shift cycles, 42.5 us
-at 20 MHz.
+The chains hold 8,491 flops (8,490 in release 1.1, whose chain 8 held 423),
+and the longest takes 850 shift cycles, 42.5 us at 20 MHz.
 
 Clock gates and spare cells
 ---------------------------
@@ -388,7 +398,11 @@ two NOR2, an ``a21oi``, an ``o21ai``, a ``mux2``, two buffers, a scan flop
 with reset (``sg13g2_sdfrbp_1``) and its tie cells. Their inputs are tied and
 their outputs open, and the flop's clock is tied low, so it is outside every
 chain and off the clock tree. The pictures in the project's run records
-(slice_spares.png and cluster_spares.png) show where they stand.
+(slice_spares.png and cluster_spares.png) show where they stand. Release
+1.2 uses three cells of the cluster's group 3, at (403.2, 1311.7):
+``spare_3_flop_1``, ``spare_3_inv_1`` and ``spare_3_nor2_1``. That group
+keeps one inverter, two NAND2, one NOR2, the ``a21oi``, the ``o21ai``, the
+``mux2`` and both buffers, and the other groups of both levels are whole.
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +420,16 @@ chain and off the clock tree. The pictures in the project's run records
      - (363.4, 226.8), (403.2, 718.2), (403.2, 1311.7), (393.1, 1810.6),
        all in the top region, since the slices and the channels hold no
        logic of the cluster
+
+Masks of release 1.2
+--------------------
+
+Release 1.2 changes nine masks of the cluster against the released 1.1 GDS:
+Metal1 to Metal5 and Via1 to Via4. On Metal1 and Via1 only the vias at the
+new pin connections change. Every base layer, TopMetal1, TopVia1, TopMetal2
+and TopVia2, and the slice GDS are those of 1.1, so a chip that holds 1.1
+needs new masks for these nine layers alone. The release notes give the
+shapes changed on each.
 
 Resets
 ------

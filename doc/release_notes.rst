@@ -1,6 +1,131 @@
 LID cluster release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the function. A line starts only at a
+``clk_core`` edge at which ``line_sync`` is high and was low at the edge
+before, so a line trigger that the chip brings over from a slower clock may
+be several cycles wide and still starts one line (specification, Line
+timing). The change is made in the metal layers alone, on spare cells of
+release 1.1's routed cluster. The slice, its GDS, its views and its
+sign-off are those of 1.1. Release 1.2 is commit 88c1b26, tagged ``v1.2``,
+and its release run was made on that commit.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - ``line_sync``
+     - A pulse of any length starts one line, at its first high edge, and
+       ``pix_row_start`` follows 36 cycles after that edge as before.
+       ``line_sync`` counts as low before the first edge at which the
+       cluster takes it after a reset, so a pulse high at that edge, or held
+       high through the reset, starts one line there. Lines must still start
+       at least ``8 * W`` cycles apart. At its own ports the slice keeps the
+       rule of 1.1.
+   * - RTL
+     - ``line_sync_dist`` gains the register ``previous``, which holds the
+       middle stage a cycle longer, and its last stages load ``middle &
+       ~previous``. The released RTL and testbench stay as they were, and the
+       change stands as a patch in ``eco/`` that ``make`` applies to a copy.
+   * - Layout
+     - Three spare cells of the cluster's group 3 are wired in:
+       ``spare_3_flop_1`` as ``previous``, ``spare_3_inv_1`` and
+       ``spare_3_nor2_1``. Ten nets are routed again, three of them new. No
+       cell is added, removed or moved, and nothing above Metal5 changes.
+   * - Scan chains
+     - ``spare_3_flop_1`` joins chain 8 after the middle stage, so chain 8
+       holds 424 flops (423 in 1.1). The other chains are unchanged.
+   * - Hand-off set
+     - The cluster's GDS, LEF, timing views, SPEF, netlist and constraints
+       are written from the ECO's layout. The slice's files are those of 1.1.
+
+Checks of 1.1 whose outcome changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One check of the released testbench expects another outcome under the new
+rule, and the patched testbench holds the new one. In run ``status``, a
+``line_sync`` held high for three cycles started three lines in 1.1, the
+second and third early lines with a sequence error on every stripe, and
+moved the line number on by three. In 1.2 it starts one line, its rows come
+out with no flag, and the line number moves on by one. Every other check of
+the released testbench keeps its outcome, and the workload still sends
+one-cycle pulses, so throughput and power are measured as in 1.1. The
+verification plan (Release 1.2 bench) lists the checks that the patch
+adds.
+
+Masks
+~~~~~
+
+Nine masks change against the released 1.1 cluster GDS, found by comparing
+the two GDS layer by layer. Shapes count drawn polygons and paths, and
+instances count placed vias and cells in the top cell, each as added and
+removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Shapes
+     - Instances
+   * - Metal1
+     - none
+     - +5 / -4
+   * - Via1
+     - none
+     - +5 / -4
+   * - Metal2
+     - +35 / -25
+     - +25 / -13
+   * - Via2
+     - none
+     - +20 / -9
+   * - Metal3
+     - +24 / -8
+     - +33 / -12
+   * - Via3
+     - none
+     - +13 / -3
+   * - Metal4
+     - +18 / -7
+     - +21 / -7
+   * - Via4
+     - none
+     - +8 / -4
+   * - Metal5
+     - +4 / -2
+     - +8 / -4
+
+On Metal1 and Via1 only the via cells at the new pin connections change.
+Every base layer, TopMetal1, TopVia1, TopMetal2 and TopVia2, and the whole
+slice GDS are those of 1.1.
+
+Figures
+~~~~~~~
+
+Every figure of 1.1 is met again. Setup at slow is +0.435 ns at the cluster
+and +0.434 ns flat, hold +0.093 ns at the cluster and +0.067 ns flat, power
+on the workload 95.77 mW with 11.82 mW of own logic, and idle power of the
+own logic 8.03 mW. The new paths have at least +0.156 ns of hold at fast and
++5.29 ns of setup at slow. The README's table and the run record (Release
+1.2 run) give the rest.
+
+What is open
+~~~~~~~~~~~~
+
+Everything that 1.1 lists as open stays so. The worst setup path of the
+cluster, from a receive SRAM's read data through a small repair buffer, is
+left for the next release that may change every layer (physical plan,
+Release 1.2).
+
 Release 1.1
 -----------
 

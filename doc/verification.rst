@@ -455,6 +455,11 @@ is the same in both releases, was seen to fail once with the low cycle
 taken out. The patched bench was written from the specification, without
 the RTL patch.
 
+``make eco-source`` applies the patches with no fuzz and stops if one does
+not apply. With one context line of the RTL patch altered, it stopped with
+``FAIL eco/line_sync_rtl.patch does not apply to the released sources`` and
+left no copy, so CI fails there.
+
 Running the bench
 -----------------
 

@@ -250,6 +250,26 @@ run did not reach the stage that gives the figure.
      - 0
      - 203,220 slice, 162,740 cluster
      - Release 1.1 run
+   * - 24
+     - cluster
+     - metal-only ECO of release 1.2 on the rebuilt 1.1 layout, to GDS
+     - +0.435 slow
+     - 0
+     - +0.093
+     - 0 (incremental)
+     - 0 (router)
+     - 162,735, no cell added, removed or moved
+     - Release 1.2 ECO run
+   * - 25
+     - both and the ECO
+     - release run of 1.2: SIGNOFF PASS at the slice, the 1.1 cluster and the ECO
+     - +0.764 slice, +0.435 ECO, +0.434 flat
+     - 0
+     - +0.067 slice, +0.093 ECO, +0.067 flat
+     - 0
+     - 0
+     - 203,224 slice, 162,735 ECO
+     - Release 1.2 run
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
