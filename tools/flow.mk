@@ -141,12 +141,6 @@ define picture
 	$(call timed,picture,$(2),QT_QPA_PLATFORM=offscreen $(3) $(OPENROAD) -exit -no_init -no_splash $(1))
 endef
 
-# $(call marked_picture,SCRIPT,LOG,VARIABLES) as picture, in a session of the
-# GUI, which highlighting needs; it still draws off screen
-define marked_picture
-	$(call timed,picture,$(2),QT_QPA_PLATFORM=offscreen $(3) $(OPENROAD) -gui -exit -no_init -no_splash $(1))
-endef
-
 # routing gate
 # $(call route_gate,LOG,REPORTS,SLACK) passes a global route whose final
 # congestion report has no overflow, and whose timing reports show setup and
