@@ -282,7 +282,7 @@ ci:
 # first and the two levels never run side by side.
 .NOTPARALLEL: all handoff
 
-all: slice-views cluster-gds cluster-eco handoff
+all: slice-views cluster-gds handoff
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -295,14 +295,14 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # sign-off extracts it, from which its timing view is written
 signoff_spef = $(HANDOFF_WORK)/signoff_$(1)/parasitics/$(call corner_name,$(2)).spef
 
-# release 1.2's ECO of the routed cluster, which reads the base's extraction
-include eco/eco.mk
+# base check and mask comparison of the next metal-only change
+include eco/base.mk
 
-# The cluster is handed over as release 1.2's ECO of the routed 1.1 layout.
-HANDOFF_CLUSTER := $(ECO)/final
-HANDOFF_CLUSTER_STAMP := $(ECO)/stamps/gds.done
-HANDOFF_CLUSTER_LEVEL := cluster_eco
-HANDOFF_CLUSTER_RUN := $(ECO_RUN)
+# The cluster is handed over as its own routed layout.
+HANDOFF_CLUSTER := $(CLUSTER)/final
+HANDOFF_CLUSTER_STAMP := $(CLUSTER)/stamps/gds.done
+HANDOFF_CLUSTER_LEVEL := cluster
+HANDOFF_CLUSTER_RUN := $(HANDOFF_WORK)/signoff_cluster
 
 CLUSTER_TYP_LIBS := $(STDCELL_TYP_LIB) $(CLUSTER_SRAM_VIEWS)/lib/$(CLUSTER_SRAM)_typ_1p20V_25C.lib \
 	$(CLUSTER_SLICE_VIEWS)/lid_slice_typ.lib views/lid_rx_phy_typ.lib
@@ -454,13 +454,11 @@ handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/clu
 	$(HANDOFF_PYTHON) scripts/check_handoff.py --folder $(HANDOFF) --work $(HANDOFF_WORK)/use
 
 # whole sign-off
-# Both levels of release 1.1 are built from the start and judged by the
-# sign-off command, then release 1.2's ECO is made on the routed cluster and
-# judged, and the project's own checks follow on the ECO. Every step runs,
-# whatever failed before it, and the target fails if any step failed.
-SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster cluster-eco signoff-cluster-eco \
-	flat-timing-eco ir-sum-eco checks-slice checks-cluster-eco idle-power-eco check-floorplan check-cluster-floorplan-eco \
-	antenna-strict-eco density-eco
+# Both levels are built from the start and judged by the sign-off command,
+# and the project's own checks follow. Every step runs, whatever failed
+# before it, and the target fails if any step failed.
+SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster \
+	idle-power check-floorplan check-cluster-floorplan antenna-strict density
 
 signoff:
 	@mkdir -p "$$(readlink -f build)"

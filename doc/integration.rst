@@ -10,6 +10,10 @@ sits in the chip, and what you must provide at its pins. The behaviour at
 the pins is given in the specification and in the interface description, and
 the derivation of every size and budget in the physical plan.
 
+These notes describe release 1.2 (commit 88c1b26). The build on main makes
+a new layout of both levels for release 1.3, whose figures replace these
+after its release run.
+
 The cluster is handed over as release 1.2, a metal-only change of release
 1.1's layout that starts a line only where ``line_sync`` rises (Resets gives
 the rule). Both levels and the change are signed off, and the project's own

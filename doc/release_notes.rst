@@ -10,8 +10,10 @@ before, so a line trigger that the chip brings over from a slower clock may
 be several cycles wide and still starts one line (specification, Line
 timing). The change is made in the metal layers alone, on spare cells of
 release 1.1's routed cluster. The slice, its GDS, its views and its
-sign-off are those of 1.1. Release 1.2 is commit 88c1b26, tagged ``v1.2``,
-and its release run was made on that commit.
+sign-off are those of 1.1. Release 1.2 is commit 88c1b26, and its release run
+was made on that commit. It can still be rebuilt from that commit, but its
+testbench is no longer the locked one, since the lock now holds 1.2's
+patched bench, so its lock check fails there.
 
 What changed
 ~~~~~~~~~~~~
@@ -131,7 +133,7 @@ Release 1.1
 
 Release 1.1 recovers power. It keeps the RTL, the function, the outlines,
 the pins and the testbench of 1.0, and changes only how the design is built.
-It is commit 8af36eb, tagged ``v1.1``, and its release run was made on
+It is commit 8af36eb, and its release run was made on
 commit 86e6619, which differs only in the tool notes and in the constraint
 reader of the CI's slice stand-in.
 
@@ -235,7 +237,7 @@ Release 1.0 is the LID cluster as it goes to chip integration: the RTL of
 the slice and the cluster, their testbench and reference model, the
 constraints of both modes, the flow scripts that rebuild both levels from
 RTL to GDS, and the hand-off set that ``make all`` writes into
-``build/handoff/``. It is built from commit 4d0c0ea, tagged ``v1.0``.
+``build/handoff/``. It is built from commit 4d0c0ea.
 
 What 1.0 contains
 ~~~~~~~~~~~~~~~~~

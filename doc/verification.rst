@@ -398,23 +398,23 @@ the clocks running and no rows arriving comes from the idle power
 measurement in ``tests/power``, which drives the routed netlists of both
 levels with no packets and no ``line_sync`` (its README gives the method).
 
-Release 1.2 bench
------------------
+Line starts at a rising edge
+----------------------------
 
-Release 1.2 starts a line only where ``line_sync`` rose (specification, Line
-timing). The released testbench stays as it is, and a patch in ``eco/``
-changes a copy of it, which ``make eco-source`` puts beside the patched RTL
-in ``build/eco/source``. The patched bench runs in the ECO's own sign-off
-configuration and in CI, and adds no run. Its line scheduler can stretch
-every pulse, append levels after the next one, and hold ``line_sync`` high
-without starting a line, and it counts a line only where ``line_sync`` rises.
+From release 1.2 a line starts only where ``line_sync`` rose (specification,
+Line timing). Release 1.2 made the change as an ECO, with the RTL and bench
+changes as patches to a copy. From 1.3 both stand in ``rtl/`` and ``tb/``,
+and the bench is the locked one. Its line scheduler can stretch every pulse,
+append levels after the next one, and hold ``line_sync`` high without
+starting a line, and it counts a line only where ``line_sync`` rises. The
+checks go into existing runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 58 20
 
    * - Run
-     - What the patch adds
+     - Line start checks
      - Specification
    * - ``+test=status``
      - Pulses of 1, 2, 3 and 40 cycles on four lines that carry a restart of
@@ -443,22 +443,16 @@ without starting a line, and it counts a line only where ``line_sync`` rises.
        follows.
      - Modes
 
-One check of the released bench changes its expectation. In run ``status``
-a ``line_sync`` held high for three cycles started three lines, the second
-and third early with their sequence errors, and moved the line number by
-three. From 1.2 it starts one line, its rows come out, and the number moves
-by one. The workload still sends one-cycle pulses, so throughput and power
-are measured as before. On the RTL of 1.1 the patched bench fails runs
-``status``, ``corners``, ``edges`` and ``test_mode``, each on the checks
-above, and the check of high, one low cycle and high again, whose outcome
-is the same in both releases, was seen to fail once with the low cycle
-taken out. The patched bench was written from the specification, without
-the RTL patch.
-
-``make eco-source`` applies the patches with no fuzz and stops if one does
-not apply. With one context line of the RTL patch altered, it stopped with
-``FAIL eco/line_sync_rtl.patch does not apply to the released sources`` and
-left no copy, so CI fails there.
+In release 1.1 a ``line_sync`` held high for three cycles in run ``status``
+started three lines, the second and third early with their sequence errors,
+and moved the line number by three. From 1.2 it starts one line, its rows
+come out, and the number moves by one. The workload still sends one-cycle
+pulses, so throughput and power are measured as before. On the RTL of 1.1
+the bench fails runs ``status``, ``corners``, ``edges`` and ``test_mode``,
+each on the checks above (release 1.2 ECO run), and the check of high, one
+low cycle and high again, whose outcome is the same in both releases, was
+seen to fail once with the low cycle taken out. These checks were written
+from the specification, without the RTL change.
 
 Running the bench
 -----------------
@@ -527,10 +521,10 @@ These rules are not checked, or only in part:
 * In test mode the bench expects a ``line_sync`` at the second ``clk_core``
   edge after ``rst_n`` rises to start a line. The first edge is left open,
   as it is in the functional mode.
-* In test mode the patched bench would see a second line started by a long
+* In test mode the bench would see a second line started by a long
   pulse only because such a line comes 8W cycles after the line before it
   and would then show a row start. The specification does not state that
   timing, so the check rests on the behaviour that was seen.
-* One mutant of the patched RTL's draw fell in ``line_sync_dist``, the new
-  term ``middle & ~previous`` held at 0, and it was caught. A draw with
-  more mutants there was not run.
+* One mutant of release 1.2's draw fell in ``line_sync_dist``, the term
+  ``middle & ~previous`` held at 0, and it was caught. A draw with more
+  mutants there was not run.

@@ -50,12 +50,6 @@ step signoff_slice_function signoff run signoff/slice.toml \
 step signoff_cluster_function signoff run signoff/cluster.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff_cluster
 
-# release 1.2's patch on a copy of the RTL and the bench, and the patched
-# bench beside the released one
-step eco_patch make eco-source
-step signoff_eco_function signoff run signoff/cluster_eco.toml \
-  --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco
-
 # slice flow through placement, with its checks
 step slice_place make ci-slice
 step slice_floorplan_check make check-floorplan

@@ -15,30 +15,40 @@ rerouted nets in yellow](runs/cluster_eco.png)
 The ECO's cells and wires in the top region are shown closer in
 [runs/cluster_eco_detail.png](runs/cluster_eco_detail.png).
 
+## Work in progress: release 1.3
+
+Main holds work towards release 1.3, a new layout of both levels for clock
+insertion delay and power (physical plan, Release 1.3). The rule of 1.2
+now stands in the RTL and the testbench, and `make` builds the cluster from
+the RTL again. No run of main has been released yet, so every figure below
+is that of release 1.2, with its commit.
+
 ## Release 1.2
 
-Release 1.2 is commit 88c1b26 (tag `v1.2`). It starts a line only at a
+Release 1.2 is commit 88c1b26. It starts a line only at a
 `clk_core` edge at which `line_sync` is high and was low at the edge before,
 so a pulse of any length starts one line. The change is a metal-only ECO on
-the routed cluster of release 1.1 (commit 8af36eb), which `make` rebuilds
-from the unchanged 1.1 sources and checks against digests of the released
-1.1 layout before the ECO runs. The RTL and testbench changes stand as
-patches in `eco/`, which `make` applies to a copy. The ECO uses three spare
-cells of the cluster (`spare_3_flop_1`, `spare_3_inv_1`, `spare_3_nor2_1`),
-adds, removes and moves no cell, and routes ten nets again, three of them
-new. Nine masks change (Metal1 to Metal5 and Via1 to Via4), and chain 8 grows
-from 423 to 424 flops; the chains are now 8 of 850, one of 424, two of 423
-and one of 421. The slice is that of 1.1.
+the routed cluster of release 1.1 (commit 8af36eb), which `make` at 88c1b26
+rebuilds from the unchanged 1.1 sources and checks against digests of the
+released 1.1 layout before the ECO runs. There the RTL and testbench changes
+stand as patches in `eco/`, which `make` applies to a copy. The ECO uses
+three spare cells of the cluster (`spare_3_flop_1`, `spare_3_inv_1`,
+`spare_3_nor2_1`), adds, removes and moves no cell, and routes ten nets
+again, three of them new. Nine masks change (Metal1 to Metal5 and Via1 to
+Via4), and chain 8 grows from 423 to 424 flops; the chains are now 8 of
+850, one of 424, two of 423 and one of 421. The slice is that of 1.1.
 
 `make signoff` on a clean clone of 88c1b26 with an empty build folder
 rebuilt both levels of 1.1 and the ECO, and gave SIGNOFF PASS for the slice,
-the 1.1 cluster and the ECO's own configuration (`signoff/cluster_eco.toml`),
-and every one of the project's own checks passed on the ECO. `make all` then
-built the hand-off set from the ECO, and `signoff run --release` passed on
-all three configurations (run record Release 1.2 run). Commits after
-88c1b26 change only documents, records and pictures. The release notes
-(LID cluster release notes) list the masks and the one check of 1.1 whose
-outcome changes, and the integration notes give the rule and the chains.
+the 1.1 cluster and the ECO's own configuration, and every one of the
+project's own checks passed on the ECO. `make all` then built the hand-off
+set from the ECO, and `signoff run --release` passed on all three
+configurations (run record Release 1.2 run). Release 1.2 can still be
+rebuilt from 88c1b26, but its testbench is no longer the locked one (the
+locked bench is now 1.2's patched bench), so its lock check fails there.
+The release notes (LID cluster release notes) list the masks and the one
+check of 1.1 whose outcome changes, and the integration notes give the rule
+and the chains.
 
 ## Release 1.1
 
@@ -51,7 +61,7 @@ slice stand-in (run record Release 1.1 run).
 ## Targets and results
 
 Figures come from the release run of 1.2, `make signoff` and `make all` on a
-clean clone of commit 88c1b26 (run record Release 1.2 run). The cluster's
+clean clone of commit 88c1b26 (run record Release 1.2 run), not from main. The cluster's
 figures are those of the ECO's sign-off run, which judges the layout that is
 handed over, and the slice's are those of its own run. A row that names
 another run took its figure there. Power is at the typical corner on the
@@ -94,7 +104,7 @@ runs.
 ## What is closed and what is open
 
 Closed: the slice, the cluster of 1.1 and the ECO of 1.2 give SIGNOFF PASS
-in whole runs of `signoff` on the layouts that this repository rebuilds,
+in whole runs of `signoff` on the layouts that commit 88c1b26 rebuilds,
 also with the release bars, and every one of the project's own checks
 passes on the ECO's netlist, chains, sign-off run and GDS: flat timing
 across both levels in both modes at both corners, the summed IR drop with
@@ -110,7 +120,8 @@ extraction and agree with flat timing within 1% plus 20 ps, and the merged
 GDS defines each cell once. The interface description states the outcome of
 every meeting, and the testbench checks each one that its ports can show;
 the verification plan's known misses list those it cannot see. The RTL of
-1.1 is frozen, and 1.2 changes it only by the patch in `eco/`; the outlines
+1.1 is frozen, and 1.2 changes it only by the line sync rule, which now
+stands in `rtl/`; the outlines
 stand as limits.
 
 Open, with nothing listed in the sign-off configurations:
@@ -145,10 +156,10 @@ Open, with nothing listed in the sign-off configurations:
 
 | Command | What it does |
 |---|---|
-| `make` | builds both levels of 1.1 from RTL to GDS, then the 1.2 ECO on the routed cluster, their views and the hand-off folder `build/handoff/`, with the budget table and the hand-off checks |
-| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, the early sign-off of both levels, and the 1.2 patch applied to a copy with the patched bench, coverage and mutants (`scripts/ci.sh`, about 8 minutes on 15 cores) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on the slice and the 1.1 cluster, makes the 1.2 ECO and runs `signoff` on it, then the project's own checks on the ECO (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run and the metal density) |
-| `make cluster-eco`, `make eco-pictures` | the ECO alone, after the base check, with its comparison, mask list and new path timing in `build/eco/record/`; its pictures |
+| `make` | builds both levels from RTL to GDS, their views and the hand-off folder `build/handoff/`, with the budget table and the hand-off checks |
+| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`) |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run and the metal density) |
+| `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, which are still those of the released 1.1 layout, and the list of masks that differ between two cluster GDS; neither runs in `make` or `make signoff` |
 | `make slice-place`, `make cluster-gds`, ... | single stages; each stage reruns only when the content of its inputs changed |
 
 The project needs these installed tools: `signoff` (the sign-off command,
@@ -167,7 +178,7 @@ before the first build.
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/` the decoder slice, `cluster/` the top level and the receiver stub |
 | `views/` | the receiver's LEF and Liberty, with their generator |
 | `model/` | the Python reference model, encoder and case generator |
-| `eco/` | release 1.2's patches of the RTL and testbench, the ECO script, the digests of the released 1.1 layout and the ECO's make include |
+| `eco/` | the digests of the released 1.1 layout, and the make include of the base check and mask comparison |
 | `tb/`, `tests/` | the cluster testbench, its cases, the scan shift and four-state reset checks, the idle power measurement |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and scripts for each level, and the slice stand-in for CI |
