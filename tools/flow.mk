@@ -42,11 +42,20 @@ SYNTH_EFFORT := high
 SYNTH_GATE_MIN_BITS ?= 1
 SYNTH_WORDS = $(shell $(GATESYN) --version) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS) $(SYNTH_GATE_MIN_BITS)
 
-# $(call synthesize,TOP,OUT,FILES,SDC,LIBS,LEFS) writes OUT/TOP.v and OUT/stages
+# Registers whose enables keep their multiplexers. These load in most cycles
+# of the workload, so a gate saves almost nothing on them, while the gate and
+# the buffer behind it cost more than the multiplexer that it replaces (gate
+# group report of the slice, physical plan, Clock gates). The names are the
+# RTL's registers, given whole.
+SLICE_GATE_EXCEPT := u_pc_engine.history u_pc_engine.context_bits u_pc_engine.mask_bits u_slice_ctrl.since_line
+CLUSTER_GATE_EXCEPT :=
+
+# $(call synthesize,TOP,OUT,FILES,SDC,LIBS,LEFS,EXCEPT) writes OUT/TOP.v and
+# OUT/stages; EXCEPT names registers that get no clock gate
 define synthesize
 	$(call timed,synthesis,$(2)/synth.log,\
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_GATE_EXCEPT='$(7)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_RESETS=rst_n SYNTH_THREADS=$(THREADS) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl)
 endef

@@ -35,6 +35,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # latch gate with a test enable, one gate for up to 8 bits, the kit's fanout
 # limit. Synthesis ties the test enable low, and layout joins it to scan_en.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits 8
+if {$::env(SYNTH_GATE_EXCEPT) ne ""} {
+  set_clock_gating -except $::env(SYNTH_GATE_EXCEPT)
+}
 
 # build
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
