@@ -1,36 +1,20 @@
 name,figure,value
 cluster,bench_cycles,26316
 cluster,bench_pixels_per_cycle,32
-cluster,cell_area_um2,162735
+cluster,cell_area_um2,163145
 cluster,core_area_um2,5.06501e+06
 cluster,die_area_um2,5.2997e+06
-cluster,excepted_endpoints,1786
+cluster,excepted_endpoints,1752
 cluster,exceptions,11
-cluster,hold_slack_ns,0.092681
+cluster,hold_slack_ns,0.078113
 cluster,max_delays_ns,8
-cluster,own_logic_power_mw,11.8125
+cluster,own_logic_power_mw,11.8005
 cluster,period_ns,8.5106
-cluster,power_mw,95.7585
-cluster,setup_slack_ns,0.435066
-cluster,synth_cells,3710
-cluster,timed_endpoints,8944
-cluster,wire_length_um,934988
-cluster_eco,bench_cycles,26316
-cluster_eco,bench_pixels_per_cycle,32
-cluster_eco,cell_area_um2,162735
-cluster_eco,core_area_um2,5.06501e+06
-cluster_eco,die_area_um2,5.2997e+06
-cluster_eco,excepted_endpoints,1788
-cluster_eco,exceptions,11
-cluster_eco,hold_slack_ns,0.092712
-cluster_eco,max_delays_ns,8
-cluster_eco,own_logic_power_mw,11.8239
-cluster_eco,period_ns,8.5106
-cluster_eco,power_mw,95.7699
-cluster_eco,setup_slack_ns,0.434978
-cluster_eco,synth_cells,3701
-cluster_eco,timed_endpoints,8950
-cluster_eco,wire_length_um,935926
+cluster,power_mw,95.747
+cluster,setup_slack_ns,0.375092
+cluster,synth_cells,3701
+cluster,timed_endpoints,8952
+cluster,wire_length_um,935651
 slice,bench_cycles,26316
 slice,bench_pixels_per_cycle,32
 slice,cell_area_um2,203224
