@@ -27,3 +27,21 @@ density:
 	  --layer-properties $(MEASURE_KIT)/sg13g2.lyp --rule-values $(MEASURE_KIT)/drc/rule_decks/sg13g2_tech_default.json \
 	  --lef views/lid_rx_phy.lef --area 'slice SRAMs=RM_IHPSG13_1P_*' --area 'receive SRAMs=RM_IHPSG13_2P_*' --area 'receiver=lid_rx_phy' --area 'slice logic=lid_slice' \
 	  --jobs $(MEASURE_THREADS) --out $(MEASURE)/density
+
+# clock gate groups of both levels
+# Each enable's gate is set against the multiplexer that would replace it,
+# from a trial of the same sources built without gates in a checkout of its
+# own (make cluster-gds SYNTH_GATE_MIN_BITS=100000, then sign-off's power
+# check alone into trial_power_slice and trial_power_cluster of its build
+# folder, which GATE_TRIAL names).
+GATE_TRIAL ?=
+
+.PHONY: gate-groups
+gate-groups:
+	@if [ -z "$(GATE_TRIAL)" ]; then echo "FAIL gate-groups: set GATE_TRIAL to the trial's build folder"; exit 1; fi
+	python3 scripts/gate_groups.py --netlist $(SLICE_SIGNOFF_RUN)/layout/final.v \
+	  --power $(SLICE_SIGNOFF_RUN)/power/instances.tsv --trial-netlist $(GATE_TRIAL)/trial_power_slice/layout/final.v \
+	  --trial-power $(GATE_TRIAL)/trial_power_slice/power/instances.tsv --out build/gate_groups_slice.tsv
+	python3 scripts/gate_groups.py --netlist $(CLUSTER_SIGNOFF_RUN)/layout/final.v \
+	  --power $(CLUSTER_SIGNOFF_RUN)/power/instances.tsv --trial-netlist $(GATE_TRIAL)/trial_power_cluster/layout/final.v \
+	  --trial-power $(GATE_TRIAL)/trial_power_cluster/power/instances.tsv --out build/gate_groups_cluster.tsv
