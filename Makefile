@@ -56,10 +56,10 @@ $(SLICE)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 
 # synthesis
 $(SLICE)/stamps/synth.in: $(SLICE_SRAM_LIBS) FORCE
-	$(call content_stamp,$(SLICE_RTL) constraints/slice.sdc constraints/slice_synth.sdc $(SLICE_SRAM_LIBS) tools/synth.tcl,$(SYNTH_WORDS))
+	$(call content_stamp,$(SLICE_RTL) constraints/slice.sdc constraints/slice_synth.sdc $(SLICE_SRAM_LIBS) tools/synth.tcl,$(SYNTH_WORDS) $(SLICE_GATE_EXCEPT))
 
 $(SLICE)/stamps/synth.done: $(SLICE)/stamps/synth.in
-	$(call synthesize,$(SLICE_TOP),$(SLICE)/synth,$(SLICE_RTL),constraints/slice_synth.sdc,$(SLICE_LIBS),$(SLICE_LEFS))
+	$(call synthesize,$(SLICE_TOP),$(SLICE)/synth,$(SLICE_RTL),constraints/slice_synth.sdc,$(SLICE_LIBS),$(SLICE_LEFS),$(SLICE_GATE_EXCEPT))
 	@grep -E '^(cells|registers|area|worst|total)' $(SLICE)/synth/results.txt
 	touch $@
 
@@ -210,6 +210,19 @@ $(SLICE)/$(SLICE_TOP).png: $(SLICE)/stamps/final.done $(SLICE_FLOW)/picture.tcl
 	$(call picture,$(SLICE_FLOW)/picture.tcl,$(SLICE)/picture.log,\
 	  PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE)/final/$(SLICE_TOP).def PICTURE_OUT=$@)
 
+# clock tree by level, on the sign-off run's extraction at slow (the
+# cluster's rule adds its own)
+.PHONY: tree-reports
+tree-reports: $(SLICE)/tree/report.txt
+
+$(SLICE)/tree/report.txt: $(SLICE)/stamps/final.done $(FLOW_COMMON)/clock_tree_report.tcl $(SLICE_SDC)
+	@mkdir -p $(@D)
+	$(call layout_script,slice clock tree,$(FLOW_COMMON)/clock_tree_report.tcl,$@,\
+	  TREE_LIBS='$(SLICE_LIBS)' TREE_DB=$(SLICE_RESULTS)/6_final.odb TREE_SDC=constraints/slice_func.sdc \
+	  TREE_SPEF=$(SLICE_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef TREE_ROOT=clk_core \
+	  TREE_SINKS=$(@D)/sinks.tsv TREE_STAGES=$(@D)/stages.tsv SLICE_SDC=constraints/slice.sdc)
+	@sed -n '/^clock tree/,/^wrote/p' $@
+
 # spare cells, drawn with the macros alone (the cluster's rule adds its own)
 .PHONY: spare-pictures
 spare-pictures: $(SLICE)/spares.png
@@ -242,8 +255,11 @@ equiv-slice-final: $(SLICE)/stamps/final.done
 ci-slice: slice-place
 
 # whole sign-off of the routed slice, with its views for the cluster
+# SLICE_SIGNOFF_ARGS=--record renews the recorded figures after a change.
+SLICE_SIGNOFF_ARGS ?=
+
 signoff-slice: $(SLICE)/stamps/final.done $(SLICE)/stamps/views.done
-	signoff run signoff/slice.toml --out build/signoff_slice_full
+	signoff run signoff/slice.toml $(SLICE_SIGNOFF_ARGS) --out build/signoff_slice_full
 
 .PHONY: clean-slice
 clean-slice:

@@ -20,8 +20,9 @@ set_load 0.020 [all_outputs]
 
 # capacitance limit
 # The SRAM's Liberty limits its outputs to 6.4e-14 pF, which no net meets.
-# Its delay tables end at 64 fF, so that is the limit for every net.
-set_max_capacitance 0.064 [current_design]
+# Its delay tables end at 64 fF, so that is the limit on those pins. Other
+# cells keep their Liberty's limit, which the clock tree's drive 16 cells need.
+set_max_capacitance 0.064 [get_pins -hierarchical *u_history_*/A_DOUT*]
 
 # port budgets, from the mean clock arrival
 if {![info exists io_budget]} {

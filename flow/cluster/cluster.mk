@@ -72,11 +72,11 @@ $(CLUSTER_SLICE_BOX): rtl/slice/lid_slice.sv $(CLUSTER_FLOW)/slice_box.py
 	python3 $(CLUSTER_FLOW)/slice_box.py --rtl $< --out $@
 
 $(CLUSTER)/stamps/synth.in: $(CLUSTER_SLICE_BOX) FORCE
-	$(call content_stamp,$(CLUSTER_SLICE_BOX) $(CLUSTER_RTL) $(CLUSTER_SDC) constraints/cluster_synth.sdc $(CLUSTER_SYNTH_LIBS) tools/synth.tcl,$(SYNTH_WORDS))
+	$(call content_stamp,$(CLUSTER_SLICE_BOX) $(CLUSTER_RTL) $(CLUSTER_SDC) constraints/cluster_synth.sdc $(CLUSTER_SYNTH_LIBS) tools/synth.tcl,$(SYNTH_WORDS) $(CLUSTER_GATE_EXCEPT))
 
 $(CLUSTER)/stamps/synth.done: $(CLUSTER)/stamps/synth.in
 	$(call synthesize,$(CLUSTER_TOP),$(CLUSTER)/synth,$(CLUSTER_SLICE_BOX) $(CLUSTER_RTL),constraints/cluster_synth.sdc,\
-	  $(CLUSTER_SYNTH_LIBS),$(CLUSTER_SYNTH_LEFS))
+	  $(CLUSTER_SYNTH_LIBS),$(CLUSTER_SYNTH_LEFS),$(CLUSTER_GATE_EXCEPT))
 	@grep -E '^(cells|registers|area|worst|total)' $(CLUSTER)/synth/results.txt
 	touch $@
 
@@ -152,7 +152,7 @@ $(CLUSTER)/stamps/place.done: $(CLUSTER)/stamps/place.in
 
 # clock tree, with timing repaired against the tree's budgets
 CLUSTER_CTS_INPUTS := $(CLUSTER)/place/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/cts.mk $(FLOW_COMMON)/cts.mk \
-	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_FLOW)/channel_gates.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
+	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/test_hold.tcl $(CLUSTER_FLOW)/sram_read_clock.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_FLOW)/channel_gates.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
 
 $(CLUSTER)/stamps/cts.in: $(CLUSTER)/stamps/place.done FORCE
 	$(call content_stamp,$(CLUSTER_CTS_INPUTS),$(LAYOUT_WORDS))
@@ -167,7 +167,8 @@ $(CLUSTER)/stamps/cts.done: $(CLUSTER)/stamps/cts.in
 
 # global routing, with timing repaired on the routes and antennas mended
 CLUSTER_GRT_INPUTS := $(CLUSTER)/cts/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/route.mk \
-	$(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_FLOW)/fastroute.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
+	$(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_FLOW)/post_global_route.tcl $(CLUSTER_FLOW)/test_hold.tcl \
+	$(CLUSTER_FLOW)/fastroute.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
 
 $(CLUSTER)/stamps/grt.in: $(CLUSTER)/stamps/cts.done FORCE
 	$(call content_stamp,$(CLUSTER_GRT_INPUTS),$(LAYOUT_WORDS))
@@ -260,6 +261,17 @@ $(CLUSTER)/spares.png: $(CLUSTER)/stamps/final.done scripts/spare_def.py $(FLOW_
 	python3 scripts/spare_def.py $(CLUSTER)/final/$(CLUSTER_TOP).def $(CLUSTER)/spares.def
 	$(call picture,$(FLOW_COMMON)/spares_picture.tcl,$(CLUSTER)/spares_picture.log,\
 	  PICTURE_LEFS='$(CLUSTER_LEFS)' PICTURE_DEF=$(CLUSTER)/spares.def PICTURE_RESOLUTION=2.0 PICTURE_OUT=$@)
+
+# clock tree by level, on the sign-off run's extraction at slow
+tree-reports: $(CLUSTER)/tree/report.txt
+
+$(CLUSTER)/tree/report.txt: $(CLUSTER)/stamps/final.done $(FLOW_COMMON)/clock_tree_report.tcl $(CLUSTER_SDC)
+	@mkdir -p $(@D)
+	$(call layout_script,cluster clock tree,$(FLOW_COMMON)/clock_tree_report.tcl,$@,\
+	  TREE_LIBS='$(CLUSTER_LIBS)' TREE_DB=$(CLUSTER)/final/$(CLUSTER_TOP).odb TREE_SDC=constraints/cluster_func.sdc \
+	  TREE_SPEF=$(CLUSTER_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef TREE_ROOT=clk_core \
+	  TREE_SINKS=$(@D)/sinks.tsv TREE_STAGES=$(@D)/stages.tsv)
+	@sed -n '/^clock tree/,/^wrote/p' $@
 
 # CLUSTER_SIGNOFF_ARGS=--record renews the recorded figures after a change.
 CLUSTER_SIGNOFF_ARGS ?=

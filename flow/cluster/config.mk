@@ -11,8 +11,12 @@ export CLUSTER_FLOW
 export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export CLUSTER_BUILD ?= $(PROJECT_ROOT)/build/cluster
 export CLUSTER_PLAN = $(CLUSTER_BUILD)/plan
-export CLUSTER_SDC = $(PROJECT_ROOT)/constraints/cluster.sdc
-export SDC_FILE = $(CLUSTER_SDC)
+# Floorplan and placement read the constraints with both test inputs free.
+# From the clock tree on, the hooks read the functional constraints, and
+# hold of the test modes is repaired apart with both test inputs free again.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cluster.sdc
+export CLUSTER_SDC = $(PROJECT_ROOT)/constraints/cluster_func.sdc
+export CLUSTER_TEST_SDC = $(PROJECT_ROOT)/constraints/cluster.sdc
 
 # Slice, receiver and receive SRAM views. The slice's are the build's copy
 # of the views of its routed database.

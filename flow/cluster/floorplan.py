@@ -62,6 +62,12 @@ CAPTURE_DEPTH = 50.0
 CAPTURE_MARGIN = 5.0
 CAPTURE_CELLS = "u_rx_frontend*word_data* u_rx_frontend*valid_q* u_rx_frontend*frame_q* u_rx_clock_mux*"
 
+# The link registers that take each receive SRAM's read data sit in a strip
+# along that SRAM's pin edge, at most this far from its pins, so that B_DOUT,
+# which comes late in the cycle, reaches them on a short wire.
+READ_DEPTH = 30.0
+READ_CELLS = "u_link_tx*g_port?{index}?*data_word*"
+
 # Power estimate at 117.5 MHz, in W. A slice holds about 8,000 scan flops
 # (0.04 pJ of clock and data energy each a cycle), 22,000 gates and two
 # history SRAMs (70 pJ an access, 3 accesses in 8 cycles). The cluster's own
@@ -190,6 +196,20 @@ def capture_region(receiver, receiver_width, receiver_pins):
             snap_up(west + CAPTURE_DEPTH, SITE_WIDTH), snap_up(max(high for _, high in spans) + CAPTURE_MARGIN, ROW_HEIGHT / 9))
 
 
+def read_regions(srams, sram_size):
+    """Strips along the receive SRAMs' pin edges for the registers of their read data."""
+    sram_width, sram_height = sram_size
+    regions = []
+    for index, (x, y, orientation) in sorted(srams.items()):
+        if orientation != "R90":
+            raise SystemExit(f"receive SRAM {index} is {orientation}; the read strip expects its pins facing east")
+        pins = x + sram_height
+        box = (snap_up(pins + MACRO_RING, SITE_WIDTH), snap_up(y, ROW_HEIGHT / 9),
+               snap(pins + READ_DEPTH, SITE_WIDTH), snap(y + sram_width, ROW_HEIGHT / 9))
+        regions.append((f"sram{index}_read", box, READ_CELLS.format(index=index)))
+    return regions
+
+
 def power_plan(die, core, channel_centre):
     """TopMetal2 straps for a drop within the budget from the west ends alone."""
     power = POWER_MARGIN * (4 * SLICE_POWER + CLUSTER_LOGIC_POWER + RECEIVER_CORE_POWER)
@@ -257,7 +277,7 @@ def tcl_box(box):
     return "{" + " ".join(f"{value:.3f}" for value in box) + "}"
 
 
-def write_plan(folder, die, core, seats, receiver, srams, halo, lanes, power, capture):
+def write_plan(folder, die, core, seats, receiver, srams, halo, lanes, power, capture, reads):
     folder.mkdir(parents=True, exist_ok=True)
     area = lambda box: " ".join(f"{value:.3f}" for value in box)
     (folder / "outline.mk").write_text(
@@ -299,6 +319,8 @@ def write_plan(folder, die, core, seats, receiver, srams, halo, lanes, power, ca
         y1, y2 = (core[1], core[1] + depth) if edge == "south" else (core[3] - depth, core[3])
         lines.append(f"  {{{name} {tcl_box((x1, y1, x2, y2))} {{{pattern}}}}}")
     lines.append(f"  {{rx_capture {tcl_box(capture)} {{{CAPTURE_CELLS}}}}}")
+    for name, box, pattern in reads:
+        lines.append(f"  {{{name} {tcl_box(box)} {{{pattern}}}}}")
     lines.append("}")
     lines.append("# west pins on TopMetal2: name, then {y1 y2 receiver edge x}")
     lines.append("set west_pins {")
@@ -337,7 +359,8 @@ def main():
     lanes = west_pins(receiver, receiver_pins)
     power = power_plan(die, core, (seats[0][1] + slice_height + seats[2][1]) / 2)
     capture = capture_region(receiver, receiver_width, receiver_pins)
-    write_plan(Path(args.out), die, core, seats, receiver, srams, halo, lanes, power, capture)
+    reads = read_regions(srams, (sram_width, sram_height))
+    write_plan(Path(args.out), die, core, seats, receiver, srams, halo, lanes, power, capture, reads)
     points = feed_points(core, power, lanes)
     write_sources(Path(args.out) / "power_sources.toml", points)
     if args.sources:
@@ -349,6 +372,8 @@ def main():
         print(f"slice {index} at ({x:.2f}, {y:.2f}) {orientation}")
     print(f"receiver at ({receiver[0]:.2f}, {receiver[1]:.2f}), SRAMs at y = {srams[0][1]:.2f} and {srams[1][1]:.2f}")
     print(f"receiver capture flops in ({capture[0]:.2f}, {capture[1]:.2f}) to ({capture[2]:.2f}, {capture[3]:.2f})")
+    for name, box, _ in reads:
+        print(f"{name} registers in ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
     print(f"power {power['power_w'] * 1000:.0f} mW, {power['current_a'] * 1000:.0f} mA over {power['strap_length_um']:.0f} um: "
           f"{power['total_width_um']:.0f} um of TopMetal2 a net, {power['straps']} straps of {STRAP_WIDTH:.0f} um "
           f"at a {power['pitch_um']:.0f} um pitch, {power['strap_drop_pct']:.2f}% in the straps")

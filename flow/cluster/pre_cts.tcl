@@ -3,8 +3,7 @@
 # Put the rx_clk mux beside the receiver's rx_clk pin, so that both of its
 # branches start there and the capture branch stays short.
 set block [ord::get_db_block]
-set mux_pin [get_pins -of_objects [get_nets -of_objects [get_pins u_rx_phy/rx_clk]] -filter "direction == input"]
-set mux [$block findInst [get_full_name [get_cells -of_objects $mux_pin]]]
+set mux [$block findInst [get_full_name [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *u_rx_clock_mux*]]]
 set clock_pin [[$block findInst u_rx_phy] findITerm rx_clk]
 set box [$clock_pin getBBox]
 $mux setLocation [expr {[$box xMax] + [ord::microns_to_dbu 12.0]}] [$box yMin]

@@ -3,6 +3,9 @@
 # global routing: layer room, diodes at the slices
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/pre_global_route.tcl
 
+# hold of the test modes on the global routes, after the functional repair
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/post_global_route.tcl
+
 # antennas: diodes after global routing, then the detailed router's own repair
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

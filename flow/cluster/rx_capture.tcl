@@ -15,16 +15,46 @@ foreach pin [get_fanout -from [get_pins {u_rx_phy/rx_data* u_rx_phy/rx_valid u_r
   lappend capture [$block findInst [get_full_name [get_cells -of_objects $pin]]]
 }
 set capture [lsort -unique $capture]
-set mux_pin [get_pins -of_objects [get_nets -of_objects [get_pins u_rx_phy/rx_clk]] -filter "direction == input"]
-if {[llength $mux_pin] != 1} {
-  error "rx_clk should drive the clock mux alone, found [llength $mux_pin] loads"
+# The clock mux is found by name, since the tree may put a buffer between
+# the receiver's pin and the mux; a branch hung before the mux would run the
+# capture flops on rx_clk in test mode too.
+set mux_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *u_rx_clock_mux*]
+if {[llength $mux_cells] != 1} {
+  error "expected one rx_clk mux, found [llength $mux_cells]"
 }
-set mux [$block findInst [get_full_name [get_cells -of_objects $mux_pin]]]
-set root_net ""
-foreach iterm [$mux getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set root_net [$iterm getNet]
+set mux [$block findInst [get_full_name $mux_cells]]
+set root_net [[$mux findITerm X] getNet]
+
+# The mux's functional input must come from the receiver's rx_clk pin. The
+# tree builder may put a root buffer in between, which delays the whole
+# domain and the capture branch with it, so such buffers are taken out and
+# the mux takes the pin's net again.
+proc drives_rx_clk_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq "u_rx_phy" && [[$iterm getMTerm] getName] eq "rx_clk"} {
+      return 1
+    }
   }
+  return 0
+}
+set mux_input [$mux findITerm A0]
+while {![drives_rx_clk_pin [$mux_input getNet]]} {
+  set net [$mux_input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "the rx_clk mux's functional input does not come from u_rx_phy/rx_clk through single buffers"
+  }
+  set upper [[$driver findITerm A] getNet]
+  puts "rx capture branch: removed [$driver getName] between u_rx_phy/rx_clk and the mux"
+  $mux_input disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $mux_input connect $upper
 }
 puts "rx capture branch: [llength $capture] flops on [$root_net getName] from [$mux getName]"
 

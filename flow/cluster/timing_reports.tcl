@@ -46,3 +46,20 @@ report_checks -path_delay max -from [all_inputs] -group_path_count 2 -fields {fa
 report_checks -path_delay max -to [all_outputs] -group_path_count 2 -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -format end -group_path_count 30 -endpoint_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
+
+# receive side and read data
+# The receive side's worst setup and hold slack, on rx_clk in the functional
+# mode, and the worst setup slack of the receive SRAMs' read data.
+set receive_pins [get_pins -hierarchical -filter "direction == input" {u_rx_parser*/D u_rx_frontend*/D}]
+foreach {side label} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $side -to $receive_pins -sort_by_slack] 0]
+  if {[llength $path]} {
+    puts [format "receive side worst %s slack %.3f ns at %s" $label [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+set read_path [lindex [find_timing_paths -path_delay max -from [get_pins -hierarchical */B_DOUT*] -sort_by_slack] 0]
+if {[llength $read_path]} {
+  puts [format "read data worst setup slack %.3f ns at %s" [get_property $read_path slack] \
+    [get_full_name [get_property $read_path endpoint]]]
+}

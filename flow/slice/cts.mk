@@ -7,6 +7,14 @@ include $(FLOW_COMMON)/cts.mk
 # two stages from it.
 export CTS_BUF_DISTANCE = 300
 
+# Inverters of drive 8 and 16 alone, from a root of buf_16. With drive 2 and
+# 4 in the list, the trunk took small cells a stage apart and reached the
+# port registers 0.46 ns later. A clock gate drives 8 registers at the most,
+# too many for its own drive, so a buf_4 follows each gate; a buf_16 there
+# took more power for the same arrival.
+CTS_BUF_LIST = sg13g2_inv_8 sg13g2_inv_16
+CTS_CELL_ARGS = -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+
 # The tree builder spends skew on data paths unless it is bounded. Port
 # registers must stay within 0.5 ns of the mean arrival, so the whole tree
 # is held to 0.3 ns.
