@@ -119,16 +119,26 @@ reason = "scan flops and chains are stitched after the floorplan, so the chains 
 # edge meets the next cluster's grid, which is a load and not a supply. The
 # straps level with the lanes stop east of the receiver's pins and take no
 # feed. The floorplan generator writes these points with each plan.
-# Power targets of release 1.1, on the workload's activity. The cluster's own
-# logic is all but its macros: the slices, the receiver and the receive SRAMs.
+# Targets of release 1.3, on the workload's activity. The cluster's own
+# logic is all but its macros: the slices, the receiver and the receive
+# SRAMs. The mean clock arrival at the port registers is at slow, and setup
+# slack stays no lower than release 1.2's.
 [[goal]]
 figure = "power_mw"
-max = 100.0
+max = 94.5
 
 [[goal]]
 figure = "own_logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 13.1
+max = 11.5
+
+[[goal]]
+figure = "clock_arrival_clk_core_func_slow_1p08V_125C_ns"
+max = 2.45
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.435
 
 [power]
 mode = "func"

@@ -29,10 +29,28 @@ lef = "views/lid_rx_phy.lef"
 lib = { slow = "views/lid_rx_phy_slow.lib", typical = "views/lid_rx_phy_typ.lib", fast = "views/lid_rx_phy_fast.lib" }
 model = ["tb/lid_rx_phy_model.sv"]
 
-# Power targets of release 1.1, on the workload's activity
+# Targets of release 1.3, on the workload's activity: power, the clock
+# network's share of it, the mean clock arrival and skew at the 51 port
+# registers at slow, and no setup slack below release 1.2's.
 [[goal]]
 figure = "power_mw"
-max = 11.5
+max = 10.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 3.5
+
+[[goal]]
+figure = "clock_arrival_clk_core_func_slow_1p08V_125C_ns"
+max = 1.30
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.058
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.764
 
 # The receiver's views come from views/make_views.py, which make
 # receiver-views runs anew into build/receiver_views before sign-off.
