@@ -1,6 +1,6 @@
 {
- "run": "release 1.1 run: make signoff on a clean clone with an empty build folder; the layout sources equal those of the release commit 8af36eb (tag v1.1)",
- "commit": "86e6619582b83563cc9eee57297dba79ad9231af",
+ "run": "release 1.3 run: make signoff and make all on a clean clone of the release commit with an empty build folder",
+ "commit": "353aba0695b65a3e2c63c899a179454cfe03adfa",
  "klayout": "0.30.12",
  "gds": {
   "cluster": {
@@ -10,38 +10,38 @@
     "1/0": {
      "name": "Activ.drawing",
      "stack": "base",
-     "shapes": 5804016,
-     "digest": "e50fbd6ea084124a5c6ca7a54650a983402611224fc8473a751ed4ff71976625"
+     "shapes": 5782099,
+     "digest": "f85c7ef16e569d0a95f5048938c297d1001dbb60a600bb59bb82a4f1a096cd5d"
     },
     "5/0": {
      "name": "GatPoly.drawing",
      "stack": "base",
-     "shapes": 4429786,
-     "digest": "19078a2c6d67fb23a2364166b7067dd7f9d26805e9bb9ab3a530c008415fca1b"
+     "shapes": 4422289,
+     "digest": "c271d30abfeacf18a2fdbaa96258b8c475c03e22226026f787990aed043bc4db"
     },
     "6/0": {
      "name": "Cont.drawing",
      "stack": "base",
-     "shapes": 11622283,
-     "digest": "4583890561e83c4c245b96eedfd32a3bfb974f2df8c926ba59886a31ed1e2e18"
+     "shapes": 11538050,
+     "digest": "163480348f1e031550c4ea25f9e7d6f0c474adff012c73a62bfff2b7f614b03a"
     },
     "8/0": {
      "name": "Metal1.drawing",
      "stack": "back end",
-     "shapes": 8982617,
-     "digest": "900cb2f14e137b68a79989efbb633df09ab52274e92ddaf921e5876957ac2438"
+     "shapes": 8950395,
+     "digest": "108cf57e65b58cf45e7db4ad6cfb08c7a18417c5ca4a9a778ab65bd847577603"
     },
     "8/2": {
      "name": "Metal1.pin",
      "stack": "back end",
-     "shapes": 913650,
-     "digest": "40a450fb8464f9dfde37070d97e52c59ba504317e95ed805fa8ac0a1ae122e21"
+     "shapes": 892003,
+     "digest": "dfa2cd07b4800203f277e4fde12b2db35cda6f52ec4b2a948d85d80a55192dcf"
     },
     "8/25": {
      "name": "Metal1.text",
      "stack": "back end",
-     "shapes": 666070,
-     "digest": "8ce868f10aa88cbbec03ce6d418fa3be4ec6fcea2274f12a042c08268eec15cf"
+     "shapes": 646525,
+     "digest": "1ae8541cdb964e51aeb46ad3de3008eff24d744c463a2a42f8d6eb27958c1ac5"
     },
     "8/29": {
      "name": "Metal1.res",
@@ -52,8 +52,8 @@
     "10/0": {
      "name": "Metal2.drawing",
      "stack": "back end",
-     "shapes": 4373887,
-     "digest": "d67e24741ab636a20d4d04bcd013f938c6d3df2afcdf5bfe5f8dba333c174b2b"
+     "shapes": 4345492,
+     "digest": "092ec55eb8192f931b5ccf911d2f00ad55bdc9a9aef4455821881c3df6d92e2e"
     },
     "10/2": {
      "name": "Metal2.pin",
@@ -76,8 +76,8 @@
     "14/0": {
      "name": "pSD.drawing",
      "stack": "base",
-     "shapes": 1233656,
-     "digest": "93f206fa9bf5c24dd8eeaa137f9622ff0889473f2d145e0848d6de1f91679966"
+     "shapes": 1222624,
+     "digest": "2f27a9f15ad566f52f73548cfd9b474ab931d39d52686bfdb32aa87ac3a3b8ad"
     },
     "16/0": {
      "name": "DigiBnd.drawing",
@@ -88,8 +88,8 @@
     "19/0": {
      "name": "Via1.drawing",
      "stack": "back end",
-     "shapes": 3510700,
-     "digest": "9202265dfd4ee2c970fc6c90b49503aae6b4d210d6d4e73f7ac09b60c44a94b2"
+     "shapes": 3501829,
+     "digest": "441fc5114ab8ca3525cdcf5c58da612270d104e28ef3db34dfb18b203894d498"
     },
     "25/0": {
      "name": "SRAM.drawing",
@@ -100,14 +100,14 @@
     "29/0": {
      "name": "Via2.drawing",
      "stack": "back end",
-     "shapes": 1736991,
-     "digest": "a21743b22d4e969ed7bbefb709e654bc931c4a68f11f39d5f4824bd532b1c24e"
+     "shapes": 1729593,
+     "digest": "d9eb840fd65520522d25c112a6c82d237cfacf12209b4838ed379b16964c1641"
     },
     "30/0": {
      "name": "Metal3.drawing",
      "stack": "back end",
-     "shapes": 1746541,
-     "digest": "8e60db62ed935f26a84b4528a7dda053f5b470344f450e5274508d8de2275a69"
+     "shapes": 1725722,
+     "digest": "ad9c1bac695253a85b4941457b1555096a84cd339f87b79e600d42b63f04fc63"
     },
     "30/2": {
      "name": "Metal3.pin",
@@ -130,20 +130,20 @@
     "31/0": {
      "name": "NWell.drawing",
      "stack": "base",
-     "shapes": 912500,
-     "digest": "f65dfbb4dfcebb9a3c83c24047cc3a81529ada10b6739ceb7e4affd51a935090"
+     "shapes": 907284,
+     "digest": "570c35d8380df796e8c935887dffc493773d428273b3c1413841e5df364981db"
     },
     "49/0": {
      "name": "Via3.drawing",
      "stack": "back end",
-     "shapes": 912882,
-     "digest": "84d3286be98ca272b17b497a34428631991af9f8afa83a25b146a9cd35ecf159"
+     "shapes": 906224,
+     "digest": "4812693b9a56da86645f323f1b869d2c361d6c83b06fcd9e097abdea6b2d1e14"
     },
     "50/0": {
      "name": "Metal4.drawing",
      "stack": "back end",
-     "shapes": 262665,
-     "digest": "875a05ec006906d6f3655001a59811e6e81aa1e722530ba25c16056aa0e856c2"
+     "shapes": 242551,
+     "digest": "4d4c2a0c516366dd0625795548677af1a911814139c09f2772950f3f7c8fe4a2"
     },
     "50/2": {
      "name": "Metal4.pin",
@@ -161,19 +161,19 @@
      "name": "TEXT.drawing",
      "stack": "base",
      "shapes": 3777480,
-     "digest": "74f2b7d58153eded68a9bd4b17af9291f862d67a8fa3b8ea871ef0562d938d31"
+     "digest": "17dc038ba144157fc6d5a29e0e85d0b5714380ef16d79f7857bf5a4a390285cf"
     },
     "66/0": {
      "name": "Via4.drawing",
      "stack": "back end",
-     "shapes": 669193,
-     "digest": "3dd1df3e6bec501aabdde3b519eac962c95a41a0b0a06f59bbfb12c1d162ae3e"
+     "shapes": 664192,
+     "digest": "ccb30d855a99f77286df7e8d459cea5618a1f473b61ba71b42ab4396118b41c3"
     },
     "67/0": {
      "name": "Metal5.drawing",
      "stack": "back end",
-     "shapes": 95863,
-     "digest": "dd6564ac17ae47329a758ab072c53fd662029b69ef35ebc583cf86c1fd1c71ab"
+     "shapes": 86431,
+     "digest": "4df42ee9ce867738bd471512d27c281d421649185859b0d25c6f606e910a612f"
     },
     "67/2": {
      "name": "Metal5.pin",
@@ -191,7 +191,7 @@
      "name": "Recog.diode",
      "stack": "base",
      "shapes": 776,
-     "digest": "82cc6222756c2ad2abfd31208d1cc38b28a7e5500f252ce8837e1863a25cc604"
+     "digest": "5ef6423da5fc542f7517f8acdb6e84c9f67e23cb8e49c4f1ffea276ee15fb83e"
     },
     "125/0": {
      "name": "TopVia1.drawing",
@@ -244,8 +244,8 @@
     "189/4": {
      "name": "prBoundary.boundary",
      "stack": "base",
-     "shapes": 238073,
-     "digest": "41f9fe9cb3693c3dc7b933b2da8bc4a2597f63a1d6a65b8cb5c63e51f7a2ddc7"
+     "shapes": 232735,
+     "digest": "ab599502714e5098e60381444218d5196b818b0dea5f7cad547991b12884a3c2"
     }
    }
   },
@@ -256,38 +256,38 @@
     "1/0": {
      "name": "Activ.drawing",
      "stack": "base",
-     "shapes": 1182685,
-     "digest": "52335e8ce7e27eaab56751eaa99217470e07bf003e43ee884e657b512711b38c"
+     "shapes": 1176991,
+     "digest": "d17e6c61f5ae904e55c5a1b1ccb014c93d1e8f55bfbbaa57a2b671677ea4627e"
     },
     "5/0": {
      "name": "GatPoly.drawing",
      "stack": "base",
-     "shapes": 907790,
-     "digest": "376a1b4f07c9f84537730c912d41b9a41b76e841329868894d5bbf4902bc5555"
+     "shapes": 905843,
+     "digest": "33baa8cc9f609a5d1f5ac37eb40c39b7006a690aceb7da818e03cc5705ee36a8"
     },
     "6/0": {
      "name": "Cont.drawing",
      "stack": "base",
-     "shapes": 2359049,
-     "digest": "dda54d563d507028f9b64aeb0b0adb64424ea33d51dab6144d92dbe2c334924c"
+     "shapes": 2340500,
+     "digest": "008568042a43d4a5bc9ff98c7d4d4a7e86688e506695e83364fee85eb6833418"
     },
     "8/0": {
      "name": "Metal1.drawing",
      "stack": "back end",
-     "shapes": 1913375,
-     "digest": "a46cf0df9e63458460b7596c87d25cdfb8a9b7baf7658da9e94831e419ad4126"
+     "shapes": 1905256,
+     "digest": "083fc4e360fda5720383bcdb7983d59bbb920092f884c68d61003d44184949a1"
     },
     "8/2": {
      "name": "Metal1.pin",
      "stack": "back end",
-     "shapes": 178526,
-     "digest": "75aa2ea33418bfa2d47bbc9c093560d9fc17dca0ba28403583f21818d8f6e105"
+     "shapes": 172926,
+     "digest": "dcd30556b3ed0e6a07f7e115bdaf0996246ac1b5442ae0abd76c19db9ec4cde4"
     },
     "8/25": {
      "name": "Metal1.text",
      "stack": "back end",
-     "shapes": 133154,
-     "digest": "e0c23a3101ed15119b6515e366468547dbac4fe88150884180e5cb96d98eeb34"
+     "shapes": 128140,
+     "digest": "a5db39247e724c4594bba8381bf53644db38c3777856513c328efc4342661e53"
     },
     "8/29": {
      "name": "Metal1.res",
@@ -298,8 +298,8 @@
     "10/0": {
      "name": "Metal2.drawing",
      "stack": "back end",
-     "shapes": 890434,
-     "digest": "4f0cc8e81f2c34733e2cfe0269df1c47f01d43a5a53b66a04732b2222dac7f55"
+     "shapes": 883382,
+     "digest": "c60f10ec3c10890eaca774ff647e392cfdb0023e74864e30ac5130984eed3996"
     },
     "10/2": {
      "name": "Metal2.pin",
@@ -322,8 +322,8 @@
     "14/0": {
      "name": "pSD.drawing",
      "stack": "base",
-     "shapes": 255789,
-     "digest": "27e73b86c7e429f3d01ceb932ebfbff4271c2833bd134bbc5bd393f1f9c43e48"
+     "shapes": 252862,
+     "digest": "33eaa78e02604656ad9fd89121a039e39beef468c701d9d806d833ecce622d6c"
     },
     "16/0": {
      "name": "DigiBnd.drawing",
@@ -334,8 +334,8 @@
     "19/0": {
      "name": "Via1.drawing",
      "stack": "back end",
-     "shapes": 721786,
-     "digest": "47f9b0e38fe3b8ae75d2b9860e7bd05f697f9bd1bfc77abbd4fc06191e4f4a5d"
+     "shapes": 719596,
+     "digest": "fc75f7b59cae5648b3d4f8c4101298821a81492707b14a275e5bba2448c858dd"
     },
     "25/0": {
      "name": "SRAM.drawing",
@@ -346,14 +346,14 @@
     "29/0": {
      "name": "Via2.drawing",
      "stack": "back end",
-     "shapes": 348644,
-     "digest": "4a0fe782fc6c335e9ff8873147420f518fc71a331342515d50d10ed9078d162e"
+     "shapes": 346854,
+     "digest": "d13fd22b630e772850f7a4358112d0e2addda12e8258ec31176860e04dd12ad8"
     },
     "30/0": {
      "name": "Metal3.drawing",
      "stack": "back end",
-     "shapes": 363556,
-     "digest": "a70d7020c77ada9c4c9d370257eb42cb1b51560a49a0d96c4aec37ab7efbab16"
+     "shapes": 358521,
+     "digest": "0972807e2b89b6b5f09fdceac44da5f3160724d0b578453bc367aa5700c23fc2"
     },
     "30/2": {
      "name": "Metal3.pin",
@@ -376,20 +376,20 @@
     "31/0": {
      "name": "NWell.drawing",
      "stack": "base",
-     "shapes": 193851,
-     "digest": "39fdcbf553aa87cc01f8a554c4bd7a446595a4507e72b9648f9a364e4ae156b3"
+     "shapes": 192471,
+     "digest": "a7c943ee13318ca3473d9602b200a462b6c2ee23ee16d2329ae7aa074de14d10"
     },
     "49/0": {
      "name": "Via3.drawing",
      "stack": "back end",
-     "shapes": 177552,
-     "digest": "a779085b990f40deca6bf58a07d466702db99ec451117600b2b1c39b4b8a4671"
+     "shapes": 175906,
+     "digest": "f6a352fcadc526955ff539f2c63f09dd8e3979a2a773ccd846161359a1e9614e"
     },
     "50/0": {
      "name": "Metal4.drawing",
      "stack": "back end",
-     "shapes": 54266,
-     "digest": "91d4deec7b89dbcf07d3725f52f5b8411293cba5e4373cb0db1bb1fa5500fe8f"
+     "shapes": 49343,
+     "digest": "090af7e41f54ea3c359e02f136f68c81bfb6a87f8a0361a88ce437d29270e133"
     },
     "50/2": {
      "name": "Metal4.pin",
@@ -407,19 +407,19 @@
      "name": "TEXT.drawing",
      "stack": "base",
      "shapes": 796352,
-     "digest": "9ec9861acbcf23ab1d5c0a8e13080cf33621fb096cbaed58a8324fe85f37ab23"
+     "digest": "0bdf6eefdea18c50e5db1f8aefbf45105b96c158c6f62202861737f1dea7e6b7"
     },
     "66/0": {
      "name": "Via4.drawing",
      "stack": "back end",
-     "shapes": 139005,
-     "digest": "cd4044746480529dcf6f922ea601ac8136443be19a08f5d0625b9f39038561ba"
+     "shapes": 137784,
+     "digest": "657a5679d79ef180c461a687950f4d2b17659fbd22d812b53766f83518360843"
     },
     "67/0": {
      "name": "Metal5.drawing",
      "stack": "back end",
-     "shapes": 17797,
-     "digest": "1b50d6a22358030c5fa09169d475cd118cebebab4c0f4b16ffafef24e4f81341"
+     "shapes": 15488,
+     "digest": "fdf8cbd724c20a8f11119442b470a961c7bae4488c7ca4b6198e4c29e667f2a4"
     },
     "67/2": {
      "name": "Metal5.pin",
@@ -437,7 +437,7 @@
      "name": "Recog.diode",
      "stack": "base",
      "shapes": 80,
-     "digest": "3263c783a59be0410ad5b64aba074423187d1e6cdc7573ae76195c3d006e00b7"
+     "digest": "565e8a0e5a8cc42c34f9f02f61c858247a883b461ccfcbc30d193d8b582566f4"
     },
     "125/0": {
      "name": "TopVia1.drawing",
@@ -466,8 +466,8 @@
     "189/4": {
      "name": "prBoundary.boundary",
      "stack": "base",
-     "shapes": 45962,
-     "digest": "9ca1cb75e320d4553286fa9233d1f58d68c8204a53d444ce06209d073bd35687"
+     "shapes": 44550,
+     "digest": "362e28c7dc2a5941ac36fbc096bcbb5998f31ffe393da1a509b51d00d2350eef"
     }
    }
   }
@@ -477,45 +477,45 @@
    "design": "lid_cluster",
    "units": 1000,
    "die": "( 0 0 ) ( 2517120 2105460 )",
-   "components": 54201,
-   "digest": "10dddbf227e7ae02c36663f454ad2809a960341540a47dc1d6143c12d54f2ac8",
+   "components": 54511,
+   "digest": "ddd9b4c2a2a91c0256fd49b633253cbdb6e163856de2d8cd399dbdf4642fb20c",
    "tile_um": 250,
    "tiles": {
     "0_0": {
-     "components": 1378,
-     "digest": "c0149c3bdfe2241f5c6245a5ec57473e84db3615a5fc36963d33040386b3cde0"
+     "components": 1477,
+     "digest": "699a753a476e21d21b47165db8dfc577e0e1a02787d3ecc17865a1d441253c22"
     },
     "250_0": {
-     "components": 3779,
-     "digest": "d61628a3f719ede0f72e36924ad47ed7d66d5ccce4f1a1d10613ec16a4ddb20b"
+     "components": 3814,
+     "digest": "2cfed11933ec2b845f15254f834395e2825a3bed6f1457ed577415f02f21fa15"
     },
     "500_0": {
-     "components": 902,
-     "digest": "5134a6563439031c6b43ec19a10884ef1f28f39ff1a5000ae7509dcc468f9a42"
+     "components": 914,
+     "digest": "2a8ba6efba3523883543cebca55ca6c54dfac997f14850a36925d898a903e161"
     },
     "1500_0": {
-     "components": 595,
-     "digest": "de34166a0f374bbea48ae0a6a9b8e1c2cc2c8389440005027a90464b0d3c4777"
+     "components": 591,
+     "digest": "94dc870c9717cc20f5a404d43f7974a2c9cc1bcd8575ae55f5d9440369fff99b"
     },
     "250_250": {
-     "components": 4418,
-     "digest": "a534489de0da9de99f03f4a438cec3ce6a3fd3d07e75c463531af41f07b4c661"
+     "components": 4459,
+     "digest": "b933586e077f9fa45e1ee50bb25f6a4c3a30a2062d85fced4b8eecdadac9e59d"
     },
     "500_250": {
-     "components": 1033,
-     "digest": "e65e2e1a86144f57c9d771e362d399690d4d09052735d8d6ce2456b5bcd1a8c8"
+     "components": 1015,
+     "digest": "60186c29b17d03f2519c3bf8c94e3bdf5c1de8fd9732c9508dd9ece19988208f"
     },
     "1500_250": {
      "components": 660,
-     "digest": "155f503a50b220dd7647c1d632c95fea493af45d5b0970adf049a8404feee374"
+     "digest": "d93d86f89f95b6aaaa0383b8e899904dff507def0dca39b1095153e4410dfd7e"
     },
     "250_500": {
-     "components": 4261,
-     "digest": "1c72867ac34a390c7cba71c830820d41d838fa2620870026372486a153c15c33"
+     "components": 4305,
+     "digest": "73cf2d69d2232ec1532f62ad6572af7f428edb2b4bccec8f13060c0ec34dab91"
     },
     "500_500": {
-     "components": 970,
-     "digest": "c08cb826fe8c9f1627d33d6a455a750fcdc715d880a9ba86074e8adb1618634f"
+     "components": 958,
+     "digest": "a4738f00957d06b9fbcf3c88dcbd86f465090048a2c0dcc39776c231bcf4bb88"
     },
     "1500_500": {
      "components": 660,
@@ -526,112 +526,112 @@
      "digest": "12a492f1bb74194c935bf3aa3abded101227a9189236ea9fa3e7ba7acbb7de25"
     },
     "250_750": {
-     "components": 3217,
-     "digest": "b8c0959d338396bc543c53ee20d6c029ba7c32c6ef06a11fdadca6fd0a51212a"
+     "components": 3264,
+     "digest": "05713294b35090279260ac0d4a05c3deef9f5c88cc263b7cdd9f909c8292b73c"
     },
     "500_750": {
-     "components": 996,
-     "digest": "bceec32de3328eaae284d0e7ffec41ea42b338c01658a6e28bb015dd8ab3c79d"
+     "components": 997,
+     "digest": "31c47122ae1dc2453dfc742fe5f196dcb3238bcb74b6c0eb4bc130151653a9a6"
     },
     "1500_750": {
-     "components": 698,
-     "digest": "7bba17c9f1d097eba72943ec613e12fa5ce12d2525bd44223840a004666c9e0a"
+     "components": 674,
+     "digest": "7caf5b7b2cd5fadaf7cbe750d26aaa5690a0d990611c62a64b937022e752d2bf"
     },
     "250_1000": {
-     "components": 3095,
-     "digest": "772dbd1870f28e2bb13dc28525700db040a26c6976bad9fcb43b811c5085a525"
+     "components": 3197,
+     "digest": "e46e7c63712551d535cc1aebe0b08c804364b587ac8718b2662dcf9bba0d7964"
     },
     "500_1000": {
-     "components": 1421,
-     "digest": "b5161c0cad0ab35c20e037a9131b7274820d0d7c40310574bc26d499b48d4e31"
+     "components": 1382,
+     "digest": "fa67020d3822bb3f6f709106b94ec1d9993a98339f5d870d0dc718ca402c4945"
     },
     "750_1000": {
-     "components": 583,
-     "digest": "b8ddefaeba43f98553d50f4767b4602fc07c55707efc4ef4cae1d8d4bd5ee573"
+     "components": 587,
+     "digest": "e466816197389884c1ebdb62dd543e0d124b9b120a0c1d9f767933fd69ced88b"
     },
     "1000_1000": {
-     "components": 546,
-     "digest": "6b41bda4cc37dc24b096d075ef46cc38589f66542dc5a4197154b2de9adc864b"
+     "components": 566,
+     "digest": "5a734b33f63d5d056291058f1e7fef412796d08885b75c9bfde5843de0892379"
     },
     "1250_1000": {
-     "components": 527,
-     "digest": "dca8c64ec26d821f33796b1c8d0a0a2d311d80044099ca7d424a305e8f523b45"
+     "components": 536,
+     "digest": "ce1ed54cb67b2a78cbf53a0819f140b8908b74f547732b4a86e497a586a9e9e7"
     },
     "1500_1000": {
-     "components": 1152,
-     "digest": "0dd7d09abaf2b6c938b8f6236fef06d583618e9d0498674ec2fe764df9ad8a70"
+     "components": 1130,
+     "digest": "36ce31608b76a1232677850c1f40e61c60ad1cb7f51d541b1db4f5560f15bc3f"
     },
     "1750_1000": {
-     "components": 520,
-     "digest": "98dc246766cefbe78075bb435e7d01b0773e922411ba129eacd1609cd3b6928e"
+     "components": 521,
+     "digest": "74c8b5c63a4dbfd7c09a635d0f12ac1ef85199fb292c38aae708918bee258988"
     },
     "2000_1000": {
-     "components": 521,
-     "digest": "aaccb4d05043b80df641225f53e18420edcf411a0208136ee0daeb100435a877"
+     "components": 520,
+     "digest": "5209c031e5a5b8442090ef2b76f4ff7298a64bdff139648fafdd456cccc1ef9a"
     },
     "2250_1000": {
      "components": 519,
-     "digest": "f67c7b4719996d38c9bd3f75c0eea541f1640092be14e69c4a11792cf5aec8a9"
+     "digest": "091bb85fd123ef533203c39d72a96b270c5bd3ae5833f0ff4f9727f4c39120be"
     },
     "0_1250": {
      "components": 1,
      "digest": "7967e13004e76c4fbe0c1a252aff8a6fb1fa7483fce856ea0ef65a74441b2de8"
     },
     "250_1250": {
-     "components": 4309,
-     "digest": "51fb30be6fa6e0f3b10770035b1799c7a5f78972b2c078d02cc5558ec4821200"
+     "components": 4356,
+     "digest": "8c98262b07f121fe91fd38148e15e3cf502411c57cc302d9813bfdab37df9fbd"
     },
     "500_1250": {
-     "components": 945,
-     "digest": "3e4cb5a4dc024c0fd60d02e83bf1cb0972e0a96006c82b1c54276bc60d802d3d"
+     "components": 960,
+     "digest": "f678d29135635c84aa1ecc6b749a73540a910e4c9cac10656a8b91f28495320f"
     },
     "1500_1250": {
      "components": 660,
      "digest": "7970d241f1271e8cac46e9ba56794e3bbde0fa500860836dac85785c9448abe3"
     },
     "250_1500": {
-     "components": 4421,
-     "digest": "4243dd42d92a75c67f6ab220effcfbb8680490bdce7c1f0039e0ce50bc6612c1"
+     "components": 4412,
+     "digest": "eb09cb5f51c38ca115ed6705e854ba19b910d007739ae6beb9db85d19fa2d2e0"
     },
     "500_1500": {
-     "components": 1007,
-     "digest": "1e611fa670fa47b37752ba4c0940864b4d0f1c83d7444371747a10806f3d97f1"
+     "components": 988,
+     "digest": "87bb5f315b186541041d23bd16c8fd38e4e33e9f53fe51be59882a0a55006b01"
     },
     "1500_1500": {
-     "components": 660,
-     "digest": "12e24ec44a579b007b4e86206f016f1460f0db02ef084d23eff75edb341ae818"
+     "components": 661,
+     "digest": "8526cded2ae31c36d308d3823c7a7044be7bb0f7b66cc25ff9011054e6190850"
     },
     "0_1750": {
-     "components": 758,
-     "digest": "e52889d2858e3e7a221970dc3d6a8d0161d760d5ff7c29179b86a688b00aac21"
+     "components": 780,
+     "digest": "4d5ea66e2761f64ba026f1a7aa982b65775f152f59dc8a4dab953fee4107e1eb"
     },
     "250_1750": {
-     "components": 4542,
-     "digest": "446cc8831c71e07ba3180e37d69e5eacd502a3d6cba3e04c277d02237076fc85"
+     "components": 4517,
+     "digest": "d7d24fa7d958801b54a32457ba8b2978ceb63f1dee9493f39ba752ef0c0386d5"
     },
     "500_1750": {
-     "components": 1037,
-     "digest": "454e5a0d280b42566dace4652e3ff3e24b2dc70e2928ad616fcb8109df7ae348"
+     "components": 1041,
+     "digest": "b1aa0497d8759658fd4a5d0b860ca4a41c826c5e75963943d9e219b24afd3ffe"
     },
     "1500_1750": {
-     "components": 673,
-     "digest": "6807a1667baa864750a7bf6c560b072952c47f3b18ed6a7da3ad8dac0234b3a2"
+     "components": 670,
+     "digest": "9ba0011cdb37044ee8a07e42ab39f8d114a278006c2c4c256379ee0389576e12"
     },
     "0_2000": {
      "components": 1157,
-     "digest": "55589481d377101b05ae36b7e163ba46206089d33dc8a81b4c672802b7cb5d2e"
+     "digest": "788d6037a8a01f01040d12e0846a6a849f23d72f7ed3d74a2f2ee40f16261745"
     },
     "250_2000": {
-     "components": 1111,
-     "digest": "d5a404587583e8fbd8d6b3f8e52b2f493c2c6a951c28b248de10ac84deb6db0b"
+     "components": 1103,
+     "digest": "65e04f5cdd488a49c22bc9499c4dd05a7807a7694452b7f371746933e5d905a0"
     },
     "500_2000": {
-     "components": 278,
-     "digest": "c1d75d7ae089dc812824d108a3eebab1068d3f3f9ac99a66de64501fab700477"
+     "components": 267,
+     "digest": "f03e844d03ff98870bba73bebe534f844f49adc29c782f41866aaefb3c97b91b"
     },
     "1500_2000": {
-     "components": 190,
-     "digest": "cd44702df0f9dba95cca6cc2e9df0183c887bf48996630338bbe72f284d6e553"
+     "components": 191,
+     "digest": "98db32aed7bd2ce49da064ca422796642cc41d2888542f7c7726f4dd8af9b90c"
     }
    }
   }
