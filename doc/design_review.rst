@@ -8,6 +8,7 @@ plan (Design review of the LID cluster plan), restated in the project's terms.
 Findings 12 to 17 were found later by reading the plan against its own rules.
 Findings 25 to 29 are those of the review of the release 1.1 plan.
 Findings 30 to 34 are those of the review of the release 1.2 plan.
+Findings 35 to 39 are those of the review of the release 1.3 plan.
 Each fix is given as the specification or the physical plan now states it.
 The last two columns name the testbench run (by its plusargs, as in
 Verification, Runs), the check or the sign-off run that covers the finding,
@@ -460,3 +461,62 @@ it was frozen but for the removal of one unused wrapper.
        there, in both modes (specification, Line timing and Resets).
      - Patched testbench, runs ``+test=edges`` and ``+test=test_mode``
      - Both runs pass on the patched RTL, and fail on the RTL of 1.1.
+   * - 35
+     - Release 1.3. Folding the rule breaks the build that still runs
+       through the ECO. With the rule in ``rtl/`` and ``tb/`` the ECO's
+       patches no longer apply, so ``make``, nine steps of ``make signoff``
+       and two CI steps stop, and the own checks keep reading the ECO's run.
+     - Serious
+     - One landing takes the rule into the RTL and the bench and the ECO's
+       patches, stages, configuration and CI steps out of the build, and
+       points the hand-off and every own check at the cluster's own layout
+       and run. The base check and mask comparison stay as make targets
+       outside ``make`` and ``make signoff`` (``eco/base.mk``).
+     - CI and ``make signoff`` on the release commit
+     - ``make signoff`` ran every step on the cluster's own layout and
+       sign-off run of the release commit and passed; CI passed on it.
+   * - 36
+     - Release 1.3. The power targets rested on a saving that the gate group
+       report does not show: its 32- and 44-bit rows cost 0.14 mW net, not
+       0.64 mW, so ungating them could not bring the slice to 10.2 mW.
+     - Moderate
+     - Slice target 10.5 mW from 0.33 mW of clock network, cluster 11.5
+       and 94.5 mW; each enable judged by itself, with its multiplexer
+       counted from a trial without gates; the 0.64 mW corrected.
+     - Power goals of both configurations, and the gate group report
+     - Slice 9.53 mW, cluster's own logic 11.11 mW, cluster 90.16 mW; ten
+       enables that lost 0.47 mW with the multiplexer counted went back to
+       their multiplexers, and every remaining enable saves.
+   * - 37
+     - Release 1.3. The ``B_DOUT`` target had less room than the clock tree
+       could take: with ``B_CLK`` on a branch of its own the derate costs
+       about 0.23 ns of the 0.96 ns left, so a +0.7 ns floor fails before
+       the wire.
+     - Moderate
+     - ``B_CLK`` gets a stated early offset of at least 0.25 ns against the
+       mean of its registers, derived in the physical plan, the registers
+       stand in a strip 10 to 30 um from the pins, and the floor is +0.6 ns.
+     - Read data paths in the cluster's sign-off and the flow's final report
+     - Read data +1.252 ns at slow, the cluster's worst path; ``B_CLK``
+       0.351 and 0.369 ns ahead of its registers; no cell on ``B_DOUT``.
+   * - 38
+     - Release 1.3. The cluster insertion target had no margin: 2.30 ns
+       with a 1.30 ns slice needs a trunk faster than any built.
+     - Moderate
+     - 2.45 ns, judged first by trials at the clock tree stage with the new
+       slice views.
+     - Cluster sign-off's clock arrival, trials in the run record
+     - 2.412 ns at slow with the slice at 1.074 ns; 18 to 19 stages
+       against 27 to 30.
+   * - 39
+     - Release 1.3. The layout flow still timed the receive side on
+       ``clk_core`` through the test arm, so the receive side's repair
+       would spend cells on paths that sign-off does not time.
+     - Moderate
+     - From the clock tree on, the flow repairs setup and hold with the
+       functional constraints, the test arm cut, and then hold apart with
+       both test inputs free; synthesis cuts the test arm too.
+     - Flow's and sign-off's receive-side paths in the clock gating record
+     - Worst ``rx_clk`` setup +8.644 ns in the flow and +8.540 ns in
+       sign-off on the same path, hold +0.092 and +0.064 ns; the capture
+       branch's latency 0.553 ns at slow.

@@ -10,20 +10,15 @@ sits in the chip, and what you must provide at its pins. The behaviour at
 the pins is given in the specification and in the interface description, and
 the derivation of every size and budget in the physical plan.
 
-These notes describe release 1.2 (commit 88c1b26). The build on main makes
-a new layout of both levels for release 1.3, whose figures replace these
-after its release run.
-
-The cluster is handed over as release 1.2, a metal-only change of release
-1.1's layout that starts a line only where ``line_sync`` rises (Resets gives
-the rule). Both levels and the change are signed off, and the project's own
-checks pass on the changed layout. The last section lists what rests on
-stand-ins and estimates. The figures below come from the release run of
-release 1.1 (run record Release 1.1 run) unless they name release 1.2, and
-each names the check or stage that gave it: the slice sign-off run, the
-cluster sign-off run, the cluster flow, or one of the project's own checks.
-The release run of 1.2 (run record Release 1.2 run) gave the same setup,
-hold, power and IR drop figures on the changed layout.
+The cluster is handed over as release 1.3 (commit 353aba0), a new layout
+of both levels with the function of release 1.2, which starts a line only
+where ``line_sync`` rises (Resets gives the rule). Both levels are signed
+off, and the project's own checks pass. The last section lists what rests
+on stand-ins and estimates. The figures below come from the release run of
+1.3 (run record Release 1.3 run) unless they name another release, and each
+names the check or stage that gave it: the slice sign-off run, the cluster
+sign-off run, the cluster flow, or one of the project's own checks. The
+release notes list what changed from 1.2.
 
 Hand-off views
 --------------
@@ -182,11 +177,11 @@ the receiver's 36 mW stand-in (Receiver, below) is drawn there.
      - All feeds
      - Each feed point
    * - VDD
-     - 79.8 mA
-     - 3.0 to 4.4 mA, and 13.4 and 12.9 mA at y = 917.89 and 1165.89 um
+     - 75.1 mA
+     - 2.7 to 4.1 mA, and 13.1 and 12.6 mA at y = 917.89 and 1165.89 um
    * - VSS
-     - 79.8 mA
-     - 3.1 to 4.7 mA, and 13.7 and 11.5 mA at y = 937.89 and 1185.89 um
+     - 75.1 mA
+     - 2.8 to 4.4 mA, and 13.5 and 11.2 mA at y = 937.89 and 1185.89 um
    * - ``VDDA``
      - 30.0 mA
      - one pin, 10 um wide, at y = 973 to 983 um
@@ -208,22 +203,22 @@ budget.
      - Run
    * - Slice
      - 1.0%
-     - VDD 0.049%, VSS 0.041%
+     - VDD 0.045%, VSS 0.042%
      - slice sign-off run
    * - Cluster, fed from the west ends
      - 2.0%
-     - VDD 0.265%, VSS 0.284%, ``VDDA`` 0.072%
+     - VDD 0.238%, VSS 0.280%, ``VDDA`` 0.072%
      - cluster sign-off run
    * - Both levels
      - 3.0%
-     - VDD 0.314%, VSS 0.325%
+     - VDD 0.283%, VSS 0.322%
      - summed IR check
 
 ``VDDA`` supplies the receiver alone at 1.2 V and 30 mA, through its own pin
-on the west edge, and must not be joined to VDD. The cluster draws 95.8 mW
-on the workload at the typical corner (cluster sign-off run), and 65.6 mW with
+on the west edge, and must not be joined to VDD. The cluster draws 90.2 mW
+on the workload at the typical corner (cluster sign-off run), and 67.1 mW with
 the clocks running and no rows arriving (idle power measurement). The
-workload figure holds 10.75 mW for each slice, 11.81 mW for the cluster's own
+workload figure holds 9.53 mW for each slice, 11.11 mW for the cluster's own
 logic and a stand-in of 36 mW for the receiver, whose
 sheet gives no VDD current, so the power and the IR figures are estimates
 until the receiver's own figure is known.
@@ -238,7 +233,7 @@ on cells and nets. ``rx_clk`` (62.5 MHz) comes from the receiver inside the
 cluster and never reaches a pin.
 
 Every budget counts from the mean arrival of ``clk_core`` at the cluster's
-307 port registers. That arrival is the insertion delay that your clock tree
+306 port registers. That arrival is the insertion delay that your clock tree
 must allow for at the ``clk_core`` pin.
 
 .. list-table::
@@ -250,21 +245,21 @@ must allow for at the ``clk_core`` pin.
      - Typical
      - Fast
    * - Mean arrival of ``clk_core`` at the port registers, functional mode
-     - 2.667 ns
-     - 1.661 ns
-     - 1.111 ns
+     - 2.412 ns
+     - 1.517 ns
+     - 1.024 ns
    * - Largest distance of a port register from that mean
-     - 0.069 ns
-     - 0.040 ns
-     - 0.025 ns
+     - 0.059 ns
+     - 0.038 ns
+     - 0.026 ns
    * - Mean arrival in shift mode
-     - 2.683 ns
-     - 1.672 ns
-     - 1.120 ns
+     - 2.428 ns
+     - 1.530 ns
+     - 1.035 ns
    * - Largest distance from that mean in shift mode
-     - 0.080 ns
-     - 0.050 ns
-     - 0.033 ns
+     - 0.076 ns
+     - 0.051 ns
+     - 0.037 ns
 
 Each input is timed as driven by ``sg13g2_buf_4`` and each output loaded
 with 20 fF. The least delay is 0 ns on every port.
@@ -279,32 +274,32 @@ with 20 fF. The least delay is 0 ns on every port.
      - Hold slack at fast
    * - ``line_sync``
      - input delay 3.4 ns
-     - +3.538 ns
-     - +0.134 ns
+     - +3.582 ns
+     - +0.173 ns
    * - ``dose_in[127:0]``
      - input delay 3.8 ns
-     - +2.958 ns
-     - +0.138 ns
+     - +3.042 ns
+     - +0.237 ns
    * - ``status[7:0]``
      - output delay 3.8 ns
-     - +2.376 ns
-     - +0.294 ns
+     - +2.284 ns
+     - +0.257 ns
    * - ``pix_data[31:0]``, ``pix_row_start[3:0]``
      - output delay 4.25 ns
-     - +2.366 ns
-     - +0.148 ns
+     - +2.801 ns
+     - +0.122 ns
    * - ``dose_out[127:0]``
      - output delay 3.8 ns
-     - +3.196 ns
-     - +0.147 ns
+     - +3.365 ns
+     - +0.122 ns
    * - ``scan_in[11:0]`` in shift mode
      - input delay 10 ns
-     - +37.080 ns
-     - +0.168 ns
+     - +37.160 ns
+     - +0.207 ns
    * - ``scan_out[11:0]`` in shift mode
      - output delay 10 ns
-     - +36.670 ns
-     - +0.248 ns
+     - +37.020 ns
+     - +0.347 ns
 
 The slack is the worst bit of each group, from flat timing of both levels
 on the sign-off extraction (budget table of the hand-off set, which gives
@@ -351,9 +346,7 @@ Every flop is a scan flop, the boundary flops on the receiver's pins
 included. No chain ends on a synchronizer's first stage. Every clock gate
 takes ``scan_en`` on its test enable, so it is open while the chains shift.
 The spare flops (``spare_*_flop_1``) are scan flops that stand outside every
-chain, with their clock and inputs tied, except ``spare_3_flop_1`` of the
-cluster, which release 1.2's ECO uses as a line sync stage and stitches into
-chain 8 right after the stage that it follows.
+chain, with their clock and inputs tied.
 
 .. list-table::
    :header-rows: 1
@@ -368,33 +361,30 @@ chain 8 right after the stage that it follows.
        ``scan_out[1:0]``
      - 850
      - slice flow, scan stitch report
-   * - 8
-     - the cluster's own flops, with ``spare_3_flop_1`` from release 1.2
-     - 424
-     - the ECO's stitch report
-   * - 9 and 10
+   * - 8 to 10
      - the cluster's own flops
      - 423
      - cluster flow, scan stitch report
    * - 11
      - the cluster's own flops
-     - 421
+     - 422
      - cluster flow, scan stitch report
 
-The chains hold 8,491 flops (8,490 in release 1.1, whose chain 8 held 423),
-and the longest takes 850 shift cycles, 42.5 us at 20 MHz.
+The chains hold 8,491 flops, as in release 1.2 (424, 423, 423 and 421 in
+chains 8 to 11 there), and the longest takes 850 shift cycles, 42.5 us at
+20 MHz.
 
 Clock gates and spare cells
 ---------------------------
 
 Both levels gate their clocks with the kit's ``sg13g2_slgcp_1``, which
-synthesis infers from the RTL's enables: 206 gates in each slice and 77 in
+synthesis infers from the RTL's enables: 171 gates in each slice and 77 in
 the cluster's own logic. Each gate's test enable is on ``scan_en``, so hold
 ``scan_en`` high through every shift. The gates sit inside the trees, and the
 insertion delays above already count them. Inside each slice ``clk_core``
-reaches its port registers 1.588 ns after the slice pin at slow (0.970 ns
-typical, 0.630 ns fast), 0.458 ns later than in release 1.0, and the
-cluster's tree allows for that (slice sign-off run).
+reaches its port registers 1.074 ns after the slice pin at slow (0.693 ns
+typical, 0.482 ns fast; 1.588 ns at slow in release 1.2), and the cluster's
+tree allows for that (slice sign-off run).
 
 Spare cells for a metal-only change stand in both levels, named
 ``spare_<group>_<kind>_<n>``. Each group holds two inverters, two NAND2,
@@ -402,11 +392,9 @@ two NOR2, an ``a21oi``, an ``o21ai``, a ``mux2``, two buffers, a scan flop
 with reset (``sg13g2_sdfrbp_1``) and its tie cells. Their inputs are tied and
 their outputs open, and the flop's clock is tied low, so it is outside every
 chain and off the clock tree. The pictures in the project's run records
-(slice_spares.png and cluster_spares.png) show where they stand. Release
-1.2 uses three cells of the cluster's group 3, at (403.2, 1311.7):
-``spare_3_flop_1``, ``spare_3_inv_1`` and ``spare_3_nor2_1``. That group
-keeps one inverter, two NAND2, one NOR2, the ``a21oi``, the ``o21ai``, the
-``mux2`` and both buffers, and the other groups of both levels are whole.
+(slice_spares.png and cluster_spares.png) show where they stand. Every
+group of both levels is whole in release 1.3, at the places it held in 1.1
+and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -425,15 +413,13 @@ keeps one inverter, two NAND2, one NOR2, the ``a21oi``, the ``o21ai``, the
        all in the top region, since the slices and the channels hold no
        logic of the cluster
 
-Masks of release 1.2
+Masks of release 1.3
 --------------------
 
-Release 1.2 changes nine masks of the cluster against the released 1.1 GDS:
-Metal1 to Metal5 and Via1 to Via4. On Metal1 and Via1 only the vias at the
-new pin connections change. Every base layer, TopMetal1, TopVia1, TopMetal2
-and TopVia2, and the slice GDS are those of 1.1, so a chip that holds 1.1
-needs new masks for these nine layers alone. The release notes give the
-shapes changed on each.
+Release 1.3 is a new layout of both levels, so every mask of the cluster
+and of the slice changes against 1.2, the base layers included. A chip that
+holds 1.2 needs a full mask set. ``eco/`` keeps digests of 1.3's layout as
+the base of a later change in the metal layers alone.
 
 Resets
 ------
@@ -476,12 +462,12 @@ TopMetal1, and no window is above a maximum (density measurement).
      - Windows
      - Kit minimum
    * - Metal1
-     - 23.8%
-     - 20.4 to 28.2%, 15 of 31 below
+     - 23.5%
+     - 20.3 to 28.6%, 20 of 31 below
      - 35% overall (M1.j), 25% in any window (M1Fil.h)
    * - Metal2 to Metal5
-     - 11.3 to 18.2%
-     - 3.6 to 25.0%, all 31 below
+     - 11.1 to 18.0%
+     - 3.3 to 24.9%, all 31 below
      - 35% overall (Mn.j), 25% in any window (MnFil.h)
    * - TopMetal1
      - 8.4%
@@ -493,7 +479,7 @@ TopMetal1, and no window is above a maximum (density measurement).
      - 25% overall (TM2.c), met
 
 The SRAMs already reach 37 to 48% on Metal1 to Metal4. Your fill must cover
-the logic of the four slices (Metal1 21%, Metal2 to Metal5 3 to 7%) and the
+the logic of the four slices (Metal1 20%, Metal2 to Metal5 3 to 6%) and the
 cluster's own logic and channels (Metal1 13%, Metal2 to Metal5 3 to 10%),
 Metal5 over the receive SRAMs (3.7%), and TopMetal1 over the whole outline.
 The lowest windows lie along the west edge. Leave the receiver's outline to

@@ -236,31 +236,31 @@ nearly the same clock.
      - Slow
      - Fast
      - Run
-   * - ``clk_core`` mean arrival at the cluster's 307 port registers
-     - 2.667 ns
-     - 1.111 ns
+   * - ``clk_core`` mean arrival at the cluster's 306 port registers
+     - 2.412 ns
+     - 1.024 ns
      - cluster sign-off run
    * - Port register skew from that mean, cluster (limit 0.5 ns)
-     - 0.069 ns
-     - 0.025 ns
+     - 0.059 ns
+     - 0.026 ns
      - cluster sign-off run
    * - ``clk_core`` mean arrival at the slice's 51 port registers, from its
        own pin
-     - 1.588 ns
-     - 0.630 ns
+     - 1.074 ns
+     - 0.482 ns
      - slice sign-off run
    * - Port register skew from that mean, slice (limit 0.5 ns)
-     - 0.058 ns
-     - 0.020 ns
+     - 0.038 ns
+     - 0.028 ns
      - slice sign-off run
    * - Latest ``rx_clk`` arrival at the 34 capture flops (goal under about
        0.6 ns)
-     - 0.525 ns
-     - 0.226 ns
+     - 0.553 ns
+     - 0.239 ns
      - cluster flow, final timing report
 
-The figures are those of release 1.1's release run, whose trees pass the
-clock gates (Clock gates, below).
+The figures are those of release 1.3's release run, whose trees pass the
+clock gates (Clock gates and Release 1.3, below).
 
 ``rx_clk`` rises at the receiver's pin on its east side and first passes the
 clock mux that moves the domain onto ``clk_core`` in shift mode. A shallow
@@ -643,12 +643,14 @@ bits a gate, the cells' fanout limit. The minimum group size was chosen from
 the report of enable groups (``scripts/gate_groups.py``), which sets each
 gate's own power and that of the tree cells behind it against what its
 registers save compared with a free register, on the workload's activity.
-Groups of every size save on average, the two-bit groups by 18 uW in all, so
-every enable of the RTL gets a gate. Six groups of 32 to 44 bits in
-``pc_engine``, which load in most cycles (the engine's context, history and
-mask words), cost more than they save, 0.64 mW together on the slice
-sign-off run. They stay gated because the slice meets its target with
-0.75 mW to spare. In the cluster every group saves.
+Groups of every size saved on average in release 1.1, the two-bit groups
+by 18 uW in all, so every enable of the RTL got a gate. The rows of 32 and
+44 bits, seven groups in ``pc_engine`` that load in most cycles (the
+engine's context, history and mask words), cost 0.14 mW more than they
+saved (an earlier version of this plan said 0.64 mW, which the report does
+not give). Release 1.3 judges each enable by itself, with its multiplexer
+counted, and leaves ten of the slice's enables on their multiplexers
+(Release 1.3, below). In the cluster every group saves.
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +661,8 @@ sign-off run. They stay gated because the slice meets its target with
      - Gated registers
      - Free registers
    * - Slice
-     - 206
-     - 1,294 of 1,700
+     - 171 (206 before release 1.3)
+     - 1,026 of 1,700 (1,294)
      - the port, pixel and pipeline registers that load every cycle, and
        1-bit enables that share no gate
    * - Cluster's own logic
@@ -818,4 +820,187 @@ pins. The next release that may change every layer should hold the
 ``data_word`` registers of each port in a placement region along that SRAM's
 pin edge, within about 30 um of the pins, so that no buffer is needed
 between them, and should keep ``sg13g2_buf_1`` out of repair on these
-nets if one still is.
+nets if one still is. Release 1.3 does so (Release 1.3, Receive SRAM
+reads).
+
+Release 1.3
+-----------
+
+Release 1.3 lays out both levels anew, for clock insertion delay and power,
+and takes the line sync rule of 1.2 into the RTL: ``line_sync_dist`` holds
+``previous`` as 1.2's patch did, and no other RTL changes. Both outlines,
+every pin and the grid stay as frozen, and every layer changes. Each item
+below names what was built, and the run records give the figures (run
+record Release 1.3 clock trees, clock gating record).
+
+Clock gates
+~~~~~~~~~~~
+
+Each enable is judged by itself, with the mean free register of its own
+clock and with the multiplexer that would replace its gate counted, from a
+trial built without gates (clock gating record, Release 1.3). Ten enables
+of the slice lose, between 8.6 and 81.4 uW each and 0.47 mW together on
+release 1.2's layout: all bits of ``pc_engine``'s ``history``,
+``context_bits`` and ``mask_bits`` and of ``slice_ctrl``'s ``since_line``,
+which load in nearly every cycle. Synthesis leaves these four registers on
+their multiplexers by name, and the slice keeps 171 gates for 1,026 bits.
+The 0.64 mW that the plan gave for the engine's large groups was wrong: the
+report of 1.1 and 1.2 gives their rows 0.14 mW net. In the cluster every
+enable saves.
+
+The receive side
+~~~~~~~~~~~~~~~~
+
+Synthesis and the layout flow time ``rx_parser`` and ``rx_frontend`` on
+``rx_clk``, with the clock mux's test arm cut as in sign-off's functional
+constraints. The flow repairs setup and hold in that mode from the clock
+tree on, and then repairs hold apart with both test inputs free, which
+covers the scan paths and the capture cycles of test mode. Synthesis still
+puts no gate on the receive side, and warns of a race between the clock and
+the reset release of its registers in test mode, the likely cause, which
+only an RTL change could remove (clock gating record).
+
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+The tree of 1.2 reached its registers through 14 or 15 stages. The trunk
+from the clock pin took small cells (``sg13g2_inv_2``, ``sg13g2_buf_2``) a
+stage apart, about 1.0 ns of its 1.59 ns, and each gate drove an inverter
+pair before its registers. The tree of 1.3 starts at a ``sg13g2_buf_16``
+and uses ``sg13g2_inv_8`` and ``sg13g2_inv_16`` up to 300 um apart. A gate
+of drive 1 cannot take its eight registers within the slew limit (a trial
+with the gates driving their registers gave 0.27 to 0.59 ns through the
+gate and up to 643 ps of slew), so one ``sg13g2_buf_4`` or
+``sg13g2_buf_16`` follows each gate as the leaf. The gates stand at stage 9
+and their registers at stage 10, the free registers at stage 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Slice, slow corner
+     - 1.2
+     - 1.3
+   * - Stages from the pin to the registers
+     - 14 to 15
+     - 9 to 11
+   * - Tree cells, gates apart
+     - 764
+     - 426
+   * - Clock gates
+     - 206
+     - 171
+   * - Mean arrival at the 51 port registers (target 1.30 ns)
+     - 1.588 ns
+     - 1.074 ns
+   * - Port skew (target 0.058 ns)
+     - 0.058 ns
+     - 0.038 ns
+   * - Clock network power on the workload (target 3.5 mW)
+     - 3.83 mW
+     - 2.61 mW
+
+The drive 16 cells load their nets with up to 210 fF. The slice's
+constraints held every net to 64 fF, the end of the history SRAMs' delay
+tables, and now hold only those SRAMs' outputs to it, so that the other
+cells keep their Liberty's limit of 0.3 pF.
+
+Cluster clock tree
+~~~~~~~~~~~~~~~~~~
+
+The cluster's registers wait for the slices' port registers, so their mean
+arrival is the trunk to the slice pins plus the slice's insertion delay:
+1.08 plus 1.59 ns gave 2.668 ns in 1.2, and the target of 2.45 ns leaves
+0.07 ns over a slice at 1.30 ns on that trunk. The tree starts at a
+``sg13g2_buf_16`` and uses ``sg13g2_inv_8``, ``sg13g2_inv_16`` and
+``sg13g2_buf_4`` up to 300 um apart, with ``sg13g2_buf_2`` leaves, which
+make the wait with fewer and weaker cells than inverters alone. The trunk
+to the slices' pins takes 11 to 13 stages and 1.30 to 1.41 ns, and the
+registers sit at stage 18 or 19 (27 to 30 in 1.2), at a mean of 2.412 ns
+with 0.059 ns of port skew. The flow takes out any buffer that the tree
+puts between the receiver's ``rx_clk`` pin and the clock mux, so that the
+capture branch keeps its 0.6 ns bound and hangs behind the mux.
+
+Receive SRAM reads
+~~~~~~~~~~~~~~~~~~
+
+``B_DOUT`` comes 6.60 to 6.72 ns after ``B_CLK`` at slow (the kit's
+Liberty), 6.93 to 7.06 ns with the 5% derate. The cycle less the setup
+uncertainty is 8.26 ns, and ``sg13g2_sdfrbpq_1`` takes 0.24 to 0.31 ns of
+setup at slow, which leaves about 0.9 ns for the clock terms and the wire.
+The tree gives ``B_CLK`` a branch of its own near the SRAM, while the 32
+registers of its data stand along the SRAM's 685 um pin edge under leaves
+of their own, so the two paths part some stages above the leaves. The late
+derate on the ``B_CLK`` side and the early one on the registers' side then
+cost about 0.05 x (2.3 + 2.3) = 0.23 ns, which leaves about 0.7 ns. A
+common branch would recover most of that, but the builder clusters by
+place and cannot be told to keep a macro pin with 32 registers spread over
+685 um. The plan therefore gives ``B_CLK`` an early offset: the flow moves
+it up its branch, one tree stage at a time, until it arrives at least
+0.25 ns before the mean arrival of its registers, which pays back the
+derate. The offset comes off the paths into the SRAM's inputs (address and
+read enable from ``link_tx``), which have about 5 ns to spare, and adds to
+their hold margin. The registers stand in a strip 10 to 30 um from the
+pins, so that each ``B_DOUT`` reaches its register with no cell between.
+On the layout, ``B_CLK`` arrives 0.351 and 0.369 ns early after one move
+each, and the read data has +1.252 ns of setup slack at slow in the
+cluster's sign-off run (``B_CLK`` at 2.130 ns, ``B_DOUT`` 6.94 ns later, the
+register's clock 0.115 ns later with 0.133 ns of the derate given back on
+the common path), the cluster's worst path.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups are placed again by the same flow step as in 1.1: 8
+groups in the slice (96 spare cells and 40 tie cells) and 4 in the
+cluster's top region (48 and 20), outside every chain and off the clock
+tree, so that a change in the metal layers alone stays possible on 1.3.
+``eco/`` keeps digests of the released layout for the base check of such a
+change.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target, on the workload at typical or at slow
+     - Limit
+     - 1.2
+     - 1.3
+   * - Slice power
+     - 10.5 mW
+     - 10.75 mW
+     - 9.53 mW
+   * - Slice clock network power
+     - 3.5 mW
+     - 3.83 mW
+     - 2.61 mW
+   * - Slice mean arrival at its port registers, slow
+     - 1.30 ns
+     - 1.588 ns
+     - 1.074 ns
+   * - Slice port skew, slow
+     - 0.058 ns
+     - 0.058 ns
+     - 0.038 ns
+   * - Cluster's own logic
+     - 11.5 mW
+     - 11.82 mW
+     - 11.11 mW
+   * - Cluster power, receiver stand-in included
+     - 94.5 mW
+     - 95.77 mW
+     - 90.16 mW
+   * - Cluster mean arrival at its port registers, slow
+     - 2.45 ns
+     - 2.668 ns
+     - 2.412 ns
+   * - Worst setup slack at slow: slice, cluster
+     - not below 1.2's
+     - +0.764, +0.435 ns
+     - +0.774, +1.252 ns
+
+The figures of 1.3 come from the layout that the release run rebuilt (run
+record Release 1.3 run), and those of 1.2 from its release run.

@@ -1,6 +1,121 @@
 LID cluster release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of both levels, for clock insertion delay and
+power. It keeps the function of release 1.2, whose line sync rule now
+stands in the RTL and the testbench, and it keeps both outlines, every pin
+and the power grid. Every mask changes, so a chip that holds 1.2 needs a
+full mask set. Release 1.3 is commit 353aba0, and its release run was made
+on that commit.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - RTL and testbench
+     - ``line_sync_dist`` holds the register ``previous`` of 1.2's patch,
+       and the testbench is 1.2's patched bench, which is now the locked
+       one. Nothing else changes, and the function at the pins is that of
+       1.2.
+   * - Clock gates
+     - The slice keeps 171 gates for 1,026 bits (206 for 1,294). The
+       registers of ``pc_engine``'s history, context and mask words and of
+       ``slice_ctrl``'s ``since_line`` load through multiplexers again,
+       since their gates cost more than they saved. The cluster keeps its
+       77 gates, and its receive side stays ungated.
+   * - Clock trees
+     - Both trees are built anew from stronger cells: the slice's port
+       registers are clocked 1.074 ns after its pin at slow (1.588 ns), and
+       the cluster's 2.412 ns after its pin (2.668 ns).
+   * - Receive SRAM reads
+     - The registers of the read data stand at the SRAMs' pins, and the
+       read clock arrives 0.35 ns ahead of them, so these paths have
+       +1.252 ns at slow (+0.435 ns).
+   * - Layout
+     - Every layer of both levels changes. The spare cell groups stand
+       where they stood in 1.1 and 1.2, all of them whole again.
+   * - Hand-off set
+     - Every file is written anew from the new layouts.
+
+What the chip sees change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Cluster insertion delay at the ``clk_core`` pin, slow / typical /
+       fast
+     - 2.667 / 1.661 / 1.111 ns
+     - 2.412 / 1.517 / 1.024 ns
+   * - Cluster port skew, slow / typical / fast
+     - 0.069 / 0.040 / 0.025 ns
+     - 0.059 / 0.038 / 0.026 ns
+   * - Cluster insertion delay in shift mode, slow
+     - 2.683 ns
+     - 2.428 ns
+   * - Slice insertion delay at its pin, slow / typical / fast
+     - 1.588 / 0.970 / 0.630 ns
+     - 1.074 / 0.693 / 0.482 ns
+   * - Worst port slack at slow / hold at fast: ``line_sync``
+     - +3.538 / +0.134 ns
+     - +3.582 / +0.173 ns
+   * - ``dose_in``
+     - +2.958 / +0.138 ns
+     - +3.042 / +0.237 ns
+   * - ``status``
+     - +2.376 / +0.294 ns
+     - +2.284 / +0.257 ns
+   * - ``pix_data``, ``pix_row_start``
+     - +2.366 / +0.148 ns
+     - +2.801 / +0.122 ns
+   * - ``dose_out``
+     - +3.196 / +0.147 ns
+     - +3.365 / +0.122 ns
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - +37.080, +36.670 / +0.168, +0.248 ns
+     - +37.160, +37.020 / +0.207, +0.347 ns
+   * - Scan chains 8 to 11
+     - 424, 423, 423, 421
+     - 423, 423, 423, 422
+   * - Cluster power on the workload, typical
+     - 95.77 mW
+     - 90.16 mW
+   * - Cluster's own logic, with the clocks running and no rows
+     - 8.03 mW
+     - 7.33 mW
+   * - Slice power on the workload, typical
+     - 10.75 mW
+     - 9.53 mW
+   * - Slice, with the clocks running and no rows
+     - 5.32 mW
+     - 5.86 mW
+   * - VDD current at the 16 west feed points, in all
+     - 79.8 mA
+     - 75.1 mA
+   * - Static IR drop on VDD over both levels
+     - 0.314%
+     - 0.283%
+
+The 1.2 column gives the figures that 1.2's integration notes gave, the
+insertion delays and port slacks from the release run of 1.1, whose layout
+1.2 changed only on the line sync path. Your clock tree must allow for the
+new insertion delay at the ``clk_core`` pin, and the budget table of the hand-off set gives every port's slack
+anew. Chains 0 to 7 keep 850 flops each, and the chains hold 8,491 flops
+in all, as in 1.2. The slice's idle power rises because the registers that
+went back to their multiplexers are clocked at rest too.
+
 Release 1.2
 -----------
 

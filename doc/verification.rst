@@ -526,5 +526,6 @@ These rules are not checked, or only in part:
   and would then show a row start. The specification does not state that
   timing, so the check rests on the behaviour that was seen.
 * One mutant of release 1.2's draw fell in ``line_sync_dist``, the term
-  ``middle & ~previous`` held at 0, and it was caught. A draw with more
-  mutants there was not run.
+  ``middle & ~previous`` held at 0, and one of release 1.3's, ``middle`` held
+  at 0 in that term, caught by ``+test=test_mode``. Both were caught. A draw
+  with more mutants there was not run.

@@ -68,10 +68,12 @@ slice sign-off run::
 
 Every size saves on average, so the minimum is one bit (synthesis forms no
 single-bit group). A minimum of two bits left 11 more bits on multiplexers
-and 188 more cells. Six groups of 32 to 44 bits in ``pc_engine`` (context,
-history and mask words) load in most cycles and cost 0.64 mW more than they
-save; they stay gated, since the slice meets its target. In the cluster all
-22 enables save.
+and 188 more cells. The rows of 32 and 44 bits, seven groups of
+``pc_engine`` (context, history and mask words) that load in most cycles,
+cost 12 and 125 uW more than they save, 0.14 mW together. Release 1.1 and
+1.2 stated 0.64 mW here and in the physical plan, which the table does not
+give. They stayed gated, since the slice met its target. In the cluster all
+22 enables save. Release 1.3 judges each enable by itself (below).
 
 Clock tree
 ----------
@@ -131,3 +133,114 @@ behind them, while its flip-flops lose 4.0 mW. The idle power measurement
 typical) gives the slice 12.01 mW in 1.0 and 5.32 mW in 1.1, and the
 cluster's own logic 11.48 mW and 8.02 mW. That method counts the receiver's
 36 mW stand-in apart and, like sign-off's power check, leaves glitches out.
+
+Release 1.3: each enable, with its multiplexer
+----------------------------------------------
+
+The report now gives a row for each enable, and sets its registers against
+the mean free register of their own clock, since the receive side's free
+registers take far less than those on ``clk_core``. It also counts the
+multiplexer that would come back without the gate, from a trial: the same
+sources synthesized with no gate (``SYNTH_GATE_MIN_BITS=100000`` in a
+checkout of its own), laid out to GDS and run through sign-off's power
+check alone. For each gated register the trial's netlist holds the cells
+between the register's own output and its data pin, its enable multiplexer
+(an ``a22oi`` and an inverter, or a ``mux2``), and the trial's power by
+instance gives those cells and the register running free. A gate saves
+what the trial's register and multiplexer take, less what the gated
+register, the gate and the tree cells behind it take on the layout.
+
+On the release 1.2 slice (10.75 mW) and the no-gate trial (15.04 mW)::
+
+  free registers on clk_core: 406, 4.66 uW each on the workload
+  clock    registers gates gate+tree registers    saved muxes trial regs trial mux    saved  first register
+  clk_core        43     6      95.5     222.9   -118.2    90      232.3       4.7    -81.4  u_pc_engine.mask_bits[21]
+  clk_core        44     6      93.1     232.8   -121.1    92      237.1      13.1    -75.7  u_pc_engine.history[24]
+  clk_core        32     4      84.1     183.8   -118.9    66      184.5      11.1    -72.3  u_pc_engine.context_bits[0]
+  clk_core        38     5      72.3     200.6    -96.0    77      204.4       9.7    -58.8  u_pc_engine.history[40]
+  clk_core        32     4      64.0     173.1    -88.1    64      178.2       6.6    -52.3  u_pc_engine.context_bits[29]
+  clk_core        32     4      63.7     165.0    -79.7    67      171.1       6.7    -50.9  u_pc_engine.history[0]
+  clk_core        16     2      40.9      84.8    -51.3    34       89.1       2.6    -34.1  u_pc_engine.mask_bits[10]
+  clk_core        15     2      26.7      79.2    -36.0    27       79.9       5.3    -20.6  u_pc_engine.history[72]
+  clk_core         8     1      13.8      43.4    -19.9    16       44.4       1.8    -10.9  u_pc_engine.context_bits[10]
+  clk_core         8     1      14.4      44.2    -21.3    19       46.3       3.7     -8.6  u_slice_ctrl.since_line[0]
+  120 enables save, 10 cost more than they save (-465.7 uW together)
+
+(Power in uW; the other 120 rows are in ``build/gate_groups_slice.tsv``.)
+The ten enables that lose hold every bit of ``pc_engine``'s ``history``,
+``context_bits`` and ``mask_bits`` and ``slice_ctrl``'s ``since_line``.
+Their registers take as much gated as free, because they load in nearly
+every cycle, so the gate, the buffer behind it and the tree above it are
+pure cost, and the multiplexers that replace them take 2 to 13 uW a group.
+Synthesis now leaves these four registers on their multiplexers, by name
+and with the reason (``set_clock_gating -except`` in the tool notes), and
+the RTL does not change. Synthesis then builds 171 gates for 1,026 bits
+(206 for 1,294 before), and on the release 1.3 slice every one of the 104
+enables saves, the least by 2.6 uW.
+
+On the cluster every one of its 21 enables saves, with the multiplexer
+counted: the mean free register takes 6.70 uW on ``clk_core`` and 2.74 uW
+on ``rx_clk``, and the smallest saving is 38.2 uW (``u_rx_ctrl``'s
+``clear_receive``). The rows stand in ``build/gate_groups_cluster.tsv`` of
+that run.
+
+Release 1.3: the receive side
+-----------------------------
+
+Synthesis now reads the cluster's constraints with the clock mux's test arm
+cut (``constraints/cluster_synth.sdc``), so that ``rx_clk`` reaches the
+receive side and times it, as sign-off's functional constraints do. Its
+worst path into the parser then has +7.16 ns on ``rx_clk`` (the ``clk_core``
+paths through the test arm, +0.28 ns before, are gone). Cutting the arc is
+enough for that, and the test inputs stay free, so that their own paths
+are still timed.
+
+The receive side still gets no gate. Synthesis's own summary counts its
+enabled registers neither among the gated ones nor among the late or
+untimed enables (``77 clock gates for 592 bits ... 0 with a late or untimed
+enable``), with the rest timed on ``rx_clk`` as above. It warns of a race
+(``SV-265``) on the registers that the clock mux clocks, in
+``rx_frontend``, ``rx_parser``, the write side of ``rxbuf_queues`` and the
+synchronizers on that clock: in test mode a change of ``clk_core`` both
+clocks them, through the mux, and releases their reset, through the reset
+bypass. None of the registers behind the mux gets a gate, so the race is
+the likely cause; synthesis does not say so itself, and this was not proved
+by a trial. Naming ``rx_rst_n`` a reset changed nothing (trial
+synthesis). Removing the race
+would change the RTL, which this release does not, so the receive side
+stays ungated; its free registers take 2.74 uW each on the workload.
+
+The layout flow now reads the functional constraints from the clock tree
+on, with the test arm cut and both test inputs at 0, so its setup and hold
+repair works on ``rx_clk`` as sign-off does. Hold in the test modes is
+repaired apart afterwards, with both test inputs free again
+(``flow/cluster/test_hold.tcl``), after the tree and after global routing,
+so that the scan paths and the capture cycles of test mode keep their hold
+margin.
+
+The flow's final report and the cluster's sign-off run of release 1.3 then
+find the same worst receive-side paths on ``rx_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 16 16
+
+   * - Check
+     - Path
+     - Flow
+     - Sign-off
+   * - setup, slow
+     - ``u_rx_parser.write_stripe[0]`` to ``u_rx_parser.pending_clear[0]``
+     - +8.644 ns
+     - +8.540 ns
+   * - hold, fast
+     - ``u_rxbuf_queues.sram_write_data[9]`` to ``u_rxbuf_sram1``
+       ``A_DIN[9]``
+     - +0.092 ns
+     - +0.064 ns
+
+The flow reads its own extraction, and sign-off scales nominal capacitance
+by 0.88 at fast, which accounts for the 0.03 to 0.1 ns between them. In
+release 1.2 the flow and synthesis timed these registers on ``clk_core``,
+where the parser's enables had +0.28 ns.
+

@@ -270,6 +270,96 @@ run did not reach the stage that gives the figure.
      - 0
      - 203,224 slice, 162,735 ECO
      - Release 1.2 run
+   * - 26
+     - cluster
+     - built from the RTL with the line sync rule (4ee849a), whole sign-off, then recorded: SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 163,150
+     - Clock gating (Release 1.3)
+   * - 27
+     - slice and cluster
+     - trials built without clock gates, to GDS, sign-off's power check alone
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Clock gating (Release 1.3)
+   * - 28
+     - slice
+     - new tree and gate exceptions, to GDS; sign-off stopped after electrical failed (30 clock pins over 64 fF)
+     - +0.900 flow
+     - 0
+     - +0.099 flow
+     - 0
+     - -
+     - -
+     - Release 1.3 clock trees
+   * - 29
+     - slice
+     - 64 fF limit on the SRAM outputs alone; SIGNOFF FAIL on record only, then recorded: SIGNOFF PASS
+     - +0.774
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 195,534
+     - Release 1.3 clock trees
+   * - 30
+     - cluster
+     - new trees, drive 8 and 16 inverters; SIGNOFF FAIL: gate-level test_mode run, own logic 11.905 mW, record
+     - +1.238
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 159,530
+     - Release 1.3 clock trees
+   * - 31
+     - cluster
+     - buf_2 and buf_4 in the tree, to GDS; 2.75 ns estimated arrival, not signed off
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Release 1.3 clock trees
+   * - 32
+     - cluster
+     - buf_4 in the tree, buf_2 leaves; SIGNOFF FAIL: gate-level test_mode run, shift setup +0.367 ns, record
+     - +0.367
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 159,540
+     - Release 1.3 clock trees
+   * - 33
+     - cluster
+     - capture branch behind the rx_clk mux; SIGNOFF FAIL on record only, then recorded: SIGNOFF PASS
+     - +1.252
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 160,153
+     - Release 1.3 clock trees
+   * - 34
+     - both
+     - release run of 1.3: SIGNOFF PASS at each level, also with --release
+     - +0.774 slice, +1.252 cluster, +0.773 flat
+     - 0
+     - +0.051 slice, +0.064 cluster, +0.051 flat
+     - 0
+     - 0
+     - 195,534 slice, 160,153 cluster
+     - Release 1.3 run
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
