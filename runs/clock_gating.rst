@@ -173,7 +173,7 @@ Their registers take as much gated as free, because they load in nearly
 every cycle, so the gate, the buffer behind it and the tree above it are
 pure cost, and the multiplexers that replace them take 2 to 13 uW a group.
 Synthesis now leaves these four registers on their multiplexers, by name
-and with the reason (``set_clock_gating -except`` in the tool notes), and
+and with the reason (the tool notes' synthesis section), and
 the RTL does not change. Synthesis then builds 171 gates for 1,026 bits
 (206 for 1,294 before), and on the release 1.3 slice every one of the 104
 enables saves, the least by 2.6 uW.
@@ -197,15 +197,15 @@ are still timed.
 
 The receive side still gets no gate. Synthesis's own summary counts its
 enabled registers neither among the gated ones nor among the late or
-untimed enables (``77 clock gates for 592 bits ... 0 with a late or untimed
-enable``), with the rest timed on ``rx_clk`` as above. It warns of a race
-(``SV-265``) on the registers that the clock mux clocks, in
+untimed enables, with the rest timed on ``rx_clk`` as above. It warns of a
+race on the registers that the clock mux clocks, in
 ``rx_frontend``, ``rx_parser``, the write side of ``rxbuf_queues`` and the
 synchronizers on that clock: in test mode a change of ``clk_core`` both
 clocks them, through the mux, and releases their reset, through the reset
 bypass. None of the registers behind the mux gets a gate, so the race is
 the likely cause; synthesis does not say so itself, and this was not proved
-by a trial. Naming ``rx_rst_n`` a reset changed nothing (trial
+by a trial. The summary and one of the warnings stand in the tool notes'
+log excerpts. Naming ``rx_rst_n`` a reset changed nothing (trial
 synthesis). Removing the race
 would change the RTL, which this release does not, so the receive side
 stays ungated; its free registers take 2.74 uW each on the workload.
