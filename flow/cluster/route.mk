@@ -10,8 +10,9 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Decap cells break the kit's Metal1 spacing rule (M1.b) beside other cells,
-# so the rows are filled with plain fill cells alone.
+# decap cells in the gaps before the router, plain fill cells in what is left
+# after it; decap cells placed after routing break M1.b
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # lanes as routed wires once the router is done
