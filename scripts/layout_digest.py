@@ -20,6 +20,7 @@ BACK_END = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via
 LAYER_PROPERTIES = "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
 TILE_UM = 250
 PLACEMENT_STATUS = ("PLACED", "FIXED", "COVER")
+FILL_DATATYPE = 22
 
 
 class Fault(Exception):
@@ -71,6 +72,9 @@ class LayerNames:
     def __init__(self):
         self.names, self.back_end = layer_names()
 
+    # A layer's stack follows its GDS layer number, so every datatype of it,
+    # fill included, counts with it. Activ and GatPoly fill are then base
+    # layers, since they join front-end masks, and metal fill is back end.
     def describe(self, layer, datatype):
         name = self.names.get((layer, datatype))
         if not name:
@@ -352,6 +356,11 @@ def check(arguments):
     if not gds_paths and not def_paths:
         raise Fault("nothing to check")
 
+    # leave out whole datatypes, such as fill added to an unchanged layout
+    skipped = set(arguments.skip_datatype or [])
+    if skipped:
+        report("left out: datatype " + ", ".join(str(datatype) for datatype in sorted(skipped)))
+
     names = LayerNames()
     failures = []
     checked = Counter()
@@ -366,6 +375,10 @@ def check(arguments):
             old = released["layers"].get(layer)
             new = current["layers"].get(layer)
             entry = old or new
+            if layer_order(layer)[1] in skipped:
+                report(f"{label:8} {layer:7} {entry['name']:20} {entry['stack']:8} left out")
+                checked["left out"] += 1
+                continue
             if old and new and old["digest"] == new["digest"]:
                 result = "equal"
             elif not new:
@@ -405,6 +418,17 @@ def check(arguments):
 
     scope = ", ".join(f"{checked[kind]} {kind} layers" for kind in ("base", "back end")) + \
         f", {checked['placement']} placement" + ("s" if checked["placement"] != 1 else "")
+    if skipped:
+        scope += f", {checked['left out']} layers left out"
+
+    # judge a planted change, which must be the only difference
+    if arguments.expect:
+        label, _, layer = arguments.expect.partition(":")
+        planted = [failure for failure in failures if failure.startswith(f"{label} {layer} ")]
+        if planted and len(planted) == len(failures):
+            return 0, f"PASS base check finds the planted change ({scope}): {planted[0]} differs, the rest is equal"
+        return 1, (f"FAIL base check did not find the planted change on {label} {layer} alone ({scope}): "
+                   + (", ".join(failures) or "no difference"))
     if failures:
         return 1, f"FAIL base differs from the released digests ({scope}): " + ", ".join(failures)
     return 0, f"PASS base equals the released digests ({scope})"
@@ -495,7 +519,40 @@ def masks(arguments):
     touched = [f"{row['gds']} {row['layer']} {row['name']}" for row in rows if row["stack"] == "base"]
     if touched:
         return 1, f"FAIL base layers differ from the release: {', '.join(touched)}"
+
+    # fail on metal fill made again on a layer whose drawn shapes did not change
+    drawn = {(row["gds"], layer_order(row["layer"])[0]) for row in rows if layer_order(row["layer"])[1] == 0}
+    refilled = [f"{row['gds']} {row['layer']} {row['name']}" for row in rows
+                if layer_order(row["layer"])[1] == FILL_DATATYPE and (row["gds"], layer_order(row["layer"])[0]) not in drawn]
+    if refilled:
+        return 1, f"FAIL fill differs on layers that the change does not touch: {', '.join(refilled)}"
     return 0, f"PASS {len(rows)} back-end layers differ from the release, no base layer"
+
+
+def plant(arguments):
+    """Copy of a GDS with one shape moved, for the base check to find."""
+    number, separator, datatype = arguments.layer.partition("/")
+    if not separator or not number.isdigit() or not datatype.isdigit():
+        raise Fault(f"--layer {arguments.layer}: expected LAYER/DATATYPE")
+    layout = db.Layout()
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as error:
+        raise Fault(f"cannot read {arguments.gds}: {error}")
+    cell = layout.cell(arguments.cell)
+    index = layout.find_layer(int(number), int(datatype))
+    if cell is None or index is None or cell.shapes(index).is_empty():
+        raise Fault(f"{arguments.gds}: no shape on {arguments.layer} in cell {arguments.cell}")
+
+    # move the lowest leftmost shape by the step
+    shape = min(cell.shapes(index).each(), key=lambda item: (item.bbox().bottom, item.bbox().left))
+    before = shape.dbbox()
+    step = db.DVector(*(float(value) for value in arguments.step.split(",")))
+    shape.transform(db.DTrans(step))
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    layout.write(arguments.out)
+    report(f"moved {arguments.layer} shape {before} of {arguments.cell} by {step} um")
+    return 0, f"PASS wrote {arguments.out}"
 
 
 def main():
@@ -513,6 +570,10 @@ def main():
     command.add_argument("--digests", required=True)
     command.add_argument("--gds", action="append", metavar="NAME=PATH")
     command.add_argument("--def", dest="def_", action="append", metavar="NAME=PATH")
+    command.add_argument("--skip-datatype", type=int, action="append", metavar="DATATYPE",
+                         help="leave every layer of this datatype out of the comparison")
+    command.add_argument("--expect", metavar="NAME:LAYER",
+                         help="pass only when this layer alone differs, as after a planted change")
 
     command = commands.add_parser("masks")
     command.add_argument("--digests", required=True)
@@ -520,10 +581,18 @@ def main():
     command.add_argument("--gds", action="append", metavar="NAME=PATH", required=True)
     command.add_argument("--csv", required=True)
 
+    command = commands.add_parser("plant")
+    command.add_argument("--gds", required=True)
+    command.add_argument("--cell", required=True)
+    command.add_argument("--layer", required=True, metavar="LAYER/DATATYPE")
+    command.add_argument("--step", default="0.48,0", metavar="X,Y", help="um, one site by default")
+    command.add_argument("--out", required=True)
+
     arguments = parser.parse_args()
     started = time.time()
     try:
-        status, verdict = {"write": write, "check": check, "masks": masks}[arguments.command](arguments)
+        status, verdict = {"write": write, "check": check, "masks": masks,
+                           "plant": plant}[arguments.command](arguments)
     except Fault as error:
         prefix = "FAIL base" if arguments.command == "check" else "FAIL"
         status, verdict = 2, f"{prefix} {arguments.command}: {error}"
