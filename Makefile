@@ -12,6 +12,13 @@ include tools/signoff_checks.mk
 # Layout scripts that both levels run
 FLOW_COMMON := flow/common
 
+# Fill keeps this far from the clock tree's wires on their own layer and on
+# every other layer, in um, and less from the leaf nets that reach the
+# registers, which cover much of the logic (physical plan, Fill).
+FILL_SPACES := --clock-space 5.0 3.0 --leaf-space 1.5 1.0 --pin-space 1.0
+FILL_PYTHON := $(or $(PYTHON_EXE),python3)
+FILL_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
 # ----------------------------------------------------------------------------
 # Decoder slice
 
@@ -43,7 +50,7 @@ slice-cts: $(SLICE)/stamps/cts.done
 slice-grt: $(SLICE)/stamps/grt.done
 slice-route: $(SLICE)/stamps/route.done
 slice-final: $(SLICE)/stamps/final.done
-slice-gds: $(SLICE)/stamps/final.done
+slice-gds: $(SLICE)/stamps/fill.done
 slice-views: $(SLICE)/stamps/views.done
 slice-picture: $(SLICE)/$(SLICE_TOP).png
 
@@ -155,7 +162,7 @@ $(SLICE)/stamps/grt.done: $(SLICE)/stamps/grt.in
 SLICE_ROUTE_SLACK := -0.05
 
 # detailed routing and filler
-SLICE_ROUTE_INPUTS := $(SLICE)/grt/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/route.mk $(SLICE_TIMING)
+SLICE_ROUTE_INPUTS := $(SLICE)/grt/$(SLICE_TOP).def $(SLICE_CONFIG) $(SLICE_FLOW)/route.mk $(FLOW_COMMON)/decap.tcl $(SLICE_TIMING)
 
 $(SLICE)/stamps/route.in: $(SLICE)/stamps/grt.done FORCE
 	$(call content_stamp,$(SLICE_ROUTE_INPUTS),$(LAYOUT_WORDS))
@@ -181,9 +188,30 @@ $(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done
 	$(call slice_timing,$(SLICE)/final,6_final,extracted)
 	touch $@
 
+# fill
+# Activ fill outside the cell outlines and metal fill on Metal1 to TopMetal1,
+# in the slice's top cell, with the clock wires, the pins and the outline
+# kept clear (physical plan, Fill). The GDS that the decks, the cluster and
+# the hand-off read is the filled one.
+SLICE_FILL := $(SLICE)/fill/$(SLICE_TOP).gds
+SLICE_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 $(FILL_SPACES)
+
+$(SLICE)/stamps/fill.in: $(SLICE)/stamps/final.done FORCE
+	$(call content_stamp,$(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/final/$(SLICE_TOP).def $(FLOW_COMMON)/fill.py,$(SLICE_FILL_OPTIONS))
+
+$(SLICE)/stamps/fill.done: $(SLICE)/stamps/fill.in
+	rm -rf $(SLICE)/fill
+	$(call timed,fill,$(SLICE)/fill/fill.log,\
+	  $(FILL_PYTHON) $(FLOW_COMMON)/fill.py --gds $(SLICE)/final/$(SLICE_TOP).gds --top $(SLICE_TOP) \
+	  --def $(SLICE)/final/$(SLICE_TOP).def --lef $(STDCELL_LEF) --lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef \
+	  --layer-properties $(FILL_LAYERS) $(SLICE_FILL_OPTIONS) --jobs $(THREADS) \
+	  --out $(SLICE_FILL) --report $(SLICE)/fill/fill.json)
+	@grep -E '^  [A-Za-z0-9]+ +[0-9]+ shapes' $(SLICE)/fill/fill.log
+	touch $@
+
 # abstract and timing views for the cluster, one corner a session, each on
 # the corner's sign-off extraction (its prerequisite is in the hand-off section)
-$(SLICE)/stamps/views.done: $(SLICE)/stamps/final.done $(FLOW_COMMON)/views.tcl constraints/slice_views.sdc \
+$(SLICE)/stamps/views.done: $(SLICE)/stamps/final.done $(SLICE)/stamps/fill.done $(FLOW_COMMON)/views.tcl constraints/slice_views.sdc \
 	constraints/slice.sdc $(SLICE)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib scripts/check_views.py
 	rm -rf $(SLICE)/views
 	$(call layout_view,$(SLICE_TOP)_slow,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib lef,$(SLICE)/views,\
@@ -192,7 +220,7 @@ $(SLICE)/stamps/views.done: $(SLICE)/stamps/final.done $(FLOW_COMMON)/views.tcl 
 	  $(call signoff_spef,slice,typ))
 	$(call layout_view,$(SLICE_TOP)_fast,$(SLICE_FAST_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(SLICE)/views,\
 	  $(call signoff_spef,slice,fast))
-	cp $(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/views/$(SLICE_TOP).gds
+	cp $(SLICE_FILL) $(SLICE)/views/$(SLICE_TOP).gds
 	python3 scripts/check_views.py --slow $(SLICE)/views/$(SLICE_TOP)_slow.lib --typ $(SLICE)/views/$(SLICE_TOP)_typ.lib \
 	  --fast $(SLICE)/views/$(SLICE_TOP)_fast.lib --lef $(SLICE)/views/$(SLICE_TOP).lef
 	touch $@
@@ -258,7 +286,7 @@ ci-slice: slice-place
 # SLICE_SIGNOFF_ARGS=--record renews the recorded figures after a change.
 SLICE_SIGNOFF_ARGS ?=
 
-signoff-slice: $(SLICE)/stamps/final.done $(SLICE)/stamps/views.done
+signoff-slice: $(SLICE)/stamps/fill.done $(SLICE)/stamps/views.done
 	signoff run signoff/slice.toml $(SLICE_SIGNOFF_ARGS) --out build/signoff_slice_full
 
 .PHONY: clean-slice
@@ -274,6 +302,8 @@ clean-slice:
 -include flow/cluster/cluster.mk
 include flow/cluster/standin.mk
 include scripts/measure.mk
+include scripts/fill_timing.mk
+include scripts/seams.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -316,7 +346,7 @@ include eco/base.mk
 
 # The cluster is handed over as its own routed layout.
 HANDOFF_CLUSTER := $(CLUSTER)/final
-HANDOFF_CLUSTER_STAMP := $(CLUSTER)/stamps/gds.done
+HANDOFF_CLUSTER_STAMP := $(CLUSTER)/stamps/fill.done
 HANDOFF_CLUSTER_LEVEL := cluster
 HANDOFF_CLUSTER_RUN := $(HANDOFF_WORK)/signoff_cluster
 
@@ -338,15 +368,54 @@ receiver-views:
 
 signoff-slice signoff-cluster: receiver-views
 
-# cluster views, one corner a session on its sign-off extraction, and the
-# constraints of each mode
+# fill extraction of each level
+# Sign-off's extraction reads the database, which holds no fill. This one
+# puts each level's metal fill into a copy of the database as grounded metal,
+# an upper bound on its capacitance, and extracts it in the same way. The
+# slow and typical views, SPEF and budgets come from it, the fast corner's
+# from sign-off's extraction, so that the chip times each corner on the side
+# that binds there.
+HANDOFF_FILL_EXTRACT = $(FILL_TIMING_PYTHON) scripts/fill_parasitics.py --layer-properties $(FILL_LAYER_PROPERTIES) \
+	--tool '$(FILL_EXTRACTOR)'
+fill_spef = $(HANDOFF_WORK)/fill_$(1)/parasitics/$(call corner_name,$(2)).spef
+
+$(HANDOFF_WORK)/fill_slice.done: $(HANDOFF_WORK)/signoff_slice/report.json $(SLICE)/stamps/fill.done \
+	scripts/fill_parasitics.py scripts/fill_parasitics.tcl
+	set -o pipefail; $(HANDOFF_FILL_EXTRACT) --run $(HANDOFF_WORK)/signoff_slice --top $(SLICE_TOP) --gds $(SLICE_FILL) \
+	  --unfilled-gds $(SLICE)/final/$(SLICE_TOP).gds --layers $(FILL_SLICE_LAYERS) --out $(HANDOFF_WORK)/fill_slice \
+	  | tee $(HANDOFF_WORK)/fill_slice.log
+	touch $@
+
+$(HANDOFF_WORK)/fill_cluster.done: $(HANDOFF_CLUSTER_RUN)/report.json $(CLUSTER)/stamps/fill.done \
+	scripts/fill_parasitics.py scripts/fill_parasitics.tcl
+	set -o pipefail; $(HANDOFF_FILL_EXTRACT) --run $(HANDOFF_CLUSTER_RUN) --top $(CLUSTER_TOP) --gds $(CLUSTER_FILL) \
+	  --unfilled-gds $(CLUSTER)/final/$(CLUSTER_TOP).gds --layers $(FILL_CLUSTER_LAYERS) --out $(HANDOFF_WORK)/fill_cluster \
+	  | tee $(HANDOFF_WORK)/fill_cluster.log
+	touch $@
+
+# slice views of the slow and typical corner on the fill extraction
+HANDOFF_SLICE_VIEWS := $(HANDOFF_WORK)/slice_views
+
+$(HANDOFF_WORK)/slice_views.done: $(HANDOFF_WORK)/fill_slice.done $(FLOW_COMMON)/views.tcl constraints/slice_views.sdc
+	rm -rf $(HANDOFF_SLICE_VIEWS) && mkdir -p $(HANDOFF_SLICE_VIEWS)
+	$(call layout_view,$(SLICE_TOP)_slow,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(HANDOFF_SLICE_VIEWS),\
+	  $(call fill_spef,slice,slow))
+	$(call layout_view,$(SLICE_TOP)_typ,$(SLICE_TYP_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_views.sdc,lib,$(HANDOFF_SLICE_VIEWS),\
+	  $(call fill_spef,slice,typ))
+	touch $@
+
+# cluster views, one corner a session, and the constraints of each mode
+# The slow and typical views take the slice's views of the same extraction.
+CLUSTER_FILL_LIBS := $(filter-out $(CLUSTER_SLICE_SLOW_LIB),$(CLUSTER_LIBS)) $(HANDOFF_SLICE_VIEWS)/lid_slice_slow.lib
+CLUSTER_FILL_TYP_LIBS := $(filter-out %/lid_slice_typ.lib,$(CLUSTER_TYP_LIBS)) $(HANDOFF_SLICE_VIEWS)/lid_slice_typ.lib
+
 $(HANDOFF_WORK)/cluster/views.done: $(HANDOFF_CLUSTER_STAMP) $(FLOW_COMMON)/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SDC) \
-	$(HANDOFF_CLUSTER_RUN)/report.json
+	$(HANDOFF_CLUSTER_RUN)/report.json $(HANDOFF_WORK)/fill_cluster.done $(HANDOFF_WORK)/slice_views.done
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib lef,$(@D),\
-	  $(call signoff_spef,$(HANDOFF_CLUSTER_LEVEL),slow))
-	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_TYP_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
-	  $(call signoff_spef,$(HANDOFF_CLUSTER_LEVEL),typ))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,slow),$(CLUSTER_FILL_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib lef,$(@D),\
+	  $(call fill_spef,cluster,slow))
+	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,typ),$(CLUSTER_FILL_TYP_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
+	  $(call fill_spef,cluster,typ))
 	$(call layout_view,$(CLUSTER_TOP)_$(call corner_name,fast),$(CLUSTER_FAST_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(CLUSTER_VIEW_SDC),sdc lib,$(@D),\
 	  $(call signoff_spef,$(HANDOFF_CLUSTER_LEVEL),fast))
 	$(call layout_view,$(CLUSTER_TOP)_func,$(CLUSTER_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,constraints/cluster_func.sdc,sdc,$(@D))
@@ -366,7 +435,7 @@ $(HANDOFF_WORK)/slice/constraints.done: $(SLICE)/stamps/final.done $(FLOW_COMMON
 $(HANDOFF_WORK)/signoff_slice/report.json: $(SLICE)/stamps/final.done signoff/slice.toml
 	signoff run signoff/slice.toml --only parasitics --out $(@D)
 
-$(HANDOFF_WORK)/signoff_cluster/report.json: $(CLUSTER)/stamps/gds.done signoff/cluster.toml
+$(HANDOFF_WORK)/signoff_cluster/report.json: $(CLUSTER)/stamps/fill.done signoff/cluster.toml
 	signoff run signoff/cluster.toml --only parasitics --out $(@D)
 
 # slice views on the slice's extraction
@@ -380,17 +449,31 @@ define port_timing_misses
 	  echo "FAIL $(1): the ports could not be timed"; exit 1; fi
 endef
 
-# flat timing of both levels on the sign-off extraction, with the worst
-# path at every port
-$(HANDOFF_WORK)/flat/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(HANDOFF_CLUSTER_RUN)/report.json \
+# flat timing of both levels with the worst path at every port, on the fill
+# extraction (flat) and on sign-off's (flat_nofill)
+$(HANDOFF_WORK)/flat/ports.done: $(HANDOFF_WORK)/fill_slice.done $(HANDOFF_WORK)/fill_cluster.done \
+	$(PORT_TIMING) $(CLUSTER_SDC)
+	python3 scripts/flat_timing.py --slice-run $(HANDOFF_WORK)/fill_slice --cluster-run $(HANDOFF_WORK)/fill_cluster \
+	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
+	$(call port_timing_misses,$(@D).log)
+	touch $@
+
+$(HANDOFF_WORK)/flat_nofill/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(HANDOFF_CLUSTER_RUN)/report.json \
 	$(PORT_TIMING) $(CLUSTER_SDC)
 	python3 scripts/flat_timing.py --slice-run $(HANDOFF_WORK)/signoff_slice --cluster-run $(HANDOFF_CLUSTER_RUN) \
 	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
 	$(call port_timing_misses,$(@D).log)
 	touch $@
 
-# the slice alone against its own budgets, on the same extraction
-$(HANDOFF_WORK)/slice_timing/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(PORT_TIMING) $(SLICE_SDC)
+# the slice alone against its own budgets, on each extraction
+$(HANDOFF_WORK)/slice_timing/ports.done: $(HANDOFF_WORK)/fill_slice.done $(PORT_TIMING) $(SLICE_SDC)
+	python3 scripts/level_timing.py --run $(HANDOFF_WORK)/fill_slice --top $(SLICE_TOP) \
+	  --sdc func=constraints/slice_func.sdc --sdc shift=constraints/slice_shift.sdc \
+	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
+	$(call port_timing_misses,$(@D).log)
+	touch $@
+
+$(HANDOFF_WORK)/slice_timing_nofill/ports.done: $(HANDOFF_WORK)/signoff_slice/report.json $(PORT_TIMING) $(SLICE_SDC)
 	python3 scripts/level_timing.py --run $(HANDOFF_WORK)/signoff_slice --top $(SLICE_TOP) \
 	  --sdc func=constraints/slice_func.sdc --sdc shift=constraints/slice_shift.sdc \
 	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
@@ -399,7 +482,8 @@ $(HANDOFF_WORK)/slice_timing/ports.done: $(HANDOFF_WORK)/signoff_slice/report.js
 
 # budget table
 # Every port of each level and mode, with its budget from the resolved
-# constraints and its worst slack, flat and for the slice alone.
+# constraints and its worst slack, flat and for the slice alone, on the fill
+# extraction.
 $(HANDOFF_WORK)/budgets.csv: $(HANDOFF_WORK)/cluster/views.done $(HANDOFF_WORK)/slice/constraints.done \
 	$(HANDOFF_WORK)/flat/ports.done $(HANDOFF_WORK)/slice_timing/ports.done scripts/budget_table.py
 	python3 scripts/budget_table.py \
@@ -417,11 +501,13 @@ define hand_over
 
 endef
 
-# The slice's GDS, abstract and timing views are the copies that the cluster
+# The slice's GDS, abstract and fast view are the copies that the cluster
 # was built with, and must equal the slice's own, whose netlist and
-# extraction go with them.
+# extraction go with them; its slow and typical views come from the fill
+# extraction.
 handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/cluster/views.done \
 	$(HANDOFF_WORK)/budgets.csv $(HANDOFF_WORK)/flat/ports.done $(HANDOFF_WORK)/slice_timing/ports.done \
+	$(HANDOFF_WORK)/flat_nofill/ports.done $(HANDOFF_WORK)/slice_timing_nofill/ports.done $(HANDOFF_WORK)/slice_views.done \
 	scripts/check_abstract.py scripts/check_handoff.py
 	@for name in $(notdir $(CLUSTER_SLICE_SOURCES)); do \
 	  if ! cmp -s $(SLICE)/views/$$name $(CLUSTER_SLICE_VIEWS)/$$name; then \
@@ -435,18 +521,19 @@ handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/clu
 	python3 $(VIEW_CHECK) --cell $(CLUSTER_TOP) \
 	  $(foreach corner,slow typ fast,--$(corner) $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP)_$(call corner_name,$(corner)).lib) \
 	  --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef --netlist $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).v \
-	  --timing $(HANDOFF_WORK)/flat
+	  --timing $(HANDOFF_WORK)/flat_nofill --timing-slow $(HANDOFF_WORK)/flat
 	python3 $(VIEW_CHECK) --cell $(SLICE_TOP) \
-	  $(foreach corner,slow typ fast,--$(corner) $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
+	  $(foreach corner,slow typ,--$(corner) $(HANDOFF_SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
+	  --fast $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP)_fast.lib \
 	  --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef --netlist $(SLICE)/final/$(SLICE_TOP).v \
-	  --timing $(HANDOFF_WORK)/slice_timing
+	  --timing $(HANDOFF_WORK)/slice_timing_nofill --timing-slow $(HANDOFF_WORK)/slice_timing
 	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(CLUSTER_TOP) --lef $(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef \
-	  --gds $(HANDOFF_CLUSTER)/$(CLUSTER_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map --black-box views/lid_rx_phy.lef
+	  --gds $(CLUSTER_FILL) --map $(PLATFORM_DIR)/sg13g2.map --black-box views/lid_rx_phy.lef
 	$(HANDOFF_PYTHON) scripts/check_abstract.py --cell $(SLICE_TOP) --lef $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).lef \
 	  --gds $(CLUSTER_SLICE_VIEWS)/$(SLICE_TOP).gds --map $(PLATFORM_DIR)/sg13g2.map
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(call hand_over,$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).gds,cluster/$(CLUSTER_TOP).gds)
+	$(call hand_over,$(CLUSTER_FILL),cluster/$(CLUSTER_TOP).gds)
 	$(call hand_over,$(HANDOFF_WORK)/cluster/$(CLUSTER_TOP).lef,cluster/$(CLUSTER_TOP).lef)
 	$(call hand_over,$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).v,cluster/$(CLUSTER_TOP).v)
 	$(foreach corner,$(HANDOFF_CORNERS),\
@@ -456,9 +543,11 @@ handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/clu
 	$(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice.gds,slice/$(SLICE_TOP).gds)
 	$(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice.lef,slice/$(SLICE_TOP).lef)
 	$(call hand_over,$(SLICE)/final/$(SLICE_TOP).v,slice/$(SLICE_TOP).v)
-	$(foreach corner,slow typ fast,\
-	  $(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice_$(corner).lib,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).lib)\
-	  $(call hand_over,$(SLICE)/views/lid_slice_$(corner).spef,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).spef))
+	$(foreach corner,slow typ,\
+	  $(call hand_over,$(HANDOFF_SLICE_VIEWS)/lid_slice_$(corner).lib,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).lib)\
+	  $(call hand_over,$(HANDOFF_SLICE_VIEWS)/lid_slice_$(corner).spef,slice/$(SLICE_TOP)_$(call corner_name,$(corner)).spef))
+	$(call hand_over,$(CLUSTER_SLICE_VIEWS)/lid_slice_fast.lib,slice/$(SLICE_TOP)_$(call corner_name,fast).lib)
+	$(call hand_over,$(SLICE)/views/lid_slice_fast.spef,slice/$(SLICE_TOP)_$(call corner_name,fast).spef)
 	$(foreach mode,func shift,$(call hand_over,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc,slice/$(SLICE_TOP)_$(mode).sdc))
 	$(call hand_over,$(HANDOFF_WORK)/budgets.csv,budgets.csv)
 	$(call hand_over,$(HANDOFF_WORK)/budgets.rst,budgets.rst)
@@ -474,7 +563,8 @@ handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/clu
 # and the project's own checks follow. Every step runs, whatever failed
 # before it, and the target fails if any step failed.
 SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster \
-	idle-power check-floorplan check-cluster-floorplan antenna-strict density
+	idle-power check-floorplan check-cluster-floorplan antenna-strict density fill-timing fill-power fill-count-check \
+	fill-seams fill-seams-fault
 
 signoff:
 	@mkdir -p "$$(readlink -f build)"

@@ -328,6 +328,8 @@ def main():
     parser.add_argument("--netlist", help="the level's netlist, whose ports every view must have")
     parser.add_argument("--timing", help="work folder of port timing (flat, or of the level alone) on the "
                         "sign-off extraction")
+    parser.add_argument("--timing-slow", help="port timing for the slow view alone, on the extraction that the "
+                        "slow view was written from (the fill extraction)")
     args = parser.parse_args()
 
     failed = []
@@ -341,6 +343,9 @@ def main():
         macro = read_lef(args.lef, args.cell)
         ports = netlist_ports(args.netlist, args.cell) if args.netlist else None
         timing = read_timing(args.timing, args.cell) if args.timing else None
+        if timing and args.timing_slow:
+            timing["slow"] = read_timing(args.timing_slow, args.cell)["slow"]
+            print(f"the slow view is compared with {args.timing_slow}, the fast one with {args.timing}")
     except (Fault, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -386,7 +391,7 @@ def main():
 
     # boundary figures against port timing
     if timing:
-        failed += compare_with_timing(views, timing, "the sign-off extraction")
+        failed += compare_with_timing(views, timing, "the extraction of each view")
 
     for problem in failed:
         print(f"FAIL {problem}")

@@ -427,6 +427,10 @@ def main():
                         help="another constraint file for a mode")
     parser.add_argument("--without-cluster-parasitics", action="store_true",
                         help="time the cluster's nets without parasitics; the check then fails")
+    parser.add_argument("--figures", help="write each case's worst slacks to this JSON file")
+    parser.add_argument("--reference", help="figures of another run of the same layout, to compare with")
+    parser.add_argument("--label", default="this run", help="name of this run in the comparison")
+    parser.add_argument("--reference-label", default="reference", help="name of the reference in the comparison")
     options = parser.parse_args()
 
     def absolute(path):
@@ -527,6 +531,23 @@ def main():
             cells.append(f"{value:16.3f}" if value is not None else f"{'none':>16}")
         say(f"{case_name(*case):<28}" + "".join(cells))
         problems += [f"{case_name(*case)}: {problem}" for problem in case_problems]
+
+    # comparison with another run
+    found = {case_name(*case): {f"{group} {side}": value for (group, side), value in figures.items()}
+             for case, (_, figures) in results.items()}
+    if options.figures:
+        absolute(options.figures).parent.mkdir(parents=True, exist_ok=True)
+        absolute(options.figures).write_text(json.dumps({"cases": found}, indent=2) + "\n")
+    if options.reference:
+        reference = json.loads(absolute(options.reference).read_text())["cases"]
+        say()
+        say(f"{'flat, worst slack in ns':<44}{options.label:>12}{options.reference_label:>14}{'target':>10}  verdict")
+        for name, values in found.items():
+            for column, value in values.items():
+                before = reference.get(name, {}).get(column)
+                before_text = f"{before:.4f}" if before is not None else "none"
+                say(f"{name + ' ' + column:<44}{value:>12.4f}{before_text:>14}{'>= 0':>10}  "
+                    f"{'met' if value >= 0 else 'missed'}")
     say()
     for problem in problems:
         say(f"problem: {problem}")

@@ -6,8 +6,8 @@ MEASURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MEASURE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
 # layouts to measure
-MEASURE_CLUSTER_GDS ?= build/cluster/final/lid_cluster.gds
-MEASURE_SLICE_GDS ?= build/slice/final/lid_slice.gds
+MEASURE_CLUSTER_GDS ?= build/cluster/fill/lid_cluster.gds
+MEASURE_SLICE_GDS ?= build/slice/fill/lid_slice.gds
 
 # A ratio up to 220 against the rule's 200 may stand, and the same tenth
 # over every other antenna rule's limit.

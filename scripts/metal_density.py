@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Metal density in the kit's windows
+# Layer density in the kit's windows
 
 import argparse
 import csv
@@ -12,7 +12,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 REST = "logic and channels"
 
 
@@ -24,7 +24,11 @@ def fail(message):
 def kit_rules(path, layer):
     """Rule names and limits of one layer, from the kit's rule values."""
     values = json.loads(path.read_text())["drc_rules"]
-    if layer == "Metal1":
+    if layer == "Activ":
+        rules = {"global": ("AFil.g", "AFil_g", "AFil.g1", "AFil_g1"), "window": ("AFil.g2", "AFil_g2", "AFil.g3", "AFil_g3")}
+    elif layer == "GatPoly":
+        rules = {"global": ("GFil.g", "GFil_g", "none", None), "window": None}
+    elif layer == "Metal1":
         rules = {"global": ("M1.j", "M1_j", "M1.k", "M1_k"), "window": ("M1Fil.h", "MFil_h", "M1Fil.k", "MFil_k")}
     elif layer.startswith("Metal"):
         number = layer[-1]
@@ -39,9 +43,10 @@ def kit_rules(path, layer):
             result[kind] = None
             continue
         low_name, low_key, high_name, high_key = names
-        if low_key not in values or high_key not in values:
+        if low_key not in values or (high_key is not None and high_key not in values):
             fail(f"{path} has no value for {low_key} or {high_key}")
-        result[kind] = (low_name, float(values[low_key]), high_name, float(values[high_key]))
+        high = float(values[high_key]) if high_key is not None else 1.0
+        result[kind] = (low_name, float(values[low_key]), high_name, high)
     if "MFil_h_w" not in values:
         fail(f"{path} has no density window size MFil_h_w")
     result["size"] = float(values["MFil_h_w"])
@@ -185,8 +190,8 @@ def measure_cell(job):
     layer, box = job
     ibox = box.to_itype(DBU)
     material = db.Region()
-    for kind in ("drawing", "filler"):
-        index = SOURCES[layer][kind]
+    for kind in ("drawing", "filler", "mask"):
+        index = SOURCES[layer].get(kind)
         if index is not None:
             material += db.Region(db.RecursiveShapeIterator(LAYOUT, TOP, index, ibox, False))
     material = material.merged() & db.Region(ibox)
@@ -226,8 +231,11 @@ def measure_design(top_name, gds, names, rules, patterns, sizes, jobs):
     # find each layer's drawing, fill and slit shapes
     SOURCES = {}
     for layer in LAYERS:
-        SOURCES[layer] = {}
-        for kind in ("drawing", "filler", "slit"):
+        # The kit's deck adds Activ's mask datatype to Activ; only metals have slits.
+        kinds = ("drawing", "filler", "mask") if layer == "Activ" else ("drawing", "filler") if layer == "GatPoly" \
+            else ("drawing", "filler", "slit")
+        SOURCES[layer] = {"slit": None}
+        for kind in kinds:
             key = f"{layer}.{kind}"
             if key not in names:
                 fail(f"the layer properties have no layer {key}")
@@ -307,7 +315,8 @@ def measure_design(top_name, gds, names, rules, patterns, sizes, jobs):
         rows.append({
             "design": top_name, "layer": layer,
             "global_pct": f"{100 * density:.1f}",
-            "global_rule": f"{low_name} >= {100 * low:g}, {high_name} <= {100 * high:g}",
+            "global_rule": (f"{low_name} >= {100 * low:g}, {high_name} <= {100 * high:g}" if high < 1.0
+                            else f"{low_name} >= {100 * low:g}"),
             "global_verdict": "below" if density < low else "above" if density > high else "within",
             "window_min_pct": f"{100 * min(densities):.1f}",
             "window_max_pct": f"{100 * max(densities):.1f}",

@@ -6,7 +6,11 @@ patience = 4
 [files]
 synth = "build/cluster/synth/lid_cluster.v"
 def = "build/cluster/final/lid_cluster.def"
-gds = "build/cluster/final/lid_cluster.gds"
+gds = "build/cluster/fill/lid_cluster.gds"
+
+# The kit's density rules, on the GDS with the fill of both levels
+[decks]
+density = true
 
 # The cluster's floorplan check must see a north slice turned the wrong way.
 [[fault]]

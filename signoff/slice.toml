@@ -5,7 +5,11 @@ design = "designs/slice.json"
 [files]
 synth = "build/slice/synth/lid_slice.v"
 def = "build/slice/final/lid_slice.def"
-gds = "build/slice/final/lid_slice.gds"
+gds = "build/slice/fill/lid_slice.gds"
+
+# The slice holds no TopMetal2, so the kit's density rules, which ask for
+# TopMetal2 too, are judged on the cluster's GDS, where the slice stands with
+# its fill. The density measurement gives the slice's own windows.
 
 [[mode]]
 name = "func"

@@ -41,7 +41,7 @@ CLUSTER_LIBS := $(STDCELL_SLOW_LIB) $(CLUSTER_SRAM_SLOW_LIB) $(CLUSTER_SLICE_SLO
 CLUSTER_FAST_LIBS := $(STDCELL_FAST_LIB) $(CLUSTER_SRAM_FAST_LIB) $(CLUSTER_SLICE_FAST_LIB) views/lid_rx_phy_fast.lib
 CLUSTER_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(CLUSTER_MACRO_LEFS)
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds \
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-fill \
 	cluster-picture early-cluster early-cluster-synth signoff-cluster clean-cluster
 
 cluster-synth: $(CLUSTER)/stamps/synth.done
@@ -51,7 +51,8 @@ cluster-cts: $(CLUSTER)/stamps/cts.done
 cluster-grt: $(CLUSTER)/stamps/grt.done
 cluster-route: $(CLUSTER)/stamps/route.done
 cluster-final: $(CLUSTER)/stamps/final.done
-cluster-gds: $(CLUSTER)/stamps/gds.done
+cluster-gds: $(CLUSTER)/stamps/fill.done
+cluster-fill: $(CLUSTER)/stamps/fill.done
 cluster-picture: $(CLUSTER)/$(CLUSTER_TOP).png
 
 # Views that are missing are built by the slice's flow. Views that stand are
@@ -186,7 +187,7 @@ $(CLUSTER)/stamps/grt.done: $(CLUSTER)/stamps/grt.in
 CLUSTER_ROUTE_SLACK := -0.05
 
 # detailed routing and filler
-CLUSTER_ROUTE_INPUTS := $(CLUSTER)/grt/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/route.mk $(CLUSTER_TIMING) \
+CLUSTER_ROUTE_INPUTS := $(CLUSTER)/grt/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/route.mk $(FLOW_COMMON)/decap.tcl $(CLUSTER_TIMING) \
 	$(CLUSTER_FLOW)/route_check.py $(CLUSTER_FLOW)/lanes.tcl
 
 $(CLUSTER)/stamps/route.in: $(CLUSTER)/stamps/grt.done FORCE
@@ -235,6 +236,34 @@ $(CLUSTER)/stamps/gds.done: $(CLUSTER)/stamps/gds.in
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER)/final/$(CLUSTER_TOP).gds
 	touch $@
 
+# fill
+# The cluster fills its own top cell outside the slices, whose GDS holds
+# their own fill: Activ outside the cell outlines, Metal1 to TopMetal1 in the
+# top region and the channels, and TopMetal2 over everything between its
+# straps. The receiver's outline and, below TopMetal2, its halo stay empty,
+# and the links and the dose bus are kept clear like the clock wires, since
+# they switch in most cycles (physical plan, Fill).
+CLUSTER_FILL := $(CLUSTER)/fill/$(CLUSTER_TOP).gds
+FILL_QUIET_SPACE := 1.0,0.0
+CLUSTER_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 $(FILL_SPACES) \
+	--block lid_slice=$(SLICE)/final/lid_slice.def --black-box lid_rx_phy=20 \
+	--quiet 'u_slice[0-3] link_(data\[[0-9]+\]|valid|ready)=$(FILL_QUIET_SPACE)' \
+	--quiet 'PIN dose_(in|out)\[[0-9]+\]=$(FILL_QUIET_SPACE)' --quiet 'u_dose_pipe\..* [DQ]=$(FILL_QUIET_SPACE)'
+
+$(CLUSTER)/stamps/fill.in: $(CLUSTER)/stamps/gds.done FORCE
+	$(call content_stamp,$(CLUSTER)/final/$(CLUSTER_TOP).gds $(CLUSTER)/final/$(CLUSTER_TOP).def $(SLICE)/final/lid_slice.def \
+	  $(FLOW_COMMON)/fill.py,$(subst ',,$(CLUSTER_FILL_OPTIONS)))
+
+$(CLUSTER)/stamps/fill.done: $(CLUSTER)/stamps/fill.in
+	rm -rf $(CLUSTER)/fill
+	$(call timed,fill,$(CLUSTER)/fill/fill.log,\
+	  $(FILL_PYTHON) $(FLOW_COMMON)/fill.py --gds $(CLUSTER)/final/$(CLUSTER_TOP).gds --top $(CLUSTER_TOP) \
+	  --def $(CLUSTER)/final/$(CLUSTER_TOP).def --lef $(STDCELL_LEF) $(foreach lef,$(CLUSTER_MACRO_LEFS),--lef $(lef)) \
+	  --lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef --layer-properties $(FILL_LAYERS) $(CLUSTER_FILL_OPTIONS) \
+	  --jobs $(THREADS) --out $(CLUSTER_FILL) --report $(CLUSTER)/fill/fill.json)
+	@grep -E '^  [A-Za-z0-9]+ +[0-9]+ shapes' $(CLUSTER)/fill/fill.log
+	touch $@
+
 # layout picture
 $(CLUSTER)/$(CLUSTER_TOP).png: $(CLUSTER)/stamps/final.done $(CLUSTER_FLOW)/picture.tcl
 	$(call picture,$(CLUSTER_FLOW)/picture.tcl,$(CLUSTER)/picture.log,\
@@ -276,7 +305,7 @@ $(CLUSTER)/tree/report.txt: $(CLUSTER)/stamps/final.done $(FLOW_COMMON)/clock_tr
 # CLUSTER_SIGNOFF_ARGS=--record renews the recorded figures after a change.
 CLUSTER_SIGNOFF_ARGS ?=
 
-signoff-cluster: $(CLUSTER)/stamps/gds.done
+signoff-cluster: $(CLUSTER)/stamps/fill.done
 	signoff run signoff/cluster.toml $(CLUSTER_SIGNOFF_ARGS) --out build/signoff_cluster_full
 
 clean-cluster:
