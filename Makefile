@@ -238,6 +238,15 @@ $(SLICE)/$(SLICE_TOP).png: $(SLICE)/stamps/final.done $(SLICE_FLOW)/picture.tcl
 	$(call picture,$(SLICE_FLOW)/picture.tcl,$(SLICE)/picture.log,\
 	  PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE)/final/$(SLICE_TOP).def PICTURE_OUT=$@)
 
+# filled corner of the slice: the north-west one with its pins (the
+# cluster's rule adds its own)
+.PHONY: fill-pictures
+fill-pictures: $(SLICE)/fill_corner.png
+
+$(SLICE)/fill_corner.png: $(SLICE)/stamps/fill.done $(FLOW_COMMON)/fill_picture.py
+	$(FILL_PYTHON) $(FLOW_COMMON)/fill_picture.py --gds $(SLICE_FILL) --top $(SLICE_TOP) --box 0,930,60,1001.7 \
+	  --layers Metal2,Activ --layer-properties $(FILL_LAYERS) --out $@
+
 # clock tree by level, on the sign-off run's extraction at slow (the
 # cluster's rule adds its own)
 .PHONY: tree-reports

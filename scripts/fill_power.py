@@ -314,6 +314,18 @@ def main():
         value = {"total_mw": total, "own_logic_mw": own_logic}.get(name)
         if value is None:
             fail(f"--target {entry}: name total_mw or own_logic_mw")
+
+        # judge sign-off's figure plus the fill's change
+        # Sign-off's netlist leaves out the decap and fill cells, whose
+        # leakage sign-off counts from the layout, so this run's figure
+        # without fill lies a little below sign-off's. The target is judged
+        # on sign-off's figure with the change that the fill makes here.
+        if name in before:
+            signed = {"total_mw": report["power_mw"], "own_logic_mw": signoff_own}[name]
+            measured = value
+            value = signed + measured - before[name]
+            say(f"{name}: {measured:.3f} mW here with fill, {before[name]:.3f} mW without, "
+                f"{signed:.3f} mW at sign-off, so {value:.3f} mW with fill")
         verdict = "met" if value <= float(limit) else "missed"
         result["targets"][name] = {"value": value, "limit": float(limit), "verdict": verdict}
         other = f"{before[name]:.3f}" if name in before else "none"

@@ -264,6 +264,14 @@ $(CLUSTER)/stamps/fill.done: $(CLUSTER)/stamps/fill.in
 	@grep -E '^  [A-Za-z0-9]+ +[0-9]+ shapes' $(CLUSTER)/fill/fill.log
 	touch $@
 
+# filled corner where the slices meet the horizontal channel and the top
+# region
+fill-pictures: $(CLUSTER)/fill_corner.png
+
+$(CLUSTER)/fill_corner.png: $(CLUSTER)/stamps/fill.done $(FLOW_COMMON)/fill_picture.py
+	$(FILL_PYTHON) $(FLOW_COMMON)/fill_picture.py --gds $(CLUSTER_FILL) --top $(CLUSTER_TOP) --box 530,1015,590,1090 \
+	  --layers Metal3,Metal4 --layer-properties $(FILL_LAYERS) --out $@
+
 # layout picture
 $(CLUSTER)/$(CLUSTER_TOP).png: $(CLUSTER)/stamps/final.done $(CLUSTER_FLOW)/picture.tcl
 	$(call picture,$(CLUSTER_FLOW)/picture.tcl,$(CLUSTER)/picture.log,\
