@@ -15,10 +15,12 @@ FIELDS = ["level", "port", "direction", "mode", "clock", "period_ns", "budget", 
 NO_PATH = "no path"
 INTRODUCTION = [
     "Each row gives a port, or the worst bit of a bus, in one mode. The budget is the delay outside the level,",
-    "counted from the mean arrival of the clock at the level's port registers, or the bound of an asynchronous",
+    "counted from the mean arrival of the clock at the level's registers, or the bound of an asynchronous",
     "input. Slack is in ns with 5% on-chip variation: setup at the slow corner, hold at the slow and the fast",
-    "corner. Flat timing reads both levels with the sign-off extraction, and the slice alone is timed against",
-    "its own budgets. budgets.csv gives every bit, the slice instance that sets each figure and the run.",
+    "corner. Flat timing reads both levels with the fill extraction, in which each level's metal fill stands",
+    "as grounded metal, and the slice alone is timed against its own budgets on the same extraction. Hold",
+    "without fill, which sign-off judges, is in the integration notes. budgets.csv gives every bit, the slice",
+    "instance that sets each figure and the run.",
 ]
 
 
