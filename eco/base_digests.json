@@ -1,6 +1,6 @@
 {
- "run": "release 1.3 run: make signoff and make all on a clean clone of the release commit with an empty build folder",
- "commit": "353aba0695b65a3e2c63c899a179454cfe03adfa",
+ "run": "release run of 1.4 on a clean clone of 7542ca7 with an empty build folder (run record Release 1.4 run)",
+ "commit": "7542ca7c07d136a41e6b89534eb7dd4d3f61cba1",
  "klayout": "0.30.12",
  "gds": {
   "cluster": {
@@ -10,38 +10,50 @@
     "1/0": {
      "name": "Activ.drawing",
      "stack": "base",
-     "shapes": 5782099,
-     "digest": "f85c7ef16e569d0a95f5048938c297d1001dbb60a600bb59bb82a4f1a096cd5d"
+     "shapes": 6014891,
+     "digest": "561d08ef7f5e6bc8f454fa852e9f54acbbba037b91ec486f9c6b56388c841eca"
+    },
+    "1/22": {
+     "name": "Activ.filler",
+     "stack": "base",
+     "shapes": 16193,
+     "digest": "c810a087def0a16a9121bd1abcb9a7ab9a06114ae24db1b72ffdf2dc07459b8a"
     },
     "5/0": {
      "name": "GatPoly.drawing",
      "stack": "base",
-     "shapes": 4422289,
-     "digest": "c271d30abfeacf18a2fdbaa96258b8c475c03e22226026f787990aed043bc4db"
+     "shapes": 4786174,
+     "digest": "c663ae2d815f42f099b43fbf4a20c8cd60db883bc8b801caee889583c1343159"
     },
     "6/0": {
      "name": "Cont.drawing",
      "stack": "base",
-     "shapes": 11538050,
-     "digest": "163480348f1e031550c4ea25f9e7d6f0c474adff012c73a62bfff2b7f614b03a"
+     "shapes": 14317530,
+     "digest": "65560d3bc8128c288abd7ef9f016dd732894acc15643ec29a5c11b5dc57e4549"
     },
     "8/0": {
      "name": "Metal1.drawing",
      "stack": "back end",
-     "shapes": 8950395,
-     "digest": "108cf57e65b58cf45e7db4ad6cfb08c7a18417c5ca4a9a778ab65bd847577603"
+     "shapes": 8986979,
+     "digest": "3372ee669db2118ec43e225da85668c04208aac2221b0f4f17d3cf8392e12cfa"
     },
     "8/2": {
      "name": "Metal1.pin",
      "stack": "back end",
-     "shapes": 892003,
-     "digest": "dfa2cd07b4800203f277e4fde12b2db35cda6f52ec4b2a948d85d80a55192dcf"
+     "shapes": 928587,
+     "digest": "d6cd2654cc89466c32ae68a0caf8d4f3d08f2f90e0a1a3bef73adba64be75314"
+    },
+    "8/22": {
+     "name": "Metal1.filler",
+     "stack": "back end",
+     "shapes": 21880,
+     "digest": "85bf4de41345fef0dec78ef8d6d0bb89d3a5f178472eb8f3731ce6972e07c540"
     },
     "8/25": {
      "name": "Metal1.text",
      "stack": "back end",
-     "shapes": 646525,
-     "digest": "1ae8541cdb964e51aeb46ad3de3008eff24d744c463a2a42f8d6eb27958c1ac5"
+     "shapes": 683109,
+     "digest": "89b6387991d123d92e3b5843781d609944f185bc0382b5f8f064d53d86d2500e"
     },
     "8/29": {
      "name": "Metal1.res",
@@ -52,14 +64,20 @@
     "10/0": {
      "name": "Metal2.drawing",
      "stack": "back end",
-     "shapes": 4345492,
-     "digest": "092ec55eb8192f931b5ccf911d2f00ad55bdc9a9aef4455821881c3df6d92e2e"
+     "shapes": 4345497,
+     "digest": "afdc6851e0e5a8aad5774e01f715b48de99f6ab9ef777ce1e65b0605c4e91ac1"
     },
     "10/2": {
      "name": "Metal2.pin",
      "stack": "back end",
      "shapes": 3615730,
      "digest": "690d77102c609f0840301491699b2c34b5e46cb971aa801726fc9e9177731463"
+    },
+    "10/22": {
+     "name": "Metal2.filler",
+     "stack": "back end",
+     "shapes": 133657,
+     "digest": "46bd9d6c576c8a0ae0981dc19dd5f4cbe35b582b871bf50d17341ce914bccecd"
     },
     "10/25": {
      "name": "Metal2.text",
@@ -76,8 +94,8 @@
     "14/0": {
      "name": "pSD.drawing",
      "stack": "base",
-     "shapes": 1222624,
-     "digest": "2f27a9f15ad566f52f73548cfd9b474ab931d39d52686bfdb32aa87ac3a3b8ad"
+     "shapes": 1259208,
+     "digest": "4b28e9bc0972ac2dae33b4a87f972fb97ff3a2690f76cf7af35a1fb71fa161d9"
     },
     "16/0": {
      "name": "DigiBnd.drawing",
@@ -89,7 +107,7 @@
      "name": "Via1.drawing",
      "stack": "back end",
      "shapes": 3501829,
-     "digest": "441fc5114ab8ca3525cdcf5c58da612270d104e28ef3db34dfb18b203894d498"
+     "digest": "42dc35c25484d966d3c652529d55a03bcc687e5e563b4133bb7d25becf669d99"
     },
     "25/0": {
      "name": "SRAM.drawing",
@@ -101,19 +119,25 @@
      "name": "Via2.drawing",
      "stack": "back end",
      "shapes": 1729593,
-     "digest": "d9eb840fd65520522d25c112a6c82d237cfacf12209b4838ed379b16964c1641"
+     "digest": "ec982e2f0e7d2e02eecc3f38f3d82fb109b75c119272b9a661c255d8202337f4"
     },
     "30/0": {
      "name": "Metal3.drawing",
      "stack": "back end",
-     "shapes": 1725722,
-     "digest": "ad9c1bac695253a85b4941457b1555096a84cd339f87b79e600d42b63f04fc63"
+     "shapes": 1725713,
+     "digest": "757c78e3d22ab8aa7c6727cbc68d1c8b1bc5e250607e473c3df0afd32d2c24f8"
     },
     "30/2": {
      "name": "Metal3.pin",
      "stack": "back end",
      "shapes": 1764472,
      "digest": "2086ffe35ff9e9c89a88de1c349caac62321bc37a1c64a1475c29d40314b33ee"
+    },
+    "30/22": {
+     "name": "Metal3.filler",
+     "stack": "back end",
+     "shapes": 130976,
+     "digest": "772c585a890de8ccc2e248f9178faabf17e1cce67d42c46e29e249e0294fc754"
     },
     "30/25": {
      "name": "Metal3.text",
@@ -130,26 +154,32 @@
     "31/0": {
      "name": "NWell.drawing",
      "stack": "base",
-     "shapes": 907284,
-     "digest": "570c35d8380df796e8c935887dffc493773d428273b3c1413841e5df364981db"
+     "shapes": 925576,
+     "digest": "9a08ce866dd34b58e46edf544d8c5d474586a3640758d75fcc34ceaf69e9c420"
     },
     "49/0": {
      "name": "Via3.drawing",
      "stack": "back end",
-     "shapes": 906224,
-     "digest": "4812693b9a56da86645f323f1b869d2c361d6c83b06fcd9e097abdea6b2d1e14"
+     "shapes": 906219,
+     "digest": "0b8230299823840dda52bffa0bbd152b2b94d7c4d16cd48ac43f9f0fcb53c827"
     },
     "50/0": {
      "name": "Metal4.drawing",
      "stack": "back end",
-     "shapes": 242551,
-     "digest": "4d4c2a0c516366dd0625795548677af1a911814139c09f2772950f3f7c8fe4a2"
+     "shapes": 242541,
+     "digest": "4c8d459511f39bd059b252768a4ef753a81d5f604b64195b78dca3a0d0dafc98"
     },
     "50/2": {
      "name": "Metal4.pin",
      "stack": "back end",
      "shapes": 2080,
      "digest": "fb2988f56f29a3cb642f6e5b304fcaf4268bc5a827d70d1589d933b7bfef89ab"
+    },
+    "50/22": {
+     "name": "Metal4.filler",
+     "stack": "back end",
+     "shapes": 120086,
+     "digest": "a89f1349af93b18f38e975c62a1dd8a1e195fe7d0ca4e221a9931dec3d690916"
     },
     "50/25": {
      "name": "Metal4.text",
@@ -161,25 +191,31 @@
      "name": "TEXT.drawing",
      "stack": "base",
      "shapes": 3777480,
-     "digest": "17dc038ba144157fc6d5a29e0e85d0b5714380ef16d79f7857bf5a4a390285cf"
+     "digest": "6f53c731ed56bec8fd1058187b52b73428c015885747a0d80cdc9bf53d4413df"
     },
     "66/0": {
      "name": "Via4.drawing",
      "stack": "back end",
      "shapes": 664192,
-     "digest": "ccb30d855a99f77286df7e8d459cea5618a1f473b61ba71b42ab4396118b41c3"
+     "digest": "f70379ec3be526c61ac969640d9fd337db1c09b0dc2180d4b93c0127c17479f7"
     },
     "67/0": {
      "name": "Metal5.drawing",
      "stack": "back end",
      "shapes": 86431,
-     "digest": "4df42ee9ce867738bd471512d27c281d421649185859b0d25c6f606e910a612f"
+     "digest": "1eb62840096fa8bd79a62ec2dcf2535c6675a523bac790f2b257bed9390a830e"
     },
     "67/2": {
      "name": "Metal5.pin",
      "stack": "back end",
      "shapes": 112,
      "digest": "d06b8e9f859022b305fcfe2bfcff0e9904a8bca7aa72e32fc7eefca77ae57f17"
+    },
+    "67/22": {
+     "name": "Metal5.filler",
+     "stack": "back end",
+     "shapes": 138421,
+     "digest": "c0d216dec7a9b9993b0c076e02012bd73b52e557d353548fdca88a5922669532"
     },
     "67/25": {
      "name": "Metal5.text",
@@ -191,7 +227,7 @@
      "name": "Recog.diode",
      "stack": "base",
      "shapes": 776,
-     "digest": "5ef6423da5fc542f7517f8acdb6e84c9f67e23cb8e49c4f1ffea276ee15fb83e"
+     "digest": "b9b353d8b259db5e718027889622b20b5686efe234ab55528cddd4079ed10e22"
     },
     "125/0": {
      "name": "TopVia1.drawing",
@@ -210,6 +246,12 @@
      "stack": "back end",
      "shapes": 100,
      "digest": "ada3dd40c03be613d0c0782c08aa624cbdb1b47fd3789c4e6e385ae127b06fd5"
+    },
+    "126/22": {
+     "name": "TopMetal1.filler",
+     "stack": "back end",
+     "shapes": 17569,
+     "digest": "c2a32f2c736eb11e39398acaa14ec8d4678ca3ef140965a08504dc15bfd123cb"
     },
     "126/25": {
      "name": "TopMetal1.text",
@@ -235,6 +277,12 @@
      "shapes": 109,
      "digest": "02f55f657e8bb1284c182f67518c494b73d044c23302e90259992d36a62f71aa"
     },
+    "134/22": {
+     "name": "TopMetal2.filler",
+     "stack": "back end",
+     "shapes": 16217,
+     "digest": "262c5809d12134a29985a0b341b2d6f910370aba44a26518bc6dd197c19dd9aa"
+    },
     "134/25": {
      "name": "TopMetal2.text",
      "stack": "back end",
@@ -244,8 +292,8 @@
     "189/4": {
      "name": "prBoundary.boundary",
      "stack": "base",
-     "shapes": 232735,
-     "digest": "ab599502714e5098e60381444218d5196b818b0dea5f7cad547991b12884a3c2"
+     "shapes": 251027,
+     "digest": "23ff1a5d81748d4a9824d4ed5f3d5c726af5df817e7cb729483d560e22e958ce"
     }
    }
   },
@@ -256,38 +304,50 @@
     "1/0": {
      "name": "Activ.drawing",
      "stack": "base",
-     "shapes": 1176991,
-     "digest": "d17e6c61f5ae904e55c5a1b1ccb014c93d1e8f55bfbbaa57a2b671677ea4627e"
+     "shapes": 1219335,
+     "digest": "c149daaf21f5003c19e203d8176d479f4f72ed02fd91d0a70f62d428bfa3a99e"
+    },
+    "1/22": {
+     "name": "Activ.filler",
+     "stack": "base",
+     "shapes": 1384,
+     "digest": "4d35758c9b17d4dab170d5da78d0520739da265414ddcbf59c249bff16ec29dd"
     },
     "5/0": {
      "name": "GatPoly.drawing",
      "stack": "base",
-     "shapes": 905843,
-     "digest": "33baa8cc9f609a5d1f5ac37eb40c39b7006a690aceb7da818e03cc5705ee36a8"
+     "shapes": 972208,
+     "digest": "e51183e13345f5b598d2f3efc8863aaa1ce8576dd4b98bc54e152da6325fbc2c"
     },
     "6/0": {
      "name": "Cont.drawing",
      "stack": "base",
-     "shapes": 2340500,
-     "digest": "008568042a43d4a5bc9ff98c7d4d4a7e86688e506695e83364fee85eb6833418"
+     "shapes": 2847650,
+     "digest": "ec324c1cea2cd95bc559ccea7814cca2ebce2ea7c3f19eea5427ff2f32bfc2aa"
     },
     "8/0": {
      "name": "Metal1.drawing",
      "stack": "back end",
-     "shapes": 1905256,
-     "digest": "083fc4e360fda5720383bcdb7983d59bbb920092f884c68d61003d44184949a1"
+     "shapes": 1911806,
+     "digest": "e919f45f2d367e1e0c344aa5ab3100b78191f9d276a887407696376df234dede"
     },
     "8/2": {
      "name": "Metal1.pin",
      "stack": "back end",
-     "shapes": 172926,
-     "digest": "dcd30556b3ed0e6a07f7e115bdaf0996246ac1b5442ae0abd76c19db9ec4cde4"
+     "shapes": 179476,
+     "digest": "6206fae260db48fea8cb496eac7dc2ef3c2ed9649cba36900bfc01ca244f7e90"
+    },
+    "8/22": {
+     "name": "Metal1.filler",
+     "stack": "back end",
+     "shapes": 2487,
+     "digest": "b7962da4d8d808872ef950f7f207341e2d81294db69de7cb446e4ff390e4404c"
     },
     "8/25": {
      "name": "Metal1.text",
      "stack": "back end",
-     "shapes": 128140,
-     "digest": "a5db39247e724c4594bba8381bf53644db38c3777856513c328efc4342661e53"
+     "shapes": 134690,
+     "digest": "d61edf15fdf0ec700c39b624a3823d5a773a10e521bfdd3b9141c9316f69dfea"
     },
     "8/29": {
      "name": "Metal1.res",
@@ -307,6 +367,12 @@
      "shapes": 742312,
      "digest": "8efa562dcc27a31d9a031cd080b439c8376709b5ccc4455bb5b74d41790b1c6e"
     },
+    "10/22": {
+     "name": "Metal2.filler",
+     "stack": "back end",
+     "shapes": 23332,
+     "digest": "2ae0d5308b9f9ae0e185245f28d033e6657eaf2704fbea22684e2466c0fb37fd"
+    },
     "10/25": {
      "name": "Metal2.text",
      "stack": "back end",
@@ -322,8 +388,8 @@
     "14/0": {
      "name": "pSD.drawing",
      "stack": "base",
-     "shapes": 252862,
-     "digest": "33eaa78e02604656ad9fd89121a039e39beef468c701d9d806d833ecce622d6c"
+     "shapes": 259412,
+     "digest": "8f2ec2012ae6264a4f69d441d7f067fed82855562f02a7417879a05ee8c4afa2"
     },
     "16/0": {
      "name": "DigiBnd.drawing",
@@ -361,6 +427,12 @@
      "shapes": 347560,
      "digest": "7cc7426a501a6dc22472166abe7da344a048f47282629d75c6f6885260b2db84"
     },
+    "30/22": {
+     "name": "Metal3.filler",
+     "stack": "back end",
+     "shapes": 22565,
+     "digest": "05789ebd44ecd7b828c38136896db72e4392abef48bedf7a90f6de6f4fb1f149"
+    },
     "30/25": {
      "name": "Metal3.text",
      "stack": "back end",
@@ -376,8 +448,8 @@
     "31/0": {
      "name": "NWell.drawing",
      "stack": "base",
-     "shapes": 192471,
-     "digest": "a7c943ee13318ca3473d9602b200a462b6c2ee23ee16d2329ae7aa074de14d10"
+     "shapes": 195746,
+     "digest": "51403b194467c81854b250898a74736436d6adc56b8a271c35f9666dd386572e"
     },
     "49/0": {
      "name": "Via3.drawing",
@@ -396,6 +468,12 @@
      "stack": "back end",
      "shapes": 400,
      "digest": "77e2c7f489cfd657872d2483394e98effb438e47e091e2ee36c0989bcd4f6969"
+    },
+    "50/22": {
+     "name": "Metal4.filler",
+     "stack": "back end",
+     "shapes": 23204,
+     "digest": "42a20791dc64399eb49174fe1308a30c069ef604183d89e77fa73fbcce3c6dd9"
     },
     "50/25": {
      "name": "Metal4.text",
@@ -427,6 +505,12 @@
      "shapes": 28,
      "digest": "22845b1d7a31619bbd10a2283ecb86f1dbd3e1eb7423680c709bf9cbc1796743"
     },
+    "67/22": {
+     "name": "Metal5.filler",
+     "stack": "back end",
+     "shapes": 24147,
+     "digest": "1bf4fab9570e686ced436a0e1a03eda15ba42e7abd96f88b41dd6cfd2c28dc84"
+    },
     "67/25": {
      "name": "Metal5.text",
      "stack": "back end",
@@ -457,6 +541,12 @@
      "shapes": 25,
      "digest": "8758b16bad25c4838d3c87115824901628a91d8c23cd2515c48c20190ba76f28"
     },
+    "126/22": {
+     "name": "TopMetal1.filler",
+     "stack": "back end",
+     "shapes": 3297,
+     "digest": "786a6e3d57c3b909ddb7f68011e4b239b6b7da2c498c695349e1927346e8890b"
+    },
     "126/25": {
      "name": "TopMetal1.text",
      "stack": "back end",
@@ -466,8 +556,8 @@
     "189/4": {
      "name": "prBoundary.boundary",
      "stack": "base",
-     "shapes": 44550,
-     "digest": "362e28c7dc2a5941ac36fbc096bcbb5998f31ffe393da1a509b51d00d2350eef"
+     "shapes": 47825,
+     "digest": "c28b6f64a40acf47e4f58490f6b7faed22ae9569451fa2b2468390c6acd78ef2"
     }
    }
   }
@@ -477,161 +567,161 @@
    "design": "lid_cluster",
    "units": 1000,
    "die": "( 0 0 ) ( 2517120 2105460 )",
-   "components": 54511,
-   "digest": "ddd9b4c2a2a91c0256fd49b633253cbdb6e163856de2d8cd399dbdf4642fb20c",
+   "components": 59703,
+   "digest": "6c3e3406372aea3daa8f29770e3ffae88569650932d53f606dde6dfc63f8a29d",
    "tile_um": 250,
    "tiles": {
     "0_0": {
-     "components": 1477,
-     "digest": "699a753a476e21d21b47165db8dfc577e0e1a02787d3ecc17865a1d441253c22"
+     "components": 1654,
+     "digest": "90cc35436686081ae380db662f29b3f598cbe0cf1b03be2982eaf778ac1de32b"
     },
     "250_0": {
-     "components": 3814,
-     "digest": "2cfed11933ec2b845f15254f834395e2825a3bed6f1457ed577415f02f21fa15"
+     "components": 4229,
+     "digest": "ae8c298a848e4a74b72b2514e0bd0df32495cc076fd2ad1b496d666c09867bd5"
     },
     "500_0": {
-     "components": 914,
-     "digest": "2a8ba6efba3523883543cebca55ca6c54dfac997f14850a36925d898a903e161"
+     "components": 1004,
+     "digest": "873e04d411a9b390e5fe509828733a8ab7963fb766e6c81eafd0f22d86085f97"
     },
     "1500_0": {
-     "components": 591,
-     "digest": "94dc870c9717cc20f5a404d43f7974a2c9cc1bcd8575ae55f5d9440369fff99b"
+     "components": 650,
+     "digest": "db19901dc974e0bc915e0e03a114ac762d43d0299e53620e5c83935f7d2f89bf"
     },
     "250_250": {
-     "components": 4459,
-     "digest": "b933586e077f9fa45e1ee50bb25f6a4c3a30a2062d85fced4b8eecdadac9e59d"
+     "components": 5072,
+     "digest": "eafb2f177fabc07479b37d543b946ade51d40ddd73cb334d05b7c65669ed56e0"
     },
     "500_250": {
-     "components": 1015,
-     "digest": "60186c29b17d03f2519c3bf8c94e3bdf5c1de8fd9732c9508dd9ece19988208f"
+     "components": 1135,
+     "digest": "0b6c0bde2d6783e57d94f28efb2e066e2318d561caa19df4b860951cd9ba5d4b"
     },
     "1500_250": {
-     "components": 660,
-     "digest": "d93d86f89f95b6aaaa0383b8e899904dff507def0dca39b1095153e4410dfd7e"
+     "components": 726,
+     "digest": "9994531692ed22add7a655f03e52871592ed7a63a701826c8140cd7ea41d663a"
     },
     "250_500": {
-     "components": 4305,
-     "digest": "73cf2d69d2232ec1532f62ad6572af7f428edb2b4bccec8f13060c0ec34dab91"
+     "components": 4583,
+     "digest": "4e519bdbcccbd8472274a3b0b2732adeec12243eedd2f7f32a5fe1be880f978f"
     },
     "500_500": {
-     "components": 958,
-     "digest": "a4738f00957d06b9fbcf3c88dcbd86f465090048a2c0dcc39776c231bcf4bb88"
+     "components": 1016,
+     "digest": "66e5c2fb7db8b40ff2b7ffcb65775a412c6a7db5af171ea82540995754ccd600"
     },
     "1500_500": {
-     "components": 660,
-     "digest": "4109b9e5d332ecec4b3e08c7df91c4690fe2885456876fa97f3e16a376ac62f5"
+     "components": 726,
+     "digest": "9edeff636ce14df157307187a643da7445adc425cc4eae3fcb23069fd004e2a0"
     },
     "0_750": {
      "components": 1,
      "digest": "12a492f1bb74194c935bf3aa3abded101227a9189236ea9fa3e7ba7acbb7de25"
     },
     "250_750": {
-     "components": 3264,
-     "digest": "05713294b35090279260ac0d4a05c3deef9f5c88cc263b7cdd9f909c8292b73c"
+     "components": 3476,
+     "digest": "c62a29a537c9d108eafbb86fb42e815f3b7f11423502caa9a7ba213d9e40e0d0"
     },
     "500_750": {
-     "components": 997,
-     "digest": "31c47122ae1dc2453dfc742fe5f196dcb3238bcb74b6c0eb4bc130151653a9a6"
+     "components": 1038,
+     "digest": "2ebc0534d145418cebd0ccbf7d61b02be1a8dd1aeb3cb2f046495e72af136312"
     },
     "1500_750": {
-     "components": 674,
-     "digest": "7caf5b7b2cd5fadaf7cbe750d26aaa5690a0d990611c62a64b937022e752d2bf"
+     "components": 737,
+     "digest": "0c9deeb947a02ba56e5e63cb52118af62a6d9dfd124d5624b2779e3770d230bc"
     },
     "250_1000": {
-     "components": 3197,
-     "digest": "e46e7c63712551d535cc1aebe0b08c804364b587ac8718b2662dcf9bba0d7964"
+     "components": 3355,
+     "digest": "a113ee1a9f75889a21a762258402602e73e36069327ee7ce7ab11c0462d45603"
     },
     "500_1000": {
-     "components": 1382,
-     "digest": "fa67020d3822bb3f6f709106b94ec1d9993a98339f5d870d0dc718ca402c4945"
+     "components": 1492,
+     "digest": "52743535626459b11cf9dd2a6d02a9318cf97d52f8de79d64c52701eec4f8cb1"
     },
     "750_1000": {
-     "components": 587,
-     "digest": "e466816197389884c1ebdb62dd543e0d124b9b120a0c1d9f767933fd69ced88b"
+     "components": 652,
+     "digest": "f2725dbe9ef094bad0110b3da7d191df221d3cb5075db2ca42e72a9bb573aca6"
     },
     "1000_1000": {
-     "components": 566,
-     "digest": "5a734b33f63d5d056291058f1e7fef412796d08885b75c9bfde5843de0892379"
+     "components": 632,
+     "digest": "f8d02b8823c2a90ab36404f2a3146b738da17c9f8a440b64d48bcefd11f048e2"
     },
     "1250_1000": {
-     "components": 536,
-     "digest": "ce1ed54cb67b2a78cbf53a0819f140b8908b74f547732b4a86e497a586a9e9e7"
+     "components": 607,
+     "digest": "b26c8ef68da1e99db589252625b5061b33fbe13a69dc3ca311924536a5b8d1e8"
     },
     "1500_1000": {
-     "components": 1130,
-     "digest": "36ce31608b76a1232677850c1f40e61c60ad1cb7f51d541b1db4f5560f15bc3f"
+     "components": 1260,
+     "digest": "c8c4bdbba4fd565ecb83cb407636cf4bafa29b3a8e0ca4b165a93b62ad187665"
     },
     "1750_1000": {
-     "components": 521,
-     "digest": "74c8b5c63a4dbfd7c09a635d0f12ac1ef85199fb292c38aae708918bee258988"
+     "components": 596,
+     "digest": "6224ecde534e6deee73175712aeb2cf70e35ca81e4e31e68dd356fdb467bd943"
     },
     "2000_1000": {
-     "components": 520,
-     "digest": "5209c031e5a5b8442090ef2b76f4ff7298a64bdff139648fafdd456cccc1ef9a"
+     "components": 596,
+     "digest": "37f4cb0b81e70a620c21654ff8daf097a10af170c27a388dac8b5a96eeb37952"
     },
     "2250_1000": {
-     "components": 519,
-     "digest": "091bb85fd123ef533203c39d72a96b270c5bd3ae5833f0ff4f9727f4c39120be"
+     "components": 589,
+     "digest": "da3e68741183bb0c58d583840e538c3e917ac1c7fa26b1987505c0785db71577"
     },
     "0_1250": {
      "components": 1,
      "digest": "7967e13004e76c4fbe0c1a252aff8a6fb1fa7483fce856ea0ef65a74441b2de8"
     },
     "250_1250": {
-     "components": 4356,
-     "digest": "8c98262b07f121fe91fd38148e15e3cf502411c57cc302d9813bfdab37df9fbd"
+     "components": 4539,
+     "digest": "8ea32ebf22c3b4cca4fb1ba53c8b9cba3c532bb3b75a32d35e46a479173383db"
     },
     "500_1250": {
-     "components": 960,
-     "digest": "f678d29135635c84aa1ecc6b749a73540a910e4c9cac10656a8b91f28495320f"
+     "components": 1007,
+     "digest": "be7fe85c46e155046314fa7d60dde182b31ac324c885b786dd158f522f9cf45d"
     },
     "1500_1250": {
-     "components": 660,
-     "digest": "7970d241f1271e8cac46e9ba56794e3bbde0fa500860836dac85785c9448abe3"
+     "components": 726,
+     "digest": "87c706ae8a7aca2e82c6bc1401023f28dcb8c201ecb1bf1e240a6f20e7e744c9"
     },
     "250_1500": {
-     "components": 4412,
-     "digest": "eb09cb5f51c38ca115ed6705e854ba19b910d007739ae6beb9db85d19fa2d2e0"
+     "components": 4895,
+     "digest": "3a1850f34ea493dcc4a396c43324d2244ef1c76e84067eb9b9602ed06e9e9dea"
     },
     "500_1500": {
-     "components": 988,
-     "digest": "87bb5f315b186541041d23bd16c8fd38e4e33e9f53fe51be59882a0a55006b01"
+     "components": 1096,
+     "digest": "52e7cc2686b476402e6030be9ae56787ab6485809f723cd51e47fa7567f2ad7c"
     },
     "1500_1500": {
-     "components": 661,
-     "digest": "8526cded2ae31c36d308d3823c7a7044be7bb0f7b66cc25ff9011054e6190850"
+     "components": 727,
+     "digest": "109f5a6fd1e263e6fbfa7bc601b8d5e76bed31f087c8375135d2e0ddc697dd5c"
     },
     "0_1750": {
-     "components": 780,
-     "digest": "4d5ea66e2761f64ba026f1a7aa982b65775f152f59dc8a4dab953fee4107e1eb"
+     "components": 896,
+     "digest": "57dca18acf46b1b7e55f93a94ebc434590ec97414da2a73da9929658924971d9"
     },
     "250_1750": {
-     "components": 4517,
-     "digest": "d7d24fa7d958801b54a32457ba8b2978ceb63f1dee9493f39ba752ef0c0386d5"
+     "components": 5095,
+     "digest": "e112dfd297c706715be039449bbff71f6d4857b8e88ff42832952435846f75ed"
     },
     "500_1750": {
-     "components": 1041,
-     "digest": "b1aa0497d8759658fd4a5d0b860ca4a41c826c5e75963943d9e219b24afd3ffe"
+     "components": 1159,
+     "digest": "381b4c2b4a99273ecc35a5307018416ac7dce9d5b5c0cc543fb3326d04e55667"
     },
     "1500_1750": {
-     "components": 670,
-     "digest": "9ba0011cdb37044ee8a07e42ab39f8d114a278006c2c4c256379ee0389576e12"
+     "components": 737,
+     "digest": "7af1e57813b7cafd6756728be8e4310388e314080fd784c1fca0536903c1510f"
     },
     "0_2000": {
-     "components": 1157,
-     "digest": "788d6037a8a01f01040d12e0846a6a849f23d72f7ed3d74a2f2ee40f16261745"
+     "components": 1319,
+     "digest": "8656d936865e90a0b7557f63ab3f6cd79d74a8e54be2567729c1a81c48d026c7"
     },
     "250_2000": {
-     "components": 1103,
-     "digest": "65e04f5cdd488a49c22bc9499c4dd05a7807a7694452b7f371746933e5d905a0"
+     "components": 1186,
+     "digest": "66752968466a61a997f91c4015d6f971c34c98f976cf73aa987f8a832dff9a5b"
     },
     "500_2000": {
-     "components": 267,
-     "digest": "f03e844d03ff98870bba73bebe534f844f49adc29c782f41866aaefb3c97b91b"
+     "components": 284,
+     "digest": "b91b9f25addf3b390f86b0d1b1be6b534b64ce14c0871a61e61c36c9cd843a34"
     },
     "1500_2000": {
-     "components": 191,
-     "digest": "98db32aed7bd2ce49da064ca422796642cc41d2888542f7c7726f4dd8af9b90c"
+     "components": 210,
+     "digest": "407f2ef691345449c6de5c0e2c1177fcced517e2a2c75c5415311b9fb8679008"
     }
    }
   }
