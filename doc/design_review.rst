@@ -9,6 +9,9 @@ Findings 12 to 17 were found later by reading the plan against its own rules.
 Findings 25 to 29 are those of the review of the release 1.1 plan.
 Findings 30 to 34 are those of the review of the release 1.2 plan.
 Findings 35 to 39 are those of the review of the release 1.3 plan.
+Findings 40 to 44 are those of the review of the release 1.4 plan, which
+read the released 1.3 project and the kit's density and fill decks but not
+the 1.3 layout, so its density figures were estimates.
 Each fix is given as the specification or the physical plan now states it.
 The last two columns name the testbench run (by its plusargs, as in
 Verification, Runs), the check or the sign-off run that covers the finding,
@@ -520,3 +523,59 @@ it was frozen but for the removal of one unused wrapper.
      - Worst ``rx_clk`` setup +8.644 ns in the flow and +8.540 ns in
        sign-off on the same path, hold +0.092 and +0.064 ns; the capture
        branch's latency 0.553 ns at slow.
+   * - 40
+     - Release 1.4. Front-end fill is mask data that a later change would
+       make again: with the fill remade in a metal-only change, the Activ
+       and GatPoly fill would differ and the mask comparison fail on base
+       layers.
+     - Moderate
+     - Activ and GatPoly fill are made once and counted among the base
+       layers of 1.4's digests; a later change remakes only the metal fill
+       of the layers whose drawn shapes it touches.
+     - Base check against 1.4's digests, and its planted fault
+     - The digests of 1.4 hold the Activ and GatPoly fill among 22 base layers; the base check passes on the release build and fails on a copy with one Activ fill shape moved by one site. On a trial fill the mask comparison failed on metal fill changed on a layer whose drawn shapes did not change.
+   * - 41
+     - Release 1.4. The two levels' fills meet at the slice outline, where
+       neither level's run looks: slice fill at the outline stands 0.21 um
+       from a channel wire and merges with channel fill into shapes over
+       5 um.
+     - Serious
+     - Each level keeps its fill 0.42 um (3 um on the top metals) inside
+       its outline, the cluster's the same outside each slice and inside
+       its edges, and the seams check runs the kit's fill and metal rules
+       flat along every slice outline and the cluster's edges.
+     - Seams check and its planted fault
+     - No marker in the 10 decks on 36 strips, with both levels' fill in every strip; the copy with a slice Metal2 fill shape moved onto the slice's outline fails with M2Fil.a2 at that place.
+   * - 42
+     - Release 1.4. Activ's global minimum may not be reachable by fill on
+       1.3's placement, since Activ fill may stand only outside the cells.
+     - Serious
+     - Measure first; decap cells take the fill cells' place before
+       detailed routing where fill falls short, and 1.4 becomes a
+       full-layer release.
+     - Density measurement, fill trial on 1.3, sign-off's density rules on
+       the cluster
+     - Fill alone gave 33.4% on 1.3's layout, so the rows take decap cells;
+       with them the cluster reaches 40.4% and the slice 39.8%, and the cluster's sign-off passes the kit's density rules with no marker.
+   * - 43
+     - Release 1.4. The hand-off views would describe the layout without
+       fill, while fill beside and above a sparse wire about doubles its
+       fringe capacitance.
+     - Moderate
+     - Slow and typical views, SPEF and budget table from the fill
+       extraction (fill as grounded metal), fast corner's from sign-off's
+       extraction; each view compared with flat timing on its own
+       extraction.
+     - Hand-off views check in ``make all``
+     - The slow views within 0.009 ns (cluster) and 0.006 ns (slice) of flat timing on the fill extraction, the fast views within 0.016 and 0.009 ns of flat timing on sign-off's.
+   * - 44
+     - Release 1.4. A keep-out on a clock wire's own and next layers does
+       not keep fill off it, since the extraction takes the nearest metal
+       above or below whatever its layer.
+     - Moderate
+     - A column free of fill through every layer over each clock wire (5
+       and 3 um on the tree, 1.5 and 1 um on the leaf nets), derived from
+       trials on the fill extraction; arrival, port skew and hold judged
+       on it.
+     - Fill timing run
+     - Mean arrival +1.8 ps at the slice's port registers (+2.5 ps over all its sinks) and +1.7 ps at the cluster's; slice port skew 0.038 ns; hold at fast +0.103 ns flat with fill, +0.051 ns without.

@@ -10,15 +10,17 @@ sits in the chip, and what you must provide at its pins. The behaviour at
 the pins is given in the specification and in the interface description, and
 the derivation of every size and budget in the physical plan.
 
-The cluster is handed over as release 1.3 (commit 353aba0), a new layout
-of both levels with the function of release 1.2, which starts a line only
-where ``line_sync`` rises (Resets gives the rule). Both levels are signed
-off, and the project's own checks pass. The last section lists what rests
-on stand-ins and estimates. The figures below come from the release run of
-1.3 (run record Release 1.3 run) unless they name another release, and each
-names the check or stage that gave it: the slice sign-off run, the cluster
-sign-off run, the cluster flow, or one of the project's own checks. The
-release notes list what changed from 1.2.
+The cluster is handed over as release 1.4 (commit 7542ca7), release 1.3's
+function and floorplan with decap cells in the rows and fill at both
+levels, so that the cluster meets the kit's density rules inside its
+outline. Both levels are signed off, with the kit's density rules judged on
+the cluster, and the project's own checks pass, timing and power with the
+fill among them. The last section lists what rests on stand-ins and
+estimates. The figures below come from the release run of 1.4 (run record
+Release 1.4 run) unless they name another release, and each names the
+check or stage that gave it: the slice sign-off run, the cluster sign-off
+run, the cluster flow, or one of the project's own checks. The release
+notes list what changed from 1.3.
 
 Hand-off views
 --------------
@@ -43,9 +45,11 @@ receiver's stub against its LEF, and the GDS cells counted.
      - Slice
      - Cluster
    * - GDS
-     - routed layout, fill included
-     - merged layout with the four slices and the receive SRAMs. The
-       receiver is a black box with no layout inside.
+     - routed layout with its decap and fill cells, and its Activ and metal
+       fill on the kit's fill datatype
+     - merged layout with the four filled slices and the receive SRAMs, and
+       the cluster's own fill. The receiver is a black box with no layout
+       inside.
    * - LEF abstract
      - 948.48 x 1001.70 um, 56 signal pins on the west edge, supply pins on
        the TopMetal1 straps, Metal1 to TopMetal1 blocked
@@ -61,8 +65,8 @@ receiver's stub against its LEF, and the GDS cells counted.
      - routed Verilog netlist, with the slices and the receiver as
        instances
    * - SPEF
-     - extracted parasitics for each corner
-     - extracted parasitics for each corner
+     - slow and typical corner with the fill, fast corner without it
+     - the same
    * - SDC
      - functional and shift constraints, every budget resolved
      - functional and shift constraints, every budget resolved
@@ -78,13 +82,18 @@ receiver's stub against its LEF, and the GDS cells counted.
      - the same table
 
 The extraction rules of the kit are nominal only, so the sign-off runs take
-the slow and fast parasitics as the nominal capacitance times 1.12 and 0.88.
-Each corner's timing view is written on that corner's sign-off extraction,
-and its SPEF is that extraction as sign-off writes it, with the factor in
-the header (``*C_UNIT 1.12 PF`` at slow, ``0.88 PF`` at fast), so check
-that your reader applies it. The hand-off holds every boundary figure of a
-view to within 1% plus 20 ps of flat timing on the same extraction, at slow
-and fast. The views' clock-to-output carries no on-chip variation, so apply
+the slow and fast parasitics as the nominal capacitance times 1.12 and 0.88,
+with the factor in the header of each SPEF (``*C_UNIT 1.12 PF`` at slow,
+``0.88 PF`` at fast), so check that your reader applies it. Sign-off's
+extraction reads the routed database, which holds no fill. The slow and
+typical corner's views, SPEF and the budget table therefore come from the
+fill extraction, which adds each level's metal fill to the database as
+grounded metal, an upper bound on its capacitance, and extracts it in the
+same way. The fast corner's come from sign-off's extraction without fill,
+the lower bound. So setup is timed on the upper bound and hold on the lower,
+the side that binds at each corner. The hand-off holds every boundary figure
+of a view to within 1% plus 20 ps of flat timing on the extraction that the
+view was written from, at slow and fast. The views' clock-to-output carries no on-chip variation, so apply
 your own derate to it. For the final check, time the chip flat with the
 netlists and SPEF of both levels, which is how the cluster's own flat timing
 is built.
@@ -177,11 +186,11 @@ the receiver's 36 mW stand-in (Receiver, below) is drawn there.
      - All feeds
      - Each feed point
    * - VDD
-     - 75.1 mA
-     - 2.7 to 4.1 mA, and 13.1 and 12.6 mA at y = 917.89 and 1165.89 um
+     - 75.2 mA
+     - 2.8 to 4.1 mA, and 13.1 and 12.6 mA at y = 917.89 and 1165.89 um
    * - VSS
-     - 75.1 mA
-     - 2.8 to 4.4 mA, and 13.5 and 11.2 mA at y = 937.89 and 1185.89 um
+     - 75.2 mA
+     - 2.9 to 4.4 mA, and 13.4 and 11.2 mA at y = 937.89 and 1185.89 um
    * - ``VDDA``
      - 30.0 mA
      - one pin, 10 um wide, at y = 973 to 983 um
@@ -203,23 +212,25 @@ budget.
      - Run
    * - Slice
      - 1.0%
-     - VDD 0.045%, VSS 0.042%
+     - VDD 0.051%, VSS 0.040%
      - slice sign-off run
    * - Cluster, fed from the west ends
      - 2.0%
-     - VDD 0.238%, VSS 0.280%, ``VDDA`` 0.072%
+     - VDD 0.237%, VSS 0.280%, ``VDDA`` 0.072%
      - cluster sign-off run
    * - Both levels
      - 3.0%
-     - VDD 0.283%, VSS 0.322%
+     - VDD 0.288%, VSS 0.320%
      - summed IR check
 
 ``VDDA`` supplies the receiver alone at 1.2 V and 30 mA, through its own pin
-on the west edge, and must not be joined to VDD. The cluster draws 90.2 mW
-on the workload at the typical corner (cluster sign-off run), and 67.1 mW with
-the clocks running and no rows arriving (idle power measurement). The
-workload figure holds 9.53 mW for each slice, 11.11 mW for the cluster's own
-logic and a stand-in of 36 mW for the receiver, whose
+on the west edge, and must not be joined to VDD. The cluster draws 90.3 mW
+on the workload at the typical corner (cluster sign-off run), 90.8 mW with
+its fill counted as grounded metal (fill power run), and 67.1 mW with the
+clocks running and no rows arriving (idle power measurement). The workload
+figure holds 9.55 mW for each slice (9.61 mW with fill), 11.15 mW for the
+cluster's own logic (11.45 mW with fill) and a stand-in of 36 mW for the
+receiver, whose
 sheet gives no VDD current, so the power and the IR figures are estimates
 until the receiver's own figure is known.
 
@@ -233,8 +244,10 @@ on cells and nets. ``rx_clk`` (62.5 MHz) comes from the receiver inside the
 cluster and never reaches a pin.
 
 Every budget counts from the mean arrival of ``clk_core`` at the cluster's
-306 port registers. That arrival is the insertion delay that your clock tree
-must allow for at the ``clk_core`` pin.
+registers (1,312 clock sinks in the functional mode, 1,691 in shift mode).
+That arrival is the insertion delay that your clock tree must allow for at
+the ``clk_core`` pin. Release 1.3's notes called it the mean at the 306 port
+registers, which is 35 ps earlier at slow.
 
 .. list-table::
    :header-rows: 1
@@ -270,41 +283,43 @@ with 20 fF. The least delay is 0 ns on every port.
 
    * - Ports
      - Budget
-     - Setup slack at slow
-     - Hold slack at fast
+     - Setup slack at slow, with fill
+     - Hold slack at fast, without fill
    * - ``line_sync``
      - input delay 3.4 ns
-     - +3.582 ns
-     - +0.173 ns
+     - +3.498 ns
+     - +0.174 ns
    * - ``dose_in[127:0]``
      - input delay 3.8 ns
-     - +3.042 ns
+     - +3.012 ns
      - +0.237 ns
    * - ``status[7:0]``
      - output delay 3.8 ns
-     - +2.284 ns
+     - +2.035 ns
      - +0.257 ns
    * - ``pix_data[31:0]``, ``pix_row_start[3:0]``
      - output delay 4.25 ns
-     - +2.801 ns
+     - +2.468 ns
      - +0.122 ns
    * - ``dose_out[127:0]``
      - output delay 3.8 ns
-     - +3.365 ns
+     - +3.183 ns
      - +0.122 ns
    * - ``scan_in[11:0]`` in shift mode
      - input delay 10 ns
-     - +37.160 ns
-     - +0.207 ns
+     - +37.000 ns
+     - +0.208 ns
    * - ``scan_out[11:0]`` in shift mode
      - output delay 10 ns
-     - +37.020 ns
+     - +36.730 ns
      - +0.347 ns
 
-The slack is the worst bit of each group, from flat timing of both levels
-on the sign-off extraction (budget table of the hand-off set, which gives
-every bit of every cluster and slice port in both modes, with hold at slow
-too).
+The slack is the worst bit of each group, from flat timing of both levels:
+setup on the fill extraction, the upper bound, and hold on sign-off's
+extraction without fill, the lower bound. The budget table of the hand-off
+set gives every bit of every cluster and slice port in both modes on the
+fill extraction, with hold at slow too. Without fill the setup slack is 0.03
+to 0.33 ns larger, and with fill the hold slack 0 to 0.07 ns larger.
 
 ``dose_out`` follows ``dose_in`` by exactly two cycles. ``rst_n`` and
 ``rx_rst_n`` are asynchronous and have no budget at the pins. Inside the
@@ -393,8 +408,8 @@ with reset (``sg13g2_sdfrbp_1``) and its tie cells. Their inputs are tied and
 their outputs open, and the flop's clock is tied low, so it is outside every
 chain and off the clock tree. The pictures in the project's run records
 (slice_spares.png and cluster_spares.png) show where they stand. Every
-group of both levels is whole in release 1.3, at the places it held in 1.1
-and 1.2.
+group of both levels is whole in release 1.4, at the places it held in 1.1
+to 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -413,13 +428,17 @@ and 1.2.
        all in the top region, since the slices and the channels hold no
        logic of the cluster
 
-Masks of release 1.3
+Masks of release 1.4
 --------------------
 
-Release 1.3 is a new layout of both levels, so every mask of the cluster
-and of the slice changes against 1.2, the base layers included. A chip that
-holds 1.2 needs a full mask set. ``eco/`` keeps digests of 1.3's layout as
-the base of a later change in the metal layers alone.
+Release 1.4 fills the rows of both levels with decap cells and routes both
+levels anew, so every mask of the cluster and of the slice changes against
+1.3, the base layers included, and the fill datatypes join their layers'
+masks: Activ fill the Activ mask, metal fill each metal's. A chip that
+holds 1.3 needs a full mask set. ``eco/`` keeps digests of 1.4's layout as
+the base of a later change in the metal layers alone, with the Activ fill
+among the base layers. Such a change makes the metal fill again only on the
+layers whose drawn shapes it touches.
 
 Resets
 ------
@@ -445,47 +464,69 @@ still start at least ``8 * W`` cycles apart, counted between their first
 edges. Release 1.1 started a line at every edge at which ``line_sync`` was
 high, so with 1.1 give it as a one-cycle pulse.
 
-Metal fill
-----------
+Fill and density
+----------------
 
-Neither GDS holds metal fill, and the chip's fill must supply it. Measured
-in the kit's density windows (800 x 800 um, stepped by 400 um) against its
-density rules, the cluster lies below the minimum on Metal1 to Metal5 and
-TopMetal1, and no window is above a maximum (density measurement).
+Both levels carry their own fill, and the cluster meets the kit's density
+rules inside its outline: Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2, over the whole outline and in every window of 800 x 800 um
+stepped by 400 um (the cluster sign-off run judges them on the merged GDS,
+and the density measurement gives the figures below). Fill nothing over the
+cluster: its abstract blocks every layer, and its timing, power and views
+already count its fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 24 38
+   :widths: 16 18 22 16 28
 
    * - Layer
-     - Whole cluster
-     - Windows
-     - Kit minimum
+     - Cluster, decap cells and no fill
+     - Cluster with fill, whole and windows
+     - Slice with fill
+     - Kit rule
+   * - Activ
+     - 35.6%
+     - 40.4%, 32.1 to 43.2%
+     - 39.8%
+     - 35 to 55% (AFil.g, g1), 25 to 65% in a window
+   * - GatPoly
+     - 25.4%
+     - 25.4%, 19.8 to 28.8%
+     - 26.9%
+     - at least 15% (GFil.g)
    * - Metal1
-     - 23.5%
-     - 20.3 to 28.6%, 20 of 31 below
-     - 35% overall (M1.j), 25% in any window (M1Fil.h)
+     - 37.6%
+     - 42.7%, 33.1 to 45.1%
+     - 42.3%
+     - 35 to 60% (M1.j, k), 25 to 75% in a window
    * - Metal2 to Metal5
-     - 11.1 to 18.0%
-     - 3.3 to 24.9%, all 31 below
-     - 35% overall (Mn.j), 25% in any window (MnFil.h)
+     - 11.1 to 18.0%, windows from 3.3%
+     - 42.6 to 44.7%, 26.0 to 51.5%
+     - 41.6 to 46.5%
+     - 35 to 60% (Mn.j, k), 25 to 75% in a window
    * - TopMetal1
      - 8.4%
-     - 5.1 to 14.8%
-     - 25% overall (TM1.c)
+     - 36.5%, 26.6 to 41.3%
+     - 35.2%
+     - 25 to 70% (TM1.c, d)
    * - TopMetal2
      - 25.8%
-     - 24.0 to 28.0%
-     - 25% overall (TM2.c), met
+     - 52.6%, 42.4 to 56.9%
+     - none
+     - 25 to 70% (TM2.c, d)
 
-The SRAMs already reach 37 to 48% on Metal1 to Metal4. Your fill must cover
-the logic of the four slices (Metal1 20%, Metal2 to Metal5 3 to 6%) and the
-cluster's own logic and channels (Metal1 13%, Metal2 to Metal5 3 to 10%),
-Metal5 over the receive SRAMs (3.7%), and TopMetal1 over the whole outline.
-The lowest windows lie along the west edge. Leave the receiver's outline to
-its own layout, and keep fill below TopMetal2 out of its 20 um halo, where
-no routing may run. TopMetal2 meets its minimum by less than one point, so
-keep it at 25% or more where you fill around the cluster.
+Activ reaches its minimum because the rows hold decap cells in place of
+most fill cells, and Activ fill stands only outside the cell outlines.
+GatPoly meets its minimum without fill. Each level's fill keeps 0.42 um
+inside its outline on Activ and Metal1 to Metal5 (1.1 um on Activ) and 3 um
+on the top metals, and the cluster's fill stays the same distances outside
+each slice. At the cluster's edges you therefore find no fill within those
+distances, so your own fill outside the cluster, or the fill of a
+neighbouring cluster, must keep its own space to drawn metal (0.42 um, 3 um
+on the top metals) from the outline and may come no closer than that to
+the edge. Every signal pin is kept 1 um clear of fill on every layer, out to
+the edge, for your router's access. No fill stands inside the receiver's
+outline, and none below TopMetal2 in its 20 um halo.
 
 Antennas across the slice edges
 -------------------------------
@@ -503,7 +544,8 @@ What rests on stand-ins and estimates
 The slice sign-off run and the cluster sign-off run both give SIGNOFF PASS,
 also with the release bars, and flat timing across both levels, the summed
 IR drop, the scan shift through all 12 routed chains, the four-state reset
-check, both floorplan checks and the strict antenna run pass on the same
+check, both floorplan checks, the strict antenna run on the filled GDS,
+timing and power with the fill and the fill seams check pass on the same
 routed databases. Nothing is listed as open in the sign-off configurations.
 The items below rest on stand-ins or estimates, or are left to the chip.
 
@@ -520,8 +562,12 @@ The items below rest on stand-ins or estimates, or are left to the chip.
        figures that involve it are estimates until the mixed-signal team's
        views replace them.
    * - Density
-     - Measured, and below the kit's minimum on Metal1 to TopMetal1 (Metal
-       fill, above). The chip's fill must cover it.
+     - Met inside the outline on every layer, with the fill of both levels
+       (Fill and density, above).
+   * - Fill in timing and power
+     - The fill extraction takes every fill shape as grounded metal, an
+       upper bound; floating fill would add less. The cluster's own logic
+       comes to 11.45 mW of its 11.5 mW with it, 0.05 mW to spare.
    * - Power activity
      - Taken from a simulation without cell delays, so glitch power is left
        out.

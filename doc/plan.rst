@@ -236,7 +236,7 @@ nearly the same clock.
      - Slow
      - Fast
      - Run
-   * - ``clk_core`` mean arrival at the cluster's 306 port registers
+   * - ``clk_core`` mean arrival at the cluster's 1,312 registers
      - 2.412 ns
      - 1.024 ns
      - cluster sign-off run
@@ -244,7 +244,7 @@ nearly the same clock.
      - 0.059 ns
      - 0.026 ns
      - cluster sign-off run
-   * - ``clk_core`` mean arrival at the slice's 51 port registers, from its
+   * - ``clk_core`` mean arrival at the slice's 1,700 clock sinks, from its
        own pin
      - 1.074 ns
      - 0.482 ns
@@ -489,7 +489,7 @@ Slice port budgets
 Every slice input and output is registered at the slice edge. The cluster
 gets 5.0 ns of each cycle for the route between levels, which sets the
 slice's input and output delays. Budgets count from the mean arrival of
-``clk_core`` at the slice's port registers.
+``clk_core`` at the slice's registers.
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +890,7 @@ and their registers at stage 10, the free registers at stage 11.
    * - Clock gates
      - 206
      - 171
-   * - Mean arrival at the 51 port registers (target 1.30 ns)
+   * - Mean arrival at the registers (target 1.30 ns)
      - 1.588 ns
      - 1.074 ns
    * - Port skew (target 0.058 ns)
@@ -977,7 +977,7 @@ Targets
      - 3.5 mW
      - 3.83 mW
      - 2.61 mW
-   * - Slice mean arrival at its port registers, slow
+   * - Slice mean arrival at its registers, slow
      - 1.30 ns
      - 1.588 ns
      - 1.074 ns
@@ -993,7 +993,7 @@ Targets
      - 94.5 mW
      - 95.77 mW
      - 90.16 mW
-   * - Cluster mean arrival at its port registers, slow
+   * - Cluster mean arrival at its registers, slow
      - 2.45 ns
      - 2.668 ns
      - 2.412 ns
@@ -1004,3 +1004,330 @@ Targets
 
 The figures of 1.3 come from the layout that the release run rebuilt (run
 record Release 1.3 run), and those of 1.2 from its release run.
+
+Release 1.4
+-----------
+
+Release 1.3 holds no fill, and the chip cannot add it, since it places the
+cluster as a hard block whose abstract blocks every layer. Release 1.4 fills
+both levels inside their outlines, judges the kit's density rules in the
+cluster's sign-off, and counts the fill in timing, power and the hand-off
+views. Because fill alone cannot bring Activ to the kit's global minimum,
+decap cells take the fill cells' place in the rows, so both levels are
+routed anew and 1.4 is a full-layer release. The run record of the release
+(run record Release 1.4 run) gives the figures of the layout, and the
+record of the fill trials (run record Release 1.4 fill) those of the trials
+below, with the layout each ran on.
+
+Density of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The density measurement, on 1.3's released GDS of both levels, takes the
+kit's windows of 800 x 800 um stepped by 400 um and the kit's rule values.
+The cluster's figures include its four slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 22 34
+
+   * - Layer
+     - Slice
+     - Cluster
+     - Cluster windows
+     - Kit minimum
+   * - Activ
+     - 32.4%
+     - 30.1%
+     - 25.8 to 33.7%
+     - 35% overall (AFil.g), 25% in a window (AFil.g2)
+   * - GatPoly
+     - 25.2%
+     - 23.7%
+     - 18.5 to 26.6%
+     - 15% overall (GFil.g)
+   * - Metal1
+     - 26.0%
+     - 23.5%
+     - 20.3 to 28.6%
+     - 35% overall (M1.j), 25% in a window (M1Fil.h)
+   * - Metal2 to Metal5
+     - 14.3 to 18.6%
+     - 11.1 to 18.0%
+     - 3.3 to 24.9%
+     - 35% overall (Mn.j), 25% in a window (MnFil.h)
+   * - TopMetal1
+     - 5.8%
+     - 8.4%
+     - 5.1 to 14.8%
+     - 25% overall (TM1.c)
+   * - TopMetal2
+     - none
+     - 25.8%
+     - 24.0 to 28.0%
+     - 25% overall (TM2.c)
+
+GatPoly meets its rule with eight points to spare, so the fill stage writes
+no GatPoly fill, and the space that it would take goes to Activ fill, which
+must keep 1.1 um from any GatPoly.
+
+Activ
+~~~~~
+
+Activ fill may stand only outside the cell outlines, since the decks allow
+no device layer over a cell, and the rows cover all of each slice that is
+not SRAM except a margin of a few microns. Over their placement outlines the
+kit's fill cells carry 15.7% (``sg13g2_fill_1``) to 28.8% (``sg13g2_fill_8``)
+Activ, and fill cells covered 0.40 mm2 of the slice's 0.65 mm2 of rows in
+1.3. A fill trial on 1.3's layout put Activ fill wherever the kit's rules
+allow it outside the cells: it added 1.0 point to the slice and 2.6 points
+to the cluster's own area, which brings the cluster to 33.4% against 35%.
+Fill alone cannot meet AFil.g.
+
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` carry 42.1% and 40.8% Activ over
+their outlines, 13 to 14 points more than the fill cells that they replace.
+Each row gap therefore takes decap cells before the detailed router, which
+then keeps its wires clear of their Metal1 (placed after routing they break
+M1.b), and gaps narrower than a decap cell take ``sg13g2_fill_2`` and
+``sg13g2_fill_1``. In 1.3 the router's antenna check found no violation, so
+no gap needs to stay free for its diodes. The decap cells add about 0.03 mW
+of leakage to each level. On the new layout the slice reaches 39.8%
+and the cluster 40.4% of Activ with its fill.
+
+Fill stage
+~~~~~~~~~~
+
+The kit's filler script fills only inside a seal ring, and its Activ step
+did not finish in half an hour on a die of this size, so the project fills
+in its own script (``flow/common/fill.py``), a stage after each level's GDS.
+It reads the level's GDS and routed DEF and writes fill shapes into the
+level's top cell on the kit's fill datatype. The slice's fill serves its
+four instances in both orientations. The cluster's fill covers its top
+region, the channels, the space around the SRAMs, and TopMetal2 over
+everything between its straps.
+
+Each layer is split into tiles of 200 um, and the free area of a tile (the
+tile less the keep-outs below and less the level's drawn shapes grown by the
+space to them) is packed with shapes from the largest down, each grid
+aligned to the free polygon that it fills.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - Layers
+     - Shapes, largest first
+     - Space between
+     - Space to drawn shapes
+   * - Activ
+     - 5 x 5, 5 x 2, 2 x 5, 2 x 2, 5 x 1, 1 x 5, 2 x 1, 1 x 2 um
+     - 0.6 um
+     - 0.42 um to Activ, 1.1 um to Cont and GatPoly, 1 um from the edges of
+       NWell and nBuLay and from TRANS, 1.5 um from the edges of PWell:block
+   * - Metal1 to Metal5
+     - as Activ
+     - 0.6 um
+     - 0.42 um (MFil.c)
+   * - TopMetal1, TopMetal2
+     - 10 x 10, 10 x 5, 5 x 10, 5 x 5 um
+     - 3 um
+     - 3 um (TM1Fil.c, TM2Fil.c)
+
+The widths keep to the kit's fill rules (1 to 5 um on Activ and Metal1 to
+Metal5, 5 to 10 um on the top metals). The space between fill shapes is 0.6
+um rather than the kit's pattern of 1.2 um, because with the keep-outs below
+the kit's pattern left the slice's Metal2 at 32.9%, under M2.j. Metal1 fill
+fits only between the rails over the narrow fill cells and outside the rows,
+since the decap cells carry 41 to 47% Metal1 of their own.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - What
+     - Kept clear
+   * - The level's own outline
+     - 0.42 um inside on Metal1 to Metal5, 3 um on the top metals, 1.1 um on
+       Activ. The cluster's fill stays the same distances outside each
+       slice, so two fills meet at twice the space, and the chip's cluster
+       abutting the east edge finds the cluster's fill that far inside.
+   * - Signal pins
+     - each pin shape grown by 1 um on every layer, and extended to the
+       outline where the pin lies within 2 um of it, for the access from
+       outside
+   * - Receiver
+     - its outline on every layer, and below TopMetal2 its 20 um halo and
+       the strip between it and the west edge
+   * - Slices, at the cluster
+     - their outlines below TopMetal2; TopMetal2 over them keeps 3 um from
+       the slice's clock wires
+   * - SRAMs
+     - their outlines on Metal1 to Metal5: their own layers, and the Metal5
+       straps above them, which already bring the SRAMs' Metal5 to 39%
+   * - Clock tree
+     - every wire and via of a clock net that drives only the tree's own
+       cells: 5 um on its own layer and 3 um on every other layer, a column
+       through the whole stack
+   * - Clock leaf nets
+     - every wire of a net that reaches a register's, a clock gate's or an
+       SRAM's clock pin: 1.5 um on its own layer and 1 um on every other
+   * - Links and dose bus
+     - 1 um on the wire's own layer
+   * - Everything else
+     - the space to drawn shapes above
+
+The extraction takes the nearest metal above or below a wire, whatever its
+layer, so the clock's keep-out is a column through every layer. Its width
+comes from trials on the slice with the fill extraction (Timing and power
+with the fill, below), against the target of 5 ps on the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - Clock keep-out, own layer and column, um
+     - Clock net capacitance
+     - Arrival at the port registers, slow
+     - Slice Metal2 fill
+   * - 1.5 and 1.0 on every clock net
+     - +6.3%
+     - not run
+     - 27.8%
+   * - tree 3.0 and 2.0, leaves 1.5 and 1.0
+     - +3.8%
+     - +8.0 ps
+     - 27.1%
+   * - tree 5.0 and 3.0, leaves 1.5 and 1.0
+     - +2.3%
+     - +1.8 ps
+     - 26.2%
+   * - 5.0 and 3.0 on every clock net
+     - +0.5%
+     - +0.8 ps
+     - 23.1%
+
+The tree's long wires set the arrival, and its leaf nets, which cover much
+of the logic, matter little. A keep-out of 5 and 3 um on every clock net
+covered 60 to 69% of the logic in the cluster's top region on Metal2 to
+Metal5, and left its west windows under 25%. The links and the dose bus switch in most cycles of the workload. A
+column through every layer over them took 19% of the west windows' area,
+which left Metal2, Metal3 and Metal5 at 21 to 24% there, while a keep-out
+on their own layer alone leaves those windows at 27% or more. On the fill
+extraction the dose bus then gains 12.5% of its wire capacitance and
+0.26 mW of switching power, and the cluster's own logic stays within
+its target (Timing and power with the fill), so no larger keep-out is
+needed.
+
+Seams of the two levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's sign-off reads each slice as a black box with only its drawn
+metal near the edge, so it cannot see where the two levels' fill meet. The
+seams check (``make fill-seams``) runs the kit's metal, fill and extra rules
+flat on strips 20 um either side of each slice outline and 20 um inside the
+cluster's edges, the east one also against its own mirror image for the
+next cluster. It fails unless both levels' fill stand in every strip, and
+``make fill-seams-fault`` moves one slice fill shape onto the slice's
+outline and passes only when the check reports it.
+
+Timing and power with the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction reads the database and not the GDS, so it never sees
+the fill. The fill extraction (``scripts/fill_parasitics.py``) copies each
+level's sign-off database, adds every metal fill shape of the level's GDS as
+a shape of the ground net, which the extractor counts as capacitance to
+ground and so bounds the fill's effect from above, and extracts with
+sign-off's rule file and via resistances. It fails unless the count of fill
+shapes in the database equals the GDS's on every layer, and the same run
+without fill must equal sign-off's extraction net by net. Flat timing, each
+level alone, the clock arrival at the port registers and power on the
+workload then run on it (``make fill-timing``, ``make fill-power``). Hold
+binds at the fast corner on the extraction without fill, which sign-off
+judges, and is met on both. Sign-off's clock arrival figure is the mean over
+all the level's clock sinks; the fill run reports that and the mean over the
+port registers, and judges the 5 ps on the port registers.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The slow and typical corner's SPEF and timing views of both levels, and the
+budget table, come from the fill extraction, and the fast corner's from
+sign-off's, so that the chip times each corner on the side that binds there:
+setup on the upper bound and hold on the lower. The views check compares
+each view with flat timing on its own extraction. The cluster's layout flow
+and sign-off keep the slice's views of sign-off's extraction, which the
+cluster's layout was built with.
+
+Next change's base
+~~~~~~~~~~~~~~~~~~
+
+After the release run ``eco/`` keeps digests of 1.4's filled layout. Activ
+and GatPoly fill count among the base layers, since they join the front-end
+masks, and the metal fill among the back-end layers. A later metal-only
+change makes the metal fill again only on the layers whose drawn shapes it
+touches, and leaves the front-end fill and the rest as released; the mask
+comparison fails on metal fill that differs on any other layer.
+
+Targets
+~~~~~~~
+
+The figures of 1.4 come from its release run (run record Release 1.4
+run), those of 1.3 from its release run. Timing, clock arrival and power
+without fill are sign-off's, on a database that holds no fill; those with
+fill come from the fill extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Target, on the workload at typical or at slow
+     - Limit
+     - 1.3
+     - 1.4, without and with fill
+   * - Activ density, cluster with its slices
+     - at least 35%
+     - 30.1%
+     - 40.4% with fill
+   * - Lowest window on Metal1 to Metal5, cluster
+     - at least 25%
+     - 3.3%
+     - 26.0% with fill
+   * - Slice power
+     - 10.5 mW
+     - 9.53 mW
+     - 9.55, 9.61 mW
+   * - Cluster's own logic
+     - 11.5 mW
+     - 11.11 mW
+     - 11.15, 11.45 mW
+   * - Cluster power, receiver stand-in included
+     - 94.5 mW
+     - 90.16 mW
+     - 90.30, 90.83 mW
+   * - Slice mean arrival at its registers, slow
+     - 1.30 ns
+     - 1.074 ns
+     - 1.074, 1.077 ns
+   * - Slice mean arrival at its 51 port registers, slow
+     - within 5 ps with fill
+     - 1.049 ns
+     - 1.049, 1.051 ns
+   * - Slice port skew, slow
+     - 0.058 ns
+     - 0.038 ns
+     - 0.038, 0.038 ns
+   * - Cluster mean arrival at its registers, slow
+     - 2.45 ns
+     - 2.412 ns
+     - 2.412, 2.414 ns
+   * - Worst setup at slow: slice, cluster, flat
+     - at least 0
+     - +0.774, +1.252, +0.773 ns
+     - +0.774, +1.252, +0.773 ns; with fill +0.693, +1.248, +0.693 ns
+   * - Worst hold at fast: slice, cluster, flat
+     - at least 0
+     - +0.051, +0.064, +0.051 ns
+     - +0.051, +0.064, +0.051 ns; with fill +0.103, +0.080, +0.103 ns

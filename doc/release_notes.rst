@@ -1,6 +1,106 @@
 LID cluster release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 brings the cluster within the kit's density rules inside its
+outline. Decap cells take the place of most fill cells in the rows of both
+levels, both levels are routed anew, and each level carries Activ fill
+outside its cells and metal fill on every metal layer, TopMetal2 at the
+cluster. The function, the outlines, every pin, the grid and the clock
+trees are those of release 1.3. Every mask changes, so a chip that holds
+1.3 needs a full mask set. Release 1.4 is commit 7542ca7, and its release
+run was made on that commit.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - Rows
+     - The row gaps hold ``sg13g2_decap_8`` and ``sg13g2_decap_4`` before
+       the detailed router, and ``sg13g2_fill_2`` and ``sg13g2_fill_1``
+       where no decap cell fits. The cells of the logic stand where they
+       stood in 1.3.
+   * - Routing
+     - Both levels are routed anew around the decap cells' Metal1. The
+       worst paths and their slack are those of 1.3.
+   * - Fill
+     - Activ fill outside the cells, and metal fill on Metal1 to TopMetal1
+       (TopMetal2 too at the cluster), on the kit's fill datatype in each
+       level's top cell, kept clear of the clock wires, the pins, the
+       receiver and its halo.
+   * - Masks
+     - Every layer of both levels changes. The fill datatypes join their
+       layers' masks, so the Activ fill changes the Activ mask.
+   * - Sign-off
+     - The cluster's sign-off judges the kit's density rules on the merged
+       GDS; DRC and LVS read the filled GDS of both levels.
+   * - Hand-off set
+     - Both GDS hold their fill. The slow and typical views and SPEF of
+       both levels, and the budget table, come from an extraction with the
+       fill as grounded metal; the fast corner's come from sign-off's
+       extraction without fill, as before.
+
+What the chip sees change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Fill over the cluster
+     - none; the chip's fill could not reach inside the abstract
+     - none needed: the cluster meets the kit's density rules inside its
+       outline
+   * - Cluster insertion delay at the ``clk_core`` pin, slow / fast
+     - 2.412 / 1.024 ns
+     - 2.414 (with fill) / 1.024 ns
+   * - Worst port slack, setup at slow with fill / hold at fast without
+       fill: ``line_sync``
+     - +3.582 / +0.173 ns
+     - +3.498 / +0.174 ns
+   * - ``dose_in``
+     - +3.042 / +0.237 ns
+     - +3.012 / +0.237 ns
+   * - ``status``
+     - +2.284 / +0.257 ns
+     - +2.035 / +0.257 ns
+   * - ``pix_data``, ``pix_row_start``
+     - +2.801 / +0.122 ns
+     - +2.468 / +0.122 ns
+   * - ``dose_out``
+     - +3.365 / +0.122 ns
+     - +3.183 / +0.122 ns
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - +37.160, +37.020 / +0.207, +0.347 ns
+     - +37.000, +36.730 / +0.208, +0.347 ns
+   * - Cluster power on the workload, typical
+     - 90.16 mW
+     - 90.30 mW, 90.83 mW with fill
+   * - Slice power on the workload, typical
+     - 9.53 mW
+     - 9.55 mW, 9.61 mW with fill
+   * - Static IR drop on VDD over both levels
+     - 0.283%
+     - 0.288%
+
+The 1.3 column's slacks come from its sign-off extraction, which held no
+fill. Setup with fill is the bound to design to, since the fill stands
+beside every wire; the budget table of the hand-off set gives every port
+on the fill extraction. The power rises by the decap cells' leakage
+(0.025 mW a slice) and, with fill, by the fill's capacitance, most of it on
+the dose bus (0.26 mW). Scan chains, idle power and the clock trees are as
+in 1.3.
+
 Release 1.3
 -----------
 

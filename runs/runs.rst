@@ -360,6 +360,56 @@ run did not reach the stage that gives the figure.
      - 0
      - 195,534 slice, 160,153 cluster
      - Release 1.3 run
+   * - 35
+     - both, 1.3's release GDS
+     - density measurement with Activ and GatPoly, and an Activ fill trial: cluster 30.1% Activ, 33.4% with fill
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.4 fill
+   * - 36
+     - slice
+     - decap cells in the rows, routed anew, first fill; SIGNOFF FAIL: drc (fill spacing), lvs (404 shorts)
+     - +0.774
+     - 0
+     - +0.051
+     - 0
+     - 5,950 (M2Fil.c to M5Fil.c)
+     - 195,534
+     - Release 1.4 fill
+   * - 37
+     - both
+     - fill held to the free area; SIGNOFF PASS at each level, the kit's density rules judged on the cluster
+     - +0.774 slice, +1.252 cluster
+     - 0
+     - +0.051 slice, +0.064 cluster
+     - 0
+     - 0
+     - 195,534 slice, 160,153 cluster
+     - Release 1.4 fill
+   * - 38
+     - slice
+     - clock keep-out trials on the fill extraction: tree 5 and 3 um, leaves 1.5 and 1 um, arrival +1.8 ps
+     - +0.693 with fill
+     - 0
+     - +0.103 with fill
+     - 0
+     - -
+     - 195,534
+     - Release 1.4 fill
+   * - 39
+     - both
+     - release run of 1.4: SIGNOFF PASS at each level, also with --release; fill timing and power met
+     - +0.774 slice, +1.252 cluster, +0.773 flat; with fill +0.693, +1.248, +0.693
+     - 0
+     - +0.051 slice, +0.064 cluster, +0.051 flat
+     - 0
+     - 0
+     - 195,534 slice, 160,153 cluster
+     - Release 1.4 run
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

@@ -8,39 +8,43 @@ decoder slices. Each slice rebuilds one 1,024-pixel stripe of binary layout
 and drives 8 pixels a cycle to the blanker array. A 128-bit dose bus passes
 through the cluster in exactly two cycles.
 
-![The routed cluster of release 1.3: receiver, receive SRAMs and shared logic
+![The routed cluster of release 1.4: receiver, receive SRAMs and shared logic
 in the west region, four slices in a 2x2 array](runs/cluster_layout.png)
 
-The slice is shown on its own in [runs/slice_layout.png](runs/slice_layout.png).
+The slice is shown on its own in [runs/slice_layout.png](runs/slice_layout.png),
+and a filled corner of each level in [runs/cluster_fill_corner.png](runs/cluster_fill_corner.png)
+and [runs/slice_fill_corner.png](runs/slice_fill_corner.png).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 353aba0. It lays out both levels anew for clock
-insertion delay and power, and takes the line sync rule of release 1.2 into
-the RTL and the testbench, which is now the locked one. No other RTL
-changes. Both outlines, every pin and the power grid stay as frozen, and
-every mask changes. The slice's clock tree starts at a strong buffer and
-reaches its registers in 9 to 11 stages instead of 14 to 15, so its port
-registers are clocked 1.074 ns after its pin instead of 1.588 ns, and its
-clock network takes 2.61 mW instead of 3.83 mW. Ten enables of the slice
-whose registers load in nearly every cycle go back to their multiplexers,
-since their gates cost more than they save. The cluster's tree follows the
-faster slice (2.412 ns instead of 2.668 ns), and the receive side is timed
-on `rx_clk` in synthesis and in the layout flow. The registers that take
-the receive SRAMs' read data stand at the SRAMs' pins, and the read clock
-arrives early, so those paths are no longer the tight ones.
+Release 1.4 is commit 7542ca7. It brings the cluster within the kit's
+density rules inside its outline, so that the chip, which places it as a
+hard block, need fill nothing over it. Activ fill outside the cells could
+not lift Activ from 30.1% to the kit's 35% (a fill trial on 1.3 reached
+33.4%), so decap cells take the place of most fill cells in the rows of
+both levels, and both levels are routed anew: every mask changes. A fill
+stage after each level's GDS writes Activ fill outside the cells and metal
+fill on every metal layer, kept clear of the clock wires through the whole
+stack, the pins, the receiver and its halo. The cluster's sign-off judges
+the kit's density rules, and the fill is counted in timing, power and the
+hand-off views by an extraction of each level with its fill as grounded
+metal. The function, the outlines, the pins, the grid and the clock trees
+are those of release 1.3.
 
-`make signoff` on a clean clone of 353aba0 with an empty build folder gave
-SIGNOFF PASS for the slice and the cluster, with every target of release
-1.3 met as a goal of their configurations, and every one of the project's
-own checks passed. `make all` then built the hand-off set, and `signoff run
---release` passed on both configurations (run record Release 1.3 run).
-Commits after 353aba0 change only documents, records, pictures and the
-digests in `eco/`. The release notes list what the chip sees change, and
-the integration notes and budget table give the new figures.
+`make signoff` on a clean clone of 7542ca7 with an empty build folder and
+the locked files beside it gave SIGNOFF PASS for the slice and the cluster,
+the lock check included, with every goal met, and every one of the
+project's own checks passed. `make all` then built the hand-off set, and
+`signoff run --release` passed on both configurations (run record Release
+1.4 run). Commits after 7542ca7 change only documents, records, pictures,
+the wording of the budget table's introduction and the digests in `eco/`.
+The release notes list what the chip sees change, and the integration notes
+and budget table give the new figures.
 
 ## Earlier releases
 
+Release 1.3 (commit 353aba0) laid out both levels anew for clock insertion
+delay and power, and took the line sync rule of release 1.2 into the RTL.
 Release 1.2 (commit 88c1b26) started a line only at a rising edge of
 `line_sync`, made as a metal-only ECO on spare cells of release 1.1's routed
 cluster. It can still be rebuilt from that commit, but its testbench is no
@@ -51,62 +55,75 @@ commit 4d0c0ea. The release notes give each release's changes.
 
 ## Targets and results
 
-Figures come from the release run of 1.3, `make signoff` and `make all` on
-a clean clone of commit 353aba0 (run record Release 1.3 run), with release
-1.2's from its release run beside them. Power is at the typical corner on
+Figures come from the release run of 1.4, `make signoff` and `make all` on
+a clean clone of commit 7542ca7 (run record Release 1.4 run), with release
+1.3's from its release run beside them. Power is at the typical corner on
 the workload's activity; clock arrivals and setup slack are at slow.
+Figures "with fill" come from the fill extraction, which adds each level's
+metal fill to the sign-off database as grounded metal; the others are
+sign-off's, whose extraction holds no fill.
 
-| Target | Limit | 1.3 | 1.2 | Run |
+| Target | Limit | 1.4 | 1.3 | Run |
 |---|---|---|---|---|
-| Slice power on the workload | at most 10.5 mW | 9.53 mW | 10.75 mW | slice sign-off |
-| Slice clock network power | at most 3.5 mW | 2.61 mW | 3.83 mW | slice sign-off |
-| Cluster's own logic on the workload | at most 11.5 mW | 11.11 mW | 11.82 mW | cluster sign-off |
-| Cluster power, receiver stand-in included | at most 94.5 mW | 90.16 mW | 95.77 mW | cluster sign-off |
-| Power with the clocks running and no rows arriving | recorded | slice 5.86 mW, cluster's own logic 7.33 mW | 5.32 and 8.03 mW | idle power measurement |
-| Slice mean clock arrival at its 51 port registers | at most 1.30 ns | 1.074 ns | 1.588 ns | slice sign-off |
-| Slice port skew | at most 0.058 ns | 0.038 ns | 0.058 ns | slice sign-off |
-| Cluster mean clock arrival at its port registers | at most 2.45 ns | 2.412 ns | 2.668 ns | cluster sign-off |
-| Cluster port skew | at most 0.5 ns | 0.059 ns | 0.069 ns | cluster sign-off |
-| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0, and not below 1.2's | slice +0.774 ns, cluster +1.252 ns, flat +0.773 ns | +0.764, +0.435, +0.434 ns | sign-off runs, flat timing |
-| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.051 ns, cluster +0.064 ns, flat +0.051 ns | +0.067, +0.093, +0.067 ns | same |
+| Activ density, cluster with its slices | at least 35% overall, 25% in any window | 40.4%, windows 32.1 to 43.2% | 30.1% | density measurement, cluster sign-off |
+| Metal1 to Metal5 density, cluster | at least 35% overall, 25% in any window | 42.6 to 44.7%, windows 26.0 to 51.5% | 11.1 to 23.5%, windows from 3.3% | same |
+| TopMetal1, TopMetal2 density, cluster | at least 25% | 36.5%, 52.6% | 8.4%, 25.8% | same |
+| Kit density rules on the merged GDS | no marker | 0 markers, every layer, overall and in windows | not judged | cluster sign-off |
+| Fill along the seams of the two levels | no marker of the kit's fill and metal rules | 0 markers on 36 strips; a moved fill shape found | none | fill seams check |
+| Slice power on the workload | at most 10.5 mW | 9.55 mW, 9.61 mW with fill | 9.53 mW | slice sign-off, fill power |
+| Slice clock network power | at most 3.5 mW | 2.61 mW | 2.61 mW | slice sign-off |
+| Cluster's own logic on the workload | at most 11.5 mW | 11.15 mW, 11.45 mW with fill | 11.11 mW | cluster sign-off, fill power |
+| Cluster power, receiver stand-in included | at most 94.5 mW | 90.30 mW, 90.83 mW with fill | 90.16 mW | same |
+| Power with the clocks running and no rows arriving | recorded | slice 5.86 mW, cluster's own logic 7.33 mW | same | idle power measurement |
+| Slice mean clock arrival at its registers | at most 1.30 ns | 1.074 ns, 1.077 ns with fill | 1.074 ns | slice sign-off, fill timing |
+| Slice mean arrival at its 51 port registers with fill | within 5 ps of the layout without | +1.8 ps (1.049 to 1.051 ns) | none | fill timing |
+| Slice port skew | at most 0.058 ns | 0.038 ns, 0.038 ns with fill | 0.038 ns | slice sign-off, fill timing |
+| Cluster mean clock arrival at its registers | at most 2.45 ns | 2.412 ns, 2.414 ns with fill | 2.412 ns | cluster sign-off, fill timing |
+| Cluster mean arrival at its 306 port registers with fill | within 5 ps of the layout without | +1.7 ps | none | fill timing |
+| Cluster port skew | at most 0.5 ns | 0.059 ns | 0.059 ns | cluster sign-off |
+| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0, and not below 1.2's | slice +0.774 ns, cluster +1.252 ns, flat +0.773 ns; with fill +0.693, +1.248, +0.693 ns | +0.774, +1.252, +0.773 ns | sign-off runs, flat timing, fill timing |
+| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.051 ns, cluster +0.064 ns, flat +0.051 ns; with fill +0.103, +0.080, +0.103 ns | +0.051, +0.064, +0.051 ns | same |
 | Clock gating checks at slow and fast, both modes | slack at least 0 | included in the setup and hold figures | same | sign-off runs |
-| Read data of the receive SRAMs | at least +0.6 ns at slow | +1.252 ns, the cluster's worst path | +0.435 ns | cluster sign-off |
-| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.446 ns | +0.472 ns | flat timing |
-| rx_clk latency of the 34 capture flops | under 0.6 ns | 0.553 ns slow, 0.239 ns fast | 0.525, 0.226 ns | cluster flow, final timing report |
-| Clock slew at typical | at most 150 ps | slice 56.4 ps, cluster 108.7 ps | 51.8, 95.9 ps | sign-off runs |
+| Read data of the receive SRAMs | at least +0.6 ns at slow | +1.252 ns, the cluster's worst path | +1.252 ns | cluster sign-off |
+| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.446 ns, also with fill | +0.446 ns | flat timing, fill timing |
+| rx_clk latency of the 34 capture flops | under 0.6 ns | 0.553 ns slow, 0.239 ns fast | same | cluster flow, final timing report |
+| Clock slew at typical | at most 150 ps | slice 56.4 ps, cluster 108.7 ps | same | sign-off runs |
 | Throughput at 1.9:1 with framing counted | at least 31.9 pixels a cycle | 32.0, workload coded at 1.8985:1, link at 99.0% | 32.0 | bench `+test=workload` in every sign-off run |
 | Dose bus | exactly 2 cycles | checked every cycle of every bench run | same | bench |
-| Line starts | one line for each rising edge of `line_sync` | pulses of 1 to 40 cycles, across and through reset, in both modes | same, on the patched bench | bench |
-| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.283% (0.045% + 0.238%), fed from the west ends only | 0.314% | summed IR check |
+| Line starts | one line for each rising edge of `line_sync` | pulses of 1 to 40 cycles, across and through reset, in both modes | same | bench |
+| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.288% (0.051% + 0.237%), fed from the west ends only | 0.283% | summed IR check |
 | Static IR drop, VDDA | at most 3% | 0.072% | 0.072% | cluster sign-off |
-| DRC, LVS with the receiver as a black box | clean | clean at both levels | clean | sign-off runs |
-| Antennas across the slice edges | no gate over the limit | 0 markers, kit's deck in its stricter reading | 0 | strict antenna run |
-| Slice size | about 15,000 cells planned | 7,814 synthesized, `LEFT_REACH` 128 | 7,689 | slice sign-off |
-| Cluster's own logic | about 10,000 cells planned | 3,776 synthesized | 3,701 | cluster sign-off |
+| DRC, LVS with the receiver as a black box | clean | clean at both levels, with the fill | clean, without fill | sign-off runs |
+| Antennas across the slice edges | no gate over the limit | 0 markers, kit's deck in its stricter reading, on the filled GDS | 0 | strict antenna run |
+| Slice size | about 15,000 cells planned | 7,814 synthesized, `LEFT_REACH` 128 | 7,814 | slice sign-off |
+| Cluster's own logic | about 10,000 cells planned | 3,776 synthesized | 3,776 | cluster sign-off |
 | Spare cells | about 1% of the cells | slice 8 groups (96 cells, 40 tie cells), cluster 4 groups (48, 20) | same | layout flow |
-| Slice outline, frozen at RTL freeze | 950,100 um2 | 948.48 x 1001.70 um (950,092 um2), 53.0% utilization | 53.8% | slice sign-off |
+| Slice outline, frozen at RTL freeze | 950,100 um2 | 948.48 x 1001.70 um (950,092 um2), 53.0% utilization | same | slice sign-off |
 | Cluster outline, frozen at RTL freeze | 5,299,700 um2 | 2517.12 x 2105.46 um, channels 39.84 and 39.90 um | same | cluster sign-off |
 | Mutants caught | 85% of all, 70% of control | slice 90% / 95%, cluster 100% / 100% | same | sign-off runs |
-| Coverage of lines and branches | 90% | slice 99.8% / 98.9%, cluster 99.9% / 99.2% | same | sign-off runs |
-| Scan chains | 12, at most 1,000 flops each | 8 of 850, 3 of 423, 1 of 422; all shift through with the gates open | 8 of 850, 424, 423, 423, 421 | scan shift check |
+| Coverage of lines and branches | 90% | slice 99.8% / 98.9%, cluster 99.9% / 99.2% | 99.8% / 98.9%, 99.9% / 99.2% | sign-off runs |
+| Scan chains | 12, at most 1,000 flops each | 8 of 850, 3 of 423, 1 of 422; all shift through with the gates open | same | scan shift check |
 
 ## What is closed and what is open
 
-Closed: release 1.3 gives SIGNOFF PASS at both levels in whole runs of
-`signoff` on the layouts that this repository rebuilds, also with the
-release bars, and every one of the project's own checks passes: flat timing
-across both levels in both modes at both corners, with the receiver's
-0.8 ns launch, the summed IR drop with the current of each feed point, the
-scan shift through all 12 chains with the clock gates in place, the
-four-state reset check, the floorplan checks of both levels, the idle power
-measurement, the strict antenna run and the metal density measurement.
-Every target of release 1.3 is met. The register comparison proves every
-register against the RTL, with the clock gates proved as enables. The
-timing views come from the sign-off extraction and agree with flat timing
-within 1% plus 20 ps, and the merged GDS defines each cell once. The
-interface description states the outcome of every meeting, and the
-testbench checks each one that its ports can show; the verification plan's
-known misses list those it cannot see. The outlines stand as limits.
+Closed: release 1.4 gives SIGNOFF PASS at both levels in whole runs of
+`signoff` on the layouts that this repository rebuilds, with the kit's
+density rules judged on the cluster and the lock check passed, also with
+the release bars, and every one of the project's own checks passes: flat
+timing across both levels in both modes at both corners, with the
+receiver's 0.8 ns launch, the summed IR drop with the current of each feed
+point, the scan shift through all 12 chains with the clock gates in place,
+the four-state reset check, the floorplan checks of both levels, the idle
+power measurement, the strict antenna run on the filled GDS, the layer
+density measurement, timing and power with the fill, the fill count check
+and the fill seams check with its planted fault. Every target of releases
+1.3 and 1.4 is met. The register comparison proves every register against
+the RTL, with the clock gates proved as enables. The timing views agree
+with flat timing on the extraction that each was written from within 1%
+plus 20 ps, and the merged GDS defines each cell once. The interface
+description states the outcome of every meeting, and the testbench checks
+each one that its ports can show; the verification plan's known misses list
+those it cannot see. The outlines stand as limits.
 
 Open, with nothing listed in the sign-off configurations:
 
@@ -117,20 +134,35 @@ Open, with nothing listed in the sign-off configurations:
 - Four slice mutants survive (90% and 95% caught), each with its reason in
   the record of the mutant runs: no port can tell them apart under the
   specification. None comes from a clock gate.
-- The receive side of the cluster gets no clock gate. Synthesis now times
-  it on `rx_clk` and still leaves it ungated. It warns of a race between
-  those registers' clock and their reset release in test mode, the likely
-  cause, which only an RTL change could remove (clock gating record).
+- The receive side of the cluster gets no clock gate. Synthesis times it on
+  `rx_clk` and still leaves it ungated. It warns of a race between those
+  registers' clock and their reset release in test mode, the likely cause,
+  which only an RTL change could remove (clock gating record).
 - The power figures rest on a simulation without cell delays, so glitch
   power is left out.
-- The metal density of both levels is below the kit's minimum on Metal1 to
-  TopMetal1; the chip's fill must cover it (integration notes, Metal fill).
+- With its fill the cluster's own logic takes 11.45 mW of its 11.5 mW
+  target, most of the rise on the dose bus (+12.5% of its wire
+  capacitance, 0.26 mW), which keeps fill 1 um away on its own layer only,
+  since a column through every layer left two west windows under the kit's
+  25%. The fill extraction takes the fill as grounded metal, an upper
+  bound; floating fill was not extracted.
+- The fill power run reads sign-off's netlist, which leaves out the decap
+  and fill cells, so its figures with fill are sign-off's figure plus the
+  fill's change, not a run of their own.
+- Release 1.3's documents called sign-off's clock arrival the mean at the
+  port registers; it is the mean over every clock sink (1,700 in the slice,
+  1,312 in the cluster), 25 to 35 ps later at slow. The 1.4 documents say
+  so, and the 1.3 records keep their wording.
 - The SRAM models are the kit's, timed from its Liberty at each corner.
 - Hold at fast is +0.051 ns in the slice and flat (+0.067 ns in 1.2), and
-  the slice's idle power rose to 5.86 mW, since the ten enables that went
-  back to their multiplexers now clock their registers at rest too.
+  the slice's idle power is 5.86 mW, since the ten enables that went back
+  to their multiplexers in 1.3 clock their registers at rest too.
 - The cluster's clock slew is 108.7 ps at typical, under the 150 ps limit,
   from its `sg13g2_buf_2` leaves.
+- The gate group report on 1.4's build compares with the trial without
+  gates built from 1.3's sources, since 1.4 keeps their RTL and synthesis;
+  every enable still saves. It lists 23 cluster enables where 1.3's record
+  gave 21, and why was not looked into.
 
 ## Using the repository
 
@@ -138,8 +170,11 @@ Open, with nothing listed in the sign-off configurations:
 |---|---|
 | `make` | builds both levels from RTL to GDS, their views and the hand-off folder `build/handoff/`, with the budget table and the hand-off checks |
 | `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run and the metal density) |
-| `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, those of the released 1.3 layout, and the list of masks that differ between two cluster GDS; neither runs in `make` or `make signoff` |
+| `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, and the fill seams check with its planted fault) |
+| `make fill-timing`, `make fill-power` | flat timing, each level alone, clock arrival and port skew, and power on the workload, on the extraction with each level's fill as grounded metal, against the same without fill |
+| `make fill-seams`, `make fill-seams-fault` | the kit's metal and fill rules along the seams of the two levels' fill, and the same on a copy with a slice fill shape moved onto its outline, which must fail |
+| `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, those of the released 1.4 layout, and the list of masks that differ between two cluster GDS (`make eco-base-fault` plants a moved Activ fill shape); none runs in `make` or `make signoff` |
+| `make fill-pictures` | a filled corner of each level |
 | `make tree-reports` | the clock tree of each level by stage, with its cells, delays and sinks, on the sign-off run's extraction at slow |
 | `make gate-groups GATE_TRIAL=...` | each clock gate's enable with what it saves, against a trial built without gates (clock gating record) |
 | `make slice-place`, `make cluster-gds`, ... | single stages; each stage reruns only when the content of its inputs changed |
@@ -160,11 +195,11 @@ before the first build.
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/` the decoder slice, `cluster/` the top level and the receiver stub |
 | `views/` | the receiver's LEF and Liberty, with their generator |
 | `model/` | the Python reference model, encoder and case generator |
-| `eco/` | the digests of the released 1.3 layout, and the make include of the base check and mask comparison |
+| `eco/` | the digests of the released 1.4 layout, and the make include of the base check and mask comparison |
 | `tb/`, `tests/` | the cluster testbench, its cases, the scan shift and four-state reset checks, the idle power measurement |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and scripts for each level, and the slice stand-in for CI |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, antenna and density measurements |
+| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, antenna and density measurements, fill extraction, timing and power with the fill, fill seams |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, run records, pictures and report excerpts |
