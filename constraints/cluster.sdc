@@ -52,15 +52,26 @@ if {[info exists reset_as_input] && $reset_as_input} {
 }
 
 # crossings between rx_clk and clk_core
+# A read pointer can step in consecutive clk_core cycles, so each bit must
+# reach its synchronizer within one clk_core period less that flop's setup,
+# or two codes could overtake each other. The bound is the 130 MHz grade's
+# 7.69 ns less the setup (about 0.37 ns at slow) and the 0.25 ns setup
+# uncertainty, rounded down, and serves both grades and both directions.
+# Synthesis and the layout flow still build release 1.4's layout, which was
+# repaired against 8.0 ns, and pass that bound in LAYOUT_CROSSING_BOUND, so
+# that make rebuilds it as it was.
+set crossing_bound 7.0
+if {[info exists ::env(LAYOUT_CROSSING_BOUND)]} {
+  set crossing_bound $::env(LAYOUT_CROSSING_BOUND)
+}
 # The receive queues' Gray pointers, the configuration handshake and the
 # receive error toggles cross between the two unrelated clocks through
-# synchronizers, and the configuration words are held while they cross. The
-# bound keeps each crossing within one rx_clk half period.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
+# synchronizers, and the configuration words are held while they cross.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
 # The synchronizers resolve the capture edge, so there is no hold relation.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
 # The read pointers and the acknowledge go the other way, through synchronizers on rx_clk.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk]
 # The synchronizers resolve the capture edge, so there is no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
 

@@ -9,6 +9,10 @@ set_case_analysis 0 [get_ports scan_en]
 # mode, so the mux's test input is cut and that domain sees rx_clk alone.
 set_disable_timing -from A1 -to X [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *u_rx_clock_mux*]
 
-set core_period 8.5106
+# The period is the caller's where it sets one (a speed grade), else the
+# requirements' 117.5 MHz.
+if {![info exists core_period]} {
+  set core_period 8.5106
+}
 set scan_shift 0
 source [file join [file dirname [info script]] cluster.sdc]

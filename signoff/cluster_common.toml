@@ -1,25 +1,29 @@
-# Decompression cluster, the parts that every layout of it shares
+# Decompression cluster, the parts that both speed grades share
+# One layout of the cluster is judged at 117.5 MHz by cluster.toml and at
+# the 130 MHz grade by cluster_130.toml. Each holds its own modes, goals and
+# slice run, so that it counts each slice at that run's power and verdict.
 
 # The slice's views are the copy that the cluster's layout was built with,
 # taken from the views of the slice's routed database.
 [vars]
 slice_views = "build/cluster/slice_views"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/cluster_func.sdc"]
+[files]
+synth = "build/cluster/synth/lid_cluster.v"
+def = "build/cluster/final/lid_cluster.def"
+gds = "build/cluster/fill/lid_cluster.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/cluster_shift.sdc"]
+# The kit's density rules, on the GDS with the fill of both levels
+[decks]
+density = true
 
-# hardened slice, from its own run
-[[macro]]
-name = "lid_slice"
-lef = "$slice_views/lid_slice.lef"
-gds = "$slice_views/lid_slice.gds"
-report = "build/signoff_slice_full/report.json"
-lib = { slow = "$slice_views/lid_slice_slow.lib", typical = "$slice_views/lid_slice_typ.lib", fast = "$slice_views/lid_slice_fast.lib" }
+# The cluster's floorplan check must see a north slice turned the wrong way.
+[[fault]]
+name = "north_slice_orientation"
+build = "sed -i 's/\\(u_slice2 lid_slice + FIXED ( [0-9]* [0-9]* )\\) FS/\\1 N/' build/cluster/place/lid_cluster.def"
+command = "make check-cluster-floorplan"
+says = "FAIL slice u_slice2"
+needs = ["build/cluster/place/lid_cluster.def", "build/cluster/slice_views/lid_slice.lef"]
 
 # kit memories
 [[macro]]
@@ -119,27 +123,6 @@ reason = "scan flops and chains are stitched after the floorplan, so the chains 
 # edge meets the next cluster's grid, which is a load and not a supply. The
 # straps level with the lanes stop east of the receiver's pins and take no
 # feed. The floorplan generator writes these points with each plan.
-# Targets of release 1.3, on the workload's activity. The cluster's own
-# logic is all but its macros: the slices, the receiver and the receive
-# SRAMs. The mean clock arrival at the port registers is at slow, and setup
-# slack stays no lower than release 1.2's.
-[[goal]]
-figure = "power_mw"
-max = 94.5
-
-[[goal]]
-figure = "own_logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 11.5
-
-[[goal]]
-figure = "clock_arrival_clk_core_func_slow_1p08V_125C_ns"
-max = 2.45
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.435
-
 [power]
 mode = "func"
 # The receiver's sheet gives VDDA 30 mA at 1.2 V and no VDD current. Its

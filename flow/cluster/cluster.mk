@@ -68,6 +68,13 @@ $(CLUSTER)/stamps/slice_views.done: $(CLUSTER)/stamps/slice_views.in
 	cp $(CLUSTER_SLICE_SOURCES) $(CLUSTER_SLICE_VIEWS)/
 	touch $@
 
+# crossing bound of the layout
+# Synthesis and every layout stage time the crossings against release 1.4's
+# 8.0 ns, against which 1.4's layout was repaired, so that make rebuilds it as
+# it was. Sign-off and the own checks read the constraints' 7.0 ns.
+$(foreach stage,synth floorplan place cts grt route final,$(CLUSTER)/stamps/$(stage).done): \
+	export LAYOUT_CROSSING_BOUND := 8.0
+
 # synthesis
 $(CLUSTER_SLICE_BOX): rtl/slice/lid_slice.sv $(CLUSTER_FLOW)/slice_box.py
 	python3 $(CLUSTER_FLOW)/slice_box.py --rtl $< --out $@
