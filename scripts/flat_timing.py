@@ -311,6 +311,7 @@ def run_case(case, options, inputs):
         "FLAT_BLOCK_INSTANCES": " ".join(inputs["instances"]),
         "FLAT_RECEIVER_OUTPUTS": RECEIVER_OUTPUTS,
         "FLAT_RECEIVER_INPUTS": RECEIVER_INPUTS,
+        **({"ENDPOINT_PATHS": str(options.endpoint_paths)} if options.endpoint_paths else {}),
     })
     command = shlex.split(options.tool) + [str(SCRIPT)]
     say(f"running {name}")
@@ -427,6 +428,8 @@ def main():
                         help="another constraint file for a mode")
     parser.add_argument("--without-cluster-parasitics", action="store_true",
                         help="time the cluster's nets without parasitics; the check then fails")
+    parser.add_argument("--endpoint-paths", type=int, metavar="COUNT",
+                        help="also write the worst path of up to COUNT endpoints a path group, for each case")
     parser.add_argument("--figures", help="write each case's worst slacks to this JSON file")
     parser.add_argument("--reference", help="figures of another run of the same layout, to compare with")
     parser.add_argument("--label", default="this run", help="name of this run in the comparison")

@@ -98,4 +98,9 @@ report_checks -path_delay min -through $receiver_outputs -group_path_count 1 -fi
 set port_levels $env(FLAT_BLOCK_INSTANCES)
 source [file join $env(FLAT_ROOT) scripts port_slack.tcl]
 
+# report the worst path of each endpoint, where asked
+if {[info exists env(ENDPOINT_PATHS)]} {
+  source [file join $env(FLAT_ROOT) scripts endpoint_paths.tcl]
+}
+
 puts "flat timing finished"

@@ -86,6 +86,8 @@ def run_case(mode, corner, options, netlist, spef):
         "LEVEL_NETLIST": str(netlist),
         "LEVEL_SPEF": str(spef[corner]),
     })
+    if options.endpoint_paths:
+        environment["ENDPOINT_PATHS"] = str(options.endpoint_paths)
     script = SCRIPT
     if options.clock_arrival:
         environment["LEVEL_ARRIVAL_CLOCK"] = options.clock_arrival
@@ -200,6 +202,8 @@ def main():
                         help="another Liberty file at slow or fast, such as a hardened block's view")
     parser.add_argument("--clock-arrival", metavar="CLOCK",
                         help="also measure the clock's arrival at the port registers and every clock's worst paths")
+    parser.add_argument("--endpoint-paths", type=int, metavar="COUNT",
+                        help="also write the worst path of up to COUNT endpoints a path group, for each case")
     parser.add_argument("--figures", help="write the measured figures to this JSON file")
     parser.add_argument("--reference", help="figures of the same level on another extraction, to compare with")
     parser.add_argument("--label", default="this run", help="name of this run in the comparison")

@@ -31,4 +31,9 @@ read_spef $env(LEVEL_SPEF)
 set port_levels {}
 source [file join $env(LEVEL_ROOT) scripts port_slack.tcl]
 
+# report the worst path of each endpoint, where asked
+if {[info exists env(ENDPOINT_PATHS)]} {
+  source [file join $env(LEVEL_ROOT) scripts endpoint_paths.tcl]
+}
+
 puts "level timing finished"
