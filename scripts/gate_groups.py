@@ -77,6 +77,17 @@ class Netlist:
                     sys.exit(f'FAIL {gate} clocks {name}/{pin}, which is neither a tree cell nor a register')
         return tree, registers
 
+    def enable_of(self, gate):
+        """The enable net of a gate, traced back through buffers of the layout's repair."""
+        net = self.cells[gate][1]['GATE']
+        while net in self.drivers:
+            name, _ = self.drivers[net]
+            master, pins = self.cells[name]
+            if not master.startswith('sg13g2_buf_'):
+                break
+            net = pins['A']
+        return net
+
     def enable_cells(self, register, depth=3):
         """Cells between a register's own output and its data pin: its enable multiplexer."""
         master, pins = self.cells[register]
@@ -161,13 +172,14 @@ def main():
         if not registers:
             sys.exit(f'FAIL {gate} clocks no register')
         gated.update(registers)
-        groups[design.cells[gate][1]['GATE']].append((gate, tree, registers))
+        groups[design.enable_of(gate)].append((gate, tree, registers))
     free = collections.defaultdict(list)
     for name in design.registers():
         if name not in gated and not name.startswith('spare_'):
             free[design.clock_of(name)].append(name)
     free_mean = {clock: figure(power, names, args.power) / len(names) for clock, names in free.items()}
-    print(f'{len(gates)} gates on {len(groups)} enables, {len(gated)} gated registers')
+    pins = {design.cells[gate][1]['GATE'] for gate in gates}
+    print(f'{len(gates)} gates on {len(groups)} enables ({len(pins)} nets at the gates), {len(gated)} gated registers')
     for clock, names in sorted(free.items()):
         print(f'free registers on {clock}: {len(names)}, {free_mean[clock]:.2f} uW each on the workload')
 
