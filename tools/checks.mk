@@ -70,6 +70,10 @@ IDLE_SIMULATOR := poppy sim -nospecify --threads 4 +define+FUNCTIONAL --two-stat
 	--two-state-module {module} -f {files} --top {top} --seed {seed}
 IDLE_TIMER := sta -no_init -no_splash -threads 1 -exit
 IDLE_CORNER ?= typ_1p20V_25C
+IDLE_PERIOD ?= 8.5106
+IDLE_SLICE_SDC ?= constraints/slice_func.sdc
+IDLE_CLUSTER_SDC ?= constraints/cluster_func.sdc
+IDLE_WORK ?= build/idle_power
 SLICE_SIGNOFF_RUN ?= build/signoff_slice_full
 CLUSTER_SIGNOFF_RUN ?= build/signoff_cluster_full
 IDLE_LIBERTY := --corner $(IDLE_CORNER) --liberty-dir $(PLATFORM_DIR)/lib \
@@ -81,15 +85,15 @@ IDLE_SLICE := --block $(SLICE_SIGNOFF_RUN)/layout/final.v \
 
 idle-power-slice:
 	python3 scripts/idle_power.py --netlist $(SLICE_SIGNOFF_RUN)/layout/final.v --top lid_slice \
-	  --spef $(SLICE_SIGNOFF_RUN)/parasitics/$(IDLE_CORNER).spef $(IDLE_LIBERTY) --sdc constraints/slice_func.sdc \
+	  --spef $(SLICE_SIGNOFF_RUN)/parasitics/$(IDLE_CORNER).spef $(IDLE_LIBERTY) --sdc $(IDLE_SLICE_SDC) \
 	  $(CHECK_CELLS) $(CHECK_SLICE_MODELS) --reset rst_n --simulator '$(IDLE_SIMULATOR)' \
-	  --power-tool '$(IDLE_TIMER)' --seed $(CHECK_SEED) --work build/idle_power/slice
+	  --power-tool '$(IDLE_TIMER)' --period $(IDLE_PERIOD) --seed $(CHECK_SEED) --work $(IDLE_WORK)/slice
 
 idle-power-cluster:
 	python3 scripts/idle_power.py --netlist $(CLUSTER_SIGNOFF_RUN)/layout/final.v --top lid_cluster \
 	  --spef $(CLUSTER_SIGNOFF_RUN)/parasitics/$(IDLE_CORNER).spef $(IDLE_SLICE) $(IDLE_LIBERTY) \
-	  --sdc constraints/cluster_func.sdc $(CHECK_CELLS) $(CHECK_CLUSTER_MODELS) --reset rst_n --reset rx_rst_n \
+	  --sdc $(IDLE_CLUSTER_SDC) $(CHECK_CELLS) $(CHECK_CLUSTER_MODELS) --reset rst_n --reset rx_rst_n \
 	  --fixed-power signoff/cluster_common.toml --simulator '$(IDLE_SIMULATOR)' --power-tool '$(IDLE_TIMER)' \
-	  --seed $(CHECK_SEED) --work build/idle_power/cluster
+	  --period $(IDLE_PERIOD) --seed $(CHECK_SEED) --work $(IDLE_WORK)/cluster
 
 idle-power: idle-power-slice idle-power-cluster
