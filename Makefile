@@ -197,7 +197,8 @@ SLICE_FILL := $(SLICE)/fill/$(SLICE_TOP).gds
 SLICE_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 $(FILL_SPACES)
 
 $(SLICE)/stamps/fill.in: $(SLICE)/stamps/final.done FORCE
-	$(call content_stamp,$(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/final/$(SLICE_TOP).def $(FLOW_COMMON)/fill.py,$(SLICE_FILL_OPTIONS))
+	$(call content_stamp,$(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/final/$(SLICE_TOP).def $(FLOW_COMMON)/fill.py \
+	  scripts/kit_layers.py,$(SLICE_FILL_OPTIONS))
 
 $(SLICE)/stamps/fill.done: $(SLICE)/stamps/fill.in
 	rm -rf $(SLICE)/fill
@@ -243,7 +244,7 @@ $(SLICE)/$(SLICE_TOP).png: $(SLICE)/stamps/final.done $(SLICE_FLOW)/picture.tcl
 .PHONY: fill-pictures
 fill-pictures: $(SLICE)/fill_corner.png
 
-$(SLICE)/fill_corner.png: $(SLICE)/stamps/fill.done $(FLOW_COMMON)/fill_picture.py
+$(SLICE)/fill_corner.png: $(SLICE)/stamps/fill.done $(FLOW_COMMON)/fill_picture.py scripts/kit_layers.py
 	$(FILL_PYTHON) $(FLOW_COMMON)/fill_picture.py --gds $(SLICE_FILL) --top $(SLICE_TOP) --box 0,930,60,1001.7 \
 	  --layers Metal2,Activ --layer-properties $(FILL_LAYERS) --out $@
 
@@ -389,14 +390,14 @@ HANDOFF_FILL_EXTRACT = $(FILL_TIMING_PYTHON) scripts/fill_parasitics.py --layer-
 fill_spef = $(HANDOFF_WORK)/fill_$(1)/parasitics/$(call corner_name,$(2)).spef
 
 $(HANDOFF_WORK)/fill_slice.done: $(HANDOFF_WORK)/signoff_slice/report.json $(SLICE)/stamps/fill.done \
-	scripts/fill_parasitics.py scripts/fill_parasitics.tcl
+	scripts/fill_parasitics.py scripts/fill_parasitics.tcl scripts/kit_layers.py
 	set -o pipefail; $(HANDOFF_FILL_EXTRACT) --run $(HANDOFF_WORK)/signoff_slice --top $(SLICE_TOP) --gds $(SLICE_FILL) \
 	  --unfilled-gds $(SLICE)/final/$(SLICE_TOP).gds --layers $(FILL_SLICE_LAYERS) --out $(HANDOFF_WORK)/fill_slice \
 	  | tee $(HANDOFF_WORK)/fill_slice.log
 	touch $@
 
 $(HANDOFF_WORK)/fill_cluster.done: $(HANDOFF_CLUSTER_RUN)/report.json $(CLUSTER)/stamps/fill.done \
-	scripts/fill_parasitics.py scripts/fill_parasitics.tcl
+	scripts/fill_parasitics.py scripts/fill_parasitics.tcl scripts/kit_layers.py
 	set -o pipefail; $(HANDOFF_FILL_EXTRACT) --run $(HANDOFF_CLUSTER_RUN) --top $(CLUSTER_TOP) --gds $(CLUSTER_FILL) \
 	  --unfilled-gds $(CLUSTER)/final/$(CLUSTER_TOP).gds --layers $(FILL_CLUSTER_LAYERS) --out $(HANDOFF_WORK)/fill_cluster \
 	  | tee $(HANDOFF_WORK)/fill_cluster.log

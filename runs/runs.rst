@@ -410,6 +410,16 @@ run did not reach the stage that gives the figure.
      - 0
      - 195,534 slice, 160,153 cluster
      - Release 1.4 run
+   * - 40
+     - both
+     - fill power on release 1.4's build with the decap and fill cells counted: slice 9.611 mW, cluster's own logic 11.452 mW, cluster 90.830 mW with fill; without fill within 0.01% of sign-off's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Fill power with the decap and fill cells
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

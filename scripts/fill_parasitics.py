@@ -11,8 +11,9 @@ import shutil
 import subprocess
 import sys
 import time
-import xml.etree.ElementTree as ElementTree
 from pathlib import Path
+
+from kit_layers import LayerMapError, by_purpose, layer_map
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "fill_parasitics.tcl"
@@ -86,16 +87,9 @@ def net_capacitance(path):
 def fill_layers(path):
     """GDS layer and datatype of each metal's fill in the kit's layer properties."""
     try:
-        root = ElementTree.parse(path).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        fail(f"{path} cannot be read: {error}")
-    sources = {}
-    for node in root.iter("properties"):
-        name = (node.findtext("name") or "").strip()
-        source = (node.findtext("source") or "").split("@")[0]
-        if name.endswith(".filler") and "/" in source:
-            layer, datatype = source.split("/")
-            sources[name[:-len(".filler")]] = (int(layer), int(datatype))
+        sources = by_purpose(layer_map(path), "filler")
+    except LayerMapError as error:
+        fail(str(error))
     missing = [metal for metal in METALS if metal not in sources]
     if missing:
         fail(f"{path} gives no fill layer for {', '.join(missing)}")
@@ -326,6 +320,7 @@ def main():
         "FILL_EXPECTED": str(expected) if not options.without_fill else "",
         "FILL_COUNTS": str(out / "fill" / "database_counts.tsv"),
         "FILL_OUT_ODB": str(out / "layout" / "final.odb"),
+        "FILL_NETLIST": str(out / "layout" / "final_all.v"),
         "FILL_SPEF": str(out / "parasitics" / "extracted.spef"),
     }
     session_environment = dict(os.environ)
@@ -372,6 +367,8 @@ def main():
     raw = Path(environment["FILL_SPEF"])
     if not problems and not raw.is_file():
         problems.append("the extraction wrote no SPEF")
+    if not problems and not Path(environment["FILL_NETLIST"]).is_file():
+        problems.append("the session wrote no netlist of every instance")
     if problems:
         for problem in problems:
             say(f"problem: {problem}")

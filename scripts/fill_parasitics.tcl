@@ -108,6 +108,13 @@ if {$env(FILL_OUT_ODB) ne ""} {
   write_db $env(FILL_OUT_ODB)
 }
 
+# write a netlist of every instance for power
+# Sign-off's netlist leaves out the decap and fill cells, which have no
+# signal pins but leak.
+if {$env(FILL_NETLIST) ne ""} {
+  write_verilog $env(FILL_NETLIST)
+}
+
 # extract as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(FILL_RULES)

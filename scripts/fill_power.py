@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import os
 import re
 import shlex
 import shutil
@@ -13,8 +12,9 @@ import time
 import tomllib
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-SCRIPT = ROOT / "scripts" / "fill_power.tcl"
+from power_session import (ROOT, SCRIPT, SessionError, combinational_arcs, environment, find_liberty,
+                           instance_power, library_cells, problems, read_clocks, read_groups)
+
 GROUPS = ("clock", "sequential", "combinational", "macro")
 
 
@@ -25,22 +25,6 @@ def say(text=""):
 def fail(text):
     say(f"FAIL fill power: {text}")
     sys.exit(1)
-
-
-# Liberty of each cell at the corner
-# A kit file is named CELL_CORNER.lib, and a view of the project's own may
-# carry only the corner's first word (lid_slice_typ.lib).
-def find_liberty(cell, corner, folders):
-    for folder in folders:
-        for name in (f"{cell}_{corner}.lib", f"{cell}_{corner.split('_')[0]}.lib"):
-            path = Path(folder) / name
-            if path.is_file():
-                return path
-    return None
-
-
-def library_cells(path):
-    return set(re.findall(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", path.read_text(), re.M))
 
 
 def netlist_cells(path):
@@ -57,51 +41,32 @@ def nominal_voltage(path):
     return float(match.group(1))
 
 
-def run_step(step, command, environment, work):
-    environment = dict(environment, POWER_STEP=step)
+def run_step(step, command, session, work):
+    session = dict(session, POWER_STEP=step)
     log = work / f"{step}.log"
     started = time.time()
     with open(log, "w") as output:
-        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment, cwd=work)
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=session, cwd=work)
     text = log.read_text()
     say(f"{step}: {time.time() - started:.0f} s, exit {result.returncode}, log {log}")
-    problems = [line.strip() for line in text.splitlines() if re.match(r"^(Error|\[ERROR|NO LIBERTY)", line)]
-    finish = {"groups": "power groups finished", "power": "power finished"}[step]
-    if result.returncode or finish not in text or problems:
+    found = problems(step, result.returncode, text)
+    if found:
         say("\n".join(text.splitlines()[-10:]))
-        fail(f"the {step} step did not finish: {'; '.join(problems[:3]) or f'exit {result.returncode}'}")
+        fail(f"the {step} step did not finish: {'; '.join(found[:3])}")
     return text
-
-
-def read_groups(path):
-    clock, register = set(), set()
-    for line in path.read_text().splitlines():
-        kind, _, name = line.partition("\t")
-        (clock if kind == "clock" else register).add(name.replace("\\", ""))
-    return clock, register
 
 
 def sum_instances(path, stdcells, clock, register):
     figures = {group: 0.0 for group in GROUPS}
     macros = {}
-    lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
-        fail(f"{path} has no header")
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != 6:
-            fail(f"{path.name} line {number} does not parse")
-        name, cell = fields[0].replace("\\", ""), fields[1]
-        total = float(fields[5]) * 1e3
-        if cell not in stdcells:
-            macros.setdefault(cell, []).append(total)
-            figures["macro"] += total
-        elif name in clock:
-            figures["clock"] += total
-        elif name in register:
-            figures["sequential"] += total
-        else:
-            figures["combinational"] += total
+    try:
+        rows = instance_power(path, stdcells, clock, register)
+    except SessionError as error:
+        fail(str(error))
+    for _, cell, group, values in rows:
+        if group == "macro":
+            macros.setdefault(cell, []).append(values[3])
+        figures[group] += values[3]
     return figures, macros
 
 
@@ -121,8 +86,15 @@ def net_groups(path, voltage):
 
 def main():
     parser = argparse.ArgumentParser(description="Power of a level on the workload's activity and an extraction")
-    parser.add_argument("--run", required=True, help="sign-off run folder of the level, or one laid out like it")
+    parser.add_argument("--run", required=True, help="the level's fill extraction folder, laid out like a sign-off run")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist",
+                        help="netlist of every instance of the level, decap and fill cells included "
+                             "(layout/final_all.v of the run, which the fill extraction writes)")
+    parser.add_argument("--period", type=float, default=8.5106, help="period of the core clock in ns")
+    parser.add_argument("--clock", default="clk_core", help="the core clock, which the constraints give --period")
+    parser.add_argument("--activity", help="the workload's activity as sign-off writes it "
+                                           "(activity/activity.tcl of the run)")
     parser.add_argument("--corner", default="typ_1p20V_25C")
     parser.add_argument("--cell-library", default="sg13g2_stdcell")
     parser.add_argument("--liberty-dir", action="append", default=[], help="folder of Liberty files")
@@ -150,9 +122,11 @@ def main():
 
     run = absolute(options.run)
     work = absolute(options.work)
-    netlist = run / "layout" / "final.v"
+    netlist = absolute(options.netlist) if options.netlist else run / "layout" / "final_all.v"
     spef = run / "parasitics" / f"{options.corner}.spef"
-    activity = run / "activity" / "activity.tcl"
+    activity = absolute(options.activity) if options.activity else run / "activity" / "activity.tcl"
+    if activity.suffix != ".tcl":
+        fail(f"--activity {activity} is not an activity file as sign-off writes it (.tcl)")
     report_path = absolute(options.signoff_report)
     needed = [SCRIPT, netlist, spef, activity, absolute(options.sdc), report_path]
     needed += [absolute(path) for path in [options.reference, options.fixed_power] if path]
@@ -160,7 +134,8 @@ def main():
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         fail(f"missing {', '.join(missing)}")
-    say(f"power of {options.top} at {options.corner}: {netlist}, {spef}, activity {activity}")
+    say(f"power of {options.top} at {options.corner}, {options.clock} at {options.period:g} ns: {netlist}, {spef}, "
+        f"activity {activity}")
     if work.exists():
         shutil.rmtree(work)
     (work / "liberty").mkdir(parents=True)
@@ -177,10 +152,7 @@ def main():
         path = find_liberty(cell, options.corner, folders)
         if path is None:
             fail(f"no Liberty of cell {cell} at {options.corner}")
-        # The macros' clock-to-output arcs are read as combinational arcs, so
-        # that the logic behind a macro output keeps its own activity.
-        text, arcs = re.subn(r"timing_type\s*:\s*(rising_edge|falling_edge)\s*;", "timing_type : combinational ;",
-                             path.read_text())
+        text, arcs = combinational_arcs(path.read_text())
         copy = work / "liberty" / path.name
         copy.write_text(text)
         liberty.append(copy)
@@ -189,16 +161,15 @@ def main():
 
     # run the two steps
     groups_text = " ".join("{%s} {%s} {%s}" % tuple(group) for group in options.net_group)
-    environment = dict(os.environ, POWER_WORK=str(work), POWER_ROOT=str(ROOT), POWER_TOP=options.top,
-                       POWER_LIBERTY=" ".join(str(path) for path in liberty), POWER_NETLIST=str(netlist),
-                       POWER_SDC=str(absolute(options.sdc)), POWER_SPEF=str(spef), POWER_ACTIVITY=str(activity),
-                       POWER_NET_GROUPS=groups_text)
+    session = environment(work=work, top=options.top, liberty=liberty, netlists=[netlist], sdc=absolute(options.sdc),
+                          period=options.period, port_commands="set_load", spef=spef, activity=activity,
+                          net_groups=groups_text)
     command = shlex.split(options.tool) + [str(SCRIPT)]
-    run_step("groups", command, environment, work)
-    text = run_step("power", command, environment, work)
+    run_step("groups", command, session, work)
+    text = run_step("power", command, session, work)
 
     # judge the annotation
-    counts = re.search(r"^PINS (\d+) UNANNOTATED (\d+)$", text, re.M)
+    counts = re.search(r"^PINS (\d+) UNANNOTATED (\d+) DRIVERS \d+$", text, re.M)
     if not counts:
         fail("the power step gave no pin count")
     pins, unannotated = int(counts.group(1)), int(counts.group(2))
@@ -208,13 +179,34 @@ def main():
     loaded = re.search(r"^LOADED UNANNOTATED (\d+)$", text, re.M)
     if not loaded or int(loaded.group(1)):
         fail(f"{loaded.group(1) if loaded else 'an unknown number of'} loaded drivers lack parasitics (parasitics.rpt)")
+    physical = sum(1 for line in netlist.read_text().splitlines() if re.match(r"\s*sg13g2_(decap|fill)_\d+\s", line))
+    say(f"{physical} decap and fill cells in the netlist")
+    if not physical:
+        fail(f"{netlist} holds no decap or fill cell")
+
+    # The constraints must take the period, and the activity must run at it.
+    try:
+        clocks = read_clocks(text)
+    except SessionError as error:
+        fail(str(error))
+    if options.clock not in [name for name, _, _, _ in clocks]:
+        fail(f"the constraints give no clock {options.clock} with a source")
+    for name, period, pin, annotated in clocks:
+        say(f"clock {name}: {period:.4f} ns in the constraints, {annotated:.4f} ns in the activity at {pin}")
+        if name == options.clock and abs(period - options.period) > 0.0005:
+            fail(f"the constraints give {name} {period:.4f} ns, not the {options.period:g} ns asked for")
+        if abs(annotated - period) > 0.01 * period:
+            fail(f"the activity runs {name} at {annotated:.4f} ns, not at its {period:.4f} ns")
 
     # sum by group
-    clock, register = read_groups(work / "groups.tsv")
+    try:
+        clock, register = read_groups(work / "groups.tsv")
+    except SessionError as error:
+        fail(str(error))
     figures, macros = sum_instances(work / "instances.tsv", stdcells, clock, register)
     report = json.loads(report_path.read_text())["figures"]
-    result = {"top": options.top, "run": str(run), "spef": str(spef), "corner": options.corner,
-              "groups_mw": figures, "macros_mw": {cell: sum(values) for cell, values in macros.items()}}
+    result = {"top": options.top, "run": str(run), "netlist": str(netlist), "spef": str(spef), "corner": options.corner,
+              "period_ns": options.period, "activity": str(activity), "groups_mw": figures, "macros_mw": {cell: sum(values) for cell, values in macros.items()}}
     own_logic = sum(figures[group] for group in GROUPS if group != "macro")
     result["own_logic_mw"] = own_logic
     signoff_own = report["power_mw"] - report["macro_power_mw"]
@@ -314,18 +306,6 @@ def main():
         value = {"total_mw": total, "own_logic_mw": own_logic}.get(name)
         if value is None:
             fail(f"--target {entry}: name total_mw or own_logic_mw")
-
-        # judge sign-off's figure plus the fill's change
-        # Sign-off's netlist leaves out the decap and fill cells, whose
-        # leakage sign-off counts from the layout, so this run's figure
-        # without fill lies a little below sign-off's. The target is judged
-        # on sign-off's figure with the change that the fill makes here.
-        if name in before:
-            signed = {"total_mw": report["power_mw"], "own_logic_mw": signoff_own}[name]
-            measured = value
-            value = signed + measured - before[name]
-            say(f"{name}: {measured:.3f} mW here with fill, {before[name]:.3f} mW without, "
-                f"{signed:.3f} mW at sign-off, so {value:.3f} mW with fill")
         verdict = "met" if value <= float(limit) else "missed"
         result["targets"][name] = {"value": value, "limit": float(limit), "verdict": verdict}
         other = f"{before[name]:.3f}" if name in before else "none"

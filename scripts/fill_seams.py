@@ -13,15 +13,14 @@ from pathlib import Path
 import klayout.db as db
 import klayout.rdb as rdb
 
+from kit_layers import KIT_LAYER_PROPERTIES, LayerMapError, fill_datatype, layer_map
+
 KIT_DRC = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc"
 TABLES = ("metal1", "metaln", "metalnfiller", "topmetal1", "topmetal1filler", "topmetal2", "topmetal2filler",
           "activfiller", "gatpolyfiller")
-FILL_DATATYPE = 22
-FILL_LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
-               "TopMetal1": 126, "TopMetal2": 134}
 RULE_PREFIX = {"Activ": "AFil.", "GatPoly": "GFil.", "Metal1": "M1Fil.", "Metal2": "M2Fil.", "Metal3": "M3Fil.",
                "Metal4": "M4Fil.", "Metal5": "M5Fil.", "TopMetal1": "TM1Fil.", "TopMetal2": "TM2Fil."}
-BOUNDARY = (189, 4)
+BOUNDARY = "prBoundary.boundary"
 SEAMS_TOP = "lid_cluster_seams"
 
 
@@ -44,22 +43,39 @@ def read_layout(path):
     return layout
 
 
-def outline(layout, cell):
-    index = layout.find_layer(*BOUNDARY)
+class Kit:
+    """Fill layers of the seams, their datatype and the outline layer."""
+
+    def __init__(self, path):
+        try:
+            sources = layer_map(path)
+            self.fill_datatype = fill_datatype(sources)
+        except LayerMapError as error:
+            raise Fault(str(error))
+        missing = [name for name in [f"{layer}.filler" for layer in RULE_PREFIX] + [BOUNDARY] if name not in sources]
+        if missing:
+            raise Fault(f"{path} has no layer {', '.join(missing)}")
+        self.fill = {layer: sources[f"{layer}.filler"] for layer in RULE_PREFIX}
+        self.boundary = sources[BOUNDARY]
+
+
+def outline(layout, cell, boundary):
+    index = layout.find_layer(*boundary)
     if index is not None and not cell.shapes(index).is_empty():
         return cell.bbox_per_layer(index)
     return cell.bbox()
 
 
 class Levels:
-    def __init__(self, layout, top_name, slice_name):
+    def __init__(self, layout, top_name, slice_name, kit):
         self.layout = layout
+        self.kit = kit
         self.top = layout.cell(top_name)
         self.slice = layout.cell(slice_name)
         if self.top is None or self.slice is None:
             raise Fault(f"no cell {top_name if self.top is None else slice_name} in the layout")
-        self.cluster_box = outline(layout, self.top)
-        self.slice_box = outline(layout, self.slice)
+        self.cluster_box = outline(layout, self.top, kit.boundary)
+        self.slice_box = outline(layout, self.slice, kit.boundary)
 
         # find the slice placements
         placements = []
@@ -81,8 +97,8 @@ class Levels:
         return f"slice at {box.left * self.layout.dbu:.2f},{box.bottom * self.layout.dbu:.2f}"
 
     def fill_layers(self):
-        return {name: index for name, number in FILL_LAYERS.items()
-                for index in [self.layout.find_layer(number, FILL_DATATYPE)] if index is not None}
+        return {name: index for name, source in self.kit.fill.items()
+                for index in [self.layout.find_layer(*source)] if index is not None}
 
 
 # Strips
@@ -172,7 +188,7 @@ def flatten(levels, rows, abut, width_um, target, fill_target):
             shapes = db.Region(db.RecursiveShapeIterator(levels.layout, levels.top, index, area, True))
             shapes.transform(mirror)
             flat_top.shapes(flat.layer(info)).insert(shapes)
-            if info.datatype == FILL_DATATYPE:
+            if info.datatype == levels.kit.fill_datatype:
                 fill_top.shapes(fill.layer(info)).insert(shapes)
             copied += shapes.count()
     flat.write(str(target))
@@ -275,7 +291,7 @@ def check(arguments):
 
     # read the merged layout
     report(f"reading {arguments.gds}")
-    levels = Levels(read_layout(arguments.gds), arguments.top, arguments.slice)
+    levels = Levels(read_layout(arguments.gds), arguments.top, arguments.slice, Kit(arguments.layer_properties))
     dbu = levels.layout.dbu
     report(f"{arguments.top}: {levels.cluster_box.to_dtype(dbu)}, {len(levels.placements)} placements of "
            f"{arguments.slice} ({levels.slice_box.width() * dbu:.2f} x {levels.slice_box.height() * dbu:.2f} um)")
@@ -351,12 +367,12 @@ def check(arguments):
 
 # Fault
 def fault(arguments):
-    levels = Levels(read_layout(arguments.gds), arguments.top, arguments.slice)
+    levels = Levels(read_layout(arguments.gds), arguments.top, arguments.slice, Kit(arguments.layer_properties))
     layout = levels.layout
     dbu = layout.dbu
-    if arguments.layer not in FILL_LAYERS:
+    if arguments.layer not in levels.kit.fill:
         raise Fault(f"no fill layer {arguments.layer}")
-    index = layout.find_layer(FILL_LAYERS[arguments.layer], FILL_DATATYPE)
+    index = layout.find_layer(*levels.kit.fill[arguments.layer])
     if index is None:
         raise Fault(f"the layout holds no {arguments.layer} fill")
 
@@ -393,7 +409,7 @@ def fault(arguments):
         child = instance.cell
         if child.bbox_per_layer(index).empty():
             continue
-        if all(layout.get_info(other).datatype == FILL_DATATYPE or child.bbox_per_layer(other).empty()
+        if all(layout.get_info(other).datatype == levels.kit.fill_datatype or child.bbox_per_layer(other).empty()
                for other in layout.layer_indexes()):
             elements.append(("instance", instance, instance.bbox()))
     if not elements:
@@ -433,12 +449,14 @@ def main():
     command.add_argument("--jobs", type=int, default=6)
     command.add_argument("--out", required=True)
     command.add_argument("--expect", metavar="JSON", help="fault record that the check must find")
+    command.add_argument("--layer-properties", default=KIT_LAYER_PROPERTIES, help="the kit's KLayout layer properties")
 
     command = commands.add_parser("fault")
     command.add_argument("--gds", required=True)
     command.add_argument("--top", required=True)
     command.add_argument("--slice", required=True)
-    command.add_argument("--layer", default="Metal2", choices=sorted(FILL_LAYERS))
+    command.add_argument("--layer", default="Metal2", choices=sorted(RULE_PREFIX))
+    command.add_argument("--layer-properties", default=KIT_LAYER_PROPERTIES, help="the kit's KLayout layer properties")
     command.add_argument("--out", required=True)
 
     arguments = parser.parse_args()

@@ -53,12 +53,18 @@ FILL_CLUSTER_MODES := --top lid_cluster --sdc func=constraints/cluster_func.sdc 
 	--liberty fast=$(FILL_SLICE_VIEWS)/lid_slice_fast.lib
 FILL_COMPARE := --label 'with fill' --reference-label 'without fill'
 
+# Power runs at the core clock's period on the workload's activity of each
+# level's sign-off run. A grade sets the period and names its own workload's
+# activity files.
+FILL_POWER_PERIOD ?= 8.5106
+FILL_SLICE_ACTIVITY ?= $(FILL_SLICE_RUN)/activity/activity.tcl
+FILL_CLUSTER_ACTIVITY ?= $(FILL_CLUSTER_RUN)/activity/activity.tcl
 FILL_POWER = python3 scripts/fill_power.py --tool '$(FILL_POWER_TOOL)' --liberty-dir $(PLATFORM_DIR)/lib \
 	--liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --liberty-dir views \
-	--liberty-dir $(FILL_SLICE_VIEWS)
-FILL_POWER_SLICE := --top lid_slice --sdc constraints/slice_func.sdc \
+	--liberty-dir $(FILL_SLICE_VIEWS) --period $(FILL_POWER_PERIOD)
+FILL_POWER_SLICE := --top lid_slice --sdc constraints/slice_func.sdc --activity $(FILL_SLICE_ACTIVITY) \
 	--signoff-report $(FILL_SLICE_RUN)/report.json
-FILL_POWER_CLUSTER := --top lid_cluster --sdc constraints/cluster_func.sdc \
+FILL_POWER_CLUSTER := --top lid_cluster --sdc constraints/cluster_func.sdc --activity $(FILL_CLUSTER_ACTIVITY) \
 	--signoff-report $(FILL_CLUSTER_RUN)/report.json --fixed-power signoff/cluster_common.toml \
 	--net-group dose 'dose_in[*] dose_out[*]' 'u_dose_pipe.*/D u_dose_pipe.*/Q' \
 	$(foreach index,0 1 2 3,--net-group link_slice$(index) '' 'u_slice$(index)/link_*')
@@ -127,7 +133,9 @@ fill-timing: fill-parasitics
 	$(call fill_verdict,fill timing)
 
 # power on the workload without and with the fill
-# Without fill, each level must come within 1% of sign-off's figures.
+# Each run reads the netlist with the decap and fill cells that the
+# extraction writes. Without fill, each level must come within 1% of
+# sign-off's figures, and with fill, its own figures must meet the targets.
 fill-power: fill-parasitics
 	@failed=""; \
 	$(call fill_step,$(FILL_WORK)/logs/slice_power_nofill.log,$(FILL_POWER) $(FILL_POWER_SLICE) \

@@ -15,29 +15,13 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "tests" / "scan"))
 
 import netlist  # noqa: E402
+from power_session import (SCRIPT, SessionError, combinational_arcs, environment, find_liberty,  # noqa: E402
+                           instance_power, library_cells, problems, read_clocks, read_groups)
 from scan_shift import fail, run_command, say, simulate, snapshot  # noqa: E402
 
-SCRIPT = ROOT / "scripts" / "idle_power.tcl"
 BENCH = ROOT / "tests" / "power" / "idle_power_tb.sv"
 GROUPS = ("clock", "sequential", "combinational", "macro")
 TOP_LEVEL = ""
-
-
-# Liberty of each cell at the corner
-# A kit file is named CELL_CORNER.lib, and a view of the project's own may
-# carry only the corner's first word (lid_rx_phy_typ.lib).
-def find_liberty(cell, corner, folders):
-    names = [f"{cell}_{corner}.lib", f"{cell}_{corner.split('_')[0]}.lib"]
-    for folder in folders:
-        for name in names:
-            path = Path(folder) / name
-            if path.is_file():
-                return path
-    return None
-
-
-def library_cells(path):
-    return set(re.findall(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", Path(path).read_text(), re.M))
 
 
 # tie the ports the bench leaves
@@ -98,41 +82,15 @@ def run_tool(command, work, timeout, log):
     return result.returncode, result.stdout
 
 
-def read_groups(path):
-    clock, register = set(), set()
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        kind, _, name = line.partition("\t")
-        if kind not in ("clock", "register") or not name:
-            fail(f"{path.name} line {number} does not parse: {line.strip()}")
-        (clock if kind == "clock" else register).add(name.replace("\\", ""))
-    return clock, register
-
-
 def read_instances(path, stdcells, blocks, clock, register):
     sums = {}
-    lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
-        fail(f"{path.name} has no header")
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        try:
-            name, cell = fields[:2]
-            values = [float(value) * 1e3 for value in fields[2:]]
-        except ValueError:
-            values = []
-        if len(fields) != 6 or len(values) != 4:
-            fail(f"{path.name} line {number} does not parse: {line.strip()}")
-        name = name.replace("\\", "")
+    try:
+        rows = instance_power(path, stdcells, clock, register)
+    except SessionError as error:
+        fail(str(error))
+    for name, cell, group, values in rows:
         head = name.split("/")[0]
         level = head if "/" in name and head in blocks else TOP_LEVEL
-        if cell not in stdcells:
-            group = "macro"
-        elif name in clock:
-            group = "clock"
-        elif name in register:
-            group = "sequential"
-        else:
-            group = "combinational"
         key = (level, group, cell if group == "macro" else "")
         entry = sums.setdefault(key, [0.0] * 5)
         entry[0] += 1
@@ -244,15 +202,12 @@ def main():
             fail(f"no Liberty of cell {cell} at {arguments.corner}")
         liberty.append(path)
     # For the power step the macros' clock-to-output arcs are read as
-    # combinational arcs. Behind an edge arc the timer leaves the logic that a
-    # macro output drives without the simulated activity, as if nothing had
-    # been annotated there. The groups step reads the kit's files, so that no
+    # combinational arcs. The groups step reads the kit's files, so that no
     # clock passes through a macro.
     (work / "liberty").mkdir()
     kit_liberty = list(liberty)
     for index, path in enumerate(liberty[1:], 1):
-        text, arcs = re.subn(r"timing_type\s*:\s*(rising_edge|falling_edge)\s*;", "timing_type : combinational ;",
-                             path.read_text())
+        text, arcs = combinational_arcs(path.read_text())
         if arcs:
             liberty[index] = work / "liberty" / path.name
             liberty[index].write_text(text)
@@ -286,61 +241,47 @@ def main():
     say(f"activity: {dump.stat().st_size / 1e6:.1f} MB, {bits} signals, {unknown} unknown when the window opens")
 
     # compute power
-    environment = {"IDLE_WORK": str(work), "IDLE_ROOT": str(ROOT), "IDLE_TOP": top.name,
-                   "IDLE_NETLISTS": " ".join(str(path.resolve()) for path in
-                                             ([block_copy] if block_copy else []) + [netlist_copy]),
-                   "IDLE_SPEF": str(spef_copy.resolve()),
-                   "IDLE_BLOCK_SPEF": str(block_spef_copy.resolve()) if block_spef_copy else "",
-                   "IDLE_BLOCK_INSTANCES": " ".join(blocks),
-                   "IDLE_SDC": str(Path(arguments.sdc).resolve()),
-                   "IDLE_SCOPE": "idle_power_tb/harness/dut", "IDLE_VCD": str(dump)}
-    os.environ.update(environment)
+    os.environ.update(environment(
+        work=work, top=top.name,
+        netlists=[path.resolve() for path in ([block_copy] if block_copy else []) + [netlist_copy]],
+        sdc=Path(arguments.sdc).resolve(), period=arguments.period, port_commands="set_load set_driving_cell",
+        spef=spef_copy.resolve(), block_spef=block_spef_copy.resolve() if block_spef_copy else "",
+        block_instances=blocks, activity=dump, scope="idle_power_tb/harness/dut"))
     outputs = {}
-    for step, finish in (("groups", "idle power groups finished"), ("power", "idle power finished")):
-        os.environ["IDLE_STEP"] = step
-        os.environ["IDLE_LIBERTY"] = " ".join(str(path.resolve())
-                                              for path in (kit_liberty if step == "groups" else liberty))
+    for step in ("groups", "power"):
+        os.environ["POWER_STEP"] = step
+        os.environ["POWER_LIBERTY"] = " ".join(str(path.resolve())
+                                               for path in (kit_liberty if step == "groups" else liberty))
         log = work / f"{step}.log"
         say(f"{step}: log in {log}")
         returncode, output = run_tool(shlex.split(arguments.power_tool) + [str(SCRIPT)], work,
                                       arguments.timeout, log)
-        problems = [line.strip() for line in output.splitlines()
-                    if re.match(r"^(Error|\[ERROR)", line) or line.startswith("NO LIBERTY")]
-        if returncode != 0:
-            problems.append(f"the timer exited with {returncode}")
-        if finish not in output:
-            problems.append(f"the {step} step did not finish")
-        if problems:
+        found = problems(step, returncode, output)
+        if found:
             say("\n".join(output.splitlines()[-15:]))
-            fail("; ".join(problems[:5]))
+            fail("; ".join(found[:5]))
         outputs[step] = output
 
     # judge the run
     counts = None
-    clocks = []
     for line in outputs["power"].splitlines():
         match = re.match(r"^PINS (\d+) UNANNOTATED (\d+) DRIVERS (\d+)$", line)
         if match:
             counts = [int(value) for value in match.groups()]
-        elif line.startswith("CLOCK "):
-            clocks.append(line.split()[1:])
     if counts is None:
         fail("the power step gave no pin count")
 
     # The simulated clocks must run at the constraints' periods.
+    try:
+        clocks = read_clocks(outputs["power"])
+    except SessionError as error:
+        fail(str(error))
     if not clocks:
         fail("the power step names no clock")
-    for fields in clocks:
-        if len(fields) != 4:
-            fail(f"clock line does not parse: CLOCK {' '.join(fields)}")
-        name, period, pin, density = fields
-        try:
-            simulated = 2.0 / float(density) * 1e9 if float(density) > 0 else float("inf")
-        except ValueError:
-            fail(f"clock line does not parse: CLOCK {' '.join(fields)}")
-        say(f"clock {name}: {simulated:.4f} ns simulated at {pin}, {float(period):.4f} ns constrained")
-        if abs(simulated - float(period)) > 0.01 * float(period):
-            fail(f"clock {name} runs at {simulated:.4f} ns in the simulation, not {float(period):.4f} ns")
+    for name, period, pin, simulated in clocks:
+        say(f"clock {name}: {simulated:.4f} ns simulated at {pin}, {period:.4f} ns constrained")
+        if abs(simulated - period) > 0.01 * period:
+            fail(f"clock {name} runs at {simulated:.4f} ns in the simulation, not {period:.4f} ns")
     pins, unannotated, drivers = counts
     say(f"activity on {pins - unannotated} of {pins} pins ({100.0 * unannotated / max(pins, 1):.2f}% without)")
     if unannotated > arguments.max_unannotated / 100.0 * pins:
@@ -357,7 +298,10 @@ def main():
              f"(parasitics.rpt)")
 
     # sum by level and group
-    clock, register = read_groups(work / "groups.tsv")
+    try:
+        clock, register = read_groups(work / "groups.tsv")
+    except SessionError as error:
+        fail(str(error))
     sums = read_instances(work / "instances.tsv", stdcells, set(blocks), clock, register)
     fixed = fixed_power(arguments.fixed_power) if arguments.fixed_power else {}
     results = {"top": top.name, "corner": arguments.corner, "netlist": str(arguments.netlist),

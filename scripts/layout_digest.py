@@ -5,22 +5,20 @@ import argparse
 import csv
 import hashlib
 import json
-import os
 import re
 import sys
 import time
-import xml.etree.ElementTree as ElementTree
 from collections import Counter, defaultdict
 from pathlib import Path
 
 import klayout.db as db
 
+from kit_layers import KIT_LAYER_PROPERTIES, LayerMapError, fill_datatype, layer_map
+
 BACK_END = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
             "TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
-LAYER_PROPERTIES = "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
 TILE_UM = 250
 PLACEMENT_STATUS = ("PLACED", "FIXED", "COVER")
-FILL_DATATYPE = 22
 
 
 class Fault(Exception):
@@ -49,28 +47,24 @@ def digest_of(value):
 
 # Layer names
 def layer_names():
-    path = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / LAYER_PROPERTIES
     try:
-        entries = ElementTree.parse(path).getroot().iter("properties")
-    except (OSError, ElementTree.ParseError) as error:
+        sources = layer_map()
+        datatype = fill_datatype(sources)
+    except LayerMapError as error:
         raise Fault(f"layer names: {error}")
-    names = {}
-    for entry in entries:
-        match = re.match(r"\s*(\d+)/(\d+)", entry.findtext("source") or "")
-        if match and entry.findtext("name"):
-            names[(int(match[1]), int(match[2]))] = entry.findtext("name").strip()
+    names = {source: name for name, source in sources.items()}
     stack = {}
     for (layer, _), name in names.items():
         if name.split(".")[0] in BACK_END:
             stack[layer] = name.split(".")[0]
     if sorted(set(stack.values())) != sorted(BACK_END):
-        raise Fault(f"{path}: back-end layers not all found")
-    return names, stack
+        raise Fault(f"{KIT_LAYER_PROPERTIES}: back-end layers not all found")
+    return names, stack, datatype
 
 
 class LayerNames:
     def __init__(self):
-        self.names, self.back_end = layer_names()
+        self.names, self.back_end, self.fill_datatype = layer_names()
 
     # A layer's stack follows its GDS layer number, so every datatype of it,
     # fill included, counts with it. Activ and GatPoly fill are then base
@@ -523,7 +517,8 @@ def masks(arguments):
     # fail on metal fill made again on a layer whose drawn shapes did not change
     drawn = {(row["gds"], layer_order(row["layer"])[0]) for row in rows if layer_order(row["layer"])[1] == 0}
     refilled = [f"{row['gds']} {row['layer']} {row['name']}" for row in rows
-                if layer_order(row["layer"])[1] == FILL_DATATYPE and (row["gds"], layer_order(row["layer"])[0]) not in drawn]
+                if layer_order(row["layer"])[1] == names.fill_datatype
+                and (row["gds"], layer_order(row["layer"])[0]) not in drawn]
     if refilled:
         return 1, f"FAIL fill differs on layers that the change does not touch: {', '.join(refilled)}"
     return 0, f"PASS {len(rows)} back-end layers differ from the release, no base layer"

@@ -7,10 +7,11 @@ import fnmatch
 import json
 import multiprocessing
 import sys
-import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 import klayout.db as db
+
+from kit_layers import LayerMapError, layer_map, lef_macros
 
 LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 REST = "logic and channels"
@@ -51,35 +52,6 @@ def kit_rules(path, layer):
         fail(f"{path} has no density window size MFil_h_w")
     result["size"] = float(values["MFil_h_w"])
     return result
-
-
-def layer_map(path):
-    """GDS layer and datatype of every named layer in the kit's layer properties."""
-    sources = {}
-    try:
-        root = ElementTree.parse(path).getroot()
-    except ElementTree.ParseError as error:
-        fail(f"{path} cannot be parsed: {error}")
-    for node in root.iter("properties"):
-        name = node.findtext("name")
-        source = node.findtext("source")
-        if name and source and "/" in source:
-            layer, datatype = source.split("@")[0].split("/")
-            sources[name.strip()] = (int(layer), int(datatype))
-    return sources
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def kit_windows(chip, size):
@@ -363,11 +335,12 @@ def main():
         if "=" not in text:
             fail(f"--area {text} is not NAME=CELLS")
         patterns.append(tuple(text.split("=", 1)))
-    names = layer_map(args.layer_properties)
-    if not names:
-        fail(f"{args.layer_properties} names no layers")
+    try:
+        names = layer_map(args.layer_properties)
+    except LayerMapError as error:
+        fail(str(error))
     rules = {layer: kit_rules(Path(args.rule_values), layer) for layer in LAYERS}
-    sizes = lef_sizes(args.lef)
+    sizes = {name: macro["size"] for name, macro in lef_macros(args.lef).items() if macro["size"]}
 
     # measure each design
     rows, class_rows, window_rows = [], [], []

@@ -259,7 +259,7 @@ CLUSTER_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMet
 
 $(CLUSTER)/stamps/fill.in: $(CLUSTER)/stamps/gds.done FORCE
 	$(call content_stamp,$(CLUSTER)/final/$(CLUSTER_TOP).gds $(CLUSTER)/final/$(CLUSTER_TOP).def $(SLICE)/final/lid_slice.def \
-	  $(FLOW_COMMON)/fill.py,$(subst ',,$(CLUSTER_FILL_OPTIONS)))
+	  $(FLOW_COMMON)/fill.py scripts/kit_layers.py,$(subst ',,$(CLUSTER_FILL_OPTIONS)))
 
 $(CLUSTER)/stamps/fill.done: $(CLUSTER)/stamps/fill.in
 	rm -rf $(CLUSTER)/fill
@@ -275,7 +275,7 @@ $(CLUSTER)/stamps/fill.done: $(CLUSTER)/stamps/fill.in
 # region
 fill-pictures: $(CLUSTER)/fill_corner.png
 
-$(CLUSTER)/fill_corner.png: $(CLUSTER)/stamps/fill.done $(FLOW_COMMON)/fill_picture.py
+$(CLUSTER)/fill_corner.png: $(CLUSTER)/stamps/fill.done $(FLOW_COMMON)/fill_picture.py scripts/kit_layers.py
 	$(FILL_PYTHON) $(FLOW_COMMON)/fill_picture.py --gds $(CLUSTER_FILL) --top $(CLUSTER_TOP) --box 530,1015,590,1090 \
 	  --layers Metal3,Metal4 --layer-properties $(FILL_LAYERS) --out $@
 

@@ -7,10 +7,12 @@ import multiprocessing
 import re
 import sys
 import time
-import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 import klayout.db as db
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from kit_layers import LayerMapError, layer_map, lef_macros  # noqa: E402
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOP_METALS = ["TopMetal1", "TopMetal2"]
@@ -60,42 +62,16 @@ def kind_of(layer):
 
 
 # Layer numbers from the kit's layer properties
-def layer_map(path):
-    sources = {}
+def fill_sources(path):
     try:
-        root = ElementTree.parse(path).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        fail(f"{path} cannot be read: {error}")
-    for node in root.iter("properties"):
-        name = node.findtext("name")
-        source = node.findtext("source")
-        if name and source and "/" in source:
-            layer, datatype = source.split("@")[0].split("/")
-            sources[name.strip()] = (int(layer), int(datatype))
+        sources = layer_map(path)
+    except LayerMapError as error:
+        fail(str(error))
     for layer in ["Activ"] + METALS:
         for kind in ("drawing", "filler", "nofill"):
             if f"{layer}.{kind}" not in sources:
                 fail(f"{path} has no layer {layer}.{kind}")
     return sources
-
-
-# LEF sizes and classes of the cells
-def lef_cells(paths):
-    cells = {}
-    for path in paths:
-        macro = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-                cells[macro] = {"size": None, "class": None}
-            elif macro and words[:1] == ["SIZE"]:
-                cells[macro]["size"] = (float(words[1]), float(words[3]))
-            elif macro and words[:1] == ["CLASS"]:
-                cells[macro]["class"] = words[1]
-            elif words[:1] == ["END"] and words[1:2] == [macro]:
-                macro = None
-    return cells
 
 
 # DEF reading
@@ -380,8 +356,8 @@ def main():
     start = time.time()
 
     # read the layout, the DEF and the cells
-    names = layer_map(args.layer_properties)
-    cells = lef_cells(args.lef)
+    names = fill_sources(args.layer_properties)
+    cells = lef_macros(args.lef)
     layers = args.layers.split(",")
     for layer in layers:
         if layer not in ["Activ"] + METALS:

@@ -3,24 +3,16 @@
 
 import argparse
 import sys
-import xml.etree.ElementTree as ElementTree
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from kit_layers import LayerMapError, layer_map  # noqa: E402
+
 # drawn shapes in full colours, fill in light ones
 COLORS = {"drawing": [0x2050c0, 0x30a030, 0x8040c0], "filler": [0xf09090, 0xf0c080, 0xe090d0]}
-
-
-def layer_map(path):
-    sources = {}
-    for node in ElementTree.parse(path).getroot().iter("properties"):
-        name = node.findtext("name")
-        source = node.findtext("source")
-        if name and source and "/" in source:
-            layer, datatype = source.split("@")[0].split("/")
-            sources[name.strip()] = (int(layer), int(datatype))
-    return sources
 
 
 def main():
@@ -35,7 +27,11 @@ def main():
     args = parser.parse_args()
 
     # read the layout
-    names = layer_map(args.layer_properties)
+    try:
+        names = layer_map(args.layer_properties)
+    except LayerMapError as error:
+        print(f"FAIL {error}")
+        return 1
     view = lay.LayoutView()
     view.load_layout(args.gds, True)
     layout = view.cellview(0).layout()

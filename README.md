@@ -146,9 +146,6 @@ Open, with nothing listed in the sign-off configurations:
   since a column through every layer left two west windows under the kit's
   25%. The fill extraction takes the fill as grounded metal, an upper
   bound; floating fill was not extracted.
-- The fill power run reads sign-off's netlist, which leaves out the decap
-  and fill cells, so its figures with fill are sign-off's figure plus the
-  fill's change, not a run of their own.
 - Release 1.3's documents called sign-off's clock arrival the mean at the
   port registers; it is the mean over every clock sink (1,700 in the slice,
   1,312 in the cluster), 25 to 35 ps later at slow. The 1.4 documents say
