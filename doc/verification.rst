@@ -75,7 +75,9 @@ Checks in every run
 * Every receive path error that a run waits for is timed from the edge that
   captured the word raising it, and must set its flag 41.5 to 58.6 ns after
   it. Every clear of set flags must act 57.5 to 74.6 ns after the edge that
-  captured its header (specification, Status flags).
+  captured its header (specification, Status flags). These are the figures
+  at 117.5 MHz, and the bench derives them from its period (The 130 MHz
+  grade, below).
 * The single slice's outputs and events are checked as given below.
 * A watchdog ends the run at 5 ms of simulated time.
 
@@ -92,8 +94,8 @@ runs, encodes it as the specification's bit order requires and decodes it
 with its own reference decoder, which keeps the history of each stripe with
 each slot's row number and width. Lines without rows are blank, with a row
 start while the slice is enabled. Rows are queued so that their packets leave
-the receiver at least 300 cycles before their lines, which makes them on time
-(specification, Line timing).
+the receiver at least 300 cycles before their lines (305 at 130 MHz), which
+makes them on time (specification, Line timing).
 
 The single slice
 ~~~~~~~~~~~~~~~~
@@ -169,7 +171,8 @@ Verilator, and each prints ``FIGURE cycles``.
      - Case ``workload``, 200 lines of full-width rows of all four stripes at
        128 cycles a line, coded at 1.8985:1 with every header and padding
        bit counted, the link at 99.0%. Prints ``FIGURE pixels_per_cycle``.
-       Its activity gives the power.
+       Its activity gives the power. ``+case=NAME`` plays another workload
+       case.
      - Stream format, Line timing
      - 2
    * - ``+test=cases +cases=modes,narrow_1,narrow_2,odd_spacing,``
@@ -378,7 +381,7 @@ Figures
      - 26,316
    * - Receive path error to its flag, after the capture edge
      - ``status``, ``sweep``
-     - 43.5 to 48.9 ns, and 41.6 to 49.7 ns
+     - 42.9 to 48.9 ns, and 41.6 to 49.7 ns
    * - Clear after the header's capture edge
      - ``status``, ``sweep``
      - 57.5 to 65.9 ns, and 57.5 to 65.4 ns
@@ -454,15 +457,197 @@ low cycle and high again, whose outcome is the same in both releases, was
 seen to fail once with the low cycle taken out. These checks were written
 from the specification, without the RTL change.
 
+The 130 MHz grade
+-----------------
+
+Release 1.5 adds a grade of ``clk_core`` at 130 MHz (7.6923 ns), while
+``rx_clk`` stays at 16 ns. The bench runs at either period, and at 8.5106 ns
+every figure that it derives equals the one it replaces. Each run of the
+117.5 MHz list prints the same log as before the change, line for line.
+
+Cases
+~~~~~
+
+A case that was scheduled for 8.5106 ns arrives late at 7.6923 ns, because
+its lines come sooner while its words still take 16 ns each. The case
+generator therefore takes the core period (``--period``, 8.5106 ns by
+default), and writes a grade copy ``NAME_130`` of every case that the bench
+plays. A copy holds the same rows as its case, scheduled by the reference
+model for 7.6923 ns. Run without names, the generator writes every case of
+both grades, and CI compares them all with ``tests/cases``.
+
+The workload of 117.5 MHz is coded at 1.8985:1, which at 130 MHz carries at
+most 2e9 x 1.8985 / 130e6 = 29.2 pixels a cycle, below the goal of 31.9.
+The grade's own workload is coded at 2.1:1 or better.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Contents
+   * - ``workload_130``
+     - 200 lines of full-width rows of all four stripes at 128 cycles a line,
+       coded at 2.1011:1, the link at 99.0% (60.92 of 61.54 words a line)
+   * - ``workload_130_1p9``
+     - The rows of ``workload`` at 1.8985:1, with lines 141 cycles apart,
+       the link at 99.5% (67.42 of 67.79 words a line)
+   * - ``modes_130`` to ``small_packets_130``, ``reset_traffic_130``
+     - The rows of each case of the ``cases`` run and of ``reset_traffic``
+
+The spacing of ``workload_130_1p9`` is the time that the input needs for a
+line. A line of 4,096 pixels at 1.8985:1 takes 67.42 words with its framing,
+which arrive in 67.42 x 16 ns = 1,078.7 ns, or 140.2 cycles at 7.6923 ns, so
+the lines are 141 cycles apart.
+
+Bench changes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - Run ``workload`` takes its case from ``+case=NAME``, ``workload`` by
+       default
+     - The grade's workload is a case of its own
+   * - The bench's own rows are queued 256 cycles and 374 ns ahead of their
+       lines (300 cycles at 117.5 MHz, 305 at 130 MHz)
+     - The on-time rule is 256 ``clk_core`` cycles in both grades
+       (specification, 130 MHz grade), while the words queued ahead of a
+       packet at the receiver take 16 ns each
+   * - Lines are not compared for 681 ns (80 cycles at 117.5 MHz) while the
+       bench's stripe configuration packets travel
+     - The packets travel on ``rx_clk``
+   * - The latency ranges of receive path errors, clears and lane enables
+       are derived from the period, as the table below gives
+     - Each range is one or two ``rx_clk`` periods and a number of
+       ``clk_core`` periods (specification, Status flags)
+   * - Waits and time-outs for the receive side keep their time: a flag
+       40 cycles, a clear and a lane change 100, a frame error with its
+       clear 120, the check that a lost clear stays lost 100, an overflow
+       probe 16, the link stop and a full queue 200, and the quiet queue
+       before an overflow 40, each counted at 117.5 MHz
+     - They wait for words and crossings on ``rx_clk``
+   * - In run ``test_mode`` the probe word ends 0.4 ns before the second
+       ``clk_core`` edge after it starts, where two periods are shorter
+       than 16.8 ns (14.58 ns at 130 MHz). At 117.5 MHz it is held for the
+       whole ``rx_clk`` cycle as before
+     - In test mode the receive domain samples the receiver at every
+       ``clk_core`` edge, and a word of 16 ns meets two of them at
+       7.6923 ns, so the check that it is taken exactly once would fail on
+       the bench's own stimulus
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 21 21
+
+   * - Latency after the capture edge
+     - Derivation
+     - 117.5 MHz
+     - 130 MHz
+   * - Receive path error to its flag
+     - 16 ns and 3 to 5 periods
+     - 41.5 to 58.6 ns
+     - 39.0 to 54.5 ns
+   * - Lane enables
+     - 32 ns and 2 to 4 periods
+     - 49.0 to 66.0 ns
+     - 47.3 to 62.8 ns
+   * - Clear
+     - 32 ns and 3 to 5 periods
+     - 57.5 to 74.6 ns
+     - 55.0 to 70.5 ns
+
+Lower bounds are rounded down to 0.1 ns and upper bounds to the nearest
+0.1 ns, which gives the specification's figures at 117.5 MHz. Counts that
+stand for ``clk_core`` cycles of the specification stay as they are: the row
+start 36 cycles after the line, the flags of a line 27 cycles after it,
+``rx_reset`` 18 to 23 cycles after a reset, the line spacings that are 8W
+cycles, and the 264 cycles (the on-time rule's 256 and 8 of margin) by which
+a packet counts as on time after ``rx_rst_n``. The stream
+of a case still starts 40 cycles after the release, which covers the 16
+``clk_core`` cycles of ``rx_reset`` and the receive domain's first four
+``rx_clk`` edges at either period.
+
+Runs of the grade
+~~~~~~~~~~~~~~~~~
+
+The grade's design descriptions, ``designs/slice_130.json`` and
+``designs/cluster_130.json``, give ``clk_core`` at 7.6923 ns, so the sign-off
+command adds ``+period_ns=7.6923``. Their runs are those of the table in
+Runs, with these three on the grade's cases. All twelve take about 3 s
+together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 100
+
+   * - Plusargs
+   * - ``+test=workload +case=workload_130``
+   * - ``+test=cases +cases=modes_130,narrow_1_130,narrow_2_130,``
+       ``odd_spacing_130,decode_errors_130,malformed_130,sequence_130,``
+       ``config_130,overflow_130,small_packets_130``
+   * - ``+test=case_resets +seed=1 +case=reset_traffic_130``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at 130 MHz
+     - Run
+     - Value
+   * - ``pixels_per_cycle``
+     - ``workload_130``
+     - 32.0 at 2.1011:1 (goal 31.9)
+   * - ``cycles``
+     - ``workload_130``
+     - 26,320
+   * - Receive path error to its flag
+     - ``status``, ``sweep``
+     - 40.9 to 46.5 ns, and 39.3 to 46.6 ns
+   * - Clear after the header's capture edge
+     - ``status``, ``sweep``
+     - 55.1 to 62.7 ns, and 55.2 to 62.6 ns
+   * - Lane enables after the header's capture edge
+     - ``status``, ``sweep``
+     - 47.5 to 54.3 ns, and 47.5 to 54.9 ns
+   * - Trials that met the clear in the same cycle
+     - ``same_cycle_clear``
+     - 3 of 17
+   * - Free words of a queue whose slice waits for its line
+     - ``edges``
+     - 20 of 256, on every queue, with even and odd pointers
+
+The 1.9:1 workload
+~~~~~~~~~~~~~~~~~~
+
+Case ``workload_130_1p9`` is not a sign-off run. Run it with::
+
+  scripts/workload_130_1p9.sh
+
+The script builds the bench in ``build/bench/workload_130_1p9``, runs
+``+test=workload +case=workload_130_1p9`` at 7.6923 ns and prints the
+figure. It fails unless the run ends with ``BENCH PASS`` and prints
+``FIGURE pixels_per_cycle``. Every line matches, so the figure is
+4,096 / 141 = 29.05 pixels a cycle. ``PERIOD=NS`` runs it at another period.
+At 7.0 ns, shorter than the period that the case was scheduled for, the rows
+come too late and the script fails.
+
 Running the bench
 -----------------
 
 Build it in Verilator from the project's root with the file list and run one
-line of the table::
+line of the table, at the period of its grade::
 
-  verilator --binary --timing -j 4 --top-module lid_cluster_tb \
+  verilator --binary --timing -Wno-fatal -j 4 --top-module lid_cluster_tb \
     -Mdir build/tb/obj -f tb/lid_cluster_tb.f -o sim
   build/tb/obj/sim +test=workload +period_ns=8.5106
+  build/tb/obj/sim +test=workload +case=workload_130 +period_ns=7.6923
+
+The kit's SRAM models raise width warnings, which stop the build without
+``-Wno-fatal``.
 
 The same file list runs in the four-state simulator. ``+verbose`` prints the
 status flags, the lane enables and the packets near each reset.

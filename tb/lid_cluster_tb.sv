@@ -18,13 +18,8 @@ module lid_cluster_tb;
   localparam int PRINT_LIMIT = 80;
   localparam longint NEVER = longint'(1) << 62;
 
-  // latencies of the specification, in ns after the capture edge
-  localparam real RX_ERROR_MIN_NS = 41.5;
-  localparam real RX_ERROR_MAX_NS = 58.6;
-  localparam real LANE_MIN_NS = 49.0;
-  localparam real LANE_MAX_NS = 66.0;
-  localparam real CLEAR_MIN_NS = 57.5;
-  localparam real CLEAR_MAX_NS = 74.6;
+  // the clk_core period of the locked grade
+  localparam real LOCKED_PERIOD_NS = 8.5106;
 
   // A line sampled at the end of cycle n raises its events at the slice
   // pins in cycle n + 25, and they set the flags from cycle n + 27.
@@ -119,6 +114,29 @@ module lid_cluster_tb;
     printed++;
   endfunction
 
+  // Latencies of the specification, in ns after the capture edge. Each is
+  // one or two rx_clk periods and a number of clk_core periods. Lower bounds
+  // are rounded down to 0.1 ns and upper ones to the nearest 0.1 ns, which
+  // gives the specification's figures at 117.5 MHz.
+  real rx_error_min_ns;
+  real rx_error_max_ns;
+  real lane_min_ns;
+  real lane_max_ns;
+  real clear_min_ns;
+  real clear_max_ns;
+
+  function automatic real latency_ns(int rx_periods, int core_periods, bit upper);
+    real exact;
+    exact = 16.0 * real'(rx_periods) + period_ns * real'(core_periods);
+    return $floor(exact * 10.0 + (upper ? 0.5 : 0.0)) / 10.0;
+  endfunction
+
+  // Cycles that stand for a time on the 16 ns rx_clk were set at 117.5 MHz.
+  // Scale them to the period in use, so that they keep their time.
+  function automatic int core_cycles(int locked_cycles);
+    return int'($ceil(real'(locked_cycles) * LOCKED_PERIOD_NS / period_ns - 1.0e-6));
+  endfunction
+
   // clock, with its half period in whole ps
   realtime clk_period = 8.5106;
 
@@ -127,6 +145,12 @@ module lid_cluster_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     half = real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0;
     clk_period = 2.0 * half;
+    rx_error_min_ns = latency_ns(1, 3, 1'b0);
+    rx_error_max_ns = latency_ns(1, 5, 1'b1);
+    lane_min_ns = latency_ns(2, 2, 1'b0);
+    lane_max_ns = latency_ns(2, 4, 1'b1);
+    clear_min_ns = latency_ns(2, 3, 1'b0);
+    clear_max_ns = latency_ns(2, 5, 1'b1);
     forever begin
       #(half);
       clk_core = ~clk_core;
@@ -847,9 +871,10 @@ module lid_cluster_tb;
   endtask
 
   // First line whose row is on time if its packet is queued now. A row is on
-  // time when its last word leaves the receiver 256 cycles before its line.
+  // time when its last word leaves the receiver 256 cycles before its line,
+  // and 44 cycles at 117.5 MHz cover the words queued ahead of it.
   function automatic int on_time_line();
-    return lines_issued + (300 + line_period - 1) / line_period + 1;
+    return lines_issued + (256 + core_cycles(44) + line_period - 1) / line_period + 1;
   endfunction
 
   // traffic of the bench's own rows
@@ -1234,11 +1259,11 @@ module lid_cluster_tb;
   // ------------------------------------------------------------------
   // Runs
 
-  task automatic run_workload();
+  task automatic run_workload(string name);
     int last;
     int first;
     real figure;
-    if (!load_case("workload")) begin
+    if (!load_case(name)) begin
       return;
     end
     first = int'(meta_memory[8]);
@@ -1249,7 +1274,7 @@ module lid_cluster_tb;
     case_lines_to_table();
     fill_lazy = 1'b0;
     start_case(cycle);
-    finish_case("workload", 1'b1);
+    finish_case(name, 1'b1);
     figure = real'(pixels_matched) / (real'(last - first + 1) * real'(meta_memory[1]));
     $display("FIGURE pixels_per_cycle %0.4f", figure);
   endtask
@@ -1261,7 +1286,7 @@ module lid_cluster_tb;
     traffic_on = 1'b0;
 
     // Lines issued while the configuration travels keep no promise.
-    settle = lines_issued + 80 / period + 3;
+    settle = lines_issued + core_cycles(80) / period + 3;
     for (int s = 0; s < STRIPES; s++) begin
       for (int n = out_line; n < settle; n++) begin
         line_kind[s][n] = LINE_SKIP;
@@ -1393,7 +1418,7 @@ module lid_cluster_tb;
     last = next_entry();
     wait (rx_taken >= last);
     waited = 0;
-    while ((status & mask) !== value && waited < 40) begin
+    while ((status & mask) !== value && waited < core_cycles(40)) begin
       @(negedge clk_core);
       waited++;
     end
@@ -1418,9 +1443,9 @@ module lid_cluster_tb;
         if (latency > rx_error_latency_most) begin
           rx_error_latency_most = latency;
         end
-        if (latency < RX_ERROR_MIN_NS || latency > RX_ERROR_MAX_NS) begin
+        if (latency < rx_error_min_ns || latency > rx_error_max_ns) begin
           fail($sformatf("STATUS %s: flag %0d set %0.2f ns after the capture edge, outside %0.1f to %0.1f",
-                         what, b, latency, RX_ERROR_MIN_NS, RX_ERROR_MAX_NS));
+                         what, b, latency, rx_error_min_ns, rx_error_max_ns));
         end
       end
     end
@@ -1438,7 +1463,7 @@ module lid_cluster_tb;
     send_cluster_config(4'hf);
     wait (rx_taken > header);
     prior = status;
-    expect_status(8'd0, 100, {"cleared after ", what});
+    expect_status(8'd0, core_cycles(100), {"cleared after ", what});
     if (status === 8'd0 && prior !== 8'd0 && !test_mode) begin
       for (int b = 0; b < 8; b++) begin
         if (prior[b]) begin
@@ -1462,9 +1487,9 @@ module lid_cluster_tb;
     if (latency > clear_latency_most) begin
       clear_latency_most = latency;
     end
-    if (latency < CLEAR_MIN_NS || latency > CLEAR_MAX_NS) begin
+    if (latency < clear_min_ns || latency > clear_max_ns) begin
       fail($sformatf("CLEAR %s: acted %0.2f ns after the capture edge, outside %0.1f to %0.1f", what,
-                     latency, CLEAR_MIN_NS, CLEAR_MAX_NS));
+                     latency, clear_min_ns, clear_max_ns));
     end
   endfunction
 
@@ -1479,7 +1504,7 @@ module lid_cluster_tb;
     header = next_entry();
     send_cluster_config(lanes);
     waited = 0;
-    while (lane_enable_now !== lanes && waited < 100) begin
+    while (lane_enable_now !== lanes && waited < core_cycles(100)) begin
       @(negedge clk_core);
       waited++;
     end
@@ -1494,9 +1519,9 @@ module lid_cluster_tb;
     if (latency > lane_latency_most) begin
       lane_latency_most = latency;
     end
-    if (latency < LANE_MIN_NS || latency > LANE_MAX_NS) begin
+    if (latency < lane_min_ns || latency > lane_max_ns) begin
       fail($sformatf("LANES %s: changed %0.2f ns after the capture edge, outside %0.1f to %0.1f", what,
-                     latency, LANE_MIN_NS, LANE_MAX_NS));
+                     latency, lane_min_ns, lane_max_ns));
     end
     wait_cycles(20);
   endtask
@@ -1536,7 +1561,7 @@ module lid_cluster_tb;
     send_row_packet(s, first, 29, 1'b1);
     send_row_packet(s, first + 29, 29, 1'b0);
     wait (rx_entries.size() == 0);
-    wait_cycles(40);
+    wait_cycles(core_cycles(40));
     if (status !== 8'd0) begin
       fail($sformatf("STATUS %b before the overflow", status));
     end
@@ -1597,7 +1622,7 @@ module lid_cluster_tb;
     // frame error and clears, in the same rx_clk cycle.
     send_short_packet(1, 5, 2);
     send_raw(cluster_config_header(4'hf), 1'b1);
-    wait_cycles(120);
+    wait_cycles(core_cycles(120));
     if (status !== 8'h20) begin
       fail($sformatf("STATUS %b after a frame error and a clear in one word, expected 00100000",
                      status));
@@ -1915,7 +1940,7 @@ module lid_cluster_tb;
                offset_ns, clear_outcome, lane_outcome);
       if (acted) begin
         check_clear_time(flag_fall_time[6], header, "before rx_rst_n");
-      end else if (offset_ns > CLEAR_MAX_NS) begin
+      end else if (offset_ns > clear_max_ns) begin
         fail($sformatf("handshake: no clear %0.1f ns after the capture edge", offset_ns));
       end
       if (lanes_off) begin
@@ -1925,16 +1950,16 @@ module lid_cluster_tb;
         if (lane_off_time - captured > lane_latency_most) begin
           lane_latency_most = lane_off_time - captured;
         end
-        if (lane_off_time - captured < LANE_MIN_NS || lane_off_time - captured > LANE_MAX_NS) begin
+        if (lane_off_time - captured < lane_min_ns || lane_off_time - captured > lane_max_ns) begin
           fail($sformatf("handshake: lanes changed %0.2f ns after the capture edge",
                          lane_off_time - captured));
         end
-      end else if (offset_ns > LANE_MAX_NS) begin
+      end else if (offset_ns > lane_max_ns) begin
         fail($sformatf("handshake: lanes unchanged %0.1f ns after the capture edge", offset_ns));
       end
 
       // A clear that acted stays in effect, one that had not is lost.
-      repeat (100) begin
+      repeat (core_cycles(100)) begin
         @(negedge clk_core);
         if (status[6] !== !acted) begin
           fail($sformatf("handshake: header error flag %b after rx_rst_n, clear %s", status[6],
@@ -1965,7 +1990,7 @@ module lid_cluster_tb;
       s = 1;
       first = free_line(s);
       send_row_packet(s, first, 2, 1'b1);
-      wait_cycles(200);
+      wait_cycles(core_cycles(200));
       if (rx_entries.size() != 0 || rx_words_lost == 0) begin
         fail("the link did not stop with every lane off");
       end
@@ -2132,14 +2157,14 @@ module lid_cluster_tb;
       end
     end
     wait (rx_entries.size() == 0);
-    wait_cycles(200);
+    wait_cycles(core_cycles(200));
     if (status !== 8'd0) begin
       fail($sformatf("STATUS %b after filling queue %0d", status, s));
     end
   endtask
 
   // Send a packet of a header and length words, and tell whether it raised
-  // the overflow flag within the 12 cycles that the specification allows.
+  // the overflow flag in the time that the specification allows.
   task automatic probe_overflow(logic [31:0] header, int length, output bit overflow);
     longint last;
     send_raw(header, 1'b1);
@@ -2149,7 +2174,7 @@ module lid_cluster_tb;
     last = rx_taken + rx_entries.size();
     wait (rx_taken >= last);
     overflow = 1'b0;
-    repeat (16) begin
+    repeat (core_cycles(16)) begin
       @(negedge clk_core);
       overflow |= status[4];
     end
@@ -2359,9 +2384,11 @@ module lid_cluster_tb;
   // In test mode, hold rst_n, or rx_rst_n alone, low for 80 ns. The release
   // comes 2 ns after a rising clk_core edge, and a receiver word that opens
   // a row packet is held from 0.4 ns after that edge for 16 ns, so the only
-  // edge that can take it is the first after the release. With pulse 1 or
-  // 2, line_sync is high from the first edge or through the reset, and
-  // stays high for more than 8 * W cycles past the second.
+  // edge that can take it is the first after the release. Where two clk_core
+  // periods are shorter than 16.8 ns, the word ends 0.4 ns before the second
+  // edge after that edge instead. With pulse 1 or 2, line_sync is high from
+  // the first edge or through the reset, and stays high for more than 8 * W
+  // cycles past the second.
   task automatic test_mode_reset(bit core, int s, int pulse = 0);
     realtime earliest;
     realtime edge_time;
@@ -2393,6 +2420,7 @@ module lid_cluster_tb;
     end
     rx_launch_min_ps = delay_ps;
     rx_launch_max_ps = delay_ps;
+    rx_probe_hold_ps = (2.0 * period - 0.8 < 16.0) ? int'((2.0 * period - 0.8) * 1000.0) : 0;
     rx_probe_word = row_header(s, 127, 1'b1, 1, 0);
     rx_probe_edge = probe_edge;
 
@@ -2469,6 +2497,7 @@ module lid_cluster_tb;
     end
     rx_launch_min_ps = 800;
     rx_launch_max_ps = 2500;
+    rx_probe_hold_ps = 0;
 
     // the single slice's history in test mode, at full line rate and slower
     single_reset(1'b1);
@@ -2524,7 +2553,7 @@ module lid_cluster_tb;
       end
       idle = 0;
       while (1) begin
-        aimed = cycle_of(rx_edge_at(rx_edges + idle + 2) + (CLEAR_MIN_NS + CLEAR_MAX_NS) / 2.0) +
+        aimed = cycle_of(rx_edge_at(rx_edges + idle + 2) + (clear_min_ns + clear_max_ns) / 2.0) +
                 longint'(i == 0 ? 0.0 : late_sum / real'(i) + 0.5);
         line_at = aimed + targets[i] - LINE_FLAG_LATENCY;
         if (line_at >= cycle + 2 && line_at >= line_cycle[first] + 16) begin
@@ -3229,7 +3258,12 @@ module lid_cluster_tb;
     $display("test %s seed %0d period %0.4f ns rx phase %0d ps", test_name, seed, period_ns,
              rx_phase_ps);
     case (test_name)
-      "workload": run_workload();
+      "workload": begin
+        string name;
+        name = "workload";
+        void'($value$plusargs("case=%s", name));
+        run_workload(name);
+      end
       "resets": run_resets();
       "status": run_status();
       "sweep": run_sweep();

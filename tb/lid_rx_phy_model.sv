@@ -101,6 +101,17 @@ module lid_rx_phy (
         rx_data = rx_probe_word;
         rx_valid = 1'b1;
         rx_frame = 1'b1;
+
+        // end a short probe before the next edge
+        if (rx_probe_hold_ps > 0) begin
+          fork
+            begin
+              #(rx_probe_hold_ps * 1ps);
+              rx_valid = 1'b0;
+              rx_frame = 1'b0;
+            end
+          join_none
+        end
       end else if (entry[33] && deliver) begin
         rx_data = entry[31:0];
         rx_valid = 1'b1;

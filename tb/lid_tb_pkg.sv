@@ -25,9 +25,11 @@ package lid_tb_pkg;
   // cluster captures after the fall of rx_rst_n.
   bit          rx_ignore_reset = 1'b0;
 
-  // probe word, sent at one edge whatever rx_reset says
+  // Probe word, sent at one edge whatever rx_reset says. It is held for
+  // rx_probe_hold_ps, or up to the next edge at 0.
   longint      rx_probe_edge = -1;
   logic [31:0] rx_probe_word = '0;
+  int unsigned rx_probe_hold_ps = 0;
 
   // lanes as the bench drives them at the cluster's pins
   logic [3:0]  lane_p_driven = 4'b0101;
