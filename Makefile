@@ -314,6 +314,7 @@ include flow/cluster/standin.mk
 include scripts/measure.mk
 include scripts/fill_timing.mk
 include scripts/seams.mk
+include scripts/grade.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -569,12 +570,14 @@ handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/clu
 	$(HANDOFF_PYTHON) scripts/check_handoff.py --folder $(HANDOFF) --work $(HANDOFF_WORK)/use
 
 # whole sign-off
-# Both levels are built from the start and judged by the sign-off command,
-# and the project's own checks follow. Every step runs, whatever failed
-# before it, and the target fails if any step failed.
+# Both levels are built from the start and judged by the sign-off command at
+# 117.5 MHz and at the 130 MHz grade, and the project's own checks follow.
+# Every step runs, whatever failed before it, and the target fails if any
+# step failed.
 SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum checks-slice checks-cluster \
 	idle-power check-floorplan check-cluster-floorplan antenna-strict density fill-timing fill-power fill-count-check \
-	fill-seams fill-seams-fault
+	fill-seams fill-seams-fault signoff-slice-130 signoff-cluster-130 flat-timing-130 ir-sum-130 idle-power-130 \
+	fill-timing-130 fill-power-130 workload-1p9-130
 
 signoff:
 	@mkdir -p "$$(readlink -f build)"

@@ -44,11 +44,18 @@ cases_unchanged() {
 step model_tests python3 -m pytest -q model/test_model.py
 step cases_reproduce cases_unchanged
 
-# design, bench, coverage and mutants at each level
+# design, bench, coverage and mutants at each level, 117.5 MHz
 step signoff_slice_function signoff run signoff/slice.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice
 step signoff_cluster_function signoff run signoff/cluster.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff_cluster
+
+# design and bench at the 130 MHz grade, and its 1.9:1 workload
+step signoff_slice_130_function signoff run signoff/slice_130.toml \
+  --only lock,design,bench --out build/ci/signoff_slice_130
+step signoff_cluster_130_function signoff run signoff/cluster_130.toml \
+  --only lock,design,bench --out build/ci/signoff_cluster_130
+step workload_1p9_130 make workload-1p9-130
 
 # slice flow through placement, with its checks
 step slice_place make ci-slice

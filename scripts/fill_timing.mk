@@ -20,14 +20,15 @@ FILL_SLICE_VIEWS ?= $(or $(CLUSTER_SLICE_VIEWS),build/cluster/slice_views)
 # targets
 # The slice carries no TopMetal2, so only the cluster must fill it. Arrivals
 # at the port registers may move by 5 ps at slow, the slice's port skew may
-# reach 0.058 ns, and power keeps release 1.3's targets.
+# reach 0.058 ns, and power keeps release 1.3's targets, which a grade sets
+# anew.
 FILL_SLICE_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
 FILL_CLUSTER_LAYERS := $(FILL_SLICE_LAYERS),TopMetal2
 FILL_ARRIVAL_CHANGE := 0.005
 FILL_SLICE_PORT_SKEW := 0.058
-FILL_SLICE_POWER := 10.5
-FILL_CLUSTER_OWN_POWER := 11.5
-FILL_CLUSTER_POWER := 94.5
+FILL_SLICE_POWER ?= 10.5
+FILL_CLUSTER_OWN_POWER ?= 11.5
+FILL_CLUSTER_POWER ?= 94.5
 
 # $(call fill_step,LOG,COMMAND) runs one step with its output shown and kept
 # in LOG, and notes a failure without stopping the steps after it. Every
@@ -47,8 +48,10 @@ fill_verdict = if [ -n "$$failed" ]; then echo "FAIL $(1):$$failed"; exit 1; fi;
 # timing and power command lines
 FILL_LEVEL_TIMING = python3 scripts/level_timing.py --tool '$(FLAT_TIMING_TOOL)' --jobs $(FILL_JOBS) \
 	--clock-arrival clk_core
-FILL_SLICE_MODES := --top lid_slice --sdc func=constraints/slice_func.sdc --sdc shift=constraints/slice_shift.sdc
-FILL_CLUSTER_MODES := --top lid_cluster --sdc func=constraints/cluster_func.sdc \
+FILL_SLICE_FUNC ?= constraints/slice_func.sdc
+FILL_CLUSTER_FUNC ?= constraints/cluster_func.sdc
+FILL_SLICE_MODES = --top lid_slice --sdc func=$(FILL_SLICE_FUNC) --sdc shift=constraints/slice_shift.sdc
+FILL_CLUSTER_MODES = --top lid_cluster --sdc func=$(FILL_CLUSTER_FUNC) \
 	--sdc shift=constraints/cluster_shift.sdc --liberty slow=$(FILL_SLICE_VIEWS)/lid_slice_slow.lib \
 	--liberty fast=$(FILL_SLICE_VIEWS)/lid_slice_fast.lib
 FILL_COMPARE := --label 'with fill' --reference-label 'without fill'
@@ -62,9 +65,9 @@ FILL_CLUSTER_ACTIVITY ?= $(FILL_CLUSTER_RUN)/activity/activity.tcl
 FILL_POWER = python3 scripts/fill_power.py --tool '$(FILL_POWER_TOOL)' --liberty-dir $(PLATFORM_DIR)/lib \
 	--liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --liberty-dir views \
 	--liberty-dir $(FILL_SLICE_VIEWS) --period $(FILL_POWER_PERIOD)
-FILL_POWER_SLICE := --top lid_slice --sdc constraints/slice_func.sdc --activity $(FILL_SLICE_ACTIVITY) \
+FILL_POWER_SLICE = --top lid_slice --sdc $(FILL_SLICE_FUNC) --activity $(FILL_SLICE_ACTIVITY) \
 	--signoff-report $(FILL_SLICE_RUN)/report.json
-FILL_POWER_CLUSTER := --top lid_cluster --sdc constraints/cluster_func.sdc --activity $(FILL_CLUSTER_ACTIVITY) \
+FILL_POWER_CLUSTER = --top lid_cluster --sdc $(FILL_CLUSTER_FUNC) --activity $(FILL_CLUSTER_ACTIVITY) \
 	--signoff-report $(FILL_CLUSTER_RUN)/report.json --fixed-power signoff/cluster_common.toml \
 	--net-group dose 'dose_in[*] dose_out[*]' 'u_dose_pipe.*/D u_dose_pipe.*/Q' \
 	$(foreach index,0 1 2 3,--net-group link_slice$(index) '' 'u_slice$(index)/link_*')
@@ -115,7 +118,7 @@ fill-timing: fill-parasitics
 	  --figures $(FILL_WORK)/cluster_timing_nofill/figures.json) \
 	$(call fill_step,$(FILL_WORK)/logs/flat_nofill.log,python3 scripts/flat_timing.py \
 	  --slice-run $(FILL_WORK)/slice_nofill --cluster-run $(FILL_WORK)/cluster_nofill --tool '$(FLAT_TIMING_TOOL)' \
-	  --jobs $(FILL_JOBS) --work $(FILL_WORK)/flat_nofill --figures $(FILL_WORK)/flat_nofill/figures.json) \
+	  --sdc func=$(FILL_CLUSTER_FUNC) --jobs $(FILL_JOBS) --work $(FILL_WORK)/flat_nofill --figures $(FILL_WORK)/flat_nofill/figures.json) \
 	$(call fill_step,$(FILL_WORK)/logs/slice.log,$(FILL_LEVEL_TIMING) $(FILL_SLICE_MODES) \
 	  --run $(FILL_WORK)/slice_run --work $(FILL_WORK)/slice_timing --figures $(FILL_WORK)/slice_timing/figures.json \
 	  --reference $(FILL_WORK)/slice_timing_nofill/figures.json $(FILL_COMPARE) \
@@ -127,7 +130,7 @@ fill-timing: fill-parasitics
 	  --max-arrival-change $(FILL_ARRIVAL_CHANGE)) \
 	$(call fill_step,$(FILL_WORK)/logs/flat.log,python3 scripts/flat_timing.py \
 	  --slice-run $(FILL_WORK)/slice_run --cluster-run $(FILL_WORK)/cluster_run --tool '$(FLAT_TIMING_TOOL)' \
-	  --jobs $(FILL_JOBS) --work $(FILL_WORK)/flat --figures $(FILL_WORK)/flat/figures.json \
+	  --sdc func=$(FILL_CLUSTER_FUNC) --jobs $(FILL_JOBS) --work $(FILL_WORK)/flat --figures $(FILL_WORK)/flat/figures.json \
 	  --reference $(FILL_WORK)/flat_nofill/figures.json $(FILL_COMPARE)) \
 	$(call fill_summary,timing with fill,$(addprefix $(FILL_WORK)/logs/,slice.log cluster.log flat.log)) \
 	$(call fill_verdict,fill timing)
