@@ -452,7 +452,9 @@ clear acts on the flags 57.5 to 74.6 ns, after the ``rx_clk`` edge at which
 ``rx_frontend`` captures its header, when no other cluster configuration
 packet is crossing. That is within 9 ``clk_core`` cycles. Each range spans
 one ``clk_core`` period for the phase of the two clocks and one more for a
-synchronizer's first stage that takes the change one edge late.
+synchronizer's first stage that takes the change one edge late. The 130 MHz
+grade's ranges follow from the same counts (Clocks, resets and modes,
+130 MHz grade).
 
 Dose bus and outputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -475,6 +477,73 @@ clk_core    shift mode     50 ns       50 ps / 250 ps
 
 ``rx_clk`` is asynchronous to ``clk_core`` and runs whenever the receiver is
 powered, also while ``rx_reset`` is high.
+
+130 MHz grade
+~~~~~~~~~~~~~
+
+The same cluster also runs ``clk_core`` at 130 MHz (7.6923 ns), with the
+same uncertainty. ``rx_clk`` stays at 16 ns and scan shift at 50 ns. The
+function and every rule in cycles are those of 117.5 MHz, so the cluster
+behaves the same cycle for cycle. What changes is what the cycles amount to
+against the fixed 2 Gb/s input and the chip's fixed pin delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 117.5 MHz
+     - 130 MHz
+   * - ``clk_core`` period, and less the setup uncertainty
+     - 8.5106 ns, 8.26 ns
+     - 7.6923 ns, 7.44 ns
+   * - Pixels a second taken by the four slices
+     - 3.76e9
+     - 4.16e9
+   * - Coding ratio at which the 2 Gb/s input keeps all four slices busy
+       (32 pixels a cycle, a line every 128 cycles)
+     - 1.9:1 or better
+     - 2.1:1 or better
+   * - Pixels a cycle at 1.9:1, with lines as far apart as the input needs
+     - 32, a line every 128 cycles
+     - about 29, a line every 141 cycles
+   * - 256 ``clk_core`` cycles, the lead of an on-time row (Line timing)
+     - 2,179 ns
+     - 1,969 ns
+   * - A 129-word packet on the receiver link (2,064 ns)
+     - 242.5 cycles
+     - 268.3 cycles
+   * - Left after the 3.4 ns input delay of ``line_sync``
+     - 4.86 ns
+     - 4.04 ns
+   * - Left for each dose stage after the 3.8 ns at its pins
+     - 4.46 ns
+     - 3.64 ns
+   * - Left to the pixel outputs after their 4.25 ns output delay
+     - 4.01 ns
+     - 3.19 ns
+   * - Receive path error to its flag, after the capture edge (Status
+       flags)
+     - 41.5 to 58.6 ns, within 7 cycles
+     - 39.0 to 54.5 ns, within 8 cycles
+   * - Lane enables of a cluster configuration packet, after its header's
+       capture edge
+     - 49.0 to 66.0 ns
+     - 47.3 to 62.8 ns
+   * - Clear of a cluster configuration packet acting on the flags, after
+       its header's capture edge
+     - 57.5 to 74.6 ns, within 9 cycles
+     - 55.0 to 70.5 ns, within 10 cycles
+
+The pin delays are the chip's and do not shrink with the period, so the
+cluster keeps less of each cycle for its own side of every port path. The
+on-time rule stays 256 cycles in both grades and is 210 ns shorter at
+130 MHz, so a source that schedules packets in nanoseconds must use the
+grade's figure. At 130 MHz the largest packet takes 268 cycles on the link,
+more than the lead itself, so its first word must reach the cluster at least
+525 cycles (4,033 ns) before its line, against 499 cycles (4,243 ns) at
+117.5 MHz. Resets keep their 80 ns minimum, which is ten ``clk_core``
+periods at 130 MHz.
 
 Resets
 ~~~~~~

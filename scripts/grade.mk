@@ -10,11 +10,14 @@ GRADE_CLUSTER_RUN := build/signoff_cluster_$(GRADE)_full
 	fill-power-$(GRADE) idle-power-$(GRADE) workload-1p9-$(GRADE) path-groups
 
 # whole sign-off of both levels at the grade
+# GRADE_SIGNOFF_ARGS=--record renews the recorded figures after a change.
+GRADE_SIGNOFF_ARGS ?=
+
 signoff-slice-$(GRADE): $(SLICE)/stamps/fill.done $(SLICE)/stamps/views.done receiver-views
-	signoff run signoff/slice_$(GRADE).toml --out $(GRADE_SLICE_RUN)
+	signoff run signoff/slice_$(GRADE).toml $(GRADE_SIGNOFF_ARGS) --out $(GRADE_SLICE_RUN)
 
 signoff-cluster-$(GRADE): $(CLUSTER)/stamps/fill.done receiver-views
-	signoff run signoff/cluster_$(GRADE).toml --out $(GRADE_CLUSTER_RUN)
+	signoff run signoff/cluster_$(GRADE).toml $(GRADE_SIGNOFF_ARGS) --out $(GRADE_CLUSTER_RUN)
 
 # the 1.9:1 workload at the grade, with lines as far apart as the input needs
 workload-1p9-$(GRADE):
