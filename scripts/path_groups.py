@@ -12,6 +12,7 @@ SLICE_PREFIX = re.compile(r'^u_slice\d/')
 CAUSES = [
     ("history SRAM reads", lambda start, end: "u_hist_ctrl" in start and "u_macro/A_DOUT" in start),
     ("receive SRAM reads", lambda start, end: "u_rxbuf_sram" in start and "u_macro/B_DOUT" in start),
+    ("SRAM inputs", lambda start, end: "u_macro/" in end),
     ("predict-and-correct", lambda start, end: "u_pc_engine" in start or "u_pc_engine" in end),
     ("dose stages", lambda start, end: "dose" in start or "dose" in end),
     ("links and ports", lambda start, end: "/" not in start or "/" not in end.rstrip("/")
@@ -51,6 +52,13 @@ def stages(check):
     return cells, slowest, wire, capture - launch
 
 
+def describe(check):
+    cells, slowest, wire, skew = stages(check)
+    return {"start": check["startpoint"], "end": check["endpoint"], "slack_ns": round(check["slack"] * 1e9, 3),
+            "cells": cells, "slowest_ns": round(slowest[0], 3), "slowest": slowest[1], "wire_ns": round(wire, 3),
+            "skew_ns": round(skew, 3)}
+
+
 def read(folder, kind):
     path = Path(folder) / f"{kind}_endpoints.json"
     if not path.is_file():
@@ -85,6 +93,10 @@ def main():
             groups.setdefault(cause_of(start, end), []).append(check)
         failing = sum(1 for check in checks if check["slack"] < 0)
         print(f"\n{label}: {options.kind}, {len(checks)} endpoints reported, {failing} failing")
+        worst_paths = [describe(check) for check in sorted(checks, key=lambda check: check["slack"])[:options.worst]]
+        print("  worst paths:")
+        for path in worst_paths:
+            print(f"    {path['slack_ns']:7.3f}  {path['start']} -> {path['end']}  ({cause_of(path['start'], path['end'])})")
         print(f"  {'cause':32} {'failing':>7} {'worst ns':>9}")
         rows = []
         for cause, members in sorted(groups.items(), key=lambda item: min(c["slack"] for c in item[1])):
@@ -92,13 +104,7 @@ def main():
             misses = [check for check in members if check["slack"] < 0]
             worst = members[0]["slack"] * 1e9
             print(f"  {cause:32} {len(misses):7d} {worst:9.3f}")
-            paths = []
-            for check in members[:options.worst]:
-                cells, slowest, wire, skew = stages(check)
-                paths.append({"start": check["startpoint"], "end": check["endpoint"],
-                              "slack_ns": round(check["slack"] * 1e9, 3), "cells": cells,
-                              "slowest_ns": round(slowest[0], 3), "slowest": slowest[1],
-                              "wire_ns": round(wire, 3), "skew_ns": round(skew, 3)})
+            paths = [describe(check) for check in members[:options.worst]]
             rows.append({"cause": cause, "failing": len(misses), "worst_ns": round(worst, 3), "paths": paths})
         for row in rows:
             print(f"  {row['cause']}:")
@@ -106,7 +112,8 @@ def main():
                 print(f"    {path['slack_ns']:7.3f}  {path['start']} -> {path['end']}")
                 print(f"             {path['cells']} cells, slowest {path['slowest_ns']:.3f} ns in {path['slowest']}, "
                       f"wire {path['wire_ns']:.3f} ns, capture minus launch clock {path['skew_ns']:+.3f} ns")
-        result[label] = {"kind": options.kind, "endpoints": len(checks), "failing": failing, "groups": rows}
+        result[label] = {"kind": options.kind, "endpoints": len(checks), "failing": failing, "worst": worst_paths,
+                         "groups": rows}
     if options.json:
         Path(options.json).write_text(json.dumps(result, indent=1) + "\n")
 
