@@ -12,6 +12,13 @@ Findings 35 to 39 are those of the review of the release 1.3 plan.
 Findings 40 to 44 are those of the review of the release 1.4 plan, which
 read the released 1.3 project and the kit's density and fill decks but not
 the 1.3 layout, so its density figures were estimates.
+Findings 45 to 49 are those of the review of the release 1.5 plan, a
+130 MHz grade of ``clk_core``, which read the lock, the released 1.4
+project, its bench, case generator, constraints and sign-off
+configurations. An earlier plan for release 1.5, a smaller outline at both
+levels, was withdrawn after its review showed that it broke the required
+52% starting utilization; nothing of it was built, so its findings are not
+listed.
 Each fix is given as the specification or the physical plan now states it.
 The last two columns name the testbench run (by its plusargs, as in
 Verification, Runs), the check or the sign-off run that covers the finding,
@@ -579,3 +586,73 @@ it was frozen but for the removal of one unused wrapper.
        on it.
      - Fill timing run
      - Mean arrival +1.8 ps at the slice's port registers (+2.5 ps over all its sinks) and +1.7 ps at the cluster's; slice port skew 0.038 ns; hold at fast +0.103 ns flat with fill, +0.051 ns without.
+   * - 45
+     - Release 1.5. The grade could not meet the locked throughput goal:
+       the workload test always played the locked ``workload`` case, coded
+       at 1.8985:1, which carries at most 2e9 x 1.8985 / 130e6 = 29.2
+       pixels a cycle at 130 MHz against the goal of 31.9.
+     - Serious
+     - The workload run takes its case by name (``workload`` by default),
+       and the grade runs ``workload_130``, coded at 2.1011:1 with a line
+       every 128 cycles; the bench was changed before any speed work.
+     - ``+test=workload +case=workload_130`` in the grade's whole sign-off
+       runs, with the locked goal
+     - 32.0 pixels a cycle at 7.6923 ns; the goal of at least 31.9 met in
+       the ``cluster_130`` run. The 1.9:1 workload at 130 MHz, lines 141
+       cycles apart, gives 29.05.
+   * - 46
+     - Release 1.5. Every locked case fails at the grade's period: the
+       generator scheduled each stream against 8.5106 ns deadlines while
+       ``rx_clk`` stays at 16 ns, so the last line of ``narrow_1`` came
+       2,215 ns (138 words) early.
+     - Serious
+     - The generator takes the core period, writes a grade copy of every
+       case under its own name, and writes the 117.5 MHz cases byte for
+       byte as locked; the bench derives its figures on the receive side
+       from its period.
+     - The grade's bench runs in both grade configurations; the case check
+       and the lock check in CI
+     - The bench of 1.4 failed 8 of its 12 runs at 7.6923 ns (the workload
+       at 2.08 pixels a cycle, 2,420 case lines wrong); now all 12 pass at
+       both periods, and the 117.5 MHz runs print the same logs as before.
+       The generator writes the 12 locked cases unchanged.
+   * - 47
+     - Release 1.5. The grade's cluster configuration would have judged the
+       117.5 MHz slice and period: the shared cluster settings held the
+       functional mode, whose constraints set ``core_period`` outright, and
+       the 117.5 MHz slice run.
+     - Serious
+     - The mode constraints set the period only where it is unset; each
+       configuration holds its modes, goals and slice run, and the shared
+       settings file the rest.
+     - The grade's whole cluster run
+     - The ``cluster_130`` run reports a period of 7.6923 ns and counts each
+       slice at the 10.55 mW of the ``slice_130`` run (9.55 mW at
+       117.5 MHz).
+   * - 48
+     - Release 1.5. One layout could not hold the cluster's own logic power
+       at 117.5 MHz: with the fill it kept 0.049 mW of its 11.5 mW, and 3%
+       of larger cells takes it to 11.79 mW.
+     - Moderate
+     - The cluster's own logic keeps 1.4's synthesis and placement unless
+       its own paths at 130 MHz need a change, and its power at 117.5 MHz
+       is recorded after each stage of the grade's layout.
+     - Timing of 1.4's layout at 130 MHz by cause; the 117.5 MHz goals in
+       the grade's release run
+     - On 1.4's layout the cluster's own paths keep +0.433 ns at 130 MHz
+       (+0.429 ns with fill), so they need no change. The release run of
+       the grade has not been made.
+   * - 49
+     - Release 1.5. The crossing bound of 8.0 ns between ``clk_core`` and
+       ``rx_clk`` was justified as below one ``clk_core`` period, which
+       7.6923 ns is not, and a Gray read pointer can step in consecutive
+       cycles.
+     - Moderate
+     - 7.0 ns, the grade's period less the synchronizer's setup and the
+       setup uncertainty, for both grades and both directions (physical
+       plan, Release 1.5, Crossing bound).
+     - The sign-off runs of both grades (crossings, constrained, slack)
+     - Both grades are timed against 7.0 ns; on 1.4's layout every bounded
+       crossing keeps at least +5.7 ns in the functional mode and +3.9 ns
+       in shift mode at slow. The layout flow keeps 8.0 ns until the grade's
+       layout, so that 1.4's layout is rebuilt unchanged.

@@ -1246,9 +1246,15 @@ without fill must equal sign-off's extraction net by net. Flat timing, each
 level alone, the clock arrival at the port registers and power on the
 workload then run on it (``make fill-timing``, ``make fill-power``). Hold
 binds at the fast corner on the extraction without fill, which sign-off
-judges, and is met on both. Sign-off's clock arrival figure is the mean over
-all the level's clock sinks; the fill run reports that and the mean over the
-port registers, and judges the 5 ps on the port registers.
+judges, and is met on both. The power run reads a netlist that the
+extraction writes from the same database with every instance. Sign-off's
+netlist leaves out the decap and fill cells, which have no signal pins but
+leak. Without fill the run must come within 1% of sign-off's figures, and
+with fill its own figures are judged against the targets. The core clock's
+period and the workload's activity are options of the run, so that another
+speed grade is measured in the same way. Sign-off's clock arrival figure is
+the mean over all the level's clock sinks; the fill run reports that and the
+mean over the port registers, and judges the 5 ps on the port registers.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1331,3 +1337,232 @@ fill come from the fill extraction.
      - at least 0
      - +0.051, +0.064, +0.051 ns
      - +0.051, +0.064, +0.051 ns; with fill +0.103, +0.080, +0.103 ns
+
+Release 1.5: a 130 MHz grade
+----------------------------
+
+The next chip writes faster, so release 1.5 closes the same design at a
+130 MHz grade of ``clk_core`` (7.6923 ns) as well as at 117.5 MHz. One
+layout of each level is built at the grade's period and judged at both
+frequencies: by ``slice.toml`` and ``cluster.toml`` at 117.5 MHz, which
+stay the requirements' part, and by ``slice_130.toml`` and
+``cluster_130.toml`` at 130 MHz. All four include the same locked limits,
+whose 8.5106 ns the grade's constraints tighten. The function, the
+outlines, the pins, the grid, the floorplan and the ``rx_clk`` side are
+those of 1.4. The work goes in two parts. The first prepares the bench, the
+cases, the constraints and the sign-off configurations for the grade and
+measures 1.4's layout at 130 MHz, with no layout change. The second closes
+the layout at the grade and releases it.
+
+Grade budgets
+~~~~~~~~~~~~~
+
+The grade keeps the uncertainty, the 5% derates and the corners of
+117.5 MHz, and the requirements' pin delays stay in nanoseconds, since the
+chip's side of each path does not get faster. The specification (Clocks,
+resets and modes, 130 MHz grade) gives the figures that the bench and the
+chip need. Those that bind the layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 117.5 MHz
+     - 130 MHz
+   * - Cycle after the setup uncertainty
+     - 8.26 ns
+     - 7.44 ns
+   * - Left after a 1P SRAM's derated ``A_DOUT`` (6.79 ns, 7.06 ns at the
+       table's largest entry) and a scan flop's 0.37 ns setup
+     - 1.10 ns (0.83 ns)
+     - 0.28 ns (0.01 ns)
+   * - Left after a 2P SRAM's derated ``B_DOUT`` (6.93 to 7.06 ns) and the
+       setup
+     - 0.96 to 0.83 ns
+     - 0.14 to 0.01 ns
+   * - Each dose stage from or to its pins (3.8 ns outside)
+     - 4.46 ns
+     - 3.64 ns
+   * - Pixel outputs (4.25 ns outside)
+     - 4.01 ns
+     - 3.19 ns
+   * - From ``line_sync`` (3.4 ns outside)
+     - 4.86 ns
+     - 4.04 ns
+   * - Slice ports, the cluster keeping 5.0 ns for the route between the
+       levels
+     - 3.26 ns
+     - 2.44 ns
+
+The grade is set by the SRAMs. At 130 MHz the history SRAM's read leaves
+0.28 ns for the clock terms and the wire, and the receive SRAM's read 0.01
+to 0.14 ns, so 1.3's early ``B_CLK`` stays. At 135 MHz (7.16 ns) nothing is
+left before the clock terms, and a grade would rest on clock offsets alone.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+The queues' Gray read pointers cross from ``clk_core`` into ``rx_clk`` and
+can step in consecutive ``clk_core`` cycles, so every bit of one code must
+reach its synchronizer before the next code can overtake it. The bound is
+therefore one ``clk_core`` period of the faster grade less the
+synchronizer flop's setup and the setup uncertainty: 7.69 - 0.37 - 0.25 =
+7.07 ns, rounded down to 7.0 ns. It serves both grades and both directions,
+since the write pointers, which step once an ``rx_clk`` cycle, and the
+configuration handshake have more time. Release 1.4's 8.0 ns was below one
+``clk_core`` period only at 117.5 MHz.
+
+Sign-off times both grades against 7.0 ns. Synthesis and the layout
+stages still build 1.4's layout, which was repaired against 8.0 ns, and
+keep that figure until the grade's layout, so that make rebuilds 1.4's
+layout unchanged: a rebuild with these constraints equals the digests of
+1.4 on every layer and in placement (base check). On that layout every
+bounded crossing meets 7.0 ns at slow with at least +5.7 ns in the
+functional mode and +3.9 ns in shift mode, where the receiver's outputs
+reach flops on ``clk_core``.
+
+Configurations
+~~~~~~~~~~~~~~
+
+The mode constraints take ``core_period`` from the caller and set it only
+where it is unset, and the grade's functional files
+(``constraints/slice_func_130.sdc``, ``constraints/cluster_func_130.sdc``)
+set 7.6923 ns. Each level's sign-off settings that both grades share stand
+in ``signoff/slice_common.toml`` and ``signoff/cluster_common.toml``: files,
+macros, views, crossings, scan, the receiver's power and the feed points.
+Each configuration holds its own modes, goals, design description and, at
+the cluster, the slice run whose power and verdict it counts, so that
+``cluster_130`` reads each slice from the ``slice_130`` run. The grade's
+design descriptions (``designs/slice_130.json``, ``designs/cluster_130.json``)
+run the clock and the bench at 7.6923 ns on the grade's cases. ``make
+signoff`` runs all four configurations and the own checks at both
+frequencies.
+
+Release 1.4's layout at 130 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints were applied to 1.4's layout, unchanged, in
+sign-off's timing, in the grade's whole sign-off runs and in the project's
+timing sessions on both extractions (run record 130 MHz grade on release
+1.4's layout). Every register-to-register path loses the 0.818 ns between
+the periods, and so does every port path, since the pin delays stay in
+nanoseconds. The failing endpoints all lie in one group, the slice's
+error-location decoder, which the plan had not expected to bind. The
+groups that it named follow with their worst slack at slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cause, at 130 MHz
+     - Failing endpoints, sign-off's extraction
+     - Worst slack, sign-off's extraction
+     - Worst slack, fill extraction
+   * - Error-location decoder, ``group`` to ``remainder``
+     - 3 a slice
+     - -0.045 ns
+     - -0.125 ns (12 endpoints a slice)
+   * - History SRAM reads
+     - 0
+     - +0.136 ns
+     - +0.082 ns
+   * - Predict-and-correct
+     - 0
+     - +0.311 ns
+     - +0.253 ns
+   * - Receive SRAM reads
+     - 0
+     - +0.433 ns
+     - +0.429 ns
+   * - Links and ports, flat
+     - 0
+     - +0.911 ns
+     - +0.614 ns
+   * - Dose stages, flat
+     - 0
+     - +2.224 ns
+     - +2.193 ns
+
+The decoder's worst paths run from ``group`` through 30 to 36 cells of the
+binomial subtraction to ``remainder``, and their capture clock comes
+0.107 ns before the launch clock. The history SRAM's read data passes one
+``sg13g2_buf_1`` of 0.21 to 0.27 ns between ``A_DOUT`` and its register.
+The predict-and-correct engine's worst path is 36 cells from ``offset`` to
+``context_bits`` with the capture clock 0.15 ns early. The receive SRAM's
+read data reaches its registers with no cell between, and keeps 1.3's
+early ``B_CLK``. Hold is the same at both frequencies (+0.051 ns in the
+slice and flat at fast, +0.064 ns in the cluster).
+
+Closure at the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Each group is fixed at its cause and judged at placement and global route
+before the layout is routed:
+
+* Error-location decoder: depth. Its logic is restructured in the RTL
+  (the subtraction's compare chain split so that no path takes more than
+  about 25 cells), with its function and its one mask per 8 cycles
+  unchanged, and its registers placed so that the capture clock is not
+  earlier than the launch clock. Target: +0.3 ns with the fill.
+* History SRAM reads: the buffer and the clock terms. The flow keeps
+  ``A_DOUT`` unbuffered into registers within about 30 um of the pins, as
+  for the receive SRAMs, and gives ``A_CLK`` an early offset as 1.3 did for
+  ``B_CLK``, where the read data still binds. The offset comes off the
+  write and address paths into the SRAM, which have several nanoseconds to
+  spare.
+* Predict-and-correct: kept at one cycle for its 8 chained pixels. Sizing
+  and placement first, and a restructuring of the ``offset`` decode ahead of
+  the chain only if those leave less than +0.2 ns with the fill.
+* Receive SRAM reads: 1.3's early ``B_CLK`` and the registers at the pins
+  stay, which gives +0.43 ns.
+* Links, ports and dose stages: nothing, with +0.6 ns and more.
+* Cluster's own logic: its paths keep +0.43 ns at 130 MHz on 1.4's layout,
+  so it keeps 1.4's synthesis and placement, and only the slice changes.
+  At 117.5 MHz it keeps 0.05 mW of its 11.5 mW target with the fill, so its
+  power at 117.5 MHz is recorded after placement, clock tree, routing and
+  fill of the grade's layout.
+
+Synthesis and the layout flow then run at the grade's period, and the
+crossing bound of the layout becomes 7.0 ns. No timing exception is added
+without a proof.
+
+Power at the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's power targets scale 1.4's figures with the fill by 130 / 117.5
+and allow 3% for larger cells, with the receiver's 36 mW stand-in fixed:
+9.61 x 1.106 x 1.03 = 10.95, so 11.0 mW for the slice; 11.45 x 1.106 x 1.03
+= 13.04, so 13.1 mW for the cluster's own logic; 36 + 54.83 x 1.106 x 1.03
+= 98.5 mW for the cluster; the clock network's 3.5 mW becomes 3.9 mW. The
+receive SRAMs' writes and the ``rx_clk`` side do not scale with
+``clk_core``, so the cluster's bounds are loose. At 117.5 MHz the 1.3 goals
+stay (10.5, 11.5 and 94.5 mW, clock network 3.5 mW), in sign-off and with
+the fill.
+
+On 1.4's layout, on the grade's workload at typical:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at 130 MHz
+     - Target
+     - Sign-off
+     - With fill
+   * - Slice
+     - 11.0 mW
+     - 10.55 mW
+     - 10.61 mW
+   * - Slice clock network
+     - 3.9 mW
+     - 2.88 mW
+     - not measured
+   * - Cluster's own logic
+     - 13.1 mW
+     - 12.06 mW
+     - 12.39 mW
+   * - Cluster, receiver stand-in included
+     - 98.5 mW
+     - 95.20 mW
+     - 95.78 mW

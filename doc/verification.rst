@@ -623,7 +623,8 @@ together in Verilator.
 The 1.9:1 workload
 ~~~~~~~~~~~~~~~~~~
 
-Case ``workload_130_1p9`` is not a sign-off run. Run it with::
+Case ``workload_130_1p9`` is not a sign-off run. ``make workload-1p9-130``
+runs it, in CI and in ``make signoff``, through::
 
   scripts/workload_130_1p9.sh
 

@@ -244,3 +244,24 @@ by 0.88 at fast, which accounts for the 0.03 to 0.1 ns between them. In
 release 1.2 the flow and synthesis timed these registers on ``clk_core``,
 where the parser's enables had +0.28 ns.
 
+
+Enables counted again
+---------------------
+
+The report of release 1.4 listed 23 cluster enables where the record of
+release 1.3 above gives 21. Both reports were read, and the netlists behind
+them. The report grouped the gates by the net at their enable pin. Two of
+the cluster's enables, the read enables of queues 0 and 2 (``_0395_`` and
+``_0431_``, from ``u_link_tx``), reach some of their gates through a fanout
+buffer that the layout's repair put in (``fanout3465`` and ``fanout3433``),
+so each gave two rows: 6 and 12 registers where the enable has 18. The
+1.3 release build's netlist holds the same two buffers, and the same
+script gives 23 rows on it, so the 21 of the 1.3 record came from another
+netlist, which was not kept. Its smallest saving, 38.2 uW at
+``clear_receive``, is what the 21 whole enables give.
+
+The report now traces each enable back through buffers (not inverters)
+before grouping. On the 1.3 and the 1.4 release builds it gives 21 cluster
+enables on 23 nets, the two queue enables saving 48.9 and 46.6 uW, and 101
+slice enables on 104 nets, every one saving. The slice's earlier figure of
+104 counted nets too.

@@ -420,6 +420,26 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - Fill power with the decap and fill cells
+   * - 41
+     - both
+     - release 1.4's layout at 130 MHz, sign-off's timing alone: slice setup -0.044 (3 endpoints, error-location decoder), cluster +0.433 with the slice view's minimum period -0.045; flat -0.045, -0.125 with fill
+     - -0.045 flat
+     - -0.094 slice
+     - +0.051
+     - 0
+     - -
+     - 195,534 slice, 160,153 cluster
+     - 130 MHz grade on release 1.4's layout
+   * - 42
+     - both
+     - make signoff on a clean clone of 7328654: 117.5 MHz SIGNOFF PASS at both levels (cluster after the record of max_delays_ns), 130 MHz SIGNOFF OPEN at both; layout equal to 1.4's digests
+     - +0.774 slice, +1.252 cluster at 117.5; -0.044, +0.433 at 130
+     - 0 at 117.5
+     - +0.051 slice, +0.064 cluster
+     - 0
+     - 0
+     - 195,534 slice, 160,153 cluster
+     - 130 MHz grade on release 1.4's layout
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

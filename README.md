@@ -36,10 +36,51 @@ the locked files beside it gave SIGNOFF PASS for the slice and the cluster,
 the lock check included, with every goal met, and every one of the
 project's own checks passed. `make all` then built the hand-off set, and
 `signoff run --release` passed on both configurations (run record Release
-1.4 run). Commits after 7542ca7 change only documents, records, pictures,
-the wording of the budget table's introduction and the digests in `eco/`.
-The release notes list what the chip sees change, and the integration notes
-and budget table give the new figures.
+1.4 run). The release notes list what the chip sees change, and the
+integration notes and budget table give the new figures. Later commits
+prepare a 130 MHz grade (next section). They change no layout, and 1.4
+remains the release.
+
+## Toward release 1.5: a 130 MHz grade
+
+Release 1.5 is to close the same design at a 130 MHz grade of `clk_core`
+(7.6923 ns) as well as at 117.5 MHz, with one layout of each level judged
+at both frequencies (physical plan, Release 1.5). The work so far prepares
+the grade and measures 1.4's layout at it. The case generator takes the
+core period, every case that the bench plays has a grade copy, the grade's
+workload is coded at 2.1:1, and the bench derives its receive-side figures
+from its period. The mode constraints take the period from the caller, the
+crossing bound is 7.0 ns at both grades, and `signoff/slice_130.toml` and
+`signoff/cluster_130.toml` judge the grade with the same locked limits.
+`make signoff` runs all four configurations and the own checks at both
+frequencies, and `make path-groups` gives the worst paths by cause.
+
+Figures from `make signoff` on a clean clone of commit 7328654, with the
+cluster's whole run repeated at cdd704f after its exception figure was
+recorded anew (run record 130 MHz grade on release 1.4's layout):
+
+- At 117.5 MHz nothing changed: SIGNOFF PASS for `slice.toml` and
+  `cluster.toml` with the lock check passed, every goal and every own check
+  of 1.4 met, and the rebuilt layout equal to 1.4's digests on every layer.
+- The bench passes all 12 grade runs at 7.6923 ns, the grade's workload at
+  32.0 pixels a cycle; the 1.9:1 workload with lines 141 cycles apart gives
+  29.05.
+- On 1.4's layout the grade misses setup in one place, the slice's
+  error-location decoder: -0.044 ns in the slice's sign-off, -0.045 ns flat
+  and -0.125 ns with the fill. The history SRAM reads keep +0.082 ns with
+  the fill, the predict-and-correct engine +0.253 ns, the receive SRAM
+  reads +0.429 ns and the dose stages +2.19 ns. Hold does not change.
+- The grade's whole runs fail only there: `slice_130` on setup, and
+  `cluster_130` on the slice view's minimum period and on the slice run's
+  verdict. Both stand in `signoff/pending`, so both runs end SIGNOFF OPEN.
+- Power at 130 MHz on the grade's workload is within the grade's targets:
+  slice 10.55 mW (10.61 with fill, target 11.0), its clock network 2.88 mW
+  (3.9), the cluster's own logic 12.06 mW (12.39, 13.1), the cluster
+  95.20 mW (95.78, 98.5).
+
+Open for the grade: the error-location decoder's depth and the thin
+history SRAM reads, which the grade's own layout is to close with the plan
+given in the physical plan (Release 1.5, Closure at the grade).
 
 ## Earlier releases
 
@@ -158,16 +199,19 @@ Open, with nothing listed in the sign-off configurations:
   from its `sg13g2_buf_2` leaves.
 - The gate group report on 1.4's build compares with the trial without
   gates built from 1.3's sources, since 1.4 keeps their RTL and synthesis;
-  every enable still saves. It lists 23 cluster enables where 1.3's record
-  gave 21, and why was not looked into.
+  every enable still saves. It now traces each enable back through the
+  layout's repair buffers: 21 cluster enables on 23 nets, and 101 slice
+  enables on 104 nets. Earlier records counted nets; the 21 of 1.3's record
+  came from a netlist that is no longer at hand (clock gating record).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make` | builds both levels from RTL to GDS, their views and the hand-off folder `build/handoff/`, with the budget table and the hand-off checks |
-| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`) |
-| `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, and the fill seams check with its planted fault) |
+| `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the bench at the 130 MHz grade with its 1.9:1 workload, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`) |
+| `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, and the fill seams check with its planted fault), then `signoff` on both levels at the 130 MHz grade and the grade's own checks (flat timing, IR drop, idle power, timing and power with the fill, the 1.9:1 workload) |
+| `make path-groups` | both levels and the flat cluster timed on sign-off's and the fill extraction at 117.5 and 130 MHz, with the worst paths grouped by cause in `build/path_groups/` |
 | `make fill-timing`, `make fill-power` | flat timing, each level alone, clock arrival and port skew, and power on the workload, on the extraction with each level's fill as grounded metal, against the same without fill |
 | `make fill-seams`, `make fill-seams-fault` | the kit's metal and fill rules along the seams of the two levels' fill, and the same on a copy with a slice fill shape moved onto its outline, which must fail |
 | `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, those of the released 1.4 layout, and the list of masks that differ between two cluster GDS (`make eco-base-fault` plants a moved Activ fill shape); none runs in `make` or `make signoff` |
