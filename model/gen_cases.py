@@ -31,7 +31,6 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-import lid_model  # noqa: E402
 from layout_image import make_layout  # noqa: E402
 from lid_encoder import (  # noqa: E402
     MAX_PAYLOAD,
@@ -101,9 +100,9 @@ def packet_entries(words, gaps=()):
 
 
 class Case:
-    def __init__(self, name, period, lines, first_line=None):
+    def __init__(self, name, period, lines, core_ns, first_line=None):
         self.name = name
-        self.core_ns = core_period
+        self.core_ns = core_ns
         self.period = period
         self.lines = lines
         self.first_line = first_line
@@ -309,8 +308,8 @@ def encode_workload(stripes, left_reach):
     return bits, packets, words
 
 
-def workload_case(left_reach, name="workload", target_ratio=1.903, lowest=1.895, highest=1.900,
-                  period=128):
+def workload_case(left_reach, core_ns, name="workload", target_ratio=1.903, lowest=1.895,
+                  highest=1.900, period=128):
     lines = 200
     band = 4
 
@@ -337,12 +336,12 @@ def workload_case(left_reach, name="workload", target_ratio=1.903, lowest=1.895,
 
     # space the lines as the input needs where no period is given
     if period is None:
-        period = cycles_for(words / lines * RX_NS, core_period)
-    capacity = period * (core_period / RX_NS)
+        period = cycles_for(words / lines * RX_NS, core_ns)
+    capacity = period * (core_ns / RX_NS)
     spread = bits.reshape(-1, 8).mean(axis=1) / 32
     detail_range = f"{detail.min():.3f} to {detail.max():.3f}"
 
-    case = Case(name, period, lines)
+    case = Case(name, period, lines, core_ns)
     for stripe in range(4):
         case.row_packets(packets[stripe])
         case.images[stripe] = (stripes[stripe], [16] * lines)
@@ -365,8 +364,8 @@ def mode_edges(left_reach):
                for rank in (0, RANK_LIMIT[k] - 1)])
 
 
-def modes_case(left_reach):
-    case = Case("modes", 128, 72)
+def modes_case(left_reach, core_ns):
+    case = Case("modes", 128, 72, core_ns)
     rng = np.random.default_rng(2)
     widths = [16, 1, 2, 16]
     edges = mode_edges(left_reach)
@@ -393,8 +392,8 @@ def modes_case(left_reach):
     return case
 
 
-def narrow_1_case(left_reach):
-    case = Case("narrow_1", 8, 320)
+def narrow_1_case(left_reach, core_ns):
+    case = Case("narrow_1", 8, 320, core_ns)
     rng = np.random.default_rng(3)
     weights = {"predict0": 3, "up1": 3, "up2": 3, "sparse": 2, "left": 1, "raw": 1}
     for stripe in range(4):
@@ -409,8 +408,8 @@ def narrow_1_case(left_reach):
     return case
 
 
-def narrow_2_case(left_reach):
-    case = Case("narrow_2", 16, 200)
+def narrow_2_case(left_reach, core_ns):
+    case = Case("narrow_2", 16, 200, core_ns)
     rng = np.random.default_rng(4)
     weights = {"predict0": 3, "up1": 3, "up2": 3, "sparse": 2, "left": 2, "raw": 1}
     for stripe in range(4):
@@ -445,8 +444,8 @@ def segmented_layout(case, stripe, image, segments, left_reach, depth=64, per_pa
     case.steps(stripe, rows)
 
 
-def odd_spacing_case(left_reach):
-    case = Case("odd_spacing", 60, 100)
+def odd_spacing_case(left_reach, core_ns):
+    case = Case("odd_spacing", 60, 100, core_ns)
     stripes = layout_stripes(case.lines, 0.1, seed=5)
     plans = [
         [(0, 100, 7)],
@@ -484,8 +483,8 @@ def error_rows(rng, kind, first, width, depth):
     return codes
 
 
-def decode_errors_case(left_reach):
-    case = Case("decode_errors", 64, 30)
+def decode_errors_case(left_reach, core_ns):
+    case = Case("decode_errors", 64, 30, core_ns)
     rng = np.random.default_rng(6)
     width = 4
     plans = [
@@ -530,8 +529,8 @@ def decode_errors_case(left_reach):
     return case
 
 
-def malformed_case(left_reach):
-    case = Case("malformed", 64, 40)
+def malformed_case(left_reach, core_ns):
+    case = Case("malformed", 64, 40, core_ns)
     rng = np.random.default_rng(7)
     width = 4
     packets = {}
@@ -581,8 +580,8 @@ def malformed_case(left_reach):
     return case
 
 
-def sequence_case(left_reach):
-    case = Case("sequence", 64, 48)
+def sequence_case(left_reach, core_ns):
+    case = Case("sequence", 64, 48, core_ns)
     rng = np.random.default_rng(8)
     width = 4
     for stripe in range(4):
@@ -621,8 +620,8 @@ def sequence_case(left_reach):
     return case
 
 
-def config_case(left_reach):
-    case = Case("config", 128, 86)
+def config_case(left_reach, core_ns):
+    case = Case("config", 128, 86, core_ns)
     rng = np.random.default_rng(9)
     stripes = layout_stripes(case.lines, 0.1, seed=10)
 
@@ -664,8 +663,8 @@ def config_case(left_reach):
     return case
 
 
-def overflow_case(left_reach):
-    case = Case("overflow", 128, 40, first_line=1500)
+def overflow_case(left_reach, core_ns):
+    case = Case("overflow", 128, 40, core_ns, first_line=1500)
     rng = np.random.default_rng(12)
     full_a = make_packet(0, rows_filling(rng, 0, 4, 16, MAX_PAYLOAD, True))
     full_b = make_packet(0, rows_filling(rng, 4, 4, 16, MAX_PAYLOAD, False))
@@ -688,8 +687,8 @@ def overflow_case(left_reach):
     return case
 
 
-def small_packets_case(left_reach):
-    case = Case("small_packets", 16, 160)
+def small_packets_case(left_reach, core_ns):
+    case = Case("small_packets", 16, 160, core_ns)
     rng = np.random.default_rng(13)
     weights = {"predict0": 3, "up1": 2, "up2": 2, "left": 1, "sparse": 2}
     for stripe in range(4):
@@ -703,8 +702,8 @@ def small_packets_case(left_reach):
     return case
 
 
-def reset_traffic_case(left_reach):
-    case = Case("reset_traffic", 64, 80)
+def reset_traffic_case(left_reach, core_ns):
+    case = Case("reset_traffic", 64, 80, core_ns)
     case.least_margin = ON_TIME_CYCLES
     stripes = layout_stripes(case.lines, 0.1, seed=14)
     for stripe in range(4):
@@ -829,11 +828,10 @@ def write_case(case, stream, first_line, result, folder):
 
 
 reach = LEFT_REACH
-core_period = CORE_NS
 
 
 def main():
-    global reach, core_period
+    global reach
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--left-reach", type=int, default=LEFT_REACH)
@@ -851,20 +849,17 @@ def main():
     total_cycles = 0
     for name in names:
         began = time.time()
-        builder, core_period = table[name]
-
-        # The model takes the clk_core period from its module.
-        lid_model.CORE_NS = core_period
-        case = builder(options.left_reach)
+        builder, core_ns = table[name]
+        case = builder(options.left_reach, core_ns)
         case.name = name
         stream, first_line = build_stream(case)
-        times = line_times_for(first_line, case.period, case.lines)
-        result = simulate(stream, times, options.left_reach)
+        times = line_times_for(first_line, case.period, case.lines, case.core_ns)
+        result = simulate(stream, times, options.left_reach, core_ns=case.core_ns)
         check(case, result)
         write_case(case, stream, first_line, result, options.out / name)
         cycles = first_line + case.lines * case.period
         total_cycles += cycles
-        print(f"{name}: {case.lines} lines every {case.period} cycles of {core_period} ns, "
+        print(f"{name}: {case.lines} lines every {case.period} cycles of {case.core_ns} ns, "
               f"first at {first_line}, "
               f"{len(stream)} stream entries, {len(result.packets)} packets, "
               f"flags {result.flags:#04x}, queues up to {max(result.occupancy)} words, "

@@ -507,11 +507,12 @@ class Timing:
 
 
 class SliceModel:
-    def __init__(self, stripe, packets, line_times, left_reach=LEFT_REACH):
+    def __init__(self, stripe, packets, line_times, left_reach=LEFT_REACH, core_ns=CORE_NS):
         self.stripe = stripe
         self.packets = packets
         self.times = line_times
         self.left_reach = left_reach
+        self.core_ns = core_ns
         self.width = MAX_WIDTH
         self.depth = SLOTS
         self.enabled = True
@@ -532,7 +533,7 @@ class SliceModel:
     # Times
 
     def cycles(self, count):
-        return count * CORE_NS
+        return count * self.core_ns
 
     def arrival(self, packet):
         last = packet.end_index * RX_NS
@@ -792,11 +793,11 @@ class Result:
     timing: dict
 
 
-def line_times_for(first_cycle, period, count):
-    return [(first_cycle + n * period) * CORE_NS for n in range(count)]
+def line_times_for(first_cycle, period, count, core_ns=CORE_NS):
+    return [(first_cycle + n * period) * core_ns for n in range(count)]
 
 
-def simulate(stream, line_times, left_reach=LEFT_REACH, iterations=8):
+def simulate(stream, line_times, left_reach=LEFT_REACH, iterations=8, core_ns=CORE_NS):
     """Run the receive path and the four slices over a whole case."""
     timing = {}
     dropped = None
@@ -835,7 +836,7 @@ def simulate(stream, line_times, left_reach=LEFT_REACH, iterations=8):
             own = [p for p in packets
                    if p.status == "committed" and p.header.kind in (TYPE_ROW, TYPE_STRIPE)
                    and p.header.stripe == stripe]
-            slices.append(SliceModel(stripe, own, line_times, left_reach).run())
+            slices.append(SliceModel(stripe, own, line_times, left_reach, core_ns).run())
         timing = {}
         for model in slices:
             timing.update(model.timing)
@@ -847,7 +848,7 @@ def simulate(stream, line_times, left_reach=LEFT_REACH, iterations=8):
         raise AmbiguityError("receive path did not settle")
 
     problems = ambiguous + [p for model in slices for p in model.problems]
-    flags, clear_problems = final_flags(slices, rx_events, clears)
+    flags, clear_problems = final_flags(slices, rx_events, clears, core_ns)
     problems += clear_problems
     if problems:
         raise AmbiguityError("; ".join(problems))
@@ -871,10 +872,10 @@ def packet_code(packet):
     return packet.header.kind
 
 
-def final_flags(slices, rx_events, clears):
+def final_flags(slices, rx_events, clears, core_ns=CORE_NS):
     timed = []
     for time, flag in rx_events:
-        timed.append((time, time + RX_EVENT_CYCLES * CORE_NS, flag))
+        timed.append((time, time + RX_EVENT_CYCLES * core_ns, flag))
     for model in slices:
         for low, high, bit in model.events:
             flag = 0
@@ -887,7 +888,7 @@ def final_flags(slices, rx_events, clears):
     problems = []
     last_clear = -math.inf
     for time, _ in clears:
-        end = time + CLEAR_CYCLES * CORE_NS
+        end = time + CLEAR_CYCLES * core_ns
         for low, high, _ in timed:
             if low <= end and high >= time:
                 problems.append(f"status event near the clear at {time:.0f} ns")
