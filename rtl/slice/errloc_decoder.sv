@@ -27,9 +27,13 @@ module errloc_decoder
   logic        unranked;
   logic [1:0]  start_order;
   logic [2:0]  start_group;
+  logic [7:1]  start_reached;
   logic [2:0]  highest;
   logic [19:0] bound [8];
   logic [20:0] difference [8];
+  logic [7:0]  reached;
+  logic [7:0]  last;
+  logic [19:0] next_remainder;
   logic [1:0]  order;
 
   // binomial tables, C(8g, k) and C(8g + x, k)
@@ -61,19 +65,24 @@ module errloc_decoder
   assign unranked = (start_mode == MODE_PREDICT) && (start_count != 3'd0) && (start_count <= 3'd4);
   assign start_order = start_count[1:0] - 2'd1;
 
-  // group of the first position
+  // group of the first position, the end of the run of groups reached
   always_comb begin
-    start_group = '0;
     for (int g = 1; g < 8; g++) begin
-      if (coarse_table[start_order][g] <= start_bits[19:0]) begin
-        start_group = 3'(g);
+      start_reached[g] = (coarse_table[start_order][g] <= start_bits[19:0]);
+    end
+    start_group = '0;
+    for (int g = 1; g < 7; g++) begin
+      if (start_reached[g] && !start_reached[g + 1]) begin
+        start_group = start_group | 3'(g);
       end
+    end
+    if (start_reached[7]) begin
+      start_group = start_group | 3'd7;
     end
   end
 
   // group or offset of the next position
   always_comb begin
-    highest = '0;
     for (int x = 0; x < 8; x++) begin
       if (coarse_done) begin
         bound[x] = fine_table[order][group][x];
@@ -81,8 +90,29 @@ module errloc_decoder
         bound[x] = coarse_table[order][x];
       end
       difference[x] = {1'b0, remainder} - {1'b0, bound[x]};
-      if (!difference[x][20]) begin
-        highest = 3'(x);
+      reached[x] = !difference[x][20];
+    end
+  end
+
+  // Every table rises with x, so the bounds that the remainder reaches form
+  // a run from x = 0, and the end of the run is found without a priority
+  // chain. Position 0 stands when no other bound is reached.
+  always_comb begin
+    last[0] = !reached[1];
+    for (int x = 1; x < 7; x++) begin
+      last[x] = reached[x] && !reached[x + 1];
+    end
+    last[7] = reached[7];
+  end
+
+  // select the end of the run
+  always_comb begin
+    highest = '0;
+    next_remainder = '0;
+    for (int x = 0; x < 8; x++) begin
+      if (last[x]) begin
+        highest = highest | 3'(x);
+        next_remainder = next_remainder | difference[x][19:0];
       end
     end
   end
@@ -114,7 +144,7 @@ module errloc_decoder
         if (!coarse_done) begin
           group <= highest;
         end else begin
-          remainder <= difference[highest][19:0];
+          remainder <= next_remainder;
           remaining <= remaining - 3'd1;
           order <= order - 2'd1;
           mask[{group, highest}] <= 1'b1;
