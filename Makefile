@@ -26,7 +26,10 @@ SLICE := build/slice
 SLICE_TOP := lid_slice
 SLICE_DESIGN := designs/slice.json
 SLICE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(SLICE_DESIGN))
-SLICE_SDC := constraints/slice.sdc constraints/slice_func.sdc constraints/slice_shift.sdc
+# Synthesis and layout time the slice at the layout's period.
+LAYOUT_SDC := constraints/layout.sdc
+SLICE_LAYOUT_SDC := $(LAYOUT_SDC) constraints/slice_layout.sdc constraints/slice.sdc
+SLICE_SDC := $(SLICE_LAYOUT_SDC) constraints/slice_func.sdc constraints/slice_shift.sdc
 SLICE_FLOW := flow/slice
 SLICE_CONFIG := $(SLICE_FLOW)/config.mk
 SLICE_TIMING := $(FLOW_COMMON)/timing.tcl $(SLICE_FLOW)/timing_reports.tcl
@@ -63,7 +66,7 @@ $(SLICE)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 
 # synthesis
 $(SLICE)/stamps/synth.in: $(SLICE_SRAM_LIBS) FORCE
-	$(call content_stamp,$(SLICE_RTL) constraints/slice.sdc constraints/slice_synth.sdc $(SLICE_SRAM_LIBS) tools/synth.tcl,$(SYNTH_WORDS) $(SLICE_GATE_EXCEPT))
+	$(call content_stamp,$(SLICE_RTL) $(LAYOUT_SDC) constraints/slice.sdc constraints/slice_synth.sdc $(SLICE_SRAM_LIBS) tools/synth.tcl,$(SYNTH_WORDS) $(SLICE_GATE_EXCEPT))
 
 $(SLICE)/stamps/synth.done: $(SLICE)/stamps/synth.in
 	$(call synthesize,$(SLICE_TOP),$(SLICE)/synth,$(SLICE_RTL),constraints/slice_synth.sdc,$(SLICE_LIBS),$(SLICE_LEFS),$(SLICE_GATE_EXCEPT))
@@ -74,7 +77,7 @@ $(SLICE)/stamps/synth.done: $(SLICE)/stamps/synth.in
 SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SRAM_LIBS) $(SLICE_CONFIG) $(SLICE_FLOW)/floorplan.mk \
 	$(SLICE_FLOW)/floorplan.py $(SLICE_FLOW)/post_floorplan.tcl $(SLICE_FLOW)/pins.tcl \
 	$(FLOW_COMMON)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl \
-	$(SLICE_FLOW)/fastroute.tcl constraints/slice.sdc
+	$(SLICE_FLOW)/fastroute.tcl $(SLICE_LAYOUT_SDC)
 
 $(SLICE)/stamps/floorplan.in: $(SLICE)/stamps/synth.done FORCE
 	$(call content_stamp,$(SLICE_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
@@ -107,7 +110,7 @@ $(SLICE)/stamps/place.done: $(SLICE)/stamps/place.in
 	  CHECK_DB=$(SLICE_RESULTS)/3_place.odb CHECK_SDC=constraints/slice.sdc CHECK_LIBS='$(SLICE_LIBS)')
 	$(call constraint_check,$(SLICE)/place/checks.log)
 	$(call layout_script,timing,$(FLOW_COMMON)/timing.tcl,$(SLICE)/place/timing_func.rpt,\
-	  TIMING_DB=$(SLICE_RESULTS)/3_place.odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=0 TIMING_LIBS='$(SLICE_LIBS)' \
+	  TIMING_DB=$(SLICE_RESULTS)/3_place.odb TIMING_SDC='$(LAYOUT_SDC) constraints/slice_func.sdc' TIMING_TREE=0 TIMING_LIBS='$(SLICE_LIBS)' \
 	  TIMING_REPORTS=$(SLICE_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
 	@grep -E '^(worst slack|tns)' $(SLICE)/place/timing_func.rpt
 	touch $@
@@ -131,11 +134,11 @@ $(SLICE)/stamps/cts.done: $(SLICE)/stamps/cts.in
 # stage at the slow and the fast corner
 define slice_timing
 	$(call layout_script,timing at slow,$(FLOW_COMMON)/timing.tcl,$(1)/timing_slow.rpt,\
-	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
+	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC='$(LAYOUT_SDC) constraints/slice_func.sdc' TIMING_TREE=1 \
 	  TIMING_LIBS='$(SLICE_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/slow.spef \
 	  TIMING_REPORTS=$(SLICE_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
 	$(call layout_script,timing at fast,$(FLOW_COMMON)/timing.tcl,$(1)/timing_fast.rpt,\
-	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC=constraints/slice_func.sdc TIMING_TREE=1 \
+	  TIMING_DB=$(SLICE_RESULTS)/$(2).odb TIMING_SDC='$(LAYOUT_SDC) constraints/slice_func.sdc' TIMING_TREE=1 \
 	  TIMING_LIBS='$(SLICE_FAST_LIBS)' TIMING_PARASITICS=$(3) TIMING_SPEF=$(1)/fast.spef \
 	  TIMING_REPORTS=$(SLICE_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
 	@for corner in slow fast; do echo "$$corner:"; grep -E '^(worst slack|tns|Design area)' $(1)/timing_$$corner.rpt; done

@@ -57,13 +57,7 @@ if {[info exists reset_as_input] && $reset_as_input} {
 # or two codes could overtake each other. The bound is the 130 MHz grade's
 # 7.69 ns less the setup (about 0.37 ns at slow) and the 0.25 ns setup
 # uncertainty, rounded down, and serves both grades and both directions.
-# Synthesis and the layout flow still build release 1.4's layout, which was
-# repaired against 8.0 ns, and pass that bound in LAYOUT_CROSSING_BOUND, so
-# that make rebuilds it as it was.
 set crossing_bound 7.0
-if {[info exists ::env(LAYOUT_CROSSING_BOUND)]} {
-  set crossing_bound $::env(LAYOUT_CROSSING_BOUND)
-}
 # The receive queues' Gray pointers, the configuration handshake and the
 # receive error toggles cross between the two unrelated clocks through
 # synchronizers, and the configuration words are held while they cross.

@@ -2,6 +2,9 @@
 
 # Both resets are timed as inputs here, so that enables get clock gates.
 set reset_as_input 1
+
+# Synthesis builds at the layout's period.
+source [file join [file dirname [info script]] layout.sdc]
 source [file join [file dirname [info script]] cluster.sdc]
 
 # The receive side is timed on rx_clk, as in the functional mode, so the

@@ -5,7 +5,7 @@ CLUSTER_TOP := lid_cluster
 CLUSTER_FLOW := flow/cluster
 CLUSTER_CONFIG := $(CLUSTER_FLOW)/config.mk
 CLUSTER_TIMING := $(FLOW_COMMON)/timing.tcl $(CLUSTER_FLOW)/timing_reports.tcl
-CLUSTER_SDC := constraints/cluster.sdc constraints/cluster_func.sdc constraints/cluster_shift.sdc
+CLUSTER_SDC := $(LAYOUT_SDC) constraints/cluster_layout.sdc constraints/cluster.sdc constraints/cluster_func.sdc constraints/cluster_shift.sdc
 CLUSTER_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 CLUSTER_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CLUSTER_NETLIST := $(CLUSTER)/synth/$(CLUSTER_TOP).v
@@ -68,13 +68,6 @@ $(CLUSTER)/stamps/slice_views.done: $(CLUSTER)/stamps/slice_views.in
 	cp $(CLUSTER_SLICE_SOURCES) $(CLUSTER_SLICE_VIEWS)/
 	touch $@
 
-# crossing bound of the layout
-# Synthesis and every layout stage time the crossings against release 1.4's
-# 8.0 ns, against which 1.4's layout was repaired, so that make rebuilds it as
-# it was. Sign-off and the own checks read the constraints' 7.0 ns.
-$(foreach stage,synth floorplan place cts grt route final,$(CLUSTER)/stamps/$(stage).done): \
-	export LAYOUT_CROSSING_BOUND := 8.0
-
 # synthesis
 $(CLUSTER_SLICE_BOX): rtl/slice/lid_slice.sv $(CLUSTER_FLOW)/slice_box.py
 	python3 $(CLUSTER_FLOW)/slice_box.py --rtl $< --out $@
@@ -92,7 +85,7 @@ $(CLUSTER)/stamps/synth.done: $(CLUSTER)/stamps/synth.in
 CLUSTER_FLOORPLAN_INPUTS := $(CLUSTER_NETLIST) $(CLUSTER_MACRO_LEFS) $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/floorplan.mk \
 	$(CLUSTER_FLOW)/floorplan.py $(CLUSTER_FLOW)/post_floorplan.tcl $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/regions.tcl \
 	$(CLUSTER_FLOW)/macros.tcl $(CLUSTER_FLOW)/rows.tcl $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_FLOW)/tracks.tcl \
-	$(FLOW_COMMON)/scan_swap.tcl constraints/cluster.sdc
+	$(FLOW_COMMON)/scan_swap.tcl $(LAYOUT_SDC) constraints/cluster_layout.sdc constraints/cluster.sdc
 
 $(CLUSTER)/stamps/floorplan.in: $(CLUSTER)/stamps/synth.done $(CLUSTER)/stamps/slice_views.done FORCE
 	$(call content_stamp,$(CLUSTER_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
@@ -132,7 +125,7 @@ endef
 
 define cluster_corner
 	$(call layout_script,$(5) timing at $(6),$(FLOW_COMMON)/timing.tcl,$(1)/timing_$(5)_$(6).rpt,\
-	  TIMING_DB=$(CLUSTER_RESULTS)/$(2).odb TIMING_SDC=constraints/cluster_$(5).sdc TIMING_MODE=$(5) TIMING_TREE=$(3) \
+	  TIMING_DB=$(CLUSTER_RESULTS)/$(2).odb TIMING_SDC='$(if $(filter func,$(5)),$(LAYOUT_SDC)) constraints/cluster_$(5).sdc' TIMING_MODE=$(5) TIMING_TREE=$(3) \
 	  TIMING_LIBS='$(7)' TIMING_PARASITICS=$(4) TIMING_SPEF=$(1)/$(5)_$(6).spef \
 	  TIMING_REPORTS=$(CLUSTER_FLOW)/timing_reports.tcl PLATFORM_DIR=$(PLATFORM_DIR))
 endef

@@ -14,7 +14,9 @@ export CLUSTER_PLAN = $(CLUSTER_BUILD)/plan
 # Floorplan and placement read the constraints with both test inputs free.
 # From the clock tree on, the hooks read the functional constraints, and
 # hold of the test modes is repaired apart with both test inputs free again.
-export SDC_FILE = $(PROJECT_ROOT)/constraints/cluster.sdc
+# Every stage times the cluster at the layout's period.
+export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/layout.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cluster_layout.sdc
 export CLUSTER_SDC = $(PROJECT_ROOT)/constraints/cluster_func.sdc
 export CLUSTER_TEST_SDC = $(PROJECT_ROOT)/constraints/cluster.sdc
 

@@ -7,6 +7,7 @@ source $::env(CLUSTER_FLOW)/rx_capture.tcl
 # constraints are read again before timing is repaired. From here on the
 # flow times the functional mode, with the clock mux's test arm cut.
 set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
 source $::env(CLUSTER_SDC)
 estimate_parasitics -placement
 

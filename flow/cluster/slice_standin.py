@@ -53,10 +53,10 @@ def number(pattern, text, source):
     return float(match.group(1))
 
 
-def read_budgets(sdc, ports):
+def read_budgets(sdc, period_sdc, ports):
     """Time that the slice may spend at each port, in ns, from its constraints."""
     text = Path(sdc).read_text()
-    period = number(r"^\s*set core_period ([\d.]+)", text, sdc)
+    period = number(r"^set core_period ([\d.]+)", Path(period_sdc).read_text(), period_sdc)
     uncertainty = number(r"^set_clock_uncertainty -setup ([\d.]+)", text, sdc)
     outside = number(r"^\s*set io_budget ([\d.]+)", text, sdc)
     capacitance = number(r"^set_max_capacitance ([\d.]+)", text, sdc)
@@ -207,12 +207,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", required=True, help="the slice's top module")
     parser.add_argument("--sdc", required=True, help="the slice's constraints, with its port budgets")
+    parser.add_argument("--period-sdc", required=True, help="the layout's constraints, with its period")
     parser.add_argument("--pdn", required=True, help="the slice's power grid script")
     parser.add_argument("--out", required=True, help="folder for the abstract and the timing view of each corner")
     args = parser.parse_args()
 
     ports = read_ports(args.rtl)
-    budgets, capacitance = read_budgets(args.sdc, ports)
+    budgets, capacitance = read_budgets(args.sdc, args.period_sdc, ports)
     die, core, pins = slice_plan(ports)
     directions = bits(ports)
     unplaced = sorted(set(directions) - {name for name, _, _, _ in pins})

@@ -5,7 +5,7 @@ STANDIN_CLUSTER := $(STANDIN)/cluster
 STANDIN_VIEWS := $(STANDIN)/slice_views
 STANDIN_VIEW_FILES := $(foreach name,lid_slice.lef lid_slice_slow.lib lid_slice_typ.lib lid_slice_fast.lib,$(STANDIN_VIEWS)/$(name))
 STANDIN_INPUTS := $(CLUSTER_FLOW)/slice_standin.py $(CLUSTER_FLOW)/slice_box.py $(SLICE_FLOW)/floorplan.py \
-	$(SLICE_FLOW)/pdn.tcl rtl/slice/lid_slice.sv constraints/slice.sdc
+	$(SLICE_FLOW)/pdn.tcl rtl/slice/lid_slice.sv constraints/slice.sdc $(LAYOUT_SDC)
 
 # The stand-in's flow is the cluster's own, made again with the cluster's
 # build folder moved and the slice views taken from the stand-in, so that it
@@ -23,7 +23,7 @@ $(STANDIN)/stamps/views.in: FORCE
 
 $(STANDIN)/stamps/views.done: $(STANDIN)/stamps/views.in
 	rm -rf $(STANDIN_VIEWS)
-	python3 $(CLUSTER_FLOW)/slice_standin.py --rtl rtl/slice/lid_slice.sv --sdc constraints/slice.sdc \
+	python3 $(CLUSTER_FLOW)/slice_standin.py --rtl rtl/slice/lid_slice.sv --sdc constraints/slice.sdc --period-sdc $(LAYOUT_SDC) \
 	  --pdn $(SLICE_FLOW)/pdn.tcl --out $(STANDIN_VIEWS)
 	touch $@
 

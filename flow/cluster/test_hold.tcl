@@ -10,6 +10,7 @@ set rx_clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *u
 unset_disable_timing -from A1 -to X $rx_clock_mux
 unset_case_analysis [get_ports {test_mode scan_en}]
 set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
 source $::env(CLUSTER_TEST_SDC)
 estimate_parasitics -$::cluster_parasitics
 puts "test modes before their hold repair:"
@@ -19,6 +20,7 @@ puts "test modes after their hold repair:"
 report_worst_slack -min -digits 3
 
 # functional mode
+source $::env(LAYOUT_SDC)
 source $::env(CLUSTER_SDC)
 estimate_parasitics -$::cluster_parasitics
 report_worst_slack -max -digits 3

@@ -7,7 +7,9 @@ read_db $::env(TIMING_DB)
 if {$::env(TIMING_TREE)} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TIMING_SDC)
+foreach constraints $::env(TIMING_SDC) {
+  read_sdc $constraints
+}
 if {$::env(TIMING_TREE)} {
   set_propagated_clock [all_clocks]
 }

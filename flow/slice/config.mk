@@ -10,8 +10,11 @@ PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
 export SLICE_FLOW
 export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export SLICE_BUILD ?= $(PROJECT_ROOT)/build/slice
+# Every stage times the slice at the layout's period.
+export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/layout.sdc
 export SLICE_SDC = $(PROJECT_ROOT)/constraints/slice.sdc
-export SDC_FILE = $(SLICE_SDC)
+export SLICE_LAYOUT_SDC = $(PROJECT_ROOT)/constraints/slice_layout.sdc
+export SDC_FILE = $(SLICE_LAYOUT_SDC)
 
 # history SRAMs
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
