@@ -76,7 +76,7 @@ $(SLICE)/stamps/synth.done: $(SLICE)/stamps/synth.in
 # floorplan: outline, SRAMs, pins, scan flops and power grid
 SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_SRAM_LIBS) $(SLICE_CONFIG) $(SLICE_FLOW)/floorplan.mk \
 	$(SLICE_FLOW)/floorplan.py $(SLICE_FLOW)/post_floorplan.tcl $(SLICE_FLOW)/pins.tcl \
-	$(FLOW_COMMON)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl \
+	$(FLOW_COMMON)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/read_regions.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl \
 	$(SLICE_FLOW)/fastroute.tcl $(SLICE_LAYOUT_SDC)
 
 $(SLICE)/stamps/floorplan.in: $(SLICE)/stamps/synth.done FORCE
@@ -318,6 +318,7 @@ include scripts/measure.mk
 include scripts/fill_timing.mk
 include scripts/seams.mk
 include scripts/grade.mk
+include scripts/stage_groups.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

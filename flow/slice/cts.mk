@@ -10,10 +10,12 @@ export CTS_BUF_DISTANCE = 300
 # Inverters of drive 8 and 16 alone, from a root of buf_16. With drive 2 and
 # 4 in the list, the trunk took small cells a stage apart and reached the
 # port registers 0.46 ns later. A clock gate drives 8 registers at the most,
-# too many for its own drive, so a buf_4 follows each gate; a buf_16 there
-# took more power for the same arrival.
+# too many for its own drive, so a cell of the list follows each gate. On the
+# 130 MHz grade's placement the tree builder stops without a tree
+# when both a root cell and a leaf cell are named, and builds with either
+# alone; a buf_4 leaf was named up to release 1.4.
 CTS_BUF_LIST = sg13g2_inv_8 sg13g2_inv_16
-CTS_CELL_ARGS = -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+CTS_CELL_ARGS = -root_buf sg13g2_buf_16
 
 # The tree builder spends skew on data paths unless it is bounded. Port
 # registers must stay within 0.5 ns of the mean arrival, so the whole tree

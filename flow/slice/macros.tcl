@@ -28,3 +28,6 @@ foreach sram $srams {
   set y2 [expr {min([$box yMax] + [ord::microns_to_dbu $halo_y], [$core yMax])}]
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
+
+# read data registers beside each SRAM's pins
+source $::env(SLICE_FLOW)/read_regions.tcl
