@@ -654,5 +654,93 @@ it was frozen but for the removal of one unused wrapper.
      - The sign-off runs of both grades (crossings, constrained, slack)
      - Both grades are timed against 7.0 ns; on 1.4's layout every bounded
        crossing keeps at least +5.7 ns in the functional mode and +3.9 ns
-       in shift mode at slow. The layout flow keeps 8.0 ns until the grade's
-       layout, so that 1.4's layout is rebuilt unchanged.
+       in shift mode at slow. The grade's layout takes 7.0 ns in every stage
+       of both levels (first layout at the 130 MHz grade).
+   * - 50
+     - Release 1.5, closure. The cluster's own logic power at 117.5 MHz
+       with the fill had no margin (11.451 of 11.5 mW in 1.4) and no
+       named lever, and the plans disagreed on whether the cluster is built
+       again, while the clock tree stage's repair changes the cluster at
+       the grade.
+     - Serious
+     - The cluster gets a new layout; each trial is judged at its clock
+       tree stage as its figure plus 1.4's 0.30 mW fill increment and
+       measured with the fill after routing; the levers that cost no
+       density are the tree's cells, downsizing on slack and gates on the
+       receive side.
+     - The 117.5 MHz fill power run of each layout (``make fill-power``)
+       and the release run
+     - First grade layout: see the run record of the first layout at the
+       130 MHz grade for the 117.5 MHz figures with the fill.
+   * - 51
+     - Release 1.5, closure. The slice's arrival goal of 1.30 ns did not
+       protect the cluster's 2.45 ns (2.412 ns in 1.4), since the cluster
+       balances its registers to the slices' clock pins and a rebuilt slice
+       tree scatters by about 0.1 ns.
+     - Moderate
+     - The slice's mean port-register arrival is held near 1.11 ns at its
+       clock tree stage, no early ``A_CLK`` on the port registers' trunk,
+       and a cluster tree with the new slice views before routing.
+     - ``clock_arrival`` goals of both cluster configurations
+     - Slice 1.069 ns, cluster 2.424 ns at slow in the grade's sign-off
+       runs; no early ``A_CLK`` was needed.
+   * - 52
+     - Release 1.5, closure. Splitting the decoder's ``group`` to
+       ``remainder`` chain with registers would add about 160 flops a
+       slice, some 0.9 mW at 130 MHz, where the slice keeps 0.39 mW of its
+       11.0 mW with the fill.
+     - Moderate
+     - A restructuring without new registers first; a split states its
+       count and power before it is made; the spare cycle for a count of
+       four and the issue-cycle path are checked.
+     - The grade's power goals, the decoder's bench runs at both periods,
+       and an equivalence proof of the old and new decoder
+     - No register added: the run end is selected without a priority
+       chain, in both the step and the issue-cycle search, and the module
+       is proved equal to the old one. Slice 10.917 mW at 130 MHz with the
+       fill.
+   * - 53
+     - Release 1.5, closure. The decision rules were given in
+       fill-extraction figures but taken at placement and global route,
+       so an RTL change could have followed a routed, filled slice.
+     - Moderate
+     - Offsets from each stage to the fill extraction measured per group
+       on 1.4's layout, and every decision taken at the first grade
+       placement and global route.
+     - ``make stage-groups`` on 1.4's databases and on the grade's layout
+     - Offsets tree to fill: decoder +0.054, history reads -0.034,
+       predict-and-correct +0.015 ns. The decoder read +0.587 ns and the
+       engine +0.536 ns after the grade's tree, so the engine's decode was
+       kept.
+   * - 54
+     - Release 1.5, closure. No mechanism set the layout's period, and
+       changing the slice's default to 7.6923 ns would have timed
+       ``slice.toml`` and the hand-off at 130 MHz without an error.
+     - Serious
+     - The 117.5 MHz functional constraints set their period themselves;
+       synthesis and every layout stage read it from
+       ``constraints/layout.sdc``; each run record names each run's period.
+     - The period line of every sign-off report
+     - ``slice`` and ``cluster`` report 8.5106 ns, ``slice_130`` and
+       ``cluster_130`` 7.6923 ns on the grade's layout.
+   * - 55
+     - Release 1.5, closure. The release step could not run if the grade
+       did not close, since ``--release`` admits nothing open.
+     - Moderate
+     - Then the release bars run on ``slice.toml`` and ``cluster.toml``
+       alone, the grade's configurations record their OPEN verdicts, and
+       the open list is cleaned before the release run.
+     - The release record's verdict lines
+     - Not yet reached.
+   * - 56
+     - Release 1.5, closure. The early ``A_CLK`` had no figure before it:
+       one ``A_CLK`` clocks the read and the SRAM's inputs, which carry
+       hold delay cells and had no group in the timing by cause.
+     - Moderate
+     - The SRAM inputs are a group of their own in the timing by cause at
+       every stage, and the ``A_DOUT`` nets were read on 1.4's placement
+       before any offset was chosen.
+     - ``make stage-groups`` and ``make path-groups``
+     - The read buffers came from the registers' distance, not the 64 fF
+       limit; with the registers at the pins the reads keep +0.463 ns
+       after the tree and no offset was made. SRAM inputs +5.58 ns.

@@ -1498,34 +1498,57 @@ Closure at the grade
 ~~~~~~~~~~~~~~~~~~~~
 
 Each group is fixed at its cause and judged at placement and global route
-before the layout is routed:
+before the layout is routed. On 1.4's layout the offsets from each stage to
+the fill extraction were measured per group first (``make stage-groups``):
+the decoder reads 0.054 ns better after the clock tree and 0.138 ns better
+at global route than with the fill, the history reads 0.034 ns worse and
+0.014 ns better, the predict-and-correct engine 0.015 and 0.009 ns better.
+A decision at the tree stage therefore asks for the target plus these.
 
-* Error-location decoder: depth. Its logic is restructured in the RTL
-  (the subtraction's compare chain split so that no path takes more than
-  about 25 cells), with its function and its one mask per 8 cycles
-  unchanged, and its registers placed so that the capture clock is not
-  earlier than the launch clock. Target: +0.3 ns with the fill.
-* History SRAM reads: the buffer and the clock terms. The flow keeps
-  ``A_DOUT`` unbuffered into registers within about 30 um of the pins, as
-  for the receive SRAMs, and gives ``A_CLK`` an early offset as 1.3 did for
-  ``B_CLK``, where the read data still binds. The offset comes off the
-  write and address paths into the SRAM, which have several nanoseconds to
-  spare.
+* Error-location decoder: depth. The step's offset and next remainder are
+  selected by the end of the run of reached bounds, an AND-OR of eight
+  terms, in place of a priority chain and a multiplexer behind it; every
+  binomial table rises with the offset, so the reached bounds form a run
+  from 0. The issue-cycle search for the first group is built the same
+  way. Function, registers, the two cycles a position, the one mask per 8
+  cycles and the spare cycle for a count of four are unchanged. Target:
+  +0.3 ns with the fill, so at least +0.354 ns after the tree.
+* History SRAM reads: the buffer. The buffers came from registers placed
+  up to 315 um from their pins, not from the 64 fF limit. Each SRAM's 64
+  read registers are fenced into a strip 15.12 um deep along its pin edge,
+  outside the 10 um halo, so the nets stay short and unbuffered. An early
+  ``A_CLK`` is given only where the read still binds after that.
 * Predict-and-correct: kept at one cycle for its 8 chained pixels. Sizing
   and placement first, and a restructuring of the ``offset`` decode ahead of
-  the chain only if those leave less than +0.2 ns with the fill.
+  the chain only if it reads less than +0.215 ns after the tree.
 * Receive SRAM reads: 1.3's early ``B_CLK`` and the registers at the pins
-  stay, which gives +0.43 ns.
+  stay.
 * Links, ports and dose stages: nothing, with +0.6 ns and more.
-* Cluster's own logic: its paths keep +0.43 ns at 130 MHz on 1.4's layout,
-  so it keeps 1.4's synthesis and placement, and only the slice changes.
-  At 117.5 MHz it keeps 0.05 mW of its 11.5 mW target with the fill, so its
-  power at 117.5 MHz is recorded after placement, clock tree, routing and
-  fill of the grade's layout.
+* Cluster: it gets a new layout, because its clock tree stage's repair reads
+  the grade's constraints and its registers balance to the new slice's
+  insertion. It keeps 1.4's floorplan and synthesis settings, takes the new
+  slice abstract and the 7.0 ns crossing bound, and synthesis runs at the
+  grade's period like every other stage. At 117.5 MHz it keeps 0.05 mW of
+  its 11.5 mW target with the fill, so each trial's own logic power is
+  judged at its clock tree stage as its figure plus 1.4's 0.30 mW fill
+  increment, and measured with the fill after routing. The levers that cost
+  no density are the tree's cells and structure, downsizing where the own
+  logic keeps slack, and gates on the receive side.
+* Clock arrival: the slice's mean port-register arrival is held near
+  1.11 ns at its tree stage (1.4's 1.074 ns plus the 0.038 ns that the
+  cluster's 2.45 ns goal leaves), since the cluster balances its registers
+  to the slices' clock pins.
 
-Synthesis and the layout flow then run at the grade's period, and the
-crossing bound of the layout becomes 7.0 ns. No timing exception is added
+The layout's period stands in one file, ``constraints/layout.sdc``, which
+synthesis and every layout stage of both levels read, the slice stand-in
+included; the 117.5 MHz functional constraints set 8.5106 ns themselves.
+The crossing bound is 7.0 ns in every stage. No timing exception is added
 without a proof.
+
+The first layout at the grade met every group after the tree: the decoder
++0.587 ns, the history reads +0.463 ns (no early ``A_CLK``), the
+predict-and-correct engine +0.536 ns (its decode kept), the receive reads
++0.281 ns (run record First layout at the 130 MHz grade).
 
 Power at the grade
 ~~~~~~~~~~~~~~~~~~

@@ -444,3 +444,33 @@ run did not reach the stage that gives the figure.
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
 each level, against which every later run is compared.
+   * - 43
+     - both
+     - release 1.4's stage databases timed at 130 MHz by cause (placement, clock tree, global route), offsets to the fill extraction: decoder +0.054 tree, +0.138 route; history reads -0.034, +0.014; predict-and-correct +0.015, +0.009
+     - -0.071 slice tree
+     - -
+     - -
+     - 0
+     - -
+     - 195,534 slice, 160,153 cluster
+     - First layout at the 130 MHz grade
+   * - 44
+     - slice
+     - first grade layout, routed and filled: read registers at the SRAM pins, decoder without priority chain, tree with a named root alone; slice_130 and slice SIGNOFF PASS with the figures recorded anew
+     - +0.490 at 130, +1.308 at 117.5
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 199,163
+     - First layout at the 130 MHz grade
+   * - 45
+     - cluster
+     - first grade layout with the new slice views, 7.0 ns bound in every stage, synthesis at the grade; no overflow; cluster_130 and cluster SIGNOFF PASS; own logic with fill at 117.5 11.550 mW against 11.5
+     - +0.319 at 130, +1.137 at 117.5
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 159,858
+     - First layout at the 130 MHz grade

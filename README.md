@@ -38,8 +38,9 @@ project's own checks passed. `make all` then built the hand-off set, and
 `signoff run --release` passed on both configurations (run record Release
 1.4 run). The release notes list what the chip sees change, and the
 integration notes and budget table give the new figures. Later commits
-prepare a 130 MHz grade (next section). They change no layout, and 1.4
-remains the release.
+prepare a 130 MHz grade and build a first layout of both levels at it (next
+section). 1.4 remains the release; main's build now gives the grade's
+layout, which has not been through a whole `make signoff` or a release run.
 
 ## Toward release 1.5: a 130 MHz grade
 
@@ -78,9 +79,43 @@ recorded anew (run record 130 MHz grade on release 1.4's layout):
   (3.9), the cluster's own logic 12.06 mW (12.39, 13.1), the cluster
   95.20 mW (95.78, 98.5).
 
-Open for the grade: the error-location decoder's depth and the thin
-history SRAM reads, which the grade's own layout is to close with the plan
-given in the physical plan (Release 1.5, Closure at the grade).
+### The grade's first layout
+
+Main now builds both levels at the grade's period, which
+`constraints/layout.sdc` sets for synthesis and every layout stage, with the
+7.0 ns crossing bound in every stage. The error-location decoder selects the
+end of the run of reached bounds without a priority chain (same function, no
+new register), and each history SRAM's read registers stand in a strip at
+its pins, so no read net is buffered. Figures from the whole sign-off runs
+and own checks on the build of commit caa91aa (run record First layout at
+the 130 MHz grade):
+
+| Figure | 130 MHz, this layout | 130 MHz, 1.4's layout | Goal |
+|---|---|---|---|
+| Slice setup at slow, sign-off / with fill | +0.490 / +0.418 ns | -0.044 / -0.125 ns | at least 0 |
+| Cluster setup at slow, sign-off / with fill | +0.319 / +0.313 ns | +0.433 / +0.429 ns | at least 0 |
+| Flat setup at slow | +0.319 ns | -0.045 ns | at least 0 |
+| Hold at fast, slice / cluster | +0.082 / +0.045 ns | +0.051 / +0.064 ns | at least 0 |
+| Receiver hold, 0.8 ns launch | +0.436 ns | +0.446 ns | at least 0 |
+| Slice power with fill, its clock network | 10.917, 3.220 mW | 10.610, 2.90 mW | 11.0, 3.9 mW |
+| Cluster's own logic with fill, cluster | 12.503, 97.113 mW | 12.394, 95.776 mW | 13.1, 98.5 mW |
+| Mean port-register arrival, slice / cluster | 1.069 / 2.424 ns | 1.074 / 2.412 ns | 1.30 / 2.45 ns |
+
+Both grade configurations give SIGNOFF PASS on this layout (`slice_130` 31
+passed, `cluster_130` 32 passed), with their figures recorded anew. The
+fill moves the mean arrival at the port registers by 6.4 ps in the slice
+and 7.3 ps in the cluster, over the 5 ps that the fill rule allows, and this
+stays open in `signoff/pending`.
+
+At 117.5 MHz the same layout gives SIGNOFF PASS for `slice.toml` and
+`cluster.toml` with every goal met: setup +1.308 and +1.137 ns at slow,
+hold +0.082 and +0.045 ns, power 9.83 and 91.50 mW, the cluster's own logic
+11.24 mW. With its fill, however, the cluster's own logic takes 11.550 mW
+against its 11.5 mW target (1.4: 11.451 mW), which is open in
+`signoff/pending` with the arrival rule above. `make eco-base-check` now
+fails, because the layout is no longer 1.4's; the digests of 1.5 follow its
+release. Idle power, the seams and fill count checks, the hand-off and a
+whole `make signoff` from a clean clone have not been run on this layout.
 
 ## Earlier releases
 
@@ -212,6 +247,7 @@ Open, with nothing listed in the sign-off configurations:
 | `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the bench at the 130 MHz grade with its 1.9:1 workload, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`) |
 | `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, and the fill seams check with its planted fault), then `signoff` on both levels at the 130 MHz grade and the grade's own checks (flat timing, IR drop, idle power, timing and power with the fill, the 1.9:1 workload) |
 | `make path-groups` | both levels and the flat cluster timed on sign-off's and the fill extraction at 117.5 and 130 MHz, with the worst paths grouped by cause in `build/path_groups/` |
+| `make stage-groups` | each level's placement, clock tree and global route timed at slow at 130 MHz, with the worst slack of each cause by stage in `build/stage_groups/` |
 | `make fill-timing`, `make fill-power` | flat timing, each level alone, clock arrival and port skew, and power on the workload, on the extraction with each level's fill as grounded metal, against the same without fill |
 | `make fill-seams`, `make fill-seams-fault` | the kit's metal and fill rules along the seams of the two levels' fill, and the same on a copy with a slice fill shape moved onto its outline, which must fail |
 | `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, those of the released 1.4 layout, and the list of masks that differ between two cluster GDS (`make eco-base-fault` plants a moved Activ fill shape); none runs in `make` or `make signoff` |
