@@ -253,8 +253,24 @@ the slice and +0.313 ns in the cluster, hold met at fast in both, port skew
 met. Both levels miss the rule that the fill moves the mean arrival at the
 port registers by at most 5 ps: the slice's rises by 6.4 ps (1.0629
 against 1.0565 ns) and the cluster's by 7.3 ps (2.4159 against 2.4086 ns).
-1.4's trees stayed within it; the new trees' leaf nets are the likely
-cause, which was not yet examined.
+1.4's trees stayed within it (+1.80 and +1.63 ps).
+
+The cause was found by taking single nets' parasitics from the fill
+extraction into the one without fill and timing the arrival again. In the
+slice, 4.45 of the 6.31 ps come from the five root nets that every
+register shares: the root buffer now stands 6.7 um from the clock pin, and
+its 96 um Metal5 segment, with no other wire near it, gains 4.5 fF (+16%)
+from fill on the other layers at the 3 um column distance. In the cluster,
+5.71 of the 7.30 ps come from one net, ``clknet_leaf_10_clk_core``, which
+drives the tree buffer of the 53 dose stage port registers and also one
+clock gate; the fill script counts a net that reaches any clock pin as a
+leaf, so this trunk net kept only the leaf distances and gained 15.7 fF
+(+39%) along a 432 um Metal4 run. In trials that regenerated and extracted
+the fill and timed only the arrival at slow, counting as trunk every clock
+net that drives a tree cell took the cluster to +1.85 ps, and that with a
+5 um column for the slice's trunk took the slice to +0.35 ps, at 4.4% of
+the slice's metal fill. Setup, hold, power, density windows and DRC of
+those trials were not measured; the fix is for the next layout.
 
 Power with the fill (``make fill-power-130``, PASS): slice 10.917 mW
 (target 11.0) with its clock network at 3.220 mW (3.9), the cluster's own
