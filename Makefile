@@ -13,9 +13,10 @@ include tools/signoff_checks.mk
 FLOW_COMMON := flow/common
 
 # Fill keeps this far from the clock tree's wires on their own layer and on
-# every other layer, in um, and less from the leaf nets that reach the
-# registers, which cover much of the logic (physical plan, Fill).
-FILL_SPACES := --clock-space 5.0 3.0 --leaf-space 1.5 1.0 --pin-space 1.0
+# every other layer, in um, and less from the leaf nets that reach only the
+# registers, which cover much of the logic (physical plan, Fill). The trunk's
+# column is set by each level.
+FILL_SPACES := --leaf-space 1.5 1.0 --pin-space 1.0
 FILL_PYTHON := $(or $(PYTHON_EXE),python3)
 FILL_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
@@ -197,7 +198,11 @@ $(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done
 # kept clear (physical plan, Fill). The GDS that the decks, the cluster and
 # the hand-off read is the filled one.
 SLICE_FILL := $(SLICE)/fill/$(SLICE_TOP).gds
-SLICE_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 $(FILL_SPACES)
+# The slice's trunk keeps fill 5 um away on every layer, because its few
+# root nets are shared by every register and fill at 3 um beside them moved
+# the port registers' arrival by more than 5 ps (run record of the grade's
+# layout, Fill).
+SLICE_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --clock-space 5.0 5.0 $(FILL_SPACES)
 
 $(SLICE)/stamps/fill.in: $(SLICE)/stamps/final.done FORCE
 	$(call content_stamp,$(SLICE)/final/$(SLICE_TOP).gds $(SLICE)/final/$(SLICE_TOP).def $(FLOW_COMMON)/fill.py \

@@ -1167,12 +1167,12 @@ Keep-outs
      - their outlines on Metal1 to Metal5: their own layers, and the Metal5
        straps above them, which already bring the SRAMs' Metal5 to 39%
    * - Clock tree
-     - every wire and via of a clock net that drives only the tree's own
-       cells: 5 um on its own layer and 3 um on every other layer, a column
-       through the whole stack
+     - every wire and via of a clock net that drives a buffer or inverter
+       of the tree: 5 um on its own layer and a column through the whole
+       stack, 5 um wide in the slice and 3 um in the cluster
    * - Clock leaf nets
-     - every wire of a net that reaches a register's, a clock gate's or an
-       SRAM's clock pin: 1.5 um on its own layer and 1 um on every other
+     - every wire of a net that reaches only registers', clock gates' or
+       SRAMs' clock pins: 1.5 um on its own layer and 1 um on every other
    * - Links and dose bus
      - 1 um on the wire's own layer
    * - Everything else
@@ -1209,7 +1209,17 @@ with the fill, below), against the target of 5 ps on the mean clock arrival:
      - 23.1%
 
 The tree's long wires set the arrival, and its leaf nets, which cover much
-of the logic, matter little. A keep-out of 5 and 3 um on every clock net
+of the logic, matter little. A net that reaches a clock pin and also feeds a
+tree cell carries the arrival of every register below that cell, so it
+counts as tree. On the first layout at the 130 MHz grade, one such net in
+the cluster, counted as a leaf, gained 39% of its capacitance from the fill
+and moved the mean arrival by 5.7 ps, and the slice's root nets, which every
+register shares, gained up to 16% at the 3 um column. Counting such nets as
+tree, with the slice's column at 5 um, gave +0.35 ps in the slice and
++1.85 ps in the cluster in trials on that layout, for 4.4% and 0.3% of
+their metal fill (run record of the grade's layout, Fill). A column of 5 um
+in the cluster would take 94,000 um² of TopMetal2 fill over the slices for
+0.8 ps. A keep-out of 5 and 3 um on every clock net
 covered 60 to 69% of the logic in the cluster's top region on Metal2 to
 Metal5, and left its west windows under 25%. The links and the dose bus switch in most cycles of the workload. A
 column through every layer over them took 19% of the west windows' area,

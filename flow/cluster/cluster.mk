@@ -245,7 +245,7 @@ $(CLUSTER)/stamps/gds.done: $(CLUSTER)/stamps/gds.in
 # they switch in most cycles (physical plan, Fill).
 CLUSTER_FILL := $(CLUSTER)/fill/$(CLUSTER_TOP).gds
 FILL_QUIET_SPACE := 1.0,0.0
-CLUSTER_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 $(FILL_SPACES) \
+CLUSTER_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --clock-space 5.0 3.0 $(FILL_SPACES) \
 	--block lid_slice=$(SLICE)/final/lid_slice.def --black-box lid_rx_phy=20 \
 	--quiet 'u_slice[0-3] link_(data\[[0-9]+\]|valid|ready)=$(FILL_QUIET_SPACE)' \
 	--quiet 'PIN dose_(in|out)\[[0-9]+\]=$(FILL_QUIET_SPACE)' --quiet 'u_dose_pipe\..* [DQ]=$(FILL_QUIET_SPACE)'

@@ -235,10 +235,14 @@ def protected_wires(design, nets, own_um, column_um, keep, layers, transform=Non
     return shapes
 
 
-def is_leaf(design, net):
+def is_leaf(design, net, masters):
     """A clock net that reaches the clock pin of a register, a clock gate or
-    an SRAM, rather than only the inputs of the tree's own cells."""
-    return any(re.fullmatch(r"(A_|B_)?CLK", connection.split()[-1]) for connection in design.connections.get(net, []))
+    an SRAM and drives none of the tree's own buffers or inverters. A net
+    that also feeds a tree cell carries the arrival of every sink below that
+    cell, so it is kept clear like the trunk."""
+    pins = [connection.split() for connection in design.connections.get(net, [])]
+    feeds_tree = any(pin == "A" and re.fullmatch(r"sg13g2_(buf|inv)_\d+", masters.get(inst, "")) for inst, pin in pins)
+    return not feeds_tree and any(re.fullmatch(r"(A_|B_)?CLK", pin) for _, pin in pins)
 
 
 # Fill of one tile
@@ -431,7 +435,8 @@ def main():
     # clock wires: a column free of fill through every layer
     metal_layers = [layer for layer in layers if layer != "Activ"]
     clocks = [net for net, use in design.net_use.items() if use == "CLOCK"]
-    leaves = [net for net in clocks if is_leaf(design, net)]
+    masters = {instance["name"].replace("\\", ""): instance["master"] for instance in design.instances}
+    leaves = [net for net in clocks if is_leaf(design, net, masters)]
     trunk = [net for net in clocks if net not in leaves]
     for kind, nets, (own, column) in (("trunk", trunk, args.clock_space), ("leaf", leaves, args.leaf_space)):
         count = protected_wires(design, nets, own, column, keep, metal_layers)
