@@ -153,7 +153,7 @@ $(CLUSTER)/stamps/place.done: $(CLUSTER)/stamps/place.in
 
 # clock tree, with timing repaired against the tree's budgets
 CLUSTER_CTS_INPUTS := $(CLUSTER)/place/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/cts.mk $(FLOW_COMMON)/cts.mk \
-	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/test_hold.tcl $(CLUSTER_FLOW)/sram_read_clock.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_FLOW)/channel_gates.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
+	$(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/test_hold.tcl $(CLUSTER_FLOW)/sram_read_clock.tcl $(CLUSTER_FLOW)/rx_capture.tcl $(CLUSTER_FLOW)/channel_gates.tcl $(CLUSTER_FLOW)/port_hold.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
 
 $(CLUSTER)/stamps/cts.in: $(CLUSTER)/stamps/place.done FORCE
 	$(call content_stamp,$(CLUSTER_CTS_INPUTS),$(LAYOUT_WORDS))
@@ -168,7 +168,7 @@ $(CLUSTER)/stamps/cts.done: $(CLUSTER)/stamps/cts.in
 
 # global routing, with timing repaired on the routes and antennas mended
 CLUSTER_GRT_INPUTS := $(CLUSTER)/cts/$(CLUSTER_TOP).def $(CLUSTER_CONFIG) $(CLUSTER_FLOW)/route.mk \
-	$(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_FLOW)/post_global_route.tcl $(CLUSTER_FLOW)/test_hold.tcl \
+	$(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_FLOW)/post_global_route.tcl $(CLUSTER_FLOW)/test_hold.tcl $(CLUSTER_FLOW)/port_hold.tcl \
 	$(CLUSTER_FLOW)/fastroute.tcl $(CLUSTER_TIMING) $(CLUSTER_SDC)
 
 $(CLUSTER)/stamps/grt.in: $(CLUSTER)/stamps/cts.done FORCE

@@ -9,6 +9,7 @@ source $::env(CLUSTER_FLOW)/rx_capture.tcl
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 source $::env(CLUSTER_SDC)
+source $::env(CLUSTER_FLOW)/port_hold.tcl
 estimate_parasitics -placement
 
 # read clock of the receive SRAMs ahead of their read registers

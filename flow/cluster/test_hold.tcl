@@ -12,6 +12,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 source $::env(CLUSTER_TEST_SDC)
+source $::env(CLUSTER_FLOW)/port_hold.tcl
 estimate_parasitics -$::cluster_parasitics
 puts "test modes before their hold repair:"
 report_worst_slack -min -digits 3
@@ -22,6 +23,7 @@ report_worst_slack -min -digits 3
 # functional mode
 source $::env(LAYOUT_SDC)
 source $::env(CLUSTER_SDC)
+source $::env(CLUSTER_FLOW)/port_hold.tcl
 estimate_parasitics -$::cluster_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
