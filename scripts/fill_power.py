@@ -209,6 +209,7 @@ def main():
               "period_ns": options.period, "activity": str(activity), "groups_mw": figures, "macros_mw": {cell: sum(values) for cell, values in macros.items()}}
     own_logic = sum(figures[group] for group in GROUPS if group != "macro")
     result["own_logic_mw"] = own_logic
+    result["clock_mw"] = figures["clock"]
     signoff_own = report["power_mw"] - report["macro_power_mw"]
 
     # add what the level's session cannot measure
@@ -303,13 +304,13 @@ def main():
         say(f"{options.top + ', mW':<40}{options.label:>12}{options.reference_label:>14}{'target':>10}  verdict")
     for entry in options.target:
         name, _, limit = entry.partition("=")
-        value = {"total_mw": total, "own_logic_mw": own_logic}.get(name)
+        value = {"total_mw": total, "own_logic_mw": own_logic, "clock_mw": figures["clock"]}.get(name)
         if value is None:
-            fail(f"--target {entry}: name total_mw or own_logic_mw")
+            fail(f"--target {entry}: name total_mw, own_logic_mw or clock_mw")
         verdict = "met" if value <= float(limit) else "missed"
         result["targets"][name] = {"value": value, "limit": float(limit), "verdict": verdict}
         other = f"{before[name]:.3f}" if name in before else "none"
-        label = {"total_mw": "total", "own_logic_mw": "own logic"}[name]
+        label = {"total_mw": "total", "own_logic_mw": "own logic", "clock_mw": "clock network"}[name]
         say(f"{label:<40}{value:>12.3f}{other:>14}{'<= ' + limit:>10}  {verdict}")
         if verdict != "met":
             problems.append(f"{name} is {value:.3f} mW, over {float(limit):g}")

@@ -20,13 +20,14 @@ FILL_SLICE_VIEWS ?= $(or $(CLUSTER_SLICE_VIEWS),build/cluster/slice_views)
 # targets
 # The slice carries no TopMetal2, so only the cluster must fill it. Arrivals
 # at the port registers may move by 5 ps at slow, the slice's port skew may
-# reach 0.058 ns, and power keeps release 1.3's targets, which a grade sets
-# anew.
+# reach 0.058 ns, and power and the slice's clock network keep release 1.3's
+# targets, which a grade sets anew.
 FILL_SLICE_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
 FILL_CLUSTER_LAYERS := $(FILL_SLICE_LAYERS),TopMetal2
 FILL_ARRIVAL_CHANGE := 0.005
 FILL_SLICE_PORT_SKEW := 0.058
 FILL_SLICE_POWER ?= 10.5
+FILL_SLICE_CLOCK_POWER ?= 3.5
 FILL_CLUSTER_OWN_POWER ?= 11.5
 FILL_CLUSTER_POWER ?= 94.5
 
@@ -149,7 +150,7 @@ fill-power: fill-parasitics
 	$(call fill_step,$(FILL_WORK)/logs/slice_power.log,$(FILL_POWER) $(FILL_POWER_SLICE) \
 	  --run $(FILL_WORK)/slice_run --work $(FILL_WORK)/slice_power \
 	  --reference $(FILL_WORK)/slice_power_nofill/fill_power.json $(FILL_COMPARE) \
-	  --target total_mw=$(FILL_SLICE_POWER)) \
+	  --target total_mw=$(FILL_SLICE_POWER) --target clock_mw=$(FILL_SLICE_CLOCK_POWER)) \
 	$(call fill_step,$(FILL_WORK)/logs/cluster_power.log,$(FILL_POWER) $(FILL_POWER_CLUSTER) \
 	  --run $(FILL_WORK)/cluster_run --work $(FILL_WORK)/cluster_power \
 	  --block lid_slice=$(FILL_WORK)/slice_power/fill_power.json \

@@ -49,7 +49,7 @@ fill-timing-$(GRADE):
 
 fill-power-$(GRADE):
 	$(MAKE) --no-print-directory fill-power $(GRADE_FILL) FILL_POWER_PERIOD=7.6923 \
-	  FILL_SLICE_POWER=11.0 FILL_CLUSTER_OWN_POWER=13.1 FILL_CLUSTER_POWER=98.5
+	  FILL_SLICE_POWER=11.0 FILL_SLICE_CLOCK_POWER=3.9 FILL_CLUSTER_OWN_POWER=13.1 FILL_CLUSTER_POWER=98.5
 
 # worst paths by cause
 # Each level alone and the flat cluster are timed on sign-off's extraction
