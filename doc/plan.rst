@@ -1158,8 +1158,11 @@ Keep-outs
        outline where the pin lies within 2 um of it, for the access from
        outside
    * - Receiver
-     - its outline on every layer, and below TopMetal2 its 20 um halo and
-       the strip between it and the west edge
+     - its outline on every layer, and below TopMetal2 its 20 um halo on
+       the west edge and the strip between it and the die's edge. Up to the
+       grade's first layout the fill also kept 20 um off its other three
+       edges, which the halo does not ask for, and the Metal5 window west of
+       the slices then fell to 24.7% (M5Fil.h).
    * - Slices, at the cluster
      - their outlines below TopMetal2; TopMetal2 over them keeps 3 um from
        the slice's clock wires

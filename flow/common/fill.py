@@ -410,7 +410,7 @@ def main():
                 keep.add(layer, box.enlarged(space, space))
                 if layer != "TopMetal2":
                     keep.add(layer, db.DBox(die.left, box.bottom - space, box.left, box.top + space))
-                    keep.add(layer, box.enlarged(halo, halo))
+                    keep.add(layer, db.DBox(box.left - halo, box.bottom - space, box.left, box.top + space))
         elif instance["class"] == "BLOCK":
             # Keep fill off an SRAM's own layers, and off the Metal5 straps
             # above it, which bring the SRAMs' Metal5 near the kit's maximum.
