@@ -200,8 +200,8 @@ $(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done
 SLICE_FILL := $(SLICE)/fill/$(SLICE_TOP).gds
 # The slice's trunk keeps fill 5 um away on every layer, because its few
 # root nets are shared by every register and fill at 3 um beside them moved
-# the port registers' arrival by more than 5 ps (run record of the grade's
-# layout, Fill).
+# the port registers' arrival by more than 5 ps (run record Closure of the
+# 130 MHz grade).
 SLICE_FILL_OPTIONS := --layers Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --clock-space 5.0 5.0 $(FILL_SPACES)
 
 $(SLICE)/stamps/fill.in: $(SLICE)/stamps/final.done FORCE
@@ -511,6 +511,46 @@ $(HANDOFF_WORK)/budgets.csv: $(HANDOFF_WORK)/cluster/views.done $(HANDOFF_WORK)/
 	    --slice-sdc $(mode)=$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc) \
 	  --flat $(HANDOFF_WORK)/flat --slice-timing $(HANDOFF_WORK)/slice_timing --csv $@ --rst $(@D)/budgets.rst
 
+# constraints and budget table of the 130 MHz grade
+# The budgets stay in ns at both grades, so only the period and the slack
+# differ. Flat timing and the slice alone are timed at the grade's period on
+# the same fill extraction.
+HANDOFF_GRADE := $(HANDOFF_WORK)/grade_$(GRADE)
+
+$(HANDOFF_GRADE)/sdc/constraints.done: $(HANDOFF_CLUSTER_STAMP) $(SLICE)/stamps/final.done $(FLOW_COMMON)/views.tcl \
+	$(GRADE_CLUSTER_FUNC) $(GRADE_SLICE_FUNC) $(CLUSTER_SDC) $(SLICE_SDC)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call layout_view,$(CLUSTER_TOP)_func_$(GRADE),$(CLUSTER_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,$(GRADE_CLUSTER_FUNC),sdc,$(@D))
+	$(call layout_view,$(CLUSTER_TOP)_shift,$(CLUSTER_LIBS),$(HANDOFF_CLUSTER)/$(CLUSTER_TOP).odb,constraints/cluster_shift.sdc,sdc,$(@D))
+	$(call layout_view,$(SLICE_TOP)_func_$(GRADE),$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,$(GRADE_SLICE_FUNC),sdc,$(@D))
+	$(call layout_view,$(SLICE_TOP)_shift,$(SLICE_LIBS),$(SLICE_RESULTS)/6_final.odb,constraints/slice_shift.sdc,sdc,$(@D))
+	touch $@
+
+$(HANDOFF_GRADE)/flat/ports.done: $(HANDOFF_WORK)/fill_slice.done $(HANDOFF_WORK)/fill_cluster.done \
+	$(PORT_TIMING) $(CLUSTER_SDC) $(GRADE_CLUSTER_FUNC)
+	mkdir -p $(HANDOFF_GRADE)
+	python3 scripts/flat_timing.py --slice-run $(HANDOFF_WORK)/fill_slice --cluster-run $(HANDOFF_WORK)/fill_cluster \
+	  --sdc func=$(GRADE_CLUSTER_FUNC) --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
+	$(call port_timing_misses,$(@D).log)
+	touch $@
+
+$(HANDOFF_GRADE)/slice_timing/ports.done: $(HANDOFF_WORK)/fill_slice.done $(PORT_TIMING) $(SLICE_SDC) $(GRADE_SLICE_FUNC)
+	mkdir -p $(HANDOFF_GRADE)
+	python3 scripts/level_timing.py --run $(HANDOFF_WORK)/fill_slice --top $(SLICE_TOP) \
+	  --sdc func=$(GRADE_SLICE_FUNC) --sdc shift=constraints/slice_shift.sdc \
+	  --tool '$(FLAT_TIMING_TOOL)' --jobs $(HANDOFF_JOBS) --work $(@D) > $(@D).log || true
+	$(call port_timing_misses,$(@D).log)
+	touch $@
+
+$(HANDOFF_GRADE)/budgets.csv: $(HANDOFF_GRADE)/sdc/constraints.done $(HANDOFF_GRADE)/flat/ports.done \
+	$(HANDOFF_GRADE)/slice_timing/ports.done scripts/budget_table.py
+	python3 scripts/budget_table.py \
+	  --cluster-sdc func=$(HANDOFF_GRADE)/sdc/$(CLUSTER_TOP)_func_$(GRADE).sdc \
+	  --cluster-sdc shift=$(HANDOFF_GRADE)/sdc/$(CLUSTER_TOP)_shift.sdc \
+	  --slice-sdc func=$(HANDOFF_GRADE)/sdc/$(SLICE_TOP)_func_$(GRADE).sdc \
+	  --slice-sdc shift=$(HANDOFF_GRADE)/sdc/$(SLICE_TOP)_shift.sdc \
+	  --flat $(HANDOFF_GRADE)/flat --slice-timing $(HANDOFF_GRADE)/slice_timing --csv $@ --rst $(@D)/budgets.rst
+
 # $(call hand_over,SOURCE,NAME) copies a file into the hand-off folder and
 # notes where it came from. The blank line ends each call's last command, so
 # that calls in one foreach stay separate commands.
@@ -528,7 +568,7 @@ endef
 handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/cluster/views.done \
 	$(HANDOFF_WORK)/budgets.csv $(HANDOFF_WORK)/flat/ports.done $(HANDOFF_WORK)/slice_timing/ports.done \
 	$(HANDOFF_WORK)/flat_nofill/ports.done $(HANDOFF_WORK)/slice_timing_nofill/ports.done $(HANDOFF_WORK)/slice_views.done \
-	scripts/check_abstract.py scripts/check_handoff.py
+	$(HANDOFF_GRADE)/budgets.csv scripts/check_abstract.py scripts/check_handoff.py
 	@for name in $(notdir $(CLUSTER_SLICE_SOURCES)); do \
 	  if ! cmp -s $(SLICE)/views/$$name $(CLUSTER_SLICE_VIEWS)/$$name; then \
 	    echo "FAIL $$name: the cluster was built with other slice views than the slice's own; rebuild the cluster"; exit 1; fi; \
@@ -571,6 +611,10 @@ handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/clu
 	$(foreach mode,func shift,$(call hand_over,$(HANDOFF_WORK)/slice/$(SLICE_TOP)_$(mode).sdc,slice/$(SLICE_TOP)_$(mode).sdc))
 	$(call hand_over,$(HANDOFF_WORK)/budgets.csv,budgets.csv)
 	$(call hand_over,$(HANDOFF_WORK)/budgets.rst,budgets.rst)
+	$(call hand_over,$(HANDOFF_GRADE)/sdc/$(CLUSTER_TOP)_func_$(GRADE).sdc,cluster/$(CLUSTER_TOP)_func_$(GRADE).sdc)
+	$(call hand_over,$(HANDOFF_GRADE)/sdc/$(SLICE_TOP)_func_$(GRADE).sdc,slice/$(SLICE_TOP)_func_$(GRADE).sdc)
+	$(call hand_over,$(HANDOFF_GRADE)/budgets.csv,budgets_$(GRADE).csv)
+	$(call hand_over,$(HANDOFF_GRADE)/budgets.rst,budgets_$(GRADE).rst)
 	$(call hand_over,views/lid_rx_phy.lef,receiver/lid_rx_phy.lef)
 	$(foreach corner,slow typ fast,$(call hand_over,views/lid_rx_phy_$(corner).lib,receiver/lid_rx_phy_$(call corner_name,$(corner)).lib))
 	$(call hand_over,rtl/cluster/lid_rx_phy.sv,receiver/lid_rx_phy.sv)
