@@ -1220,7 +1220,7 @@ and moved the mean arrival by 5.7 ps, and the slice's root nets, which every
 register shares, gained up to 16% at the 3 um column. Counting such nets as
 tree, with the slice's column at 5 um, gave +0.35 ps in the slice and
 +1.85 ps in the cluster in trials on that layout, for 4.4% and 0.3% of
-their metal fill (run record of the grade's layout, Fill). A column of 5 um
+their metal fill (run record First layout at the 130 MHz grade). A column of 5 um
 in the cluster would take 94,000 um² of TopMetal2 fill over the slices for
 0.8 ps. A keep-out of 5 and 3 um on every clock net
 covered 60 to 69% of the logic in the cluster's top region on Metal2 to

@@ -1,36 +1,36 @@
 name,figure,value
 cluster,bench_cycles,26316
 cluster,bench_pixels_per_cycle,32
-cluster,cell_area_um2,159858
+cluster,cell_area_um2,158747
 cluster,core_area_um2,5.06501e+06
 cluster,die_area_um2,5.2997e+06
 cluster,excepted_endpoints,1836
 cluster,exceptions,11
-cluster,hold_slack_ns,0.045432
+cluster,hold_slack_ns,0.026926
 cluster,max_delays_ns,15
-cluster,own_logic_power_mw,11.2424
+cluster,own_logic_power_mw,11.1163
 cluster,period_ns,8.5106
-cluster,power_mw,91.497
-cluster,setup_slack_ns,1.13738
+cluster,power_mw,91.3709
+cluster,setup_slack_ns,1.11939
 cluster,synth_cells,3728
 cluster,timed_endpoints,8950
-cluster,wire_length_um,923874
+cluster,wire_length_um,921352
 cluster_130,bench_cycles,26320
 cluster_130,bench_pixels_per_cycle,32
-cluster_130,cell_area_um2,159858
+cluster_130,cell_area_um2,158747
 cluster_130,core_area_um2,5.06501e+06
 cluster_130,die_area_um2,5.2997e+06
 cluster_130,excepted_endpoints,1836
 cluster_130,exceptions,11
-cluster_130,hold_slack_ns,0.045432
+cluster_130,hold_slack_ns,0.026926
 cluster_130,max_delays_ns,15
-cluster_130,own_logic_power_mw,12.1655
+cluster_130,own_logic_power_mw,12.0261
 cluster_130,period_ns,7.6923
-cluster_130,power_mw,96.5181
-cluster_130,setup_slack_ns,0.319083
+cluster_130,power_mw,96.3786
+cluster_130,setup_slack_ns,0.301088
 cluster_130,synth_cells,3728
 cluster_130,timed_endpoints,8950
-cluster_130,wire_length_um,923874
+cluster_130,wire_length_um,921352
 slice,bench_cycles,26316
 slice,bench_pixels_per_cycle,32
 slice,cell_area_um2,199163
