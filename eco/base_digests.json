@@ -1,6 +1,6 @@
 {
- "run": "release run of 1.4 on a clean clone of 7542ca7 with an empty build folder (run record Release 1.4 run)",
- "commit": "7542ca7c07d136a41e6b89534eb7dd4d3f61cba1",
+ "run": "release run of 1.5 on a clean clone of b62abdc with an empty build folder (run record Release 1.5 run)",
+ "commit": "b62abdc7ab4feb2710debdf872fedb8eff8d7b5a",
  "klayout": "0.30.12",
  "gds": {
   "cluster": {
@@ -10,50 +10,50 @@
     "1/0": {
      "name": "Activ.drawing",
      "stack": "base",
-     "shapes": 6014891,
-     "digest": "561d08ef7f5e6bc8f454fa852e9f54acbbba037b91ec486f9c6b56388c841eca"
+     "shapes": 6013680,
+     "digest": "cdce9bce1c39ad6870c4b982e736746139404fb75469dbce3512dac2bfc91d69"
     },
     "1/22": {
      "name": "Activ.filler",
      "stack": "base",
-     "shapes": 16193,
-     "digest": "c810a087def0a16a9121bd1abcb9a7ab9a06114ae24db1b72ffdf2dc07459b8a"
+     "shapes": 16783,
+     "digest": "e04c6a25b4fb52c08fd501cfeefdfce69a45e5bb92e32f045429e7822628dc79"
     },
     "5/0": {
      "name": "GatPoly.drawing",
      "stack": "base",
-     "shapes": 4786174,
-     "digest": "c663ae2d815f42f099b43fbf4a20c8cd60db883bc8b801caee889583c1343159"
+     "shapes": 4782953,
+     "digest": "52710a01637f1c91c0a878afbb4f0b024356baaf54e73ef7a056864849388f4b"
     },
     "6/0": {
      "name": "Cont.drawing",
      "stack": "base",
-     "shapes": 14317530,
-     "digest": "65560d3bc8128c288abd7ef9f016dd732894acc15643ec29a5c11b5dc57e4549"
+     "shapes": 14354182,
+     "digest": "452f0d73cd36311cf634737d045c6cb9caa39d3e56ddec6969d4ac4a2fdc0022"
     },
     "8/0": {
      "name": "Metal1.drawing",
      "stack": "back end",
-     "shapes": 8986979,
-     "digest": "3372ee669db2118ec43e225da85668c04208aac2221b0f4f17d3cf8392e12cfa"
+     "shapes": 8986218,
+     "digest": "b2da3382928624176074fec1748ee4af466592a2caaa875122fec53e36d1be69"
     },
     "8/2": {
      "name": "Metal1.pin",
      "stack": "back end",
-     "shapes": 928587,
-     "digest": "d6cd2654cc89466c32ae68a0caf8d4f3d08f2f90e0a1a3bef73adba64be75314"
+     "shapes": 927770,
+     "digest": "25ed49940e65e4549bf732c0615a6d29db67341375d1e4abcbc01c5f54578925"
     },
     "8/22": {
      "name": "Metal1.filler",
      "stack": "back end",
-     "shapes": 21880,
-     "digest": "85bf4de41345fef0dec78ef8d6d0bb89d3a5f178472eb8f3731ce6972e07c540"
+     "shapes": 22375,
+     "digest": "1efd1d125167c6a85741087ea8065d75bdfbe606de719b5e17250b34560a165f"
     },
     "8/25": {
      "name": "Metal1.text",
      "stack": "back end",
-     "shapes": 683109,
-     "digest": "89b6387991d123d92e3b5843781d609944f185bc0382b5f8f064d53d86d2500e"
+     "shapes": 682938,
+     "digest": "89e8327f5a899a9b07b46cadb79abca9c90d4943c7fa0406c53131aa19d90a3a"
     },
     "8/29": {
      "name": "Metal1.res",
@@ -64,8 +64,8 @@
     "10/0": {
      "name": "Metal2.drawing",
      "stack": "back end",
-     "shapes": 4345497,
-     "digest": "afdc6851e0e5a8aad5774e01f715b48de99f6ab9ef777ce1e65b0605c4e91ac1"
+     "shapes": 4354485,
+     "digest": "2ab48ed71130ce4b7a3786202003c55ba8414f79e9fd427c2f9b8cdd62259030"
     },
     "10/2": {
      "name": "Metal2.pin",
@@ -76,8 +76,8 @@
     "10/22": {
      "name": "Metal2.filler",
      "stack": "back end",
-     "shapes": 133657,
-     "digest": "46bd9d6c576c8a0ae0981dc19dd5f4cbe35b582b871bf50d17341ce914bccecd"
+     "shapes": 124560,
+     "digest": "d72c75959e39fd85861c0bc6f3d93c6f14f9186c3f4fa7b4abd0b13bba011d27"
     },
     "10/25": {
      "name": "Metal2.text",
@@ -94,8 +94,8 @@
     "14/0": {
      "name": "pSD.drawing",
      "stack": "base",
-     "shapes": 1259208,
-     "digest": "4b28e9bc0972ac2dae33b4a87f972fb97ff3a2690f76cf7af35a1fb71fa161d9"
+     "shapes": 1258804,
+     "digest": "b219598fa2fb93f55486715680b450b3e0ae8528750c6dc5b8c9a642140290bb"
     },
     "16/0": {
      "name": "DigiBnd.drawing",
@@ -106,8 +106,8 @@
     "19/0": {
      "name": "Via1.drawing",
      "stack": "back end",
-     "shapes": 3501829,
-     "digest": "42dc35c25484d966d3c652529d55a03bcc687e5e563b4133bb7d25becf669d99"
+     "shapes": 3502108,
+     "digest": "a29361000d81c8c25c47bb66110ff1e79bc2b4fb99785c14e86549f717f0ef30"
     },
     "25/0": {
      "name": "SRAM.drawing",
@@ -118,14 +118,14 @@
     "29/0": {
      "name": "Via2.drawing",
      "stack": "back end",
-     "shapes": 1729593,
-     "digest": "ec982e2f0e7d2e02eecc3f38f3d82fb109b75c119272b9a661c255d8202337f4"
+     "shapes": 1731879,
+     "digest": "6b2964144c88f125d0c67b56a80548c8e8c87351d28caba3deefbd007629d390"
     },
     "30/0": {
      "name": "Metal3.drawing",
      "stack": "back end",
-     "shapes": 1725713,
-     "digest": "757c78e3d22ab8aa7c6727cbc68d1c8b1bc5e250607e473c3df0afd32d2c24f8"
+     "shapes": 1729327,
+     "digest": "48b3b257d0aa4aeca0659f6a00a4507a73b43716265c901849a5d485b4b6b13a"
     },
     "30/2": {
      "name": "Metal3.pin",
@@ -136,8 +136,8 @@
     "30/22": {
      "name": "Metal3.filler",
      "stack": "back end",
-     "shapes": 130976,
-     "digest": "772c585a890de8ccc2e248f9178faabf17e1cce67d42c46e29e249e0294fc754"
+     "shapes": 126787,
+     "digest": "1bb86b5400760c2466275f6d8368bc4c84ed3688a3b4a5a45802806fbf18efc4"
     },
     "30/25": {
      "name": "Metal3.text",
@@ -154,20 +154,20 @@
     "31/0": {
      "name": "NWell.drawing",
      "stack": "base",
-     "shapes": 925576,
-     "digest": "9a08ce866dd34b58e46edf544d8c5d474586a3640758d75fcc34ceaf69e9c420"
+     "shapes": 925279,
+     "digest": "b93b96ec0bf057ebc90091a73fa9db8b541741412866062c855bcdb2876f2334"
     },
     "49/0": {
      "name": "Via3.drawing",
      "stack": "back end",
-     "shapes": 906219,
-     "digest": "0b8230299823840dda52bffa0bbd152b2b94d7c4d16cd48ac43f9f0fcb53c827"
+     "shapes": 907227,
+     "digest": "e0a3c5d063b8af132b0bc1d42a083575ad795183b96a66d1df8f174c64cec71d"
     },
     "50/0": {
      "name": "Metal4.drawing",
      "stack": "back end",
-     "shapes": 242541,
-     "digest": "4c8d459511f39bd059b252768a4ef753a81d5f604b64195b78dca3a0d0dafc98"
+     "shapes": 243610,
+     "digest": "76e8c1990d07f5a4d973dd751aec634e637302242907ae1b371c639492812615"
     },
     "50/2": {
      "name": "Metal4.pin",
@@ -178,8 +178,8 @@
     "50/22": {
      "name": "Metal4.filler",
      "stack": "back end",
-     "shapes": 120086,
-     "digest": "a89f1349af93b18f38e975c62a1dd8a1e195fe7d0ca4e221a9931dec3d690916"
+     "shapes": 114817,
+     "digest": "b9b9d20c1d065ba1c3274fced780710cd821ac7365b062a8a77dcc9dedb2df58"
     },
     "50/25": {
      "name": "Metal4.text",
@@ -190,20 +190,20 @@
     "63/0": {
      "name": "TEXT.drawing",
      "stack": "base",
-     "shapes": 3777480,
-     "digest": "6f53c731ed56bec8fd1058187b52b73428c015885747a0d80cdc9bf53d4413df"
+     "shapes": 3777472,
+     "digest": "51089a06d83aa8bf8366e8024ec96ba22e4029a706ef690a8968c256fa310c61"
     },
     "66/0": {
      "name": "Via4.drawing",
      "stack": "back end",
-     "shapes": 664192,
-     "digest": "f70379ec3be526c61ac969640d9fd337db1c09b0dc2180d4b93c0127c17479f7"
+     "shapes": 663302,
+     "digest": "5efb54f292476277584d97558dc8cfc7070ce74c8d83909e71fa463d1453e81b"
     },
     "67/0": {
      "name": "Metal5.drawing",
      "stack": "back end",
-     "shapes": 86431,
-     "digest": "1eb62840096fa8bd79a62ec2dcf2535c6675a523bac790f2b257bed9390a830e"
+     "shapes": 84015,
+     "digest": "7372010d481242333672c2d9dac54b25b526bd8d3ab7dcf67cf42c31913fd657"
     },
     "67/2": {
      "name": "Metal5.pin",
@@ -214,8 +214,8 @@
     "67/22": {
      "name": "Metal5.filler",
      "stack": "back end",
-     "shapes": 138421,
-     "digest": "c0d216dec7a9b9993b0c076e02012bd73b52e557d353548fdca88a5922669532"
+     "shapes": 134832,
+     "digest": "8a3e460914dff0dc72c3d663738b3f509ab7187bdb1367ecf5f980eb59282691"
     },
     "67/25": {
      "name": "Metal5.text",
@@ -226,8 +226,8 @@
     "99/31": {
      "name": "Recog.diode",
      "stack": "base",
-     "shapes": 776,
-     "digest": "b9b353d8b259db5e718027889622b20b5686efe234ab55528cddd4079ed10e22"
+     "shapes": 768,
+     "digest": "2d6af9bb4dfc9067d7e48f2727ff7aa5424e53086eede00ba5c582c996744b99"
     },
     "125/0": {
      "name": "TopVia1.drawing",
@@ -250,8 +250,8 @@
     "126/22": {
      "name": "TopMetal1.filler",
      "stack": "back end",
-     "shapes": 17569,
-     "digest": "c2a32f2c736eb11e39398acaa14ec8d4678ca3ef140965a08504dc15bfd123cb"
+     "shapes": 17151,
+     "digest": "646208d168bd5f9d1b74a05adefb46ef2404f72b221758da51ec10f85f806380"
     },
     "126/25": {
      "name": "TopMetal1.text",
@@ -280,8 +280,8 @@
     "134/22": {
      "name": "TopMetal2.filler",
      "stack": "back end",
-     "shapes": 16217,
-     "digest": "262c5809d12134a29985a0b341b2d6f910370aba44a26518bc6dd197c19dd9aa"
+     "shapes": 16160,
+     "digest": "35820458bf265d81ad8bd31dd9fa5bac49b5797b58ab2ed1752e36f7cdf7f459"
     },
     "134/25": {
      "name": "TopMetal2.text",
@@ -292,8 +292,8 @@
     "189/4": {
      "name": "prBoundary.boundary",
      "stack": "base",
-     "shapes": 251027,
-     "digest": "23ff1a5d81748d4a9824d4ed5f3d5c726af5df817e7cb729483d560e22e958ce"
+     "shapes": 250802,
+     "digest": "aa866207bcb834bb3a7cd9bd890c48c46557f1e17681b26ed45d102f78d77177"
     }
    }
   },
@@ -304,8 +304,8 @@
     "1/0": {
      "name": "Activ.drawing",
      "stack": "base",
-     "shapes": 1219335,
-     "digest": "c149daaf21f5003c19e203d8176d479f4f72ed02fd91d0a70f62d428bfa3a99e"
+     "shapes": 1219250,
+     "digest": "573c8f8b4962dca5cbcd23c1b90e853e491efde5aa61f9dbd42a40294e0cc3da"
     },
     "1/22": {
      "name": "Activ.filler",
@@ -316,38 +316,38 @@
     "5/0": {
      "name": "GatPoly.drawing",
      "stack": "base",
-     "shapes": 972208,
-     "digest": "e51183e13345f5b598d2f3efc8863aaa1ce8576dd4b98bc54e152da6325fbc2c"
+     "shapes": 971443,
+     "digest": "6132c4bd7bf0c56fbf1b83ee57022be6879ee1cf9d36db116a291296a08e17a4"
     },
     "6/0": {
      "name": "Cont.drawing",
      "stack": "base",
-     "shapes": 2847650,
-     "digest": "ec324c1cea2cd95bc559ccea7814cca2ebce2ea7c3f19eea5427ff2f32bfc2aa"
+     "shapes": 2857420,
+     "digest": "a319a85bff9e4c045ade78dd21fbea231e399dc53803cfcea092d4537f59af8f"
     },
     "8/0": {
      "name": "Metal1.drawing",
      "stack": "back end",
-     "shapes": 1911806,
-     "digest": "e919f45f2d367e1e0c344aa5ab3100b78191f9d276a887407696376df234dede"
+     "shapes": 1911994,
+     "digest": "7cdba3c5466a59bbbae0e15204cf069730b5d74c721c346ee81059b02599fdf2"
     },
     "8/2": {
      "name": "Metal1.pin",
      "stack": "back end",
-     "shapes": 179476,
-     "digest": "6206fae260db48fea8cb496eac7dc2ef3c2ed9649cba36900bfc01ca244f7e90"
+     "shapes": 179568,
+     "digest": "2317f1569310648375e4b7edfe37169ecedaefa927b4b8027299d3c4f5813100"
     },
     "8/22": {
      "name": "Metal1.filler",
      "stack": "back end",
-     "shapes": 2487,
-     "digest": "b7962da4d8d808872ef950f7f207341e2d81294db69de7cb446e4ff390e4404c"
+     "shapes": 2399,
+     "digest": "fe1b7a040f5fae02ada80809600d3c6bb5b8469df7547a4caf91ddee408b3083"
     },
     "8/25": {
      "name": "Metal1.text",
      "stack": "back end",
-     "shapes": 134690,
-     "digest": "d61edf15fdf0ec700c39b624a3823d5a773a10e521bfdd3b9141c9316f69dfea"
+     "shapes": 134896,
+     "digest": "a2b56a795779a9459acfaa1b6468a877012a9019da961ce9976088ca3ee9e8b3"
     },
     "8/29": {
      "name": "Metal1.res",
@@ -358,8 +358,8 @@
     "10/0": {
      "name": "Metal2.drawing",
      "stack": "back end",
-     "shapes": 883382,
-     "digest": "c60f10ec3c10890eaca774ff647e392cfdb0023e74864e30ac5130984eed3996"
+     "shapes": 886037,
+     "digest": "f343015f41fee8aa7d4d78958459491877722e38eaadac88cf821903bf944590"
     },
     "10/2": {
      "name": "Metal2.pin",
@@ -370,8 +370,8 @@
     "10/22": {
      "name": "Metal2.filler",
      "stack": "back end",
-     "shapes": 23332,
-     "digest": "2ae0d5308b9f9ae0e185245f28d033e6657eaf2704fbea22684e2466c0fb37fd"
+     "shapes": 20983,
+     "digest": "8311f9f7cd0e7f0830d740995d5942bff9c2a97e4e060e7bb52f6a230c4d53b6"
     },
     "10/25": {
      "name": "Metal2.text",
@@ -388,8 +388,8 @@
     "14/0": {
      "name": "pSD.drawing",
      "stack": "base",
-     "shapes": 259412,
-     "digest": "8f2ec2012ae6264a4f69d441d7f067fed82855562f02a7417879a05ee8c4afa2"
+     "shapes": 259438,
+     "digest": "c30221b81d369a57c73f12ae94f73c281070307170fe2f0a067b4ce84e34d3f6"
     },
     "16/0": {
      "name": "DigiBnd.drawing",
@@ -400,8 +400,8 @@
     "19/0": {
      "name": "Via1.drawing",
      "stack": "back end",
-     "shapes": 719596,
-     "digest": "fc75f7b59cae5648b3d4f8c4101298821a81492707b14a275e5bba2448c858dd"
+     "shapes": 719790,
+     "digest": "ec8ff676087f38bb8b90793ec495245806cc50f7aa96f2e317c4b2d717c0e082"
     },
     "25/0": {
      "name": "SRAM.drawing",
@@ -412,14 +412,14 @@
     "29/0": {
      "name": "Via2.drawing",
      "stack": "back end",
-     "shapes": 346854,
-     "digest": "d13fd22b630e772850f7a4358112d0e2addda12e8258ec31176860e04dd12ad8"
+     "shapes": 347534,
+     "digest": "2247c75c85a2c6319c263e03cab52a28b409d5fcec486475d587c8a924e4ea28"
     },
     "30/0": {
      "name": "Metal3.drawing",
      "stack": "back end",
-     "shapes": 358521,
-     "digest": "0972807e2b89b6b5f09fdceac44da5f3160724d0b578453bc367aa5700c23fc2"
+     "shapes": 359702,
+     "digest": "a924dba366c2704396a7f63c4417111e30b16f846a729adfbff93b1dcb15cd3a"
     },
     "30/2": {
      "name": "Metal3.pin",
@@ -430,8 +430,8 @@
     "30/22": {
      "name": "Metal3.filler",
      "stack": "back end",
-     "shapes": 22565,
-     "digest": "05789ebd44ecd7b828c38136896db72e4392abef48bedf7a90f6de6f4fb1f149"
+     "shapes": 21495,
+     "digest": "65efae070c7c6084e071686e8789d250a6176d35ac7a036f631e030582abc44a"
     },
     "30/25": {
      "name": "Metal3.text",
@@ -448,20 +448,20 @@
     "31/0": {
      "name": "NWell.drawing",
      "stack": "base",
-     "shapes": 195746,
-     "digest": "51403b194467c81854b250898a74736436d6adc56b8a271c35f9666dd386572e"
+     "shapes": 195734,
+     "digest": "e80a4bce767e886a27d46dfcb553f2f37b9829ffdfa67bf4f325b47153c033e5"
     },
     "49/0": {
      "name": "Via3.drawing",
      "stack": "back end",
-     "shapes": 175906,
-     "digest": "f6a352fcadc526955ff539f2c63f09dd8e3979a2a773ccd846161359a1e9614e"
+     "shapes": 176208,
+     "digest": "fba37cab57094e7b361798b318b5978db48f5ee41d69e7b8d03cd19c84630c8f"
     },
     "50/0": {
      "name": "Metal4.drawing",
      "stack": "back end",
-     "shapes": 49343,
-     "digest": "090af7e41f54ea3c359e02f136f68c81bfb6a87f8a0361a88ce437d29270e133"
+     "shapes": 49797,
+     "digest": "addb7d35dddb56be6d26e84035fd5a926a7c9e8221d03046b7648061a5107741"
     },
     "50/2": {
      "name": "Metal4.pin",
@@ -472,8 +472,8 @@
     "50/22": {
      "name": "Metal4.filler",
      "stack": "back end",
-     "shapes": 23204,
-     "digest": "42a20791dc64399eb49174fe1308a30c069ef604183d89e77fa73fbcce3c6dd9"
+     "shapes": 21743,
+     "digest": "336b61374c33a0a33b9eb1678724a6a31e2a062874e4518a5ee2fa4bec5b7c35"
     },
     "50/25": {
      "name": "Metal4.text",
@@ -485,19 +485,19 @@
      "name": "TEXT.drawing",
      "stack": "base",
      "shapes": 796352,
-     "digest": "0bdf6eefdea18c50e5db1f8aefbf45105b96c158c6f62202861737f1dea7e6b7"
+     "digest": "be46c149fb695a7b460d355c1da8597df7fe18f7e86289af4e01364c820ba518"
     },
     "66/0": {
      "name": "Via4.drawing",
      "stack": "back end",
-     "shapes": 137784,
-     "digest": "657a5679d79ef180c461a687950f4d2b17659fbd22d812b53766f83518360843"
+     "shapes": 137596,
+     "digest": "e33c0c2c158184c94bb041e30a500a649faaa2486b623c2b53b04d59c388bdef"
     },
     "67/0": {
      "name": "Metal5.drawing",
      "stack": "back end",
-     "shapes": 15488,
-     "digest": "fdf8cbd724c20a8f11119442b470a961c7bae4488c7ca4b6198e4c29e667f2a4"
+     "shapes": 14950,
+     "digest": "feae524a1a938c66c33589f1f46b18202a6b5dbebade950a5325437e82b32067"
     },
     "67/2": {
      "name": "Metal5.pin",
@@ -508,8 +508,8 @@
     "67/22": {
      "name": "Metal5.filler",
      "stack": "back end",
-     "shapes": 24147,
-     "digest": "1bf4fab9570e686ced436a0e1a03eda15ba42e7abd96f88b41dd6cfd2c28dc84"
+     "shapes": 23243,
+     "digest": "7a61ac99f2ff31cc59f245c596e8e40edf329ae4f9577b82f9bdf24c91ad7fa4"
     },
     "67/25": {
      "name": "Metal5.text",
@@ -521,7 +521,7 @@
      "name": "Recog.diode",
      "stack": "base",
      "shapes": 80,
-     "digest": "565e8a0e5a8cc42c34f9f02f61c858247a883b461ccfcbc30d193d8b582566f4"
+     "digest": "5d4d540b78114ae0ab2621e29a70bb65d1ed074c3ed4f54c61aa92e4895c6cbc"
     },
     "125/0": {
      "name": "TopVia1.drawing",
@@ -544,8 +544,8 @@
     "126/22": {
      "name": "TopMetal1.filler",
      "stack": "back end",
-     "shapes": 3297,
-     "digest": "786a6e3d57c3b909ddb7f68011e4b239b6b7da2c498c695349e1927346e8890b"
+     "shapes": 3177,
+     "digest": "68febafc0d31ca38053b7183982380bcbb40a9d221b9c8916f64d85fe128a04b"
     },
     "126/25": {
      "name": "TopMetal1.text",
@@ -556,8 +556,8 @@
     "189/4": {
      "name": "prBoundary.boundary",
      "stack": "base",
-     "shapes": 47825,
-     "digest": "c28b6f64a40acf47e4f58490f6b7faed22ae9569451fa2b2468390c6acd78ef2"
+     "shapes": 47831,
+     "digest": "7525f408e90902aa8eae5ede07fbd9203d4e384b334afac1e2d609e39569de19"
     }
    }
   }
@@ -567,45 +567,45 @@
    "design": "lid_cluster",
    "units": 1000,
    "die": "( 0 0 ) ( 2517120 2105460 )",
-   "components": 59703,
-   "digest": "6c3e3406372aea3daa8f29770e3ffae88569650932d53f606dde6dfc63f8a29d",
+   "components": 59454,
+   "digest": "22faadaaf8e4b0348717215a840e11bccb395c245144ec10a9ce0c18c1f10d33",
    "tile_um": 250,
    "tiles": {
     "0_0": {
-     "components": 1654,
-     "digest": "90cc35436686081ae380db662f29b3f598cbe0cf1b03be2982eaf778ac1de32b"
+     "components": 1626,
+     "digest": "f9621993e840d7dc7749d70e49b554f4701a27f4fe8b33b5af84689e2f2956cb"
     },
     "250_0": {
-     "components": 4229,
-     "digest": "ae8c298a848e4a74b72b2514e0bd0df32495cc076fd2ad1b496d666c09867bd5"
+     "components": 4169,
+     "digest": "c3ec70601365a2b611aa471a4a196bccec69a9ab813eb374edcf40e6803820af"
     },
     "500_0": {
-     "components": 1004,
-     "digest": "873e04d411a9b390e5fe509828733a8ab7963fb766e6c81eafd0f22d86085f97"
+     "components": 983,
+     "digest": "409ac568c2e4aa71a530cecd1c4f04f0c4367a728ded864b81e5a8383d38883a"
     },
     "1500_0": {
      "components": 650,
      "digest": "db19901dc974e0bc915e0e03a114ac762d43d0299e53620e5c83935f7d2f89bf"
     },
     "250_250": {
-     "components": 5072,
-     "digest": "eafb2f177fabc07479b37d543b946ade51d40ddd73cb334d05b7c65669ed56e0"
+     "components": 5054,
+     "digest": "c71aaca2794fc953339e56b48ee513351b5a30b522d489c0496c890080dde244"
     },
     "500_250": {
-     "components": 1135,
-     "digest": "0b6c0bde2d6783e57d94f28efb2e066e2318d561caa19df4b860951cd9ba5d4b"
+     "components": 1146,
+     "digest": "32de62e1416d15ce3b1cbacaa16e0562f058a88a72f62b84a395537ec455cc8a"
     },
     "1500_250": {
      "components": 726,
      "digest": "9994531692ed22add7a655f03e52871592ed7a63a701826c8140cd7ea41d663a"
     },
     "250_500": {
-     "components": 4583,
-     "digest": "4e519bdbcccbd8472274a3b0b2732adeec12243eedd2f7f32a5fe1be880f978f"
+     "components": 4571,
+     "digest": "7266ef363fe83226f2e1fc5d46574d6e2e1f2d9849c454460447ce57b25a07ce"
     },
     "500_500": {
-     "components": 1016,
-     "digest": "66e5c2fb7db8b40ff2b7ffcb65775a412c6a7db5af171ea82540995754ccd600"
+     "components": 1006,
+     "digest": "5820d74d1230feb5399714e843162b574d61f536ddfbd53ecbac80c5c237e56b"
     },
     "1500_500": {
      "components": 726,
@@ -616,112 +616,112 @@
      "digest": "12a492f1bb74194c935bf3aa3abded101227a9189236ea9fa3e7ba7acbb7de25"
     },
     "250_750": {
-     "components": 3476,
-     "digest": "c62a29a537c9d108eafbb86fb42e815f3b7f11423502caa9a7ba213d9e40e0d0"
+     "components": 3474,
+     "digest": "57de705fcb441cfd84ec758cba6bfc5b08c09d7d9190e3f2cd659ceaeaac9369"
     },
     "500_750": {
-     "components": 1038,
-     "digest": "2ebc0534d145418cebd0ccbf7d61b02be1a8dd1aeb3cb2f046495e72af136312"
+     "components": 1016,
+     "digest": "89e7e73ba8d6e5c95bf55f92a05ba30e1ca5f6ccbe24c26e9c272ff0523421ba"
     },
     "1500_750": {
-     "components": 737,
-     "digest": "0c9deeb947a02ba56e5e63cb52118af62a6d9dfd124d5624b2779e3770d230bc"
+     "components": 739,
+     "digest": "b1f42f98c4d48906f101e64194551afdc6740690ca69fb7a33906cb6ab866e0f"
     },
     "250_1000": {
-     "components": 3355,
-     "digest": "a113ee1a9f75889a21a762258402602e73e36069327ee7ce7ab11c0462d45603"
+     "components": 3307,
+     "digest": "1e7b92ca132b8d7f4ddb4ad9a64e4f388a2a5dc53e9949a60bdbf7b9e2ab9a32"
     },
     "500_1000": {
-     "components": 1492,
-     "digest": "52743535626459b11cf9dd2a6d02a9318cf97d52f8de79d64c52701eec4f8cb1"
+     "components": 1481,
+     "digest": "fdbe176f2363e030f17247ee84d87fa520c5bc9eb19ee383bc4ef6fdd59059d1"
     },
     "750_1000": {
-     "components": 652,
-     "digest": "f2725dbe9ef094bad0110b3da7d191df221d3cb5075db2ca42e72a9bb573aca6"
+     "components": 667,
+     "digest": "2635af41448c86139b87a46621ddd2b1428f207545a78fde5bee4f7a7ba0f7cf"
     },
     "1000_1000": {
-     "components": 632,
-     "digest": "f8d02b8823c2a90ab36404f2a3146b738da17c9f8a440b64d48bcefd11f048e2"
+     "components": 626,
+     "digest": "6bde14a07982687c27a6cd3d8f9a7b187bb7cd2654406ab9ffe7aff69f4a1fe1"
     },
     "1250_1000": {
-     "components": 607,
-     "digest": "b26c8ef68da1e99db589252625b5061b33fbe13a69dc3ca311924536a5b8d1e8"
+     "components": 600,
+     "digest": "6878ad9eac2c4e03abcb590d24e562c4cd4fb51491cd8bc1b10316a41eba497a"
     },
     "1500_1000": {
-     "components": 1260,
-     "digest": "c8c4bdbba4fd565ecb83cb407636cf4bafa29b3a8e0ca4b165a93b62ad187665"
+     "components": 1266,
+     "digest": "5a9a7d9df32cab5942bacf20766f48c5d972282812b0c7b646bc2c5925d6ff80"
     },
     "1750_1000": {
      "components": 596,
-     "digest": "6224ecde534e6deee73175712aeb2cf70e35ca81e4e31e68dd356fdb467bd943"
+     "digest": "874889cef44c865e5b84ad93ad17cbf8f9467fa24834ae723f1f9e5f39e3e6c8"
     },
     "2000_1000": {
-     "components": 596,
-     "digest": "37f4cb0b81e70a620c21654ff8daf097a10af170c27a388dac8b5a96eeb37952"
+     "components": 594,
+     "digest": "57c1cefd0a20f68dfd1033e4b4bacbd645e92cc17a8b8eaa7eb88c39104410c7"
     },
     "2250_1000": {
-     "components": 589,
-     "digest": "da3e68741183bb0c58d583840e538c3e917ac1c7fa26b1987505c0785db71577"
+     "components": 593,
+     "digest": "b1762908d7659955b77a450c4402d56c076ae0f317f1bf069b98da073f4e6aad"
     },
     "0_1250": {
      "components": 1,
      "digest": "7967e13004e76c4fbe0c1a252aff8a6fb1fa7483fce856ea0ef65a74441b2de8"
     },
     "250_1250": {
-     "components": 4539,
-     "digest": "8ea32ebf22c3b4cca4fb1ba53c8b9cba3c532bb3b75a32d35e46a479173383db"
+     "components": 4554,
+     "digest": "eaf7e342f08137e2a9ba749e7b518a4967c91b0218008a72154076dbafeb3e20"
     },
     "500_1250": {
-     "components": 1007,
-     "digest": "be7fe85c46e155046314fa7d60dde182b31ac324c885b786dd158f522f9cf45d"
+     "components": 989,
+     "digest": "2aa1279df981a00fcc13574c5957f07081c1545d341c497da0cafdfc3a0e9d7d"
     },
     "1500_1250": {
      "components": 726,
      "digest": "87c706ae8a7aca2e82c6bc1401023f28dcb8c201ecb1bf1e240a6f20e7e744c9"
     },
     "250_1500": {
-     "components": 4895,
-     "digest": "3a1850f34ea493dcc4a396c43324d2244ef1c76e84067eb9b9602ed06e9e9dea"
+     "components": 4846,
+     "digest": "c8f82e6c945012e76943c5062dad42d7c07512c090653da8e4b074cb854f818a"
     },
     "500_1500": {
-     "components": 1096,
-     "digest": "52e7cc2686b476402e6030be9ae56787ab6485809f723cd51e47fa7567f2ad7c"
+     "components": 1071,
+     "digest": "959dc578bd89bbd93b8339be545962c648d38323d7eec4673dca0f570ffed438"
     },
     "1500_1500": {
-     "components": 727,
-     "digest": "109f5a6fd1e263e6fbfa7bc601b8d5e76bed31f087c8375135d2e0ddc697dd5c"
+     "components": 729,
+     "digest": "c65246341ae57ce24760b2dd916bca568f647f33b52468e1b1b2c9a33d0c2b65"
     },
     "0_1750": {
-     "components": 896,
-     "digest": "57dca18acf46b1b7e55f93a94ebc434590ec97414da2a73da9929658924971d9"
+     "components": 897,
+     "digest": "5db74adea62e1a2188912276723ec731a6fb07bf61a78dbd60adabf2e5a54c47"
     },
     "250_1750": {
-     "components": 5095,
-     "digest": "e112dfd297c706715be039449bbff71f6d4857b8e88ff42832952435846f75ed"
+     "components": 5090,
+     "digest": "6b9f195f548b06227f235fc8fa7c828bb089c83cff7cb51afa4b2ee289e020ed"
     },
     "500_1750": {
-     "components": 1159,
-     "digest": "381b4c2b4a99273ecc35a5307018416ac7dce9d5b5c0cc543fb3326d04e55667"
+     "components": 1161,
+     "digest": "279860df737a11359122b638b0873541453f16e7421d6236bbfe0aafacd5c6e5"
     },
     "1500_1750": {
-     "components": 737,
-     "digest": "7af1e57813b7cafd6756728be8e4310388e314080fd784c1fca0536903c1510f"
+     "components": 741,
+     "digest": "5ee6e349303e2f68f2af3fa9e4fd8ffba7a633c4fe84e47d9a2cc14c65886510"
     },
     "0_2000": {
-     "components": 1319,
-     "digest": "8656d936865e90a0b7557f63ab3f6cd79d74a8e54be2567729c1a81c48d026c7"
+     "components": 1323,
+     "digest": "eac3fc85ad8cdf3b1db47208a62e31a34332704d959eadbd009ab827189d3896"
     },
     "250_2000": {
-     "components": 1186,
-     "digest": "66752968466a61a997f91c4015d6f971c34c98f976cf73aa987f8a832dff9a5b"
+     "components": 1208,
+     "digest": "059227d54b481caa710547d5ff2867dd096b143e2d6d5d0ccf1fa66d203801ee"
     },
     "500_2000": {
-     "components": 284,
-     "digest": "b91b9f25addf3b390f86b0d1b1be6b534b64ce14c0871a61e61c36c9cd843a34"
+     "components": 292,
+     "digest": "3a6a0e4d86f2c65d84ddb555f1f208f9d8d940bfecc8533d480d3495bad92c95"
     },
     "1500_2000": {
-     "components": 210,
-     "digest": "407f2ef691345449c6de5c0e2c1177fcced517e2a2c75c5415311b9fb8679008"
+     "components": 209,
+     "digest": "b5b84012092f51da5894d38c898256ff87c2ad2d95b0a1dc5673410126bb1c52"
     }
    }
   }
