@@ -670,8 +670,10 @@ it was frozen but for the removal of one unused wrapper.
        receive side.
      - The 117.5 MHz fill power run of each layout (``make fill-power``)
        and the release run
-     - First grade layout: see the run record of the first layout at the
-       130 MHz grade for the 117.5 MHz figures with the fill.
+     - The first grade layout missed (11.550 mW with the fill). The
+       router's power recovery saved nothing; repairing the dose ports'
+       hold to a 0.05 ns margin gave 11.116 mW in sign-off and 11.423 mW
+       with the fill (run record Closure of the 130 MHz grade).
    * - 51
      - Release 1.5, closure. The slice's arrival goal of 1.30 ns did not
        protect the cluster's 2.45 ns (2.412 ns in 1.4), since the cluster
@@ -682,8 +684,8 @@ it was frozen but for the removal of one unused wrapper.
        clock tree stage, no early ``A_CLK`` on the port registers' trunk,
        and a cluster tree with the new slice views before routing.
      - ``clock_arrival`` goals of both cluster configurations
-     - Slice 1.069 ns, cluster 2.424 ns at slow in the grade's sign-off
-       runs; no early ``A_CLK`` was needed.
+     - Slice 1.069 ns, cluster 2.431 ns at slow in the release layout's
+       sign-off runs; no early ``A_CLK`` was needed.
    * - 52
      - Release 1.5, closure. Splitting the decoder's ``group`` to
        ``remainder`` chain with registers would add about 160 flops a
@@ -698,7 +700,7 @@ it was frozen but for the removal of one unused wrapper.
      - No register added: the run end is selected without a priority
        chain, in both the step and the issue-cycle search, and the module
        is proved equal to the old one. Slice 10.917 mW at 130 MHz with the
-       fill.
+       fill on the first grade layout, 10.905 mW on the release layout.
    * - 53
      - Release 1.5, closure. The decision rules were given in
        fill-extraction figures but taken at placement and global route,
@@ -731,7 +733,8 @@ it was frozen but for the removal of one unused wrapper.
        alone, the grade's configurations record their OPEN verdicts, and
        the open list is cleaned before the release run.
      - The release record's verdict lines
-     - Not yet reached.
+     - The grade closed and the open list was empty, so ``--release`` ran
+       on all four configurations (run record Release 1.5 run).
    * - 56
      - Release 1.5, closure. The early ``A_CLK`` had no figure before it:
        one ``A_CLK`` clocks the read and the SRAM's inputs, which carry

@@ -10,17 +10,21 @@ sits in the chip, and what you must provide at its pins. The behaviour at
 the pins is given in the specification and in the interface description, and
 the derivation of every size and budget in the physical plan.
 
-The cluster is handed over as release 1.4 (commit 7542ca7), release 1.3's
-function and floorplan with decap cells in the rows and fill at both
-levels, so that the cluster meets the kit's density rules inside its
-outline. Both levels are signed off, with the kit's density rules judged on
-the cluster, and the project's own checks pass, timing and power with the
-fill among them. The last section lists what rests on stand-ins and
-estimates. The figures below come from the release run of 1.4 (run record
-Release 1.4 run) unless they name another release, and each names the
+The cluster is handed over as release 1.5 (commit b62abdc), with a
+130 MHz grade of ``clk_core`` beside the 117.5 MHz of the requirements.
+Both levels are synthesized and laid out anew at the grade's period, and
+the one layout is signed off at 117.5 MHz and at 130 MHz. Function,
+outlines, pins, grid and floorplan are those of release 1.4, and the
+cluster still meets the kit's density rules inside its outline with the
+fill of both levels. The project's own checks pass, timing and power with
+the fill at both frequencies among them. The last section lists what rests
+on stand-ins and estimates and what was not run. The figures below are
+taken at 117.5 MHz on the layout of 1.5 (run record Closure of the 130 MHz
+grade) unless they name the grade or another release, and each names the
 check or stage that gave it: the slice sign-off run, the cluster sign-off
-run, the cluster flow, or one of the project's own checks. The release
-notes list what changed from 1.3.
+run, the cluster flow, or one of the project's own checks. The 130 MHz
+grade section gives what changes at that frequency, and the release notes
+list what changed from 1.4.
 
 Hand-off views
 --------------
@@ -68,8 +72,10 @@ receiver's stub against its LEF, and the GDS cells counted.
      - slow and typical corner with the fill, fast corner without it
      - the same
    * - SDC
-     - functional and shift constraints, every budget resolved
-     - functional and shift constraints, every budget resolved
+     - functional and shift constraints, every budget resolved, and the
+       130 MHz grade's functional constraints (``lid_slice_func_130.sdc``)
+     - functional and shift constraints, every budget resolved, and the
+       130 MHz grade's functional constraints (``lid_cluster_func_130.sdc``)
    * - Receiver
      - none
      - the project's own LEF, Liberty (three corners) and Verilog stub of
@@ -78,8 +84,9 @@ receiver's stub against its LEF, and the GDS cells counted.
      - ``budgets.csv`` and ``budgets.rst`` at the top of the folder: every port of the cluster and
        of the slice in each mode, with its budget and its worst slack
        (setup at slow, hold at slow and fast), from flat timing of both levels
-       and from the slice timed alone, and the commit and run that gave it
-     - the same table
+       and from the slice timed alone, and the commit and run that gave it.
+       ``budgets_130.csv`` and ``budgets_130.rst`` give the same at 130 MHz.
+     - the same tables
 
 The extraction rules of the kit are nominal only, so the sign-off runs take
 the slow and fast parasitics as the nominal capacitance times 1.12 and 0.88,
@@ -186,11 +193,11 @@ the receiver's 36 mW stand-in (Receiver, below) is drawn there.
      - All feeds
      - Each feed point
    * - VDD
-     - 75.2 mA
-     - 2.8 to 4.1 mA, and 13.1 and 12.6 mA at y = 917.89 and 1165.89 um
+     - 76.1 mA
+     - 2.8 to 4.2 mA, and 13.1 and 12.7 mA at y = 917.89 and 1165.89 um
    * - VSS
-     - 75.2 mA
-     - 2.9 to 4.4 mA, and 13.4 and 11.2 mA at y = 937.89 and 1185.89 um
+     - 76.1 mA
+     - 2.9 to 4.5 mA, and 13.5 and 11.3 mA at y = 937.89 and 1185.89 um
    * - ``VDDA``
      - 30.0 mA
      - one pin, 10 um wide, at y = 973 to 983 um
@@ -212,42 +219,44 @@ budget.
      - Run
    * - Slice
      - 1.0%
-     - VDD 0.051%, VSS 0.040%
+     - VDD 0.077%, VSS 0.040%
      - slice sign-off run
    * - Cluster, fed from the west ends
      - 2.0%
-     - VDD 0.237%, VSS 0.280%, ``VDDA`` 0.072%
+     - VDD 0.243%, VSS 0.281%, ``VDDA`` 0.072%
      - cluster sign-off run
    * - Both levels
      - 3.0%
-     - VDD 0.288%, VSS 0.320%
+     - VDD 0.320%, VSS 0.321%
      - summed IR check
 
 ``VDDA`` supplies the receiver alone at 1.2 V and 30 mA, through its own pin
-on the west edge, and must not be joined to VDD. The cluster draws 90.3 mW
-on the workload at the typical corner (cluster sign-off run), 90.8 mW with
-its fill counted as grounded metal (fill power run), and 67.1 mW with the
+on the west edge, and must not be joined to VDD. The cluster draws 91.4 mW
+on the workload at the typical corner (cluster sign-off run), 91.9 mW with
+its fill counted as grounded metal (fill power run), and 68.2 mW with the
 clocks running and no rows arriving (idle power measurement). The workload
-figure holds 9.55 mW for each slice (9.61 mW with fill), 11.15 mW for the
-cluster's own logic (11.45 mW with fill) and a stand-in of 36 mW for the
-receiver, whose
-sheet gives no VDD current, so the power and the IR figures are estimates
-until the receiver's own figure is known.
+figure holds 9.83 mW for each slice (9.88 mW with fill), 11.12 mW for the
+cluster's own logic (11.42 mW with fill) and a stand-in of 36 mW for the
+receiver, whose sheet gives no VDD current, so the power and the IR figures
+are estimates until the receiver's own figure is known. The 130 MHz grade
+draws more (The 130 MHz grade, below).
 
 Clocks and timing budgets
 -------------------------
 
 ``clk_core`` enters at the north edge. It runs at 117.5 MHz (8.5106 ns) in
-the functional mode and at 20 MHz (50 ns) in shift mode, with a setup
-uncertainty of 250 ps, a hold uncertainty of 50 ps and 5% on-chip variation
-on cells and nets. ``rx_clk`` (62.5 MHz) comes from the receiver inside the
-cluster and never reaches a pin.
+the functional mode, or at 130 MHz in the grade (next section), and at
+20 MHz (50 ns) in shift mode, with a setup uncertainty of 250 ps, a hold
+uncertainty of 50 ps and 5% on-chip variation on cells and nets.
+``rx_clk`` (62.5 MHz) comes from the receiver inside the cluster and never
+reaches a pin.
 
 Every budget counts from the mean arrival of ``clk_core`` at the cluster's
 registers (1,312 clock sinks in the functional mode, 1,691 in shift mode).
 That arrival is the insertion delay that your clock tree must allow for at
-the ``clk_core`` pin. Release 1.3's notes called it the mean at the 306 port
-registers, which is 35 ps earlier at slow.
+the ``clk_core`` pin, and it is the same at both frequencies. Release 1.3's
+notes called it the mean at the port registers, which in 1.5 is 8 ps
+earlier at slow (307 port registers, fill timing run).
 
 .. list-table::
    :header-rows: 1
@@ -257,22 +266,22 @@ registers, which is 35 ps earlier at slow.
      - Slow
      - Typical
      - Fast
-   * - Mean arrival of ``clk_core`` at the port registers, functional mode
-     - 2.412 ns
-     - 1.517 ns
-     - 1.024 ns
-   * - Largest distance of a port register from that mean
-     - 0.059 ns
-     - 0.038 ns
-     - 0.026 ns
-   * - Mean arrival in shift mode
-     - 2.428 ns
-     - 1.530 ns
+   * - Mean arrival of ``clk_core`` at the registers, functional mode
+     - 2.431 ns
+     - 1.531 ns
      - 1.035 ns
+   * - Largest distance of a port register from that mean
+     - 0.077 ns
+     - 0.055 ns
+     - 0.042 ns
+   * - Mean arrival in shift mode
+     - 2.439 ns
+     - 1.536 ns
+     - 1.038 ns
    * - Largest distance from that mean in shift mode
-     - 0.076 ns
-     - 0.051 ns
-     - 0.037 ns
+     - 0.084 ns
+     - 0.060 ns
+     - 0.045 ns
 
 Each input is timed as driven by ``sg13g2_buf_4`` and each output loaded
 with 20 fF. The least delay is 0 ns on every port.
@@ -287,43 +296,132 @@ with 20 fF. The least delay is 0 ns on every port.
      - Hold slack at fast, without fill
    * - ``line_sync``
      - input delay 3.4 ns
-     - +3.498 ns
-     - +0.174 ns
+     - +3.423 ns
+     - +0.173 ns
    * - ``dose_in[127:0]``
      - input delay 3.8 ns
-     - +3.012 ns
-     - +0.237 ns
+     - +3.405 ns
+     - +0.087 ns
    * - ``status[7:0]``
      - output delay 3.8 ns
-     - +2.035 ns
-     - +0.257 ns
+     - +1.885 ns
+     - +0.270 ns
    * - ``pix_data[31:0]``, ``pix_row_start[3:0]``
      - output delay 4.25 ns
-     - +2.468 ns
-     - +0.122 ns
+     - +2.527 ns
+     - +0.111 ns
    * - ``dose_out[127:0]``
      - output delay 3.8 ns
-     - +3.183 ns
-     - +0.122 ns
+     - +3.343 ns
+     - +0.036 ns
    * - ``scan_in[11:0]`` in shift mode
      - input delay 10 ns
-     - +37.000 ns
-     - +0.208 ns
+     - +37.220 ns
+     - +0.238 ns
    * - ``scan_out[11:0]`` in shift mode
      - output delay 10 ns
-     - +36.730 ns
-     - +0.347 ns
+     - +36.800 ns
+     - +0.262 ns
 
 The slack is the worst bit of each group, from flat timing of both levels:
 setup on the fill extraction, the upper bound, and hold on sign-off's
 extraction without fill, the lower bound. The budget table of the hand-off
 set gives every bit of every cluster and slice port in both modes on the
-fill extraction, with hold at slow too. Without fill the setup slack is 0.03
-to 0.33 ns larger, and with fill the hold slack 0 to 0.07 ns larger.
+fill extraction, with hold at slow too. Without fill the setup slack is 0.01
+to 0.44 ns larger, and with fill the hold slack 0 to 0.04 ns larger. The dose
+ports keep less hold than in 1.4, because the cluster flow now repairs their
+hold to a margin of 0.05 ns in place of the flow's 0.15 ns, to save the power
+of their hold cells.
 
 ``dose_out`` follows ``dose_in`` by exactly two cycles. ``rst_n`` and
 ``rx_rst_n`` are asynchronous and have no budget at the pins. Inside the
 cluster each is bounded to 8.0 ns from its pin to its synchronizers.
+
+The 130 MHz grade
+-----------------
+
+Release 1.5 is also signed off with ``clk_core`` at 130 MHz (7.6923 ns),
+for a chip that runs the cluster faster. The grade keeps the setup
+uncertainty of 250 ps, the hold uncertainty of 50 ps and the 5% on-chip
+variation, and ``rx_clk`` and shift mode are unchanged. The cluster behaves
+the same cycle for cycle, and the specification (Clocks, resets and modes,
+130 MHz grade) gives what the cycles amount to against the fixed input
+rate.
+
+The port budgets stay in nanoseconds, because your side of each path does
+not get faster, so the cluster's side keeps 0.818 ns less of every cycle.
+After the setup uncertainty, 3.64 ns remain for each dose stage from or to
+its pins, 3.19 ns to the pixel outputs and 4.04 ns from ``line_sync``. The
+hand-off set carries the grade's functional constraints of both levels
+(``lid_cluster_func_130.sdc`` and ``lid_slice_func_130.sdc``) and its
+budget table (``budgets_130.csv`` and ``budgets_130.rst``), timed on the
+same fill extraction as at 117.5 MHz. The shift constraints, GDS,
+abstracts, timing views, netlists and SPEF are one set for both
+frequencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Setup slack at slow with fill, 117.5 MHz
+     - Setup slack at slow with fill, 130 MHz
+     - Hold slack at fast without fill
+   * - ``line_sync``
+     - +3.423 ns
+     - +2.604 ns
+     - +0.173 ns
+   * - ``dose_in[127:0]``
+     - +3.405 ns
+     - +2.587 ns
+     - +0.087 ns
+   * - ``status[7:0]``
+     - +1.885 ns
+     - +1.067 ns
+     - +0.270 ns
+   * - ``pix_data[31:0]``, ``pix_row_start[3:0]``
+     - +2.527 ns
+     - +1.709 ns
+     - +0.111 ns
+   * - ``dose_out[127:0]``
+     - +3.343 ns
+     - +2.525 ns
+     - +0.036 ns
+   * - ``scan_in[11:0]`` in shift mode
+     - +37.220 ns
+     - +37.220 ns
+     - +0.238 ns
+   * - ``scan_out[11:0]`` in shift mode
+     - +36.800 ns
+     - +36.800 ns
+     - +0.262 ns
+
+The setup slack comes from flat timing of both levels on the fill
+extraction, as the two budget tables give it, and the hold slack from flat
+timing on sign-off's extraction without fill. Hold does not depend on the
+period, so it is the same at both frequencies, and shift mode runs at
+20 MHz in both.
+
+Inside the cluster, the queue pointers and the handshakes between
+``clk_core`` and ``rx_clk`` are bounded to 7.0 ns in both directions. A
+read pointer can step in consecutive ``clk_core`` cycles, so every bit of
+one code must reach its synchronizer within one period of the grade less
+the synchronizer's setup and the setup uncertainty (7.07 ns), and the same
+bound serves both frequencies. Every path inside the cluster meets 130 MHz
+with the fill: the worst setup at slow is +0.301 ns flat, a receive SRAM's
+read into the cluster's link registers, and +0.430 ns inside a slice
+(fill timing run at 130 MHz).
+
+At 130 MHz the cluster draws 96.4 mW on the workload at the typical corner
+(cluster sign-off run at 130 MHz) and 96.9 mW with its fill (fill power run
+at 130 MHz). Of it each slice takes 10.85 mW (10.91 mW with fill), the
+cluster's own logic 12.03 mW (12.36 mW with fill) and the receiver the same
+36 mW stand-in. The 16 VDD feed points then carry 80.3 mA in all, 13.4 and
+12.9 mA at y = 917.89 and 1165.89 um, and the static IR drop over both
+levels is 0.351% on VDD (0.085% in the slice and 0.266% in the cluster),
+0.328% on VSS and 0.072% on ``VDDA`` (summed IR check at 130 MHz). With the
+clocks running and no rows arriving, the slice draws 6.75 mW and the
+cluster's own logic 8.06 mW at 130 MHz (idle power measurement).
 
 Modes
 -----
@@ -339,7 +437,7 @@ Modes
    * - Functional
      - 0
      - 0
-     - 117.5 MHz
+     - 117.5 MHz, or 130 MHz at the grade
    * - Shift
      - 1
      - 1
@@ -393,13 +491,14 @@ Clock gates and spare cells
 ---------------------------
 
 Both levels gate their clocks with the kit's ``sg13g2_slgcp_1``, which
-synthesis infers from the RTL's enables: 171 gates in each slice and 77 in
-the cluster's own logic. Each gate's test enable is on ``scan_en``, so hold
-``scan_en`` high through every shift. The gates sit inside the trees, and the
-insertion delays above already count them. Inside each slice ``clk_core``
-reaches its port registers 1.074 ns after the slice pin at slow (0.693 ns
-typical, 0.482 ns fast; 1.588 ns at slow in release 1.2), and the cluster's
-tree allows for that (slice sign-off run).
+synthesis infers from the RTL's enables: 175 gates in each slice (171 in
+release 1.4) and 77 in the cluster's own logic. Each gate's test enable is
+on ``scan_en``, so hold ``scan_en`` high through every shift. The gates sit
+inside the trees, and the insertion delays above already count them.
+Inside each slice ``clk_core`` reaches the registers 1.069 ns after the
+slice pin at slow on average (0.700 ns typical, 0.495 ns fast; 1.074 ns at
+slow in release 1.4), and the cluster's tree allows for that (slice
+sign-off run).
 
 Spare cells for a metal-only change stand in both levels, named
 ``spare_<group>_<kind>_<n>``. Each group holds two inverters, two NAND2,
@@ -408,8 +507,8 @@ with reset (``sg13g2_sdfrbp_1``) and its tie cells. Their inputs are tied and
 their outputs open, and the flop's clock is tied low, so it is outside every
 chain and off the clock tree. The pictures in the project's run records
 (slice_spares.png and cluster_spares.png) show where they stand. Every
-group of both levels is whole in release 1.4, at the places it held in 1.1
-to 1.3.
+group of both levels is whole in release 1.5, at the places it held in 1.1
+to 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -428,17 +527,17 @@ to 1.3.
        all in the top region, since the slices and the channels hold no
        logic of the cluster
 
-Masks of release 1.4
+Masks of release 1.5
 --------------------
 
-Release 1.4 fills the rows of both levels with decap cells and routes both
-levels anew, so every mask of the cluster and of the slice changes against
-1.3, the base layers included, and the fill datatypes join their layers'
-masks: Activ fill the Activ mask, metal fill each metal's. A chip that
-holds 1.3 needs a full mask set. ``eco/`` keeps digests of 1.4's layout as
-the base of a later change in the metal layers alone, with the Activ fill
-among the base layers. Such a change makes the metal fill again only on the
-layers whose drawn shapes it touches.
+Release 1.5 synthesizes and lays out both levels anew, so every mask of the
+cluster and of the slice changes against 1.4, the base layers and the fill
+included. A chip that holds 1.4 needs a full mask set. As before, the fill
+datatypes join their layers' masks: Activ fill the Activ mask, metal fill
+each metal's. ``eco/`` keeps digests of 1.5's filled layout as the base
+of a later change in the metal layers alone, with the Activ fill among the
+base layers. Such a change makes the metal fill again only on the layers
+whose drawn shapes it touches.
 
 Resets
 ------
@@ -470,50 +569,43 @@ Fill and density
 Both levels carry their own fill, and the cluster meets the kit's density
 rules inside its outline: Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2, over the whole outline and in every window of 800 x 800 um
-stepped by 400 um (the cluster sign-off run judges them on the merged GDS,
-and the density measurement gives the figures below). Fill nothing over the
-cluster: its abstract blocks every layer, and its timing, power and views
-already count its fill.
+stepped by 400 um. The cluster sign-off run judges them on the merged GDS
+with no marker, and its density deck gives the figures below over the
+whole outline. Fill nothing over the cluster: its abstract blocks every
+layer, and its timing, power and views already count its fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 22 16 28
+   :widths: 30 30 40
 
    * - Layer
-     - Cluster, decap cells and no fill
-     - Cluster with fill, whole and windows
-     - Slice with fill
+     - Cluster with fill
      - Kit rule
    * - Activ
-     - 35.6%
-     - 40.4%, 32.1 to 43.2%
-     - 39.8%
+     - 40.6%
      - 35 to 55% (AFil.g, g1), 25 to 65% in a window
    * - GatPoly
-     - 25.4%
-     - 25.4%, 19.8 to 28.8%
-     - 26.9%
+     - 25.3%
      - at least 15% (GFil.g)
    * - Metal1
-     - 37.6%
-     - 42.7%, 33.1 to 45.1%
-     - 42.3%
+     - 42.8%
      - 35 to 60% (M1.j, k), 25 to 75% in a window
    * - Metal2 to Metal5
-     - 11.1 to 18.0%, windows from 3.3%
-     - 42.6 to 44.7%, 26.0 to 51.5%
-     - 41.6 to 46.5%
+     - 41.7 to 43.4%
      - 35 to 60% (Mn.j, k), 25 to 75% in a window
    * - TopMetal1
-     - 8.4%
-     - 36.5%, 26.6 to 41.3%
-     - 35.2%
+     - 35.9%
      - 25 to 70% (TM1.c, d)
    * - TopMetal2
-     - 25.8%
-     - 52.6%, 42.4 to 56.9%
-     - none
+     - 52.4%
      - 25 to 70% (TM2.c, d)
+
+The layer density measurement on the filled GDS of the release run gives
+the cluster's windows of 800 um: Activ 33.7 to 43.2%, Metal1 34.3 to
+44.9%, Metal2 to Metal5 26.2 to 49.8%, TopMetal1 26.9 to 41.4% and
+TopMetal2 42.3 to 56.7%, none under a minimum or over a maximum. The slice
+alone reads Activ 39.8%, Metal1 to Metal5 40.2 to 44.8% and TopMetal1
+34.4%.
 
 Activ reaches its minimum because the rows hold decap cells in place of
 most fill cells, and Activ fill stands only outside the cell outlines.
@@ -526,28 +618,32 @@ neighbouring cluster, must keep its own space to drawn metal (0.42 um, 3 um
 on the top metals) from the outline and may come no closer than that to
 the edge. Every signal pin is kept 1 um clear of fill on every layer, out to
 the edge, for your router's access. No fill stands inside the receiver's
-outline, and none below TopMetal2 in its 20 um halo.
+outline, and none below TopMetal2 in its 20 um halo along the west edge.
 
 Antennas across the slice edges
 -------------------------------
 
 The abstract of a hardened slice carries no antenna figures, so the
-router's antenna check cannot see a net that crosses a slice's edge. The
-kit's antenna deck, in a stricter reading in which a driver joined only by a
-higher metal does not count, found no gate at or over its limit in the
-merged cluster GDS (strict antenna run). The deck reports only nets at or
-over a rule's limit, so the worst ratio is known only to be under 200.
+router's antenna check cannot see a net that crosses a slice's edge. On
+release 1.4 the kit's antenna deck, in a stricter reading in which a driver
+joined only by a higher metal does not count, found no gate at or over its
+limit in the merged cluster GDS (strict antenna run). The deck reports only
+nets at or over a rule's limit, so the worst ratio was known only to be
+under 200. On release 1.5 the strict antenna run again found no gate at or over its
+limit.
 
 What rests on stand-ins and estimates
 -------------------------------------
 
-The slice sign-off run and the cluster sign-off run both give SIGNOFF PASS,
-also with the release bars, and flat timing across both levels, the summed
-IR drop, the scan shift through all 12 routed chains, the four-state reset
-check, both floorplan checks, the strict antenna run on the filled GDS,
-timing and power with the fill and the fill seams check pass on the same
-routed databases. Nothing is listed as open in the sign-off configurations.
-The items below rest on stand-ins or estimates, or are left to the chip.
+The slice and cluster sign-off runs give SIGNOFF PASS at 117.5 MHz and at
+130 MHz, and flat timing across both levels, the summed IR drop, timing and
+power with the fill at both frequencies, the scan shift through all 12
+routed chains and the four-state reset check pass on the same routed
+databases, as do the floorplan checks, the strict antenna run, the layer
+density measurement, the fill seams and fill count checks and idle power at
+both frequencies, all in the release run. Nothing is listed as open in the
+sign-off configurations. The items below rest on stand-ins or estimates, or
+are left to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +663,8 @@ The items below rest on stand-ins or estimates, or are left to the chip.
    * - Fill in timing and power
      - The fill extraction takes every fill shape as grounded metal, an
        upper bound; floating fill would add less. The cluster's own logic
-       comes to 11.45 mW of its 11.5 mW with it, 0.05 mW to spare.
+       comes to 11.42 mW of its 11.5 mW with it at 117.5 MHz, 0.08 mW to
+       spare, and to 12.36 mW of its 13.1 mW at 130 MHz.
    * - Power activity
      - Taken from a simulation without cell delays, so glitch power is left
        out.

@@ -1563,6 +1563,20 @@ The first layout at the grade met every group after the tree: the decoder
 predict-and-correct engine +0.536 ns (its decode kept), the receive reads
 +0.281 ns (run record First layout at the 130 MHz grade).
 
+That layout missed two of the project's own checks, and the release layout
+closes both (run record Closure of the 130 MHz grade). The fill moved the
+port registers' mean arrival by 6.4 ps in the slice and 7.3 ps in the
+cluster, from fill beside the slice's root nets and beside a cluster net
+that feeds a tree buffer and a clock gate. With such nets kept clear as
+trunk and the slice's trunk column at 5 um (Fill, Keep-outs) the rise is
+0.4 and 1.3 ps. The cluster's own logic took 11.550 mW with the fill at
+117.5 MHz. The router's power recovery on slack saved nothing, because the
+power sits in the flip-flops, the tree and the dose bus's repeaters, while
+the flow's 0.15 ns hold margin, set for the receive SRAMs' inputs, put a
+hold cell on every dose port bit. The dose ports are now repaired to
+0.05 ns, which keeps them at +0.036 ns flat at fast and brings the own
+logic to 11.116 mW in sign-off and 11.423 mW with the fill.
+
 Power at the grade
 ~~~~~~~~~~~~~~~~~~
 

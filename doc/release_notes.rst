@@ -1,6 +1,182 @@
 LID cluster release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds a 130 MHz grade of ``clk_core`` (7.6923 ns) beside the
+117.5 MHz of the requirements. Both levels are synthesized and laid out
+anew at the grade's period, and the one layout is signed off at both
+frequencies. The function, the outlines, every pin, the grid and the
+floorplan are those of release 1.4. Every mask changes, so a chip that
+holds 1.4 needs a full mask set. Release 1.5 is commit b62abdc, and its
+release run was made on that commit.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - Error-location decoder
+     - The group and offset steps find the end of the run of reached
+       bounds with an AND-OR of eight terms in place of a priority chain
+       and a multiplexer, and the issue-cycle search for the first group is
+       built the same way. Function, registers and cycles are unchanged,
+       and the new module is proved equal to the old one.
+   * - Constraints
+     - Synthesis and every layout stage of both levels run at 7.6923 ns,
+       set in one file. The crossings between ``clk_core`` and ``rx_clk``
+       are bounded to 7.0 ns (8.0 ns in 1.4) in every stage and in
+       sign-off. The grade has functional constraints of its own at both
+       levels.
+   * - Slice layout
+     - The 64 read registers of each history SRAM are placed in a strip
+       along its pin edge, so their read nets need no buffer. The clock
+       tree names its root cell alone, and its leaves are inverters of
+       drive 8 and 16. The slice has 175 clock gates (171).
+   * - Cluster layout
+     - The clock tree is built anew and balanced to the new slice. Hold at
+       the dose bus ports is repaired to a margin of 0.05 ns in place of
+       0.15 ns, which cuts their hold cells' power from 0.335 to
+       0.119 mW.
+   * - Fill
+     - A clock net that feeds a tree cell is kept clear as trunk, and the
+       slice's trunk keeps fill 5 um away (3 um). The receiver's 20 um halo
+       is kept on its west edge alone, as its sheet asks.
+   * - Sign-off
+     - Each level has a second configuration at 130 MHz with its own power
+       goals (slice 11.0 mW, cluster 98.5 mW, the cluster's own logic
+       13.1 mW), beside those at 117.5 MHz, whose goals are unchanged.
+   * - Masks
+     - Every layer of both levels changes.
+   * - Hand-off set
+     - Every file is written anew from the new layouts. The set also holds
+       the grade's functional constraints (``lid_cluster_func_130.sdc``,
+       ``lid_slice_func_130.sdc``) and its budget table
+       (``budgets_130.csv``, ``budgets_130.rst``), 33 files in all.
+
+What the chip sees change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 117.5 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - Cluster insertion delay at the ``clk_core`` pin, slow / typical /
+       fast
+     - 2.412 / 1.517 / 1.024 ns
+     - 2.431 / 1.531 / 1.035 ns
+   * - Cluster port skew, slow / typical / fast
+     - 0.059 / 0.038 / 0.026 ns
+     - 0.077 / 0.055 / 0.042 ns
+   * - Cluster insertion delay in shift mode, slow
+     - 2.428 ns
+     - 2.439 ns
+   * - Slice insertion delay at its pin, slow / typical / fast
+     - 1.074 / 0.693 / 0.482 ns
+     - 1.069 / 0.700 / 0.495 ns
+   * - Worst port slack, setup at slow with fill / hold at fast without
+       fill: ``line_sync``
+     - +3.498 / +0.174 ns
+     - +3.423 / +0.173 ns
+   * - ``dose_in``
+     - +3.012 / +0.237 ns
+     - +3.405 / +0.087 ns
+   * - ``status``
+     - +2.035 / +0.257 ns
+     - +1.885 / +0.270 ns
+   * - ``pix_data``, ``pix_row_start``
+     - +2.468 / +0.122 ns
+     - +2.527 / +0.111 ns
+   * - ``dose_out``
+     - +3.183 / +0.122 ns
+     - +3.343 / +0.036 ns
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - +37.000, +36.730 / +0.208, +0.347 ns
+     - +37.220, +36.800 / +0.238, +0.262 ns
+   * - Cluster power on the workload, typical
+     - 90.30 mW, 90.83 mW with fill
+     - 91.37 mW, 91.87 mW with fill
+   * - Cluster's own logic on the workload
+     - 11.15 mW, 11.45 mW with fill
+     - 11.12 mW, 11.42 mW with fill
+   * - Slice power on the workload, typical
+     - 9.55 mW, 9.61 mW with fill
+     - 9.83 mW, 9.88 mW with fill
+   * - Cluster with the clocks running and no rows, receiver stand-in
+       included
+     - 67.1 mW
+     - 68.2 mW
+   * - Slice, and the cluster's own logic, with the clocks running and no
+       rows
+     - 5.86 and 7.33 mW
+     - 6.10 and 7.46 mW
+   * - VDD current at the 16 west feed points, in all
+     - 75.2 mA
+     - 76.1 mA
+   * - Static IR drop on VDD over both levels
+     - 0.288%
+     - 0.320%
+
+At 130 MHz, against release 1.4's layout timed at the grade, which was not
+released for it (run record 130 MHz grade on release 1.4's layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure at 130 MHz
+     - 1.4's layout
+     - 1.5
+   * - Sign-off
+     - fails, setup -0.045 ns in the slice's error-location decoder
+     - passes at both levels
+   * - Worst setup at slow with fill, slice / cluster / flat
+     - -0.125 / +0.429 / -0.125 ns
+     - +0.430 / +0.301 / +0.301 ns
+   * - Slice power on the workload, typical
+     - 10.55 mW, 10.61 mW with fill
+     - 10.85 mW, 10.91 mW with fill
+   * - Cluster's own logic on the workload
+     - 12.06 mW, 12.39 mW with fill
+     - 12.03 mW, 12.36 mW with fill
+   * - Cluster power on the workload, typical
+     - 95.20 mW, 95.78 mW with fill
+     - 96.38 mW, 96.92 mW with fill
+   * - Slice, and the cluster's own logic, with the clocks running and no
+       rows
+     - 6.49 and 7.91 mW
+     - 6.75 and 8.06 mW
+   * - Static IR drop on VDD over both levels
+     - 0.316%
+     - 0.351%
+
+The port budgets stay in nanoseconds at 130 MHz, so each port's setup slack
+is 0.818 ns below its figure at 117.5 MHz: +2.604 ns at ``line_sync``,
++2.587 ns at ``dose_in``, +1.067 ns at ``status``, +1.709 ns at the pixel
+outputs and +2.525 ns at ``dose_out`` (budget table at 130 MHz). Hold does
+not depend on the period, so it is the same at both frequencies. The
+integration notes (The 130 MHz grade) give what the chip must meet there.
+
+Your clock tree must allow for the new insertion delay at the ``clk_core``
+pin, 19 ps later at slow than in 1.4, and the budget tables of the hand-off
+set give every port's slack anew. The hold at the dose ports falls because
+the cluster flow now repairs it to the smaller margin, which keeps the
+cluster's own logic within its 11.5 mW with the fill (11.55 mW on the first
+layout at the grade). The slice's power rises with its clock network (2.61
+to 2.90 mW at 117.5 MHz), whose leaves are now stronger. Scan chains (8 of
+850 flops, 423, 423, 423 and 422), the spare cell places and the pins are as
+in 1.4.
+
 Release 1.4
 -----------
 

@@ -135,7 +135,8 @@ its slack moved with the placement around it.
 The Metal5 window west of the slices
 ------------------------------------
 
-The new layout's first whole cluster run failed one density rule::
+The whole cluster runs of both attempts failed one density rule; the
+second one's report gives::
 
   fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler
   coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
@@ -144,8 +145,9 @@ The new layout's first whole cluster run failed one density rule::
 
 The window holds the receiver, its halo, the upper receive SRAM and part of
 a slice, so little of it can take Metal5 fill. Measured on the cluster's
-own GDS, the window lost 0.30 points of Metal5 with the new placement of
-the hold cells and 0.05 with the trunk rule. The fill script kept 20 um of
+own GDS against the first layout, the second attempt's window lost 0.30
+points of Metal5 with the new placement and 0.05 with the trunk rule (the
+fill of the old script on the new layout, and of the new one). The fill script kept 20 um of
 halo on all four sides of the receiver, although its option and the
 receiver's sheet name the west edge alone. With the halo on the west edge
 (commit b2b97ec), the window gained 0.45 points on the cluster's GDS and the
@@ -164,3 +166,130 @@ slice (``congestion_post_repair_timing.rpt``). The same map on the first
 grade layout with 7.0 ns in every stage showed no overflow either; the
 overflow of the trial on 1.4's layout did not recur with the new slice's
 abstract.
+
+Sign-off at both frequencies
+----------------------------
+
+Whole runs on the layout of commit b2b97ec, figures recorded anew in
+``runs/signoff.csv`` (commit b62abdc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration, period
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power
+     - Mean clock arrival, slow
+   * - ``slice``, 8.5106 ns
+     - PASS, 32 passed
+     - +1.308 ns
+     - +0.082 ns
+     - 9.830 mW, clock network 2.897 mW
+     - 1.069 ns, port skew 0.024 ns
+   * - ``cluster``, 8.5106 ns
+     - PASS, 32 passed
+     - +1.119 ns
+     - +0.027 ns
+     - 91.371 mW, own logic 11.116 mW
+     - 2.431 ns
+   * - ``slice_130``, 7.6923 ns
+     - PASS, 31 passed
+     - +0.490 ns
+     - +0.082 ns
+     - 10.853 mW, clock network 3.200 mW
+     - 1.069 ns
+   * - ``cluster_130``, 7.6923 ns
+     - PASS, 32 passed
+     - +0.301 ns
+     - +0.027 ns
+     - 96.379 mW, own logic 12.026 mW
+     - 2.431 ns
+
+Own checks on the same build: flat timing at both frequencies passed
+(setup +1.119 and +0.301 ns, the receive SRAM read; hold +0.027 ns on
+``rx_clk`` and +0.036 ns on ``clk_core`` at ``dose_out[6]``; receiver hold
+with the 0.8 ns launch +0.436 ns). With the fill at 117.5 MHz (``make
+fill-timing``, ``make fill-power``, both PASS): setup +1.249 ns in the slice
+and +1.119 ns in the cluster, hold +0.116 ns in the slice, port skew
+0.024 ns, the slice 9.877 mW with its clock network 2.908 mW, the cluster
+91.865 mW with its own logic 11.423 mW. At 130 MHz with the fill (``make
+fill-timing-130``, ``make fill-power-130``, both PASS): setup +0.430 ns in
+the slice and +0.301 ns in the cluster, the slice 10.905 mW with its clock
+network 3.213 mW, the cluster 96.921 mW with its own logic 12.361 mW. The
+IR sum gives 0.320% on VDD over both levels (0.077% + 0.243%) and 0.321% on
+VSS, the scan shift check passes all 12 chains (8 of 850, 3 of 423, 1 of
+422), and idle power is 6.10 mW for the slice and 7.46 mW for the cluster's
+own logic at 117.5 MHz.
+
+Worst paths
+-----------
+
+``make path-groups``: setup at slow on the fill extraction and hold at fast
+on sign-off's extraction, which gives the lower bound. Hold does not depend
+on the period, so both frequencies give the same hold paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, 117.5 / 130 MHz
+     - Path, and what limits it
+   * - Slice
+     - +1.249 / +0.430 ns
+     - ``u_errloc_decoder.order[0]`` to ``remainder[7]`` and ``remainder[6]``
+       (+1.274 / +0.455 ns): 31 cells of the binomial step, with the
+       capture clock 0.113 ns earlier than the launch
+   * - 
+     - +1.272 / +0.454 ns
+     - ``u_pc_engine.offset[6]`` to ``mask_bits[63]``: the 8 chained
+       pixels, 33 cells, 0.671 ns of it in one ``sg13g2_xor2_1``
+   * - Cluster and flat
+     - +1.119 / +0.301 ns
+     - receive SRAM 0 ``B_DOUT[21]``, ``[19]`` and ``[20]`` to
+       ``u_link_tx`` ``data_word`` (+1.121 / +0.303, +1.122 / +0.304 ns):
+       the SRAM's read time, with no cell between pin and register
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold, fast
+     - Path, and what limits it
+   * - Slice
+     - +0.082, +0.089, +0.090 ns
+     - ``u_hist_ctrl`` ``sram_address[3]`` and ``buffer_data[20]``,
+       ``[22]`` into the history SRAMs' ``A_ADDR`` and ``A_DIN``: the
+       SRAM's hold time
+   * - Cluster
+     - +0.027, +0.055, +0.056 ns
+     - ``sram_write_data[31]`` and ``[7]`` into the receive SRAM's
+       ``A_DIN`` on ``rx_clk``, then ``dose_in[44]`` into the dose stage
+   * - Flat
+     - +0.027, +0.036, +0.041 ns
+     - the receive SRAM's ``A_DIN[31]``, then ``dose_out[6]`` and
+       ``[2]``, whose hold cells the dose ports' smaller margin removed
+
+Not run on this build
+---------------------
+
+The strict antenna run, the layer density measurement, the fill seams and
+fill count checks and the 1.9:1 workload at the grade ran only in the
+release run (run record Release 1.5 run). 
+
+Clock gate groups
+-----------------
+
+``make gate-groups`` set each enable's gate against the multiplexer that
+would replace it, from a trial of commit 3f96d24 built without gates in a
+checkout of its own (``make cluster-gds SYNTH_GATE_MIN_BITS=100000``, then
+sign-off's power check alone; the trial slice draws 14.27 mW against
+9.83 mW)::
+
+  slice    175 gates on 105 enables, 1035 gated registers; 103 enables save, 2 cost more (-3.0 uW together)
+  cluster   77 gates on 22 enables, 592 gated registers; 22 enables save
+
+The two that cost more are ``u_pc_engine.step`` (3 registers, 2.8 uW) and
+``u_errloc_decoder.group`` (3 registers, 0.2 uW). The slice's gates save
+3.49 mW against the trial, the cluster's 1.93 mW.

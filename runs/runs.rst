@@ -474,3 +474,43 @@ each level, against which every later run is compared.
      - 0
      - 159,858
      - First layout at the 130 MHz grade
+   * - 46
+     - cluster
+     - trial: the router's power recovery after global routing, with the trunk fill rule, routed and filled; own logic 11.243 mW in sign-off, no gain, taken out; whole run failed M5Fil.h
+     - +1.144 at 117.5
+     - 0
+     - +0.080
+     - 0
+     - 1 density window
+     - 159,500
+     - Closure of the 130 MHz grade
+   * - 47
+     - cluster
+     - dose ports' hold repaired to a 0.05 ns margin, trunk fill rule; own logic 11.116 mW, 11.423 mW with fill; whole run failed M5Fil.h (24.67%)
+     - +1.119 at 117.5
+     - 0
+     - +0.027
+     - 0
+     - 1 density window
+     - 158,747
+     - Closure of the 130 MHz grade
+   * - 48
+     - both
+     - fill with the receiver's halo on its west edge; slice, cluster, slice_130 and cluster_130 SIGNOFF PASS, figures recorded; fill arrival +0.4 and +1.3 ps
+     - +0.490 slice, +0.301 cluster at 130
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 199,163 slice, 158,747 cluster
+     - Closure of the 130 MHz grade
+   * - 49
+     - both
+     - release run of 1.5 on a clean clone of b62abdc: make signoff (every step passed), make all, --release on all four configurations
+     - +1.119 at 117.5, +0.301 at 130
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 199,163 slice, 158,747 cluster
+     - Release 1.5 run
