@@ -292,7 +292,13 @@ def main():
     print(f"wrote {len(rows)} rows to {args.csv}")
     lines = summary(rows)
     if args.rst:
-        write_rst(args.rst, lines, f"Port budgets and slack, commit {commit}")
+        # name the functional period, so that the tables of two grades differ in their titles
+        core = budgets["cluster"]["func"]["clocks"].get("clk_core")
+        if core is None:
+            print("FAIL the cluster's functional constraints create no clk_core")
+            return 1
+        grade = f"{1e3 / core['period']:.1f} MHz ({core['period']:g} ns)"
+        write_rst(args.rst, lines, f"Port budgets and slack at {grade}, commit {commit}")
         print(f"wrote {len(lines)} bus rows to {args.rst}")
 
     # worst of each level and timing

@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--activity", help="the workload's activity as sign-off writes it "
                                            "(activity/activity.tcl of the run)")
     parser.add_argument("--corner", default="typ_1p20V_25C")
+    parser.add_argument("--macro-corner", help="corner name of the macros' Liberty where it differs from --corner")
     parser.add_argument("--cell-library", default="sg13g2_stdcell")
     parser.add_argument("--liberty-dir", action="append", default=[], help="folder of Liberty files")
     parser.add_argument("--sdc", required=True, help="functional mode constraints, for the clock groups and loads")
@@ -150,6 +151,8 @@ def main():
     say(f"  Liberty {stdcell_liberty}")
     for cell in sorted(netlist_cells(netlist) - stdcells):
         path = find_liberty(cell, options.corner, folders)
+        if path is None and options.macro_corner:
+            path = find_liberty(cell, options.macro_corner, folders)
         if path is None:
             fail(f"no Liberty of cell {cell} at {options.corner}")
         text, arcs = combinational_arcs(path.read_text())

@@ -4,13 +4,16 @@
 # slice run, so that it counts each slice at that run's power and verdict.
 
 # The slice's views are the copy that the cluster's layout was built with,
-# taken from the views of the slice's routed database.
+# taken from the views of the slice's routed database. The planted fault of
+# the current density check names a faulty copy of the routed DEF in
+# cluster_def, and runs the drop alone on it.
 [vars]
 slice_views = "build/cluster/slice_views"
+cluster_def = "build/cluster/final/lid_cluster.def"
 
 [files]
 synth = "build/cluster/synth/lid_cluster.v"
-def = "build/cluster/final/lid_cluster.def"
+def = "$cluster_def"
 gds = "build/cluster/fill/lid_cluster.gds"
 
 # The kit's density rules, on the GDS with the fill of both levels
