@@ -181,26 +181,177 @@ edge. All but one pair reach the west edge. The pair level with the lanes
 the receiver's pins, and takes no feed.
 
 The 16 VDD and 16 VSS feed points carry the currents below at the
-workload's power (summed IR check, from the cluster sign-off run's solver).
-The two pairs nearest the receiver carry three times the others, because
-the receiver's 36 mW stand-in (Receiver, below) is drawn there.
+workload's power at the typical corner (current density check, from the
+sign-off runs' solver at each frequency). The two pairs nearest the
+receiver carry three times the others, because the receiver's 36 mW
+stand-in (Receiver, below) is drawn there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 16 17 17 16 17 17
 
-   * - Net
-     - All feeds
-     - Each feed point
-   * - VDD
-     - 76.1 mA
-     - 2.8 to 4.2 mA, and 13.1 and 12.7 mA at y = 917.89 and 1165.89 um
-   * - VSS
-     - 76.1 mA
-     - 2.9 to 4.5 mA, and 13.5 and 11.3 mA at y = 937.89 and 1185.89 um
-   * - ``VDDA``
-     - 30.0 mA
-     - one pin, 10 um wide, at y = 973 to 983 um
+   * - VDD strap, y (um)
+     - mA at 117.5 MHz
+     - mA at 130 MHz
+     - VSS strap, y (um)
+     - mA at 117.5 MHz
+     - mA at 130 MHz
+   * - 49.89
+     - 2.84
+     - 3.08
+     - 69.89
+     - 3.00
+     - 3.25
+   * - 173.89
+     - 3.04
+     - 3.27
+     - 193.89
+     - 3.22
+     - 3.47
+   * - 297.89
+     - 3.27
+     - 3.52
+     - 317.89
+     - 3.38
+     - 3.63
+   * - 421.89
+     - 3.64
+     - 3.91
+     - 441.89
+     - 3.60
+     - 3.87
+   * - 545.89
+     - 3.86
+     - 4.14
+     - 565.89
+     - 3.83
+     - 4.11
+   * - 669.89
+     - 3.79
+     - 4.05
+     - 689.89
+     - 3.99
+     - 4.25
+   * - 793.89
+     - 3.96
+     - 4.21
+     - 813.89
+     - 4.23
+     - 4.48
+   * - 917.89
+     - 13.14
+     - 13.38
+     - 937.89
+     - 13.49
+     - 13.73
+   * - 1165.89
+     - 12.66
+     - 12.91
+     - 1185.89
+     - 11.26
+     - 11.50
+   * - 1289.89
+     - 4.17
+     - 4.43
+     - 1309.89
+     - 4.48
+     - 4.75
+   * - 1413.89
+     - 4.01
+     - 4.29
+     - 1433.89
+     - 4.23
+     - 4.51
+   * - 1537.89
+     - 4.07
+     - 4.37
+     - 1557.89
+     - 4.03
+     - 4.33
+   * - 1661.89
+     - 3.89
+     - 4.18
+     - 1681.89
+     - 3.75
+     - 4.03
+   * - 1785.89
+     - 3.42
+     - 3.68
+     - 1805.89
+     - 3.49
+     - 3.75
+   * - 1909.89
+     - 3.25
+     - 3.50
+     - 1929.89
+     - 3.19
+     - 3.44
+   * - 2033.89
+     - 3.10
+     - 3.36
+     - 2053.89
+     - 2.94
+     - 3.19
+   * - All 16
+     - 76.1
+     - 80.3
+     - All 16
+     - 76.1
+     - 80.3
+
+``VDDA`` takes 30.0 mA at both frequencies into its one pin, 10 um wide, at
+y = 973 to 983 um.
+
+Your grid must bring these currents to the strap ends within the kit's
+current density limits (technology LEF, stated for 11 years at 105 C). A
+feed point takes at most 13.7 mA, which needs at least 0.86 um of TopMetal2
+at 16 mA/um or two TopVia2 cuts at 10 mA a cut. ``VDDA``'s 30 mA needs at
+least 1.9 um of TopMetal2 or three TopVia2 cuts. Each net of the cluster
+draws 80.3 mA in all at 130 MHz, about 4% more at the fast corner (an
+estimate).
+
+Inside the cluster no branch of either level's grid and no via array is
+over its limit. The worst ratio of current to limit on each layer, over
+both levels, is below (current density check). Signal and clock nets are
+not judged, because the LEF gives no RMS or peak limit for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Layer
+     - 117.5 MHz
+     - 130 MHz
+     - Where
+   * - Metal1
+     - 0.251
+     - 0.275
+     - a flop's supply pin on a rail in the cluster's own logic; the rails
+       alone 0.167 and 0.184
+   * - Via1 to Via4
+     - 0.017
+     - 0.019
+     - the slice's rail stacks
+   * - Metal4, Metal5
+     - 0.027
+     - 0.029
+     - a receive SRAM's supply pin
+   * - TopVia1
+     - 0.012
+     - 0.014
+     - the slice's rail stacks
+   * - TopMetal1
+     - 0.064
+     - 0.064
+     - the receiver's VSS pin; the slices' pins at most 0.059
+   * - TopVia2
+     - 0.024
+     - 0.024
+     - onto the receiver's VSS pin
+   * - TopMetal2
+     - 0.188
+     - 0.188
+     - ``VDDA``'s strap; VDD and VSS at most 0.054, at the feeds
 
 The static IR limit of the requirement, 3.0% on every net, is divided between
 the levels because their drops add. The straps are sized to be fed at the
@@ -416,9 +567,8 @@ At 130 MHz the cluster draws 96.4 mW on the workload at the typical corner
 (cluster sign-off run at 130 MHz) and 96.9 mW with its fill (fill power run
 at 130 MHz). Of it each slice takes 10.85 mW (10.91 mW with fill), the
 cluster's own logic 12.03 mW (12.36 mW with fill) and the receiver the same
-36 mW stand-in. The 16 VDD feed points then carry 80.3 mA in all, 13.4 and
-12.9 mA at y = 917.89 and 1165.89 um, and the static IR drop over both
-levels is 0.351% on VDD (0.085% in the slice and 0.266% in the cluster),
+36 mW stand-in. The feed points then carry the currents given under Supplies,
+above, and the static IR drop over both levels is 0.351% on VDD (0.085% in the slice and 0.266% in the cluster),
 0.328% on VSS and 0.072% on ``VDDA`` (summed IR check at 130 MHz). With the
 clocks running and no rows arriving, the slice draws 6.75 mW and the
 cluster's own logic 8.06 mW at 130 MHz (idle power measurement).
@@ -641,7 +791,10 @@ power with the fill at both frequencies, the scan shift through all 12
 routed chains and the four-state reset check pass on the same routed
 databases, as do the floorplan checks, the strict antenna run, the layer
 density measurement, the fill seams and fill count checks and idle power at
-both frequencies, all in the release run. Nothing is listed as open in the
+both frequencies, all in the release run. The current density check of both
+grids was added to the build of release 1.5 later and passes at both
+frequencies on the same layout (run record Current density of the power
+grid). Nothing is listed as open in the
 sign-off configurations. The items below rest on stand-ins or estimates, or
 are left to the chip.
 

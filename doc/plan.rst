@@ -566,6 +566,64 @@ at that current (cluster flow).
 of the receiver's pin. That is 0.044 ohm, so the estimate is 1.3 mV, 0.11%
 of 1.2 V. The cluster sign-off run gives 0.9 mV (0.075%).
 
+Current density
+~~~~~~~~~~~~~~~
+
+Every branch of both grids must also stay within the kit's DC current
+density limits, which the technology LEF gives as 1 mA/um on Metal1,
+2 mA/um on Metal2 to Metal5, 15 and 16 mA/um on TopMetal1 and TopMetal2,
+and 0.4, 1.4 and 10 mA a cut on Via1 to Via4, TopVia1 and TopVia2. The
+kit's process specification states them for 11 years at 105 C. Sign-off
+judges only the drop, so the project checks the density itself, on the
+current of every branch that sign-off's IR runs write.
+
+The straps were sized for the drop, which leaves the density far from its
+limits where the current gathers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Place
+     - Current at 130 MHz
+     - Density
+     - Limit
+   * - A VDD or VSS feed point beside the receiver
+     - 13.7 mA in a 16 um TopMetal2 strap
+     - 0.86 mA/um
+     - 16 mA/um
+   * - ``VDDA``'s strap
+     - 30 mA in 10 um of TopMetal2
+     - 3.0 mA/um
+     - 16 mA/um
+   * - The receiver's VDD pins
+     - 30 mA over 12 TopVia2 arrays
+     - 0.19 mA a cut at most
+     - 10 mA a cut
+   * - A slice's TopMetal1 pin
+     - up to 2.0 mA in 2.2 um
+     - 0.89 mA/um
+     - 15 mA/um
+   * - An SRAM's Metal4 pins
+     - about 1 mA (history) or 2 mA (receive), over 200 to 600 Via4 arrays
+     - under 0.002 mA a cut
+     - 0.4 mA a cut
+   * - A Metal1 rail
+     - up to 0.08 mA in 0.44 um between stacks
+     - 0.18 mA/um
+     - 1 mA/um
+
+``VDDA`` is the one strap near its limit by the rules: at TopMetal2's
+minimum width of 2 um its 30 mA would be 15 mA/um, so it keeps the full
+10 um height of the receiver's pin. The check (``make current-density``
+and ``make current-density-130``) matches each branch of the solver to its
+shape in the sign-off database, takes its width or the cut count of its via
+array, and fails on any branch over its limit, on a branch it cannot match
+and on a net whose feeds do not carry its power. Its planted fault necks
+``VDDA``'s strap below the rule width (run record Current density of the
+power grid). The LEF gives no RMS or peak limit, so signal and clock nets
+are not judged.
+
 Power
 ~~~~~
 

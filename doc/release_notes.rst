@@ -177,6 +177,14 @@ to 2.90 mW at 117.5 MHz), whose leaves are now stronger. Scan chains (8 of
 850 flops, 423, 423, 423 and 422), the spare cell places and the pins are as
 in 1.4.
 
+After the release, the build of 1.5 gained a check of the power grid's
+current density at both levels and both frequencies, with no change to the
+layout. No branch of either grid is over the kit's limit. The integration
+notes (Supplies) now give the current at each feed point at both
+frequencies, what your grid must carry into them, and the worst density of
+each layer. The titles of the two budget tables of the hand-off set now
+name their frequency and period, and their rows are unchanged.
+
 Release 1.4
 -----------
 

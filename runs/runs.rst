@@ -440,10 +440,6 @@ run did not reach the stage that gives the figure.
      - 0
      - 195,534 slice, 160,153 cluster
      - 130 MHz grade on release 1.4's layout
-
-The records named in the last column are the other files of this folder.
-``signoff.csv`` holds the figures that the sign-off command recorded for
-each level, against which every later run is compared.
    * - 43
      - both
      - release 1.4's stage databases timed at 130 MHz by cause (placement, clock tree, global route), offsets to the fill extraction: decoder +0.054 tree, +0.138 route; history reads -0.034, +0.014; predict-and-correct +0.015, +0.009
@@ -514,3 +510,17 @@ each level, against which every later run is compared.
      - 0
      - 199,163 slice, 158,747 cluster
      - Release 1.5 run
+   * - 50
+     - both
+     - make signoff on a clean clone of 72b282a with the current density check at both frequencies and its planted fault: every step passed, four configurations SIGNOFF PASS; layout equal to 1.5's digests
+     - +1.119 at 117.5, +0.301 at 130
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 199,163 slice, 158,747 cluster
+     - Current density of the power grid
+
+The records named in the last column are the other files of this folder.
+``signoff.csv`` holds the figures that the sign-off command recorded for
+each level, against which every later run is compared.

@@ -49,6 +49,21 @@ set, with the grade's constraints and budget table, and `signoff run
 list what the chip sees change, and the integration notes give the grade's
 figures. The release's digests stand in `eco/`.
 
+## After release 1.5
+
+Main adds a check of the power grid's current density to release 1.5's
+build, with no change to the layout. Of what is handed over, only the
+titles of the two budget tables change, which now name their frequency and
+period. Sign-off judges the static drop but not the density, so
+`make signoff` now takes the current of every branch of each supply net
+from sign-off's IR runs and compares it with the kit's limits (technology
+LEF) at both levels and both frequencies. No branch and no via array is
+over its limit, the worst being 0.275 of it, so release 1.5's layout
+stands. The figures come from `make signoff` on a clean clone of commit
+72b282a, whose layout equals release 1.5's digests in `eco/` (run record
+Current density of the power grid). Signal and clock nets are not judged,
+because the LEF gives no RMS or peak limit.
+
 ## Earlier releases
 
 Release 1.4 (commit 7542ca7) brought the cluster within the kit's density
@@ -97,6 +112,7 @@ holds no fill.
 | Dose bus | exactly 2 cycles | checked every cycle of every bench run | same | same | bench |
 | Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.320% (0.077% + 0.243%), fed from the west ends only | 0.351% (0.085% + 0.266%) | 0.288% | summed IR check |
 | Static IR drop, VDDA | at most 3% | 0.072% | same | 0.072% | cluster sign-off |
+| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.251 of its limit (Metal1, a flop's supply pin), TopMetal2 0.188 (`VDDA`), vias at most 0.024 | 0.275, 0.188, 0.024 | not checked | current density check, commit 72b282a |
 | Kit density rules on the merged GDS | no marker | 0 markers; Activ 40.6%, Metal1 to Metal5 41.7 to 43.4% (windows 26.2 to 49.8%), TopMetal1 35.9%, TopMetal2 52.4% | same layout | 0 markers | cluster sign-off |
 | Fill along the seams of the two levels | no marker | 0 markers on 36 strips; the planted fault found | same layout | 0 markers on 36 strips | fill seams check |
 | DRC, LVS with the receiver as a black box | clean | clean at both levels, with the fill | same layout | clean | sign-off runs |
@@ -123,7 +139,9 @@ in place, the four-state reset check, the floorplan checks of both levels,
 the idle power measurement, the strict antenna run on the filled GDS, the
 layer density measurement, timing and power with the fill (the slice's
 clock network among them), the fill count check, the fill seams check with
-its planted fault and the 1.9:1 workload at the grade. Every target of
+its planted fault and the 1.9:1 workload at the grade. The current density
+check of both grids, added after the release, passes at both frequencies
+with its planted fault found (commit 72b282a). Every target of
 releases 1.3 and 1.4 at 117.5 MHz and every target of the grade is met,
 and `signoff/pending` is empty. The register comparison proves every
 register against the RTL, with the clock gates proved as enables. The
@@ -159,6 +177,10 @@ Open, with nothing listed in the sign-off configurations:
   error-location decoder +0.430 ns with the fill; the grade rests on the
   SRAMs' read time (physical plan, Release 1.5).
 - The SRAM models are the kit's, timed from its Liberty at each corner.
+- Current density is judged on the supply nets alone, at the typical
+  corner's power, against limits that the kit states for 105 C. At the
+  fast corner's current the worst ratio would be about 0.30 at 130 MHz (an
+  estimate), and the kit gives no figure for the slow corner's 125 C.
 - The cluster's clock slew is 113.3 ps at typical, under the 150 ps limit,
   from its `sg13g2_buf_2` leaves.
 - The gate group report on 1.5's build, against a trial of the same
@@ -174,11 +196,12 @@ Open, with nothing listed in the sign-off configurations:
 |---|---|
 | `make` | builds both levels from RTL to GDS, their views and the hand-off folder `build/handoff/`, with the budget table and the hand-off checks |
 | `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the bench at the 130 MHz grade with its 1.9:1 workload, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`) |
-| `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, and the fill seams check with its planted fault), then `signoff` on both levels at the 130 MHz grade and the grade's own checks (flat timing, IR drop, idle power, timing and power with the fill, the 1.9:1 workload) |
+| `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, current density of both grids with its planted fault and the fast corner's estimate, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, and the fill seams check with its planted fault), then `signoff` on both levels at the 130 MHz grade and the grade's own checks (flat timing, IR drop, current density, idle power, timing and power with the fill, the 1.9:1 workload) |
 | `make path-groups` | both levels and the flat cluster timed on sign-off's and the fill extraction at 117.5 and 130 MHz, with the worst paths grouped by cause in `build/path_groups/` |
 | `make stage-groups` | each level's placement, clock tree and global route timed at slow at 130 MHz, with the worst slack of each cause by stage in `build/stage_groups/` |
 | `make fill-timing`, `make fill-power` | flat timing, each level alone, clock arrival and port skew, and power on the workload, on the extraction with each level's fill as grounded metal, against the same without fill |
 | `make fill-seams`, `make fill-seams-fault` | the kit's metal and fill rules along the seams of the two levels' fill, and the same on a copy with a slice fill shape moved onto its outline, which must fail |
+| `make current-density`, `make current-density-fault`, `make current-density-fast` | the current of every branch of each supply net against the kit's limits at both levels, the same on a copy with `VDDA`'s strap necked to 1 um, which must fail, and the worst ratio scaled to the fast corner's current; `-130` runs the first and last at the grade |
 | `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, those of the released 1.5 layout, and the list of masks that differ between two cluster GDS (`make eco-base-fault` plants a moved Activ fill shape); none runs in `make` or `make signoff` |
 | `make fill-pictures` | a filled corner of each level |
 | `make tree-reports` | the clock tree of each level by stage, with its cells, delays and sinks, on the sign-off run's extraction at slow |
@@ -206,6 +229,6 @@ before the first build.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and scripts for each level, and the slice stand-in for CI |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, antenna and density measurements, fill extraction, timing and power with the fill, fill seams |
+| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, current density of the grids, antenna and density measurements, fill extraction, timing and power with the fill, fill seams |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, run records, pictures and report excerpts |
