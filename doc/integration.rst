@@ -821,6 +821,12 @@ are left to the chip.
    * - Power activity
      - Taken from a simulation without cell delays, so glitch power is left
        out.
+   * - Current density
+     - Judged on the supply nets at the typical corner's workload power,
+       against the kit's limits for 105 C. At the fast corner's current the
+       worst ratio would be about 0.30 of the limit at 130 MHz (an
+       estimate). The kit gives no figure for 125 C, and signal and clock
+       nets are not judged.
    * - Timing views
      - Written without on-chip variation on clock-to-output, which the chip
        applies (Hand-off views, above).
