@@ -8,6 +8,9 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/checks.mk
 include tools/signoff_checks.mk
+include tools/gatesim.mk
+include tools/glitch_power.mk
+include tools/scan_timing.mk
 
 # Layout scripts that both levels run
 FLOW_COMMON := flow/common
@@ -325,6 +328,10 @@ include scripts/seams.mk
 include scripts/grade.mk
 include scripts/current_density.mk
 include scripts/stage_groups.mk
+include scripts/gate_sim.mk
+include scripts/glitch_power.mk
+include scripts/scan_timing.mk
+include scripts/sample_times.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -2,6 +2,7 @@
 # Scan shift check of a layout netlist
 
 import argparse
+import csv
 import dataclasses
 import os
 import re
@@ -19,6 +20,11 @@ HERE = Path(__file__).resolve().parent
 HARNESS_PORTS = ("test_mode", "scan_en", "rst_n", "scan_in", "scan_out")
 SPARE_PREFIX = "spare_"
 SPARE_TIED_PINS = ("SCD", "SCE", "D", "CLK")
+DATA_PIN = "D"
+BENCH_SCOPE = "scan_shift_tb.harness"
+CHECK_KINDS = {"$setup": {"SETUP"}, "$hold": {"HOLD"}, "$setuphold": {"SETUP", "HOLD"},
+               "$recovery": {"RECOVERY"}, "$removal": {"REMOVAL"}, "$recrem": {"RECOVERY", "REMOVAL"},
+               "$width": {"WIDTH"}, "$period": {"PERIOD"}}
 
 
 def say(text):
@@ -172,11 +178,150 @@ def run_command(arguments, work, timeout, log, what):
 
 
 # run files.f, log in simulation.log
-def simulate(template, work, top, seed, timeout):
-    command = template.format(files=(work / "files.f").resolve(), top=top, seed=seed)
+def simulate(template, work, top, seed, timeout, **fields):
+    command = template.format(files=(work / "files.f").resolve(), top=top, seed=seed, **fields)
     log = work / "simulation.log"
     say(f"log in {log}")
     return run_command(shlex.split(command), work, timeout, log, "simulation")
+
+
+# SDF check limits of the named instances, in ps
+def read_limits(sdf_entries, value_index, instances):
+    limits = {}
+    units = {"ps": 1.0, "ns": 1000.0, "us": 1e6}
+    triple = re.compile(r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)")
+    first_port = re.compile(r"\s*(?:\((?:posedge|negedge)\s+)?([^\s()]+)")
+    for scope, path in sdf_entries:
+        divider, scale, instance = "/", 1000.0, None
+        prefix = f"{BENCH_SCOPE}.{scope}"
+        with open(path) as text:
+            for line in text:
+                words = line.split(None, 1)
+                if not words or not words[0].startswith("("):
+                    continue
+                keyword = words[0][1:]
+                rest = words[1] if len(words) > 1 else ""
+                if keyword == "DIVIDER":
+                    divider = rest.strip(" )\n")
+                elif keyword == "TIMESCALE":
+                    match = re.match(r"\s*([\d.]+)\s*(ps|ns|us)", rest)
+                    if match:
+                        scale = float(match.group(1)) * units[match.group(2)]
+                elif keyword == "INSTANCE" or keyword == "INSTANCE)":
+                    name = rest.rstrip().rstrip(")").strip().replace("\\", "").replace(divider, ".")
+                    instance = f"{prefix}.{name}" if name else prefix
+                elif keyword in ("SETUP", "HOLD", "SETUPHOLD", "RECOVERY", "REMOVAL", "RECREM",
+                                 "WIDTH", "PERIOD") and instance in instances:
+                    port = first_port.match(rest).group(1)
+                    values = triple.findall(rest)
+                    kinds = {"SETUPHOLD": ("SETUP", "HOLD"), "RECREM": ("RECOVERY", "REMOVAL")}.get(
+                        keyword, (keyword,))
+                    for kind, value in zip(kinds, values):
+                        if value[value_index]:
+                            limits.setdefault(instance, []).append(
+                                (kind, port, float(value[value_index]) * scale))
+    return limits
+
+
+# annotation summary of every SDF, from the simulator's log
+def check_annotation(output, sdf_entries, pattern, unresolved_allowed):
+    problems = []
+    summaries = {}
+    for match in re.finditer(pattern, output):
+        summaries[Path(match.group("file")).resolve()] = {
+            name: int(value) for name, value in match.groupdict().items() if name != "file"}
+    for scope, path in sdf_entries:
+        figures = summaries.get(Path(path).resolve())
+        if figures is None:
+            problems.append(f"the simulator reports no annotation of {path.name}")
+            continue
+        say(f"  {path.name} on {scope}: {figures['matched']} of {figures['cells']} cells matched, "
+            f"IOPATH {figures['iopaths_applied']} of {figures['iopaths']}, "
+            f"TIMINGCHECK {figures['checks_applied']} of {figures['checks']} applied, "
+            f"{figures['unresolved']} INTERCONNECT unresolved, {figures['errors']} parse errors")
+        if figures["cells"] == 0 or figures["matched"] != figures["cells"]:
+            problems.append(f"{path.name}: {figures['matched']} of {figures['cells']} cells matched")
+        if figures["checks"] == 0 or figures["checks_applied"] != figures["checks"]:
+            problems.append(f"{path.name}: {figures['checks_applied']} of {figures['checks']} "
+                            f"timing checks applied")
+        if figures["iopaths_applied"] != figures["iopaths"]:
+            problems.append(f"{path.name}: {figures['iopaths_applied']} of {figures['iopaths']} "
+                            f"cell delays applied")
+        if figures["unresolved"] > unresolved_allowed:
+            problems.append(f"{path.name}: {figures['unresolved']} INTERCONNECT entries unresolved, "
+                            f"{unresolved_allowed} allowed")
+        if figures["errors"]:
+            problems.append(f"{path.name}: {figures['errors']} parse errors")
+    return problems
+
+
+# Every violation must fall in one of two classes. Rows before the end of
+# the start window come from the unknown power-up state. A setup or hold row
+# on a scan flop whose limit matches the SDF value of its D pin alone is a
+# check on the functional input, which the flop does not capture while SCE is
+# at 1. Anything else is a finding.
+def judge_timing(report, sdf_entries, value_index, cells, start_ps, columns, out):
+    if not report.is_file():
+        return [f"the simulator wrote no timing check report {report.name}"], 0
+    with open(report, newline="") as text:
+        reader = csv.DictReader(text, delimiter="\t")
+        rows = list(reader)
+        fields = reader.fieldnames or []
+    missing = [name for name in ("time", "instance", "cell", "check", "limit") if columns.get(name) not in fields]
+    if missing:
+        return [f"{report.name} has no column for {', '.join(missing)}"], len(rows)
+    limits = read_limits(sdf_entries, value_index, {row[columns["instance"]] for row in rows})
+    classes = {"start": [], "data": [], "finding": []}
+    with open(out, "w") as table:
+        table.write("class\tpins\t" + "\t".join(fields) + "\n")
+        for row in rows:
+            instance = row[columns["instance"]]
+            limit = float(row[columns["limit"]])
+            kinds = CHECK_KINDS.get(row[columns["check"]], set())
+            pins = {port for kind, port, value in limits.get(instance, [])
+                    if kind in kinds and abs(value - limit) <= 1.0}
+            cell = cells.get(row[columns["cell"]])
+            if float(row[columns["time"]]) < start_ps:
+                kind = "start"
+            elif kinds <= {"SETUP", "HOLD"} and cell is not None and cell.scan_flop and pins == {DATA_PIN}:
+                kind = "data"
+            else:
+                kind = "finding"
+            classes[kind].append((row, pins))
+            table.write(f"{kind}\t{','.join(sorted(pins)) or '-'}\t" + "\t".join(row.values()) + "\n")
+
+    # counts by class
+    say(f"timing checks: {len(rows)} violations in {report.name}")
+    for kind, label in (("start", f"before {start_ps / 1000:g} ns, unknown start state"),
+                        ("data", f"on {DATA_PIN} while SCE is 1"), ("finding", "outside both classes")):
+        members = classes[kind]
+        instances = {row[columns["instance"]] for row, _ in members}
+        span = ""
+        if members:
+            times = [float(row[columns["time"]]) / 1000 for row, _ in members]
+            span = f", {min(times):g} to {max(times):g} ns"
+        say(f"  {label}: {len(members)} on {len(instances)} instances{span}")
+
+    # findings by instance and check
+    groups = {}
+    for row, pins in classes["finding"]:
+        key = (row[columns["instance"]], row[columns["cell"]], row[columns["check"]], row[columns["limit"]],
+               ",".join(sorted(pins)))
+        groups.setdefault(key, []).append(row)
+    for (instance, cell, check, limit, pins), members in list(groups.items())[:20]:
+        first = members[0]
+        times = ", ".join(f"{name} {first[columns[name]]}" for name in ("time", "reference", "event")
+                          if columns.get(name) in first)
+        say(f"  finding: {instance} ({cell}) {check}, limit {limit} ps, "
+            f"{'the SDF value of ' + pins if pins else 'no SDF check of this instance has that limit'}; "
+            f"{len(members)} times, first at {times} ps, last at {members[-1][columns['time']]} ps")
+    if len(groups) > 20:
+        say(f"  and {len(groups) - 20} more instances and checks")
+    say(f"classes in {out}")
+    problems = []
+    if classes["finding"]:
+        problems.append(f"{len(classes['finding'])} timing check violations outside the expected classes")
+    return problems, len(rows)
 
 
 # tie the ports the bench leaves
@@ -226,8 +371,8 @@ def write_package(path, chains, period_ns, watchdog_ns):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist.")
-    parser.add_argument("--netlist", required=True, help="layout netlist of the level")
-    parser.add_argument("--top", required=True, help="module of the level")
+    parser.add_argument("--netlist", help="layout netlist of the level")
+    parser.add_argument("--top", help="module of the level")
     parser.add_argument("--block", action="append", default=[],
                         help="netlist of a hardened block placed in the level")
     parser.add_argument("--report", action="append", default=[], metavar="MODULE=FILE",
@@ -242,14 +387,39 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=300, help="limit of the run in seconds")
     parser.add_argument("--work", required=True)
+
+    # timed run
+    parser.add_argument("--sdf", action="append", default=[], metavar="SCOPE=FILE",
+                        help="SDF of an instance of the harness, such as dut")
+    parser.add_argument("--sdf-value", choices=("min", "typ", "max"), default="max",
+                        help="value of the SDF triples")
+    parser.add_argument("--sdf-option", help="simulator option for one SDF, with {value}, {scope} and {file}")
+    parser.add_argument("--annotation-pattern",
+                        help="expression for the simulator's summary of one SDF, with the groups file, "
+                             "cells, matched, iopaths, iopaths_applied, checks, checks_applied, "
+                             "unresolved and errors")
+    parser.add_argument("--unresolved", type=int, default=0,
+                        help="INTERCONNECT entries of each SDF that may stay unresolved")
+    parser.add_argument("--violation-pattern",
+                        help="expression for the simulator's count of violations, with the group count")
+    parser.add_argument("--report-columns", default="",
+                        help="columns of the violation report (times and limits in ps) as NAME=COLUMN "
+                             "for time, instance, cell, check, limit, reference and event")
+    parser.add_argument("--start-window", type=float,
+                        help="ns from the start in which violations come from the unknown state "
+                             "(one period if not given)")
+    parser.add_argument("--rejudge", help="judge this violation report and do not simulate")
     arguments = parser.parse_args()
+    if not arguments.rejudge and not (arguments.netlist and arguments.top):
+        parser.error("--netlist and --top are needed")
 
     work = Path(arguments.work)
     if work.exists():
         shutil.rmtree(work)
     inputs = work / "inputs"
     inputs.mkdir(parents=True)
-    say(f"scan shift of {arguments.top} from {arguments.netlist}")
+    say(f"timing check report {arguments.rejudge}" if arguments.rejudge
+        else f"scan shift of {arguments.top} from {arguments.netlist}")
 
     # read cells and netlists
     for path in arguments.cells + arguments.model:
@@ -258,7 +428,37 @@ def main():
     cells = netlist.read_cells(arguments.cells)
     if not any(cell.scan_flop for cell in cells.values()):
         fail("the cell models hold no scan flop")
-    netlist_copy = snapshot(arguments.netlist, inputs)
+
+    # read the timing options
+    timed = bool(arguments.sdf)
+    if arguments.rejudge and not timed:
+        fail("--rejudge needs the SDF files of the run")
+    if timed and not (arguments.sdf_option and arguments.annotation_pattern and arguments.violation_pattern
+                      and arguments.report_columns):
+        fail("--sdf needs --sdf-option, --annotation-pattern, --violation-pattern and --report-columns")
+    if timed and not arguments.rejudge and not all(
+            field in arguments.simulator for field in ("{annotations}", "{timing_report}")):
+        fail("a timed run needs {annotations} and {timing_report} in the simulator command line")
+    columns = dict(item.split("=", 1) for item in arguments.report_columns.split())
+    value_index = ("min", "typ", "max").index(arguments.sdf_value)
+    start_ps = 1000 * (arguments.period if arguments.start_window is None else arguments.start_window)
+    sdf_entries = []
+    for item in arguments.sdf:
+        scope, _, path = item.partition("=")
+        sdf_entries.append((scope, snapshot(path, inputs)))
+        say(f"SDF {path} on {BENCH_SCOPE}.{scope}, {arguments.sdf_value} values")
+
+    # judge an existing report
+    if arguments.rejudge:
+        report = snapshot(arguments.rejudge, inputs)
+        problems, _ = judge_timing(report, sdf_entries, value_index, cells, start_ps, columns,
+                                   work / "timing_classes.tsv")
+        if problems:
+            fail("; ".join(problems))
+        say(f"PASS: every violation in {report.name} is in an expected class")
+        return
+    clash = any(Path(path).name == Path(arguments.netlist).name for path in arguments.block)
+    netlist_copy = snapshot(arguments.netlist, inputs, f"{arguments.top}.v" if clash else None)
     block_copies = [snapshot(path, inputs) for path in arguments.block]
     reports = {}
     for item in arguments.report:
@@ -303,7 +503,12 @@ def main():
 
     # simulate
     say(f"shifting {len(chains)} chains for {cycles} cycles of {arguments.period:g} ns, seed {arguments.seed}")
-    result = simulate(arguments.simulator, work, "scan_shift_tb", arguments.seed, arguments.timeout)
+    timing_report = (work / "timing_checks.tsv").resolve()
+    annotations = " ".join(arguments.sdf_option.format(
+        value=arguments.sdf_value, scope=f"{BENCH_SCOPE}.{scope}", file=shlex.quote(str(path.resolve())))
+        for scope, path in sdf_entries)
+    result = simulate(arguments.simulator, work, "scan_shift_tb", arguments.seed, arguments.timeout,
+                      annotations=annotations, timing_report=timing_report)
 
     # judge
     results = {}
@@ -327,10 +532,24 @@ def main():
             problems.append(f"chain {chain.index} compared {compared} bits of {2 * chain.length}")
         elif mismatches:
             problems.append(f"chain {chain.index} has {mismatches} mismatches")
+
+    # judge annotation and timing checks
+    if timed:
+        say("annotation:")
+        problems += check_annotation(result.stdout, sdf_entries, arguments.annotation_pattern,
+                                     arguments.unresolved)
+        timing_problems, rows = judge_timing(timing_report, sdf_entries, value_index, cells, start_ps,
+                                             columns, work / "timing_classes.tsv")
+        problems += timing_problems
+        counts = [int(match.group("count")) for match in re.finditer(arguments.violation_pattern, result.stdout)]
+        if counts != [rows]:
+            problems.append(f"the simulator counts {counts or 'no'} violations, the report holds {rows}")
+
     summary = ", ".join(f"chain {chain.index} {chain.length}" for chain in chains)
     if problems:
         fail("; ".join(problems))
-    say(f"PASS: {len(chains)} chains of {top.name} shift exactly their length ({summary})")
+    say(f"PASS: {len(chains)} chains of {top.name} shift exactly their length ({summary})"
+        f"{', every timing check violation in an expected class' if timed else ''}")
 
 
 if __name__ == "__main__":
