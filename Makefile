@@ -641,10 +641,10 @@ SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timi
 	signoff-slice-130 signoff-cluster-130 flat-timing-130 ir-sum-130 current-density-130 idle-power-130 \
 	fill-timing-130 fill-power-130 current-density-fast-130 workload-1p9-130
 
-signoff:
-	@mkdir -p "$$(readlink -f build)"
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+# $(call run_steps,STEPS) runs each make target of STEPS with its time,
+# whatever failed before it, and fails if any step failed.
+run_steps = failed=""; \
+	for step in $(1); do \
 	  echo "== make $$step"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
@@ -652,3 +652,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi; \
 	echo "every step passed"
+
+signoff:
+	@mkdir -p "$$(readlink -f build)"
+	@$(call run_steps,$(SIGNOFF_STEPS))

@@ -69,12 +69,4 @@ GATE_STEPS := gate-sdf sample-times gate-sim-slow gate-sim-fast gate-sim-slow-13
 	scan-shift-timing glitch-power glitch-power-130 glitch-power-fault
 
 gate-sim:
-	@failed=""; \
-	for step in $(GATE_STEPS); do \
-	  echo "== make $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-	  echo "== make $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi; \
-	echo "every step passed"
+	@$(call run_steps,$(GATE_STEPS))

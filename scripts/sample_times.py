@@ -13,6 +13,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from gate_sdf import liberty_files
+
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "sample_times.tcl"
 TOP = "lid_cluster"
@@ -66,16 +68,6 @@ def say(text=""):
 
 def case_name(corner, grade):
     return f"{corner}_{grade}"
-
-
-def liberty_files(corner):
-    flow = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
-    names = CORNERS[corner]
-    files = [flow / "platforms/ihp-sg13g2/lib" / f"sg13g2_stdcell_{names['name']}.lib"]
-    files += [pdk / "ihp-sg13g2/libs.ref/sg13g2_sram/lib" / f"{sram}_{names['sram']}.lib" for sram in SRAMS]
-    files.append(ROOT / names["receiver"])
-    return files
 
 
 # Testbench
