@@ -19,6 +19,12 @@ configurations. An earlier plan for release 1.5, a smaller outline at both
 levels, was withdrawn after its review showed that it broke the required
 52% starting utilization; nothing of it was built, so its findings are not
 listed.
+Findings 57 to 61 are those of the review of the plan for a
+timing-annotated simulation of release 1.5's routed netlists with the power
+of glitches, which read the lock, the locked testbench and receiver model,
+the constraints of both grades, the reset synchronizer, crossing and clock
+mux RTL, the power and flat timing scripts, the simulator's options and the
+kit's cell and SRAM models. They are at the end of the second table.
 Each fix is given as the specification or the physical plan now states it.
 The last two columns name the testbench run (by its plusargs, as in
 Verification, Runs), the check or the sign-off run that covers the finding,
@@ -747,3 +753,68 @@ it was frozen but for the removal of one unused wrapper.
      - The read buffers came from the registers' distance, not the 64 fF
        limit; with the registers at the pins the reads keep +0.463 ns
        after the tree and no offset was made. SRAM inputs +5.58 ns.
+   * - 57
+     - Timed simulation. The locked testbench expects some responses in
+       zero time from an asynchronous edge: the lane enables 10 ps after
+       ``rx_rst_n`` falls, and pixels and status at 0 at the first falling
+       edge after ``rst_n`` falls, while status needs about 2 ns from its
+       flop to the pins. Output delays allow arrivals after the falling
+       edge, so they decide nothing.
+     - Serious
+     - Each port's sample time is set against its STA arrival at each
+       corner and grade, and each check that times a response from an
+       asynchronous edge is listed with the netlist's delay. A run whose
+       only errors are such lines is a miss of the zero-delay testbench
+       under delays, line by line.
+     - ``make sample-times`` and the runs of ``make gate-sim``
+     - Twelve checks listed with their delays; at slow 9 of 12 runs at
+       117.5 MHz and all 12 at 130 MHz, and at fast 6 of 12, fail only on
+       listed lines, each explained, and no other error (run record
+       Timing-annotated gate simulation).
+   * - 58
+     - Timed simulation. Asynchronous reset events hit flops that an
+       exemption by name left out (both flops of each reset synchronizer,
+       flops of a domain being cleared), and notifiers can be switched only
+       for a whole run.
+     - Serious
+     - Notifiers are quiet for the whole run; every violation is judged
+       from the simulator's report and classed by event; anything outside
+       the classes fails.
+     - The class counts of ``make gate-sim`` and its planted fault
+     - 0 violations outside the classes in 36 runs; 14 reset releases,
+       20,514 checks under reset, 1,647 synchronizer captures; the planted
+       flop found alone in 13,142 violations.
+   * - 59
+     - Timed simulation. In test mode the receive boundary flops take
+       ``clk_core`` through the clock mux while the receiver model still
+       launches on ``rx_clk``, a path that shift-mode timing leaves open.
+     - Moderate
+     - These captures are an expected class of their own, counted.
+     - Run ``+test=test_mode`` at every corner
+     - 549, 149 and 382 boundary captures in test mode at slow, fast
+       and slow 130 MHz; the bench's word then also meets the edge before
+       the one it aims at (listed).
+   * - 60
+     - Timed simulation. The testbench's own slice ``u_single_slice``
+       stood outside the cluster's delay file, so its cells would keep zero
+       delay and its SRAMs the model's 1.0 ns limits.
+     - Moderate
+     - The slice alone gets a delay file of its own at the same corner on
+       that scope.
+     - Run ``+test=slice_pins`` at every corner
+     - The bench's slice annotated at every corner (9,946 cells); its
+       run passes at 117.5 MHz and misses only on the first reset's listed
+       lines at 130 MHz.
+   * - 61
+     - Timed simulation. A planted fault that raises a cell delay past the
+       period cannot fire, because the cell rejects every pulse shorter
+       than its delay, and the same rejection sets the glitch figure.
+     - Moderate
+     - The fault raises one flop's setup limit to most of the period in a
+       copy of the slow delay file. The glitch figure is stated with the
+       simulator's rejection, and with a run without it as an upper bound
+       where the simulator accepts zero pulse limits from the delay file.
+     - ``make gate-sim-fault`` and ``make glitch-power``
+     - Fault found. The simulator takes no pulse limit from the delay
+       file, so the upper bound was not measured; glitch power is stated
+       with rejection and breaks three goals, listed as open.

@@ -392,6 +392,59 @@ receiver, whose sheet gives no VDD current, so the power and the IR figures
 are estimates until the receiver's own figure is known. The 130 MHz grade
 draws more (The 130 MHz grade, below).
 
+These figures come from activity simulated without cell delays. With the
+routed delays at the typical corner the same workload toggles 14.6% more
+in each slice and 1.8% more in the cluster's own logic, from pulses that
+unequal path delays make and that outlast the delay of the cell they enter
+(run record Timing-annotated gate simulation). Plan your supplies on the
+figures with glitches, with the fill, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Supply and load
+     - 117.5 MHz, without glitches
+     - 117.5 MHz, with glitches
+     - 130 MHz, without glitches
+     - 130 MHz, with glitches
+   * - VDD, one slice
+     - 9.88
+     - 10.40
+     - 10.91
+     - 11.47
+   * - VDD, the cluster's own logic
+     - 11.42
+     - 11.54
+     - 12.36
+     - 12.48
+   * - VDD, the two receive SRAMs
+     - 4.93
+     - 4.93
+     - 4.94
+     - 4.94
+   * - VDD, all
+     - 55.87
+     - 58.06
+     - 60.92
+     - 63.31
+   * - ``VDDA``, the receiver (its sheet)
+     - 36
+     - 36
+     - 36
+     - 36
+   * - Cluster
+     - 91.87
+     - 94.06
+     - 96.92
+     - 99.31
+
+The receiver's VDD current is not in its sheet and not in the table. The
+slices' figures take ``u_slice0``'s activity for all four, as sign-off
+does; it toggles the most of the four. The simulator drops a pulse shorter
+than the delay of the cell that it enters, the usual model; a figure
+without that rejection, an upper bound, could not be made with it.
+
 Clocks and timing budgets
 -------------------------
 
@@ -819,8 +872,13 @@ are left to the chip.
        comes to 11.42 mW of its 11.5 mW with it at 117.5 MHz, 0.08 mW to
        spare, and to 12.36 mW of its 13.1 mW at 130 MHz.
    * - Power activity
-     - Taken from a simulation without cell delays, so glitch power is left
-       out.
+     - Sign-off's figures come from a simulation without cell delays. The
+       glitches that the routed delays add at the typical corner are
+       measured (Supplies, above), with the simulator's pulse rejection; no
+       upper bound without it was measured. With glitches the cluster's own
+       logic misses its 11.5 mW goal at 117.5 MHz by 0.036 mW, and at
+       130 MHz the slice misses 11.0 mW by 0.47 mW and the cluster 98.5 mW
+       by 0.81 mW.
    * - Current density
      - Judged on the supply nets at the typical corner's workload power,
        against the kit's limits for 105 C. At the fast corner's current the

@@ -665,6 +665,11 @@ power) and 62.5 million receive writes and as many reads a second at 47.6 pJ
 (2P datasheet). The activity of the run comes from a simulation without cell
 delays, so glitch power is left out, and the receiver's share rests on the
 stand-in alone, so the total and the IR drop are estimates on that account.
+The glitch power of release 1.5 was measured later on the routed netlists
+with the typical corner's delays: each slice draws 0.52 mW more at
+117.5 MHz (0.57 mW at 130 MHz), most of it in the error-location decoder,
+and the cluster's own logic 0.12 mW more, most of it in ``u_link_tx`` (run
+record Timing-annotated gate simulation).
 
 Release 1.1 gates the clocks of both levels, which the figures above do not
 hold. The budget of the release shares 100 mW out as four slices at 11.5 mW,

@@ -185,6 +185,16 @@ frequencies, what your grid must carry into them, and the worst density of
 each layer. The titles of the two budget tables of the hand-off set now
 name their frequency and period, and their rows are unchanged.
 
+The build then gained a simulation of the routed netlists with their
+delays, which found no design fault, so the layout stands. It measures the
+power of glitches, which the integration notes (Supplies) now give at both
+frequencies beside the figures without them: each slice draws 0.52 mW more
+at 117.5 MHz and 0.57 mW more at 130 MHz, and the cluster 2.20 and
+2.38 mW more. Plan your supplies on the figures with glitches. With them the
+cluster's own logic misses its 11.5 mW goal at 117.5 MHz by 0.036 mW, and
+at 130 MHz the slice misses 11.0 mW by 0.47 mW and the cluster 98.5 mW by
+0.81 mW.
+
 Release 1.4
 -----------
 

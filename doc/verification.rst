@@ -636,6 +636,117 @@ figure. It fails unless the run ends with ``BENCH PASS`` and prints
 At 7.0 ns, shorter than the period that the case was scheduled for, the rows
 come too late and the script fails.
 
+Timed gate simulation
+---------------------
+
+The bench also runs on the routed netlists of both levels with their
+delays, to see what a simulation without cell delays cannot: the clock
+gates with their real skew, the release of each reset synchronizer, the
+``rx_clk`` crossing and scan shift. ``make gate-sim`` writes the delay
+files from the extraction with fill at slow, fast and typical, times the
+bench's sample points, runs every line of the run list at slow and fast at
+117.5 MHz and at slow at 130 MHz, plants its fault and shifts every scan
+chain at 20 MHz at slow and fast. The netlists are the flat cluster with
+its four slices and the bench's own slice, with the kit's cell and SRAM
+models; the receiver is the bench's model alone, whose launch 0.8 to
+2.5 ns after ``rx_clk`` is its own timing. The bench runs unchanged, with
+the grade's period as sign-off passes it.
+
+Notifiers are quiet for the whole run, so no violation turns a register
+unknown, and every timing check violation is judged from the simulator's
+report. Each violation is classed by the event behind it. A small monitor
+beside the bench prints each change of the resets, the reset
+synchronizers and the test inputs, and the pin of a violation is named by
+its limit in the delay file; where two pins share a limit, the same
+stimulus runs again with those pins watched. These classes are expected,
+and each must be seen at least once over the three sets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Class
+     - Event
+   * - ``reset_release``
+     - Recovery or removal at either flop of a reset synchronizer, as its
+       reset input rises
+   * - ``reset_assertion``
+     - Any other check on a flop while its own reset is asserted or falling
+   * - ``reset_of_clock``
+     - Any other check on a flop without reset, or in another reset domain
+       of the same clock, while a reset of that clock is asserted or
+       falling. The flops that such a reset clears change at any time
+       against the clock, as they do in the flop's own domain.
+   * - ``sync_capture``
+     - Setup or hold on ``D`` of the first flop of a two-stage
+       synchronizer
+   * - ``test_mode_capture``
+     - A receive boundary flop while ``test_mode`` is high, clocked by
+       ``clk_core`` through the clock mux while the receiver launches on
+       ``rx_clk``
+   * - ``idle_scan_input``
+     - Setup or hold on a scan flop's ``SCD`` while ``scan_en`` is low.
+       The chains pass between the ``clk_core`` and ``rx_clk`` flops, the
+       kit's model checks ``SCD`` whatever ``SCE`` is, and a flop with
+       ``SCE`` low takes ``D``.
+
+The last two rows of that list go beyond the physical plan's classes,
+which did not foresee the kit's unconditional ``SCD`` check or resets of
+other domains on the same clock. Any other violation fails the run. The
+planted fault (``make gate-sim-fault``) raises the setup limit on ``D`` of
+``u_dose_pipe.north_stage[12]``, a flop outside every class whose ``D``
+changes in every cycle, to 7.66 ns, 90% of the period, in a copy of the
+slow delay file; the check must name that flop, and nothing else.
+
+The bench was written for zero delay, and some of its checks time a
+response from an asynchronous edge or sample an output that arrives after
+the falling edge of ``clk_core`` at slow. ``make sample-times`` times every
+port against the falling edge and each such check against the netlist's
+delay (``build/sample_times/``). A run whose only errors are lines of these
+checks, each failing by its delay at that corner and grade, is a miss of
+the zero-delay bench under delays, not a pass and not a design fault.
+Any other error fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Check (error line)
+     - What the bench allows
+     - Delay of the netlist, slow / fast
+   * - ``lane enables ... just after rx_rst_n fell``
+     - 10 ps from the ``rx_rst_n`` fall to the lane enables
+     - 2.75 to 3.17 ns / 1.10 to 1.26 ns
+   * - ``pixel outputs ... not 0 in reset``, ``status ... not 0 in reset``
+     - 0 at the first falling edge after ``rst_n`` falls, which may come at
+       once
+     - 5.12 to 7.28 ns / 1.80 to 2.77 ns
+   * - ``single slice outputs ... in reset``
+     - the same for the bench's own slice
+     - 2.35 to 3.19 ns / 0.90 to 1.19 ns
+   * - ``handshake: header error flag ... after rx_rst_n, clear ...``
+     - a clear that the ``rx_rst_n`` fall cuts off acts on no flag
+     - 2.54 to 3.36 ns from the fall to the status flops / 1.01 to 1.30 ns
+   * - ``STATUS ...: flag N set in cycle ...``, ``same_cycle_clear:
+       underrun flag rose in cycle ...``, ``same_cycle_clear: flags ...
+       with the event ... cycles after the clear``
+     - the status outputs before the falling edge, 4.255 ns (3.846 ns at
+       130 MHz) after the rising edge
+     - status arrives 3.52 to 4.87 ns after the rising edge at slow; it
+       meets its 3.8 ns output delay, which allows that / 1.43 to 1.88 ns,
+       no miss
+   * - ``same_cycle_clear: no offset met the clear in the same cycle``
+     - an aim at the clear's cycle from its zero-delay latency
+     - the clear request reaches its synchronizer -2.08 to +0.47 ns from the
+       zero-delay relation with ``clk_core`` / -0.88 to +0.19 ns
+   * - ``test mode: STATUS ... after a word at one clk_core edge``
+     - a word launched 0.4 ns after an edge is taken at the next edge only
+     - the boundary flops' clock arrives 1.90 to 2.10 ns after the edge, so
+       that edge takes the word too / 0.82 to 0.91 ns
+
+The figures of the last complete run, the class counts and the misses of
+each run stand in the run record Timing-annotated gate simulation.
+
 Running the bench
 -----------------
 
@@ -658,6 +769,11 @@ Known misses
 
 These rules are not checked, or only in part:
 
+* With the routed delays, the bench's checks listed under Timed gate
+  simulation fail by the netlist's delay, so those runs are misses of the
+  zero-delay bench and not passes. With delays at 117.5 MHz,
+  ``same_cycle_clear`` met no trial with the clear and the event in one
+  cycle, so that case is checked only without delays.
 * The slices inside ``dut`` are seen only through the flags. Their restart
   accepted events, and events that follow one another before a clear, are
   checked only on the single slice, which shares the RTL but not the

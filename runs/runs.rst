@@ -520,6 +520,16 @@ run did not reach the stage that gives the figure.
      - 0
      - 199,163 slice, 158,747 cluster
      - Current density of the power grid
+   * - 51
+     - both
+     - make gate-sim on a clean clone of 4a9456b with run 50's build: the routed netlists simulated with their delays at slow and fast (117.5 MHz) and slow (130 MHz), scan shift at both corners, glitch power at both grades; 0 violations outside the classes, fault found, bench errors only listed misses; glitches break three power goals
+     - +1.119 at 117.5, +0.301 at 130
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 199,163 slice, 158,747 cluster
+     - Timing-annotated gate simulation
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

@@ -64,6 +64,22 @@ stands. The figures come from `make signoff` on a clean clone of commit
 Current density of the power grid). Signal and clock nets are not judged,
 because the LEF gives no RMS or peak limit.
 
+Main also simulates release 1.5's routed netlists with their delays
+(`make gate-sim`, run record Timing-annotated gate simulation): every
+bench run at slow and fast at 117.5 MHz and at slow at 130 MHz on the flat
+netlists, the scan shift through every chain at both corners, and the
+workload for the power of glitches. No timing check violation falls outside
+the expected classes, the planted fault is found, and every bench error is
+a listed check of the zero-delay bench that the netlist's delay explains,
+so no design fault was found and release 1.5's layout stands. Glitches add
+0.52 mW to each slice and 0.12 mW to the cluster's own logic at 117.5 MHz,
+which takes the cluster's own logic to 11.536 mW against its 11.5 mW goal;
+at 130 MHz the slice comes to 11.470 mW against 11.0 mW and the cluster to
+99.31 mW against 98.5 mW. These three goals stand open in
+`signoff/pending`, with the listed misses of the bench; recovering them is
+a later change. The figures come from `make gate-sim` on a clean clone of
+commit 4a9456b with the build of run 50 beside it.
+
 ## Earlier releases
 
 Release 1.4 (commit 7542ca7) brought the cluster within the kit's density
@@ -103,6 +119,8 @@ holds no fill.
 | Slice clock network power | at most 3.5 mW; 3.9 mW at 130 MHz | 2.90 mW, 2.91 mW with fill | 3.20 mW, 3.21 mW with fill | 2.61 mW | slice sign-off, fill power |
 | Cluster's own logic on the workload | at most 11.5 mW; 13.1 mW at 130 MHz | 11.12 mW, 11.42 mW with fill | 12.03 mW, 12.36 mW with fill | 11.15, 11.45 mW | cluster sign-off, fill power |
 | Cluster power, receiver stand-in included | at most 94.5 mW; 98.5 mW at 130 MHz | 91.37 mW, 91.87 mW with fill | 96.38 mW, 96.92 mW with fill | 90.30, 90.83 mW | same |
+| Power with glitches, with fill (typical corner, workload with the routed delays) | the power goals above | slice 10.40 mW (clock 2.91), cluster's own logic 11.54 mW (missed by 0.036), cluster 94.06 mW | slice 11.47 mW (missed by 0.47, clock 3.22), cluster's own logic 12.48 mW, cluster 99.31 mW (missed by 0.81) | not measured | glitch power, commit 4a9456b |
+| Timed gate simulation of the routed netlists | no violation outside the expected classes, no bench error that no delay explains | slow and fast: 0 outside the classes; 9 and 6 of 12 runs miss only on listed checks of the zero-delay bench | slow: 0 outside; 12 runs miss only on listed checks | not run | timed gate simulation, commit 4a9456b |
 | Power with the clocks running and no rows arriving | recorded | slice 6.10 mW, cluster's own logic 7.46 mW | slice 6.75 mW, cluster's own logic 8.06 mW | slice 5.86, cluster's own 7.33 mW | idle power measurement |
 | Slice mean clock arrival at its registers | at most 1.30 ns | 1.069 ns | same | 1.074 ns | slice sign-off |
 | Mean arrival at the port registers with fill | within 5 ps of the layout without | slice +0.4 ps, cluster +1.3 ps | same | +1.8, +1.7 ps | fill timing |
@@ -142,8 +160,12 @@ clock network among them), the fill count check, the fill seams check with
 its planted fault and the 1.9:1 workload at the grade. The current density
 check of both grids, added after the release, passes at both frequencies
 with its planted fault found (commit 72b282a). Every target of
-releases 1.3 and 1.4 at 117.5 MHz and every target of the grade is met,
-and `signoff/pending` is empty. The register comparison proves every
+releases 1.3 and 1.4 at 117.5 MHz and every target of the grade is met on
+sign-off's activity without cell delays. The timed gate simulation added
+after the release finds no design fault; its listed misses and the three
+power goals that glitches break stand in `signoff/pending`, under the
+project's own keys, so `make gate-sim` fails and the sign-off
+configurations still pass. The register comparison proves every
 register against the RTL, with the clock gates proved as enables. The
 timing views agree with flat timing on the extraction that each was written
 from within 1% plus 20 ps, and the merged GDS defines each cell once. The
@@ -164,11 +186,25 @@ Open, with nothing listed in the sign-off configurations:
   `rx_clk` and still leaves it ungated. It warns of a race between those
   registers' clock and their reset release in test mode, the likely cause,
   which only an RTL change could remove (clock gating record).
-- The power figures rest on a simulation without cell delays, so glitch
-  power is left out.
-- With its fill the cluster's own logic takes 11.42 mW of its 11.5 mW
-  target at 117.5 MHz, a margin of 0.08 mW. The fill extraction takes the
-  fill as grounded metal, an upper bound; floating fill was not extracted.
+- Glitch power, from the workload simulated on the routed netlists with
+  the typical corner's delays against the same run without delays, breaks
+  three power goals with the fill: the cluster's own logic at 117.5 MHz
+  (11.536 of 11.5 mW, most of it in `u_link_tx`), the slice at 130 MHz
+  (11.470 of 11.0 mW, most of it in `u_errloc_decoder`) and the cluster at
+  130 MHz (99.31 of 98.5 mW). The simulator rejects pulses shorter than the
+  path delay of the cell that they enter, the usual model; it takes no
+  pulse limit from the delay file, so the figure without rejection, an
+  upper bound, was not measured. These stand in `signoff/pending`.
+- The timed bench runs fail on checks of the zero-delay bench that time a
+  response from an asynchronous edge, such as the lane enables 10 ps after
+  `rx_rst_n` falls, or that sample status after the falling edge at slow,
+  where status meets its 3.8 ns output delay but arrives up to 4.87 ns
+  after the rising edge. Each is listed with the netlist's delay (listed
+  misses, in `signoff/pending`). With delays, the same-cycle status clear
+  was not met at 117.5 MHz.
+- Without glitches the cluster's own logic takes 11.42 mW of its 11.5 mW
+  target at 117.5 MHz with its fill. The fill extraction takes the fill as
+  grounded metal, an upper bound; floating fill was not extracted.
 - The worst hold of the cluster is +0.027 ns at fast, into the receive
   SRAM's `A_DIN` on `rx_clk` (+0.045 ns on the first grade layout), and the
   dose ports keep +0.036 ns flat, since their hold cells were repaired to a
@@ -202,6 +238,7 @@ Open, with nothing listed in the sign-off configurations:
 | `make fill-timing`, `make fill-power` | flat timing, each level alone, clock arrival and port skew, and power on the workload, on the extraction with each level's fill as grounded metal, against the same without fill |
 | `make fill-seams`, `make fill-seams-fault` | the kit's metal and fill rules along the seams of the two levels' fill, and the same on a copy with a slice fill shape moved onto its outline, which must fail |
 | `make current-density`, `make current-density-fault`, `make current-density-fast` | the current of every branch of each supply net against the kit's limits at both levels, the same on a copy with `VDDA`'s strap necked to 1 um, which must fail, and the worst ratio scaled to the fast corner's current; `-130` runs the first and last at the grade |
+| `make gate-sim` | the timed gate simulation of the routed netlists, after `make signoff`: delay files from the extraction with fill, the bench's sample times against the netlist's delays, every bench run at slow and fast at 117.5 MHz and at slow at 130 MHz with each timing check violation classed by event, the planted fault, the scan shift with delays at both corners, and the workload's glitch power at both frequencies; each step also runs alone (`make gate-sim-slow`, `make glitch-power-130`, ...) |
 | `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, those of the released 1.5 layout, and the list of masks that differ between two cluster GDS (`make eco-base-fault` plants a moved Activ fill shape); none runs in `make` or `make signoff` |
 | `make fill-pictures` | a filled corner of each level |
 | `make tree-reports` | the clock tree of each level by stage, with its cells, delays and sinks, on the sign-off run's extraction at slow |
@@ -229,6 +266,6 @@ before the first build.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and scripts for each level, and the slice stand-in for CI |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, current density of the grids, antenna and density measurements, fill extraction, timing and power with the fill, fill seams |
+| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, current density of the grids, antenna and density measurements, fill extraction, timing and power with the fill, fill seams, the timed gate simulation and glitch power |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, run records, pictures and report excerpts |
