@@ -422,5 +422,9 @@ Not run, and weaknesses
   delay file has none and the bench never clocks them. The simulator marks
   10 negative limits of the cluster infeasible (2 in the slice alone); that
   they are the SRAMs' shared ``A_CLK`` limits was inferred, not confirmed.
+- With the timer's reset arcs enabled, a probe session of the sample times
+  found the assertion path from ``rst_n`` to ``status[3]`` at 7.3 ns at
+  slow. Sign-off does not time reset assertion to the outputs, and the
+  listed checks of outputs at 0 in reset cover its effect on the bench.
 - Activity is written per net, so a pulse that a wire's delay would filter
   at one load but not at another counts at every load.
