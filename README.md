@@ -164,8 +164,8 @@ releases 1.3 and 1.4 at 117.5 MHz and every target of the grade is met on
 sign-off's activity without cell delays. The timed gate simulation added
 after the release finds no design fault; its listed misses and the three
 power goals that glitches break stand in `signoff/pending`, under the
-project's own keys, so `make gate-sim` fails and the sign-off
-configurations still pass. The register comparison proves every
+project's own keys, so `make gate-sim` fails. The sign-off configurations
+and the layout are unchanged; they were not run again after run 50. The register comparison proves every
 register against the RTL, with the clock gates proved as enables. The
 timing views agree with flat timing on the extraction that each was written
 from within 1% plus 20 ps, and the merged GDS defines each cell once. The
