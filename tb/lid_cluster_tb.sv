@@ -2608,6 +2608,233 @@ module lid_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // rx_rst_n against the clear of a cluster configuration packet
+
+  // Number of rx_clk edges, 50 to 300, whose span comes closest to a whole
+  // number of clk_core periods. Two headers that far apart meet the
+  // synchronizer at the same phase, to a few ps at either grade.
+  function automatic real clear_shift(int gap);
+    real span;
+    span = 16.0 * real'(gap);
+    return span - clk_period * $floor(span / clk_period + 0.5);
+  endfunction
+
+  function automatic int clear_gap();
+    int  best;
+    real least;
+    best = 50;
+    least = 1.0e9;
+    for (int gap = 50; gap <= 300; gap++) begin
+      real shift;
+      shift = clear_shift(gap);
+      if (shift < 0.0) begin
+        shift = -shift;
+      end
+      if (shift < least - 1.0e-6) begin
+        best = gap;
+        least = shift;
+      end
+    end
+    return best;
+  endfunction
+
+  // index of the last rising clk_core edge at or before t
+  function automatic longint rising_edge_index(realtime t);
+    return longint'($floor((t - clk_period / 2.0) / clk_period + 1.0e-6));
+  endfunction
+
+  // Set the sequence error flag of every stripe with a restart whose first
+  // row lies behind its line, then the frame and header error flags.
+  task automatic raise_flags();
+    for (int s = 0; s < STRIPES; s++) begin
+      logic [63:0] words[16];
+      int          row;
+      row = (lines_issued + 3000) % MAX_LINES;
+      coder.start_packet(s, 1'b1);
+      void'(coder.random_row(s, row, 1'b0, words));
+      coder.packet_words(packet_words);
+      packet_words[0] = row_header(s, packet_words.size() - 1, 1'b1, 1, row);
+      send_words(4'(TYPE_ROW), s, 1'b1, row, 1);
+    end
+    send_raw($urandom, 1'b0);
+    send_raw(32'hc000_0000, 1'b1);
+  endtask
+
+  // trials whose clear was kept or lost, and those at the fourth edge
+  int clear_kept = 0;
+  int clear_lost = 0;
+  int clear_fourth = 0;
+
+  // Each trial sends two clears gap rx_clk edges apart, which meet clk_core
+  // at the same phase. The first shows the edge at which the second will
+  // act, and rx_rst_n falls before_ns ahead of that edge. The flags that
+  // were set must be cleared at that edge or kept, all alike.
+  task automatic clear_reset_trial(logic [7:0] flags, int gap, real before_ns);
+    longint     header;
+    realtime    first_capture;
+    realtime    second_capture;
+    realtime    fall;
+    longint     acted;
+    longint     clear_edge;
+    logic [7:0] seen;
+    int         waited;
+    int         edge_index;
+    bit         cleared;
+    string      outcome;
+
+    // set the flags
+    if (status !== flags) begin
+      raise_flags();
+      waited = 0;
+      while (status !== flags && waited < core_cycles(300)) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (status !== flags) begin
+        fail($sformatf("clear_reset: flags %b before the clears, expected %b", status, flags));
+        return;
+      end
+    end
+
+    // queue both clears, and the flags again between them
+    align_to_rx_edge();
+    header = next_entry();
+    first_capture = rx_edge_at(rx_edges + 2 + (header - rx_taken));
+    send_cluster_config(4'hf);
+    repeat (7) begin
+      rx_entries.push_back('0);
+    end
+    raise_flags();
+    if (next_entry() > header + gap) begin
+      fail($sformatf("clear_reset: %0d entries between the clears, %0d planned", next_entry() - header,
+                     gap));
+    end
+    while (next_entry() < header + gap) begin
+      rx_entries.push_back('0);
+    end
+    send_cluster_config(4'hf);
+
+    // find the edge of the first clear
+    waited = 0;
+    while (status !== 8'd0 && waited < core_cycles(100)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (status !== 8'd0) begin
+      fail($sformatf("clear_reset: flags %b after the first clear", status));
+      return;
+    end
+    if (rx_capture_time(header) != first_capture) begin
+      fail($sformatf("clear_reset: header captured at %0.3f ns, planned %0.3f", rx_capture_time(header),
+                     first_capture));
+    end
+    acted = rising_edge_index(flag_fall_time[0]);
+    for (int b = 0; b < 8; b++) begin
+      if (flags[b] && rising_edge_index(flag_fall_time[b]) != acted) begin
+        fail($sformatf("clear_reset: the first clear cleared flag %0d at %0.3f ns, flag 0 at %0.3f ns", b,
+                       flag_fall_time[b], flag_fall_time[0]));
+      end
+    end
+    check_clear_time(flag_fall_time[0], header, "clear_reset");
+    clear_edge = acted + longint'($floor(16.0 * real'(gap) / clk_period + 0.5));
+    fall = clk_period / 2.0 + clk_period * real'(clear_edge) - before_ns;
+    edge_index = int'(clear_edge - longint'($floor((fall - clk_period / 2.0) / clk_period)));
+
+    // flags set again before the second clear's header and the fall
+    second_capture = first_capture + 16.0 * real'(gap);
+    wait_until(((second_capture < fall) ? second_capture : fall) - 20.0);
+    if (status !== flags) begin
+      fail($sformatf("clear_reset: flags %b before the second clear, expected %b", status, flags));
+      return;
+    end
+
+    // Sample status at the rising edges, where it holds the value of the
+    // edge before, also on a netlist with output delays.
+    seen = status;
+    fork
+      rx_reset(RESET_MIN_NS, 1'b1, fall);
+      repeat (core_cycles(140)) begin
+        @(posedge clk_core);
+        if ((status !== flags && status !== 8'd0) || (seen === 8'd0 && status !== 8'd0)) begin
+          fail($sformatf("clear_reset: flags %b after %b, set before %b", status, seen, flags));
+        end
+        seen = status;
+      end
+    join
+    cleared = status === 8'd0;
+    if (cleared) begin
+      for (int b = 0; b < 8; b++) begin
+        if (flags[b] && rising_edge_index(flag_fall_time[b]) != clear_edge) begin
+          fail($sformatf("clear_reset: flag %0d cleared at %0.3f ns, the clear's edge is at %0.3f ns", b,
+                         flag_fall_time[b], clk_period / 2.0 + clk_period * real'(clear_edge)));
+        end
+      end
+      clear_kept++;
+    end else begin
+      clear_lost++;
+    end
+    if (edge_index == 4) begin
+      clear_fourth++;
+    end
+    outcome = cleared ? "kept" : "lost";
+    if (before_ns < 0.0) begin
+      $display("%t clear_reset: rx_rst_n falls %0.2f ns after the clear's edge: clear %s", $realtime,
+               -before_ns, outcome);
+    end else begin
+      $display("%t clear_reset: rx_rst_n falls %0.2f ns before the clear's edge, edge %0d after the fall: clear %s",
+               $realtime, before_ns, edge_index, outcome);
+    end
+
+    // three edges or fewer keep the clear, five or more lose it
+    if (edge_index <= 3 && !cleared) begin
+      fail($sformatf("clear_reset: clear lost, its edge %0d after the rx_rst_n fall", edge_index));
+    end
+    if (edge_index >= 5 && cleared) begin
+      fail($sformatf("clear_reset: clear kept, its edge %0d after the rx_rst_n fall", edge_index));
+    end
+  endtask
+
+  // Falls from two clk_core periods after the clear's edge to seven
+  // before it, in steps of an eighth of a period.
+  task automatic run_clear_reset();
+    int         widths[STRIPES];
+    int         depths[STRIPES];
+    bit         enables[STRIPES];
+    logic [7:0] flags;
+    int         gap;
+    int         first;
+    widths = '{1, 1, 1, 1};
+    depths = '{64, 64, 64, 64};
+    enables = '{1, 1, 1, 1};
+    flags = 8'h6f;
+    core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+    start_lines(64, widths, depths, enables, 1'b0);
+    gap = clear_gap();
+    $display("%t clear_reset: clears %0d rx_clk edges apart, %0.3f ns from a whole number of periods",
+             $realtime, gap, clear_shift(gap));
+    for (int i = 0; i < 72; i++) begin
+      real step;
+      step = real'(i) + 0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0;
+      clear_reset_trial(flags, gap, -2.0 * clk_period + step * clk_period / 8.0);
+    end
+    $display("%t clear_reset: clear kept in %0d trials, lost in %0d, its edge the fourth after the fall in %0d",
+             $realtime, clear_kept, clear_lost, clear_fourth);
+    if (clear_kept < 4 || clear_lost < 4) begin
+      fail($sformatf("clear_reset: clear kept in %0d trials and lost in %0d, at least 4 of each wanted",
+                     clear_kept, clear_lost));
+    end
+
+    // rows come through after the resets
+    for (int s = 0; s < STRIPES; s++) begin
+      first = free_line(s);
+      send_row_packet(s, first, 2, 1'b1);
+    end
+    $display("%t clear_reset: restarts on every stripe for line %0d", $realtime, first);
+    wait_line_out(first + 1);
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
   // A slice of its own, driven and observed at its own ports
 
   localparam int SLICE_ROW_START_LATENCY = 32;
@@ -2672,7 +2899,8 @@ module lid_cluster_tb;
     single_link_valid = single_offered;
   end
 
-  // line_sync at the slice's own pin; a probe is driven but never counted
+  // line_sync at the slice's own pin; a probe is driven but never counted.
+  // Lines come from the schedule, or in the cycles that single_planned lists.
   bit          single_probe = 1'b0;
   bit          single_run = 1'b0;
   longint      single_next_cycle = 0;
@@ -2680,6 +2908,7 @@ module lid_cluster_tb;
   int          single_hold = 0;
   int          single_held = 0;
   bit          single_early = 1'b0;
+  longint      single_planned[$];
   int          single_lines = 0;
   longint      single_line_cycle[MAX_LINES];
   line_kind_t  single_kind[MAX_LINES];
@@ -2689,7 +2918,8 @@ module lid_cluster_tb;
 
   always @(negedge clk_core) begin
     single_line_sync = single_probe;
-    if (single_held > 0 || single_early || (single_run && cycle >= single_next_cycle)) begin
+    if (single_held > 0 || single_early || (single_planned.size() > 0 && cycle >= single_planned[0]) ||
+        (single_run && cycle >= single_next_cycle)) begin
       if (single_kind[single_lines] == LINE_UNSET) begin
         single_kind[single_lines] = LINE_BLANK;
         single_width[single_lines] = (single_held > 0 || single_early) ? 5'd0 : 5'(single_fill_width);
@@ -2704,6 +2934,12 @@ module lid_cluster_tb;
         single_held--;
       end else if (single_early) begin
         single_early = 1'b0;
+      end else if (single_planned.size() > 0 && cycle >= single_planned[0]) begin
+        if (cycle != single_planned[0]) begin
+          fail($sformatf("single slice: line %0d in cycle %0d, planned for %0d", single_lines - 1, cycle,
+                         single_planned[0]));
+        end
+        void'(single_planned.pop_front());
       end else begin
         single_next_cycle += single_period;
         single_held = single_hold;
@@ -2715,25 +2951,29 @@ module lid_cluster_tb;
   // Expected status events. Each is due by extra cycles after the cycle in
   // which the slice's handling of line bound raises its events, or by
   // cycle extra where bound is negative. An event that a line raises has
-  // no earlier cycle.
+  // no earlier cycle. An optional entry may go unmet.
   int     event_bit[$];
   longint event_from[$];
   int     event_bound[$];
   longint event_extra[$];
   bit     event_seen[$];
   bit     event_missed[$];
+  bit     event_optional[$];
+  longint event_met[$];
   string  event_what[$];
   int     events_checked = 0;
   string  event_names[4] = '{"underrun", "decode error", "sequence error", "restart accepted"};
 
   function automatic void expect_event(int bit_index, longint from, int bound, longint extra,
-                                       string what);
+                                       string what, bit optional = 1'b0);
     event_bit.push_back(bit_index);
     event_from.push_back(from);
     event_bound.push_back(bound);
     event_extra.push_back(extra);
     event_seen.push_back(1'b0);
     event_missed.push_back(1'b0);
+    event_optional.push_back(optional);
+    event_met.push_back(-1);
     event_what.push_back(what);
   endfunction
 
@@ -2748,6 +2988,8 @@ module lid_cluster_tb;
     event_extra.delete();
     event_seen.delete();
     event_missed.delete();
+    event_optional.delete();
+    event_met.delete();
     event_what.delete();
   endfunction
 
@@ -2780,6 +3022,7 @@ module lid_cluster_tb;
             for (int i = 0; i < event_bit.size() && !found; i++) begin
               if (!event_seen[i] && event_bit[i] == b && cycle >= event_first(i) && cycle <= event_last(i)) begin
                 event_seen[i] = 1'b1;
+                event_met[i] = cycle;
                 found = 1'b1;
                 events_checked++;
                 if (verbose) begin
@@ -2799,8 +3042,10 @@ module lid_cluster_tb;
     for (int i = 0; i < event_bit.size(); i++) begin
       if (!event_seen[i] && !event_missed[i] && cycle > event_last(i)) begin
         event_missed[i] = 1'b1;
-        fail($sformatf("EVENT single slice: %s missing (%s), due by cycle %0d", event_names[event_bit[i]],
-                       event_what[i], event_last(i)));
+        if (!event_optional[i]) begin
+          fail($sformatf("EVENT single slice: %s missing (%s), due by cycle %0d", event_names[event_bit[i]],
+                         event_what[i], event_last(i)));
+        end
       end
     end
   end
@@ -2891,6 +3136,7 @@ module lid_cluster_tb;
     single_window_line = -1;
     single_window_skip = 1'b0;
     single_run = 1'b0;
+    single_planned.delete();
     single_words.delete();
     single_offered = 1'b0;
     single_fill_width = 16;
@@ -3225,6 +3471,329 @@ module lid_cluster_tb;
     wait_cycles(40);
   endtask
 
+  // Return a quarter period after the falling edge of cycle at, once every
+  // check of that edge has run.
+  task automatic wait_falling_edge(longint at);
+    do begin
+      @(negedge clk_core);
+    end while (cycle < at);
+    #(clk_period / 4.0);
+  endtask
+
+  // Plan the next line of the single slice in cycle at, after those
+  // already planned. An early line shows no row start, and a line without
+  // rows is blank at the fill width.
+  function automatic void single_line_at(longint at, bit early = 1'b0);
+    int n;
+    n = single_lines + single_planned.size();
+    if (early) begin
+      single_kind[n] = LINE_BLANK;
+      single_width[n] = '0;
+    end else if (single_kind[n] == LINE_UNSET) begin
+      single_kind[n] = LINE_BLANK;
+      single_width[n] = 5'(single_fill_width);
+    end
+    if (single_kind[n] == LINE_BLANK) begin
+      for (int i = 0; i < 16; i++) begin
+        single_word[n][i] = '0;
+      end
+    end
+    if (at <= cycle || (single_planned.size() > 0 && at <= single_planned[$])) begin
+      fail($sformatf("single slice: line %0d planned for cycle %0d in cycle %0d", n, at, cycle));
+    end
+    single_planned.push_back(at);
+  endfunction
+
+  // Plan count lines of the single slice, period cycles apart.
+  function automatic void single_lines_at(longint first_at, int period, int count);
+    for (int i = 0; i < count; i++) begin
+      single_line_at(first_at + longint'(period) * i);
+    end
+  endfunction
+
+  // Mark the lines from first to last as blank, with a row start at width.
+  function automatic void single_blank(int first, int last, int width);
+    for (int n = first; n <= last; n++) begin
+      single_kind[n] = LINE_BLANK;
+      single_width[n] = 5'(width);
+      for (int i = 0; i < 16; i++) begin
+        single_word[n][i] = '0;
+      end
+    end
+  endfunction
+
+  // Width one in step, rows on lines 8 cycles apart and an early line 3
+  // cycles after the line of row 4, the last row of its packet. Row 5 has
+  // a packet of its own, and a restart for row 6 follows. With offer at 0
+  // or more, that restart is queued offer cycles after the early line's
+  // event, else with the rest.
+  task automatic early_restart_packets(int offer);
+    int     first;
+    longint start;
+    longint early;
+    first = single_lines;
+    start = cycle + 295;
+    early = start + 35;
+    single_lines_at(start, 8, 5);
+    single_line_at(early, 1'b1);
+    single_line_at(start + 235);
+    single_line_at(start + 247);
+    single_line_at(start + 259);
+    single_rows(first, 3, 1'b1);
+    single_rows(first + 3, 2, 1'b0);
+    single_rows(first + 5, 1, 1'b0);
+    single_blank(first + 5, first + 5, 0);
+    expect_line_event(2, first + 5, "early line after the last row of a packet");
+    if (offer >= 0) begin
+      wait_falling_edge(early + SLICE_EVENT_LATENCY + offer);
+    end
+    single_rows(first + 6, 3, 1'b1);
+    single_wait_line(first + 8);
+    $display("%t early_restart: early line %0d, restart for line %0d %s", $realtime, first + 5, first + 6,
+             (offer < 0) ? "queued with the rows" : $sformatf("offered %0d cycles after the event", offer));
+  endtask
+
+  // Wait until line n of the single slice has left its outputs.
+  task automatic single_wait_out(int n);
+    while (single_out_line <= n) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(8 * int'(single_width[n]) + 8);
+  endtask
+
+  // Two rows in step on lines 8W cycles apart and an early line offset
+  // cycles after the second. A restart of two rows for the line after the
+  // early line and a restart behind follow, queued with the rows or offer
+  // cycles after the second row's line. Line R comes 48 cycles later than
+  // it must, so that a late offer still leaves the restart well ahead of
+  // it. Only the first restart's rows may come out, and the early line
+  // raises its sequence error unless the slice accepted the restart before
+  // it handled that line.
+  task automatic early_restart_sweep(int width, int offset, int offer);
+    int     first;
+    int     restart_row;
+    int     accepted;
+    int     period;
+    int     early_index;
+    longint start;
+    longint early;
+    longint early_event;
+    string  offered;
+    string  judged;
+    period = 8 * width;
+    first = single_lines;
+    restart_row = first + 3;
+    start = cycle + 60;
+    early = start + period + offset;
+    early_event = early + SLICE_EVENT_LATENCY;
+    single_lines_at(start, period, 2);
+    single_line_at(early, 1'b1);
+    single_lines_at(early + period + 48, period, 3);
+    single_rows(first, 2, 1'b1);
+    accepted = -1;
+    fork
+      begin
+        if (offer >= 0) begin
+          wait_falling_edge(start + period + offer);
+        end
+        single_rows(restart_row, 2, 1'b1);
+        accepted = event_bit.size() - 1;
+        expect_event(3, cycle, restart_row, 0, "restart judged again", 1'b1);
+        single_rows(first - 16, 2, 1'b1, 1'b0);
+        expect_event(2, early_event + 1, restart_row + 2, 0, "restart behind the next row");
+      end
+      begin
+        wait_falling_edge(early_event - 1);
+        early_index = -1;
+        if (accepted < 0 || !event_seen[accepted]) begin
+          expect_event(2, early_event, -1, early_event, "early line after the last row", 1'b1);
+          early_index = event_bit.size() - 1;
+        end
+
+        // A restart judged in the cycle that handles the early line may
+        // count as before it or after it.
+        wait_falling_edge(early_event);
+        if (early_index >= 0 && !event_seen[early_index] && single_status[3] !== 1'b1) begin
+          fail($sformatf("EVENT single slice: sequence error missing (early line %0d), due in cycle %0d",
+                         first + 2, early_event));
+        end
+      end
+    join
+    single_wait_out(restart_row + 2);
+    offered = (offer < 0) ? "queued with the rows" : $sformatf("offered %0d cycles after line %0d", offer, first + 1);
+    judged = !event_seen[accepted] ? "not accepted" :
+             $sformatf("accepted %0d cycles after the early line's event", event_met[accepted] - early_event);
+    $display("%t early_restart: width %0d, early line %0d %0d cycles after line %0d, restart %s, %s",
+             $realtime, width, first + 2, offset, first + 1, offered, judged);
+  endtask
+
+  // Early lines in step against the restart that follows them.
+  int early_restart_offers[4] = '{0, 1, 2, 4};
+
+  task automatic run_early_restart();
+    int offers[2][$];
+    offers[0] = '{-1, 14, 17, 20, 23, 26, 29};
+    offers[1] = '{-1, 16, 22, 28, 34};
+    single_reset(1'b0);
+    wait_cycles(4);
+    single_config(1'b1, 1, 64);
+    single_fill_width = 1;
+    wait_cycles(8);
+
+    // restart read ahead, and offered after the early line
+    early_restart_packets(-1);
+    foreach (early_restart_offers[i]) begin
+      early_restart_packets(early_restart_offers[i]);
+    end
+
+    // every offset of the early line, with the restart read ahead or
+    // offered about the end of the row in progress
+    for (int width = 1; width <= 2; width++) begin
+      single_config(1'b1, width, 64);
+      single_fill_width = width;
+      for (int offset = 1; offset < 8 * width; offset++) begin
+        foreach (offers[width - 1][i]) begin
+          early_restart_sweep(width, offset, offers[width - 1][i]);
+        end
+      end
+    end
+    wait_cycles(40);
+    $display("%t early_restart: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
+  // Width one in step, a configuration that keeps it, a packet of one row,
+  // then a configuration to width five and two rows of that width, on lines
+  // 48 cycles apart. The second configuration may be a disable instead, and
+  // the one-row packet a restart.
+  task automatic config_order_trial(bit switch_off, bit restart);
+    int     first;
+    int     count;
+    longint start;
+    first = single_lines;
+    start = cycle + 120;
+    single_config(1'b1, 1, 64);
+    single_rows(first, 2, 1'b1);
+    single_config(1'b1, 1, 64);
+    single_rows(first + 2, 1, restart);
+    if (switch_off) begin
+      single_config(1'b0, 1, 64);
+      single_blank(first + 3, first + 5, 0);
+      count = 6;
+    end else begin
+      single_config(1'b1, 5, 64);
+      single_rows(first + 3, 2, 1'b0);
+      count = 5;
+    end
+    single_lines_at(start, 48, count);
+    single_wait_line(first + count - 1);
+    $display("%t config_order: row %0d at width 1%s, then %s", $realtime, first + 2,
+             restart ? " in a restart" : "", switch_off ? "disabled" : "rows at width 5");
+  endtask
+
+  task automatic run_config_order();
+    single_reset(1'b0);
+    wait_cycles(4);
+    config_order_trial(1'b0, 1'b0);
+    config_order_trial(1'b1, 1'b0);
+    config_order_trial(1'b0, 1'b1);
+    config_order_trial(1'b1, 1'b1);
+    config_order_trial(1'b0, 1'b0);
+    wait_cycles(40);
+    $display("%t config_order: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
+  // One-row packets with configurations that change nothing between them,
+  // all queued 400 cycles before the first line, on lines 8W + slack
+  // cycles apart. Every row must come out.
+  task automatic config_burst_trial(int width, int configs, int slack);
+    int     first;
+    longint start;
+    first = single_lines;
+    start = cycle + 400;
+    single_config(1'b1, width, 64);
+    single_rows(first, 1, 1'b1);
+    for (int r = 1; r < 4; r++) begin
+      repeat (configs) begin
+        single_config(1'b1, width, 64);
+      end
+      single_rows(first + r, 1, 1'b0);
+    end
+    single_lines_at(start, 8 * width + slack, 4);
+    single_wait_line(first + 3);
+    $display("%t config_burst: width %0d, %0d configurations between rows, lines %0d cycles apart",
+             $realtime, width, configs, 8 * width + slack);
+  endtask
+
+  task automatic run_config_burst();
+    single_reset(1'b0);
+    wait_cycles(4);
+    for (int configs = 1; configs <= 3; configs++) begin
+      config_burst_trial(16, configs, 0);
+    end
+    config_burst_trial(4, 3, 0);
+    config_burst_trial(16, 8, 8);
+    config_burst_trial(4, 8, 8);
+    config_burst_trial(4, 32, 128);
+    wait_cycles(40);
+    $display("%t config_burst: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
+  // Two rows in step on lines 8W cycles apart and a restart for the next
+  // row queued with them; line R comes spacing cycles after the last row's
+  // line. Both sequence errors must come, the first in the cycle after the
+  // slice handles line R, and no row of the restart. It may be accepted
+  // before line R, never after.
+  task automatic early_line_restart_trial(int width, int spacing);
+    int     first;
+    int     restart_row;
+    int     period;
+    int     accepted;
+    longint start;
+    longint early;
+    longint early_event;
+    longint judged_by;
+    period = 8 * width;
+    first = single_lines;
+    restart_row = first + 2;
+    start = cycle + 80;
+    early = start + period + spacing;
+    early_event = early + SLICE_EVENT_LATENCY;
+    judged_by = start + period + SLICE_ROW_START_LATENCY + period;
+    single_rows(first, 2, 1'b1);
+    single_rows(restart_row, 2, 1'b1, 1'b0);
+    single_blank(restart_row + 1, restart_row + 1, width);
+    single_lines_at(start, period, 2);
+    single_line_at(early, 1'b1);
+    single_line_at(early + period);
+    expect_event(3, cycle, -1, early_event, "restart for line R", 1'b1);
+    accepted = event_bit.size() - 1;
+    expect_event(2, early_event, -1, early_event, "early line R");
+    expect_event(2, early_event + 1, -1, judged_by, "early line R, its restart judged again");
+    single_wait_out(restart_row + 1);
+    $display("%t early_line_restart: width %0d, line R %0d %0d cycles after line %0d, restart %s", $realtime,
+             width, restart_row, spacing, first + 1,
+             event_seen[accepted] ? $sformatf("accepted in cycle %0d", event_met[accepted]) : "not accepted");
+  endtask
+
+  task automatic run_early_line_restart();
+    int widths[3] = '{1, 2, 4};
+    single_reset(1'b0);
+    wait_cycles(4);
+    foreach (widths[i]) begin
+      single_config(1'b1, widths[i], 64);
+      single_fill_width = widths[i];
+      for (int spacing = 1; spacing < 8 * widths[i]; spacing++) begin
+        early_line_restart_trial(widths[i], spacing);
+      end
+    end
+    wait_cycles(40);
+    $display("%t early_line_restart: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -3272,6 +3841,11 @@ module lid_cluster_tb;
       "test_mode": run_test_mode();
       "same_cycle_clear": run_same_cycle_clear();
       "slice_pins": run_slice_pins();
+      "early_restart": run_early_restart();
+      "config_order": run_config_order();
+      "config_burst": run_config_burst();
+      "early_line_restart": run_early_line_restart();
+      "clear_reset": run_clear_reset();
       "case_resets": begin
         string name;
         name = "reset_traffic";
