@@ -61,12 +61,7 @@
       "+test=edges +seed=1",
       "+test=test_mode +seed=1",
       "+test=same_cycle_clear +seed=1",
-      "+test=slice_pins +seed=1",
-      "+test=early_restart +seed=1",
-      "+test=config_order +seed=1",
-      "+test=config_burst +seed=1",
-      "+test=early_line_restart +seed=1",
-      "+test=clear_reset +seed=1"
+      "+test=slice_pins +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,9 +259,9 @@ packet at least 256 ``clk_core`` cycles before the ``line_sync`` of its
 line. A row that is on time never underruns for lack of data.
 
 Lines must start at least ``8 * W`` cycles apart, counted between the edges
-that start them. A line that starts sooner (an early line) still advances the line number, but gives no
-``pix_row_start`` and no pixels; the row in progress is output to its end,
-and the slice goes out of step.
+that start them. A line that starts sooner (an early line) still advances the
+line number, but gives no ``pix_row_start`` and no pixels; the row in progress
+is output to its end, and the slice goes out of step.
 
 In step and out of step
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,20 +302,23 @@ A slice in step goes out of step, and raises the event named, when:
   the next row expected (sequence error); its rows are not output;
 * an early line comes (sequence error).
 
-Out of step, the slice discards the rest of the packet it was reading and
-every row packet without the restart flag, by its length, without decoding
-it. It outputs blank lines with ``pix_row_start`` until a restart packet
-brings it into step again. A restart packet's rows are never decoded from a
-history that was written before it.
+Out of step, the slice discards the rest of the packet that holds the row that
+failed or that the early line cut and every row packet without the restart
+flag, by its length, without decoding it. It outputs blank lines with
+``pix_row_start`` until a restart packet brings it into step again. A restart
+packet's rows are never decoded from a history that was written before it.
 
 Configuration
 ~~~~~~~~~~~~~
 
 A stripe configuration packet sets the row width, the history depth and the
 slice enable. Its reset values are 16 runs, 64 rows and enabled. An enabled
-slice in step applies it at the start of the next row that it decodes, so the
-rows of later packets use it and the rows of earlier packets do not. A slice
-that is out of step or disabled applies it as soon as it reads it.
+slice that is in step, or that waits for the line of an accepted restart,
+applies it once it has issued every row of earlier packets. The rows of
+earlier packets keep their width, and later rows, and any line without a row
+after them, use the new one. A disable read this way turns off the lines after
+those rows, with no underrun. A slice that is otherwise out of step, or
+disabled, applies it as soon as it reads it.
 
 The history depth bounds copy up alone. Prediction always reads the row
 above, also at a depth of one row.
@@ -581,25 +584,28 @@ captures at E2 is dropped where the fall meets the synchronizer's setup
 time before E1, and may be kept or dropped where the fall comes closer to E1
 than that. Committed packets are never lost.
 
-At the fall of ``rx_rst_n`` the receive side of the lane enable and clear
-handshake is reset at once, so the lane enables return to all on at once.
-A cluster configuration packet whose clear has acted on the flags before
-the fall keeps its effect on them. One whose clear has not acted yet is
-lost, and the flags keep what they held. A clear acts at one ``clk_core``
-edge, the range of which Status flags gives.
-``rx_reset`` stays high for 16 ``clk_core`` cycles after the release of
-either reset has reached ``clk_core``.
+At the fall of ``rx_rst_n`` the lane enables return to all on at once. The
+``clk_core`` side of the lane enable and clear handshake takes the fall
+through a two-stage synchronizer, so each clear acts on every flag at one
+``clk_core`` edge or on none. A cluster configuration packet whose clear acts
+at the second ``clk_core`` edge after the fall or earlier keeps its effect on
+the flags. One whose clear would act at the fourth edge or later is lost, and
+the flags keep what they held. At the third edge it is kept where the fall
+meets the synchronizer's setup time before the first edge, and lost otherwise.
+Status flags gives the range of the edge at which a clear acts. ``rx_reset``
+stays high for 16 ``clk_core`` cycles after the release of either reset has
+reached ``clk_core``.
 
-No port takes a transfer while the logic behind it is in reset: a slice
-holds ``link_ready`` low, ``line_sync`` is ignored until the slices have left
-reset, and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset.
-In the functional mode a ``line_sync`` is taken from the fourth rising edge
-of ``clk_core`` after ``rst_n`` rises, and a receiver word from the fourth
-rising edge of ``rx_clk`` after the reset of its domain ends. Earlier ones
-are ignored. A ``line_sync`` that is high at that fourth edge starts a line
-there, whether it rose before the edge or was held high through the reset. Modes gives the edges in test mode.
-Words before the first ``rx_frame`` after a reset are dropped without a
-frame error.
+No port takes a transfer while the logic behind it is in reset: a slice holds
+``link_ready`` low, ``line_sync`` is ignored until the slices have left reset,
+and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset. In the
+functional mode a ``line_sync`` is taken from the fourth rising edge of
+``clk_core`` after ``rst_n`` rises, and a receiver word from the fourth rising
+edge of ``rx_clk`` after the reset of its domain ends. Earlier ones are
+ignored. A ``line_sync`` that is high at that fourth edge starts a line there,
+whether it rose before the edge or was held high through the reset. Modes
+gives the edges in test mode. Words before the first ``rx_frame`` after a
+reset are dropped without a frame error.
 
 Modes
 ~~~~~

@@ -156,7 +156,7 @@ Runs
 ----
 
 The sign-off command runs the bench once for each line below, with
-``+period_ns=8.5106`` added. All twelve take about 3.5 s together in
+``+period_ns=8.5106`` added. All twelve take about 4.6 s together in
 Verilator, and each prints ``FIGURE cycles``.
 
 .. list-table::
@@ -195,8 +195,9 @@ Verilator, and each prints ``FIGURE cycles``.
        queue of each receive SRAM. Underruns and the sequence errors of early
        lines must set their flags exactly 27 cycles after the line, receive
        errors, clears and two lane changes are timed in ns. A frame error and
-       a clear carried by one word leave the frame error set.
-     - Status flags, Line timing
+       a clear carried by one word leave the frame error set. Then
+       ``rx_rst_n`` against a clear, given under Faults of release 1.5
+     - Status flags, Line timing, Resets
      - 8
    * - ``+test=sweep +seed=1``
      - ``rx_rst_n`` across commits, stripe configuration packets and the
@@ -268,7 +269,8 @@ Verilator, and each prints ``FIGURE cycles``.
        underrun after its rows, ``line_sync`` held for three cycles, a row
        packet with the wrong first row, a decode error, restarts ahead and
        behind while in step, a disabled slice fed row packets, and the four
-       early lines while a restart waits, given under The single slice
+       early lines while a restart waits, given under The single slice. Then
+       the early lines and configurations given under Faults of release 1.5
      - Line timing, In step and out of step, Status events, Configuration,
        Resets
      - 12
@@ -400,6 +402,65 @@ The ``workload`` run's activity gives sign-off's power figures. Power with
 the clocks running and no rows arriving comes from the idle power
 measurement in ``tests/power``, which drives the routed netlists of both
 levels with no packets and no ``line_sync`` (its README gives the method).
+
+Faults of release 1.5
+---------------------
+
+Five faults of release 1.5's RTL are mended after it, four in the slice and
+one in the cluster's receive control. Each has a run of its own, which
+``+test=NAME`` selects alone. Sign-off takes twelve runs at most, so the
+four slice runs also follow ``slice_pins`` and the cluster's follows
+``status``. Each run fails on the RTL of release 1.5 and passes on the
+mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Specification
+   * - ``early_restart``
+     - An early line three cycles after the last row of a packet at width
+       one, with the restart that follows read ahead or offered just after
+       the early line's event. Then early lines 1 to 7 cycles (width one)
+       and 1 to 15 cycles (width two) after the last row's line, with a
+       restart for the next line queued with the rows or offered about the
+       end of the row in progress, and a restart behind it. Lines R and
+       R + 1 must carry exactly the first restart's rows, and the restart
+       behind must raise its sequence error.
+     - In step and out of step, Line timing
+   * - ``config_order``
+     - A stripe configuration that keeps width one, a one-row packet, then a
+       configuration to width five (or a disable) and rows of that width.
+       Each row keeps the width of its own packet, a disable turns off only
+       the lines after the row, and no event is raised, also where the
+       one-row packet is a restart.
+     - Configuration
+   * - ``config_burst``
+     - One to three configurations that change nothing between one-row
+       packets at width 16 and three at width 4, on lines exactly 8W apart,
+       eight with 8 cycles of slack and 32 with 128. Every row comes out and
+       no event is raised.
+     - Configuration, Line timing
+   * - ``early_line_restart``
+     - Line R early 1 to 8W - 1 cycles after the last row's line at widths
+       1, 2 and 4, with its restart queued ahead. Both sequence errors must
+       come, and no row of the restart.
+     - In step and out of step
+   * - ``clear_reset``
+     - Six flags set, then 72 trials with the ``rx_rst_n`` fall from two
+       periods after to seven before the edge at which a cluster
+       configuration packet's clear acts, found from a first clear at the
+       same phase. The flags must all clear at that edge or all stay,
+       nothing else may change, the clear must be kept at the second edge
+       after the fall or earlier and lost at the fourth or later, and each
+       outcome must be seen at least four times.
+     - Resets, Status flags
+
+In the timed gate simulation ``clear_reset`` also puts the fall inside the
+setup and hold window of the status flags, which on release 1.5's netlist
+fails its timing checks.
 
 Line starts at a rising edge
 ----------------------------

@@ -1932,15 +1932,17 @@ module lid_cluster_tb;
         fail($sformatf("handshake: header captured at %0.3f ns, planned %0.3f", rx_capture_time(header),
                        captured));
       end
-      acted = flag_fall_time[6] > queued && flag_fall_time[6] < reset_fall_time;
+      // The clk_core side takes the fall in step, so a clear may still act up
+      // to the third edge after it.
+      acted = flag_fall_time[6] > queued && flag_fall_time[6] < reset_fall_time + 3.0 * period_ns;
       lanes_off = lane_off_time > queued && lane_off_time < reset_fall_time;
       clear_outcome = acted ? "acted" : "lost";
       lane_outcome = lanes_off ? "changed and back on" : "never changed";
       $display("%t handshake: rx_rst_n %0.1f ns after the capture edge: clear %s, lanes %s", $realtime,
                offset_ns, clear_outcome, lane_outcome);
       if (acted) begin
-        check_clear_time(flag_fall_time[6], header, "before rx_rst_n");
-      end else if (offset_ns > clear_max_ns) begin
+        check_clear_time(flag_fall_time[6], header, "around rx_rst_n");
+      end else if (offset_ns + period_ns > clear_max_ns) begin
         fail($sformatf("handshake: no clear %0.1f ns after the capture edge", offset_ns));
       end
       if (lanes_off) begin
@@ -2660,10 +2662,10 @@ module lid_cluster_tb;
     send_raw(32'hc000_0000, 1'b1);
   endtask
 
-  // trials whose clear was kept or lost, and those at the fourth edge
+  // trials whose clear was kept or lost, and those at the third edge
   int clear_kept = 0;
   int clear_lost = 0;
-  int clear_fourth = 0;
+  int clear_third = 0;
 
   // Each trial sends two clears gap rx_clk edges apart, which meet clk_core
   // at the same phase. The first shows the edge at which the second will
@@ -2773,8 +2775,8 @@ module lid_cluster_tb;
     end else begin
       clear_lost++;
     end
-    if (edge_index == 4) begin
-      clear_fourth++;
+    if (edge_index == 3) begin
+      clear_third++;
     end
     outcome = cleared ? "kept" : "lost";
     if (before_ns < 0.0) begin
@@ -2785,11 +2787,11 @@ module lid_cluster_tb;
                $realtime, before_ns, edge_index, outcome);
     end
 
-    // three edges or fewer keep the clear, five or more lose it
-    if (edge_index <= 3 && !cleared) begin
+    // two edges or fewer keep the clear, four or more lose it
+    if (edge_index <= 2 && !cleared) begin
       fail($sformatf("clear_reset: clear lost, its edge %0d after the rx_rst_n fall", edge_index));
     end
-    if (edge_index >= 5 && cleared) begin
+    if (edge_index >= 4 && cleared) begin
       fail($sformatf("clear_reset: clear kept, its edge %0d after the rx_rst_n fall", edge_index));
     end
   endtask
@@ -2817,8 +2819,8 @@ module lid_cluster_tb;
       step = real'(i) + 0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0;
       clear_reset_trial(flags, gap, -2.0 * clk_period + step * clk_period / 8.0);
     end
-    $display("%t clear_reset: clear kept in %0d trials, lost in %0d, its edge the fourth after the fall in %0d",
-             $realtime, clear_kept, clear_lost, clear_fourth);
+    $display("%t clear_reset: clear kept in %0d trials, lost in %0d, its edge the third after the fall in %0d",
+             $realtime, clear_kept, clear_lost, clear_third);
     if (clear_kept < 4 || clear_lost < 4) begin
       fail($sformatf("clear_reset: clear kept in %0d trials and lost in %0d, at least 4 of each wanted",
                      clear_kept, clear_lost));
@@ -3834,13 +3836,24 @@ module lid_cluster_tb;
         run_workload(name);
       end
       "resets": run_resets();
-      "status": run_status();
+      // The sign-off bench takes twelve runs at most, so the runs of one
+      // level's faults go with the runs of the same pins.
+      "status": begin
+        run_status();
+        run_clear_reset();
+      end
       "sweep": run_sweep();
       "corners": run_corners();
       "edges": run_edges();
       "test_mode": run_test_mode();
       "same_cycle_clear": run_same_cycle_clear();
-      "slice_pins": run_slice_pins();
+      "slice_pins": begin
+        run_slice_pins();
+        run_early_restart();
+        run_config_order();
+        run_config_burst();
+        run_early_line_restart();
+      end
       "early_restart": run_early_restart();
       "config_order": run_config_order();
       "config_burst": run_config_burst();

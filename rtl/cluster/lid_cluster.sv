@@ -209,7 +209,8 @@ module lid_cluster (
   // receiver control and status
   rx_ctrl u_rx_ctrl (
     .clk           (clk_core),
-    .rst_n         (core_receive_rst_n),
+    .rst_n         (core_rst_n),
+    .receive_rst_n (core_receive_rst_n),
     .config_request(config_request),
     .config_lanes  (config_lanes),
     .config_clear  (config_clear),

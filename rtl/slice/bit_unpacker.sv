@@ -22,6 +22,7 @@ module bit_unpacker
   input  logic                  packet_done,
   input  logic                  packet_error,
   input  logic                  flush,
+  input  logic                  stop,
   output logic                  config_enable,
   output logic [3:0]            config_width,
   output logic [5:0]            config_depth
@@ -145,7 +146,7 @@ module bit_unpacker
           end
         end
       endcase
-      if (flush) begin
+      if (flush || stop) begin
         in_step <= 1'b0;
       end
     end

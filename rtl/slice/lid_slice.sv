@@ -41,6 +41,13 @@ module lid_slice
   logic                  packet_done;
   logic                  packet_error;
   logic                  flush;
+  logic                  hold;
+  logic                  cut;
+  logic [1:0]            cut_tag;
+  logic                  reject;
+  logic                  stop;
+  logic [1:0]            head_tag;
+  logic                  config_pending_stop;
   logic                  config_enable;
   logic [3:0]            config_width;
   logic [5:0]            config_depth;
@@ -139,6 +146,7 @@ module lid_slice
     .packet_done   (packet_done),
     .packet_error  (packet_error),
     .flush         (flush),
+    .stop          (stop),
     .config_enable (config_enable),
     .config_width  (config_width),
     .config_depth  (config_depth)
@@ -172,14 +180,21 @@ module lid_slice
     .head_row_start(head_row_start),
     .head_restart  (head_restart),
     .head_config   (head_config),
+    .head_tag      (head_tag),
     .head_field    (head_field),
     .head_pop      (head_pop),
     .restart_row   (restart_row),
     .config_pending(config_pending),
     .config_pending_enable(config_pending_enable),
     .config_pending_width(config_pending_width),
+    .config_pending_stop(config_pending_stop),
     .config_taken  (config_taken),
-    .flush         (flush)
+    .flush         (flush),
+    .hold          (hold),
+    .cut           (cut),
+    .cut_tag       (cut_tag),
+    .reject        (reject),
+    .stop          (stop)
   );
 
   errloc_decoder u_errloc_decoder (
@@ -206,14 +221,20 @@ module lid_slice
     .head_row_start(head_row_start),
     .head_restart  (head_restart),
     .head_config   (head_config),
+    .head_tag      (head_tag),
     .head_field    (head_field[8:0]),
     .head_pop      (head_pop),
     .restart_row   (restart_row),
     .config_pending(config_pending),
     .config_pending_enable(config_pending_enable),
     .config_pending_width(config_pending_width),
+    .config_pending_stop(config_pending_stop),
     .config_taken  (config_taken),
     .flush         (flush),
+    .hold          (hold),
+    .cut           (cut),
+    .cut_tag       (cut_tag),
+    .reject        (reject),
     .config_enable (config_enable),
     .config_width  (config_width),
     .issue         (issue),

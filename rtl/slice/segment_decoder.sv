@@ -30,14 +30,21 @@ module segment_decoder
   output logic                  head_row_start,
   output logic                  head_restart,
   output logic                  head_config,
+  output logic [1:0]            head_tag,
   output logic [FIELD_BITS-1:0] head_field,
   input  logic                  head_pop,
   output logic [11:0]           restart_row,
   output logic                  config_pending,
   output logic                  config_pending_enable,
   output logic [3:0]            config_pending_width,
+  output logic                  config_pending_stop,
   input  logic                  config_taken,
-  input  logic                  flush
+  input  logic                  flush,
+  input  logic                  hold,
+  input  logic                  cut,
+  input  logic [1:0]            cut_tag,
+  input  logic                  reject,
+  output logic                  stop
 );
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
@@ -68,6 +75,17 @@ module segment_decoder
   logic        config_attach;
   logic        write_entry;
   logic [1:0]  entry_kind;
+  logic [1:0]  entry_tag;
+  logic [1:0]  packet_tag;
+  logic        packet_restart;
+  logic        packet_new;
+  logic        cut_row;
+  logic        row_open;
+  logic        cut_here;
+  logic        cut_later;
+  logic        row_end;
+  logic        drop;
+  logic        config_merge;
   logic [FIELD_BITS-1:0] entry_field;
 
   assign mode = field[1:0];
@@ -124,11 +142,30 @@ module segment_decoder
   // configuration are flagged on the next entry, so they never hold up the
   // first run of the next row.
   assign marker_needed = (header_action == ACTION_SEQUENCE_ERROR);
-  assign header_ready = (header_action == ACTION_CONFIG) ? !config_pending : (head_free || !marker_needed);
-  assign header_accept = (state == STATE_IDLE) && header_valid && !flush && header_ready;
+  // A configuration that has no entry after it yet is replaced by the next
+  // one, so configurations between two packets never wait for a row.
+  assign config_merge = config_pending && config_attach && !config_taken;
+  assign header_ready = (header_action == ACTION_CONFIG) ? (!config_pending || config_attach || config_taken) :
+                        (head_free || !marker_needed);
+  assign header_accept = (state == STATE_IDLE) && header_valid && !flush && !hold && header_ready;
+  assign packet_new = header_accept && (header_action != ACTION_CONFIG);
+
+  // leaving the stream
+  // An early line cuts the row in progress. The rest of that row's packet
+  // is dropped once the row has been read, and so is a later packet read
+  // ahead, unless a restart packet was read after the cut one. A rejected
+  // restart drops its own packet, or a later one that is not a restart.
+  assign row_open = (state == STATE_RUNS) && !row_first && !(head_valid && head_row_start);
+  assign cut_here = cut && (packet_tag == cut_tag);
+  assign cut_later = cut && (packet_tag != cut_tag) && !packet_restart &&
+                     !(head_valid && head_restart && head_tag != cut_tag);
+  assign row_end = advance && (runs_left == 4'd0) && (cut_row || (cut_here && row_open));
+  assign drop = (cut_here && !row_open) || cut_later || row_end ||
+                (reject && !(packet_restart && packet_tag != head_tag));
+  assign stop = cut_here || cut_later || (reject && !(packet_restart && packet_tag != head_tag));
 
   assign consume = decide ? length : 7'd0;
-  assign packet_done = run_error || end_step;
+  assign packet_done = run_error || end_step || (drop && (state != STATE_IDLE));
   assign packet_error = run_error || (end_step && late);
 
   // entry to write
@@ -136,7 +173,9 @@ module segment_decoder
     write_entry = 1'b0;
     entry_kind = ENTRY_RUN;
     entry_field = field;
+    entry_tag = packet_tag;
     if (header_accept && marker_needed) begin
+      entry_tag = packet_tag + 2'd1;
       write_entry = 1'b1;
       entry_kind = ENTRY_SEQUENCE_ERROR;
     end else if (run_good) begin
@@ -155,6 +194,7 @@ module segment_decoder
       head_row_start <= 1'b0;
       head_restart <= 1'b0;
       head_config <= 1'b0;
+      head_tag <= '0;
       head_field <= '0;
     end else if (flush) begin
       head_valid <= 1'b0;
@@ -163,10 +203,16 @@ module segment_decoder
       head_kind <= entry_kind;
       head_row_start <= row_first;
       head_restart <= restart_attach;
-      head_config <= config_attach;
+      head_config <= config_attach && !config_taken;
+      head_tag <= entry_tag;
       head_field <= entry_field;
-    end else if (head_pop) begin
-      head_valid <= 1'b0;
+    end else begin
+      if (head_pop) begin
+        head_valid <= 1'b0;
+      end
+      if (config_taken) begin
+        head_config <= 1'b0;
+      end
     end
   end
 
@@ -179,13 +225,16 @@ module segment_decoder
       config_pending <= 1'b0;
       config_pending_enable <= 1'b1;
       config_pending_width <= 4'd15;
+      config_pending_stop <= 1'b0;
     end else if (flush) begin
       restart_attach <= 1'b0;
       config_attach <= 1'b0;
       config_pending <= 1'b0;
     end else begin
-      if (write_entry) begin
+      if (write_entry || drop) begin
         restart_attach <= 1'b0;
+      end
+      if (write_entry || config_taken) begin
         config_attach <= 1'b0;
       end
       if (header_accept && header_action == ACTION_ROWS && header_flag) begin
@@ -195,11 +244,33 @@ module segment_decoder
       if (config_taken) begin
         config_pending <= 1'b0;
       end
+
+      // a disable among merged configurations still leaves the step
       if (header_accept && header_action == ACTION_CONFIG) begin
         config_pending <= 1'b1;
         config_pending_enable <= header_flag;
         config_pending_width <= header_width;
+        config_pending_stop <= !header_flag || (config_merge && config_pending_stop);
         config_attach <= 1'b1;
+      end
+    end
+  end
+
+  // packet order, and the end of a cut row
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_tag <= '0;
+      packet_restart <= 1'b0;
+      cut_row <= 1'b0;
+    end else begin
+      if (packet_new) begin
+        packet_tag <= packet_tag + 2'd1;
+        packet_restart <= (header_action == ACTION_ROWS) && header_flag;
+      end
+      if (cut_here && row_open && !row_end) begin
+        cut_row <= 1'b1;
+      end else if (flush || drop || run_error || state != STATE_RUNS) begin
+        cut_row <= 1'b0;
       end
     end
   end
@@ -247,6 +318,9 @@ module segment_decoder
           end
         end
       endcase
+      if (drop) begin
+        state <= STATE_IDLE;
+      end
     end
   end
 

@@ -11,14 +11,20 @@ module slice_ctrl
   input  logic        head_row_start,
   input  logic        head_restart,
   input  logic        head_config,
+  input  logic [1:0]  head_tag,
   input  logic [8:0]  head_field,
   output logic        head_pop,
   input  logic [11:0] restart_row,
   input  logic        config_pending,
   input  logic        config_pending_enable,
   input  logic [3:0]  config_pending_width,
+  input  logic        config_pending_stop,
   output logic        config_taken,
   output logic        flush,
+  output logic        hold,
+  output logic        cut,
+  output logic [1:0]  cut_tag,
+  output logic        reject,
   input  logic        config_enable,
   input  logic [3:0]  config_width,
   output logic        issue,
@@ -56,7 +62,7 @@ module slice_ctrl
   logic [7:0]  since_line;
   logic [3:0]  previous_width;
   logic [3:0]  runs_left;
-  logic        flush_after_row;
+  logic [1:0]  issue_tag;
   logic        idle;
   logic        head_run;
   logic        head_error;
@@ -81,6 +87,7 @@ module slice_ctrl
   logic        entry_sequence;
   logic        entry_error;
   logic        entry_drop;
+  logic        entry_discard;
   logic        disable_now;
   logic        leave_step;
   logic        event_underrun;
@@ -109,7 +116,7 @@ module slice_ctrl
   assign config_taken = config_pending && (!head_valid || head_config);
   assign enabled_now = config_taken ? config_pending_enable : enabled;
   assign width_now = config_taken ? config_pending_width : width;
-  assign disable_now = config_taken && !config_pending_enable;
+  assign disable_now = config_taken && config_pending_stop;
 
   // judge a restart when its first entry reaches the head
   assign restart_new = idle && head_valid && head_restart && !pending;
@@ -136,14 +143,24 @@ module slice_ctrl
   assign underrun = (row_attempt || run_due) && !issue && !run_error && !run_sequence;
 
   // entries between rows
-  assign entry_sequence = idle && !line_event && head_sequence;
-  assign entry_error = idle && !line_event && head_error && !restart_dropped;
+  // Out of step, errors of packets read ahead are dropped without an event.
+  assign entry_sequence = idle && !line_event && head_sequence && in_step;
+  assign entry_error = idle && !line_event && head_error && !restart_dropped && (in_step || head_restart);
   assign entry_drop = idle && !line_event && head_run && !head_restart && !(head_row_start && in_step && !pending);
+  assign entry_discard = idle && !line_event && !in_step && !head_restart && (head_error || head_sequence);
 
-  assign head_pop = issue || run_error || run_sequence || entry_sequence || entry_error || entry_drop;
+  assign head_pop = issue || run_error || run_sequence || entry_sequence || entry_error || entry_drop ||
+                    entry_discard || restart_dropped;
 
   // leave the stream when out of step
-  assign flush = underrun || restart_dropped || (flush_after_row && idle && !issue_valid);
+  // An early line in step cuts the row in progress, whose packet the
+  // decoder drops once the row has been read. No header is taken in a
+  // cycle that may cut or reject the packet being read.
+  assign flush = underrun;
+  assign cut = early_stop && in_step;
+  assign cut_tag = issue_tag;
+  assign reject = restart_dropped;
+  assign hold = line_event || restart_dropped;
 
   assign event_underrun = underrun;
   assign event_decode = run_error || entry_error;
@@ -170,7 +187,6 @@ module slice_ctrl
       line_next <= '0;
       since_line <= 8'hff;
       previous_width <= '0;
-      flush_after_row <= 1'b0;
       status <= '0;
     end else begin
       status <= {event_restart, event_sequence, event_decode, event_underrun};
@@ -192,16 +208,12 @@ module slice_ctrl
       end else if (leave_step) begin
         in_step <= 1'b0;
       end
-      if (restart_taken && !(line_accept && restart_line)) begin
+      // A restart judged at its own line, early or not, does not wait.
+      if (restart_taken && !(line_event && restart_line)) begin
         pending <= 1'b1;
         pending_row <= restart_row;
       end else if (leave_step || (line_accept && restart_line)) begin
         pending <= 1'b0;
-      end
-      if (early_stop) begin
-        flush_after_row <= 1'b1;
-      end else if (flush) begin
-        flush_after_row <= 1'b0;
       end
 
       // configuration in stream order
@@ -226,6 +238,7 @@ module slice_ctrl
       run_word <= '0;
       run_first <= 1'b0;
       row_slot <= '0;
+      issue_tag <= '0;
     end else begin
       if (issue) begin
         issue_valid <= 1'b1;
@@ -243,6 +256,7 @@ module slice_ctrl
         runs_left <= width_now;
         run_word <= '0;
         row_slot <= line_next[5:0];
+        issue_tag <= head_tag;
       end else if (next_issue) begin
         runs_left <= runs_left - 4'd1;
         run_word <= run_word + 4'd1;
