@@ -258,10 +258,13 @@ A row is on time when the receiver has delivered the last word of its
 packet at least 256 ``clk_core`` cycles before the ``line_sync`` of its
 line. A row that is on time never underruns for lack of data.
 
-Lines must start at least ``8 * W`` cycles apart, counted between the edges
-that start them. A line that starts sooner (an early line) still advances the
-line number, but gives no ``pix_row_start`` and no pixels; the row in progress
-is output to its end, and the slice goes out of step.
+A line must start at least ``8 * W`` cycles after the last line that was not
+early, counted between the edges that start them. W is the width that the
+slice used for that line: the width of its row, or, for a line without a row,
+the width in force when the slice handled it (Configuration). A line that
+starts sooner (an early line) still advances the line number, but gives no
+``pix_row_start`` and no pixels; the row in progress is output to its end, and
+the slice goes out of step.
 
 In step and out of step
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,37 +272,47 @@ In step and out of step
 An enabled slice is either in step, when it outputs row n on line n, or out
 of step, when it blanks every line. It is out of step after reset.
 
-A row packet with the restart flag brings the slice into step. Its first
-row number R is judged when the slice reads its header. In step, R is
-accepted when it is the next row expected or lies up to 2,047 rows beyond
-it. Out of step, R is accepted when it is the number of the next line or
-lies up to 2,047 lines beyond it; before the first ``line_sync`` after reset
-the current line counts as 4,095, so rows 0 to 2,047 are accepted. An
-accepted restart makes the slice wait for line R, mark every history slot
-empty, and output the packet's rows on lines R, R + 1 and so on. Lines before
-R are blanked. A restart whose R lies behind is discarded with a sequence
-error, and the slice stays or goes out of step.
+A row packet with the restart flag brings the slice into step. In step, R is
+accepted when it is the next row expected or lies up to 2,047 rows beyond it.
+Out of step, R is accepted when it is the number of the next line or lies up
+to 2,047 lines beyond it; before the first ``line_sync`` after reset the
+current line counts as 4,095, so rows 0 to 2,047 are accepted. An accepted
+restart makes the slice wait for line R, mark every history slot empty, and
+output the packet's rows on lines R, R + 1 and so on. Lines before R are
+blanked. A restart whose R lies behind is discarded with a sequence error, and
+the slice stays or goes out of step. A restart packet whose first run is a
+decode error is judged like any other. Behind, it is a sequence error.
+Otherwise the slice raises restart accepted and the decode error in the same
+cycle, and stays out of step.
 
-A slice that has accepted a restart is out of step until line R, also where
-it was in step before. An early line before line R therefore raises no event
-and only advances the line number, and the restart still waits for line R.
-An early line R is a sequence error, and a second sequence error follows:
-the slice judges the waiting restart again in the first cycle after the
-early line in which no row is being issued, finds R behind, and discards the
-packet with the rest of its rows. Where no row is in progress that is the
-next cycle.
+A slice that has accepted a restart is out of step until line R, also where it
+was in step before. It still reads the row packets without the restart flag
+that follow, as in step, and outputs their rows after the restart's. An early
+line before line R therefore raises no event and only advances the line
+number, and the restart still waits for line R. An early line R is a sequence
+error, and a second sequence error follows: the slice judges the waiting
+restart again in the first cycle after the early line in which no row is being
+issued, finds R behind, and discards the packet with the rest of its rows.
+Where no row is in progress that is the next cycle.
 
 A slice in step goes out of step, and raises the event named, when:
 
 * a run's descriptor or error mask is not ready when its pixels are due
   (underrun); the rest of that line is blanked;
 * a row holds a decode error (decode error); that line is blanked from the
-  first run that cannot be decoded. A payload that ends early gives the
-  error on the first run that needs bits past its end. A payload that ends
-  late has all its rows output in full, and the error is raised on the line
-  of its last row, with the slice out of step from the next line;
-* a row packet without the restart flag has a first row number other than
-  the next row expected (sequence error); its rows are not output;
+  first run that cannot be decoded. The slice raises the error, and goes out
+  of step, when that run reaches the head of its run queue. For run j > 0 its
+  event is high in cycle n + 25 + 8j, as an underrun's would be. For a row's
+  first run it is raised as soon as the rows before it have been issued. That
+  can be before the row's line, and an early line after it then raises no
+  sequence error. A payload that ends early gives the error on the first run
+  that needs bits past its end. A payload that ends late has all its rows
+  output in full, and the error is raised on the line of its last row, with
+  the slice out of step from the next line;
+* a row packet without the restart flag has a first row number other than the
+  next row expected (sequence error); its rows are not output. The rows of
+  earlier packets are output, and the error is raised once the last of them
+  has been issued;
 * an early line comes (sequence error).
 
 Out of step, the slice discards the rest of the packet that holds the row that
@@ -357,17 +370,19 @@ decode error, bit 2 sequence error, bit 3 restart accepted. Several may be
 high in one cycle. Each event is high in the cycle after the slice decides
 it.
 
-A slice handles a line 24 cycles after the cluster samples its
-``line_sync`` at the edge that ends cycle n, in cycle n + 24, which is 21
-cycles after the slice samples its own ``line_sync``. An event that a line
-raises, such as an underrun for a row that is missing, is therefore high at
-the slice's ``status`` pins in cycle n + 25.
+A slice handles a line 24 cycles after the cluster samples its ``line_sync``
+at the edge that ends cycle n, in cycle n + 24, which is 21 cycles after the
+slice samples its own ``line_sync``. An event that a line raises, such as an
+underrun for a row that is missing, is therefore high at the slice's
+``status`` pins in cycle n + 25. An underrun at run j of a line is high 8j
+cycles later, in cycle n + 25 + 8j.
 
-The restart accepted event is raised in the cycle after the slice judges R.
-It judges R once the packet's first run reaches the head of its run queue
-while no row is being issued and no accepted restart waits, so the event is
-not tied to line R. For a packet that is on time it is raised no later than
-the cycle after the slice handles line R.
+The restart accepted event is raised in the cycle after the slice judges R. It
+judges R once the packet's first run reaches the head of its run queue while
+no row is being issued and no accepted restart waits, so the event is not tied
+to line R. A restart judged in the cycle in which a line is handled counts as
+accepted before that line. For a packet that is on time it is raised no later
+than the cycle after the slice handles line R.
 
 Cluster
 -------
@@ -600,12 +615,14 @@ No port takes a transfer while the logic behind it is in reset: a slice holds
 ``link_ready`` low, ``line_sync`` is ignored until the slices have left reset,
 and ``rx_frontend`` ignores ``rx_valid`` while its domain is in reset. In the
 functional mode a ``line_sync`` is taken from the fourth rising edge of
-``clk_core`` after ``rst_n`` rises, and a receiver word from the fourth rising
-edge of ``rx_clk`` after the reset of its domain ends. Earlier ones are
-ignored. A ``line_sync`` that is high at that fourth edge starts a line there,
-whether it rose before the edge or was held high through the reset. Modes
-gives the edges in test mode. Words before the first ``rx_frame`` after a
-reset are dropped without a frame error.
+``clk_core`` after ``rst_n`` rises. At the slice's own ports it is taken from
+the third edge after its ``rst_n`` rises, or from the fourth where its
+synchronizer takes the release one edge late, and in test mode from the first.
+A receiver word is taken from the fourth rising edge of ``rx_clk`` after the
+reset of its domain ends. Earlier ones are ignored. A ``line_sync`` that is
+high at that fourth edge starts a line there, whether it rose before the edge
+or was held high through the reset. Modes gives the edges in test mode. Words
+before the first ``rx_frame`` after a reset are dropped without a frame error.
 
 Modes
 ~~~~~
