@@ -733,11 +733,11 @@ and each must be seen at least once over the three sets:
        reset input rises
    * - ``reset_assertion``
      - Any other check on a flop while its own reset is asserted or falling
-   * - ``reset_of_clock``
-     - Any other check on a flop without reset, or in another reset domain
-       of the same clock, while a reset of that clock is asserted or
-       falling. The flops that such a reset clears change at any time
-       against the clock, as they do in the flop's own domain.
+   * - ``reset_unused``
+     - Any other check on a listed flop without reset, or in another reset
+       domain of the same clock, while a reset of that clock is asserted or
+       falling, where the flop's value is not used after that reset. The
+       list below gives each flop and its reason.
    * - ``sync_capture``
      - Setup or hold on ``D`` of the first flop of a two-stage
        synchronizer
@@ -751,9 +751,47 @@ and each must be seen at least once over the three sets:
        kit's model checks ``SCD`` whatever ``SCE`` is, and a flop with
        ``SCE`` low takes ``D``.
 
-The last two rows of that list go beyond the physical plan's classes,
-which did not foresee the kit's unconditional ``SCD`` check or resets of
-other domains on the same clock. Any other violation fails the run. The
+The rows ``reset_unused`` and ``idle_scan_input`` go beyond the physical
+plan's classes, which did not foresee the kit's unconditional ``SCD`` check
+or resets of other domains on the same clock. A reset synchronizer's two
+flops are cleared by its own input, so their checks while it is low are
+``reset_assertion``. ``reset_unused`` excuses only these flops, each for
+the reset named, and only while that reset is asserted or falling:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Flops
+     - Reset
+     - Why the value is not used after the reset
+   * - Clock gates of the slice (``clockgate$*``)
+     - ``rst_n``
+     - The latch follows the enable in every low phase of the clock, so it
+       keeps nothing of the reset, and every register that it clocks is
+       held in reset meanwhile.
+   * - Clock gates of the cluster (``clockgate$*``)
+     - ``rst_n``
+     - The latch keeps nothing of the reset, and the registers that it
+       clocks are held in reset or hold data that a valid bit qualifies.
+   * - ``u_link_tx`` link data words (``u_buffer.link_data``)
+     - ``rst_n``
+     - The slice takes the word only with ``link_valid``, which ``rst_n``
+       clears.
+   * - ``u_link_tx`` prefetch buffer entries (``u_buffer.entry``)
+     - ``rst_n``
+     - An entry is read only between the write and read positions, which
+       ``rst_n`` clears.
+   * - ``u_link_tx`` read data (``data_word``)
+     - ``rst_n``
+     - The word is pushed into a buffer only with ``data_valid``, which
+       ``rst_n`` clears.
+
+No flop is listed for ``rx_rst_n``: the status flags, which keep their
+value through it, and every other ``clk_core`` flop outside the receive
+reset domain must meet their checks while it is low. ``make
+gate-sim-classes`` lists the events of every class by register in
+``build/gatesim/classes_by_flop.tsv``. Any other violation fails the run. The
 planted fault (``make gate-sim-fault``) raises the setup limit on ``D`` of
 ``u_dose_pipe.north_stage[12]``, a flop outside every class whose ``D``
 changes in every cycle, to 7.66 ns, 90% of the period, in a copy of the

@@ -13,12 +13,35 @@ TIE = re.compile(r"^sg13g2_tie(hi|lo)")
 FLOP = re.compile(r"^sg13g2_(s?dfr|dfrbp|sdfbb|dfrbpq|sdfrbp|dllr|dlhr|dlhq|dllrq|dlhrq)")
 RESET_SYNC_FLOPS = ("sync_meta", "sync_q")
 
+# Reset synchronizers that rst_n alone clears; the others also take rx_rst_n.
+RST_N_DOMAINS = re.compile(r"^(u_core_reset_sync|u_rx_reset_ctrl\.u_domain_sync|u_reset_sync)$")
+
+# Flops and memory pins without a reset of their own, or in another reset
+# domain of their clock, whose value is not used after that reset. Each
+# pattern is matched against the instance's path within its level, and
+# holds for the resets named.
+RESET_UNUSED = [
+    ("slice", r"clockgate\$", ("rst_n",),
+     "clock gate: its latch follows the enable in every low phase of the clock, so it keeps nothing of the "
+     "reset, and every register that it clocks is held in reset meanwhile"),
+    ("cluster", r"clockgate\$", ("rst_n",),
+     "clock gate: its latch follows the enable in every low phase of the clock, so it keeps nothing of the "
+     "reset, and the registers that it clocks are held in reset or hold data that a valid bit qualifies"),
+    ("cluster", r"u_link_tx\.g_port\[\d\]\.g_link\[\d\]\.u_buffer\.link_data\[", ("rst_n",),
+     "link data word without reset: the slice takes it only with link_valid, which rst_n clears"),
+    ("cluster", r"u_link_tx\.g_port\[\d\]\.g_link\[\d\]\.u_buffer\.entry\[", ("rst_n",),
+     "prefetch buffer entry without reset: read only between the write and read positions, which rst_n "
+     "clears"),
+    ("cluster", r"u_link_tx\.g_port\[\d\]\.data_word\[", ("rst_n",),
+     "receive SRAM read data without reset: pushed into a buffer only with data_valid, which rst_n clears"),
+]
+
 # Expected classes, in the order in which a violation is offered to them.
 CLASSES = [
     ("reset_release", "recovery or removal at a reset synchronizer's flop as its reset input is released"),
     ("reset_assertion", "a data or clock check while the flop's own reset is asserted or falling"),
-    ("reset_of_clock", "a data or clock check on a flop without reset, or in another reset domain of the same "
-                       "clock, while a reset of that clock is asserted or falling"),
+    ("reset_unused", "a data or clock check on a listed flop whose value is not used after a reset of its clock, "
+                     "while that reset is asserted or falling"),
     ("sync_capture", "setup or hold on D of the first flop of a two-stage synchronizer"),
     ("test_mode_capture", "a receive boundary flop in test mode, clocked by clk_core while the receiver "
                           "launches on rx_clk"),
@@ -230,6 +253,14 @@ class Events:
         return None
 
 
+def unused_after(level, instance, reset):
+    """The listed entry that excuses a flop for this reset, or None."""
+    for entry_level, pattern, resets, reason in RESET_UNUSED:
+        if entry_level == level and reset in resets and re.match(pattern, instance):
+            return reason
+    return None
+
+
 # Classification
 class Classifier:
     """Offers each violation to the expected classes in turn."""
@@ -270,6 +301,7 @@ class Classifier:
         check = violation["check"]
         prefix = scope["events"]
         times = (violation["reference"], violation["event"])
+        violation["reset"] = ""
 
         # reset release at a reset synchronizer
         sync = level.reset_sync_flop(instance)
@@ -285,11 +317,19 @@ class Classifier:
                 clock_key = f"{instance}:{pin[0]}"
             clock = level.clock.get(clock_key)
             own = level.domain.get(instance)
+
+            # a reset synchronizer's flops are cleared by its own input
+            if sync:
+                own = sync
             if own in level.reset_syncs and any(self.in_reset(prefix, own, time) for time in times):
                 return "reset_assertion"
             domains = self.domains_by_clock[scope["level"]].get(clock, set())
-            if any(self.in_reset(prefix, domain, time) for domain in domains for time in times):
-                return "reset_of_clock"
+            asserted = {domain for domain in domains for time in times if self.in_reset(prefix, domain, time)}
+            if asserted:
+                reset = "rst_n" if any(RST_N_DOMAINS.match(domain) for domain in asserted) else "rx_rst_n"
+                violation["reset"] = reset
+                if unused_after(scope["level"], instance, reset):
+                    return "reset_unused"
 
         # first flop of a synchronizer
         if check in ("setup", "hold") and pin == "D" and level.sync_first_flop(instance):

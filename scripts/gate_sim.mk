@@ -56,10 +56,11 @@ gate-sim-fault:
 	$(call gate_sim,slow,max,8.5106,design.json,$(GATE_SDF),$(GATE_SLICE_RUN),$(GATE_CLUSTER_RUN),$(GATE_WORK)/fault/runs,\
 	  --runs workload --cluster-sdf $(GATE_WORK)/fault/cluster_slow.sdf --expect-unexpected '$(GATE_FAULT_FLOP)')
 
-# Each expected class must match at least one event over the three sets.
+# Each expected class must match at least one event over the three sets, and
+# the events of each class are listed by register.
 gate-sim-classes:
 	python3 scripts/gate_classes.py $(GATE_WORK)/slow/summary.json $(GATE_WORK)/fast/summary.json \
-	  $(GATE_WORK)/slow_130/summary.json
+	  $(GATE_WORK)/slow_130/summary.json --by-flop $(GATE_WORK)/classes_by_flop.tsv
 
 # The whole timed simulation: delays, sample times, the three sets, their
 # classes, the fault, the timed scan shift and the glitch power of both

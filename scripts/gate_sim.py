@@ -338,7 +338,8 @@ def main():
                 f"running again with {len(pins)} pins watched")
             second = simulate(arguments, run["name"] + "_pins", run["plusargs"], work, pins, sdf_files)
             second_text, _, second_violations, second_problems = judge(arguments, second, classifier_inputs, listed)
-            if [dict(violation) for violation in second_violations] != [dict(violation) for violation in violations]:
+            if ([dict(violation, reset="") for violation in second_violations]
+                    != [dict(violation, reset="") for violation in violations]):
                 problems.append("the second run's violations differ from the first's")
             problems += second_problems
             rows, ambiguous = classify_run(second_text, violations, classifier_inputs,
@@ -406,11 +407,12 @@ def main():
 def folder_table(folder, rows):
     path = folder / "classes.tsv"
     with open(path, "w") as table:
-        table.write("time_ps\tscope\tinstance\tcell\tcheck\tpin\tlimit_ps\tshort_ps\tclass\n")
+        table.write("time_ps\tscope\tinstance\tcell\tcheck\tpin\tlimit_ps\tshort_ps\treset\tclass\n")
         for violation, pin, name in rows:
             table.write("\t".join(str(value) for value in (
                 violation["time"], violation["scope"], violation["instance"], violation["cell"], violation["check"],
-                pin or "", violation["limit"], violation["short"], name or "unexpected")) + "\n")
+                pin or "", violation["limit"], violation["short"], violation.get("reset", ""),
+                name or "unexpected")) + "\n")
     return path
 
 
