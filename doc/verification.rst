@@ -215,8 +215,9 @@ Verilator, and each prints ``FIGURE cycles``.
      - The bench's own rows: width one at 8 cycles a line with copy up at 1
        and 2, width-one raw rows on one stripe, width two on all stripes,
        restarts one to three rows ahead while in step, and widening and
-       narrowing in step
-     - History, Configuration
+       narrowing in step. Then the cut rows and restarts of
+       ``cut_restart_cluster``, given under Cut rows and restarts
+     - History, Configuration, In step and out of step
      - 3, 6, 7, 11
    * - ``+test=case_resets +seed=1``
      - Case ``reset_traffic`` with ``rx_rst_n`` alone in its first third and
@@ -270,7 +271,8 @@ Verilator, and each prints ``FIGURE cycles``.
        packet with the wrong first row, a decode error, restarts ahead and
        behind while in step, a disabled slice fed row packets, and the four
        early lines while a restart waits, given under The single slice. Then
-       the early lines and configurations given under Faults of release 1.5
+       the early lines and configurations given under Faults of release 1.5,
+       and the cut rows and restarts of ``cut_restart``
      - Line timing, In step and out of step, Status events, Configuration,
        Resets
      - 12
@@ -461,6 +463,51 @@ mended RTL.
 In the timed gate simulation ``clear_reset`` also puts the fall inside the
 setup and hold window of the status flags, which on release 1.5's netlist
 fails its timing checks.
+
+Cut rows and restarts
+---------------------
+
+An early line in step cuts the row in progress. The slice must output that
+row to its end, skip the rest of its packet and every packet without the
+restart flag after it, and judge a restart that it has read ahead as out of
+step (specification, In step and out of step). A restart of one row is the
+one case in which the slice may already have read the next packet when it
+judges the restart again after an early line R. Two runs check these
+rules. ``+test=NAME`` selects each one alone, and they also follow
+``slice_pins`` and ``corners``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Specification
+   * - ``cut_restart``
+     - The single slice at width four on lines 32 cycles apart. Eight times,
+       a restart of two rows, a packet of seven rows and, every second time,
+       a packet of one row are queued, and an early line comes 1 to 7 cycles
+       after the first, fourth or last of the seven rows, before the slice
+       has read that row's last runs. The row must come out whole, the early
+       line's sequence error must be the only event, and the next restart,
+       for the second line after the early one, must be accepted in time
+       and bring its rows out. Because the trials hold two or three packets,
+       the cut packet takes every place modulo four in the stream. Then, at
+       width one, a restart of one row for line R is queued directly ahead
+       of a restart of two rows for R + 1, and line R comes 1, 4 or 7
+       cycles early. Both sequence errors must come, and the rows of the
+       second restart must come out on R + 1 and R + 2.
+     - In step and out of step, Status events
+   * - ``cut_restart_cluster``
+     - The same on all four stripes through the receiver, with packets of
+       four rows, the next restart for the fourth line after the early one
+       so that the receiver keeps up with the rows that are skipped, and
+       early lines 2 to 7 cycles after the line before, since the cluster
+       starts a line only where ``line_sync`` rises. Every packet must be on
+       time, every line of every stripe is compared, the first early line's
+       flags must be set 27 cycles after it, and the underrun flag must
+       first rise for the line after the last rows.
+     - In step and out of step, Status flags
 
 Line starts at a rising edge
 ----------------------------

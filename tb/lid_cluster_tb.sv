@@ -2108,6 +2108,146 @@ module lid_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Cut rows and restarts on the stripes
+
+  // Raise an early line offset cycles after line n, and return its number.
+  task automatic early_after(int n, int offset, output int early);
+    while (lines_issued <= n) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(offset - 1);
+    line_early = 1'b1;
+    wait (!line_early);
+    early = lines_issued - 1;
+    if (early != n + 1 || line_cycle[early] - line_cycle[n] >= 8 * coder.width[0]) begin
+      fail($sformatf("line %0d after line %0d is not early (%0d cycles)", early, n,
+                     line_cycle[early] - line_cycle[n]));
+    end
+  endtask
+
+  // Fail for each packet from first on whose rows are not on time.
+  function automatic void check_on_time(int first, string what);
+    for (int p = first; p < packet_count; p++) begin
+      if (!packet_on_time(p)) begin
+        fail($sformatf("%s: packet for line %0d of stripe %0d is not on time", what, packet_first_row[p],
+                       packet_stripe[p]));
+      end
+    end
+  endfunction
+
+  // After a clear, the first underrun flag must come from the line with no
+  // row, so no earlier line underran.
+  task automatic expect_first_underrun(int line, string what);
+    expect_status(8'h8f, LINE_FLAG_LATENCY + 40, what);
+    if (flag_rise_cycle[7] != line_cycle[line] + LINE_FLAG_LATENCY) begin
+      fail($sformatf("STATUS %s: underrun flag set %0d cycles after line %0d, expected %0d", what,
+                     flag_rise_cycle[7] - line_cycle[line], line, LINE_FLAG_LATENCY));
+    end
+  endtask
+
+  // Early lines in step on every stripe, at width four on lines 32 cycles
+  // apart. Each trial is a restart of two rows and a packet of four, with a
+  // packet of one row after it in odd trials. The early line cuts the
+  // first, second or last of the four rows, and the next trial's restart is
+  // for the fourth line after the early one, so that the receiver keeps up
+  // with the rows that are discarded. Then one-row restarts for an early
+  // line R at width one, each with the next restart read ahead. The
+  // cluster's line_sync needs a low cycle before each line, so the early
+  // lines come 2 to 7 cycles after the line before.
+  task automatic run_cut_restart_cluster();
+    int widths[STRIPES];
+    int depths[STRIPES];
+    bit enables[STRIPES];
+    int cut_index[3] = '{0, 1, 3};
+    int offsets[3] = '{2, 4, 7};
+    int restart_row[9];
+    int cut[8];
+    int row;
+    int early;
+    int first_packet;
+    widths = '{4, 4, 4, 4};
+    depths = '{64, 64, 64, 64};
+    enables = '{1, 1, 1, 1};
+
+    // Every run has a ranked error mask, so that no row is blank.
+    run_mix = 3;
+    start_lines(32, widths, depths, enables, 1'b0);
+    clear_status("the runs before");
+
+    // queue every trial, each kind of packet on all stripes in turn
+    first_packet = packet_count;
+    row = on_time_line() + 2;
+    for (int trial = 0; trial < 8; trial++) begin
+      restart_row[trial] = row;
+      cut[trial] = row + 2 + cut_index[trial % 3];
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, row, 2, 1'b1);
+      end
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, row + 2, 4, 1'b0);
+      end
+      if (trial % 2 == 1) begin
+        for (int s = 0; s < STRIPES; s++) begin
+          send_row_packet(s, row + 6, 1, 1'b0);
+        end
+      end
+      for (int s = 0; s < STRIPES; s++) begin
+        set_line_blank(s, cut[trial] + 1, 0);
+        for (int n = cut[trial] + 2; n <= row + 6; n++) begin
+          set_line_blank(s, n, 4);
+        end
+      end
+      row = cut[trial] + 5;
+    end
+    restart_row[8] = row;
+    for (int s = 0; s < STRIPES; s++) begin
+      send_row_packet(s, row, 2, 1'b1);
+    end
+    check_on_time(first_packet, "cut rows");
+
+    // raise the early lines, and time the sequence errors of the first
+    for (int trial = 0; trial < 8; trial++) begin
+      early_after(cut[trial], 2 + (5 * trial) % 6, early);
+      $display("%t cut_restart_cluster: early line %0d cycles after row %0d (row %0d of its packet), restart for line %0d",
+               $realtime, line_cycle[early] - line_cycle[cut[trial]], cut[trial], cut_index[trial % 3] + 1,
+               restart_row[trial + 1]);
+      if (trial == 0) begin
+        expect_line_flags(8'h0f, early, "sequence error by an early line that cuts a row");
+      end
+    end
+    wait_line_out(row + 2);
+    expect_first_underrun(row + 2, "underrun after the last restart's rows");
+    clear_status("the cut rows");
+
+    // one-row restarts for an early line R, with the next restart read ahead
+    widths = '{1, 1, 1, 1};
+    start_lines(32, widths, depths, enables, 1'b0);
+    first_packet = packet_count;
+    row = on_time_line() + 1;
+    for (int i = 0; i < 3; i++) begin
+      for (int s = 0; s < STRIPES; s++) begin
+        send_row_packet(s, row + 4 * i + 1, 1, 1'b1);
+        send_row_packet(s, row + 4 * i + 2, 2, 1'b1);
+        set_line_blank(s, row + 4 * i + 1, 0);
+      end
+    end
+    check_on_time(first_packet, "one-row restarts");
+    for (int i = 0; i < 3; i++) begin
+      early_after(row + 4 * i, offsets[i], early);
+      $display("%t cut_restart_cluster: one-row restart for line %0d, line early %0d cycles after the line before",
+               $realtime, early, line_cycle[early] - line_cycle[early - 1]);
+      if (i == 0) begin
+        expect_line_flags(8'h0f, early, "sequence errors by an early line R of a one-row restart");
+      end
+    end
+    wait_line_out(row + 12);
+    expect_first_underrun(row + 12, "underrun after the last one-row restart's rows");
+    clear_status("the one-row restarts");
+    run_mix = 0;
+    drain_lines();
+  endtask
+
+  // ------------------------------------------------------------------
   // Cases with resets in their traffic
 
   task automatic run_case_resets(string name);
@@ -3796,6 +3936,122 @@ module lid_cluster_tb;
              events_checked);
   endtask
 
+  // Width four on lines 32 cycles apart. Each trial is a restart of two
+  // rows and a packet of seven, with a packet of one row after it in odd
+  // trials. An early line comes 1 to 7 cycles after the line of the first,
+  // fourth or last of the seven rows, while the slice has not yet read the
+  // last runs of that row. The row must come out whole and without an
+  // underrun, the rest of its packet and the packet after it are discarded,
+  // and the next trial's restart, for the second line after the early one,
+  // must bring its rows out. Trials of two and three packets alternate, so
+  // that the cut packet's count from reset takes every value modulo four.
+  task automatic cut_restart_rows();
+    int     cut_index[3] = '{0, 3, 6};
+    int     restart_row[9];
+    int     accepted[9];
+    int     cut[8];
+    int     offset[8];
+    int     row;
+    longint at;
+    longint cut_at;
+    single_config(1'b1, 4, 64);
+    single_fill_width = 4;
+    row = single_lines;
+    at = cycle + 100;
+
+    // queue every trial and plan its lines
+    for (int trial = 0; trial < 8; trial++) begin
+      restart_row[trial] = row;
+      cut[trial] = row + 2 + cut_index[trial % 3];
+      offset[trial] = 1 + (3 * trial) % 7;
+      single_rows(row, 2, 1'b1);
+      accepted[trial] = event_bit.size() - 1;
+      single_rows(row + 2, 7, 1'b0);
+      if (trial % 2 == 1) begin
+        single_rows(row + 9, 1, 1'b0);
+      end
+      single_blank(cut[trial] + 2, row + 8 + trial % 2, 4);
+      single_lines_at(at, 32, cut[trial] - row + 1);
+      cut_at = at + 32 * (cut[trial] - row);
+      single_line_at(cut_at + offset[trial], 1'b1);
+      single_line_at(cut_at + 32);
+      expect_line_event(2, cut[trial] + 1, $sformatf("early line after row %0d", cut[trial]));
+      row = cut[trial] + 3;
+      at = cut_at + 64;
+    end
+
+    // last restart, and the underrun after its rows
+    restart_row[8] = row;
+    single_rows(row, 2, 1'b1);
+    accepted[8] = event_bit.size() - 1;
+    single_lines_at(at, 32, 3);
+    expect_line_event(0, row + 2, "no row after the last restart");
+
+    for (int trial = 0; trial < 8; trial++) begin
+      int next;
+      next = trial + 1;
+      single_wait_out(restart_row[next] + 1);
+      $display("%t cut_restart: early line %0d cycles after row %0d (row %0d of its packet), restart for line %0d %s",
+               $realtime, offset[trial], cut[trial], cut_index[trial % 3] + 1, restart_row[next],
+               !event_seen[accepted[next]] ? "not accepted" :
+               $sformatf("accepted %0d cycles before its line was handled",
+                         single_line_cycle[restart_row[next]] + SLICE_EVENT_LATENCY - 1 - event_met[accepted[next]]));
+    end
+    single_wait_out(row + 2);
+  endtask
+
+  // Width one on lines 32 cycles apart. A restart of one row for line R
+  // and a restart of two rows for R + 1 are queued together, so that the
+  // slice has read the second when line R comes early and the first is
+  // judged again. Both sequence errors must come, and the second restart
+  // must bring its rows out on R + 1 and R + 2.
+  task automatic cut_restart_single_run();
+    int     offsets[3] = '{1, 4, 7};
+    int     row;
+    longint at;
+    longint early_event;
+    single_config(1'b1, 1, 64);
+    single_fill_width = 1;
+    row = single_lines;
+    at = cycle + 100;
+    foreach (offsets[i]) begin
+      single_rows(row + 1, 1, 1'b1);
+      single_rows(row + 2, 2, 1'b1);
+      single_line_at(at);
+      single_line_at(at + offsets[i], 1'b1);
+      single_lines_at(at + 32, 32, 2);
+      early_event = at + offsets[i] + SLICE_EVENT_LATENCY;
+      expect_line_event(2, row + 1, "early line R of a one-row restart");
+      expect_event(2, early_event + 1, -1, early_event + 1, "one-row restart judged again");
+      row += 4;
+      at += 96;
+    end
+    single_line_at(at);
+    expect_line_event(0, row, "no row after the last restart");
+    for (int i = 0; i < 3; i++) begin
+      single_wait_out(row - 4 * (2 - i) - 1);
+      $display("%t cut_restart: one-row restart for line %0d, line early %0d cycles after the line before",
+               $realtime, row - 4 * (3 - i) + 1, offsets[i]);
+    end
+    single_wait_out(row);
+  endtask
+
+  // Early lines that cut a row with runs still to read, and a one-row
+  // restart judged again with the next restart read ahead. Every run has
+  // a ranked error mask, so that no row is blank and every packet has a
+  // known length.
+  task automatic run_cut_restart();
+    single_reset(1'b0);
+    wait_cycles(4);
+    single_coder.run_mix = 3;
+    cut_restart_rows();
+    cut_restart_single_run();
+    single_coder.run_mix = 0;
+    wait_cycles(40);
+    $display("%t cut_restart: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -3843,7 +4099,14 @@ module lid_cluster_tb;
         run_clear_reset();
       end
       "sweep": run_sweep();
-      "corners": run_corners();
+      "corners": begin
+        run_corners();
+        run_cut_restart_cluster();
+      end
+      "cut_restart_cluster": begin
+        core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+        run_cut_restart_cluster();
+      end
       "edges": run_edges();
       "test_mode": run_test_mode();
       "same_cycle_clear": run_same_cycle_clear();
@@ -3853,11 +4116,13 @@ module lid_cluster_tb;
         run_config_order();
         run_config_burst();
         run_early_line_restart();
+        run_cut_restart();
       end
       "early_restart": run_early_restart();
       "config_order": run_config_order();
       "config_burst": run_config_burst();
       "early_line_restart": run_early_line_restart();
+      "cut_restart": run_cut_restart();
       "clear_reset": run_clear_reset();
       "case_resets": begin
         string name;
