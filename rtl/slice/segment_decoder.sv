@@ -72,6 +72,7 @@ module segment_decoder
   logic        marker_needed;
   logic        header_ready;
   logic        restart_attach;
+  logic [11:0] attach_row;
   logic        config_attach;
   logic        write_entry;
   logic [1:0]  entry_kind;
@@ -196,6 +197,7 @@ module segment_decoder
       head_config <= 1'b0;
       head_tag <= '0;
       head_field <= '0;
+      restart_row <= '0;
     end else if (flush) begin
       head_valid <= 1'b0;
     end else if (write_entry) begin
@@ -206,6 +208,7 @@ module segment_decoder
       head_config <= config_attach && !config_taken;
       head_tag <= entry_tag;
       head_field <= entry_field;
+      restart_row <= attach_row;
     end else begin
       if (head_pop) begin
         head_valid <= 1'b0;
@@ -217,9 +220,11 @@ module segment_decoder
   end
 
   // restart and configuration waiting for the next entry
+  // A restart's first row travels with its entry, since the header of the
+  // next restart may be read while that entry still waits at the head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart_row <= '0;
+      attach_row <= '0;
       restart_attach <= 1'b0;
       config_attach <= 1'b0;
       config_pending <= 1'b0;
@@ -238,7 +243,7 @@ module segment_decoder
         config_attach <= 1'b0;
       end
       if (header_accept && header_action == ACTION_ROWS && header_flag) begin
-        restart_row <= header_row;
+        attach_row <= header_row;
         restart_attach <= 1'b1;
       end
       if (config_taken) begin
