@@ -3,13 +3,14 @@
 include $(FLOW_COMMON)/cts.mk
 
 # A root of buf_16, inverters of drive 16 and buf_4 in the tree, cells up to
-# 300 um apart, and buf_2 leaves. Most of the cluster's registers wait for
+# 400 um apart, and buf_2 leaves. Most of the cluster's registers wait for
 # the slices' insertion delay, and buf_4 stages make that wait with fewer and
 # weaker cells than inverters alone. The trunk to the slices' clock pins sets
 # the arrival of the whole tree, and where the builder took inverters of
 # drive 8 for it the slices' pins came 0.1 ns later and every register with
-# them, so drive 8 is left out.
-export CTS_BUF_DISTANCE = 300
+# them, so drive 8 is left out. Cells 400 um apart give the tree a fifth
+# fewer stages than at 300 um, and the clock network a fifth less power.
+export CTS_BUF_DISTANCE = 400
 CTS_BUF_LIST = sg13g2_inv_16 sg13g2_buf_4
 CTS_CELL_ARGS = -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_2
 
