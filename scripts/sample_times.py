@@ -508,12 +508,13 @@ def listed_checks(bench_text, results, problems):
         test_delay, margins=margins)
 
     add("handshake_clear_against_rx_rst_n",
-        ["acted = flag_fall_time[6] > queued && flag_fall_time[6] < reset_fall_time;",
+        ["acted = flag_fall_time[6] > queued && flag_fall_time[6] < reset_fall_time + 3.0 * period_ns;",
          "handshake: header error flag %b after rx_rst_n, clear %s"],
-        "run_sweep handshake trials: the bench calls the clear acted when status[6] falls at the pin before "
-        "rx_rst_n falls, and the design acts when the rx_rst_n clear of u_rx_ctrl.clear_pulse reaches the "
-        "status flops after their next edge; a fall between that edge's clock arrival less this delay and "
-        "the status output's arrival is judged lost while the flag was cleared",
+        "run_sweep handshake trials: the bench calls the clear acted when status[6] falls at the pin less than "
+        "three periods after rx_rst_n falls. The fall reaches u_rx_ctrl.u_receive_sync after this delay, and "
+        "a clear may act up to the third edge after the fall where the synchronizer takes the fall one edge "
+        "late; the flag then reaches the pin after three periods only where the status output's arrival and "
+        "this delay add up to more than a period (window below)",
         0.0, "handshake: header error flag %b after rx_rst_n, clear %s",
         delays("receive_assert_clear"),
         nominal=delays("receive_assert_clear", derate="none"),
@@ -613,7 +614,7 @@ def listed_checks(bench_text, results, problems):
         report_checks, _ = sessions["ocv"]
         flag = next((check for check in report_checks["outputs_max"] if check["endpoint"] == "status[6]"), None)
         clear = [check for check in report_checks["receive_assert_clear_max"]
-                 if check["endpoint"].startswith("u_status_regs.status[6]")]
+                 if check["endpoint"].startswith("u_rx_ctrl.u_receive_sync.sync_meta")]
         if flag is None or not clear:
             problems.append(f"{label}: no path to status[6] for the handshake window")
             continue
@@ -621,8 +622,10 @@ def listed_checks(bench_text, results, problems):
         latency = ns(flag["source_clock_path"][-1]["arrival"] - port)
         arrival = ns(flag["data_arrival_time"] - port)
         delay = ns(clear[0]["data_arrival_time"] - clear[0]["source_path"][0]["arrival"])
+        period = GRADES[label.split("_")[-1]]["period"]
         windows[label] = {"status6_arrival_ns": round(arrival, 4), "status6_clock_latency_ns": round(latency, 4),
-                          "clear_delay_ns": round(delay, 4), "window_ns": round(arrival - latency + delay, 4)}
+                          "clear_delay_ns": round(delay, 4),
+                          "window_ns": round(max(0.0, arrival + delay - period), 4)}
     next(check for check in checks if check["name"] == "handshake_clear_against_rx_rst_n")["window"] = windows
     return checks
 

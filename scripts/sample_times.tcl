@@ -90,7 +90,7 @@ set cleared_outputs [get_ports {pix_data* pix_row_start* status*}]
 set lane_pins [get_pins {u_rx_phy/lane_en*}]
 set receiver_reset_pin [get_pins u_rx_phy/rx_reset]
 set status_data [get_pins {u_status_regs.*/D}]
-set clear_pulse [get_pins {u_rx_ctrl.clear_pulse*/Q}]
+set receive_sync [get_pins {u_rx_ctrl.u_receive_sync.sync_meta*/D}]
 set receive_sync_clears [get_pins {u_core_receive_reset_sync.*/RESET_B}]
 
 foreach side {max min} {
@@ -104,8 +104,7 @@ foreach side {max min} {
   write_paths receive_assert_lanes_$side -fall_from [get_ports rx_rst_n] -to $lane_pins -path_delay $side
   write_paths receive_assert_receiver_reset_$side -fall_from [get_ports rx_rst_n] -to $receiver_reset_pin \
     -path_delay $side
-  write_paths receive_assert_clear_$side -fall_from [get_ports rx_rst_n] -through $clear_pulse \
-    -to $status_data -path_delay $side
+  write_paths receive_assert_clear_$side -fall_from [get_ports rx_rst_n] -to $receive_sync -path_delay $side
 
   # release either reset at the receive synchronizer
   write_paths release_receive_sync_$side -rise_from $reset_ports -to $receive_sync_clears -path_delay $side
