@@ -579,6 +579,17 @@ def listed_checks(bench_text, results, problems):
              "the clk_core arrival there: the shift of the crossing against the zero-delay relation. Each trial "
              "still checks the flags against the offset that it met.")
 
+    add("clear_reset_edge",
+        ["the clear's edge is at %0.3f ns"],
+        "clear_reset: the second clear of a trial acts at the edge that the first clear, at the same phase of "
+        "rx_clk against clk_core, predicts; the two requests toggle one up and one down, and where the "
+        "request's arrival at its synchronizer lies as close to a clk_core edge as its rise and fall delays "
+        "differ, one toggle is taken an edge later than the other",
+        0.0, "clear_reset: flag %0d cleared at %0.3f ns, the clear's edge is at %0.3f ns",
+        shifts,
+        note="The delay is the shift of the crossing against the zero-delay relation, as for the same-cycle "
+             "clear. Each trial still requires every flag that was set to clear at one edge.")
+
     # receiver word in test mode
     # The word meets the edge before the one that the bench aims at where the
     # boundary flops' clock arrives later than the word's launch after it.
