@@ -408,8 +408,10 @@ levels with no packets and no ``line_sync`` (its README gives the method).
 Faults of release 1.5
 ---------------------
 
-Five faults of release 1.5's RTL are mended after it, four in the slice and
-one in the cluster's receive control. Each has a run of its own, which
+Six faults of release 1.5's RTL are mended after it, five in the slice and
+one in the cluster's receive control. The runs below check five of them,
+and the one-row restarts of ``cut_restart`` and ``cut_restart_cluster``
+(Cut rows and restarts) the sixth. Each has a run of its own, which
 ``+test=NAME`` selects alone. Sign-off takes twelve runs at most, so the
 four slice runs also follow ``slice_pins`` and the cluster's follows
 ``status``. Each run fails on the RTL of release 1.5 and passes on the
@@ -460,9 +462,10 @@ mended RTL.
        outcome must be seen at least four times.
      - Resets, Status flags
 
-In the timed gate simulation ``clear_reset`` also puts the fall inside the
-setup and hold window of the status flags, which on release 1.5's netlist
-fails its timing checks.
+In the timed gate simulation ``clear_reset`` also puts the fall next to the
+edge at which the clear acts. On release 1.5's netlist at slow the flags
+were then cleared in part (``flags 00100000 after 01101111``), with no
+timing check violated.
 
 Cut rows and restarts
 ---------------------
@@ -833,6 +836,11 @@ the reset named, and only while that reset is asserted or falling:
      - ``rst_n``
      - The word is pushed into a buffer only with ``data_valid``, which
        ``rst_n`` clears.
+   * - ``u_rxbuf_queues`` write address and data (``sram_write_address``,
+       ``sram_write_data``)
+     - ``rst_n``
+     - The receive SRAM takes them only with ``sram_write_enable``, which
+       ``rst_n`` clears.
 
 No flop is listed for ``rx_rst_n``: the status flags, which keep their
 value through it, and every other ``clk_core`` flop outside the receive
@@ -862,36 +870,46 @@ Any other error fails the run.
      - Delay of the netlist, slow / fast
    * - ``lane enables ... just after rx_rst_n fell``
      - 10 ps from the ``rx_rst_n`` fall to the lane enables
-     - 2.75 to 3.17 ns / 1.10 to 1.26 ns
+     - 2.60 to 3.17 ns / 1.04 to 1.25 ns
    * - ``pixel outputs ... not 0 in reset``, ``status ... not 0 in reset``
      - 0 at the first falling edge after ``rst_n`` falls, which may come at
        once
-     - 5.12 to 7.28 ns / 1.80 to 2.77 ns
+     - 3.90 to 5.67 ns / 1.52 to 2.20 ns
    * - ``single slice outputs ... in reset``
      - the same for the bench's own slice
-     - 2.35 to 3.19 ns / 0.90 to 1.19 ns
+     - 2.38 to 3.37 ns / 0.92 to 1.26 ns
    * - ``handshake: header error flag ... after rx_rst_n, clear ...``
-     - a clear that the ``rx_rst_n`` fall cuts off acts on no flag
-     - 2.54 to 3.36 ns from the fall to the status flops / 1.01 to 1.30 ns
+     - the flag of a clear that acts up to the third edge after the
+       ``rx_rst_n`` fall reaches the pin within three periods of the fall
+     - 1.61 to 1.79 ns from the fall to the receive reset's synchronizer and
+       status 4.69 ns after its edge, which leave no window / 0.65 to 0.71 ns
+       and 1.83 ns
    * - ``STATUS ...: flag N set in cycle ...``, ``same_cycle_clear:
        underrun flag rose in cycle ...``, ``same_cycle_clear: flags ...
        with the event ... cycles after the clear``
      - the status outputs before the falling edge, 4.255 ns (3.846 ns at
        130 MHz) after the rising edge
-     - status arrives 3.52 to 4.87 ns after the rising edge at slow; it
-       meets its 3.8 ns output delay, which allows that / 1.43 to 1.88 ns,
-       no miss
+     - status arrives 3.26 to 4.69 ns after the rising edge at slow, which
+       its 3.8 ns output delay allows / 1.33 to 1.83 ns, no miss
    * - ``same_cycle_clear: no offset met the clear in the same cycle``
      - an aim at the clear's cycle from its zero-delay latency
-     - the clear request reaches its synchronizer -2.08 to +0.47 ns from the
-       zero-delay relation with ``clk_core`` / -0.88 to +0.19 ns
+     - the clear request reaches its synchronizer -1.81 to +0.47 ns from the
+       zero-delay relation with ``clk_core`` / -0.79 to +0.19 ns
+   * - ``clear_reset: flag N cleared at ..., the clear's edge is at ...``
+     - a trial's second clear acts at the edge that a first clear at the
+       same phase predicts, though one request toggle rises and the other
+       falls
+     - the same shift of the crossing, within which the rise and fall
+       delays put the two toggles on either side of a ``clk_core`` edge
    * - ``test mode: STATUS ... after a word at one clk_core edge``
      - a word launched 0.4 ns after an edge is taken at the next edge only
-     - the boundary flops' clock arrives 1.90 to 2.10 ns after the edge, so
-       that edge takes the word too / 0.82 to 0.91 ns
+     - the boundary flops' clock arrives 1.73 to 1.91 ns after the edge, so
+       that edge takes the word too / 0.78 to 0.86 ns
 
-The figures of the last complete run, the class counts and the misses of
-each run stand in the run record Timing-annotated gate simulation.
+The delays are those of the mended RTL's layout (commit bdbac79). The
+figures of its run, the class counts and the misses of each run stand in
+the run record Mended RTL and its layout, and those of release 1.5's layout
+in the run record Timing-annotated gate simulation.
 
 Running the bench
 -----------------
@@ -938,6 +956,12 @@ These rules are not checked, or only in part:
   the specification, but only their lower halves occur.
 * A fall of ``rx_rst_n`` that misses the synchronizer's setup time cannot be
   made without delays. The trials 50 ps before E1 accept either outcome.
+* Run ``clear_reset`` cannot make the receive reset's synchronizer take the
+  ``rx_rst_n`` fall one edge late without delays, so a clear kept at the
+  third edge after the fall is never seen there, and the trials with the
+  clear at that edge accept either outcome. The run takes each trial's
+  clear edge from a first clear at the same phase, which the routed delays
+  can move by one edge (listed above).
 * The slice judges a decode error, a wrong first row and a restart behind
   at a cycle that the specification does not give, so these events are
   checked only within the windows of the table above.

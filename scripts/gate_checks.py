@@ -34,6 +34,9 @@ RESET_UNUSED = [
      "clears"),
     ("cluster", r"u_link_tx\.g_port\[\d\]\.data_word\[", ("rst_n",),
      "receive SRAM read data without reset: pushed into a buffer only with data_valid, which rst_n clears"),
+    ("cluster", r"u_rxbuf_queues\.sram_write_(address|data)\[", ("rst_n",),
+     "receive SRAM write address and data without reset: the SRAM takes them only with sram_write_enable, "
+     "which rst_n clears"),
 ]
 
 # Expected classes, in the order in which a violation is offered to them.

@@ -93,7 +93,8 @@ def bench_lines(text, patterns, problems):
 
 # Turn $sformatf formats into a pattern for a run log line.
 def message_regex(messages):
-    fields = {"%h": "[0-9a-fA-FxXzZ]+", "%b": "[01xXzZ]+", "%0d": "-?[0-9]+", "%s": ".*", "%0.2f": "-?[0-9.]+"}
+    fields = {"%h": "[0-9a-fA-FxXzZ]+", "%b": "[01xXzZ]+", "%0d": "-?[0-9]+", "%s": ".*", "%0.2f": "-?[0-9.]+",
+              "%0.3f": "-?[0-9.]+"}
     patterns = []
     for message in [messages] if isinstance(messages, str) else messages:
         pattern = re.escape(message)
