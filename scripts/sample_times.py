@@ -536,14 +536,16 @@ def listed_checks(bench_text, results, problems):
     halves = {label: half_period(period) for label, period in periods.items()}
     add("status_flag_cycle_sampled_late",
         ["flag %0d set in cycle %0d, %0d cycles after line %0d, expected %0d",
-         "underrun flag rose in cycle %0d, expected %0d", "flags %b with the event %0d cycles after the clear"],
+         "underrun flag rose in cycle %0d, expected %0d", "flags %b with the event %0d cycles after the clear",
+         "underrun flag set %0d cycles after line %0d, expected %0d"],
         "expect_line_flags and same_cycle_clear: a status flag is seen in the cycle of its edge, which needs "
         "the status output before the falling clk_core edge that samples it; a late header error flag also "
         "moves the cycle in which same_cycle_clear sees the clear act",
         halves,
         ["STATUS %s: flag %0d set in cycle %0d, %0d cycles after line %0d, expected %0d",
          "same_cycle_clear: underrun flag rose in cycle %0d, expected %0d",
-         "same_cycle_clear: flags %b with the event %0d cycles after the clear"],
+         "same_cycle_clear: flags %b with the event %0d cycles after the clear",
+         "STATUS %s: underrun flag set %0d cycles after line %0d, expected %0d"],
         status_arrivals,
         note="The status outputs meet their 3.8 ns output delay, which allows arrivals after the falling edge.")
 
@@ -639,6 +641,24 @@ def listed_checks(bench_text, results, problems):
                           "clear_delay_ns": round(delay, 4),
                           "window_ns": round(max(0.0, arrival + delay - period), 4)}
     next(check for check in checks if check["name"] == "handshake_clear_against_rx_rst_n")["window"] = windows
+
+    # the rx_rst_n fall against the clear's edge
+    # The bench counts the edges after the fall at the pins. The fall reaches
+    # the receive reset's synchronizer earlier than the clock does, so a fall
+    # just after an edge at the pin can still be taken at that edge.
+    early = {}
+    for label, window in windows.items():
+        lead = window["status6_clock_latency_ns"] - window["clear_delay_ns"]
+        early[label] = (round(lead, 4), round(lead, 4))
+    add("clear_reset_fall_edge",
+        ["clear lost, its edge %0d after the rx_rst_n fall"],
+        "clear_reset: a clear acting at the second clk_core edge after the rx_rst_n fall at the pins is kept; "
+        "the clock reaches the receive reset's synchronizer this much later than the fall does, so a fall up "
+        "to that long after an edge at the pin is taken at that edge, one edge sooner than the bench counts",
+        0.0, "clear_reset: clear lost, its edge %0d after the rx_rst_n fall",
+        early,
+        note="The delay is the clock latency at the status flops, which sit beside the synchronizer, less the "
+             "fall's delay to the synchronizer's first flop.")
     return checks
 
 
