@@ -975,12 +975,14 @@ The cluster's registers wait for the slices' port registers, so their mean
 arrival is the trunk to the slice pins plus the slice's insertion delay:
 1.08 plus 1.59 ns gave 2.668 ns in 1.2, and the target of 2.45 ns leaves
 0.07 ns over a slice at 1.30 ns on that trunk. The tree starts at a
-``sg13g2_buf_16`` and uses ``sg13g2_inv_8``, ``sg13g2_inv_16`` and
-``sg13g2_buf_4`` up to 300 um apart, with ``sg13g2_buf_2`` leaves, which
-make the wait with fewer and weaker cells than inverters alone. The trunk
-to the slices' pins takes 11 to 13 stages and 1.30 to 1.41 ns, and the
-registers sit at stage 18 or 19 (27 to 30 in 1.2), at a mean of 2.412 ns
-with 0.059 ns of port skew. The flow takes out any buffer that the tree
+``sg13g2_buf_16`` and uses ``sg13g2_inv_16`` and ``sg13g2_buf_4`` up to
+400 um apart, with ``sg13g2_buf_2`` leaves, which make the wait with fewer
+and weaker cells than inverters alone. Inverters of drive 8 are left out,
+because the tree builder put them into the trunk to the slices' pins, which
+sets the arrival of every register. The trunk to the slices' pins takes 8
+to 10 stages and 1.07 to 1.21 ns on sign-off's extraction, and the
+registers sit at stage 15 or 16 (18 or 19 with cells 300 um apart, 27 to
+30 in 1.2), at a mean of 2.159 ns in sign-off with 0.077 ns of port skew. The flow takes out any buffer that the tree
 puts between the receiver's ``rx_clk`` pin and the clock mux, so that the
 capture branch keeps its 0.6 ns bound and hangs behind the mux.
 

@@ -1,6 +1,41 @@
 LID cluster release notes
 =========================
 
+Main after release 1.5
+----------------------
+
+Main is not a release. It mends six faults of release 1.5's RTL that change
+what the ports show, and lays out both levels anew. The outlines, every
+pin, the grid and the floorplan are 1.5's, and every mask changes. No
+hand-off set has been built from main, so the integration notes and the
+budget tables still give release 1.5's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What changes at the ports
+   * - An early line in step, with a restart read ahead
+     - The restart is judged out of step once the row in progress has been
+       issued, and its rows come out on R and after. 1.5 could lose it, or
+       put rows of another packet on its lines.
+   * - A stripe configuration after a one-row packet that waits for its line
+     - The row keeps its own width, and a disable turns off only the lines
+       after it. 1.5 applied the configuration to that row (an underrun, or
+       a blank line).
+   * - Several stripe configurations between two row packets, lines 8W apart
+     - Every row comes out. 1.5 underran with three or more at exactly 8W.
+   * - Early line R in the cycle in which its restart is judged
+     - Both sequence errors come. 1.5 gave only the first.
+   * - Early line R of a one-row restart, with a second restart behind it
+     - Both sequence errors come, and the second restart's rows come out.
+       1.5 output the first restart's row on R + 1.
+   * - ``rx_rst_n`` falling as a status clear acts
+     - The clear acts on every flag at one edge or on none, and it is kept
+       if it acts by the second ``clk_core`` edge after the fall
+       (specification, Resets). 1.5 could clear some flags and keep others.
+
 Release 1.5
 -----------
 

@@ -530,6 +530,76 @@ run did not reach the stage that gives the figure.
      - 0
      - 199,163 slice, 158,747 cluster
      - Timing-annotated gate simulation
+   * - 52
+     - cluster
+     - timed gate simulation of 1.5's layout (a clone of ae75d99 built through the fill timing) at slow and fast, 117.5 MHz, judged again with the narrowed classes: 0 outside them; run status of the new bench on the same netlists: a clear acting on five of six flags at slow
+     - +1.119 at 117.5
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 199,163 slice, 158,747 cluster
+     - Mended RTL and its layout
+   * - 53
+     - both
+     - make signoff on a clone of f84a1ef, stopped after both levels' sign-off: record figures new, cluster mean clock arrival 2.469 ns against 2.45
+     - +1.141 slice, +1.223 cluster at 117.5
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 198,660 slice, 158,830 cluster
+     - Mended RTL and its layout
+   * - 54
+     - cluster
+     - tree trials from run 53's placement: tree buffer buf_16, maximum skew 0.4 ns, trunk cells upsized after the tree, the list without inv_8 (kept)
+     - +0.328 to +0.408 at 130 (flow)
+     - -
+     - +0.061 (flow)
+     - 0 or 1 (skew 0.4)
+     - -
+     - -
+     - Mended RTL and its layout
+   * - 55
+     - both
+     - make signoff with --record on a clone of ac15e9f, stopped after the cluster's sign-off: SIGNOFF PASS for both, mean arrival 2.342 ns, own logic 11.306 mW
+     - +1.228 slice, +1.179 cluster at 117.5
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 201,437 slice, 159,910 cluster
+     - Mended RTL and its layout
+   * - 56
+     - cluster
+     - tree trials from run 55's placement: maximum skew 0.35 ns, cells 400 um apart (kept, clock network 1.873 mW)
+     - +0.395 at 130 (flow)
+     - -
+     - +0.072 (flow)
+     - 0
+     - -
+     - -
+     - Mended RTL and its layout
+   * - 57
+     - both
+     - make signoff with --record on a clone of bdbac79, the run of 55 beside it: every step passed, four configurations SIGNOFF PASS
+     - +1.210 at 117.5, +0.392 at 130
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 201,437 slice, 158,622 cluster
+     - Mended RTL and its layout
+   * - 58
+     - both
+     - make gate-sim steps on run 57's build with the scripts of f95ad8c: 0 violations outside the classes at every set, fault found, bench errors only listed misses; glitch power at both grades
+     - +1.210 at 117.5, +0.392 at 130
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 201,437 slice, 158,622 cluster
+     - Mended RTL and its layout
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

@@ -8,12 +8,51 @@ decoder slices. Each slice rebuilds one 1,024-pixel stripe of binary layout
 and drives 8 pixels a cycle to the blanker array. A 128-bit dose bus passes
 through the cluster in exactly two cycles.
 
-![The routed cluster of release 1.5: receiver, receive SRAMs and shared logic
-in the west region, four slices in a 2x2 array](runs/cluster_layout.png)
+![The routed cluster of main: receiver, receive SRAMs and shared logic in the
+west region, four slices in a 2x2 array](runs/cluster_layout.png)
 
 The slice is shown on its own in [runs/slice_layout.png](runs/slice_layout.png),
 and a filled corner of each level in [runs/cluster_fill_corner.png](runs/cluster_fill_corner.png)
 and [runs/slice_fill_corner.png](runs/slice_fill_corner.png).
+
+## Main: mended RTL on a new layout
+
+Main mends six faults of release 1.5's RTL and lays out both levels anew
+from it (run record Mended RTL and its layout):
+
+- After an early line in step the slice skips only the rest of the packet
+  that held the cut row, and a restart that it has read ahead is judged out
+  of step, however far it has read (it had lost such restarts, or put
+  another packet's rows on their lines).
+- A stripe configuration applies once every row of earlier packets is
+  issued, never to an earlier row, and configurations between two packets
+  no longer stall the next row into an underrun.
+- An early line R judged in the cycle of its restart gives both sequence
+  errors, and a waiting one-row restart is judged again against its own R,
+  not the next restart's.
+- The status clear takes `rx_rst_n` through a synchronizer, so each clear
+  acts on all eight flags at one edge or on none (specification, Resets).
+
+The specification and the interface description state these rules, and
+also state, without a change of the RTL, the line spacing after an early
+line, when R is judged, the cycles of decode errors and underruns, and the
+slice's first `line_sync` at its own ports. The bench has a run for each
+fault that fails on 1.5's RTL (verification plan, Faults of release 1.5,
+Cut rows and restarts).
+
+The new layout keeps 1.5's outlines, pins, grid and floorplan. The
+cluster's clock tree leaves out inverters of drive 8 and spaces its cells
+up to 400 um apart, which brings its mean clock arrival to 2.159 ns and its
+clock network to 1.873 mW (2.431 ns and 2.104 mW in 1.5). `make signoff`
+with sign-off's `--record` on a clone of commit bdbac79, the locked files
+beside it, gave SIGNOFF PASS for all four configurations, the lock check
+included, and every one of the project's own checks passed at both
+frequencies. Its build folder held the run of the commit before (ac15e9f),
+whose slice and whose cluster up to the clock tree have the same inputs;
+every stage whose inputs changed was redone. Whole runs of the four
+configurations without `--record` on the same build then gave SIGNOFF
+PASS again, the record check with them (run 59). The timed gate simulation of the new layout is summed up
+under What is closed and what is open.
 
 ## Release 1.5
 
@@ -49,9 +88,9 @@ set, with the grade's constraints and budget table, and `signoff run
 list what the chip sees change, and the integration notes give the grade's
 figures. The release's digests stand in `eco/`.
 
-## After release 1.5
+## Release 1.5's build after the release
 
-Main adds a check of the power grid's current density to release 1.5's
+A check of the power grid's current density was added to release 1.5's
 build, with no change to the layout. Of what is handed over, only the
 titles of the two budget tables change, which now name their frequency and
 period. Sign-off judges the static drop but not the density, so
@@ -64,21 +103,26 @@ stands. The figures come from `make signoff` on a clean clone of commit
 Current density of the power grid). Signal and clock nets are not judged,
 because the LEF gives no RMS or peak limit.
 
-Main also simulates release 1.5's routed netlists with their delays
+Release 1.5's routed netlists were also simulated with their delays
 (`make gate-sim`, run record Timing-annotated gate simulation): every
 bench run at slow and fast at 117.5 MHz and at slow at 130 MHz on the flat
 netlists, the scan shift through every chain at both corners, and the
 workload for the power of glitches. No timing check violation falls outside
 the expected classes, the planted fault is found, and every bench error is
-a listed check of the zero-delay bench that the netlist's delay explains,
-so no design fault was found and release 1.5's layout stands. Glitches add
+a listed check of the zero-delay bench that the netlist's delay explains.
+That simulation's classes have since been narrowed (verification plan,
+Timed gate simulation), with still no event outside them on 1.5's layout,
+and the bench runs added since fail on 1.5's RTL (above). Glitches add
 0.52 mW to each slice and 0.12 mW to the cluster's own logic at 117.5 MHz,
 which takes the cluster's own logic to 11.536 mW against its 11.5 mW goal;
 at 130 MHz the slice comes to 11.470 mW against 11.0 mW and the cluster to
 99.31 mW against 98.5 mW. These three goals stand open in
 `signoff/pending`, with the listed misses of the bench; recovering them is
 a later change. The figures come from `make gate-sim` on a clean clone of
-commit 4a9456b with the build of run 50 beside it.
+commit 4a9456b with the build of run 50 beside it. The base check of a
+metal-only change (`make eco-base-check`, `make eco-masks`) compares with
+the digests of 1.5's layout in `eco/`, and runs at commit 72b282a; main's
+layout is new, and its digests differ from them.
 
 ## Earlier releases
 
@@ -98,133 +142,139 @@ commit 4d0c0ea. The release notes give each release's changes.
 
 ## Targets and results
 
-Figures come from the release run of 1.5, `make signoff` and `make all` on
-a clean clone of commit b62abdc (run record Release 1.5 run), with release
-1.4's from its release run beside them. The 117.5 MHz column is the
-requirements' part; the 130 MHz column is the grade, with its own power
-targets (physical plan, Release 1.5). Power is at the typical corner on the
-workload's activity (at 130 MHz the grade's workload, coded at 2.1:1);
-clock arrivals and setup slack are at slow. Figures "with fill" come from
-the fill extraction, which adds each level's metal fill to the sign-off
-database as grounded metal; the others are sign-off's, whose extraction
-holds no fill.
+Figures of main come from `make signoff` on a clone of commit bdbac79 (run
+57) and the timed gate simulation of its build (run 58), both in the run
+record Mended RTL and its layout.
+Release 1.5's figures are those of its release run (run record Release 1.5
+run) and, for the timed simulation, of runs 50 and 51. The 117.5 MHz column
+is the requirements' part; the 130 MHz column is the grade, with its own
+power targets (physical plan, Release 1.5). Power is at the typical corner
+on the workload's activity (at 130 MHz the grade's workload, coded at
+2.1:1); clock arrivals and setup slack are at slow. Figures "with fill"
+come from the fill extraction, which adds each level's metal fill to the
+sign-off database as grounded metal; the others are sign-off's, whose
+extraction holds no fill.
 
-| Target | Limit | 1.5 at 117.5 MHz | 1.5 at 130 MHz | 1.4 | Run |
+| Target | Limit | main at 117.5 MHz | main at 130 MHz | 1.5 at 117.5 / 130 MHz | Run |
 |---|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0; at 117.5 MHz not below 1.2's (+0.764 slice, +0.435 cluster) | slice +1.308 ns, cluster +1.119 ns, flat +1.119 ns; with fill +1.249, +1.119, +1.119 ns | +0.490, +0.301, +0.301 ns; with fill +0.430, +0.301, +0.301 ns | +0.774, +1.252, +0.773 ns; with fill +0.693, +1.248, +0.693 ns | sign-off runs, flat timing, fill timing |
-| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.082 ns, cluster +0.027 ns, flat +0.027 ns; with fill +0.116, +0.051 ns | the same | +0.051, +0.064, +0.051 ns | same |
-| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.436 ns | +0.436 ns | +0.446 ns | flat timing |
-| Read data of the receive SRAMs | at least +0.6 ns at slow, 117.5 MHz | +1.119 ns, the cluster's worst path | +0.301 ns | +1.252 ns | cluster sign-off |
-| Slice power on the workload | at most 10.5 mW; 11.0 mW at 130 MHz | 9.83 mW, 9.88 mW with fill | 10.85 mW, 10.91 mW with fill | 9.55, 9.61 mW | slice sign-off, fill power |
-| Slice clock network power | at most 3.5 mW; 3.9 mW at 130 MHz | 2.90 mW, 2.91 mW with fill | 3.20 mW, 3.21 mW with fill | 2.61 mW | slice sign-off, fill power |
-| Cluster's own logic on the workload | at most 11.5 mW; 13.1 mW at 130 MHz | 11.12 mW, 11.42 mW with fill | 12.03 mW, 12.36 mW with fill | 11.15, 11.45 mW | cluster sign-off, fill power |
-| Cluster power, receiver stand-in included | at most 94.5 mW; 98.5 mW at 130 MHz | 91.37 mW, 91.87 mW with fill | 96.38 mW, 96.92 mW with fill | 90.30, 90.83 mW | same |
-| Power with glitches, with fill (typical corner, workload with the routed delays) | the power goals above | slice 10.40 mW (clock 2.91), cluster's own logic 11.54 mW (missed by 0.036), cluster 94.06 mW | slice 11.47 mW (missed by 0.47, clock 3.22), cluster's own logic 12.48 mW, cluster 99.31 mW (missed by 0.81) | not measured | glitch power, commit 4a9456b |
-| Timed gate simulation of the routed netlists | no violation outside the expected classes, no bench error that no delay explains | slow and fast: 0 outside the classes; 9 and 6 of 12 runs miss only on listed checks of the zero-delay bench | slow: 0 outside; 12 runs miss only on listed checks | not run | timed gate simulation, commit 4a9456b |
-| Power with the clocks running and no rows arriving | recorded | slice 6.10 mW, cluster's own logic 7.46 mW | slice 6.75 mW, cluster's own logic 8.06 mW | slice 5.86, cluster's own 7.33 mW | idle power measurement |
-| Slice mean clock arrival at its registers | at most 1.30 ns | 1.069 ns | same | 1.074 ns | slice sign-off |
-| Mean arrival at the port registers with fill | within 5 ps of the layout without | slice +0.4 ps, cluster +1.3 ps | same | +1.8, +1.7 ps | fill timing |
-| Slice port skew | at most 0.058 ns | 0.024 ns, also with fill | same | 0.038 ns | slice sign-off, fill timing |
-| Cluster mean clock arrival at its registers | at most 2.45 ns | 2.431 ns | same | 2.412 ns | cluster sign-off |
-| Throughput | at least 31.9 pixels a cycle | 32.0 at 1.9:1, link at 99.0% | 32.0 at 2.1:1; 1.9:1 with lines 141 cycles apart 29.05 | 32.0 | bench `+test=workload` in every sign-off run, 1.9:1 grade workload |
+| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0; at 117.5 MHz not below 1.2's (+0.764 slice, +0.435 cluster) | slice +1.228 ns, cluster +1.210 ns, flat +1.210 ns; with fill +1.201, +1.209, +1.201 ns | +0.409, +0.392, +0.392 ns; with fill +0.382, +0.391, +0.382 ns | flat +1.119 / +0.301 ns; with fill +1.119 / +0.301 ns | sign-off runs, flat timing, fill timing |
+| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.082 ns, cluster +0.046 ns, flat +0.055 ns; with fill +0.117, +0.049, +0.060 ns | the same | slice +0.082, cluster and flat +0.027 ns | same |
+| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.438 ns | +0.438 ns | +0.436 ns | flat timing |
+| Read data of the receive SRAMs | at least +0.6 ns at slow, 117.5 MHz | +1.210 ns, the cluster's worst path | +0.392 ns | +1.119 / +0.301 ns | cluster sign-off |
+| Slice power on the workload | at most 10.5 mW; 11.0 mW at 130 MHz | 9.69 mW, 9.74 mW with fill | 10.69 mW, 10.75 mW with fill | 9.83 / 10.85 mW; 9.88 / 10.91 mW with fill | slice sign-off, fill power |
+| Slice clock network power | at most 3.5 mW; 3.9 mW at 130 MHz | 2.73 mW, 2.75 mW with fill | 3.02 mW, 3.03 mW with fill | 2.90 / 3.20 mW | slice sign-off, fill power |
+| Cluster's own logic on the workload | at most 11.5 mW; 13.1 mW at 130 MHz | 10.89 mW, 11.20 mW with fill | 11.77 mW, 12.11 mW with fill | 11.12 / 12.03 mW; 11.42 / 12.36 mW with fill | cluster sign-off, fill power |
+| Cluster power, receiver stand-in included | at most 94.5 mW; 98.5 mW at 130 MHz | 90.57 mW, 91.08 mW with fill | 95.48 mW, 96.05 mW with fill | 91.37 / 96.38 mW; 91.87 / 96.92 mW with fill | same |
+| Power with glitches, with fill (typical corner, workload with the routed delays) | the power goals above | slice 10.27 mW (clock 2.75), cluster's own logic 11.31 mW, cluster 93.33 mW | slice 11.33 mW (missed by 0.33, clock 3.04), cluster's own logic 12.23 mW, cluster 98.51 mW (missed by 0.005) | slice 10.40 / 11.47 mW, own logic 11.54 / 12.48 mW, cluster 94.06 / 99.31 mW: three goals missed | glitch power |
+| Timed gate simulation of the routed netlists | no violation outside the expected classes, no bench error that no delay explains | slow and fast: 0 outside the classes; 10 and 6 of 12 runs miss only on listed checks of the zero-delay bench | slow: 0 outside; 9 of 12 runs miss only on listed checks | 0 outside the classes as they were then, and as narrowed | timed gate simulation |
+| Power with the clocks running and no rows arriving | recorded | slice 5.98 mW, cluster's own logic 7.57 mW | slice 6.61 mW, cluster's own logic 8.15 mW | slice 6.10 / 6.75, own logic 7.46 / 8.06 mW | idle power measurement |
+| Slice mean clock arrival at its registers | at most 1.30 ns | 1.078 ns | same | 1.069 ns | slice sign-off |
+| Mean arrival at the port registers with fill | within 5 ps of the layout without | slice +0.4 ps, cluster +1.6 ps | same | +0.4, +1.3 ps | fill timing |
+| Slice port skew | at most 0.058 ns | 0.039 ns, 0.040 ns with fill | same | 0.024 ns | slice sign-off, fill timing |
+| Cluster mean clock arrival at its registers | at most 2.45 ns | 2.159 ns | same | 2.431 ns | cluster sign-off |
+| Throughput | at least 31.9 pixels a cycle | 32.0 at 1.9:1, link at 99.0% | 32.0 at 2.1:1; 1.9:1 with lines 141 cycles apart 29.05 | 32.0; 29.05 at 1.9:1 | bench `+test=workload` in every sign-off run, 1.9:1 grade workload |
 | Dose bus | exactly 2 cycles | checked every cycle of every bench run | same | same | bench |
-| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.320% (0.077% + 0.243%), fed from the west ends only | 0.351% (0.085% + 0.266%) | 0.288% | summed IR check |
+| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.316% (0.076% + 0.240%), fed from the west ends only | 0.345% | 0.320% / 0.351% | summed IR check |
 | Static IR drop, VDDA | at most 3% | 0.072% | same | 0.072% | cluster sign-off |
-| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.251 of its limit (Metal1, a flop's supply pin), TopMetal2 0.188 (`VDDA`), vias at most 0.024 | 0.275, 0.188, 0.024 | not checked | current density check, commit 72b282a |
-| Kit density rules on the merged GDS | no marker | 0 markers; Activ 40.6%, Metal1 to Metal5 41.7 to 43.4% (windows 26.2 to 49.8%), TopMetal1 35.9%, TopMetal2 52.4% | same layout | 0 markers | cluster sign-off |
-| Fill along the seams of the two levels | no marker | 0 markers on 36 strips; the planted fault found | same layout | 0 markers on 36 strips | fill seams check |
+| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.241 of its limit | 0.264 | 0.251 / 0.275 | current density check |
+| Kit density rules on the merged GDS | no marker | 0 markers; Activ 40.6% | same layout | 0 markers | cluster sign-off, layer density |
+| Fill along the seams of the two levels | no marker | 0 markers; the planted fault found | same layout | 0 markers | fill seams check |
 | DRC, LVS with the receiver as a black box | clean | clean at both levels, with the fill | same layout | clean | sign-off runs |
 | Antennas across the slice edges | no gate over the limit | 0 markers, kit's deck in its stricter reading, on the filled GDS | same layout | 0 markers | strict antenna run |
-| Slice size | about 15,000 cells planned | 7,842 synthesized, `LEFT_REACH` 128 | same | 7,814 | slice sign-off |
-| Cluster's own logic | about 10,000 cells planned | 3,728 synthesized | same | 3,776 | cluster sign-off |
-| Slice outline, frozen at RTL freeze | 950,100 um2 | 948.48 x 1001.70 um (950,092 um2), 53.4% utilization | same | same | slice sign-off |
+| Slice size | about 15,000 cells planned | 7,986 synthesized, `LEFT_REACH` 128 | same | 7,842 | slice sign-off |
+| Cluster's own logic | about 10,000 cells planned | 3,735 synthesized | same | 3,728 | cluster sign-off |
+| Slice outline, frozen at RTL freeze | 950,100 um2 | 948.48 x 1001.70 um (950,092 um2), 53.6% utilization | same | same outline | slice sign-off |
 | Cluster outline, frozen at RTL freeze | 5,299,700 um2 | 2517.12 x 2105.46 um, channels 39.84 and 39.90 um | same | same | cluster sign-off |
 | Mutants caught | 85% of all, 70% of control | slice 90% / 95%, cluster 100% / 100% | same | same | sign-off runs |
 | Coverage of lines and branches | 90% | slice 99.8% / 98.9%, cluster 99.9% / 99.2% | same | same | sign-off runs |
-| Scan chains | 12, at most 1,000 flops each | 8 of 850, 3 of 423, 1 of 422; all shift through with the gates open | same | same | scan shift check |
+| Scan chains | 12, at most 1,000 flops each | 8 of 860, 3 of 424, 1 of 421; all shift through with the gates open, also with the routed delays at slow and fast | same | 8 of 850, 3 of 423, 1 of 422 | scan shift check, timed scan shift |
 
 ## What is closed and what is open
 
-Closed: release 1.5 gives SIGNOFF PASS in whole runs of `signoff` for
+Closed: main gives SIGNOFF PASS in whole runs of `signoff` for
 `slice.toml`, `cluster.toml`, `slice_130.toml` and `cluster_130.toml` on
 the layout that this repository rebuilds, with the kit's density rules
-judged on the cluster and the lock check passed, also with the release
-bars, and every one of the project's own checks passes at both
-frequencies: flat timing across both levels in both modes at both corners,
-with the receiver's 0.8 ns launch, the summed IR drop with the current of
-each feed point, the scan shift through all 12 chains with the clock gates
-in place, the four-state reset check, the floorplan checks of both levels,
-the idle power measurement, the strict antenna run on the filled GDS, the
-layer density measurement, timing and power with the fill (the slice's
-clock network among them), the fill count check, the fill seams check with
-its planted fault and the 1.9:1 workload at the grade. The current density
-check of both grids, added after the release, passes at both frequencies
-with its planted fault found (commit 72b282a). Every target of
-releases 1.3 and 1.4 at 117.5 MHz and every target of the grade is met on
-sign-off's activity without cell delays. The timed gate simulation added
-after the release finds no design fault; its listed misses and the three
-power goals that glitches break stand in `signoff/pending`, under the
-project's own keys, so `make gate-sim` fails. The sign-off configurations
-and the layout are unchanged; they were not run again after run 50. The register comparison proves every
-register against the RTL, with the clock gates proved as enables. The
-timing views agree with flat timing on the extraction that each was written
-from within 1% plus 20 ps, and the merged GDS defines each cell once. The
-interface description states the outcome of every meeting, and the
-testbench checks each one that its ports can show; the verification plan's
-known misses list those it cannot see. The outlines stand as limits.
+judged on the cluster, the lock check passed and the recorded figures
+compared (run 59). Every one
+of the project's own checks passes at both frequencies: flat timing across
+both levels in both modes at both corners, with the receiver's 0.8 ns
+launch, the summed IR drop with the current of each feed point, the
+current density of both grids with its planted fault and the fast
+corner's estimate, the scan shift through all 12 chains with the clock
+gates in place, the four-state reset check, the floorplan checks of both
+levels, the idle power measurement, the strict antenna run on the filled
+GDS, the layer density measurement, timing and power with the fill (the
+slice's clock network among them), the fill count check, the fill seams
+check with its planted fault and the 1.9:1 workload at the grade. Every
+target of releases 1.3 and 1.4 at 117.5 MHz and every target of the grade
+is met on sign-off's activity without cell delays. The six faults of
+release 1.5's RTL are mended, each with a bench run that fails on 1.5's
+RTL. The timed gate simulation of main's layout finds no timing check
+violation outside the expected classes at slow and fast at 117.5 MHz and
+at slow at 130 MHz, with `reset_of_clock` replaced by a list of flops that
+a reset leaves unused, each with its reason; the planted fault is found
+alone, and the scan shift passes with the delays at both corners.
+With glitches, every power goal at 117.5 MHz is met with the fill (slice
+10.27 mW, the cluster's own logic 11.31 mW, the cluster 93.33 mW), where
+release 1.5 missed the cluster's own logic. The register comparison proves
+every register against the RTL, with the clock gates proved as enables. The
+interface description states the outcome of every meeting, and the testbench
+checks each one that its ports can show; the verification plan's known
+misses list those it cannot see. The outlines stand as limits.
 
 Open, with nothing listed in the sign-off configurations:
 
+- The timed bench runs fail on checks of the zero-delay bench that time a
+  response from an asynchronous edge, sample status after the falling
+  edge at slow, or count clk_core edges at the pins where the routed
+  clock's latency moves the edge that takes a change: 10 of 12 runs at
+  slow and 6 at fast at 117.5 MHz, and 9 at slow at 130 MHz. Each error
+  line is a listed check with the netlist's delay (verification plan,
+  Timed gate simulation), so `make gate-sim` fails on them, and they stand
+  in `signoff/pending`. With delays, the same-cycle status clear was met
+  at 130 MHz (3 trials) but not at 117.5 MHz. The lead of the clock over
+  the `rx_rst_n` fall at the receive reset's synchronizer is taken from the
+  clock latency at the status flops beside it, not timed at the
+  synchronizer itself.
+- Glitch power breaks two goals at 130 MHz with the fill: the slice
+  (11.334 of 11.0 mW, most of it in `u_errloc_decoder`) and the cluster
+  (98.505 of 98.5 mW, the four slices). The cluster's miss of 0.005 mW is
+  smaller than the method's accuracy (toggles within 0.08% of sign-off's
+  without delays). The simulator rejects pulses shorter than the path delay
+  of the cell that they enter, the usual model; it takes no pulse limit
+  from the delay file, so the figure without rejection, an upper bound, was
+  not measured. Both stand in `signoff/pending`, and recovering them is a
+  later change.
 - The receiver's views are the project's own, written from its sheet. Its
   power is a 36 mW stand-in, because the sheet gives only the VDDA current,
   so the power and IR figures of VDD are estimates for that macro, and DRC
   and LVS treat it as a black box.
 - Four slice mutants survive (90% and 95% caught), each with its reason in
   the record of the mutant runs: no port can tell them apart under the
-  specification. None comes from a clock gate.
+  specification. None comes from a clock gate or from the mended logic.
 - The receive side of the cluster gets no clock gate. Synthesis times it on
   `rx_clk` and still leaves it ungated. It warns of a race between those
   registers' clock and their reset release in test mode, the likely cause,
   which only an RTL change could remove (clock gating record).
-- Glitch power, from the workload simulated on the routed netlists with
-  the typical corner's delays against the same run without delays, breaks
-  three power goals with the fill: the cluster's own logic at 117.5 MHz
-  (11.536 of 11.5 mW, most of it in `u_link_tx`), the slice at 130 MHz
-  (11.470 of 11.0 mW, most of it in `u_errloc_decoder`) and the cluster at
-  130 MHz (99.31 of 98.5 mW). The simulator rejects pulses shorter than the
-  path delay of the cell that they enter, the usual model; it takes no
-  pulse limit from the delay file, so the figure without rejection, an
-  upper bound, was not measured. These stand in `signoff/pending`.
-- The timed bench runs fail on checks of the zero-delay bench that time a
-  response from an asynchronous edge, such as the lane enables 10 ps after
-  `rx_rst_n` falls, or that sample status after the falling edge at slow,
-  where status meets its 3.8 ns output delay but arrives up to 4.87 ns
-  after the rising edge. Each is listed with the netlist's delay (listed
-  misses, in `signoff/pending`). With delays, the same-cycle status clear
-  was not met at 117.5 MHz.
-- Without glitches the cluster's own logic takes 11.42 mW of its 11.5 mW
-  target at 117.5 MHz with its fill. The fill extraction takes the fill as
-  grounded metal, an upper bound; floating fill was not extracted.
-- The worst hold of the cluster is +0.027 ns at fast, into the receive
-  SRAM's `A_DIN` on `rx_clk` (+0.045 ns on the first grade layout), and the
-  dose ports keep +0.036 ns flat, since their hold cells were repaired to a
-  0.05 ns margin to save power (run record Closure of the 130 MHz grade).
-- At 130 MHz the receive SRAM reads keep +0.301 ns and the slice's
-  error-location decoder +0.430 ns with the fill; the grade rests on the
-  SRAMs' read time (physical plan, Release 1.5).
+- No hand-off set has been built from main (`make all` was not run), so the
+  integration notes, the budget tables and the release notes' figures are
+  release 1.5's. Sign-off recorded main's figures in `runs/signoff.csv` in
+  the `make signoff` run itself, and compared them in the runs that
+  followed.
+- The fill extraction takes the fill as grounded metal, an upper bound;
+  floating fill was not extracted.
+- The worst hold of the cluster is +0.046 ns at fast, and the dose ports
+  keep +0.055 ns flat, since their hold cells are repaired to a 0.05 ns
+  margin to save power (run record Closure of the 130 MHz grade).
+- At 130 MHz the receive SRAM reads keep +0.392 ns and the slice +0.382 ns
+  with the fill; the grade rests on the SRAMs' read time (physical plan,
+  Release 1.5).
 - The SRAM models are the kit's, timed from its Liberty at each corner.
 - Current density is judged on the supply nets alone, at the typical
-  corner's power, against limits that the kit states for 105 C. At the
-  fast corner's current the worst ratio would be about 0.30 at 130 MHz (an
-  estimate), and the kit gives no figure for the slow corner's 125 C.
-- The cluster's clock slew is 113.3 ps at typical, under the 150 ps limit,
-  from its `sg13g2_buf_2` leaves.
-- The gate group report on 1.5's build, against a trial of the same
-  sources built without gates, finds that 103 of the slice's 105 enables
-  and all 22 of the cluster's save power. Two slice enables cost more than
-  their multiplexers would: `u_pc_engine.step` (3 registers, 2.8 uW) and
-  `u_errloc_decoder.group` (3 registers, 0.2 uW). Synthesis gates them by
-  its own rule, and together they cost 3.0 uW of the slice's 9.83 mW.
+  corner's power, against limits that the kit states for 105 C. The kit
+  gives no figure for the slow corner's 125 C.
+- The gate group report, which weighs each clock gate's enable against a
+  build without gates, was made on release 1.5's build and not on main's.
 
 ## Using the repository
 
