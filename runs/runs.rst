@@ -600,6 +600,16 @@ run did not reach the stage that gives the figure.
      - 0
      - 201,437 slice, 158,622 cluster
      - Mended RTL and its layout
+   * - 59
+     - both
+     - signoff on slice, cluster, slice_130 and cluster_130 in whole runs without --record on run 57's build: SIGNOFF PASS for each, the record and lock checks passed
+     - +1.210 at 117.5, +0.392 at 130
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 201,437 slice, 158,622 cluster
+     - Mended RTL and its layout
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for
