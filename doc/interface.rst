@@ -517,7 +517,8 @@ Where requests meet
        words than the packet's length plus one
      - The packet is dropped whole with the overflow flag, and still counted
        to its length, so a frame error inside it is still found.
-     - Malformed packets   * - A stripe configuration packet against rows in flight
+     - Malformed packets
+   * - A stripe configuration packet against rows in flight
      - An enabled slice in step, or one that waits for the line of an
        accepted restart, applies it once it has issued every row of earlier
        packets. Later rows, and any line without a row after them, use it,
@@ -557,10 +558,14 @@ Where requests meet
      - A slice that waits for R is out of step, so an early line before R
        raises nothing and the restart still waits. An early line R is a
        sequence error, a second one follows when the restart is judged
-       again, and the packet is discarded with the rest of its rows.     - In step and out of step
+       again, and the packet is discarded with the rest of its rows.
+     - In step and out of step
    * - A restart packet read ahead of an early line
-     - It is judged as out of step once the row in progress has been
-       issued, and its rows come out on R and after.
+     - It is judged once the row in progress has been issued. Where that
+       comes before the slice handles the early line, it is judged in step,
+       and the early line raises no event if R lies beyond it. Otherwise it
+       is judged out of step. Either way a restart whose R lies beyond the
+       early line outputs its rows on R and after.
      - In step and out of step
    * - ``rx_rst_n`` against a commit
      - With E1 the first rising edge of ``rx_clk`` after the fall, a packet
@@ -570,7 +575,8 @@ Where requests meet
        may go either way, and it is dropped where the fall meets the
        synchronizer's setup time before E1. A packet is never cut.
      - Resets, Malformed packets
-   * - ``rx_rst_n`` against a lane-enable or clear handshake     - Both sides of each handshake are reset, and the lane enables return
+   * - ``rx_rst_n`` against a lane-enable or clear handshake
+     - Both sides of each handshake are reset, and the lane enables return
        to all on at the fall. Each clear acts on every flag at one edge or on
        none. One that acts at the second ``clk_core`` edge after the fall or
        earlier stays in effect, one that would act at the fourth or later is

@@ -605,8 +605,9 @@ through a two-stage synchronizer, so each clear acts on every flag at one
 ``clk_core`` edge or on none. A cluster configuration packet whose clear acts
 at the second ``clk_core`` edge after the fall or earlier keeps its effect on
 the flags. One whose clear would act at the fourth edge or later is lost, and
-the flags keep what they held. At the third edge it is kept where the fall
-meets the synchronizer's setup time before the first edge, and lost otherwise.
+the flags keep what they held. At the third edge it is lost where the fall
+meets the synchronizer's setup time before the first edge, and may be kept
+where the fall comes closer to that edge.
 Status flags gives the range of the edge at which a clear acts. ``rx_reset``
 stays high for 16 ``clk_core`` cycles after the release of either reset has
 reached ``clk_core``.
