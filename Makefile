@@ -47,6 +47,21 @@ SLICE_NETLIST := $(SLICE)/synth/$(SLICE_TOP).v
 SLICE_WORK := $(SLICE)/flow
 SLICE_RESULTS := $(call layout_results,$(SLICE_WORK),$(SLICE_TOP))
 
+# $(call wire_order,DEF,LEFS,FOLDER) rewrites in tree order the paths of each
+# net whose extraction leaves a pin apart, and fails if one stays apart.
+# The router writes a net's segments in any order, and the extraction that
+# sign-off runs joins a path to the net only at the path's first point.
+EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define wire_order
+	EXTRACT_LEFS='$(2)' EXTRACT_DEF=$(1) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$(3)/wire_order.spef \
+	  openroad -exit -no_init -no_splash $(FLOW_COMMON)/extract.tcl > $(3)/wire_order.log 2>&1
+	python3 $(FLOW_COMMON)/wire_order.py --spef $(3)/wire_order.spef --def $(1)
+	EXTRACT_LEFS='$(2)' EXTRACT_DEF=$(1) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$(3)/wire_order.spef \
+	  openroad -exit -no_init -no_splash $(FLOW_COMMON)/extract.tcl >> $(3)/wire_order.log 2>&1
+	python3 $(FLOW_COMMON)/wire_order.py --spef $(3)/wire_order.spef --check
+	rm -f $(3)/wire_order.spef
+endef
+
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-views \
 	slice-picture ci-slice equiv-slice check-floorplan early-slice signoff-slice
 
@@ -184,12 +199,13 @@ $(SLICE)/stamps/route.done: $(SLICE)/stamps/route.in
 	touch $@
 
 # final database, extraction, netlist and GDS
-$(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done
+$(SLICE)/stamps/final.done: $(SLICE)/stamps/route.done $(FLOW_COMMON)/wire_order.py $(FLOW_COMMON)/extract.tcl
 	rm -rf $(SLICE)/final
 	$(call layout,final,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(SLICE)/final/flow.log)
 	$(call layout,gds,$(SLICE_CONFIG),$(SLICE_WORK),$(SLICE_TOP),$(SLICE_NETLIST),do-gds,$(SLICE)/final/gds.log)
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE)/final/$(SLICE_TOP).def
+	$(call wire_order,$(SLICE)/final/$(SLICE_TOP).def,$(SLICE_LEFS),$(SLICE)/final)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final/$(SLICE_TOP).gds
 	$(call write_netlist,$(SLICE_RESULTS)/6_final.odb,$(SLICE)/final/$(SLICE_TOP).v)
 	$(call slice_timing,$(SLICE)/final,6_final,extracted)

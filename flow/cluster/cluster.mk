@@ -205,11 +205,12 @@ $(CLUSTER)/stamps/route.done: $(CLUSTER)/stamps/route.in
 
 # final database, report and netlist
 # The GDS stands in the same folder, so its stamp goes with it.
-$(CLUSTER)/stamps/final.done: $(CLUSTER)/stamps/route.done
+$(CLUSTER)/stamps/final.done: $(CLUSTER)/stamps/route.done $(FLOW_COMMON)/wire_order.py $(FLOW_COMMON)/extract.tcl
 	rm -rf $(CLUSTER)/final $(CLUSTER)/stamps/gds.in
 	$(call layout,final,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_TOP),$(CLUSTER_NETLIST),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(CLUSTER)/final/flow.log)
 	$(call cluster_save,6_final,final)
+	$(call wire_order,$(CLUSTER)/final/$(CLUSTER_TOP).def,$(CLUSTER_LEFS),$(CLUSTER)/final)
 	$(call write_netlist,$(CLUSTER_RESULTS)/6_final.odb,$(CLUSTER)/final/$(CLUSTER_TOP).v)
 	$(call cluster_timing,$(CLUSTER)/final,6_final,1,extracted)
 	touch $@
