@@ -2247,6 +2247,84 @@ module lid_cluster_tb;
     drain_lines();
   endtask
 
+  // Every stripe at width 16 on lines 128 cycles apart: a restart of rows
+  // R0 and R0 + 1, a packet of row R0 + 2 whose payload ends four or five
+  // words late, a stripe configuration to width 10 and a restart of rows
+  // R0 + 3 and R0 + 4, all delivered more than 600 cycles before line R0.
+  // Line R0 + 4 comes 80 cycles after R0 + 3. Each slice's flag must rise
+  // from the decode error on line R0 + 2, and rows R0 + 3 and R0 + 4 must
+  // come out at width 10 with no underrun.
+  task automatic run_late_restart_cluster();
+    int     widths[STRIPES];
+    int     depths[STRIPES];
+    bit     enables[STRIPES];
+    int     first;
+    longint delivered;
+    longint first_at;
+    longint flag_from;
+    longint flag_by;
+    widths = '{16, 16, 16, 16};
+    depths = '{64, 64, 64, 64};
+    enables = '{1, 1, 1, 1};
+    run_mix = 0;
+    start_lines(128, widths, depths, enables, 1'b0);
+    clear_status("the runs before");
+
+    // queue the packets, and keep the lines before R0 blank at width 16
+    first = lines_issued + 16;
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int n = lines_issued; n < first; n++) begin
+        set_line_blank(s, n, 16);
+      end
+      send_row_packet(s, first, 2, 1'b1);
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      send_row_packet(s, first + 2, 1, 1'b0, -1, 4 + s % 2);
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      send_stripe_config(s, 1'b1, 10, 64, 1'b1);
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      send_row_packet(s, first + 3, 2, 1'b1);
+    end
+    delivered = next_entry();
+    wait (rx_taken >= delivered);
+    first_at = line_next_cycle + longint'(first - lines_issued) * longint'(line_period);
+    $display("%t late_restart_cluster: payloads of row %0d four and five words late, every packet delivered %0d cycles before line %0d",
+             $realtime, first + 2, first_at - cycle, first);
+    if (first_at - cycle <= 600) begin
+      fail($sformatf("late_restart_cluster: packets delivered only %0d cycles before line %0d", first_at - cycle,
+                     first));
+    end
+
+    // line R0 + 4 comes 8W cycles after R0 + 3 at the new width, and is the last
+    while (lines_issued <= first + 3) begin
+      @(negedge clk_core);
+    end
+    line_next_cycle = line_cycle[first + 3] + 80;
+    line_limit = first + 5;
+    wait_line_out(first + 4);
+
+    // Each slice's flag comes from its decode error on line R0 + 2, which a
+    // sequence error after it would leave as it is.
+    flag_from = line_cycle[first + 2] + LINE_FLAG_LATENCY;
+    flag_by = line_cycle[first + 3] + LINE_FLAG_LATENCY;
+    if (status !== 8'h0f) begin
+      fail($sformatf("STATUS late_restart_cluster: got %b expected 00001111", status));
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      if (flag_rise_cycle[s] < flag_from || flag_rise_cycle[s] > flag_by) begin
+        fail($sformatf("STATUS late_restart_cluster: flag %0d set in cycle %0d, outside %0d to %0d (line %0d)", s,
+                       flag_rise_cycle[s], flag_from, flag_by, first + 2));
+      end
+    end
+    $display("%t late_restart_cluster: flags %b, set %0d to %0d cycles after line %0d",
+             $realtime, status, flag_rise_cycle[0] - line_cycle[first + 2], flag_rise_cycle[3] - line_cycle[first + 2],
+             first + 2);
+    clear_status("the late payloads");
+    drain_lines();
+  endtask
+
   // ------------------------------------------------------------------
   // Cases with resets in their traffic
 
@@ -3297,8 +3375,9 @@ module lid_cluster_tb;
   // Queue a row packet for the single slice and set its lines. With
   // accepted set, the restart must raise its event no later than the cycle
   // after the slice handles line first_row. A disabled slice raises none.
+  // late_words zero words follow the last row.
   function automatic void single_rows(int first_row, int rows, bit restart, bit accepted = 1'b1,
-                                      int bad_row = -1, bit disabled = 1'b0);
+                                      int bad_row = -1, bit disabled = 1'b0, int late_words = 0);
     logic [63:0] words[16];
     logic [31:0] payload[$];
     int          width;
@@ -3326,6 +3405,9 @@ module lid_cluster_tb;
       end
     end
     single_coder.packet_words(payload);
+    for (int i = 0; i < late_words; i++) begin
+      payload.push_back('0);
+    end
     payload[0] = row_header(0, payload.size() - 1, restart, rows, first_row);
     foreach (payload[i]) begin
       single_words.push_back({1'b1, payload[i]});
@@ -4053,6 +4135,260 @@ module lid_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Restarts against an underrun and against a payload that ends late
+
+  // Leave the single slice's link idle for idle cycles before the word at
+  // index at of its queue.
+  function automatic void single_pause(int at, int idle);
+    logic [32:0] held[$];
+    held = single_words;
+    single_words.delete();
+    foreach (held[i]) begin
+      if (i == at) begin
+        repeat (idle) begin
+          single_words.push_back('0);
+        end
+      end
+      single_words.push_back(held[i]);
+    end
+  endfunction
+
+  // Offer every queued word of the single slice's link at half rate.
+  function automatic void single_half_rate();
+    logic [32:0] held[$];
+    held = single_words;
+    single_words.delete();
+    foreach (held[i]) begin
+      single_words.push_back('0);
+      single_words.push_back(held[i]);
+    end
+  endfunction
+
+  // A cycle as an offset from a named one, such as n + 3 or n - 14.
+  function automatic string cycle_from(string name, longint at, longint base);
+    return (at < base) ? $sformatf("%s - %0d", name, base - at) : $sformatf("%s + %0d", name, at - base);
+  endfunction
+
+  // trials of the last sweep whose restart was judged before the missing
+  // row's line, and those in which that line underran
+  int underrun_restart_before = 0;
+  int underrun_restart_after = 0;
+
+  // Width W in step, rows R0 and R0 + 1 of a restart on lines 48 cycles
+  // apart, and no row for line R0 + 2, which is sampled in cycle n. The
+  // header of a restart of two rows for line R0 + 5 moves at the edge that
+  // ends cycle n + offer. With pause_after above 0 the link stops after
+  // that many words of it, at most all but the last, and offers the next
+  // in cycle n + resume. With spread set, lines R0 + 3 to R0 + 6 come 128,
+  // 256, 432 and 432 + 8W cycles after line R0 + 2, else 48, 88, 128 and
+  // 128 + 8W.
+  task automatic underrun_restart_trial(int width, int offer, int pause_after = 0, int resume = 0,
+                                        bit spread = 1'b0);
+    int     first;
+    int     restart_row;
+    int     accepted;
+    int     underrun;
+    int     moved;
+    int     words;
+    longint start;
+    longint missing_at;
+    longint handled_event;
+    bit     judged_before;
+    string  offered;
+    string  seen;
+    first = single_lines;
+    restart_row = first + 5;
+    single_config(1'b1, width, 64);
+    single_fill_width = width;
+    single_rows(first, 2, 1'b1);
+    start = cycle + 40;
+    missing_at = start + 96;
+    handled_event = missing_at + SLICE_EVENT_LATENCY;
+    single_lines_at(start, 48, 3);
+    if (spread) begin
+      single_line_at(missing_at + 128);
+      single_line_at(missing_at + 256);
+      single_lines_at(missing_at + 432, 8 * width, 2);
+    end else begin
+      single_line_at(missing_at + 48);
+      single_line_at(missing_at + 88);
+      single_lines_at(missing_at + 128, 8 * width, 2);
+    end
+    expect_event(0, handled_event, -1, handled_event, $sformatf("no row for line %0d", first + 2), 1'b1);
+    underrun = event_bit.size() - 1;
+    accepted = -1;
+    fork
+      begin
+        wait_falling_edge(missing_at + offer - 1);
+        if (single_words.size() != 0) begin
+          fail($sformatf("underrun_restart: %0d words still queued where the restart is due",
+                         single_words.size()));
+        end
+        moved = single_move_cycle.size();
+        single_rows(restart_row, 2, 1'b1);
+        accepted = event_bit.size() - 1;
+        words = single_words.size();
+        if (pause_after >= words) begin
+          pause_after = words - 1;
+        end
+        if (pause_after > 0) begin
+          single_pause(pause_after, resume - offer - pause_after);
+        end
+      end
+
+      // A restart judged in the cycle that handles the line counts as
+      // accepted before it, and that line then raises nothing.
+      begin
+        wait_falling_edge(handled_event);
+        judged_before = accepted >= 0 && event_seen[accepted] && event_met[accepted] <= handled_event;
+        if (judged_before && event_seen[underrun]) begin
+          fail($sformatf("EVENT single slice: underrun in cycle %0d (line %0d), its restart accepted before that line in cycle %0d",
+                         handled_event, first + 2, event_met[accepted]));
+        end else if (!judged_before && !event_seen[underrun]) begin
+          fail($sformatf("EVENT single slice: underrun missing (line %0d without a row), due in cycle %0d",
+                         first + 2, handled_event));
+        end
+      end
+    join
+    if (judged_before) begin
+      underrun_restart_before++;
+    end else begin
+      underrun_restart_after++;
+    end
+    single_wait_out(restart_row + 1);
+
+    offered = $sformatf("header and %0d word%s moved in %s to %s", words - 1, (words == 2) ? "" : "s",
+                        cycle_from("n", single_move_cycle[moved], missing_at),
+                        cycle_from("n", single_move_cycle[moved + words - 1], missing_at));
+    if (pause_after > 0) begin
+      offered = {offered, $sformatf(", paused after %0d word%s up to n + %0d", pause_after,
+                                    (pause_after == 1) ? "" : "s", resume)};
+    end
+    seen = event_seen[underrun] ? "underrun in n + 22" : "no underrun";
+    seen = {seen, event_seen[accepted] ? {", restart accepted in ", cycle_from("n", event_met[accepted], missing_at)} :
+                                         ", restart not accepted"};
+    $display("%t underrun_restart: width %0d, line %0d without a row in n = %0d, restart for line %0d: %s; %s",
+             $realtime, width, first + 2, missing_at, restart_row, offered, seen);
+  endtask
+
+  // A restart read while the line before it underruns. The sweep runs the
+  // header from 12 cycles before the slice handles that line to 2 after,
+  // which takes it from judged before the line to read after the underrun.
+  localparam int UNDERRUN_OFFER_FIRST = 9;
+  localparam int UNDERRUN_OFFER_LAST = 23;
+
+  task automatic run_underrun_restart();
+    single_reset(1'b0);
+    wait_cycles(4);
+
+    // width one with lines R0 + 3 to R0 + 6 spread out, then every offer
+    // at each width
+    underrun_restart_trial(1, 16, 0, 0, 1'b1);
+    for (int width = 1; width <= 4; width++) begin
+      underrun_restart_before = 0;
+      underrun_restart_after = 0;
+      for (int offer = UNDERRUN_OFFER_FIRST; offer <= UNDERRUN_OFFER_LAST; offer++) begin
+        underrun_restart_trial(width, offer);
+      end
+      if (underrun_restart_before == 0 || underrun_restart_after == 0) begin
+        fail($sformatf("underrun_restart: width %0d, %0d restarts judged before the line and %0d after, the sweep misses one side",
+                       width, underrun_restart_before, underrun_restart_after));
+      end
+    end
+
+    // the link pauses inside the restart until after the line
+    for (int width = 1; width <= 4; width++) begin
+      for (int pause_after = 1; pause_after <= 3; pause_after++) begin
+        underrun_restart_trial(width, -14, pause_after, 22);
+      end
+    end
+    wait_cycles(40);
+    $display("%t underrun_restart: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
+  // Width 16 in step: a restart of rows R0 and R0 + 1, a packet of row
+  // R0 + 2 with late whole words after the row, configs stripe
+  // configurations to width 10, and a restart of rows R0 + 3 and R0 + 4,
+  // all queued 484 cycles before line R0 + 3. Lines R0 to R0 + 3 come 128
+  // cycles apart, in m to m + 384, and line R0 + 4 8W cycles after R0 + 3.
+  // Row R0 + 2 must come out whole and raise its decode error on its own
+  // line, and the restart must then be accepted for the next line. The
+  // restart's runs follow restart_mix.
+  task automatic late_restart_trial(int late, int configs, bit half_rate, int restart_mix = 0);
+    int     first;
+    int     width;
+    int     error;
+    int     accepted;
+    longint start;
+    longint error_from;
+    string  seen;
+    first = single_lines;
+    width = (configs > 0) ? 10 : 16;
+    if (single_coder.width[0] != 16) begin
+      single_config(1'b1, 16, 64);
+    end
+    single_fill_width = 16;
+    single_rows(first, 2, 1'b1);
+    single_rows(first + 2, 1, 1'b0, 1'b1, -1, 1'b0, late);
+    expect_event(1, cycle, first + 3, 0, $sformatf("payload of row %0d ends %0d words late", first + 2, late));
+    error = event_bit.size() - 1;
+    repeat (configs) begin
+      single_config(1'b1, width, 64);
+    end
+    single_fill_width = width;
+    single_coder.run_mix = restart_mix;
+    single_rows(first + 3, 2, 1'b1);
+    single_coder.run_mix = 0;
+    accepted = event_bit.size() - 1;
+    if (half_rate) begin
+      single_half_rate();
+    end
+    start = cycle + 100;
+    single_lines_at(start, 128, 4);
+    single_line_at(start + 384 + 8 * width);
+    single_wait_out(first + 4);
+
+    // the decode error belongs to the line of the late row
+    error_from = single_line_cycle[first + 2] + SLICE_EVENT_LATENCY;
+    if (event_seen[error] && event_met[error] < error_from) begin
+      fail($sformatf("EVENT single slice: decode error of the late payload in cycle %0d, before line %0d raises events in %0d",
+                     event_met[error], first + 2, error_from));
+    end
+    seen = event_seen[error] ? $sformatf("decode error in m + %0d", event_met[error] - start) : "no decode error";
+    seen = {seen, event_seen[accepted] ? $sformatf(", restart accepted in m + %0d", event_met[accepted] - start) :
+                                         ", restart not accepted"};
+    $display("%t late_restart: row %0d ends %0d word%s late, %0d configurations, link at %s rate, %s restart, line %0d handled in m + 405: %s",
+             $realtime, first + 2, late, (late == 1) ? "" : "s", configs, half_rate ? "half" : "full",
+             (restart_mix == 1) ? "raw" : "mixed", first + 3, seen);
+  endtask
+
+  task automatic run_late_restart();
+    single_reset(1'b0);
+    wait_cycles(4);
+
+    // one word late before two configurations first, then every lateness
+    // against zero to two configurations, then one word late at half rate
+    late_restart_trial(1, 2, 1'b0);
+    for (int late = 1; late <= 5; late++) begin
+      for (int configs = 0; configs <= 2; configs++) begin
+        late_restart_trial(late, configs, 1'b0);
+      end
+    end
+    for (int configs = 0; configs <= 2; configs++) begin
+      late_restart_trial(1, configs, 1'b1);
+    end
+
+    // a restart of raw runs only, whose first run takes three words
+    for (int late = 1; late <= 5; late++) begin
+      late_restart_trial(late, 0, 1'b0, 1);
+    end
+    wait_cycles(40);
+    $display("%t late_restart: %0d lines and %0d events checked", $realtime, single_lines_checked,
+             events_checked);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin
@@ -4102,10 +4438,15 @@ module lid_cluster_tb;
       "corners": begin
         run_corners();
         run_cut_restart_cluster();
+        run_late_restart_cluster();
       end
       "cut_restart_cluster": begin
         core_reset(RESET_MIN_NS, 1'b1, 1'b0);
         run_cut_restart_cluster();
+      end
+      "late_restart_cluster": begin
+        core_reset(RESET_MIN_NS, 1'b1, 1'b0);
+        run_late_restart_cluster();
       end
       "edges": run_edges();
       "test_mode": run_test_mode();
@@ -4117,12 +4458,16 @@ module lid_cluster_tb;
         run_config_burst();
         run_early_line_restart();
         run_cut_restart();
+        run_underrun_restart();
+        run_late_restart();
       end
       "early_restart": run_early_restart();
       "config_order": run_config_order();
       "config_burst": run_config_burst();
       "early_line_restart": run_early_line_restart();
       "cut_restart": run_cut_restart();
+      "underrun_restart": run_underrun_restart();
+      "late_restart": run_late_restart();
       "clear_reset": run_clear_reset();
       "case_resets": begin
         string name;
