@@ -567,6 +567,16 @@ Where requests meet
        is judged out of step. Either way a restart whose R lies beyond the
        early line outputs its rows on R and after.
      - In step and out of step
+   * - A restart packet being read when a line underruns
+     - The underrun discards the packet of the failed row. A restart packet
+       read after that one is kept and judged out of step once its first
+       run reaches the head, and its rows come out on R and after.
+     - In step and out of step, Status events
+   * - A payload that ends late against the packets after it
+     - The slice reads the next packets while the last row is output. The
+       decode error is raised on that row's line, and an on-time restart for
+       the next line is judged before that line is handled.
+     - In step and out of step, Status events
    * - ``rx_rst_n`` against a commit
      - With E1 the first rising edge of ``rx_clk`` after the fall, a packet
        whose last word ``rx_frontend`` captures at E1 or earlier is kept, and

@@ -21,7 +21,6 @@ module bit_unpacker
   input  logic [6:0]            consume,
   input  logic                  packet_done,
   input  logic                  packet_error,
-  input  logic                  flush,
   input  logic                  stop,
   output logic                  config_enable,
   output logic [3:0]            config_width,
@@ -82,8 +81,8 @@ module bit_unpacker
   assign payload_loaded = (words_left == 7'd0);
 
   // word transfers
-  assign header_pop = header_valid && header_accept && !flush;
-  assign leave_payload = (state == STATE_PAYLOAD) && (flush || packet_done);
+  assign header_pop = header_valid && header_accept;
+  assign leave_payload = (state == STATE_PAYLOAD) && packet_done;
   assign load = (state == STATE_PAYLOAD) && word_valid && !payload_loaded && (bits_available <= 8'd96);
   assign skip_pop = (state == STATE_SKIP) && word_valid && !payload_loaded;
   assign word_pop = header_pop || load || skip_pop;
@@ -146,7 +145,7 @@ module bit_unpacker
           end
         end
       endcase
-      if (flush || stop) begin
+      if (stop) begin
         in_step <= 1'b0;
       end
     end

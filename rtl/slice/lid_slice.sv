@@ -43,7 +43,7 @@ module lid_slice
   logic                  flush;
   logic                  hold;
   logic                  cut;
-  logic [1:0]            cut_tag;
+  logic [1:0]            row_tag;
   logic                  reject;
   logic                  stop;
   logic [1:0]            head_tag;
@@ -145,7 +145,6 @@ module lid_slice
     .consume       (consume),
     .packet_done   (packet_done),
     .packet_error  (packet_error),
-    .flush         (flush),
     .stop          (stop),
     .config_enable (config_enable),
     .config_width  (config_width),
@@ -192,7 +191,7 @@ module lid_slice
     .flush         (flush),
     .hold          (hold),
     .cut           (cut),
-    .cut_tag       (cut_tag),
+    .row_tag       (row_tag),
     .reject        (reject),
     .stop          (stop)
   );
@@ -233,7 +232,7 @@ module lid_slice
     .flush         (flush),
     .hold          (hold),
     .cut           (cut),
-    .cut_tag       (cut_tag),
+    .row_tag       (row_tag),
     .reject        (reject),
     .config_enable (config_enable),
     .config_width  (config_width),

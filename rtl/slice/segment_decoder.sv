@@ -42,7 +42,7 @@ module segment_decoder
   input  logic                  flush,
   input  logic                  hold,
   input  logic                  cut,
-  input  logic [1:0]            cut_tag,
+  input  logic [1:0]            row_tag,
   input  logic                  reject,
   output logic                  stop
 );
@@ -86,6 +86,13 @@ module segment_decoder
   logic        cut_later;
   logic        row_end;
   logic        drop;
+  logic        keep_packet;
+  logic        flush_drop;
+  logic        error_owed;
+  logic [1:0]  owed_tag;
+  logic        owe_error;
+  logic        owed_write;
+  logic        config_waiting;
   logic        config_merge;
   logic [FIELD_BITS-1:0] entry_field;
 
@@ -129,14 +136,19 @@ module segment_decoder
   // packet and drops the window anyway.
   assign window_full = (bits_available >= 8'd69);
   assign enough = window_full || (bits_available >= {1'b0, length});
-  assign decide = (state == STATE_RUNS) && head_free && !flush && (window_full || payload_loaded);
+  assign decide = (state == STATE_RUNS) && head_free && !error_owed && !flush && (window_full || payload_loaded);
   assign advance = decide && enough;
   assign run_good = advance && !invalid;
   assign run_error = decide && !(enough && !invalid);
 
   // padding after the last row must be shorter than a word
+  // A payload that ends late leaves its packet at once, and its error entry
+  // is owed until the head is free. The next packets are then read while
+  // the last row is still being issued.
   assign late = (bits_available >= 8'd32) || !payload_loaded;
-  assign end_step = (state == STATE_END) && !flush && (head_free || !late);
+  assign end_step = (state == STATE_END) && !flush;
+  assign owe_error = end_step && late && !head_free && !drop;
+  assign owed_write = error_owed && head_free && !flush;
 
   // headers
   // Only a sequence error takes a queue entry of its own. A restart and a
@@ -145,9 +157,11 @@ module segment_decoder
   assign marker_needed = (header_action == ACTION_SEQUENCE_ERROR);
   // A configuration that has no entry after it yet is replaced by the next
   // one, so configurations between two packets never wait for a row.
-  assign config_merge = config_pending && config_attach && !config_taken;
-  assign header_ready = (header_action == ACTION_CONFIG) ? (!config_pending || config_attach || config_taken) :
-                        (head_free || !marker_needed);
+  // An owed error entry comes before any configuration read after it.
+  assign config_pending = config_waiting && !error_owed;
+  assign config_merge = config_waiting && config_attach && !config_taken;
+  assign header_ready = (header_action == ACTION_CONFIG) ? (!config_waiting || config_attach || config_taken) :
+                        ((head_free && !error_owed) || !marker_needed);
   assign header_accept = (state == STATE_IDLE) && header_valid && !flush && !hold && header_ready;
   assign packet_new = header_accept && (header_action != ACTION_CONFIG);
 
@@ -157,13 +171,18 @@ module segment_decoder
   // ahead, unless a restart packet was read after the cut one. A rejected
   // restart drops its own packet, or a later one that is not a restart.
   assign row_open = (state == STATE_RUNS) && !row_first && !(head_valid && head_row_start);
-  assign cut_here = cut && (packet_tag == cut_tag);
-  assign cut_later = cut && (packet_tag != cut_tag) && !packet_restart &&
-                     !(head_valid && head_restart && head_tag != cut_tag);
+  assign cut_here = cut && (packet_tag == row_tag);
+  assign cut_later = cut && (packet_tag != row_tag) && !packet_restart &&
+                     !(head_valid && head_restart && head_tag != row_tag);
   assign row_end = advance && (runs_left == 4'd0) && (cut_row || (cut_here && row_open));
-  assign drop = (cut_here && !row_open) || cut_later || row_end ||
+
+  // An underrun drops the packet being read unless it is a restart read
+  // after the packet of the failed row, which is judged out of step.
+  assign keep_packet = (state == STATE_RUNS) && packet_restart && (packet_tag != row_tag);
+  assign flush_drop = flush && !keep_packet;
+  assign drop = (cut_here && !row_open) || cut_later || row_end || flush_drop ||
                 (reject && !(packet_restart && packet_tag != head_tag));
-  assign stop = cut_here || cut_later || (reject && !(packet_restart && packet_tag != head_tag));
+  assign stop = cut_here || cut_later || flush_drop || (reject && !(packet_restart && packet_tag != head_tag));
 
   assign consume = decide ? length : 7'd0;
   assign packet_done = run_error || end_step || (drop && (state != STATE_IDLE));
@@ -175,13 +194,17 @@ module segment_decoder
     entry_kind = ENTRY_RUN;
     entry_field = field;
     entry_tag = packet_tag;
-    if (header_accept && marker_needed) begin
+    if (owed_write) begin
+      write_entry = 1'b1;
+      entry_kind = ENTRY_DECODE_ERROR;
+      entry_tag = owed_tag;
+    end else if (header_accept && marker_needed) begin
       entry_tag = packet_tag + 2'd1;
       write_entry = 1'b1;
       entry_kind = ENTRY_SEQUENCE_ERROR;
     end else if (run_good) begin
       write_entry = 1'b1;
-    end else if (run_error || (end_step && late)) begin
+    end else if (run_error || (end_step && late && head_free)) begin
       write_entry = 1'b1;
       entry_kind = ENTRY_DECODE_ERROR;
     end
@@ -203,9 +226,9 @@ module segment_decoder
     end else if (write_entry) begin
       head_valid <= 1'b1;
       head_kind <= entry_kind;
-      head_row_start <= row_first;
-      head_restart <= restart_attach;
-      head_config <= config_attach && !config_taken;
+      head_row_start <= row_first && !owed_write;
+      head_restart <= restart_attach && !owed_write;
+      head_config <= config_attach && !config_taken && !owed_write;
       head_tag <= entry_tag;
       head_field <= entry_field;
       restart_row <= attach_row;
@@ -227,37 +250,47 @@ module segment_decoder
       attach_row <= '0;
       restart_attach <= 1'b0;
       config_attach <= 1'b0;
-      config_pending <= 1'b0;
+      config_waiting <= 1'b0;
       config_pending_enable <= 1'b1;
       config_pending_width <= 4'd15;
       config_pending_stop <= 1'b0;
-    end else if (flush) begin
-      restart_attach <= 1'b0;
-      config_attach <= 1'b0;
-      config_pending <= 1'b0;
     end else begin
-      if (write_entry || drop) begin
+      if ((write_entry && !owed_write) || drop) begin
         restart_attach <= 1'b0;
       end
-      if (write_entry || config_taken) begin
+      if ((write_entry && !owed_write) || config_taken || flush) begin
         config_attach <= 1'b0;
       end
       if (header_accept && header_action == ACTION_ROWS && header_flag) begin
         attach_row <= header_row;
         restart_attach <= 1'b1;
       end
-      if (config_taken) begin
-        config_pending <= 1'b0;
+      if (config_taken || flush) begin
+        config_waiting <= 1'b0;
       end
 
       // a disable among merged configurations still leaves the step
       if (header_accept && header_action == ACTION_CONFIG) begin
-        config_pending <= 1'b1;
+        config_waiting <= 1'b1;
         config_pending_enable <= header_flag;
         config_pending_width <= header_width;
         config_pending_stop <= !header_flag || (config_merge && config_pending_stop);
         config_attach <= 1'b1;
       end
+    end
+  end
+
+  // error entry owed by a payload that ended late
+  // An underrun or an early line that cuts its packet's last row drops it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_owed <= 1'b0;
+      owed_tag <= '0;
+    end else if (owe_error) begin
+      error_owed <= 1'b1;
+      owed_tag <= packet_tag;
+    end else if (owed_write || flush || (cut && owed_tag == row_tag)) begin
+      error_owed <= 1'b0;
     end
   end
 
@@ -287,8 +320,6 @@ module segment_decoder
       rows_left <= '0;
       runs_left <= '0;
       row_first <= 1'b0;
-    end else if (flush) begin
-      state <= STATE_IDLE;
     end else begin
       case (state)
         STATE_IDLE: begin

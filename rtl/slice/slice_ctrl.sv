@@ -23,7 +23,7 @@ module slice_ctrl
   output logic        flush,
   output logic        hold,
   output logic        cut,
-  output logic [1:0]  cut_tag,
+  output logic [1:0]  row_tag,
   output logic        reject,
   input  logic        config_enable,
   input  logic [3:0]  config_width,
@@ -154,11 +154,12 @@ module slice_ctrl
 
   // leave the stream when out of step
   // An early line in step cuts the row in progress, whose packet the
-  // decoder drops once the row has been read. No header is taken in a
-  // cycle that may cut or reject the packet being read.
+  // decoder drops once the row has been read. An underrun flushes the
+  // packet of the failed row. No header is taken in a cycle that may cut
+  // or reject the packet being read.
   assign flush = underrun;
   assign cut = early_stop && in_step;
-  assign cut_tag = issue_tag;
+  assign row_tag = issue_tag;
   assign reject = restart_dropped;
   assign hold = line_event || restart_dropped;
 
