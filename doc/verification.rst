@@ -216,7 +216,8 @@ Verilator, and each prints ``FIGURE cycles``.
        and 2, width-one raw rows on one stripe, width two on all stripes,
        restarts one to three rows ahead while in step, and widening and
        narrowing in step. Then the cut rows and restarts of
-       ``cut_restart_cluster``, given under Cut rows and restarts
+       ``cut_restart_cluster``, given under Cut rows and restarts, and the
+       late payloads of ``late_restart_cluster``
      - History, Configuration, In step and out of step
      - 3, 6, 7, 11
    * - ``+test=case_resets +seed=1``
@@ -272,7 +273,8 @@ Verilator, and each prints ``FIGURE cycles``.
        behind while in step, a disabled slice fed row packets, and the four
        early lines while a restart waits, given under The single slice. Then
        the early lines and configurations given under Faults of release 1.5,
-       and the cut rows and restarts of ``cut_restart``
+       the cut rows and restarts of ``cut_restart``, and
+       ``underrun_restart`` and ``late_restart``
      - Line timing, In step and out of step, Status events, Configuration,
        Resets
      - 12
@@ -510,6 +512,55 @@ rules. ``+test=NAME`` selects each one alone, and they also follow
        time, every line of every stripe is compared, the first early line's
        flags must be set 27 cycles after it, and the underrun flag must
        first rise for the line after the last rows.
+     - In step and out of step, Status flags
+
+Restarts after an underrun or a late payload
+--------------------------------------------
+
+Out of step the slice discards the packet of the row that failed, but a
+restart that it reads after that packet must be judged, and a payload that
+ends late must not delay the packets behind it (specification, In step and
+out of step, Status events). Three runs check this. Each fails on the RTL
+before the mend of these two faults and passes after it. ``+test=NAME``
+selects each one alone; ``underrun_restart`` and ``late_restart`` also
+follow ``slice_pins``, and ``late_restart_cluster`` follows ``corners``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Specification
+   * - ``underrun_restart``
+     - The single slice at widths 1 to 4, in step with two rows of a
+       restart and no row for the next line. A restart of two rows for the
+       third line after the missing one is offered in every cycle from 12
+       cycles before the slice handles the missing row's line to 2 cycles
+       after, and once with the link paused inside the packet from 35
+       cycles before that line until after it. The line must underrun unless
+       the restart was judged by the cycle that handles it, the restart must
+       be accepted no later than the cycle after the slice handles line R,
+       the lines up to R must be blank, and its rows must come out on R and
+       R + 1. Each width must show restarts judged both before and after the
+       line.
+     - In step and out of step, Status events
+   * - ``late_restart``
+     - The single slice at width 16 on lines 128 cycles apart, with the
+       payload of the third row 1 to 5 words late, none to two stripe
+       configurations to width 10 behind it and a restart for the next
+       line, also with the link at half rate and with a restart of raw runs
+       only. The decode error must come on the late row's line, the restart
+       must be accepted no later than the cycle after the slice handles
+       line R, with no sequence error, and its rows must come out at the new
+       width.
+     - In step and out of step, Status events, Configuration
+   * - ``late_restart_cluster``
+     - The same packets on all four stripes through the receiver, four and
+       five words late with one configuration, delivered more than 600
+       cycles before their lines. Each stripe's flag must rise for the
+       decode error on the late row's line, and the restart's rows must come
+       out at width 10 with no underrun.
      - In step and out of step, Status flags
 
 Line starts at a rising edge
