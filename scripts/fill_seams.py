@@ -391,19 +391,20 @@ def fault(arguments):
     gap, trans, near = neighbour
     box = levels.placed(trans)
 
-    # put the centre of the moved shape on the outline beside it
+    # find the slice fill element nearest to the outline beside it
     centre = near.center()
     if near.left >= box.right:
+        side = "east"
         centre = db.Point(box.right, centre.y)
     elif near.right <= box.left:
+        side = "west"
         centre = db.Point(box.left, centre.y)
     elif near.bottom >= box.top:
+        side = "north"
         centre = db.Point(centre.x, box.top)
     else:
+        side = "south"
         centre = db.Point(centre.x, box.bottom)
-    local = trans.inverted() * centre
-
-    # move the slice fill element nearest to that place
     elements = [("shape", shape, shape.bbox()) for shape in levels.slice.shapes(index).each()]
     for instance in levels.slice.each_inst():
         child = instance.cell
@@ -414,7 +415,23 @@ def fault(arguments):
             elements.append(("instance", instance, instance.bbox()))
     if not elements:
         raise Fault(f"{arguments.slice} holds no {arguments.layer} fill")
+    local = trans.inverted() * centre
     kind, element, moved = min(elements, key=lambda entry: entry[2].center().sq_distance(local))
+
+    # move it across the outline to 0.1 um from the cluster fill
+    # Centred on the outline, a shape taller than twice the gap would
+    # overlap the cluster fill and merge with it, which breaks no rule.
+    placed = moved.transformed(trans)
+    edge = max(gap - levels.um(0.1), 0)
+    if side == "east":
+        centre = db.Point(box.right + edge - placed.width() // 2, centre.y)
+    elif side == "west":
+        centre = db.Point(box.left - edge + placed.width() // 2, centre.y)
+    elif side == "north":
+        centre = db.Point(centre.x, box.top + edge - placed.height() // 2)
+    else:
+        centre = db.Point(centre.x, box.bottom - edge + placed.height() // 2)
+    local = trans.inverted() * centre
     shift = local - moved.center()
     element.transform(db.Trans(shift))
     target = moved.moved(shift)
@@ -431,7 +448,7 @@ def fault(arguments):
     out.with_suffix(".json").write_text(json.dumps(record, indent=1) + "\n")
     report(f"moved a {arguments.layer} fill {kind} of {arguments.slice} from {moved.to_dtype(dbu)} to "
            f"{target.to_dtype(dbu)}, onto the outline of the {levels.name(trans)} beside cluster fill "
-           f"{near.to_dtype(dbu)}, {gap * dbu:.2f} um outside")
+           f"{near.to_dtype(dbu)}, {gap * dbu:.2f} um outside, to 0.1 um from it")
     return 0, f"PASS wrote {out} and {out.with_suffix('.json')}"
 
 
