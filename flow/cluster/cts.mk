@@ -16,8 +16,10 @@ CTS_CELL_ARGS = -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_2
 
 # The tree counts the slices' own insertion delay, which their timing views
 # give, so the cluster's registers are clocked near the slices' port
-# registers.
-export CTS_MAX_SKEW = 0.3
+# registers. With a limit of 0.3 ns the builder put one more buf_4 ahead of
+# each slice's clock pin to hold the slices' registers to the latest gated
+# ones, and every register came later with them.
+export CTS_MAX_SKEW = 0.35
 
 # Hold into the receive SRAMs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.15
