@@ -218,6 +218,12 @@ def classify_run(text, violations, classifier_inputs, extra_events=()):
                             events)
     rows = []
     ambiguous = []
+    # Identical reports of one event, one for each pin that changed with it
+    def same_event(violation):
+        return (violation["scope"], violation["instance"], violation["check"], violation["event"],
+                violation["reference"], violation["limit"])
+    reports = Counter(same_event(violation) for violation in violations)
+    given = Counter()
     for violation in violations:
         if violation["scope"] is None:
             rows.append((violation, None, None))
@@ -236,6 +242,14 @@ def classify_run(text, violations, classifier_inputs, extra_events=()):
                 classes = {classifier.classify(violation, candidate) for candidate in named or candidates}
                 if len(classes) == 1 and None not in classes:
                     rows.append((violation, "|".join(named or candidates), classes.pop()))
+                    continue
+                # Where the simulator reports the event once for each pin
+                # that changed with it, each report takes one of those pins.
+                key = same_event(violation)
+                if len(named) > 1 and reports[key] == len(named):
+                    pin = named[given[key]]
+                    given[key] += 1
+                    rows.append((violation, pin, classifier.classify(violation, pin)))
                     continue
                 ambiguous.append((violation, candidates))
         rows.append((violation, pin, classifier.classify(violation, pin)))
