@@ -4,8 +4,8 @@ LID cluster release notes
 Main after release 1.5
 ----------------------
 
-Main is not a release. It mends six faults of release 1.5's RTL that change
-what the ports show, and lays out both levels anew. The outlines, every
+Main is not a release. It mends eight faults of release 1.5's RTL that
+change what the ports show, and lays out both levels anew. The outlines, every
 pin, the grid and the floorplan are 1.5's, and every mask changes. No
 hand-off set has been built from main, so the integration notes and the
 budget tables still give release 1.5's figures.
@@ -35,6 +35,16 @@ budget tables still give release 1.5's figures.
      - The clear acts on every flag at one edge or on none, and it is kept
        if it acts by the second ``clk_core`` edge after the fall
        (specification, Resets). 1.5 could clear some flags and keep others.
+   * - A restart packet being read when a line underruns
+     - The restart is judged out of step once its first run reaches the
+       head, and its rows come out on R and after. 1.5 skipped it by its
+       length and blanked its lines.
+   * - A row whose payload ends late, then an on-time restart for the next
+       line
+     - The restart is accepted in time for that line and its rows come out.
+       1.5 read it too late, judged it behind with a sequence error and
+       blanked its lines, with configurations between the two packets or
+       several words of late payload.
 
 Release 1.5
 -----------

@@ -921,31 +921,32 @@ Any other error fails the run.
      - Delay of the netlist, slow / fast
    * - ``lane enables ... just after rx_rst_n fell``
      - 10 ps from the ``rx_rst_n`` fall to the lane enables
-     - 2.60 to 3.17 ns / 1.04 to 1.25 ns
+     - 2.78 to 3.22 ns / 1.10 to 1.27 ns
    * - ``pixel outputs ... not 0 in reset``, ``status ... not 0 in reset``
      - 0 at the first falling edge after ``rst_n`` falls, which may come at
        once
-     - 3.90 to 5.67 ns / 1.52 to 2.20 ns
+     - 3.28 to 5.60 ns / 1.28 to 2.12 ns
    * - ``single slice outputs ... in reset``
      - the same for the bench's own slice
-     - 2.38 to 3.37 ns / 0.92 to 1.26 ns
+     - 2.52 to 3.37 ns / 0.97 to 1.24 ns
    * - ``handshake: header error flag ... after rx_rst_n, clear ...``
      - the flag of a clear that acts up to the third edge after the
        ``rx_rst_n`` fall reaches the pin within three periods of the fall
-     - 1.61 to 1.79 ns from the fall to the receive reset's synchronizer and
-       status 4.69 ns after its edge, which leave no window / 0.65 to 0.71 ns
-       and 1.83 ns
+     - 1.65 to 1.82 ns from the fall to the receive reset's synchronizer and
+       status 4.60 ns after its edge, which leave no window / 0.66 to 0.73 ns
+       and 1.81 ns
    * - ``STATUS ...: flag N set in cycle ...``, ``same_cycle_clear:
        underrun flag rose in cycle ...``, ``same_cycle_clear: flags ...
        with the event ... cycles after the clear``
      - the status outputs before the falling edge, 4.255 ns (3.846 ns at
        130 MHz) after the rising edge
-     - status arrives 3.26 to 4.69 ns after the rising edge at slow, which
-       its 3.8 ns output delay allows / 1.33 to 1.83 ns, no miss
+     - status arrives 3.44 to 4.60 ns after the rising edge at slow, which
+       its 3.8 ns output delay allows / 1.40 to 1.81 ns, no miss
    * - ``same_cycle_clear: no offset met the clear in the same cycle``
      - an aim at the clear's cycle from its zero-delay latency
-     - the clear request reaches its synchronizer -1.81 to +0.47 ns from the
-       zero-delay relation with ``clk_core`` / -0.79 to +0.19 ns
+     - the clear request reaches its synchronizer -1.87 to -1.65 ns from the
+       zero-delay relation with ``clk_core`` / -0.81 to -0.72 ns, which the
+       check counts as no miss
    * - ``clear_reset: flag N cleared at ..., the clear's edge is at ...``
      - a trial's second clear acts at the edge that a first clear at the
        same phase predicts, though one request toggle rises and the other
@@ -954,13 +955,21 @@ Any other error fails the run.
        delays put the two toggles on either side of a ``clk_core`` edge
    * - ``test mode: STATUS ... after a word at one clk_core edge``
      - a word launched 0.4 ns after an edge is taken at the next edge only
-     - the boundary flops' clock arrives 1.73 to 1.91 ns after the edge, so
-       that edge takes the word too / 0.78 to 0.86 ns
+     - the boundary flops' clock arrives 1.85 to 2.04 ns after the edge, so
+       that edge takes the word too / 0.83 to 0.91 ns
 
-The delays are those of the mended RTL's layout (commit bdbac79). The
-figures of its run, the class counts and the misses of each run stand in
-the run record Mended RTL and its layout, and those of release 1.5's layout
-in the run record Timing-annotated gate simulation.
+The delays are those of main's layout (commit da9d65e). The figures of its
+run, the class counts and the misses of each run stand in the run record
+Restarts after an underrun or a late payload, those of the layout of commit
+bdbac79 in the run record Mended RTL and its layout, and those of release
+1.5's layout in the run record Timing-annotated gate simulation.
+
+On main's layout the ``same_cycle_clear`` run fails at 117.5 MHz at both
+corners on ``no offset met the clear in the same cycle``, which the check
+above does not explain there. The same line comes from the zero-delay run
+of the bench on the RTL in the same simulator with seed 1, whose
+``rx_clk`` phase differs from Verilator's, so the run is recorded as a
+miss of the bench in that simulator and not as a fault of the layout.
 
 Running the bench
 -----------------

@@ -65,3 +65,27 @@ the phase compare of the copy-up load         its extra loads of the error-mask 
                                               engine takes it (Closure of the signed-off
                                               layouts, Logic without function)
 ============================================= ==============================================
+
+Restarts after an underrun or a late payload
+--------------------------------------------
+
+The mend of these two faults (run record Restarts after an underrun or a
+late payload) added an owed decode error entry to the segment decoder. The
+slice's mutant run on its RTL, with the new bench runs, gave::
+
+  slice    PASS mutants  all 90 %, control 90 %
+
+The four survivors above stay, and one of the new logic joins them:
+
+============================================= ==============================================
+Survivor                                      Why no test tells it apart
+============================================= ==============================================
+an early line that cuts the last row of a     the owed entry is then written once the cut
+late payload no longer drops its owed error   row's last run has left the head and is
+(``owed_tag == row_tag`` stuck at 0)          discarded out of step without an event. It only
+                                              delays the next packet's first run by two
+                                              cycles, so a restart there is still judged at
+                                              least 4 cycles before the next line that is not
+                                              early, and the specification gives no cycle
+                                              for judging it
+============================================= ==============================================

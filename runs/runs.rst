@@ -610,6 +610,76 @@ run did not reach the stage that gives the figure.
      - 0
      - 201,437 slice, 158,622 cluster
      - Mended RTL and its layout
+   * - 60
+     - slice
+     - the slice of the mended RTL of 93d5bce to its views: routed and filled, setup +0.473 ns at 130 MHz in the flow; sign-off's parasitics check failed on one split net (spare_3_low_3), mended by writing its paths in tree order (f34dbc8)
+     - +0.473 at 130 (flow)
+     - 0
+     - +0.102 (flow)
+     - 0
+     - 0
+     - 200,676 slice
+     - Restarts after an underrun or a late payload
+   * - 61
+     - cluster
+     - the cluster on run 60's slice views: global route overflow 1 on Metal2 at (468, 1375) um, so no detailed route; with the Metal2 adjustment at 0.25 no overflow, routed (641379e)
+     - +0.318 at 130 (flow)
+     - 0
+     - +0.066 (flow)
+     - 1, then 0
+     - 0
+     - 159,099 cluster
+     - Restarts after an underrun or a late payload
+   * - 62
+     - both
+     - make signoff with --record on the build of runs 60 and 61 at the inputs of c0c3f6e, stopped during cluster_130: SIGNOFF PASS slice, cluster and slice_130; fill power failed (own logic 11.532 mW with fill against 11.5) and the fill seams fault was not found at its planted place
+     - +1.240 slice, +1.138 cluster at 117.5
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 200,676 slice, 159,099 cluster
+     - Restarts after an underrun or a late payload
+   * - 63
+     - cluster
+     - tree trials from run 62's placement, by sign-off's power check: gate subtree roots cut to buf_4 91.082 mW, no buf_16 root 91.012 mW, skew limit 0.35 ns 90.959 mW (kept, da9d65e); run 57's cluster rebuilt from bdbac79 for comparison, 1.873 mW clock network
+     - +1.142 at 117.5 (skew 0.35)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 158,063 cluster
+     - Restarts after an underrun or a late payload
+   * - 64
+     - both
+     - make signoff with --record at da9d65e, the build of runs 60 to 62 beside it (the cluster redone from its tree): every step passed, four configurations SIGNOFF PASS
+     - +1.142 at 117.5, +0.324 at 130
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 200,676 slice, 158,063 cluster
+     - Restarts after an underrun or a late payload
+   * - 65
+     - both
+     - make gate-sim on run 64's build with the scripts of 4966ffb (the slow set judged again from its simulations): 0 violations outside the classes at every set, fault found, scan shift with delays passed; same_cycle_clear fails at 117.5 MHz on a line that the zero-delay run prints too; glitch power misses own logic at 117.5 (11.514 mW) and slice and cluster at 130 (11.412, 99.041 mW)
+     - +1.142 at 117.5, +0.324 at 130
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 200,676 slice, 158,063 cluster
+     - Restarts after an underrun or a late payload
+   * - 66
+     - both
+     - signoff on slice, cluster, slice_130 and cluster_130 in whole runs without --record on run 64's build: SIGNOFF PASS for each, the record and lock checks passed
+     - +1.142 at 117.5, +0.324 at 130
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 200,676 slice, 158,063 cluster
+     - Restarts after an underrun or a late payload
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

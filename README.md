@@ -17,13 +17,20 @@ and [runs/slice_fill_corner.png](runs/slice_fill_corner.png).
 
 ## Main: mended RTL on a new layout
 
-Main mends six faults of release 1.5's RTL and lays out both levels anew
-from it (run record Mended RTL and its layout):
+Main mends eight faults of release 1.5's RTL and lays out both levels anew
+from it (run records Mended RTL and its layout, and Restarts after an
+underrun or a late payload):
 
 - After an early line in step the slice skips only the rest of the packet
   that held the cut row, and a restart that it has read ahead is judged out
   of step, however far it has read (it had lost such restarts, or put
   another packet's rows on their lines).
+- After an underrun the slice drops only the packet of the failed row, and
+  a restart that it was reading is judged out of step (it was skipped and
+  its lines blanked).
+- A payload that ends late no longer holds up the packets behind it, so an
+  on-time restart for the next line is accepted in time (it was judged
+  behind and its lines blanked).
 - A stripe configuration applies once every row of earlier packets is
   issued, never to an earlier row, and configurations between two packets
   no longer stall the next row into an underrun.
@@ -37,22 +44,25 @@ The specification and the interface description state these rules, and
 also state, without a change of the RTL, the line spacing after an early
 line, when R is judged, the cycles of decode errors and underruns, and the
 slice's first `line_sync` at its own ports. The bench has a run for each
-fault that fails on 1.5's RTL (verification plan, Faults of release 1.5,
-Cut rows and restarts).
+fault that fails on the RTL before its mend (verification plan, Faults of
+release 1.5, Cut rows and restarts, Restarts after an underrun or a late
+payload).
 
-The new layout keeps 1.5's outlines, pins, grid and floorplan. The
-cluster's clock tree leaves out inverters of drive 8 and spaces its cells
-up to 400 um apart, which brings its mean clock arrival to 2.159 ns and its
-clock network to 1.873 mW (2.431 ns and 2.104 mW in 1.5). `make signoff`
-with sign-off's `--record` on a clone of commit bdbac79, the locked files
-beside it, gave SIGNOFF PASS for all four configurations, the lock check
-included, and every one of the project's own checks passed at both
-frequencies. Its build folder held the run of the commit before (ac15e9f),
-whose slice and whose cluster up to the clock tree have the same inputs;
-every stage whose inputs changed was redone. Whole runs of the four
-configurations without `--record` on the same build then gave SIGNOFF
-PASS again, the record check with them (run 59). The timed gate simulation of the new layout is summed up
-under What is closed and what is open.
+The layout keeps 1.5's outlines, pins, grid and floorplan. The final stage
+of both levels writes in tree order the wire paths of any net that the
+extraction would split, the cluster's global route keeps a quarter of
+Metal2 for pin access, and the cluster's clock tree takes inverters of
+drive 16 and `buf_4` stages, cells up to 400 um apart and a skew limit of
+0.35 ns, which brings its mean clock arrival to 2.233 ns and its clock
+network to 2.034 mW (2.431 ns and 2.104 mW in 1.5). `make signoff` with
+sign-off's `--record` at commit da9d65e, the locked files beside it, gave
+SIGNOFF PASS for all four configurations, the lock check included, and
+every one of the project's own checks passed at both frequencies (run 64). Its build folder held the runs of the commits
+before it, whose slice has the same inputs; every stage whose inputs
+changed was redone, the cluster from its clock tree on. Whole runs of the
+four configurations without `--record` on the same build then gave SIGNOFF
+PASS again, the record check with them (run 66). The timed gate simulation
+of the new layout is summed up under What is closed and what is open.
 
 ## Release 1.5
 
@@ -142,9 +152,10 @@ commit 4d0c0ea. The release notes give each release's changes.
 
 ## Targets and results
 
-Figures of main come from `make signoff` on a clone of commit bdbac79 (run
-57) and the timed gate simulation of its build (run 58), both in the run
-record Mended RTL and its layout.
+Figures of main come from `make signoff` at commit da9d65e (run 64) and
+the timed gate simulation of its build with the scripts of commit 4966ffb
+(run 65), both in the run record Restarts after an underrun or a late
+payload.
 Release 1.5's figures are those of its release run (run record Release 1.5
 run) and, for the timed simulation, of runs 50 and 51. The 117.5 MHz column
 is the requirements' part; the 130 MHz column is the grade, with its own
@@ -157,45 +168,46 @@ extraction holds no fill.
 
 | Target | Limit | main at 117.5 MHz | main at 130 MHz | 1.5 at 117.5 / 130 MHz | Run |
 |---|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0; at 117.5 MHz not below 1.2's (+0.764 slice, +0.435 cluster) | slice +1.228 ns, cluster +1.210 ns, flat +1.210 ns; with fill +1.201, +1.209, +1.201 ns | +0.409, +0.392, +0.392 ns; with fill +0.382, +0.391, +0.382 ns | flat +1.119 / +0.301 ns; with fill +1.119 / +0.301 ns | sign-off runs, flat timing, fill timing |
-| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.082 ns, cluster +0.046 ns, flat +0.055 ns; with fill +0.117, +0.049, +0.060 ns | the same | slice +0.082, cluster and flat +0.027 ns | same |
-| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.438 ns | +0.438 ns | +0.436 ns | flat timing |
-| Read data of the receive SRAMs | at least +0.6 ns at slow, 117.5 MHz | +1.210 ns, the cluster's worst path | +0.392 ns | +1.119 / +0.301 ns | cluster sign-off |
-| Slice power on the workload | at most 10.5 mW; 11.0 mW at 130 MHz | 9.69 mW, 9.74 mW with fill | 10.69 mW, 10.75 mW with fill | 9.83 / 10.85 mW; 9.88 / 10.91 mW with fill | slice sign-off, fill power |
-| Slice clock network power | at most 3.5 mW; 3.9 mW at 130 MHz | 2.73 mW, 2.75 mW with fill | 3.02 mW, 3.03 mW with fill | 2.90 / 3.20 mW | slice sign-off, fill power |
-| Cluster's own logic on the workload | at most 11.5 mW; 13.1 mW at 130 MHz | 10.89 mW, 11.20 mW with fill | 11.77 mW, 12.11 mW with fill | 11.12 / 12.03 mW; 11.42 / 12.36 mW with fill | cluster sign-off, fill power |
-| Cluster power, receiver stand-in included | at most 94.5 mW; 98.5 mW at 130 MHz | 90.57 mW, 91.08 mW with fill | 95.48 mW, 96.05 mW with fill | 91.37 / 96.38 mW; 91.87 / 96.92 mW with fill | same |
-| Power with glitches, with fill (typical corner, workload with the routed delays) | the power goals above | slice 10.27 mW (clock 2.75), cluster's own logic 11.31 mW, cluster 93.33 mW | slice 11.33 mW (missed by 0.33, clock 3.04), cluster's own logic 12.23 mW, cluster 98.51 mW (missed by 0.005) | slice 10.40 / 11.47 mW, own logic 11.54 / 12.48 mW, cluster 94.06 / 99.31 mW: three goals missed | glitch power |
-| Timed gate simulation of the routed netlists | no violation outside the expected classes, no bench error that no delay explains | slow and fast: 0 outside the classes; 10 and 6 of 12 runs miss only on listed checks of the zero-delay bench | slow: 0 outside; 9 of 12 runs miss only on listed checks | 0 outside the classes as they were then, and as narrowed | timed gate simulation |
-| Power with the clocks running and no rows arriving | recorded | slice 5.98 mW, cluster's own logic 7.57 mW | slice 6.61 mW, cluster's own logic 8.15 mW | slice 6.10 / 6.75, own logic 7.46 / 8.06 mW | idle power measurement |
-| Slice mean clock arrival at its registers | at most 1.30 ns | 1.078 ns | same | 1.069 ns | slice sign-off |
-| Mean arrival at the port registers with fill | within 5 ps of the layout without | slice +0.4 ps, cluster +1.6 ps | same | +0.4, +1.3 ps | fill timing |
-| Slice port skew | at most 0.058 ns | 0.039 ns, 0.040 ns with fill | same | 0.024 ns | slice sign-off, fill timing |
-| Cluster mean clock arrival at its registers | at most 2.45 ns | 2.159 ns | same | 2.431 ns | cluster sign-off |
+| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0; at 117.5 MHz not below 1.2's (+0.764 slice, +0.435 cluster) | slice +1.240 ns, cluster +1.142 ns, flat +1.142 ns; with fill +1.101, +1.142, +1.101 ns | +0.421, +0.324, +0.324 ns; with fill +0.283, +0.324, +0.283 ns | flat +1.119 / +0.301 ns; with fill +1.119 / +0.301 ns | sign-off runs, flat timing, fill timing |
+| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.077 ns, cluster +0.057 ns, flat +0.067 ns; with fill +0.111, +0.060, +0.070 ns | the same | slice +0.082, cluster and flat +0.027 ns | same |
+| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.440 ns | +0.440 ns | +0.436 ns | flat timing |
+| Read data of the receive SRAMs | at least +0.6 ns at slow, 117.5 MHz | +1.142 ns, the cluster's worst path | +0.324 ns | +1.119 / +0.301 ns | cluster sign-off |
+| Slice power on the workload | at most 10.5 mW; 11.0 mW at 130 MHz | 9.73 mW, 9.78 mW with fill | 10.75 mW, 10.80 mW with fill | 9.83 / 10.85 mW; 9.88 / 10.91 mW with fill | slice sign-off, fill power |
+| Slice clock network power | at most 3.5 mW; 3.9 mW at 130 MHz | 2.75 mW, 2.77 mW with fill | 3.04 mW, 3.06 mW with fill | 2.90 / 3.20 mW | slice sign-off, fill power |
+| Cluster's own logic on the workload | at most 11.5 mW; 13.1 mW at 130 MHz | 11.09 mW, 11.40 mW with fill | 11.99 mW, 12.33 mW with fill | 11.12 / 12.03 mW; 11.42 / 12.36 mW with fill | cluster sign-off, fill power |
+| Cluster power, receiver stand-in included | at most 94.5 mW; 98.5 mW at 130 MHz | 90.96 mW, 91.47 mW with fill | 95.92 mW, 96.47 mW with fill | 91.37 / 96.38 mW; 91.87 / 96.92 mW with fill | same |
+| Power with glitches, with fill (typical corner, workload with the routed delays) | the power goals above | slice 10.34 mW (clock 2.77), cluster's own logic 11.51 mW (missed by 0.014), cluster 93.82 mW | slice 11.41 mW (missed by 0.41, clock 3.06), cluster's own logic 12.45 mW, cluster 99.04 mW (missed by 0.54) | slice 10.40 / 11.47 mW, own logic 11.54 / 12.48 mW, cluster 94.06 / 99.31 mW: three goals missed | glitch power |
+| Timed gate simulation of the routed netlists | no violation outside the expected classes, no bench error that no delay explains | slow and fast: 0 outside the classes; 9 and 4 of 12 runs miss only on listed checks of the zero-delay bench, and `same_cycle_clear` fails at both on a line of the zero-delay run | slow: 0 outside; 10 of 12 runs miss only on listed checks | 0 outside the classes as they were then, and as narrowed | timed gate simulation |
+| Power with the clocks running and no rows arriving | recorded | slice 5.95 mW, cluster's own logic 7.44 mW | slice 6.58 mW, cluster's own logic 8.04 mW | slice 6.10 / 6.75, own logic 7.46 / 8.06 mW | idle power measurement |
+| Slice mean clock arrival at its registers | at most 1.30 ns | 1.061 ns | same | 1.069 ns | slice sign-off |
+| Mean arrival at the port registers with fill | within 5 ps of the layout without | slice +0.4 ps, cluster +1.8 ps | same | +0.4, +1.3 ps | fill timing |
+| Slice port skew | at most 0.058 ns | 0.041 ns, 0.040 ns with fill | same | 0.024 ns | slice sign-off, fill timing |
+| Cluster mean clock arrival at its registers | at most 2.45 ns | 2.233 ns | same | 2.431 ns | cluster sign-off |
 | Throughput | at least 31.9 pixels a cycle | 32.0 at 1.9:1, link at 99.0% | 32.0 at 2.1:1; 1.9:1 with lines 141 cycles apart 29.05 | 32.0; 29.05 at 1.9:1 | bench `+test=workload` in every sign-off run, 1.9:1 grade workload |
 | Dose bus | exactly 2 cycles | checked every cycle of every bench run | same | same | bench |
-| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.316% (0.076% + 0.240%), fed from the west ends only | 0.345% | 0.320% / 0.351% | summed IR check |
+| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.295% (0.054% + 0.241%), fed from the west ends only | 0.323% | 0.320% / 0.351% | summed IR check |
 | Static IR drop, VDDA | at most 3% | 0.072% | same | 0.072% | cluster sign-off |
-| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.241 of its limit | 0.264 | 0.251 / 0.275 | current density check |
+| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.257 of its limit | 0.283 | 0.251 / 0.275 | current density check |
 | Kit density rules on the merged GDS | no marker | 0 markers; Activ 40.6% | same layout | 0 markers | cluster sign-off, layer density |
-| Fill along the seams of the two levels | no marker | 0 markers; the planted fault found | same layout | 0 markers | fill seams check |
+| Fill along the seams of the two levels | no marker | 0 markers; the planted fault found at its place | same layout | 0 markers | fill seams check |
 | DRC, LVS with the receiver as a black box | clean | clean at both levels, with the fill | same layout | clean | sign-off runs |
 | Antennas across the slice edges | no gate over the limit | 0 markers, kit's deck in its stricter reading, on the filled GDS | same layout | 0 markers | strict antenna run |
-| Slice size | about 15,000 cells planned | 7,986 synthesized, `LEFT_REACH` 128 | same | 7,842 | slice sign-off |
+| Slice size | about 15,000 cells planned | 7,937 synthesized, `LEFT_REACH` 128 | same | 7,842 | slice sign-off |
 | Cluster's own logic | about 10,000 cells planned | 3,735 synthesized | same | 3,728 | cluster sign-off |
 | Slice outline, frozen at RTL freeze | 950,100 um2 | 948.48 x 1001.70 um (950,092 um2), 53.6% utilization | same | same outline | slice sign-off |
 | Cluster outline, frozen at RTL freeze | 5,299,700 um2 | 2517.12 x 2105.46 um, channels 39.84 and 39.90 um | same | same | cluster sign-off |
-| Mutants caught | 85% of all, 70% of control | slice 90% / 95%, cluster 100% / 100% | same | same | sign-off runs |
-| Coverage of lines and branches | 90% | slice 99.8% / 98.9%, cluster 99.9% / 99.2% | same | same | sign-off runs |
-| Scan chains | 12, at most 1,000 flops each | 8 of 860, 3 of 424, 1 of 421; all shift through with the gates open, also with the routed delays at slow and fast | same | 8 of 850, 3 of 423, 1 of 422 | scan shift check, timed scan shift |
+| Mutants caught | 85% of all, 70% of control | slice 90% / 90%, cluster 100% / 100% | same | slice 90% / 95%, cluster 100% / 100% | sign-off runs |
+| Coverage of lines and branches | 90% | slice 99.8% / 98.6%, cluster 99.9% / 99.0% | same | slice 99.8% / 98.9%, cluster 99.9% / 99.2% | sign-off runs |
+| Scan chains | 12, at most 1,000 flops each | 4 of 862, 4 of 861, 3 of 424, 1 of 421; all shift through with the gates open, also with the routed delays at slow and fast | same | 8 of 850, 3 of 423, 1 of 422 | scan shift check, timed scan shift |
 
 ## What is closed and what is open
 
-Closed: main gives SIGNOFF PASS in whole runs of `signoff` for
+Closed: `make signoff` at commit da9d65e gave SIGNOFF PASS for
 `slice.toml`, `cluster.toml`, `slice_130.toml` and `cluster_130.toml` on
 the layout that this repository rebuilds, with the kit's density rules
-judged on the cluster, the lock check passed and the recorded figures
-compared (run 59). Every one
+judged on the cluster and the lock check passed, and sign-off recorded its
+figures in `runs/signoff.csv` in that run (run 64). Whole runs without
+`--record` on the same build compared them and passed (run 66). Every one
 of the project's own checks passes at both frequencies: flat timing across
 both levels in both modes at both corners, with the receiver's 0.8 ns
 launch, the summed IR drop with the current of each feed point, the
@@ -207,66 +219,70 @@ GDS, the layer density measurement, timing and power with the fill (the
 slice's clock network among them), the fill count check, the fill seams
 check with its planted fault and the 1.9:1 workload at the grade. Every
 target of releases 1.3 and 1.4 at 117.5 MHz and every target of the grade
-is met on sign-off's activity without cell delays. The six faults of
-release 1.5's RTL are mended, each with a bench run that fails on 1.5's
-RTL. The timed gate simulation of main's layout finds no timing check
-violation outside the expected classes at slow and fast at 117.5 MHz and
-at slow at 130 MHz, with `reset_of_clock` replaced by a list of flops that
-a reset leaves unused, each with its reason; the planted fault is found
-alone, and the scan shift passes with the delays at both corners.
-With glitches, every power goal at 117.5 MHz is met with the fill (slice
-10.27 mW, the cluster's own logic 11.31 mW, the cluster 93.33 mW), where
-release 1.5 missed the cluster's own logic. The register comparison proves
-every register against the RTL, with the clock gates proved as enables. The
-interface description states the outcome of every meeting, and the testbench
-checks each one that its ports can show; the verification plan's known
-misses list those it cannot see. The outlines stand as limits.
+is met on sign-off's activity without cell delays. The eight faults of
+release 1.5's RTL are mended, each with a bench run that fails on the RTL
+before its mend. The timed gate simulation of main's layout (run 65) finds no timing check
+violation outside the expected classes at slow and fast at 117.5 MHz and at
+slow at 130 MHz; the planted fault is found alone, and the scan shift
+passes with the delays at both corners. With glitches and the fill the
+slice (10.34 mW) and the cluster (93.82 mW) meet their goals at
+117.5 MHz. The register comparison proves every register
+against the RTL, with the clock gates proved as enables. The interface
+description states the outcome of every meeting, and the testbench checks
+each one that its ports can show; the verification plan's known misses
+list those it cannot see. The outlines stand as limits.
 
 Open, with nothing listed in the sign-off configurations:
 
 - The timed bench runs fail on checks of the zero-delay bench that time a
   response from an asynchronous edge, sample status after the falling
   edge at slow, or count clk_core edges at the pins where the routed
-  clock's latency moves the edge that takes a change: 10 of 12 runs at
-  slow and 6 at fast at 117.5 MHz, and 9 at slow at 130 MHz. Each error
+  clock's latency moves the edge that takes a change: 9 of 12 runs at
+  slow and 4 at fast at 117.5 MHz, and 10 at slow at 130 MHz. Each error
   line is a listed check with the netlist's delay (verification plan,
-  Timed gate simulation), so `make gate-sim` fails on them, and they stand
-  in `signoff/pending`. With delays, the same-cycle status clear was met
-  at 130 MHz (3 trials) but not at 117.5 MHz. The lead of the clock over
-  the `rx_rst_n` fall at the receive reset's synchronizer is taken from the
-  clock latency at the status flops beside it, not timed at the
-  synchronizer itself.
-- Glitch power breaks two goals at 130 MHz with the fill: the slice
-  (11.334 of 11.0 mW, most of it in `u_errloc_decoder`) and the cluster
-  (98.505 of 98.5 mW, the four slices). The cluster's miss of 0.005 mW is
-  smaller than the method's accuracy (toggles within 0.08% of sign-off's
-  without delays). The simulator rejects pulses shorter than the path delay
-  of the cell that they enter, the usual model; it takes no pulse limit
-  from the delay file, so the figure without rejection, an upper bound, was
-  not measured. Both stand in `signoff/pending`, and recovering them is a
-  later change.
+  Timed gate simulation). At 117.5 MHz `same_cycle_clear` also fails at
+  both corners on `no offset met the clear in the same cycle`, which its
+  listed check does not explain on this layout; the same line comes from
+  the zero-delay run of the bench on the RTL in the same simulator with
+  seed 1, whose `rx_clk` phase differs from Verilator's. So `make gate-sim`
+  fails on these runs, and they stand in `signoff/pending`. With delays,
+  the same-cycle status clear was met at 130 MHz (3 trials) but not at
+  117.5 MHz. The lead of the clock over the `rx_rst_n` fall at the receive
+  reset's synchronizer is taken from the clock latency at the status flops
+  beside it, not timed at the synchronizer itself.
+- Glitch power breaks three goals with the fill: the cluster's own
+  logic at 117.5 MHz (11.514 of 11.5 mW, most of it in `u_link_tx`), and at 130 MHz the slice (11.412 of 11.0 mW,
+  most of it in `u_errloc_decoder`) and the cluster (99.041 of 98.5 mW, the
+  four slices).
+  The simulator rejects pulses shorter than the path delay of the cell
+  that they enter, the usual model; it takes no pulse limit from the delay
+  file, so the figure without rejection, an upper bound, was not measured.
+  They stand in `signoff/pending`, and recovering them is a later change.
+  The violations of the typical-corner runs that give the glitch power were
+  not classed.
 - The receiver's views are the project's own, written from its sheet. Its
   power is a 36 mW stand-in, because the sheet gives only the VDDA current,
   so the power and IR figures of VDD are estimates for that macro, and DRC
   and LVS treat it as a black box.
-- Four slice mutants survive (90% and 95% caught), each with its reason in
-  the record of the mutant runs: no port can tell them apart under the
-  specification. None comes from a clock gate or from the mended logic.
+- Five slice mutants survive (90% of all and 90% of the control mutants
+  caught), each with its reason in the record of the mutant runs: no port
+  can tell them apart under the specification. One of them comes from the
+  mended logic: an early line that cuts the last row of a late payload no
+  longer drops the error entry that the packet owes, which only delays the
+  next packet by two cycles. None comes from a clock gate.
 - The receive side of the cluster gets no clock gate. Synthesis times it on
   `rx_clk` and still leaves it ungated. It warns of a race between those
   registers' clock and their reset release in test mode, the likely cause,
   which only an RTL change could remove (clock gating record).
 - No hand-off set has been built from main (`make all` was not run), so the
   integration notes, the budget tables and the release notes' figures are
-  release 1.5's. Sign-off recorded main's figures in `runs/signoff.csv` in
-  the `make signoff` run itself, and compared them in the runs that
-  followed.
+  release 1.5's.
 - The fill extraction takes the fill as grounded metal, an upper bound;
   floating fill was not extracted.
-- The worst hold of the cluster is +0.046 ns at fast, and the dose ports
-  keep +0.055 ns flat, since their hold cells are repaired to a 0.05 ns
+- The worst hold of the cluster is +0.057 ns at fast, and the dose ports
+  keep +0.067 ns flat, since their hold cells are repaired to a 0.05 ns
   margin to save power (run record Closure of the 130 MHz grade).
-- At 130 MHz the receive SRAM reads keep +0.392 ns and the slice +0.382 ns
+- At 130 MHz the receive SRAM reads keep +0.324 ns and the slice +0.283 ns
   with the fill; the grade rests on the SRAMs' read time (physical plan,
   Release 1.5).
 - The SRAM models are the kit's, timed from its Liberty at each corner.
@@ -275,6 +291,11 @@ Open, with nothing listed in the sign-off configurations:
   gives no figure for the slow corner's 125 C.
 - The gate group report, which weighs each clock gate's enable against a
   build without gates, was made on release 1.5's build and not on main's.
+- The cluster's clock tree rests on a skew limit that the builder spends:
+  with 0.3 ns it came out 0.26 mW heavier from a placement that moved with
+  the slice's views (run record Restarts after an underrun or a late
+  payload), so a change of the slice can move the cluster's power goal
+  again.
 
 ## Using the repository
 
