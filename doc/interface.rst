@@ -575,7 +575,8 @@ Where requests meet
    * - A payload that ends late against the packets after it
      - The slice reads the next packets while the last row is output. The
        decode error is raised on that row's line, and an on-time restart for
-       the next line is accepted in time for that line.
+       the next line is accepted in time for that line within the limit that
+       Status events gives.
      - In step and out of step, Status events
    * - ``rx_rst_n`` against a commit
      - With E1 the first rising edge of ``rx_clk`` after the fall, a packet

@@ -41,7 +41,8 @@ budget tables still give release 1.5's figures.
        length and blanked its lines.
    * - A row whose payload ends late, then an on-time restart for the next
        line
-     - The restart is accepted in time for that line and its rows come out.
+     - Within the limit that the specification gives (Status events), the
+       restart is accepted in time for that line and its rows come out.
        1.5 read it too late, judged it behind with a sequence error and
        blanked its lines, with configurations between the two packets or
        several words of late payload.

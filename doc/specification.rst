@@ -384,6 +384,13 @@ to line R. A restart judged in the cycle in which a line is handled counts as
 accepted before that line. For a packet that is on time it is raised no later
 than the cycle after the slice handles line R.
 
+A restart behind words that the slice discards is judged only after it has
+read them, at most one a cycle. Where line R comes 8W after the line of the
+last row that the slice outputs, it is judged in time with at most seven
+words, stripe configuration packets counted, between that row and the
+restart. With more, or with words that leave no time to read them, it may be
+judged after line R, and it is then discarded as behind.
+
 Cluster
 -------
 
