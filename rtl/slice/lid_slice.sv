@@ -44,6 +44,8 @@ module lid_slice
   logic                  hold;
   logic                  cut;
   logic [1:0]            row_tag;
+  logic                  failed_start;
+  logic [11:0]           failed_row;
   logic                  reject;
   logic                  stop;
   logic [1:0]            head_tag;
@@ -192,6 +194,8 @@ module lid_slice
     .hold          (hold),
     .cut           (cut),
     .row_tag       (row_tag),
+    .failed_start  (failed_start),
+    .failed_row    (failed_row),
     .reject        (reject),
     .stop          (stop)
   );
@@ -233,6 +237,8 @@ module lid_slice
     .hold          (hold),
     .cut           (cut),
     .row_tag       (row_tag),
+    .failed_start  (failed_start),
+    .failed_row    (failed_row),
     .reject        (reject),
     .config_enable (config_enable),
     .config_width  (config_width),

@@ -43,6 +43,8 @@ module segment_decoder
   input  logic                  hold,
   input  logic                  cut,
   input  logic [1:0]            row_tag,
+  input  logic                  failed_start,
+  input  logic [11:0]           failed_row,
   input  logic                  reject,
   output logic                  stop
 );
@@ -86,11 +88,15 @@ module segment_decoder
   logic        cut_later;
   logic        row_end;
   logic        drop;
+  logic        holds_failed;
   logic        keep_packet;
   logic        flush_drop;
   logic        error_owed;
+  logic        owed_sequence;
   logic [1:0]  owed_tag;
   logic        owe_error;
+  logic        owe_marker;
+  logic        owed_drop;
   logic        owed_write;
   logic        config_waiting;
   logic        config_merge;
@@ -153,15 +159,18 @@ module segment_decoder
   // headers
   // Only a sequence error takes a queue entry of its own. A restart and a
   // configuration are flagged on the next entry, so they never hold up the
-  // first run of the next row.
+  // first run of the next row. A sequence error whose entry finds the head
+  // taken is owed like a late payload's error, so the packets behind it are
+  // read while the last row is still being issued.
   assign marker_needed = (header_action == ACTION_SEQUENCE_ERROR);
+  assign owe_marker = header_accept && marker_needed && !head_free;
   // A configuration that has no entry after it yet is replaced by the next
   // one, so configurations between two packets never wait for a row.
   // An owed error entry comes before any configuration read after it.
   assign config_pending = config_waiting && !error_owed;
   assign config_merge = config_waiting && config_attach && !config_taken;
   assign header_ready = (header_action == ACTION_CONFIG) ? (!config_waiting || config_attach || config_taken) :
-                        ((head_free && !error_owed) || !marker_needed);
+                        (!error_owed || !marker_needed);
   assign header_accept = (state == STATE_IDLE) && header_valid && !flush && !hold && header_ready;
   assign packet_new = header_accept && (header_action != ACTION_CONFIG);
 
@@ -177,8 +186,11 @@ module segment_decoder
   assign row_end = advance && (runs_left == 4'd0) && (cut_row || (cut_here && row_open));
 
   // An underrun drops the packet being read unless it is a restart read
-  // after the packet of the failed row, which is judged out of step.
-  assign keep_packet = (state == STATE_RUNS) && packet_restart && (packet_tag != row_tag);
+  // after the packet of the failed row, which is judged out of step. A
+  // restart whose first entry is not yet written holds the failed row when
+  // the line that underran lies within its rows.
+  assign holds_failed = failed_start && restart_attach && (12'(failed_row - attach_row) <= {6'd0, rows_left});
+  assign keep_packet = (state == STATE_RUNS) && packet_restart && (packet_tag != row_tag) && !holds_failed;
   assign flush_drop = flush && !keep_packet;
   assign drop = (cut_here && !row_open) || cut_later || row_end || flush_drop ||
                 (reject && !(packet_restart && packet_tag != head_tag));
@@ -196,9 +208,9 @@ module segment_decoder
     entry_tag = packet_tag;
     if (owed_write) begin
       write_entry = 1'b1;
-      entry_kind = ENTRY_DECODE_ERROR;
+      entry_kind = owed_sequence ? ENTRY_SEQUENCE_ERROR : ENTRY_DECODE_ERROR;
       entry_tag = owed_tag;
-    end else if (header_accept && marker_needed) begin
+    end else if (header_accept && marker_needed && head_free) begin
       entry_tag = packet_tag + 2'd1;
       write_entry = 1'b1;
       entry_kind = ENTRY_SEQUENCE_ERROR;
@@ -280,16 +292,27 @@ module segment_decoder
     end
   end
 
-  // error entry owed by a payload that ended late
-  // An underrun or an early line that cuts its packet's last row drops it.
+  // error entry owed by a late payload or a wrong first row
+  // An underrun or an early line that cuts the late packet's last row drops
+  // its error. An underrun, an early line or a rejected restart drops an
+  // owed sequence error, since the slice is then out of step and discards
+  // the wrong packet without an event.
+  assign owed_drop = flush || (cut && (owed_sequence || owed_tag == row_tag)) || (reject && owed_sequence);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_owed <= 1'b0;
+      owed_sequence <= 1'b0;
       owed_tag <= '0;
     end else if (owe_error) begin
       error_owed <= 1'b1;
+      owed_sequence <= 1'b0;
       owed_tag <= packet_tag;
-    end else if (owed_write || flush || (cut && owed_tag == row_tag)) begin
+    end else if (owe_marker) begin
+      error_owed <= 1'b1;
+      owed_sequence <= 1'b1;
+      owed_tag <= packet_tag + 2'd1;
+    end else if (owed_write || owed_drop) begin
       error_owed <= 1'b0;
     end
   end

@@ -24,6 +24,8 @@ module slice_ctrl
   output logic        hold,
   output logic        cut,
   output logic [1:0]  row_tag,
+  output logic        failed_start,
+  output logic [11:0] failed_row,
   output logic        reject,
   input  logic        config_enable,
   input  logic [3:0]  config_width,
@@ -160,6 +162,8 @@ module slice_ctrl
   assign flush = underrun;
   assign cut = early_stop && in_step;
   assign row_tag = issue_tag;
+  assign failed_start = row_attempt;
+  assign failed_row = line_next;
   assign reject = restart_dropped;
   assign hold = line_event || restart_dropped;
 
