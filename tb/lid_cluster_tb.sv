@@ -4389,6 +4389,424 @@ module lid_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A wrong first row, and a restart against its own underrun
+
+  // status events of the single slice, in order
+  longint     single_event_cycle[$];
+  logic [3:0] single_event_bits[$];
+
+  always @(negedge clk_core) begin
+    if (rst_n && !in_core_reset && !$isunknown(single_status) && single_status != 4'd0) begin
+      single_event_cycle.push_back(cycle);
+      single_event_bits.push_back(single_status);
+    end
+  end
+
+  // error count at each cycle in which it rose
+  longint error_cycle[$];
+  int     error_total[$];
+
+  always @(errors) begin
+    error_cycle.push_back(cycle);
+    error_total.push_back(errors);
+  end
+
+  // Errors found from cycle from up to, not including, to.
+  function automatic int errors_between(longint from, longint to);
+    int earlier;
+    int reached;
+    earlier = 0;
+    reached = 0;
+    foreach (error_cycle[i]) begin
+      if (error_cycle[i] < from) begin
+        earlier = error_total[i];
+      end
+      if (error_cycle[i] < to) begin
+        reached = error_total[i];
+      end
+    end
+    return reached - earlier;
+  endfunction
+
+  // Cycles of one kind of event from cycle from up to, not including, to.
+  function automatic void single_events_in(int bit_index, longint from, longint to, ref longint found[$]);
+    found.delete();
+    foreach (single_event_cycle[i]) begin
+      if (single_event_bits[i][bit_index] && single_event_cycle[i] >= from && single_event_cycle[i] < to) begin
+        found.push_back(single_event_cycle[i]);
+      end
+    end
+  endfunction
+
+  // The same window as text, each event of the kinds in mask as an offset
+  // from a named cycle.
+  function automatic string single_events_text(longint from, longint to, string name, longint base,
+                                               logic [3:0] mask = 4'hf);
+    string text;
+    text = "";
+    foreach (single_event_cycle[i]) begin
+      if (single_event_cycle[i] >= from && single_event_cycle[i] < to) begin
+        for (int b = 0; b < 4; b++) begin
+          if (single_event_bits[i][b] && mask[b]) begin
+            text = {text, (text == "") ? "" : ", ", event_names[b], " in ",
+                    cycle_from(name, single_event_cycle[i], base)};
+          end
+        end
+      end
+    end
+    return (text == "") ? "no event" : text;
+  endfunction
+
+  // Offer the single slice's queued words from index at on at half rate.
+  function automatic void single_half_rate_from(int at);
+    logic [32:0] held[$];
+    held = single_words;
+    single_words.delete();
+    foreach (held[i]) begin
+      if (i >= at) begin
+        single_words.push_back('0);
+      end
+      single_words.push_back(held[i]);
+    end
+  endfunction
+
+  // words between row R - 1 and the restart for row R
+  typedef struct {
+    int payload;
+    int ahead;
+    int behind;
+    bit half_rate;
+    int next_width;
+  } wrong_row_split_t;
+
+  // The next trial's first line comes this much later than 8W after line
+  // R + 1, so that its restart is judged in time also at half rate.
+  localparam int WRONG_ROW_GAP = 24;
+
+  int wrong_row_offsets[4] = '{698, 1, 4095, 2047};
+  int wrong_row_trials = 0;
+  int wrong_row_failed = 0;
+
+  // Width W from reset. Each trial is a restart of rows R - 2 and R - 1, a
+  // row packet whose first row is not row R, with its payload and with
+  // stripe configurations that keep the width ahead of it or behind it,
+  // and a restart of rows R and R + 1. Every word is queued 80 cycles
+  // before the first line, and the lines of a trial come 8W cycles apart.
+  // The wrong row's sequence error must come once row R - 1 has been
+  // issued, and the restart must be accepted no later than the cycle after
+  // the slice handles line R.
+  task automatic wrong_row_width(int width);
+    wrong_row_split_t splits[$];
+    longint           line_at[$];
+    int               row_width[$];
+    int               failed;
+    int               shown;
+    int               errors_before;
+    int               first_sequence;
+    int               last_sequence;
+    int               least_margin[2];
+    int               most_margin[2];
+    longint           at;
+    longint           checked_from;
+
+    // list every split at full and at half rate, two with configurations
+    // ahead of the wrong packet, and a last one that changes the width
+    for (int half = 0; half <= 1; half++) begin
+      for (int words = 1; words <= 6; words++) begin
+        for (int configs = 0; configs <= 6 - words; configs++) begin
+          splits.push_back('{words, 0, configs, half[0], width});
+        end
+      end
+    end
+    splits.push_back('{1, 5, 0, 1'b0, width});
+    splits.push_back('{2, 1, 3, 1'b1, width});
+    splits.push_back('{1, 0, 5, width[0], width % 16 + 1});
+
+    single_reset(1'b0);
+    wait_cycles(4);
+    single_config(1'b1, width, 64);
+    single_fill_width = width;
+    single_event_cycle.delete();
+    single_event_bits.delete();
+    errors_before = errors;
+
+    // queue every trial and plan its lines
+    checked_from = cycle;
+    at = cycle + 80;
+    foreach (splits[i]) begin
+      int row;
+      int queued;
+      int wrong;
+      row = 4 * i + 2;
+      queued = single_words.size();
+      single_rows(row - 2, 2, 1'b1);
+      repeat (splits[i].ahead) begin
+        single_config(1'b1, width, 64);
+      end
+      wrong = (row + wrong_row_offsets[i % 4]) % 4096;
+      single_words.push_back({1'b1, row_header(0, splits[i].payload, 1'b0, 1 + i % 4, wrong)});
+      repeat (splits[i].payload) begin
+        single_words.push_back({1'b1, 32'($urandom)});
+      end
+      for (int c = 1; c <= splits[i].behind; c++) begin
+        single_config(1'b1, (c == splits[i].behind) ? splits[i].next_width : width, 64);
+      end
+      single_rows(row, 2, 1'b1);
+      if (splits[i].half_rate) begin
+        single_half_rate_from(queued);
+      end
+      for (int n = 0; n < 4; n++) begin
+        single_line_at(at);
+        line_at.push_back(at);
+        row_width.push_back((n < 2) ? width : splits[i].next_width);
+        at += 8 * row_width[$];
+      end
+      at += WRONG_ROW_GAP;
+      expect_event(2, line_at[row - 1] + SLICE_EVENT_LATENCY + 8 * (width - 1), row, 0,
+                   $sformatf("row packet for row %0d after row %0d", wrong, row - 1));
+    end
+    single_wait_out(line_at.size() - 1);
+
+    // Judge each trial by the events from the line of row R - 1 on, and by
+    // the checks up to the end of line R + 1. The next trial's restart is
+    // accepted after line R + 1 is handled.
+    failed = 0;
+    shown = 0;
+    first_sequence = 1 << 30;
+    last_sequence = -1;
+    least_margin = '{1 << 30, 1 << 30};
+    most_margin = '{-1, -1};
+    foreach (splits[i]) begin
+      int     row;
+      longint m;
+      longint from;
+      longint to;
+      longint earliest;
+      longint limit;
+      longint sequence_errors[$];
+      longint accepted[$];
+      longint underruns[$];
+      longint decode_errors[$];
+      longint checked_to;
+      int     checks;
+      bit     good;
+      row = 4 * i + 2;
+      m = line_at[row - 1];
+      from = m + SLICE_EVENT_LATENCY - 1;
+      to = (i + 1 < splits.size()) ? line_at[row + 3] + SLICE_EVENT_LATENCY - 1 : NEVER;
+      earliest = m + SLICE_EVENT_LATENCY + 8 * (width - 1);
+      limit = line_at[row] + SLICE_EVENT_LATENCY;
+      single_events_in(2, from, to, sequence_errors);
+      single_events_in(3, from, line_at[row + 1] + SLICE_EVENT_LATENCY - 1, accepted);
+      single_events_in(0, from, to, underruns);
+      single_events_in(1, from, to, decode_errors);
+      checked_to = line_at[row + 1] + SLICE_ROW_START_LATENCY + 8 * row_width[row + 1] + 1;
+      checks = errors_between(checked_from, checked_to);
+      checked_from = checked_to;
+      good = sequence_errors.size() == 1 && sequence_errors[0] >= earliest && sequence_errors[0] <= limit &&
+             accepted.size() == 1 && accepted[0] <= limit && underruns.size() == 0 && decode_errors.size() == 0 &&
+             checks == 0;
+      wrong_row_trials++;
+      if (good) begin
+        if (sequence_errors[0] - m < first_sequence) begin
+          first_sequence = int'(sequence_errors[0] - m);
+        end
+        if (sequence_errors[0] - m > last_sequence) begin
+          last_sequence = int'(sequence_errors[0] - m);
+        end
+        if (limit - accepted[0] < least_margin[splits[i].half_rate]) begin
+          least_margin[splits[i].half_rate] = int'(limit - accepted[0]);
+        end
+        if (limit - accepted[0] > most_margin[splits[i].half_rate]) begin
+          most_margin[splits[i].half_rate] = int'(limit - accepted[0]);
+        end
+      end else begin
+        string seen;
+        string later;
+        failed++;
+        wrong_row_failed++;
+        seen = single_events_text(from, line_at[row + 1] + SLICE_EVENT_LATENCY - 1, "m", m);
+        later = single_events_text(line_at[row + 1] + SLICE_EVENT_LATENCY - 1, to, "m", m, 4'b0111);
+        if (later != "no event") begin
+          seen = {seen, ", ", later};
+        end
+        if (checks > 0) begin
+          seen = {seen, $sformatf(", %0d checks failed", checks)};
+        end
+        if (shown < 4) begin
+          shown++;
+          $display("%t wrong_row_restart: FAILED width %0d, packet for row %0d where row %0d is due, %0d payload word%s, %0d configuration%s ahead and %0d behind, %s rate, line %0d in m = %0d: %s; restart due by %s",
+                   $realtime, width, (row + wrong_row_offsets[i % 4]) % 4096, row, splits[i].payload,
+                   (splits[i].payload == 1) ? "" : "s", splits[i].ahead, (splits[i].ahead == 1) ? "" : "s",
+                   splits[i].behind, splits[i].half_rate ? "half" : "full", row - 1, m, seen,
+                   cycle_from("m", limit, m));
+        end
+      end
+    end
+    $display("%t wrong_row_restart: width %0d, %0d trials, lines %0d cycles apart, line R handled in m + %0d: sequence error in m + %0d to m + %0d, restart accepted %0d to %0d cycles before its limit at full rate, %0d to %0d at half rate; %0d trials and %0d checks failed",
+             $realtime, width, splits.size(), 8 * width, 8 * width + SLICE_EVENT_LATENCY - 1, first_sequence,
+             last_sequence, least_margin[0], most_margin[0], least_margin[1], most_margin[1], failed,
+             errors - errors_before);
+  endtask
+
+  // After a row packet with the wrong first row, an on-time restart for the
+  // next line, at every width.
+  task automatic run_wrong_row_restart();
+    wrong_row_trials = 0;
+    wrong_row_failed = 0;
+    for (int width = 1; width <= 16; width++) begin
+      wrong_row_width(width);
+    end
+    wait_cycles(40);
+    $display("%t wrong_row_restart: %0d trials, %0d failed; %0d lines and %0d events checked", $realtime,
+             wrong_row_trials, wrong_row_failed, single_lines_checked, events_checked);
+  endtask
+
+  int underrun_own_trials = 0;
+  int underrun_own_failed = 0;
+
+  // Width W, rows R0 and R0 + 1 of a restart on lines 8W cycles apart, and
+  // line R0 + 2 8W + 40 cycles later, in cycle n. The header of a restart
+  // of rows for R0 + 2 + distance moves lead cycles before the slice
+  // handles line R0 + 2, with early_words of its payload, and the rest of
+  // the payload waits until n + 61. The underrun of line R0 + 2 must drop a
+  // restart that holds that row, with no event. A restart for a later row
+  // is read after the packet of the failed row, so it is kept, and its
+  // rows come out from n + 100 + 8W on.
+  task automatic underrun_own_trial(int width, int lead, int distance, int rows, int early_words,
+                                    output bit good);
+    int     first;
+    int     restart_row;
+    int     offer;
+    int     moved;
+    int     errors_before;
+    longint start;
+    longint missing_at;
+    longint handled_event;
+    longint from;
+    longint to;
+    longint underruns[$];
+    longint accepted[$];
+    longint sequence_errors[$];
+    longint decode_errors[$];
+    string  header;
+    string  held;
+    errors_before = errors;
+    first = single_lines;
+    restart_row = first + 2 + distance;
+    offer = SLICE_EVENT_LATENCY - 1 - lead;
+    single_rows(first, 2, 1'b1);
+    start = cycle + 40;
+    missing_at = start + 16 * width + 40;
+    handled_event = missing_at + SLICE_EVENT_LATENCY;
+    single_lines_at(start, 8 * width, 2);
+    single_line_at(missing_at);
+    if (distance > 0) begin
+      single_lines_at(missing_at + 100 + 8 * width, 8 * width, distance + 1);
+    end
+    expect_event(0, handled_event, -1, handled_event, $sformatf("no row ready for line %0d", first + 2));
+
+    // offer the header and early words, then the rest after the line
+    wait_falling_edge(missing_at + offer - 1);
+    if (single_words.size() != 0 || single_offered) begin
+      fail($sformatf("underrun_own_restart: %0d words still queued where the restart is due",
+                     single_words.size() + single_offered));
+    end
+    moved = single_move_cycle.size();
+    single_rows(restart_row, rows, 1'b1, distance > 0);
+    if (distance == 0) begin
+      single_blank(first + 2, first + 2, width);
+    end
+    if (early_words > single_words.size() - 2) begin
+      fail($sformatf("underrun_own_restart: payload of %0d words, %0d to move before the line",
+                     single_words.size() - 1, early_words));
+    end
+    single_pause(1 + early_words, 60 - offer - early_words);
+    if (distance > 0) begin
+      single_wait_out(restart_row + 1);
+    end else begin
+      wait_falling_edge(missing_at + 260);
+    end
+
+    // check the cycle in which the header moved
+    header = (single_move_cycle.size() > moved) ? cycle_from("n", single_move_cycle[moved], missing_at) : "never";
+    if (single_move_cycle.size() <= moved || single_move_cycle[moved] != missing_at + offer) begin
+      fail($sformatf("underrun_own_restart: header moved in %s, planned for %s", header,
+                     cycle_from("n", missing_at + offer, missing_at)));
+    end
+
+    // judge the events after the first restart's
+    from = start + SLICE_EVENT_LATENCY + 1;
+    to = cycle + 1;
+    single_events_in(0, from, to, underruns);
+    single_events_in(1, from, to, decode_errors);
+    single_events_in(2, from, to, sequence_errors);
+    single_events_in(3, from, to, accepted);
+    good = underruns.size() == 1 && underruns[0] == handled_event && decode_errors.size() == 0 &&
+           sequence_errors.size() == 0 && errors == errors_before;
+    if (distance > 0) begin
+      good &= accepted.size() == 1 && accepted[0] <= single_line_cycle[restart_row] + SLICE_EVENT_LATENCY;
+    end else begin
+      good &= accepted.size() == 0;
+    end
+    underrun_own_trials++;
+    if (!good) begin
+      underrun_own_failed++;
+    end
+    if (distance > 0 || early_words > 0 || !good) begin
+      held = (early_words == 0) ? "payload" : $sformatf("payload after %0d word%s", early_words,
+                                                        (early_words == 1) ? "" : "s");
+      $display("%t underrun_own_restart: %swidth %0d, line %0d in n = %0d, restart of %0d row%s for line %0d, header moved in %s, %s from n + 61: %s%s",
+               $realtime, good ? "" : "FAILED ", width, first + 2, missing_at, rows, (rows == 1) ? "" : "s",
+               restart_row, header, held, single_events_text(from, to, "n", missing_at),
+               (errors == errors_before) ? "" : $sformatf(", %0d checks failed", errors - errors_before));
+    end
+  endtask
+
+  // A restart whose header has been read, and whose payload has not, when
+  // a line that it holds underruns.
+  task automatic run_underrun_own_restart();
+    int widths[5] = '{1, 2, 3, 4, 16};
+    underrun_own_trials = 0;
+    underrun_own_failed = 0;
+    foreach (widths[i]) begin
+      int failed;
+      bit good;
+      single_reset(1'b0);
+      wait_cycles(4);
+      single_config(1'b1, widths[i], 64);
+      single_fill_width = widths[i];
+      single_event_cycle.delete();
+      single_event_bits.delete();
+
+      // offer the header in every cycle from 30 to 5 before the line is handled
+      failed = 0;
+      for (int lead = 30; lead >= 5; lead--) begin
+        underrun_own_trial(widths[i], lead, 0, 2, 0, good);
+        failed += !good;
+      end
+      $display("%t underrun_own_restart: width %0d, restart of 2 rows for the line, header 30 to 5 cycles before the line is handled: %0d of 26 trials failed",
+               $realtime, widths[i], failed);
+
+      // Three rows of raw runs, one or two payload words before the line.
+      // Neither is enough for the first run, which takes 69 bits.
+      single_coder.run_mix = 1;
+      for (int early_words = 1; early_words <= 2; early_words++) begin
+        underrun_own_trial(widths[i], 12, 0, 3, early_words, good);
+      end
+      single_coder.run_mix = 0;
+
+      // keep restarts for the next line and the line after
+      for (int distance = 1; distance <= 2; distance++) begin
+        underrun_own_trial(widths[i], 10, distance, 2, 0, good);
+      end
+    end
+    wait_cycles(40);
+    $display("%t underrun_own_restart: %0d trials, %0d failed; %0d lines and %0d events checked", $realtime,
+             underrun_own_trials, underrun_own_failed, single_lines_checked, events_checked);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin
@@ -4460,6 +4878,8 @@ module lid_cluster_tb;
         run_cut_restart();
         run_underrun_restart();
         run_late_restart();
+        run_wrong_row_restart();
+        run_underrun_own_restart();
       end
       "early_restart": run_early_restart();
       "config_order": run_config_order();
@@ -4468,6 +4888,8 @@ module lid_cluster_tb;
       "cut_restart": run_cut_restart();
       "underrun_restart": run_underrun_restart();
       "late_restart": run_late_restart();
+      "wrong_row_restart": run_wrong_row_restart();
+      "underrun_own_restart": run_underrun_own_restart();
       "clear_reset": run_clear_reset();
       "case_resets": begin
         string name;
