@@ -568,7 +568,8 @@ Where requests meet
        early line outputs its rows on R and after.
      - In step and out of step
    * - A restart packet being read when a line underruns
-     - The underrun discards the packet of the failed row. A restart packet
+     - The underrun discards the packet of the failed row, which is the
+       restart packet itself where its rows hold that row. A restart packet
        read after that one is kept and judged out of step once its first
        run reaches the head, and its rows come out on R and after.
      - In step and out of step, Status events
@@ -577,6 +578,12 @@ Where requests meet
        decode error is raised on that row's line, and an on-time restart for
        the next line is accepted in time for that line within the limit that
        Status events gives.
+     - In step and out of step, Status events
+   * - A row packet with a wrong first row against the packets after it
+     - The slice reads the next packets while the last row is output. The
+       sequence error is raised once that row has been issued, and an
+       on-time restart for the next line is accepted in time for that line
+       within the limit that Status events gives.
      - In step and out of step, Status events
    * - ``rx_rst_n`` against a commit
      - With E1 the first rising edge of ``rx_clk`` after the fall, a packet

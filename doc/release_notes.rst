@@ -36,9 +36,11 @@ budget tables still give release 1.5's figures.
        if it acts by the second ``clk_core`` edge after the fall
        (specification, Resets). 1.5 could clear some flags and keep others.
    * - A restart packet being read when a line underruns
-     - The restart is judged out of step once its first run reaches the
-       head, and its rows come out on R and after. 1.5 skipped it by its
-       length and blanked its lines.
+     - A restart read after the packet of the failed row is judged out of
+       step once its first run reaches the head, and its rows come out on R
+       and after. 1.5 skipped it by its length and blanked its lines. A
+       restart whose rows hold the failed row is discarded without an event,
+       as in 1.5.
    * - A row whose payload ends late, then an on-time restart for the next
        line
      - Within the limit that the specification gives (Status events), the
@@ -46,6 +48,13 @@ budget tables still give release 1.5's figures.
        1.5 read it too late, judged it behind with a sequence error and
        blanked its lines, with configurations between the two packets or
        several words of late payload.
+   * - A row packet with a wrong first row, then an on-time restart for
+       the next line
+     - Within the limit that the specification gives (Status events), the
+       restart is accepted in time for that line and its rows come out.
+       1.5 read the packets after the wrong one only once the last row had
+       been issued, judged the restart behind with a second sequence error
+       and blanked its lines.
 
 Release 1.5
 -----------
