@@ -16,10 +16,13 @@ CTS_CELL_ARGS = -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_2
 
 # The tree counts the slices' own insertion delay, which their timing views
 # give, so the cluster's registers are clocked near the slices' port
-# registers. With a limit of 0.3 ns the builder put one more buf_4 ahead of
-# each slice's clock pin to hold the slices' registers to the latest gated
-# ones, and every register came later with them.
-export CTS_MAX_SKEW = 0.35
+# registers. The builder holds the slices' registers to the latest gated
+# ones by adding stages ahead of the slices and below the gates, so the
+# tree's depth moves with the limit and with the placement. On the present
+# placement 0.35 ns gave every register two more levels than 0.4 ns, and
+# 0.15 mW more clock power. 0.3 ns gave less clock power but 0.03 ns less
+# hold slack and no less power in all.
+export CTS_MAX_SKEW = 0.4
 
 # Hold into the receive SRAMs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.15
