@@ -979,13 +979,15 @@ arrival is the trunk to the slice pins plus the slice's insertion delay:
 400 um apart, with ``sg13g2_buf_2`` leaves, which make the wait with fewer
 and weaker cells than inverters alone. Inverters of drive 8 are left out,
 because the tree builder put them into the trunk to the slices' pins, which
-sets the arrival of every register. The tree's skew limit is 0.35 ns. With
-0.3 ns the builder put one more ``sg13g2_buf_4`` ahead of each slice's pin
-to hold the slices' registers to the latest gated ones, and every register
-came later with them. The trunk to the slices' pins takes 8 to 10 stages
-and 1.04 to 1.24 ns on sign-off's extraction, and the registers sit at
-stages 14 to 17, at a mean of 2.233 ns in sign-off with 0.096 ns of port
-skew. The flow takes out any buffer that the tree
+sets the arrival of every register. The tree's skew limit is 0.4 ns. The
+builder holds the slices' registers to the latest gated ones by adding
+stages ahead of the slices' pins and below the gates, so the tree's depth
+moves with the limit and with the placement. On the placement of the
+present slice, 0.35 ns gave every register two more stages and 0.15 mW
+more clock power than 0.4 ns. The trunk to the slices' pins takes 8 to 10
+stages and 0.98 to 1.26 ns on sign-off's extraction, and the registers sit
+at stages 14 to 16, at a mean of 2.217 ns in sign-off with 0.116 ns of
+port skew. The flow takes out any buffer that the tree
 puts between the receiver's ``rx_clk`` pin and the clock mux, so that the
 capture branch keeps its 0.6 ns bound and hangs behind the mux.
 

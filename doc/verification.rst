@@ -563,6 +563,47 @@ follow ``slice_pins``, and ``late_restart_cluster`` follows ``corners``.
        out at width 10 with no underrun.
      - In step and out of step, Status flags
 
+A wrong first row, and a restart that holds an underrun's row
+--------------------------------------------------------------
+
+A row packet with a wrong first row must not hold up the packets behind it,
+and a restart packet whose rows hold the row that underran is the packet of
+that row, which the slice discards without an event (specification, In
+step and out of step, Status events). Two runs check this. Each fails on
+the RTL before the mend of its fault and passes after it, and both follow
+``slice_pins``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Specification
+   * - ``wrong_row_restart``
+     - The single slice at widths 1 to 16 on lines 8W cycles apart, with a
+       restart of rows R - 2 and R - 1, a row packet whose first row is not
+       R (R + 698, R + 1, R - 1 or R + 2047) with 1 to 6 payload words,
+       none to five stripe configurations, and a restart of rows R and
+       R + 1. Every split of up to seven words between row R - 1 and the
+       restart is run at full and at half link rate, two trials put the
+       configurations ahead of the wrong packet, and one changes the width.
+       The wrong row's sequence error must come exactly once, after row
+       R - 1 has been issued, the restart must be accepted no later than the
+       cycle after the slice handles line R, no other event may come, and
+       rows R - 2 to R + 1 must be output in full.
+     - In step and out of step, Status events
+   * - ``underrun_own_restart``
+     - The single slice at widths 1 to 4 and 16, in step with two rows of a
+       restart. The header of a restart for the next row is read in each
+       cycle from 30 to 5 cycles before the slice handles that row's line,
+       and its payload is held back until after the line, also with one or
+       two payload words early that do not decode the first run. The line
+       must underrun and no other event may follow. Two control trials a
+       width give a restart for a later row, which is read after the packet
+       of the failed row and must be accepted and output on its lines.
+     - In step and out of step, Status events
+
 Line starts at a rising edge
 ----------------------------
 
@@ -1025,6 +1066,14 @@ These rules are not checked, or only in part:
 * The slice judges a decode error, a wrong first row and a restart behind
   at a cycle that the specification does not give, so these events are
   checked only within the windows of the table above.
+* Run ``underrun_own_restart`` gives the failed row only as the first row
+  of the restart being read. A restart that holds it as a later row (R one
+  line behind, with two rows) is discarded by the same rule, but no run
+  reaches that case. Neither it nor ``wrong_row_restart`` puts a stripe
+  disable among the configurations.
+* In ``wrong_row_restart`` at width 1 with seven words, the restart is
+  accepted in the last cycle that the specification allows. A trial with
+  eight words, outside the limit and not part of the bench, failed there.
 * In case ``reset_traffic`` no restart packet reaches the receiver 256
   cycles before its line, so after a dropped packet its stripe is compared as
   kept or blank up to the end of the case. The bench's own traffic in run
@@ -1037,12 +1086,12 @@ These rules are not checked, or only in part:
   ``test_mode``, survives. SRAM reads in test mode return an undefined word,
   and ``test_mode`` changes only in reset, which marks every history slot
   empty, so no port shows whether the SRAM was read.
-* Mutants 15 and 19 of the slice's draw survive. The first clears the
+* Mutants 22 and 27 of the slice's draw survive. The first clears the
   sequence error kind of an entry that waits at the head of the run queue,
   and the second lets a decode error between rows be taken in the cycle in
   which a line is handled. The specification gives neither the cycle nor
   the order of the events that they change.
-* Mutant 102 of the slice's control draw survives. It loads the error-mask
+* Mutant 101 of the slice's control draw survives. It loads the error-mask
   register with the copy-up word in every phase of a copy-up run's window,
   not only in its own phase, and each extra load is overwritten, repeats
   the same word, or comes where the engine takes its operand from the write

@@ -89,3 +89,20 @@ late payload no longer drops its owed error   row's last run has left the head a
                                               early, and the specification gives no cycle
                                               for judging it
 ============================================= ==============================================
+
+A wrong first row, and a restart that holds an underrun's row
+-------------------------------------------------------------
+
+The mend of these two faults (run record of the same name) owes the
+sequence error of a wrong first row and drops a restart that holds the row
+that underran. The draw changed with the RTL. The slice's mutant run on the
+mended RTL, with the two new bench runs, gave (run 67)::
+
+  slice    PASS mutants  all 90 %, control 95 %
+
+Four survivors stay, all listed above: the SRAM enable's ``test_mode`` gate
+(mutant 7), the held entry kind (22), the line-event guard of an error
+entry (27) and the phase compare of the copy-up load (101). The owed
+error's cut test, a survivor of the earlier draw, was not drawn this time.
+Three mutants fell in the owed entry's logic, among them the owed sequence
+error's kind held at 0, which ``slice_pins`` caught, and none survived.

@@ -166,7 +166,7 @@ Run 64
 GRADE_SIGNOFF_ARGS=--record`` at commit da9d65e, with the locked files
 beside the checkout. Its build folder held runs 60 to 62, whose slice has
 the same inputs; the cluster was built again from its clock tree on. Every
-one of the 35 steps passed (5,405 s)::
+one of the 31 steps passed (5,405 s)::
 
   SIGNOFF PASS slice: 31 passed; not applicable: frozen, levels, record
   SIGNOFF PASS cluster: 32 passed; not applicable: frozen, record
