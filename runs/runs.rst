@@ -680,6 +680,46 @@ run did not reach the stage that gives the figure.
      - 0
      - 200,676 slice, 158,063 cluster
      - Restarts after an underrun or a late payload
+   * - 67
+     - both
+     - the mended RTL of 69a075a laid out anew at both levels with the settings of b48265d and make signoff with --record: SIGNOFF PASS on the slice and the cluster at 117.5 MHz, but the fill power check failed (cluster's own logic 11.555 mW with fill against 11.5; clock network 2.211 mW, the tree two levels deeper); stopped in its first 130 MHz step
+     - +1.163 at 117.5
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 201,380 slice, 159,140 cluster
+     - A wrong first row, and a restart that holds an underrun's row
+   * - 68
+     - cluster
+     - clock tree trials from run 67's placement, judged by sign-off's power and slack: skew limit 0.3 ns (91.020 mW, hold +0.024 ns) and 0.4 ns (91.006 mW, clock network 2.061 mW, hold +0.052 ns, +0.341 ns at 130 MHz; kept, 1eac209)
+     - +1.159 at 117.5
+     - 0
+     - +0.052
+     - 0
+     - -
+     - 158,383 cluster
+     - A wrong first row, and a restart that holds an underrun's row
+   * - 69
+     - both
+     - make signoff with --record at 1eac209, the slice of run 67 kept and the cluster built again from its clock tree: every one of 31 steps passed (6,781 s), SIGNOFF PASS for slice, cluster, slice_130 and cluster_130, cluster's own logic 11.350 mW with fill
+     - +1.159 at 117.5, +0.341 at 130
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 201,380 slice, 158,383 cluster
+     - A wrong first row, and a restart that holds an underrun's row
+   * - 70
+     - both
+     - make gate-sim on run 69's build, the 130 MHz delay file written again after its first step failed on an extraction that run 69 was still writing: 0 violations outside the classes at 117.5 MHz, 7 in 3 runs at slow 130 MHz (reset synchronizers' recovery, a test-mode setup); fault found, scan shift with delays passed; glitch power meets every goal at 117.5 MHz (own logic 11.467 mW) and misses slice and cluster at 130 (11.439, 99.104 mW)
+     - +1.159 at 117.5, +0.341 at 130
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 201,380 slice, 158,383 cluster
+     - A wrong first row, and a restart that holds an underrun's row
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

@@ -17,20 +17,23 @@ and [runs/slice_fill_corner.png](runs/slice_fill_corner.png).
 
 ## Main: mended RTL on a new layout
 
-Main mends eight faults of release 1.5's RTL and lays out both levels anew
-from it (run records Mended RTL and its layout, and Restarts after an
-underrun or a late payload):
+Main mends ten faults of release 1.5's RTL and lays out both levels anew
+from it (run records Mended RTL and its layout, Restarts after an underrun
+or a late payload, and A wrong first row, and a restart that holds an
+underrun's row):
 
 - After an early line in step the slice skips only the rest of the packet
   that held the cut row, and a restart that it has read ahead is judged out
   of step, however far it has read (it had lost such restarts, or put
   another packet's rows on their lines).
 - After an underrun the slice drops only the packet of the failed row, and
-  a restart that it was reading is judged out of step (it was skipped and
-  its lines blanked).
-- A payload that ends late no longer holds up the packets behind it, so an
-  on-time restart for the next line is accepted in time (it was judged
-  behind and its lines blanked).
+  a restart that it was reading after that packet is judged out of step
+  (it was skipped and its lines blanked). A restart whose rows hold the
+  failed row is that row's packet and is dropped without an event.
+- A payload that ends late, or a row packet with a wrong first row, no
+  longer holds up the packets behind it, so an on-time restart for the
+  next line is accepted in time within the limit that the specification
+  gives (it was judged behind and its lines blanked).
 - A stripe configuration applies once every row of earlier packets is
   issued, never to an earlier row, and configurations between two packets
   no longer stall the next row into an underrun.
@@ -46,23 +49,23 @@ line, when R is judged, the cycles of decode errors and underruns, and the
 slice's first `line_sync` at its own ports. The bench has a run for each
 fault that fails on the RTL before its mend (verification plan, Faults of
 release 1.5, Cut rows and restarts, Restarts after an underrun or a late
-payload).
+payload, A wrong first row, and a restart that holds an underrun's row).
 
 The layout keeps 1.5's outlines, pins, grid and floorplan. The final stage
 of both levels writes in tree order the wire paths of any net that the
 extraction would split, the cluster's global route keeps a quarter of
 Metal2 for pin access, and the cluster's clock tree takes inverters of
 drive 16 and `buf_4` stages, cells up to 400 um apart and a skew limit of
-0.35 ns, which brings its mean clock arrival to 2.233 ns and its clock
-network to 2.034 mW (2.431 ns and 2.104 mW in 1.5). `make signoff` with
-sign-off's `--record` at commit da9d65e, the locked files beside it, gave
+0.4 ns, which brings its mean clock arrival to 2.217 ns and its clock
+network to 2.061 mW (2.431 ns and 2.104 mW in 1.5). `make signoff` with
+sign-off's `--record` at commit 1eac209, the locked files beside it, gave
 SIGNOFF PASS for all four configurations, the lock check included, and
-every one of the project's own checks passed at both frequencies (run 64). Its build folder held the runs of the commits
-before it, whose slice has the same inputs; every stage whose inputs
-changed was redone, the cluster from its clock tree on. Whole runs of the
-four configurations without `--record` on the same build then gave SIGNOFF
-PASS again, the record check with them (run 66). The timed gate simulation
-of the new layout is summed up under What is closed and what is open.
+every one of the project's own checks passed at both frequencies (run 69).
+Its build folder held run 67, the first layout of the mended RTL, whose
+slice has the same inputs; the cluster was built again from its clock tree
+on. Whole runs without `--record` have not compared these figures yet.
+The timed gate simulation of the new layout is summed up under What is
+closed and what is open.
 
 ## Release 1.5
 
@@ -152,10 +155,9 @@ commit 4d0c0ea. The release notes give each release's changes.
 
 ## Targets and results
 
-Figures of main come from `make signoff` at commit da9d65e (run 64) and
-the timed gate simulation of its build with the scripts of commit 4966ffb
-(run 65), both in the run record Restarts after an underrun or a late
-payload.
+Figures of main come from `make signoff` at commit 1eac209 (run 69) and
+the timed gate simulation of its build (run 70), both in the run record A
+wrong first row, and a restart that holds an underrun's row.
 Release 1.5's figures are those of its release run (run record Release 1.5
 run) and, for the timed simulation, of runs 50 and 51. The 117.5 MHz column
 is the requirements' part; the 130 MHz column is the grade, with its own
@@ -168,46 +170,45 @@ extraction holds no fill.
 
 | Target | Limit | main at 117.5 MHz | main at 130 MHz | 1.5 at 117.5 / 130 MHz | Run |
 |---|---|---|---|---|---|
-| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0; at 117.5 MHz not below 1.2's (+0.764 slice, +0.435 cluster) | slice +1.240 ns, cluster +1.142 ns, flat +1.142 ns; with fill +1.101, +1.142, +1.101 ns | +0.421, +0.324, +0.324 ns; with fill +0.283, +0.324, +0.283 ns | flat +1.119 / +0.301 ns; with fill +1.119 / +0.301 ns | sign-off runs, flat timing, fill timing |
-| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.077 ns, cluster +0.057 ns, flat +0.067 ns; with fill +0.111, +0.060, +0.070 ns | the same | slice +0.082, cluster and flat +0.027 ns | same |
-| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.440 ns | +0.440 ns | +0.436 ns | flat timing |
-| Read data of the receive SRAMs | at least +0.6 ns at slow, 117.5 MHz | +1.142 ns, the cluster's worst path | +0.324 ns | +1.119 / +0.301 ns | cluster sign-off |
-| Slice power on the workload | at most 10.5 mW; 11.0 mW at 130 MHz | 9.73 mW, 9.78 mW with fill | 10.75 mW, 10.80 mW with fill | 9.83 / 10.85 mW; 9.88 / 10.91 mW with fill | slice sign-off, fill power |
-| Slice clock network power | at most 3.5 mW; 3.9 mW at 130 MHz | 2.75 mW, 2.77 mW with fill | 3.04 mW, 3.06 mW with fill | 2.90 / 3.20 mW | slice sign-off, fill power |
-| Cluster's own logic on the workload | at most 11.5 mW; 13.1 mW at 130 MHz | 11.09 mW, 11.40 mW with fill | 11.99 mW, 12.33 mW with fill | 11.12 / 12.03 mW; 11.42 / 12.36 mW with fill | cluster sign-off, fill power |
-| Cluster power, receiver stand-in included | at most 94.5 mW; 98.5 mW at 130 MHz | 90.96 mW, 91.47 mW with fill | 95.92 mW, 96.47 mW with fill | 91.37 / 96.38 mW; 91.87 / 96.92 mW with fill | same |
-| Power with glitches, with fill (typical corner, workload with the routed delays) | the power goals above | slice 10.34 mW (clock 2.77), cluster's own logic 11.51 mW (missed by 0.014), cluster 93.82 mW | slice 11.41 mW (missed by 0.41, clock 3.06), cluster's own logic 12.45 mW, cluster 99.04 mW (missed by 0.54) | slice 10.40 / 11.47 mW, own logic 11.54 / 12.48 mW, cluster 94.06 / 99.31 mW: three goals missed | glitch power |
-| Timed gate simulation of the routed netlists | no violation outside the expected classes, no bench error that no delay explains | slow and fast: 0 outside the classes; 9 and 4 of 12 runs miss only on listed checks of the zero-delay bench, and `same_cycle_clear` fails at both on a line of the zero-delay run | slow: 0 outside; 10 of 12 runs miss only on listed checks | 0 outside the classes as they were then, and as narrowed | timed gate simulation |
-| Power with the clocks running and no rows arriving | recorded | slice 5.95 mW, cluster's own logic 7.44 mW | slice 6.58 mW, cluster's own logic 8.04 mW | slice 6.10 / 6.75, own logic 7.46 / 8.06 mW | idle power measurement |
-| Slice mean clock arrival at its registers | at most 1.30 ns | 1.061 ns | same | 1.069 ns | slice sign-off |
-| Mean arrival at the port registers with fill | within 5 ps of the layout without | slice +0.4 ps, cluster +1.8 ps | same | +0.4, +1.3 ps | fill timing |
-| Slice port skew | at most 0.058 ns | 0.041 ns, 0.040 ns with fill | same | 0.024 ns | slice sign-off, fill timing |
-| Cluster mean clock arrival at its registers | at most 2.45 ns | 2.233 ns | same | 2.431 ns | cluster sign-off |
+| Setup at slow, 5% OCV, 250 ps uncertainty | at least 0; at 117.5 MHz not below 1.2's (+0.764 slice, +0.435 cluster) | slice +1.353 ns, cluster +1.159 ns, flat +1.159 ns; with fill +1.245, +1.158, +1.158 ns | +0.535, +0.341, +0.341 ns; with fill +0.427, +0.340, +0.340 ns | flat +1.119 / +0.301 ns; with fill +1.119 / +0.301 ns | sign-off runs, flat timing, fill timing |
+| Hold at slow and fast, both clocks, both modes | at least 0 | slice +0.092 ns, cluster +0.052 ns, flat +0.052 ns; with fill +0.125, +0.075, +0.076 ns | the same | slice +0.082, cluster and flat +0.027 ns | same |
+| Receiver hold at slow with a 0.8 ns launch | at least 0 | +0.405 ns | +0.405 ns | +0.436 ns | flat timing |
+| Read data of the receive SRAMs | at least +0.6 ns at slow, 117.5 MHz | +1.159 ns, the cluster's worst path | +0.341 ns | +1.119 / +0.301 ns | cluster sign-off |
+| Slice power on the workload | at most 10.5 mW; 11.0 mW at 130 MHz | 9.76 mW, 9.81 mW with fill | 10.77 mW, 10.83 mW with fill | 9.83 / 10.85 mW; 9.88 / 10.91 mW with fill | slice sign-off, fill power |
+| Slice clock network power | at most 3.5 mW; 3.9 mW at 130 MHz | 2.78 mW, 2.80 mW with fill | 3.07 mW, 3.09 mW with fill | 2.90 / 3.20 mW | slice sign-off, fill power |
+| Cluster's own logic on the workload | at most 11.5 mW; 13.1 mW at 130 MHz | 11.05 mW, 11.35 mW with fill | 11.95 mW, 12.29 mW with fill | 11.12 / 12.03 mW; 11.42 / 12.36 mW with fill | cluster sign-off, fill power |
+| Cluster power, receiver stand-in included | at most 94.5 mW; 98.5 mW at 130 MHz | 91.01 mW, 91.52 mW with fill | 95.98 mW, 96.54 mW with fill | 91.37 / 96.38 mW; 91.87 / 96.92 mW with fill | same |
+| Power with glitches, with fill (typical corner, workload with the routed delays) | the power goals above | slice 10.37 mW (clock 2.80), cluster's own logic 11.47 mW, cluster 93.87 mW: all met | slice 11.44 mW (missed by 0.44, clock 3.10), cluster's own logic 12.41 mW, cluster 99.10 mW (missed by 0.60) | slice 10.40 / 11.47 mW, own logic 11.54 / 12.48 mW, cluster 94.06 / 99.31 mW: three goals missed | glitch power |
+| Timed gate simulation of the routed netlists | no violation outside the expected classes, no bench error that no delay explains | slow and fast: 0 outside the classes; 9 and 5 of 12 runs miss only on listed checks of the zero-delay bench, and `same_cycle_clear` fails at both on a line of the zero-delay run | slow: 7 violations outside the classes in 3 runs; all 12 runs miss on listed checks | 0 outside the classes as they were then, and as narrowed | timed gate simulation |
+| Power with the clocks running and no rows arriving | recorded | slice 6.00 mW, cluster's own logic 7.40 mW | slice 6.63 mW, cluster's own logic 8.00 mW | slice 6.10 / 6.75, own logic 7.46 / 8.06 mW | idle power measurement |
+| Slice mean clock arrival at its registers | at most 1.30 ns | 1.062 ns | same | 1.069 ns | slice sign-off |
+| Mean arrival at the port registers with fill | within 5 ps of the layout without | slice +0.4 ps, cluster +1.7 ps | same | +0.4, +1.3 ps | fill timing |
+| Slice port skew | at most 0.058 ns | 0.042 ns, 0.042 ns with fill | same | 0.024 ns | slice sign-off, fill timing |
+| Cluster mean clock arrival at its registers | at most 2.45 ns | 2.217 ns | same | 2.431 ns | cluster sign-off |
 | Throughput | at least 31.9 pixels a cycle | 32.0 at 1.9:1, link at 99.0% | 32.0 at 2.1:1; 1.9:1 with lines 141 cycles apart 29.05 | 32.0; 29.05 at 1.9:1 | bench `+test=workload` in every sign-off run, 1.9:1 grade workload |
 | Dose bus | exactly 2 cycles | checked every cycle of every bench run | same | same | bench |
-| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.295% (0.054% + 0.241%), fed from the west ends only | 0.323% | 0.320% / 0.351% | summed IR check |
+| Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.300% (0.059% + 0.242%), fed from the west ends only | 0.329% | 0.320% / 0.351% | summed IR check |
 | Static IR drop, VDDA | at most 3% | 0.072% | same | 0.072% | cluster sign-off |
-| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.257 of its limit | 0.283 | 0.251 / 0.275 | current density check |
+| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.242 of its limit | 0.266 | 0.251 / 0.275 | current density check |
 | Kit density rules on the merged GDS | no marker | 0 markers; Activ 40.6% | same layout | 0 markers | cluster sign-off, layer density |
 | Fill along the seams of the two levels | no marker | 0 markers; the planted fault found at its place | same layout | 0 markers | fill seams check |
 | DRC, LVS with the receiver as a black box | clean | clean at both levels, with the fill | same layout | clean | sign-off runs |
 | Antennas across the slice edges | no gate over the limit | 0 markers, kit's deck in its stricter reading, on the filled GDS | same layout | 0 markers | strict antenna run |
-| Slice size | about 15,000 cells planned | 7,937 synthesized, `LEFT_REACH` 128 | same | 7,842 | slice sign-off |
+| Slice size | about 15,000 cells planned | 8,034 synthesized, `LEFT_REACH` 128 | same | 7,842 | slice sign-off |
 | Cluster's own logic | about 10,000 cells planned | 3,735 synthesized | same | 3,728 | cluster sign-off |
 | Slice outline, frozen at RTL freeze | 950,100 um2 | 948.48 x 1001.70 um (950,092 um2), 53.6% utilization | same | same outline | slice sign-off |
 | Cluster outline, frozen at RTL freeze | 5,299,700 um2 | 2517.12 x 2105.46 um, channels 39.84 and 39.90 um | same | same | cluster sign-off |
-| Mutants caught | 85% of all, 70% of control | slice 90% / 90%, cluster 100% / 100% | same | slice 90% / 95%, cluster 100% / 100% | sign-off runs |
+| Mutants caught | 85% of all, 70% of control | slice 90% / 95%, cluster 100% / 100% | same | slice 90% / 95%, cluster 100% / 100% | sign-off runs |
 | Coverage of lines and branches | 90% | slice 99.8% / 98.6%, cluster 99.9% / 99.0% | same | slice 99.8% / 98.9%, cluster 99.9% / 99.2% | sign-off runs |
-| Scan chains | 12, at most 1,000 flops each | 4 of 862, 4 of 861, 3 of 424, 1 of 421; all shift through with the gates open, also with the routed delays at slow and fast | same | 8 of 850, 3 of 423, 1 of 422 | scan shift check, timed scan shift |
+| Scan chains | 12, at most 1,000 flops each | 8 of 862, 3 of 424, 1 of 421; all shift through with the gates open, also with the routed delays at slow and fast | same | 8 of 850, 3 of 423, 1 of 422 | scan shift check, timed scan shift |
 
 ## What is closed and what is open
 
-Closed: `make signoff` at commit da9d65e gave SIGNOFF PASS for
+Closed: `make signoff` at commit 1eac209 gave SIGNOFF PASS for
 `slice.toml`, `cluster.toml`, `slice_130.toml` and `cluster_130.toml` on
 the layout that this repository rebuilds, with the kit's density rules
 judged on the cluster and the lock check passed, and sign-off recorded its
-figures in `runs/signoff.csv` in that run (run 64). Whole runs without
-`--record` on the same build compared them and passed (run 66). Every one
+figures in `runs/signoff.csv` in that run (run 69). Every one
 of the project's own checks passes at both frequencies: flat timing across
 both levels in both modes at both corners, with the receiver's 0.8 ns
 launch, the summed IR drop with the current of each feed point, the
@@ -219,14 +220,14 @@ GDS, the layer density measurement, timing and power with the fill (the
 slice's clock network among them), the fill count check, the fill seams
 check with its planted fault and the 1.9:1 workload at the grade. Every
 target of releases 1.3 and 1.4 at 117.5 MHz and every target of the grade
-is met on sign-off's activity without cell delays. The eight faults of
+is met on sign-off's activity without cell delays. The ten faults of
 release 1.5's RTL are mended, each with a bench run that fails on the RTL
-before its mend. The timed gate simulation of main's layout (run 65) finds no timing check
-violation outside the expected classes at slow and fast at 117.5 MHz and at
-slow at 130 MHz; the planted fault is found alone, and the scan shift
-passes with the delays at both corners. With glitches and the fill the
-slice (10.34 mW) and the cluster (93.82 mW) meet their goals at
-117.5 MHz. The register comparison proves every register
+before its mend. The timed gate simulation of main's layout (run 70) finds no timing check
+violation outside the expected classes at slow and fast at 117.5 MHz; the
+planted fault is found alone, and the scan shift passes with the delays at
+both corners. With glitches and the fill the slice (10.37 mW), the
+cluster's own logic (11.47 mW) and the cluster (93.87 mW) meet their goals
+at 117.5 MHz. The register comparison proves every register
 against the RTL, with the clock gates proved as enables. The interface
 description states the outcome of every meeting, and the testbench checks
 each one that its ports can show; the verification plan's known misses
@@ -238,7 +239,7 @@ Open, with nothing listed in the sign-off configurations:
   response from an asynchronous edge, sample status after the falling
   edge at slow, or count clk_core edges at the pins where the routed
   clock's latency moves the edge that takes a change: 9 of 12 runs at
-  slow and 4 at fast at 117.5 MHz, and 10 at slow at 130 MHz. Each error
+  slow and 5 at fast at 117.5 MHz, and all 12 at slow at 130 MHz. Each error
   line is a listed check with the netlist's delay (verification plan,
   Timed gate simulation). At 117.5 MHz `same_cycle_clear` also fails at
   both corners on `no offset met the clear in the same cycle`, which its
@@ -250,10 +251,16 @@ Open, with nothing listed in the sign-off configurations:
   117.5 MHz. The lead of the clock over the `rx_rst_n` fall at the receive
   reset's synchronizer is taken from the clock latency at the status flops
   beside it, not timed at the synchronizer itself.
-- Glitch power breaks three goals with the fill: the cluster's own
-  logic at 117.5 MHz (11.514 of 11.5 mW, most of it in `u_link_tx`), and at 130 MHz the slice (11.412 of 11.0 mW,
-  most of it in `u_errloc_decoder`) and the cluster (99.041 of 98.5 mW, the
-  four slices).
+- At slow at 130 MHz, 7 timing check violations fall outside the expected
+  classes in 3 runs, where run 65's layout had none: recovery at the
+  second flop of three reset synchronizers, 5 to 34 ps short, near a reset
+  release that the class of reset releases did not take, and setup on D of
+  `u_rx_parser.packet_store` in test mode, 19 ps short, 4 times in the
+  `test_mode` run. Neither has been diagnosed, and both stand in
+  `signoff/pending`.
+- Glitch power breaks two goals with the fill at 130 MHz: the slice
+  (11.439 of 11.0 mW, most of it in `u_errloc_decoder`) and the cluster
+  (99.104 of 98.5 mW, the four slices).
   The simulator rejects pulses shorter than the path delay of the cell
   that they enter, the usual model; it takes no pulse limit from the delay
   file, so the figure without rejection, an upper bound, was not measured.
@@ -264,12 +271,13 @@ Open, with nothing listed in the sign-off configurations:
   power is a 36 mW stand-in, because the sheet gives only the VDDA current,
   so the power and IR figures of VDD are estimates for that macro, and DRC
   and LVS treat it as a black box.
-- Five slice mutants survive (90% of all and 90% of the control mutants
+- Four slice mutants survive (90% of all and 95% of the control mutants
   caught), each with its reason in the record of the mutant runs: no port
-  can tell them apart under the specification. One of them comes from the
-  mended logic: an early line that cuts the last row of a late payload no
-  longer drops the error entry that the packet owes, which only delays the
-  next packet by two cycles. None comes from a clock gate.
+  can tell them apart under the specification. None comes from a clock
+  gate or from the mended logic.
+- No bench run gives the row that underran as a later row of the restart
+  being read, and none puts a stripe disable between a wrong first row and
+  the restart after it (verification plan, Known misses).
 - The receive side of the cluster gets no clock gate. Synthesis times it on
   `rx_clk` and still leaves it ungated. It warns of a race between those
   registers' clock and their reset release in test mode, the likely cause,
@@ -279,10 +287,10 @@ Open, with nothing listed in the sign-off configurations:
   release 1.5's.
 - The fill extraction takes the fill as grounded metal, an upper bound;
   floating fill was not extracted.
-- The worst hold of the cluster is +0.057 ns at fast, and the dose ports
-  keep +0.067 ns flat, since their hold cells are repaired to a 0.05 ns
+- The worst hold of the cluster is +0.052 ns at fast (an `rx_clk` path),
+  and the dose ports keep +0.069 ns flat, since their hold cells are repaired to a 0.05 ns
   margin to save power (run record Closure of the 130 MHz grade).
-- At 130 MHz the receive SRAM reads keep +0.324 ns and the slice +0.283 ns
+- At 130 MHz the receive SRAM reads keep +0.341 ns and the slice +0.427 ns
   with the fill; the grade rests on the SRAMs' read time (physical plan,
   Release 1.5).
 - The SRAM models are the kit's, timed from its Liberty at each corner.
@@ -291,11 +299,12 @@ Open, with nothing listed in the sign-off configurations:
   gives no figure for the slow corner's 125 C.
 - The gate group report, which weighs each clock gate's enable against a
   build without gates, was made on release 1.5's build and not on main's.
-- The cluster's clock tree rests on a skew limit that the builder spends:
-  with 0.3 ns it came out 0.26 mW heavier from a placement that moved with
-  the slice's views (run record Restarts after an underrun or a late
-  payload), so a change of the slice can move the cluster's power goal
-  again.
+- The cluster's clock tree rests on a skew limit that the builder spends,
+  and its depth moves with the placement: with the mended slice's views
+  the limit of 0.35 ns gave two more levels and 0.15 mW more than 0.4 ns,
+  and took the cluster's own logic over its goal with the fill (run record
+  A wrong first row, and a restart that holds an underrun's row), so a
+  change of the slice can move the cluster's power goal again.
 
 ## Using the repository
 
