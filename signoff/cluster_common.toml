@@ -132,6 +132,6 @@ mode = "func"
 # power is counted on each net that the drop is solved for, so VDD carries
 # the same 30 mA as a stand-in for the current that the sheet leaves out.
 macro_mw.lid_rx_phy = 36.0
-sources.VDD = [["TopMetal2", 1.000, 49.890], ["TopMetal2", 1.000, 173.890], ["TopMetal2", 1.000, 297.890], ["TopMetal2", 1.000, 421.890], ["TopMetal2", 1.000, 545.890], ["TopMetal2", 1.000, 669.890], ["TopMetal2", 1.000, 793.890], ["TopMetal2", 1.000, 917.890], ["TopMetal2", 1.000, 1165.890], ["TopMetal2", 1.000, 1289.890], ["TopMetal2", 1.000, 1413.890], ["TopMetal2", 1.000, 1537.890], ["TopMetal2", 1.000, 1661.890], ["TopMetal2", 1.000, 1785.890], ["TopMetal2", 1.000, 1909.890], ["TopMetal2", 1.000, 2033.890]]
-sources.VSS = [["TopMetal2", 1.000, 69.890], ["TopMetal2", 1.000, 193.890], ["TopMetal2", 1.000, 317.890], ["TopMetal2", 1.000, 441.890], ["TopMetal2", 1.000, 565.890], ["TopMetal2", 1.000, 689.890], ["TopMetal2", 1.000, 813.890], ["TopMetal2", 1.000, 937.890], ["TopMetal2", 1.000, 1185.890], ["TopMetal2", 1.000, 1309.890], ["TopMetal2", 1.000, 1433.890], ["TopMetal2", 1.000, 1557.890], ["TopMetal2", 1.000, 1681.890], ["TopMetal2", 1.000, 1805.890], ["TopMetal2", 1.000, 1929.890], ["TopMetal2", 1.000, 2053.890]]
+sources.VDD = [["TopMetal2", 1.000, 49.390], ["TopMetal2", 1.000, 173.390], ["TopMetal2", 1.000, 297.390], ["TopMetal2", 1.000, 421.390], ["TopMetal2", 1.000, 545.390], ["TopMetal2", 1.000, 669.390], ["TopMetal2", 1.000, 793.390], ["TopMetal2", 1.000, 917.390], ["TopMetal2", 1.000, 1165.390], ["TopMetal2", 1.000, 1289.390], ["TopMetal2", 1.000, 1413.390], ["TopMetal2", 1.000, 1537.390], ["TopMetal2", 1.000, 1661.390], ["TopMetal2", 1.000, 1785.390], ["TopMetal2", 1.000, 1909.390], ["TopMetal2", 1.000, 2033.390]]
+sources.VSS = [["TopMetal2", 1.000, 70.390], ["TopMetal2", 1.000, 194.390], ["TopMetal2", 1.000, 318.390], ["TopMetal2", 1.000, 442.390], ["TopMetal2", 1.000, 566.390], ["TopMetal2", 1.000, 690.390], ["TopMetal2", 1.000, 814.390], ["TopMetal2", 1.000, 938.390], ["TopMetal2", 1.000, 1186.390], ["TopMetal2", 1.000, 1310.390], ["TopMetal2", 1.000, 1434.390], ["TopMetal2", 1.000, 1558.390], ["TopMetal2", 1.000, 1682.390], ["TopMetal2", 1.000, 1806.390], ["TopMetal2", 1.000, 1930.390], ["TopMetal2", 1.000, 2054.390]]
 sources.VDDA = [["TopMetal2", 1.000, 978.000]]

@@ -85,7 +85,11 @@ POWER_MARGIN = 1.2
 STRAP_DROP_SHARE = 0.015
 TOP_METAL2_SHEET = 0.0145
 STRAP_WIDTH = 16.0
-STRAP_SPACING = 4.0
+
+# A TopMetal2 line wider than 5 um needs 5 um of space beside it over a
+# parallel run of more than 50 um (the kit's rule TM2.bR), and each VDD strap
+# runs beside its VSS strap across the whole die.
+STRAP_SPACING = 5.0
 VDDA_CURRENT = 0.030
 
 # TopMetal1 in the top region: pairs close enough that every rotated SRAM
