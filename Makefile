@@ -341,6 +341,7 @@ include flow/cluster/standin.mk
 include scripts/measure.mk
 include scripts/fill_timing.mk
 include scripts/seams.mk
+include scripts/wide_space.mk
 include scripts/grade.mk
 include scripts/current_density.mk
 include scripts/stage_groups.mk
@@ -654,6 +655,7 @@ handoff: $(SLICE)/stamps/views.done $(HANDOFF_CLUSTER_STAMP) $(HANDOFF_WORK)/clu
 SIGNOFF_STEPS := slice-views signoff-slice cluster-gds signoff-cluster flat-timing ir-sum current-density \
 	current-density-fault checks-slice checks-cluster idle-power check-floorplan check-cluster-floorplan antenna-strict \
 	density fill-timing fill-power current-density-fast fill-count-check fill-seams fill-seams-fault \
+	wide-space wide-space-fault \
 	signoff-slice-130 signoff-cluster-130 flat-timing-130 ir-sum-130 current-density-130 idle-power-130 \
 	fill-timing-130 fill-power-130 current-density-fast-130 workload-1p9-130
 
