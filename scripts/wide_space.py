@@ -10,20 +10,13 @@ from pathlib import Path
 
 import klayout.db as db
 
+from fill_seams import Fault, read_layout, report
 from kit_layers import KIT_LAYER_PROPERTIES, LayerMapError, layer_map
 
 KIT_KLAYOUT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout"
 RULE_FILES = (KIT_KLAYOUT / "python/sg13g2_pycell_lib/sg13g2_tech_mod.json",
               KIT_KLAYOUT / "tech/drc/rule_decks/sg13g2_tech_default.json")
 SHOWN = 3
-
-
-class Fault(Exception):
-    pass
-
-
-def report(message):
-    print(message, flush=True)
 
 
 def rule_values(rule):
@@ -41,13 +34,7 @@ def rule_values(rule):
 
 
 def read_top(path, top_name):
-    if not Path(path).is_file():
-        raise Fault(f"no file {path}")
-    layout = db.Layout()
-    try:
-        layout.read(str(path))
-    except RuntimeError as error:
-        raise Fault(f"cannot read {path}: {error}")
+    layout = read_layout(path)
     top = layout.cell(top_name)
     if top is None:
         raise Fault(f"no cell {top_name} in {path}")
