@@ -172,17 +172,21 @@ Supplies
 --------
 
 VDD and VSS are the horizontal TopMetal2 straps of the cluster, 16 um wide,
-a VDD and a VSS strap 4 um apart in every 124 um of height, with the first
-VDD strap centred at y = 49.89 um (cluster flow). Feed them from the chip
-grid at their west ends only. The east ends meet the mirrored neighbour's
-straps, which are a load and not a supply. Every strap reaches the east
-edge. All but one pair reach the west edge. The pair level with the lanes
-(VDD at y = 1041.89 um, VSS at 1061.89 um) starts 34 um in from it, east of
-the receiver's pins, and takes no feed.
+a VDD and a VSS strap 5 um apart in every 124 um of height, with the first
+VDD strap centred at y = 49.39 um and the first VSS strap at 70.39 um
+(cluster flow). Feed them from the chip grid at their west ends only. The
+east ends meet the mirrored neighbour's straps, which are a load and not a
+supply. Every strap reaches the east edge. All but one pair reach the west
+edge. The pair level with the lanes (VDD at y = 1041.39 um, VSS at
+1062.39 um) starts 34.16 um in from it, east of the receiver's pins, and
+takes no feed. Keep 5 um between a chip strap wider than 5 um and the
+cluster's straps where they run side by side for more than 50 um (the kit's
+rule TM2.bR). In release 1.5 the straps are 4 um apart, each VDD strap
+0.5 um higher and each VSS strap 0.5 um lower.
 
 The 16 VDD and 16 VSS feed points carry the currents below at the
-workload's power at the typical corner (current density check, from the
-sign-off runs' solver at each frequency). The two pairs nearest the
+workload's power at the typical corner (summed IR check, from the
+sign-off runs' solver at each frequency, run 72). The two pairs nearest the
 receiver carry three times the others, because the receiver's 36 mW
 stand-in (Receiver, below) is drawn there.
 
@@ -196,108 +200,108 @@ stand-in (Receiver, below) is drawn there.
      - VSS strap, y (um)
      - mA at 117.5 MHz
      - mA at 130 MHz
-   * - 49.89
-     - 2.84
-     - 3.08
-     - 69.89
-     - 3.00
-     - 3.25
-   * - 173.89
+   * - 49.39
+     - 2.83
+     - 3.07
+     - 70.39
+     - 2.99
+     - 3.24
+   * - 173.39
      - 3.04
-     - 3.27
-     - 193.89
-     - 3.22
-     - 3.47
-   * - 297.89
-     - 3.27
-     - 3.52
-     - 317.89
-     - 3.38
-     - 3.63
-   * - 421.89
-     - 3.64
-     - 3.91
-     - 441.89
-     - 3.60
-     - 3.87
-   * - 545.89
+     - 3.28
+     - 194.39
+     - 3.21
+     - 3.46
+   * - 297.39
+     - 3.24
+     - 3.48
+     - 318.39
+     - 3.37
+     - 3.62
+   * - 421.39
+     - 3.62
+     - 3.89
+     - 442.39
+     - 3.58
+     - 3.85
+   * - 545.39
      - 3.86
      - 4.14
-     - 565.89
-     - 3.83
-     - 4.11
-   * - 669.89
+     - 566.39
+     - 3.82
+     - 4.09
+   * - 669.39
      - 3.79
      - 4.05
-     - 689.89
-     - 3.99
-     - 4.25
-   * - 793.89
-     - 3.96
-     - 4.21
-     - 813.89
-     - 4.23
+     - 690.39
+     - 3.98
+     - 4.24
+   * - 793.39
+     - 3.95
+     - 4.19
+     - 814.39
+     - 4.20
+     - 4.45
+   * - 917.39
+     - 13.10
+     - 13.34
+     - 938.39
+     - 13.48
+     - 13.71
+   * - 1165.39
+     - 12.62
+     - 12.87
+     - 1186.39
+     - 11.21
+     - 11.45
+   * - 1289.39
+     - 4.15
+     - 4.41
+     - 1310.39
+     - 4.45
+     - 4.72
+   * - 1413.39
+     - 3.98
+     - 4.26
+     - 1434.39
+     - 4.20
      - 4.48
-   * - 917.89
-     - 13.14
-     - 13.38
-     - 937.89
-     - 13.49
-     - 13.73
-   * - 1165.89
-     - 12.66
-     - 12.91
-     - 1185.89
-     - 11.26
-     - 11.50
-   * - 1289.89
+   * - 1537.39
+     - 4.05
+     - 4.34
+     - 1558.39
+     - 4.02
+     - 4.30
+   * - 1661.39
+     - 3.88
      - 4.17
-     - 4.43
-     - 1309.89
-     - 4.48
-     - 4.75
-   * - 1413.89
-     - 4.01
-     - 4.29
-     - 1433.89
-     - 4.23
-     - 4.51
-   * - 1537.89
-     - 4.07
-     - 4.37
-     - 1557.89
-     - 4.03
-     - 4.33
-   * - 1661.89
-     - 3.89
-     - 4.18
-     - 1681.89
-     - 3.75
-     - 4.03
-   * - 1785.89
-     - 3.42
-     - 3.68
-     - 1805.89
+     - 1682.39
+     - 3.73
+     - 4.00
+   * - 1785.39
+     - 3.38
+     - 3.64
+     - 1806.39
+     - 3.48
+     - 3.74
+   * - 1909.39
+     - 3.23
      - 3.49
-     - 3.75
-   * - 1909.89
-     - 3.25
-     - 3.50
-     - 1929.89
-     - 3.19
-     - 3.44
-   * - 2033.89
-     - 3.10
-     - 3.36
-     - 2053.89
-     - 2.94
-     - 3.19
+     - 1930.39
+     - 3.18
+     - 3.43
+   * - 2033.39
+     - 3.08
+     - 3.35
+     - 2054.39
+     - 2.91
+     - 3.15
    * - All 16
-     - 76.1
-     - 80.3
+     - 75.8
+     - 79.9
      - All 16
-     - 76.1
-     - 80.3
+     - 75.8
+     - 79.9
 
 ``VDDA`` takes 30.0 mA at both frequencies into its one pin, 10 um wide, at
 y = 973 to 983 um.

@@ -201,7 +201,9 @@ Power grid
 ~~~~~~~~~~
 
 The cluster adds horizontal TopMetal2 straps 16 um wide, a VDD and a VSS
-strap 4 um apart in every 124 um of height, 17 pairs in all (cluster flow).
+strap 5 um apart in every 124 um of height, 17 pairs in all (cluster flow).
+The space is the kit's TM2.bR, which asks for 5 um beside a TopMetal2 line
+wider than 5 um where two lines run side by side for more than 50 um.
 Every strap runs to the east edge of the die. They join the slices'
 vertical TopMetal1 straps wherever they cross, and the same straps serve both
 slice orientations because MX does not move a vertical strap. In the top
@@ -1314,6 +1316,25 @@ cluster's edges, the east one also against its own mirror image for the
 next cluster. It fails unless both levels' fill stand in every strip, and
 ``make fill-seams-fault`` moves one slice fill shape onto the slice's
 outline and passes only when the check reports it.
+
+Space beside wide TopMetal2 lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit runs TM2.bR only among its recommended rules, which the sign-off
+DRC leaves out, and its deck checks the rule as a separation between all
+TopMetal2 and the wide lines alone. In that form a pair of lines that are
+both wide, such as a VDD and a VSS strap, gives no marker: on the layout
+with the straps 4 um apart the deck found none, while every one of the 17
+pairs broke the rule. The wide-space check (``make wide-space``) takes the
+rule's values from the kit's rule file and judges every pair of TopMetal2
+lines on the merged cluster GDS, inductor areas aside, as the rule is
+written. It fails on any space under 5 um beside a wide line over more than
+50 um. ``make wide-space-fault`` draws a line 6 um wide 4 um above a strap
+over 60 um in a copy of the GDS and passes only when the check reports it.
+The kit's main rules for wide lines of Metal1 to Metal5 (M1.e to M5.e and
+M1.f to M5.f) have the same form in its deck, so the sign-off DRC cannot see
+two wide lines of those layers that are too close either, and no project
+check covers them.
 
 Timing and power with the fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

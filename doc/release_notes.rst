@@ -5,10 +5,14 @@ Main after release 1.5
 ----------------------
 
 Main is not a release. It mends eight faults of release 1.5's RTL that
-change what the ports show, and lays out both levels anew. The outlines, every
-pin, the grid and the floorplan are 1.5's, and every mask changes. No
-hand-off set has been built from main, so the integration notes and the
-budget tables still give release 1.5's figures.
+change what the ports show, and lays out both levels anew. The outlines,
+every signal pin and the floorplan are 1.5's, and every mask changes. The
+cluster's VDD and VSS TopMetal2 straps, which are also its supply pins, stand
+5 um apart instead of 4, each VDD strap 0.5 um lower and each VSS strap
+0.5 um higher than in 1.5 (integration notes, Supplies), because 1.5's
+straps break the kit's rule TM2.bR at each of their 17 pairs. No hand-off
+set has been built from main, so the budget tables and the rest of the
+integration notes still give release 1.5's figures.
 
 .. list-table::
    :header-rows: 1
