@@ -720,6 +720,26 @@ run did not reach the stage that gives the figure.
      - 0
      - 201,380 slice, 158,383 cluster
      - A wrong first row, and a restart that holds an underrun's row
+   * - 71
+     - cluster
+     - make cluster-gds at 6edd304 and the wide-space check on its merged GDS: 17 markers of TM2.bR, one at each strap pair (straps 4 um apart); the kit's runner with its four tables of recommended rules on the same GDS: no marker
+     - -
+     - -
+     - -
+     - -
+     - 17 (TM2.bR)
+     - 158,383 cluster
+     - Space beside wide TopMetal2 lines
+   * - 72
+     - both
+     - make signoff without --record at 4d0904b, the straps 5 um apart, on run 71's build (slice kept, cluster built again from its floorplan): every one of 33 steps passed (5,623 s), SIGNOFF PASS for slice, cluster, slice_130 and cluster_130 with the record check, wide-space 0 markers and its planted line found
+     - +1.159 at 117.5, +0.341 at 130
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 201,380 slice, 158,383 cluster
+     - Space beside wide TopMetal2 lines
 
 The records named in the last column are the other files of this folder.
 ``signoff.csv`` holds the figures that the sign-off command recorded for

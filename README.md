@@ -51,19 +51,21 @@ fault that fails on the RTL before its mend (verification plan, Faults of
 release 1.5, Cut rows and restarts, Restarts after an underrun or a late
 payload, A wrong first row, and a restart that holds an underrun's row).
 
-The layout keeps 1.5's outlines, pins, grid and floorplan. The final stage
+The layout keeps 1.5's outlines, signal pins and floorplan, and 1.5's grid
+but for the VDD and VSS TopMetal2 straps, which stand 5 um apart instead of
+4 to meet the kit's rule TM2.bR (run record Space beside wide TopMetal2
+lines). The final stage
 of both levels writes in tree order the wire paths of any net that the
 extraction would split, the cluster's global route keeps a quarter of
 Metal2 for pin access, and the cluster's clock tree takes inverters of
 drive 16 and `buf_4` stages, cells up to 400 um apart and a skew limit of
 0.4 ns, which brings its mean clock arrival to 2.217 ns and its clock
-network to 2.061 mW (2.431 ns and 2.104 mW in 1.5). `make signoff` with
-sign-off's `--record` at commit 1eac209, the locked files beside it, gave
-SIGNOFF PASS for all four configurations, the lock check included, and
-every one of the project's own checks passed at both frequencies (run 69).
-Its build folder held run 67, the first layout of the mended RTL, whose
-slice has the same inputs; the cluster was built again from its clock tree
-on. Whole runs without `--record` have not compared these figures yet.
+network to 2.061 mW (2.431 ns and 2.104 mW in 1.5). `make signoff` at
+commit 4d0904b, the locked files beside it, gave SIGNOFF PASS for all four
+configurations, the lock and record checks included, and every one of the
+project's own checks passed at both frequencies (run 72). Sign-off's record
+holds the figures of run 69, at commit 1eac209 with the straps 4 um apart,
+and run 72 gave the same timing, power and drop.
 The timed gate simulation of the new layout is summed up under What is
 closed and what is open.
 
@@ -155,9 +157,12 @@ commit 4d0c0ea. The release notes give each release's changes.
 
 ## Targets and results
 
-Figures of main come from `make signoff` at commit 1eac209 (run 69) and
-the timed gate simulation of its build (run 70), both in the run record A
-wrong first row, and a restart that holds an underrun's row.
+Figures of main come from `make signoff` at commit 4d0904b (run 72, run
+record Space beside wide TopMetal2 lines) and the timed gate simulation
+(run 70, run record A wrong first row, and a restart that holds an
+underrun's row), which ran on the build of commit 1eac209 (run 69). That
+layout differs from run 72's only in the TopMetal2 straps, 4 um apart, and
+gave the same timing, power and drop in sign-off.
 Release 1.5's figures are those of its release run (run record Release 1.5
 run) and, for the timed simulation, of runs 50 and 51. The 117.5 MHz column
 is the requirements' part; the 130 MHz column is the grade, with its own
@@ -189,10 +194,11 @@ extraction holds no fill.
 | Dose bus | exactly 2 cycles | checked every cycle of every bench run | same | same | bench |
 | Static IR drop, VDD over both levels | at most 3% (1% slice, 2% cluster) | 0.300% (0.059% + 0.242%), fed from the west ends only | 0.329% | 0.320% / 0.351% | summed IR check |
 | Static IR drop, VDDA | at most 3% | 0.072% | same | 0.072% | cluster sign-off |
-| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.242 of its limit | 0.266 | 0.251 / 0.275 | current density check |
+| Current density of the supply grids, both levels | no branch or via array over the kit's DC limit | worst 0.242 of its limit | 0.265 | 0.251 / 0.275 | current density check |
 | Kit density rules on the merged GDS | no marker | 0 markers; Activ 40.6% | same layout | 0 markers | cluster sign-off, layer density |
 | Fill along the seams of the two levels | no marker | 0 markers; the planted fault found at its place | same layout | 0 markers | fill seams check |
 | DRC, LVS with the receiver as a black box | clean | clean at both levels, with the fill | same layout | clean | sign-off runs |
+| Space beside wide TopMetal2 lines (the kit's rule TM2.bR) | no marker | 0 markers; the planted line found | same layout | 17 markers, one at each strap pair (by its grid) | wide-space check |
 | Antennas across the slice edges | no gate over the limit | 0 markers, kit's deck in its stricter reading, on the filled GDS | same layout | 0 markers | strict antenna run |
 | Slice size | about 15,000 cells planned | 8,034 synthesized, `LEFT_REACH` 128 | same | 7,842 | slice sign-off |
 | Cluster's own logic | about 10,000 cells planned | 3,735 synthesized | same | 3,728 | cluster sign-off |
@@ -204,11 +210,11 @@ extraction holds no fill.
 
 ## What is closed and what is open
 
-Closed: `make signoff` at commit 1eac209 gave SIGNOFF PASS for
+Closed: `make signoff` at commit 4d0904b gave SIGNOFF PASS for
 `slice.toml`, `cluster.toml`, `slice_130.toml` and `cluster_130.toml` on
 the layout that this repository rebuilds, with the kit's density rules
-judged on the cluster and the lock check passed, and sign-off recorded its
-figures in `runs/signoff.csv` in that run (run 69). Every one
+judged on the cluster and the lock check passed, and its figures lie within
+those that sign-off recorded in `runs/signoff.csv` in run 69 (run 72). Every one
 of the project's own checks passes at both frequencies: flat timing across
 both levels in both modes at both corners, with the receiver's 0.8 ns
 launch, the summed IR drop with the current of each feed point, the
@@ -218,7 +224,9 @@ gates in place, the four-state reset check, the floorplan checks of both
 levels, the idle power measurement, the strict antenna run on the filled
 GDS, the layer density measurement, timing and power with the fill (the
 slice's clock network among them), the fill count check, the fill seams
-check with its planted fault and the 1.9:1 workload at the grade. Every
+check with its planted fault, the wide-space check of TopMetal2 with its
+planted fault (the kit's rule TM2.bR, 0 markers; 17 on the layout with the
+straps 4 um apart, run 71) and the 1.9:1 workload at the grade. Every
 target of releases 1.3 and 1.4 at 117.5 MHz and every target of the grade
 is met on sign-off's activity without cell delays. The ten faults of
 release 1.5's RTL are mended, each with a bench run that fails on the RTL
@@ -283,8 +291,17 @@ Open, with nothing listed in the sign-off configurations:
   registers' clock and their reset release in test mode, the likely cause,
   which only an RTL change could remove (clock gating record).
 - No hand-off set has been built from main (`make all` was not run), so the
-  integration notes, the budget tables and the release notes' figures are
-  release 1.5's.
+  budget tables, the release notes' figures and the integration notes, but
+  for their supply straps, are release 1.5's.
+- Release 1.5's layout has the VDD and VSS straps 4 um apart, so it breaks
+  the kit's rule TM2.bR at each of its 17 strap pairs (by its grid; the
+  check was not run on its GDS).
+- The sign-off DRC runs none of the kit's recommended rules, and the kit's
+  deck checks its wide-line rules as a separation in which two lines that
+  are both wide give no marker. The project's own check covers TM2.bR on
+  TopMetal2 alone; two wide lines of Metal1 to Metal5 that break M1.e to
+  M5.e or M1.f to M5.f would pass unseen (physical plan, Space beside wide
+  TopMetal2 lines).
 - The fill extraction takes the fill as grounded metal, an upper bound;
   floating fill was not extracted.
 - The worst hold of the cluster is +0.052 ns at fast (an `rx_clk` path),
@@ -312,11 +329,12 @@ Open, with nothing listed in the sign-off configurations:
 |---|---|
 | `make` | builds both levels from RTL to GDS, their views and the hand-off folder `build/handoff/`, with the budget table and the hand-off checks |
 | `make ci` | the test command: reference model tests, the bench with coverage and mutants at both levels, the bench at the 130 MHz grade with its 1.9:1 workload, the slice's flow through placement with its floorplan, scan, reset and equivalence checks, the cluster placed on a slice stand-in with its floorplan check, and the early sign-off of both levels (`scripts/ci.sh`) |
-| `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, current density of both grids with its planted fault and the fast corner's estimate, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, and the fill seams check with its planted fault), then `signoff` on both levels at the 130 MHz grade and the grade's own checks (flat timing, IR drop, current density, idle power, timing and power with the fill, the 1.9:1 workload) |
+| `make signoff` | rebuilds every level from a clean checkout to filled GDS, runs `signoff` on the slice and the cluster, then the project's own checks on the cluster's layout and sign-off run (flat timing, summed IR drop with the feed currents, current density of both grids with its planted fault and the fast corner's estimate, scan shift, reset check, idle power, both floorplan checks, the strict antenna run, the layer density, timing and power with the fill, the fill count check, the fill seams check and the wide-space check of TopMetal2, each with its planted fault), then `signoff` on both levels at the 130 MHz grade and the grade's own checks (flat timing, IR drop, current density, idle power, timing and power with the fill, the 1.9:1 workload) |
 | `make path-groups` | both levels and the flat cluster timed on sign-off's and the fill extraction at 117.5 and 130 MHz, with the worst paths grouped by cause in `build/path_groups/` |
 | `make stage-groups` | each level's placement, clock tree and global route timed at slow at 130 MHz, with the worst slack of each cause by stage in `build/stage_groups/` |
 | `make fill-timing`, `make fill-power` | flat timing, each level alone, clock arrival and port skew, and power on the workload, on the extraction with each level's fill as grounded metal, against the same without fill |
 | `make fill-seams`, `make fill-seams-fault` | the kit's metal and fill rules along the seams of the two levels' fill, and the same on a copy with a slice fill shape moved onto its outline, which must fail |
+| `make wide-space`, `make wide-space-fault` | the kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over more than 50 um) on every pair of lines of the merged cluster GDS, and the same on a copy with a 6 um line drawn 4 um above a strap, which must fail |
 | `make current-density`, `make current-density-fault`, `make current-density-fast` | the current of every branch of each supply net against the kit's limits at both levels, the same on a copy with `VDDA`'s strap necked to 1 um, which must fail, and the worst ratio scaled to the fast corner's current; `-130` runs the first and last at the grade |
 | `make gate-sim` | the timed gate simulation of the routed netlists, after `make signoff`: delay files from the extraction with fill, the bench's sample times against the netlist's delays, every bench run at slow and fast at 117.5 MHz and at slow at 130 MHz with each timing check violation classed by event, the planted fault, the scan shift with delays at both corners, and the workload's glitch power at both frequencies; each step also runs alone (`make gate-sim-slow`, `make glitch-power-130`, ...) |
 | `make eco-base-check`, `make eco-masks` | the base check of a metal-only change against the digests in `eco/`, those of the released 1.5 layout, and the list of masks that differ between two cluster GDS (`make eco-base-fault` plants a moved Activ fill shape); none runs in `make` or `make signoff` |
@@ -346,6 +364,6 @@ before the first build.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and scripts for each level, and the slice stand-in for CI |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, current density of the grids, antenna and density measurements, fill extraction, timing and power with the fill, fill seams, the timed gate simulation and glitch power |
+| `scripts/` | CI, floorplan, view, abstract and hand-off checks, flat and port timing, budget table, IR sum, current density of the grids, antenna and density measurements, fill extraction, timing and power with the fill, fill seams, space beside wide TopMetal2 lines, the timed gate simulation and glitch power |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, run records, pictures and report excerpts |
