@@ -1320,11 +1320,11 @@ outline and passes only when the check reports it.
 Space beside wide TopMetal2 lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit runs TM2.bR only among its recommended rules, which the sign-off
-DRC leaves out, and its deck checks the rule as a separation between all
-TopMetal2 and the wide lines alone. In that form a pair of lines that are
-both wide, such as a VDD and a VSS strap, gives no marker: on the layout
-with the straps 4 um apart the deck found none, while every one of the 17
+The kit's deck, which the sign-off DRC runs with its recommended rules on,
+checks TM2.bR as a separation between all TopMetal2 and the wide lines
+alone. In that form a pair of lines that are both wide, such as a VDD and a
+VSS strap, gives no marker: on the layout with the straps 4 um apart the
+sign-off DRC passed and the deck found nothing, while every one of the 17
 pairs broke the rule. The wide-space check (``make wide-space``) takes the
 rule's values from the kit's rule file and judges every pair of TopMetal2
 lines on the merged cluster GDS, inductor areas aside, as the rule is

@@ -5,7 +5,8 @@ The cluster's VDD and VSS TopMetal2 straps, 16 um wide, stood 4 um apart
 across the whole die. The kit's rule TM2.bR asks for 5 um beside a
 TopMetal2 line wider than 5 um where two lines run side by side for more
 than 50 um, so every one of the 17 strap pairs broke it. The sign-off DRC
-runs the kit's main and extra rules, not its recommended ones, and passed.
+runs the kit's deck with its recommended rules on, TM2.bR among them, and
+passed (run 69).
 
 Before
 ------
@@ -31,10 +32,12 @@ and the lines that survive shrinking by half the width limit. A pair of
 lines that are both wide is then in both inputs, and the separation
 reports nothing between them. The same separation in KLayout's Python
 module, on three rectangles (a wide line, a narrow one and a second wide
-one, each 4 um from the first), gave one marker, for the narrow line alone. The kit's main rules for wide lines of Metal1 to
-Metal5 (M1.e to M5.e, M1.f to M5.f) use the same form, so the sign-off DRC
-cannot see such a pair on those layers either. No project check covers
-them.
+one, each 4 um from the first), gave one marker, for the narrow line alone.
+The sign-off DRC runs the same deck: the log of its back-end rules in run
+72 shows ``RECOMMENDED enabled: true`` and ``Executing rule TM2.bR``. The
+kit's main rules for wide lines of Metal1 to Metal5 (M1.e to M5.e, M1.f to
+M5.f) use the same form, so the sign-off DRC cannot see such a pair on
+those layers either. No project check covers them.
 
 Fix
 ---

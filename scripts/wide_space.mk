@@ -1,8 +1,7 @@
 # Space beside wide TopMetal2 lines on the merged cluster GDS
-# The kit's deck runs TM2.bR only among its recommended rules, which the
-# sign-off DRC leaves out, and its two-layer form reports no pair of lines
-# that are both wide, such as a VDD and a VSS strap. This check applies the
-# rule to every pair.
+# The kit's deck, which the sign-off DRC runs, checks TM2.bR in a two-layer
+# form that reports no pair of lines that are both wide, such as a VDD and a
+# VSS strap. This check applies the rule to every pair.
 
 WIDE_SPACE := build/wide_space
 WIDE_SPACE_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -296,10 +296,9 @@ Open, with nothing listed in the sign-off configurations:
 - Release 1.5's layout has the VDD and VSS straps 4 um apart, so it breaks
   the kit's rule TM2.bR at each of its 17 strap pairs (by its grid; the
   check was not run on its GDS).
-- The sign-off DRC runs none of the kit's recommended rules, and the kit's
-  deck checks its wide-line rules as a separation in which two lines that
-  are both wide give no marker. The project's own check covers TM2.bR on
-  TopMetal2 alone; two wide lines of Metal1 to Metal5 that break M1.e to
+- The kit's deck, which the sign-off DRC runs, checks its wide-line rules
+  as a separation in which two lines that are both wide give no marker.
+  The project's own check covers TM2.bR on TopMetal2 alone; two wide lines of Metal1 to Metal5 that break M1.e to
   M5.e or M1.f to M5.f would pass unseen (physical plan, Space beside wide
   TopMetal2 lines).
 - The fill extraction takes the fill as grounded metal, an upper bound;
